@@ -1,0 +1,65 @@
+kind = "block"
+kit = "asap7"
+cells = 32000
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+
+[power]
+macro_mw.fakeram7_64x28 = 1.5
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.893
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "seg_clk*"
+modes = ["func"]
+period_ns = 0.893
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "cell_word_*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+against = "pin"
+
+[[goal]]
+figure = "bench_samples_per_kcycle"
+min = 2000
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 21
