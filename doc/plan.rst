@@ -1,0 +1,525 @@
+Saltator-SCPA specification
+===========================
+
+Saltator-SCPA is the code generator of a quadrature switched-capacitor power
+amplifier. It takes two IQ samples per ``core_clk`` cycle, predistorts them
+through a 16 x 16 table, interpolates, quantizes to unit-cell counts with
+first-order noise shaping and drives the on, sign and axis state of 1,024
+unit cells, split over eight array segments. It is built in ASAP7 as two
+levels: the lane ``scpa_lane``, hardened once and placed eight times, and the
+top ``scpa_top``, which holds the sample path, the eight table SRAMs and the
+lanes. One Saltator-SCPA serves one transmit chain.
+
+The ports, the register ring and the register map are described in the
+interface guide (doc/interface.rst). This document gives the function,
+the pipeline, the clocks and resets, the floorplan and the budgets.
+
+Sample path
+-----------
+
+Input and grid
+~~~~~~~~~~~~~~
+
+A beat of ``s_axis_tdata`` holds two samples. Sample s (0 or 1) is
+``s_axis_tdata[24s+23:24s]`` with I in the low 12 bits and Q in the high
+12 bits, both two's complement. Sample 0 is the earlier in time. A cycle in
+which ``s_axis_tvalid`` is low carries a pair of zero samples, which are
+predistorted like any other sample.
+
+Each sample also carries a transmit-valid bit, the core's copy of
+``TX_ENABLE`` at the cycle in which the input register captures it. A sample
+without transmit-valid gives zero counts on every lane and clears the
+quantizer residue.
+
+For each axis the 12-bit value x is offset to u = x + 2048 (0 to 4095) and
+scaled to t = 15u. The grid row is i = t >> 12 (0 to 14) and the fraction is
+fx = t[11:4] (0 to 255). Q gives the column j and the fraction fy in the same
+way. Because i and j never exceed 14, all four corners exist.
+
+Table and banks
+~~~~~~~~~~~~~~~
+
+The table holds 256 nodes N(i, j), i and j from 0 to 15. A node is 28 bits:
+the corrected I in bits 13 to 0 and the corrected Q in bits 27 to 14, both
+two's complement.
+
+Node (i, j) is stored in bank b = 2 * (i mod 2) + (j mod 2) at address
+8 * (i >> 1) + (j >> 1). Each sample has its own set of four banks, so
+``sram_64x28`` instance 4s + b serves sample s and bank b, and every node is
+stored twice. The four corners of a grid square lie in four different
+banks, so one read of each bank gives the whole square. The parity swap
+returns them as N00 = N(i, j), N10 = N(i+1, j), N01 = N(i, j+1) and
+N11 = N(i+1, j+1).
+
+Interpolation
+~~~~~~~~~~~~~
+
+For each of the corrected I and Q components separately, with the corner
+values taken as signed 14-bit numbers::
+
+    r0 = 256 * N00 + fx * (N10 - N00)
+    r1 = 256 * N01 + fx * (N11 - N01)
+    v  = floor((256 * r0 + fy * (r1 - r0)) / 65536)
+
+The division is an arithmetic shift right by 16. The result is a convex
+combination of the corners, so v stays within -8192 to 8191. The form is
+exactly equal to the weighted sum with weights (256 - fx) and fx, and any
+implementation must give the same v bit for bit.
+
+Quantizer
+~~~~~~~~~
+
+For each axis, u = 3v + e, where e is the 5-bit residue (0 to 31). The count
+is n = floor(u / 32) and the new residue is u mod 32. The counts lie within
+-768 to +768. The residue loop runs twice per cycle: sample 0 takes the
+residue that sample 1 left in the previous cycle, and sample 1 takes the
+residue that sample 0 leaves in the same cycle. The residues are zero after
+reset, and a sample without transmit-valid sets them to zero.
+
+Saturation
+~~~~~~~~~~
+
+The total magnitude is held to 1,024 cells. With A = \|nI\| and B = \|nQ\|,
+if A + B > 1024 the excess E = A + B - 1024 is removed. The smaller axis
+gives floor(E / 2) or all of its cells, whichever is fewer, and the larger
+axis gives the rest. When A equals B, I counts as the larger axis. Signs are
+kept. Saturation never feeds back into the residue. Because each axis is at
+most 768, the smaller axis can always give floor(E / 2).
+
+Lane split
+~~~~~~~~~~
+
+With the saturated magnitudes A = 8a + r and B = 8b + q (r and q from 0 to
+7), lane k (0 to 7) receives a + 1 I cells if k < r, else a, and b + 1 Q
+cells if k >= 8 - q, else b. No lane then receives more than 96 cells of one
+axis or 128 in total. Each lane receives, per sample, a 7-bit count and a
+sign for I and for Q. The sign bit is 1 for a negative value, and 0 for zero.
+
+Cells of a lane
+~~~~~~~~~~~~~~~
+
+A lane drives 128 cells. Cells 0 to 31 form the I pool, cells 32 to 63 the
+Q pool and cells 64 to 127 the shared pool. For one sample with counts cI
+and cQ:
+
+* the I pool takes min(cI, 32) cells and the Q pool min(cQ, 32);
+* the shared pool takes the rest, max(cI - 32, 0) cells of I first and then
+  max(cQ - 32, 0) cells of Q, at most 64 in total.
+
+Each pool has a pointer p (0 to size - 1). Sample 0 of a cycle starts at
+p and sample 1 at (p + m0) mod size, where m0 is sample 0's count in that
+pool. After the cycle the pointer advances to (p + m0 + m1) mod size, so the
+pointer keeps one-cell resolution. Only the start that a sample uses is
+rounded down to a multiple of ``ROTATION_STEP``. A sample with start s and
+count m in a pool switches on the cells at pool positions (s + k) mod size
+for k from 0 to m - 1. In the shared pool the first max(cI - 32, 0) of them
+carry I and the rest Q. The pointers are zero after reset, and a cycle with
+no data leaves them unchanged.
+
+A cell's 3-bit state is 0 (off), 1 (+I), 2 (-I), 3 (+Q) or 4 (-Q). The sign
+comes from the sample's sign bit for that axis. A cell whose repair-mask bit
+is set is held off, but it still takes its place in the rotation, so the
+cells of the other samples do not move. The cell word holds the state of
+cell c for sample s at bits 6c + 3s + 2 to 6c + 3s.
+
+``ROTATION_STEP`` is 1, 2 or 4. It changes only where a sample starts, never
+the number of cells switched on, and every cell of a pool is used over time.
+
+Pipeline and latency
+--------------------
+
+Latency is counted in whole ``core_clk`` cycles, from the edge that captures
+a sample at the input register to the first ``core_clk`` edge at or after the
+``seg_clk`` edge that launches its cell word. The bound is 21 cycles, and all
+lanes must agree within one cycle for any ``seg_clk`` phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Clock
+   * - E0
+     - input register, with transmit-valid
+     - ``core_clk``
+   * - E1
+     - grid index and fractions; bank addresses into the SRAMs
+     - ``core_clk``
+   * - E2
+     - SRAM read and parity swap into the interpolator's first register
+     - ``core_clk``
+   * - E3 to E5
+     - x lerp, y lerp products, y lerp sum
+     - ``core_clk``
+   * - E6
+     - quantizer counts and residues
+     - ``core_clk``
+   * - E7
+     - saturation and lane split
+     - ``core_clk``
+   * - E8, E9
+     - lane bus stages, equal for every lane
+     - ``core_clk``
+   * - E10
+     - lane FIFO entry
+     - ``core_clk``
+   * - S0
+     - FIFO read and pool split
+     - ``seg_clk``
+   * - S1
+     - thermometer codes and pool starts
+     - ``seg_clk``
+   * - S2
+     - rotated pool masks
+     - ``seg_clk``
+   * - S3
+     - cell states with the repair mask (the output register)
+     - ``seg_clk``
+
+Every lane writes a given sample at the same edge E10. With x the number of
+core cycles from E10 to the first ``core_clk`` edge at or after the read edge
+S0, the latency is 13 + x. The FIFO crossing keeps x at
+3 or 4 in every lane, so the latency is 16 or 17 cycles in every lane, with
+four cycles of margin to the bound.
+
+FIFO crossing
+~~~~~~~~~~~~~
+
+Each lane's FIFO has eight entries of 32 bits, written on ``core_clk`` and
+read on the lane's ``seg_clk``. The 4-bit write pointer is Gray coded and
+reaches the read side through a two-stage synchronizer, so at a read edge S
+the read side sees the write pointer w that was sampled two ``seg_clk``
+edges earlier. With r the next entry to read, the read side computes the
+fill n = (w - r) mod 16 and acts at S as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fill n
+     - Action at S
+     - x of the entry read
+   * - 0
+     - no read; every cell is off for this cycle (a stall)
+     - none
+   * - 1 or 2
+     - read entry r
+     - 3 or 4
+   * - 3 or more
+     - read entry r + 1 and drop entry r (a drop)
+     - 4
+
+Since the write side writes every cycle, a fill of 1 means that entry r was
+written between two and three core cycles before S (x = 3), and a fill of
+2 means between three and four (x = 4). The window is the same absolute
+count in every lane, because every lane writes the same sample at the same
+edge. It spans two adjacent counts, so the lanes agree within one cycle.
+
+A stall or a drop is a slip. Each slip sets the lane's ``SLIP`` status and
+moves that lane's latency back into the window by one cycle. After a slip
+the phase must move a whole core cycle further before the next slip in the
+same direction, so each slip stands for 892.857 ps of accumulated drift.
+The integration notes state the drift allowed between slips from this rule.
+
+The read pointer reaches the write side through a Gray synchronizer. A write
+that finds the FIFO full (eight entries between the write pointer and the
+synchronized read pointer) is still made and raises the lane's ``OVERFLOW``
+status. It happens only when ``seg_clk`` stops.
+
+The read side starts after a restart at the first edge at which the fill is
+1 or more, so every lane starts at x = 3. Until the first entry has reached
+the output register and the lane's repair mask has been copied into
+``seg_clk``, every cell of the lane is off. A stall before the first read is
+not a slip.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Reaches
+   * - ``core_clk``
+     - TX PLL divider, north edge
+     - 892.857 ps
+     - top registers, SRAMs, lane FIFO write side
+   * - ``seg_clk[k]``
+     - array segment k, south edge of lane k
+     - 892.857 ps, any phase, drifting
+     - lane k after its FIFO
+   * - ``ring_clk``
+     - control hub, north edge
+     - 10 ns
+     - ring nodes of the top and of every lane
+   * - ``scan_clk``
+     - test controller, north edge
+     - 10 ns, ``shift`` mode only
+     - every register, through a clock mux at each tree root
+
+The four clocks are asynchronous to each other. The modes are ``func`` and
+``shift``. In ``shift`` mode ``test_mode`` is high, every clock mux selects
+``scan_clk`` and ``scan_en`` shifts the chains. Every register is a scan
+flop and no flop has an asynchronous reset.
+
+Clock gates are ICG cells with a test enable, behind the wrapper
+``clock_gate``, on the FIFO entries, on the sample pipeline and the lane
+pipeline, and on the ring configuration and mask registers. The test enable
+is ``scan_en``.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - ``core_clk`` to ``seg_clk``, each lane
+     - Gray write pointer, two-stage synchronizer; FIFO words qualified by it
+   * - ``seg_clk`` to ``core_clk``, each lane
+     - Gray read pointer, two-stage synchronizer
+   * - ``ring_clk`` to ``core_clk`` and back
+     - toggle request and acknowledge, each synchronized; held words
+       (table node, transmit enable) qualified by the request
+   * - ``ring_clk`` to ``seg_clk`` and back, each lane
+     - the same, for the repair mask
+   * - ``seg_clk`` and ``core_clk`` events to ``ring_clk``
+     - toggle synchronizer for slips and overflows; two-stage synchronizer
+       for level status
+   * - raw resets into each domain
+     - two-stage reset synchronizer
+
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at
+most 0.8 ns with ``set_false_path -hold``. No other exception is used in
+``func``.
+
+Resets
+------
+
+The resets ``core_rst_n``, ``seg_rst_n`` and ``ring_rst_n`` are active low
+and asynchronous at the pins. Each is synchronized into every domain that
+needs it by two flops, and acts synchronously there. Each reset must be held
+low for at least four ``ring_clk`` periods (40 ns). That length lets every
+synchronizer in the slowest domain see the reset on two edges. A reset
+pulse shorter than that may act in some domains and not in others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``core_rst_n``
+     - Clears the sample pipeline, the quantizer residues, the core's copy
+       of the transmit enable and the lane FIFOs. The ring registers keep
+       their values. A table write in flight is lost and sets
+       ``TABLE_LOST``. After release the enable is copied again from the
+       ring, and the lanes restart.
+   * - ``seg_rst_n``
+     - Clears every lane's ``seg_clk`` pipeline, pool pointers and mask in
+       use, and the lane FIFOs. The ring's mask registers keep their values
+       and are copied again after release. The lanes restart.
+   * - ``ring_rst_n``
+     - Returns every ring register to its default, which clears
+       ``TX_ENABLE`` and every repair mask, and clears the ring status. The
+       core's enable follows, and the lane FIFOs restart.
+
+A lane FIFO is reset as a whole. Each of the three resets is synchronized
+into both of its sides, and each side stays in reset while any of them is
+asserted, so neither side runs alone. After any reset the top holds
+``lane_valid`` low for 32 ``core_clk`` cycles after its own view of all
+three resets has been released. Every lane then starts writing at the same
+first beat, and starts reading at x = 3 as described above.
+
+The two ends of every toggle handshake are reset together: each end is held
+in reset by its own domain's reset and by the other end's reset, brought in
+through a synchronizer. A handshake whose sending end leaves reset sends
+its current word again, which is how the enable and the masks are copied
+again after a reset.
+
+Transmit enable and table writes
+--------------------------------
+
+``TX_ENABLE`` in the top's ring registers is the master copy. The core uses
+its own copy, which the ring sends over the configuration handshake. A
+table write is accepted only while the master copy is clear, and is then
+applied by the core at the first edge at which the input register holds no
+sample with transmit-valid and the core's copy of the enable is clear. So
+the write port owns the SRAM inputs only after the last valid sample has
+left the address stage, and gives them back before the next valid sample
+reaches it. The ring does not send a new enable while a table write is in
+flight.
+
+A write that sets ``TX_ENABLE`` takes effect when its frame returns to the
+top after passing every lane, and a write that clears it takes effect when
+the frame enters the top. Every lane node sees the frame as it passes and
+keeps its own copy of the enable, which it uses to accept or drop mask
+writes. So a mask write made before an enable is applied in its lane, and
+copied into ``seg_clk`` within four ``seg_clk`` cycles, long before the
+enable frame has returned to the top. A mask write made after it is dropped
+and flagged.
+
+The exact register behaviour is in the interface guide.
+
+Floorplan
+---------
+
+The die is a strip of at least 5.5:1 between the TX DFE to the north and the
+PA array to the south. The lanes sit in one row along the south edge, lane k
+with its west edge at k x L / 8, where L is the die length, and channels of
+at most 10 um between them hold no rows. The top's logic and SRAMs fill the
+band north of the lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - Lane core
+     - lane cell area with scan and 15% growth / 0.54
+   * - Lane width
+     - set by the strip ratio, and at least the width that the 769 south
+       pins need on M3 and M5
+   * - Channel
+     - at most 10 um, no rows
+   * - Length L
+     - 8 x lane pitch
+   * - Top region
+     - (top cell area + SRAM area) / 0.52
+   * - Band height
+     - (top region - channel area) / L, counting the channels once
+   * - Die
+     - L x (lane height + band height)
+
+Utilization is taken on the final layout, over every placed cell but fill,
+decap and taps: 54% of each lane's core, and 52% of the top region, which is
+the top's core less the lanes' footprints.
+
+The lane's data enters at its north edge and leaves at its south edge. The
+FIFO lies along the north edge and the output registers in rows along the
+south edge. The ring pins are on the west (in) and east (out) edges at the
+same heights, so that one lane's output meets the next lane's input across
+the channel.
+
+At the top, the samples, the ring and ``core_clk`` enter at the centre of
+the north edge, where the input registers, the quantizer and the mapper sit.
+The eight SRAMs form four facing pairs, two on either side of the centre,
+flush with the north core edge. The macros of a pair face their pins (west
+edge, M4) towards a logic island of at least 14 um between them, which holds
+that pair's address registers, parity swap and first interpolator stage.
+Cell words and ``seg_clk`` leave each lane's south edge.
+
+Signals route on M1 to M6 in a lane and M1 to M7 at the top.
+
+Power grid
+----------
+
+The lane grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
+on M6. The top adds M5 straps over the SRAMs (their supply pins are on M4),
+M7 straps over the whole die down to the lanes' M6 pins, and an M8 and M9
+mesh. Static IR drop is shared as 0.5% of the supply within a lane and 2.5%
+at the top.
+
+The top's drop is taken with the lanes loaded. In the top's IR run every
+lane's M6 supply pins draw the power that the lane's own workload run
+measured, each SRAM draws 1.5 mW, and the run fails if a lane has no load.
+The feed points model a flip-chip bump array: VDD and VSS bumps each at a
+50 um pitch over the strip, each bump fed as points on the straps under its
+16 um pad.
+
+Clock trees and skew schedule
+-----------------------------
+
+``core_clk`` runs from its north pin in a balanced trunk along the band,
+with one tap for each lane's ``core_clk`` pin. Trunks of ``core_clk`` and
+``ring_clk`` are wired on M5 and above with LVT clock buffers. The schedule
+gives each group a target latency at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Group
+     - Offset
+     - Reason
+   * - ``core_clk``
+     - top registers, lane bus stages included (reference, at most 280 ps)
+     - 0
+     -
+   * - ``core_clk``
+     - SRAM clock pins
+     - -80 ps
+     - More time for the read into the interpolator; the SRAM inputs' 50 ps
+       hold is then met without buffers.
+   * - ``core_clk``
+     - lane FIFO write registers, every lane
+     - +200 ps, at most 600 ps absolute, 100 ps across lanes
+     - The last bus hop spans up to a quarter of the strip. Its hold is met
+       with delay cells.
+   * - ``seg_clk``
+     - lane pipeline (reference, about 250 ps)
+     - 0
+     -
+   * - ``seg_clk``
+     - cell-word output registers
+     - -100 ps
+     - The 450 ps output budget counts from the ``seg_clk`` pin.
+   * - ``ring_clk``
+     - every register
+     - 0
+     -
+
+Insertion delay is at most 350 ps per domain and 600 ps for ``core_clk`` to
+the lane FIFOs. Skew beyond the schedule is at most 80 ps per domain and
+100 ps for ``core_clk`` across lanes. Achieved latencies must lie within
+25 ps of the schedule at SS.
+
+Timing budgets
+--------------
+
+Setup is checked at SS (0.63 V, 100 C) with 5% OCV on cells and nets and
+10% on the SRAMs, whose view is typical only. Hold is checked at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Setup uncertainty
+     - 27 ps on the 892.857 ps clocks, 300 ps on the 10 ns clocks
+   * - Hold uncertainty
+     - 8 ps
+   * - Sample inputs
+     - 360 ps, from the mean clock arrival at the registers
+   * - Ring inputs and outputs
+     - 4.5 ns
+   * - Cell words
+     - 450 ps against ``seg_clk`` at the lane's pin
+   * - Port driver and load
+     - ``BUFx4_ASAP7_75t_R``, 4 fF
+
+A core stage at SS leaves about 685 ps for logic once clock-to-output
+(about 103 ps derated), setup (30 ps), uncertainty (27 ps) and the clock's
+OCV (12 ps) are taken. The SRAM read path uses about 380 ps of it: a 240 ps
+derated read, the wire, the parity swap and setup. The two one-cycle loops,
+the residue and each pool pointer, are narrow adds.
+
+Sizes
+-----
+
+The planned sizes are 20,000 cells per lane and 16,000 for the top, about
+176,000 in all. The sign-off ceilings are 40,000 for the lane and 32,000 for
+the top. ``ROTATION_STEP`` is chosen at the first synthesis with scan to come
+nearest the lane's planned size.
+
+Scan
+----
+
+Scan chains stay inside one clock tree of one level. The lane has four
+(``scan_in[1:0]`` on ``seg_clk``, ``scan_in[2]`` on ``core_clk`` and
+``scan_in[3]`` on ``ring_clk``). The top has four of its own
+(``scan_in[2:0]`` on ``core_clk`` and ``scan_in[3]`` on ``ring_clk``) and
+passes ``scan_in[4k+7:4k+4]`` to lane k, so N = 36. No chain ends on a
+synchronizer's first stage. The RTL declares the scan ports and ties the
+scan outputs low; the chains are stitched after placement.
