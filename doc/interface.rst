@@ -263,8 +263,17 @@ short by a gap is ignored by every node and passed on as it is.
    * - 2 to 5
      - data, least significant byte first
 
+The eight lanes are copies of one hardened block, so a lane does not know
+its own number. Each lane node treats node number 1 as its own and rewrites
+the node field of every header that passes it. A field of 1 becomes 9, so
+the frame is answered by this lane alone, and a field of 2 to 8 is lowered
+by one, so that the next lane sees its own frames as node 1. Fields 0 and 9
+to 15 pass unchanged. Every lane frame therefore returns to the control hub
+with node field 9, and top frames with node field 0.
+
 A node acts only on frames whose header names it and a defined operation.
-Other frames, and frames with non-zero bits 7 and 6, pass unchanged.
+Other frames, and frames with non-zero bits 7 and 6, pass on, with only the
+node field rewritten as above.
 
 A read frame carries any data. The node that it names replaces bytes 2 to 5
 with the register's value as they pass, taken in the cycle in which byte 1
