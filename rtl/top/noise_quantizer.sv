@@ -1,0 +1,48 @@
+// Noise-shaping quantizer
+
+module noise_quantizer (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [1:0][1:0][13:0]  value,
+  input  logic                   value_tx_valid,
+  output logic [1:0][1:0][10:0]  count,
+  output logic                   count_live
+);
+
+  for (genvar c = 0; c < 2; c++) begin : axis_slot
+    logic        [4:0]  residue;
+    logic signed [15:0] scaled_0;
+    logic signed [15:0] scaled_1;
+    logic signed [15:0] shaped_0;
+    logic signed [15:0] shaped_1;
+
+    assign scaled_0 = 16'sd3 * 16'($signed(value[0][c]));
+    assign scaled_1 = 16'sd3 * 16'($signed(value[1][c]));
+
+    // Run the residue through sample 0, then sample 1
+    assign shaped_0 = scaled_0 + 16'(residue);
+    assign shaped_1 = scaled_1 + 16'(shaped_0[4:0]);
+
+    // Clear counts and residue for a beat without transmit-valid
+    always_ff @(posedge clk) begin
+      if (!rst_n || !value_tx_valid) begin
+        residue     <= '0;
+        count[0][c] <= '0;
+        count[1][c] <= '0;
+      end else begin
+        residue     <= shaped_1[4:0];
+        count[0][c] <= shaped_0[15:5];
+        count[1][c] <= shaped_1[15:5];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_live <= 1'b0;
+    end else begin
+      count_live <= value_tx_valid;
+    end
+  end
+
+endmodule
