@@ -1,0 +1,221 @@
+Design review
+=============
+
+The architecture plan of Saltator-SCPA was reviewed against the
+requirements before any design work. Every finding came with a concrete
+failing case, and every fix is now part of the Saltator-SCPA
+specification or the Saltator-SCPA interface guide. The severity is
+serious where the plan would have missed a requirement, and minor
+otherwise.
+
+The testbench selects its runs with ``+test=NAME``. A testbench run
+marked planned is not yet in the testbench, and a run of a later flow
+stage is marked as not run yet. The tables give which test covers each
+case, not its result.
+
+Findings on the architecture plan
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 1
+     - With nodes at I = -2048 + 256i and fx forced to 0 at i = 15, the
+       256 codes from +1792 to +2047 all read node 15. A ramp table then
+       stops positive peaks at 672 cells while negative peaks reach 768.
+     - serious
+     - The grid spans the range evenly: t = 15u, i = t >> 12 (0 to 14),
+       fx = t[11:4]. All four corners exist and lie in four banks
+       (specification, Input and grid).
+     - Ramp table over all 4,096 codes of I and then of Q, in the model
+       and in the testbench: monotonic counts reaching +768 and -768
+       within one cell (planned).
+   * - 2
+     - Each lane started on its own synchronizer. With 100 ps of
+       ``core_clk`` skew across lanes, lanes 0 and 7 were 1.11 cycles
+       apart, and opposite drift of 300 ps took them to 1.8 cycles. A lane
+       that started at 20 cycles passed 21 after one cycle of drift.
+     - serious
+     - Every lane writes a sample at the same edge and reads it inside
+       one absolute window, so latency is 16 or 17 cycles. Drift beyond
+       it gives a flagged slip (specification, FIFO crossing).
+     - Sixteen random ``seg_clk`` phases with opposite drift ramps on
+       neighbouring lanes, checking every lane at most 21 cycles and the
+       spread at most one, sample by sample (planned).
+       The ``crossings`` check of ``signoff`` on the pointer
+       synchronizers, not run yet.
+   * - 3
+     - ``seg_rst_n`` alone let lane 0 leave reset at a synchronized write
+       pointer of 15, so it read stale entries 7 cycles behind while
+       lane 1 ran 2 behind. ``core_rst_n`` alone moved the write pointer
+       from 13 to 0, three bits at once.
+     - serious
+     - Each lane FIFO is reset as a whole from every reset, on both sides.
+       The top holds ``lane_valid`` low for 32 cycles, and cells stay off
+       until the lane restarts (specification, Resets).
+     - Each reset alone at 40 ns, once at every write-pointer value, with
+       random ``seg_clk`` phases: cells off until restart, no sample from
+       before the reset, lanes within one cycle (planned).
+   * - 4
+     - On transmit disable the write port took the SRAMs while the
+       datapath kept reading. An idle zero sample read the node being
+       written (7,000 in I and Q) and switched 1,024 cells.
+     - serious
+     - Every sample carries transmit-valid, and one without it gives zero
+       counts. A table write is applied only when the input register
+       holds no valid sample and the core's enable copy is clear
+       (specification, Transmit enable and table writes).
+     - Whole-table load with ``s_axis_tvalid`` low and with random
+       samples, expecting all-off cell words on every lane. Transmit
+       enable toggled at every cycle offset mid-stream, first and last
+       samples against the model (planned).
+   * - 5
+     - ``ring_rst_n`` alone after an even number of transfers left the
+       core transmitting while status read disabled. After an odd number
+       the core took the reset words as a transfer. ``seg_rst_n`` alone
+       cleared a mask in use while status showed it loaded.
+     - serious
+     - Both ends of every handshake are reset together, and a sending end
+       that leaves reset sends its word again from the ring registers,
+       which are the master copy.
+     - Each domain reset alone in mid-traffic, after an odd and after an
+       even number of transfers: the enable and every mask in use match
+       ring status, and the next write is applied or dropped and flagged
+       (planned).
+   * - 6
+     - The second lane-bus stage at +100 ps on a 300 ps reference came to
+       400 ps (425 ps with tolerance) against 350 ps. ``ring_clk`` to the
+       end lanes was estimated at 345 to 385 ps with RVT buffers.
+     - serious
+     - Bus stages sit at the reference, at most 280 ps. Only the FIFO
+       write registers get +200 ps, within 600 ps. ``core_clk`` and
+       ``ring_clk`` trunks use M5 and above with LVT buffers.
+     - Clock latency script on the clock tree database at SS: each
+       group's maximum against 350 ps (600 ps for the FIFOs) and against
+       its schedule within 25 ps. Not run yet.
+   * - 7
+     - The band height counted the channels twice (7.6 um by the plan's
+       own rule). With sets of four macros whose pins faced the centre,
+       about 250 wires passed the inner macro against 185 tracks (135%).
+     - serious
+     - Channels are counted once. The SRAMs form facing pairs around logic
+       islands of at least 14 um, so no SRAM wire passes another macro
+       and at most about 120 wires pass a pair (specification, Floorplan).
+     - Global route of the top with the SRAMs and lane abstracts,
+       overflow and congestion read at the SRAM pairs. Not run yet.
+   * - 8
+     - The 5:1 outline had 6% margin. At L = 432 um the lane held
+       0.107 um2 per cell, while its scan flops alone take 588 um2. At
+       0.09 um2 per logic cell the die came to 4.8:1.
+     - serious
+     - 0.11 um2 per final cell, and the lane width is set for 5.5:1 or
+       more from the first synthesis with scan and 15% growth (first
+       figure 456 x 82 um, 5.6:1).
+     - Lane synthesis with scan, placed at 54%, with the outline
+       recomputed, and the CI floorplan check on the ratio. Not run yet.
+   * - 9
+     - At about 1.4 W/mm2, bumps 50 um apart fed at one point each gave
+       about 2.4% at the top against a 2.0% share, while a lane's own
+       drop was about 0.2% against 1.0%.
+     - serious
+     - 0.5% within a lane and 2.5% at the top. Each bump is fed as points
+       on the straps under its 16 um pad (specification, Power grid).
+     - ``signoff`` IR check on the first placed top with the workload's
+       power and the lanes loaded. Not run yet.
+   * - 10
+     - ``ROTATION_STEP`` = 4 with 15 I cells per sample and starts rounded
+       up returned the pointer to 0 every cycle, so cells 15 and 31 were
+       never used.
+     - minor
+     - The pointer keeps one-cell resolution. Only each sample's start
+       is rounded down to the step.
+     - Lane at ``ROTATION_STEP`` = 4 with 15 and then 47 I cells per
+       sample for 64 cycles: every I-pool and shared-pool cell on at
+       least once (planned).
+   * - 11
+     - The port list put the lane's ring pins north, while the floorplan
+       had them face the neighbouring lanes.
+     - minor
+     - ``ring_in`` on the lane's west edge and ``ring_out`` on its east
+       edge, at the same heights (interface guide, Lane ports).
+     - CI floorplan check on pin sides. Not run yet.
+   * - 12
+     - 892.9 - 27 - 30 - 12 - 103 ps leaves about 686 ps per core stage
+       after the data derate, not the 750 ps assumed.
+     - minor
+     - The specification budgets 685 ps (Timing budgets).
+     - Interpolator synthesized with scan flops, ``report_checks`` at SS.
+       Not run yet.
+   * - 13
+     - A crossing bound written as ``set_max_delay -datapath_only`` is
+       rejected, because OpenSTA has no such option.
+     - minor
+     - ``set_max_delay -ignore_clock_latency`` with
+       ``set_false_path -hold`` (specification, Crossings).
+     - ``signoff run --early`` on both levels (``sdc`` and
+       ``constrained``). Not run yet.
+
+Findings of the second reading
+------------------------------
+
+A second reading of the plan found five more cases. Each held for the
+plan and is fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 34 26
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - A
+     - Each lane's window was counted from its own start. A lane that
+       started one count later than its neighbour and then drifted one
+       cycle stayed inside its own allowance while two counts from the
+       neighbour, with no slip.
+     - One absolute window of two adjacent counts, a fill of 1 or 2 at
+       the read edge, common to every lane. Reading starts at the first
+       visible entry (specification, FIFO crossing).
+     - Phases that start neighbouring lanes on either side of a count,
+       then drift one of them by a cycle: spread at most one
+       (planned).
+   * - B
+     - A ``TX_ENABLE`` write sent right after a mask write to lane 7 could
+       start transmission before the mask reached that lane's
+       ``seg_clk`` side.
+     - A set of ``TX_ENABLE`` is applied only when its frame returns to
+       the top after passing every lane. A lane drops mask writes once it
+       has seen the enable (``MASK_DROPPED``).
+     - Mask write to each lane followed back to back by the enable: the
+       mask is in use before the first valid sample, and a later mask
+       write is dropped and flagged (planned).
+   * - C
+     - A ``core_rst_n`` during table loading lost the write in flight
+       without any status.
+     - The sticky ``TABLE_LOST`` status, after which you load the table
+       again (interface guide, Top registers).
+     - ``core_rst_n`` at each cycle of a table write: ``TABLE_LOST`` set
+       whenever the write was not applied (planned).
+   * - D
+     - A ring reset cleared the enable and stopped the FIFO writes, but
+       the readers kept running and took up the restarted writes at an
+       arbitrary count.
+     - ``ring_rst_n`` is synchronized into both sides of every lane
+       FIFO's reset, like the other two resets.
+     - ``ring_rst_n`` alone in mid-stream: every lane restarts at
+       16 cycles (planned).
+   * - E
+     - The top's IR run had no load for the lanes, so the drop in the
+       M7 straps and the mesh over them was taken without the lanes'
+       current.
+     - Each lane's M6 supply pins draw the lane's own workload power in
+       the top's IR run, which fails if a lane has no load
+       (specification, Power grid).
+     - ``signoff`` IR check on the placed top. Not run yet.
