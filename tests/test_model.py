@@ -1,0 +1,290 @@
+# Reference model checks
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "model"))
+
+import scpa_model as m  # noqa: E402
+
+
+# Grid index
+
+def test_grid_ends_and_centre():
+    assert m.grid_index(-2048) == (0, 0)
+    assert m.grid_index(2047) == (14, 255)
+    assert m.grid_index(0) == (7, 128)
+    assert m.grid_index(0x800) == (0, 0)
+
+
+def test_grid_never_leaves_square():
+    for x in range(-2048, 2048):
+        i, fx = m.grid_index(x)
+        assert 0 <= i <= 14 and 0 <= fx <= 255
+
+
+# Banks and parity swap
+
+def test_bank_and_address():
+    assert (m.node_bank(0, 0), m.node_address(0, 0)) == (0, 0)
+    assert (m.node_bank(15, 15), m.node_address(15, 15)) == (3, 63)
+    assert (m.node_bank(3, 6), m.node_address(3, 6)) == (2, 11)
+    assert (m.node_bank(4, 7), m.node_address(4, 7)) == (1, 19)
+
+
+def test_square_uses_four_banks():
+    for i in range(15):
+        for j in range(15):
+            banks = {m.node_bank(i + di, j + dj) for di in (0, 1) for dj in (0, 1)}
+            assert banks == {0, 1, 2, 3}
+
+
+def test_parity_swap_returns_corners():
+    nodes = [index * 7 + 3 for index in range(256)]
+    table = m.Table(nodes)
+    for i in range(15):
+        for j in range(15):
+            for sample in (0, 1):
+                n00, n10, n01, n11 = table.read_square(i, j, sample)
+                assert n00 == nodes[16 * i + j]
+                assert n10 == nodes[16 * (i + 1) + j]
+                assert n01 == nodes[16 * i + j + 1]
+                assert n11 == nodes[16 * (i + 1) + j + 1]
+
+
+def test_node_packing():
+    word = m.pack_node(-8192, 8191)
+    assert word == 0x7FFE000
+    assert m.unpack_node(word) == (-8192, 8191)
+    assert m.unpack_node(m.pack_node(-1, -1)) == (-1, -1)
+
+
+# Interpolation
+
+def test_interpolation_matches_weighted_sum():
+    generator = random.Random(5)
+    for _ in range(5000):
+        corners = [generator.randint(-8192, 8191) for _ in range(4)]
+        fx, fy = generator.randint(0, 255), generator.randint(0, 255)
+        n00, n10, n01, n11 = corners
+        weighted = ((256 - fx) * (256 - fy) * n00 + fx * (256 - fy) * n10
+                    + (256 - fx) * fy * n01 + fx * fy * n11)
+        v = m.interpolate(n00, n10, n01, n11, fx, fy)
+        assert v == weighted // 65536
+        assert min(corners) <= v <= max(corners)
+
+
+def test_interpolation_hand_case():
+    # Half way in x between -546 and 546 gives 0, a quarter in y to 1092 gives 273
+    assert m.interpolate(-546, 546, -546, 546, 128, 0) == 0
+    assert m.interpolate(0, 0, 1092, 1092, 0, 64) == 273
+    assert m.interpolate(-1, -1, -1, -1, 17, 200) == -1
+
+
+# Ramp table
+
+def test_ramp_table_centre_is_zero():
+    table = m.Table(m.ramp_table())
+    assert m.predistort(table, 0, 0) == (0, 0)
+    assert m.predistort(table, 2047, -2048) == (8185, -8190)
+    assert m.predistort(table, -2048, 2047, 1) == (-8190, 8185)
+
+
+def sweep_counts(axis):
+    path = m.SamplePath(m.Table(m.ramp_table()))
+    counts = []
+    for x in range(-2048, 2048, 2):
+        pair = []
+        for code in (x, x + 1):
+            pair.append((code & 0xFFF) if axis == 0 else ((code & 0xFFF) << 12))
+        sample_counts, _ = path.cycle(pair[0] | (pair[1] << 24))
+        counts.extend(c[axis] for c in sample_counts)
+    return counts
+
+
+def test_ramp_sweep_reaches_full_scale():
+    for axis in (0, 1):
+        counts = sweep_counts(axis)
+        assert min(counts) == -768
+        assert max(counts) >= 767
+        assert counts[0] == -768
+        peak = max(counts)
+        for index, count in enumerate(counts):
+            assert count >= max(counts[:index + 1]) - 1
+            if index >= 32:
+                assert sum(counts[index - 31:index + 1]) > sum(counts[index - 32:index])
+        assert peak <= 768
+
+
+def test_ramp_sweep_hand_values():
+    # Sustained +2047 gives 3 * 8185 = 24555 = 767 * 32 + 11, so 768 once the residue reaches 21
+    path = m.SamplePath(m.Table(m.ramp_table()))
+    full = 0x7FF | (0x7FF << 24)
+    seen = []
+    for _ in range(3):
+        counts, _ = path.cycle(full)
+        seen.extend(c[0] for c in counts)
+    assert seen == [767, 767, 768, 767, 767, 768]
+
+
+# Quantizer
+
+def test_quantizer_hand_values():
+    assert m.quantize(5, 0) == (0, 15)
+    assert m.quantize(5, 30) == (1, 13)
+    assert m.quantize(-1, 0) == (-1, 29)
+    assert m.quantize(-8192, 0) == (-768, 0)
+    assert m.quantize(8191, 31) == (768, 28)
+
+
+def test_residue_loop_two_per_cycle():
+    table = m.Table([m.pack_node(5, -5)] * 256)
+    path = m.SamplePath(table)
+    counts_i, counts_q = [], []
+    for _ in range(3):
+        counts, _ = path.cycle(0)
+        counts_i.extend(c[0] for c in counts)
+        counts_q.extend(c[1] for c in counts)
+    # I residues 15, 30, 13, 28, 11, 26 and Q residues 17, 2, 19, 4, 21, 6
+    assert counts_i == [0, 0, 1, 0, 1, 0]
+    assert counts_q == [-1, 0, -1, 0, -1, 0]
+    assert path.residue == [26, 6]
+
+
+def test_sample_without_transmit_clears_residue():
+    table = m.Table([m.pack_node(5, 5)] * 256)
+    path = m.SamplePath(table)
+    path.cycle(0)
+    assert path.residue == [30, 30]
+    counts, words = path.cycle(0x123456789ABC, transmit=0)
+    assert counts == [(0, 0), (0, 0)]
+    assert words == [0] * 8
+    assert path.residue == [0, 0]
+    counts, _ = path.cycle(0)
+    assert counts == [(0, 0), (0, 0)]
+    assert path.residue == [30, 30]
+
+
+# Saturation
+
+def test_saturation_corners():
+    assert m.saturate(768, 768) == (512, 512)
+    assert m.saturate(-768, 768) == (-512, 512)
+    assert m.saturate(768, -768) == (512, -512)
+    assert m.saturate(-768, -768) == (-512, -512)
+    assert m.saturate(768, 257) == (767, 257)
+    assert m.saturate(257, -768) == (257, -767)
+    assert m.saturate(700, 400) == (662, 362)
+    assert m.saturate(513, 513) == (512, 512)
+    assert m.saturate(768, 256) == (768, 256)
+    assert m.saturate(-768, 0) == (-768, 0)
+    assert m.saturate(0, 0) == (0, 0)
+
+
+def test_saturation_bounds():
+    for a in range(-768, 769, 7):
+        for b in range(-768, 769, 11):
+            i, q = m.saturate(a, b)
+            assert abs(i) + abs(q) == min(abs(a) + abs(b), 1024)
+            assert abs(i) <= abs(a) and abs(q) <= abs(b)
+            assert (i == 0 or (i < 0) == (a < 0)) and (q == 0 or (q < 0) == (b < 0))
+
+
+# Lane split
+
+def test_lane_split_remainders():
+    assert m.lane_split(13, 13) == [(2, 1), (2, 1), (2, 1), (2, 2), (2, 2), (1, 2), (1, 2), (1, 2)]
+    assert m.lane_split(7, 1) == [(1, 0), (1, 0), (1, 0), (1, 0), (1, 0), (1, 0), (1, 0), (0, 1)]
+    assert m.lane_split(768, 0) == [(96, 0)] * 8
+    assert m.lane_split(767, 257) == [(96, 32)] * 7 + [(95, 33)]
+
+
+def test_lane_split_limits():
+    for a in range(0, 769, 3):
+        for b in range(0, 1025 - a, 5):
+            if b > 768:
+                continue
+            split = m.lane_split(a, b)
+            assert sum(s[0] for s in split) == a and sum(s[1] for s in split) == b
+            assert all(s[0] <= 96 and s[1] <= 96 and s[0] + s[1] <= 128 for s in split)
+
+
+def test_lane_word_fields():
+    fields = m.lane_fields(-13, 0)
+    assert fields[0] == (2, 1, 0, 0) and fields[7] == (1, 1, 0, 0)
+    word = m.lane_word((5, 1, 96, 0), (0, 0, 1, 1))
+    assert word == 0x8100_6085
+    assert m.unpack_lane_word(word) == [(5, 1, 96, 0), (0, 0, 1, 1)]
+
+
+# Lane cells
+
+def test_cell_word_encoding():
+    lane = m.Lane()
+    states = lane.cycle(m.lane_word((1, 0, 0, 0), (0, 0, 1, 1)))
+    assert m.cell_word(states) == 1 | (4 << (6 * 32 + 3))
+    assert lane.pointers == [1, 1, 0]
+
+
+def test_pool_starts_and_shared_order():
+    lane = m.Lane()
+    states = lane.cycle(m.lane_word((34, 0, 33, 1), (3, 1, 0, 0)))
+    # Sample 0 fills both small pools and puts two I cells then one Q cell in the shared pool
+    assert [states[c][0] for c in range(32)] == [m.PLUS_I] * 32
+    assert [states[c][0] for c in range(32, 64)] == [m.MINUS_Q] * 32
+    assert [states[c][0] for c in range(64, 68)] == [m.PLUS_I, m.PLUS_I, m.MINUS_Q, m.OFF]
+    # Sample 1 starts where sample 0 ended, modulo the pool
+    assert [states[c][1] for c in range(4)] == [m.MINUS_I] * 3 + [m.OFF]
+    assert lane.pointers == [3, 0, 3]
+
+
+def test_mask_keeps_rotation():
+    lane = m.Lane(mask=0b10)
+    states = lane.cycle(m.lane_word((3, 0, 0, 0), (2, 0, 0, 0)))
+    assert [states[c][0] for c in range(5)] == [1, 0, 1, 0, 0]
+    assert [states[c][1] for c in range(5)] == [0, 0, 0, 1, 1]
+    assert lane.pointers[0] == 5
+
+
+def test_rotation_step_rounds_start_only():
+    lane = m.Lane(rotation_step=4)
+    lane.cycle(m.lane_word((5, 0, 0, 0), (0, 0, 0, 0)))
+    assert lane.pointers[0] == 5
+    states = lane.cycle(m.lane_word((3, 0, 0, 0), (2, 0, 0, 0)))
+    assert [c for c in range(32) if states[c][0]] == [4, 5, 6]
+    assert [c for c in range(32) if states[c][1]] == [8, 9]
+    assert lane.pointers[0] == 10
+
+
+def test_rotation_step4_uses_every_cell():
+    for step in (1, 2, 4):
+        lane = m.Lane(rotation_step=step)
+        used = set()
+        word = m.lane_word((15, 0, 47, 0), (15, 0, 47, 0))
+        for _ in range(64):
+            states = lane.cycle(word)
+            for cell in range(128):
+                if states[cell][0] or states[cell][1]:
+                    used.add(cell)
+            assert sum(1 for c in range(32) for s in (0, 1) if states[c][s]) == 30
+            assert sum(1 for c in range(64, 128) for s in (0, 1) if states[c][s]) == 30
+        assert used == set(range(128))
+
+
+def test_count_is_kept_for_every_step():
+    generator = random.Random(9)
+    lanes = [m.Lane(rotation_step=step) for step in (1, 2, 4)]
+    for _ in range(500):
+        count_i = generator.randint(0, 96)
+        count_q = generator.randint(0, min(96, 128 - count_i))
+        word = m.lane_word((count_i, 0, count_q, 1), (count_q, 1, count_i, 0))
+        totals = []
+        for lane in lanes:
+            states = lane.cycle(word)
+            totals.append(sum(1 for c in range(128) for s in (0, 1) if states[c][s]))
+        assert totals == [2 * (count_i + count_q)] * 3
+
+
+def test_mask_bit_order():
+    assert m.mask_bits([1, 0, 0, 0x80000000]) == 1 | (1 << 127)
