@@ -135,7 +135,7 @@ pulse may act in some domains and not in others. At power-up, start every
 clock, assert all three resets together, hold them for 40 ns and release
 them in any order.
 
-After any reset the top holds the lanes idle for 32 ``core_clk`` cycles
+After any reset the top holds the lanes idle for 128 ``core_clk`` cycles
 after it sees all three resets released, and every lane then restarts at
 16 cycles with its cells off until its first sample and its repair mask
 have arrived, which ``RUNNING`` in the lane's ``STATUS`` shows. Wait

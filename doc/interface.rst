@@ -4,7 +4,7 @@ Saltator-SCPA interface guide
 This guide gives what you see at the ports of ``scpa_top`` and ``scpa_lane``,
 the register ring that loads the table and the repair masks, and the outcome
 wherever two requests meet on one register or resource. The function behind
-the ports is in the specification (doc/plan.rst).
+the ports is in the Saltator-SCPA specification.
 
 Top ports
 ---------
@@ -473,6 +473,9 @@ Where requests meet
    * - ``seg_rst_n`` while transmitting
      - Every lane holds its cells off, clears its pointers and mask in use,
        and restarts with the mask copied again from its registers.
+   * - ``ring_rst_n`` during table loading
+     - The write in flight is lost, and ``TABLE_LOST`` is cleared with the
+       rest of the ring status. Load the table again.
    * - ``ring_rst_n`` while transmitting
      - ``TX_ENABLE`` and every mask return to 0. The core's copy follows, so
        later samples give zero counts, and every lane FIFO restarts.
@@ -482,7 +485,7 @@ Where requests meet
 Restarts
 --------
 
-After any reset the top holds ``lane_valid`` low for 32 ``core_clk`` cycles
+After any reset the top holds ``lane_valid`` low for 128 ``core_clk`` cycles
 after its own view of all three resets has been released. Each lane starts
 reading at the first ``seg_clk`` edge at which its synchronized write pointer
 shows an entry, so every lane starts at the same latency, 16 cycles, and

@@ -11,8 +11,8 @@ top ``scpa_top``, which holds the sample path, the eight table SRAMs and the
 lanes. One Saltator-SCPA serves one transmit chain.
 
 The ports, the register ring and the register map are described in the
-interface guide (doc/interface.rst). This document gives the function,
-the pipeline, the clocks and resets, the floorplan and the budgets.
+Saltator-SCPA interface guide. This document gives the function, the
+pipeline, the clocks and resets, the floorplan and the budgets.
 
 Sample path
 -----------
@@ -328,8 +328,11 @@ pulse shorter than that may act in some domains and not in others.
 A lane FIFO is reset as a whole. Each of the three resets is synchronized
 into both of its sides, and each side stays in reset while any of them is
 asserted, so neither side runs alone. After any reset the top holds
-``lane_valid`` low for 32 ``core_clk`` cycles after its own view of all
-three resets has been released. Every lane then starts writing at the same
+``lane_valid`` low for 128 ``core_clk`` cycles (114 ns) after its own view of
+all three resets has been released. That is longer than the slowest
+handshake that a reset restarts: the mask copy after a segment or ring
+reset waits up to three ``ring_clk`` cycles for the ring end to leave reset
+and then up to four ``seg_clk`` cycles, about 45 ns in all. Every lane then starts writing at the same
 first beat, and starts reading at x = 3 as described above.
 
 The two ends of every toggle handshake are reset together: each end is held
@@ -359,6 +362,10 @@ writes. So a mask write made before an enable is applied in its lane, and
 copied into ``seg_clk`` within four ``seg_clk`` cycles, long before the
 enable frame has returned to the top. A mask write made after it is dropped
 and flagged.
+
+A ring reset also resets the ring end of the table-write handshake, so a
+table write in flight is lost, and ``TABLE_LOST`` is cleared with the other
+ring status. Load the table again after a ring reset.
 
 The exact register behaviour is in the interface guide.
 
@@ -493,7 +500,7 @@ Setup is checked at SS (0.63 V, 100 C) with 5% OCV on cells and nets and
    * - Sample inputs
      - 360 ps, from the mean clock arrival at the registers
    * - Ring inputs and outputs
-     - 4.5 ns
+     - 4.5 ns, from the mean clock arrival at the registers
    * - Cell words
      - 450 ps against ``seg_clk`` at the lane's pin
    * - Port driver and load
