@@ -1,0 +1,74 @@
+# Lane functional clocks, budgets and crossings
+
+# Create the functional clocks
+create_clock -name core_clk -period 892.857 [get_ports core_clk]
+create_clock -name seg_clk -period 892.857 [get_ports seg_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 27 [get_clocks {core_clk seg_clk}]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk seg_clk ring_clk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+source [file join $constraints_dir scpa_common.sdc]
+source /opt/signoff/sdc.tcl
+
+# core_clk: lane bus into the FIFO
+# The top launches the bus from its last stage at the reference latency and the FIFO write
+# registers are clocked 200 ps later by the skew schedule. Of the top's 550 ps for clock to
+# output and the hop of a quarter strip, 350 ps remain after the FIFO's own clock edge. The
+# earliest change, 50 ps of clock to output and wire less the 200 ps, gives -150 ps, and the
+# lane pays that hold with delay cells because the top band has no room for them.
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 350 [get_ports {lane_valid lane_data[*]}]
+set_input_delay {*}$core_outside -min -150 [get_ports {lane_valid lane_data[*]}]
+
+# core_clk: crossings
+# The Gray write pointer and the FIFO words it qualifies reach seg_clk through two-stage
+# synchronizers, so bound their skew instead of timing them against an unrelated edge.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks seg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks seg_clk]
+# The overflow toggle and the FIFO's reset view reach ring_clk through synchronizers.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# seg_clk: cell words
+# The segment launches seg_clk and captures the cell words with it, so the budget counts from
+# the lane's seg_clk pin. The lane keeps 30 ps of the top's 450 ps for the top's buffers on
+# seg_clk and on the cell words.
+set_output_delay -clock seg_clk -max 480 [get_ports {cell_word[*]}]
+set_output_delay -clock seg_clk -min 0 [get_ports {cell_word[*]}]
+
+# seg_clk: crossings
+# The Gray read pointer reaches core_clk through a two-stage synchronizer.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks seg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks seg_clk] -to [get_clocks core_clk]
+# The mask acknowledge, the slip toggle and the level status reach ring_clk through synchronizers.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks seg_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks seg_clk] -to [get_clocks ring_clk]
+
+# ring_clk: ring links
+# Each node keeps 4.5 ns of the 10 ns period on each side of a link. A neighbour's ring_clk
+# may lead this node's by the 80 ps of skew that the tree allows, hence the -80 ps.
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 4500 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay {*}$ring_outside -min -80 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay {*}$ring_outside -max 4500 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
+
+# ring_clk: crossings
+# The mask request reaches seg_clk through a synchronizer and qualifies the held mask words.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks seg_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks seg_clk]
+# The ring's reset view reaches core_clk through a synchronizer.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# Raw resets
+# Each raw reset is asynchronous at its pin and enters every domain through a two-stage
+# reset synchronizer, so bound it like a crossing.
+set_max_delay 800 -ignore_clock_latency -from [get_ports {core_rst_n seg_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n seg_rst_n ring_rst_n}]

@@ -1,0 +1,63 @@
+# Top functional clocks, budgets and crossings
+
+# Create the functional clocks
+create_clock -name core_clk -period 892.857 [get_ports core_clk]
+for {set lane 0} {$lane < 8} {incr lane} {
+  create_clock -name seg_clk_$lane -period 892.857 [get_ports "seg_clk\[$lane\]"]
+}
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 27 [get_clocks {core_clk seg_clk_*}]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk seg_clk_* ring_clk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+source [file join $constraints_dir scpa_common.sdc]
+
+# Derate the table SRAMs
+# The SRAM view is typical only, so its arcs carry 10% instead of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x28]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x28]
+
+source /opt/signoff/sdc.tcl
+
+# core_clk: samples
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 360 [get_ports {s_axis_tdata[*] s_axis_tvalid}]
+set_input_delay {*}$core_outside -min 0 [get_ports {s_axis_tdata[*] s_axis_tvalid}]
+
+# core_clk: crossings
+# The transmit-enable acknowledge, the table write acknowledge and the core's reset view
+# reach ring_clk through two-stage synchronizers.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# seg_clk: cell words
+# Each segment launches its seg_clk and captures the cell words with it, so the budget
+# counts from the seg_clk pin.
+for {set lane 0} {$lane < 8} {incr lane} {
+  set_output_delay -clock seg_clk_$lane -max 450 [get_ports "cell_word_$lane\[*\]"]
+  set_output_delay -clock seg_clk_$lane -min 0 [get_ports "cell_word_$lane\[*\]"]
+}
+
+# ring_clk: ring ports
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 4500 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay {*}$ring_outside -max 4500 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
+
+# ring_clk: crossings
+# The configuration and table requests reach core_clk through two-stage synchronizers and
+# qualify the held enable, node and word.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# Raw resets
+# Each raw reset is asynchronous at its pin and enters every domain, in the top and in
+# every lane, through a two-stage reset synchronizer, so bound it like a crossing.
+set_max_delay 800 -ignore_clock_latency -from [get_ports {core_rst_n seg_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n seg_rst_n ring_rst_n}]
