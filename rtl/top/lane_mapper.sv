@@ -18,13 +18,19 @@ module lane_mapper (
     logic signed [10:0] count_q;
     logic        [9:0]  size_i;
     logic        [9:0]  size_q;
-    logic        [10:0] total;
-    logic        [9:0]  excess;
-    logic        [9:0]  half;
-    logic        [9:0]  rest;
+    logic               saturate;
     logic               i_larger;
+    logic        [9:0]  spread;
+    logic        [9:0]  kept_more;
+    logic        [9:0]  kept_less;
     logic        [9:0]  held_i;
     logic        [9:0]  held_q;
+    logic        [6:0]  whole_i;
+    logic        [6:0]  whole_q;
+    logic        [6:0]  whole_i_more;
+    logic        [6:0]  whole_q_more;
+    logic        [7:0]  extra_i;
+    logic        [7:0]  extra_q;
 
     assign count_i = count[s][0];
     assign count_q = count[s][1];
@@ -32,27 +38,38 @@ module lane_mapper (
     assign size_q  = 10'(count_q < 0 ? -count_q : count_q);
 
     // Remove the excess over 1,024 cells, the larger axis giving the odd cell.
-    // The smaller axis always has floor(E / 2) cells to give, because each axis is at most 768.
-    assign total    = 11'(size_i) + 11'(size_q);
-    assign excess   = total[10] ? total[9:0] : 10'd0;
-    assign half     = excess >> 1;
-    assign rest     = excess - half;
-    assign i_larger = size_i >= size_q;
-    assign held_i   = size_i - (i_larger ? rest : half);
-    assign held_q   = size_q - (i_larger ? half : rest);
+    // With D = |A - B|, that leaves 512 + floor(D / 2) on the larger axis and 512 - floor(D / 2)
+    // on the smaller, which saves a subtraction after the sum.
+    assign saturate  = 11'(size_i) + 11'(size_q) >= 11'd1024;
+    assign i_larger  = size_i >= size_q;
+    assign spread    = i_larger ? size_i - size_q : size_q - size_i;
+    assign kept_more = 10'd512 + (spread >> 1);
+    assign kept_less = 10'd512 - (spread >> 1);
+    assign held_i    = !saturate ? size_i : i_larger ? kept_more : kept_less;
+    assign held_q    = !saturate ? size_q : i_larger ? kept_less : kept_more;
 
-    // Hand the I remainder out from lane 0 and the Q remainder from lane 7.
-    // With A = 8a + r, (A + 7 - k) / 8 rounds down to a + 1 exactly for k < r; (B + k) / 8 likewise for k >= 8 - q.
+    // Hand the I remainder out from lane 0 and the Q remainder from lane 7
+    assign whole_i      = held_i[9:3];
+    assign whole_q      = held_q[9:3];
+    assign whole_i_more = whole_i + 7'd1;
+    assign whole_q_more = whole_q + 7'd1;
+    assign extra_i      = ~(8'hff << held_i[2:0]);
+    assign extra_q      = ~(8'hff >> held_q[2:0]);
+
     for (genvar k = 0; k < 8; k++) begin : lane_slot
+      logic       more_i;
+      logic       more_q;
       logic [6:0] cells_i;
       logic [6:0] cells_q;
       logic       sign_i;
       logic       sign_q;
 
-      assign cells_i = 7'((held_i + 10'(7 - k)) >> 3);
-      assign cells_q = 7'((held_q + 10'(k)) >> 3);
-      assign sign_i  = count_i < 0 && cells_i != '0;
-      assign sign_q  = count_q < 0 && cells_q != '0;
+      assign more_i  = extra_i[k];
+      assign more_q  = extra_q[k];
+      assign cells_i = more_i ? whole_i_more : whole_i;
+      assign cells_q = more_q ? whole_q_more : whole_q;
+      assign sign_i  = count_i < 0 && (more_i || whole_i != '0);
+      assign sign_q  = count_q < 0 && (more_q || whole_q != '0);
 
       assign next_lane_word[k][16*s +: 16] = {sign_q, cells_q, sign_i, cells_i};
     end

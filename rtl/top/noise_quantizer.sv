@@ -13,15 +13,19 @@ module noise_quantizer (
     logic        [4:0]  residue;
     logic signed [15:0] scaled_0;
     logic signed [15:0] scaled_1;
-    logic signed [15:0] shaped_0;
-    logic signed [15:0] shaped_1;
+    logic        [5:0]  low_0;
+    logic        [5:0]  low_1;
+    logic signed [10:0] high_0;
+    logic signed [10:0] high_1;
 
     assign scaled_0 = 16'sd3 * 16'($signed(value[0][c]));
     assign scaled_1 = 16'sd3 * 16'($signed(value[1][c]));
+    assign high_0   = scaled_0[15:5];
+    assign high_1   = scaled_1[15:5];
 
-    // Run the residue through sample 0, then sample 1
-    assign shaped_0 = scaled_0 + 16'(residue);
-    assign shaped_1 = scaled_1 + 16'(shaped_0[4:0]);
+    // Run the residue through sample 0, then sample 1, on the low five bits only
+    assign low_0 = {1'b0, scaled_0[4:0]} + {1'b0, residue};
+    assign low_1 = {1'b0, scaled_1[4:0]} + {1'b0, low_0[4:0]};
 
     // Clear counts and residue for a beat without transmit-valid
     always_ff @(posedge clk) begin
@@ -30,9 +34,9 @@ module noise_quantizer (
         count[0][c] <= '0;
         count[1][c] <= '0;
       end else begin
-        residue     <= shaped_1[4:0];
-        count[0][c] <= shaped_0[15:5];
-        count[1][c] <= shaped_1[15:5];
+        residue     <= low_1[4:0];
+        count[0][c] <= low_0[5] ? high_0 + 11'sd1 : high_0;
+        count[1][c] <= low_1[5] ? high_1 + 11'sd1 : high_1;
       end
     end
   end
