@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+"""Model tests and testbench runs"""
+
+import argparse
+import glob
+import os
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+BUILD = os.path.join(ROOT, "build", "tests")
+PERIOD = "+period_ns=0.892857"
+RUN_SECONDS = 120
+
+TOP_RUNS = [
+    "+test=workload",
+    "+test=drift +seed=1",
+    "+test=reset_alone +seed=2",
+    "+test=reset_all +seed=3",
+    "+test=reset_transfer +seed=4",
+    "+test=ring_restart +seed=5",
+    "+test=loads +seed=6",
+    "+test=toggle +seed=7",
+    "+test=ramp +seed=8",
+    "+test=masks +seed=9",
+    "+test=two_lanes +seed=10",
+]
+
+LANE_RUNS = ["+seed=1"]
+
+
+def rtl_files():
+    files = []
+    for folder in ("rtl/common", "rtl/lane", "rtl/top", "tb/models"):
+        files += sorted(glob.glob(os.path.join(ROOT, folder, "*.sv")))
+    return files
+
+
+def build(name, top, bench, threads):
+    folder = os.path.join(BUILD, name)
+    os.makedirs(folder, exist_ok=True)
+    log = os.path.join(folder, "build.log")
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--timescale", "1ns/1ps", "-O2", "-j", str(threads), "--top-module", top,
+               "-Mdir", os.path.join(folder, "obj"), "-o", top] + rtl_files() + [bench]
+    print("build %s" % name, flush=True)
+    start = time.time()
+    with open(log, "w") as handle:
+        result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+    binary = os.path.join(folder, "obj", top)
+    if result.returncode != 0 or not os.path.exists(binary):
+        print("  build failed, see %s" % os.path.relpath(log, ROOT), flush=True)
+        return None
+    print("  built in %.0f s" % (time.time() - start), flush=True)
+    return binary
+
+
+def run(name, binary, plusargs):
+    label = plusargs.replace("+", "").replace(" ", ",")
+    log = os.path.join(BUILD, name, label.replace("=", "_").replace(",", "_") + ".log")
+    if binary is None:
+        return label, False, 0.0, "not built"
+    command = [binary] + plusargs.split() + [PERIOD]
+    start = time.time()
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=RUN_SECONDS)
+        code = result.returncode
+    except subprocess.TimeoutExpired:
+        code = -1
+    seconds = time.time() - start
+    with open(log) as handle:
+        lines = [line.rstrip() for line in handle if line.strip()]
+    passed = code == 0 and lines and lines[-1] == "BENCH PASS" and not any("BENCH FAIL" in line for line in lines)
+    figures = [line for line in lines if line.startswith("FIGURE ")]
+    detail = "; ".join(figures) if passed else (lines[-1] if lines else "no output")
+    return label, passed, seconds, detail
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--only", help="run only top runs whose plusargs contain this text")
+    arguments = parser.parse_args()
+    passed = 0
+    failed = 0
+
+    # Run the model tests
+    print("model tests", flush=True)
+    result = subprocess.run([sys.executable, "-m", "pytest", "-q", "tests/test_model.py"], cwd=ROOT,
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    summary = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else "no output"
+    print("  %s" % summary, flush=True)
+    if result.returncode == 0:
+        passed += 1
+    else:
+        failed += 1
+
+    # Build both benches
+    top_binary = build("top", "scpa_top_tb", os.path.join(ROOT, "tb", "scpa_top_tb.sv"), arguments.threads)
+    lane_binary = build("lane", "scpa_lane_step4_tb", os.path.join(ROOT, "tb", "scpa_lane_step4_tb.sv"),
+                        arguments.threads)
+
+    # Run the benches
+    jobs = [("top", top_binary, plusargs) for plusargs in TOP_RUNS
+            if not arguments.only or arguments.only in plusargs]
+    jobs += [("lane", lane_binary, plusargs) for plusargs in LANE_RUNS if not arguments.only]
+    total = 0.0
+    with ThreadPoolExecutor(max_workers=arguments.threads) as pool:
+        for (name, _, _), outcome in zip(jobs, pool.map(lambda job: run(*job), jobs)):
+            label, ok, seconds, detail = outcome
+            total += seconds if name == "top" else 0.0
+            print("%-5s %-28s %-4s %6.1f s  %s" % (name, label, "PASS" if ok else "FAIL", seconds, detail),
+                  flush=True)
+            if ok:
+                passed += 1
+            else:
+                failed += 1
+    print("top-level runs took %.1f s together" % total, flush=True)
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

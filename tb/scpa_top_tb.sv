@@ -1,0 +1,1880 @@
+// Saltator-SCPA top-level testbench
+
+module scpa_top_tb;
+  timeunit 1fs;
+  timeprecision 1fs;
+
+  localparam int HISTORY = 65536;
+  localparam int HYPOTHESES = 256;
+  localparam int RING_HISTORY = 256;
+  localparam int FRAMES = 4096;
+  localparam longint RING_PERIOD = 64'd10_000_000;
+  localparam longint SCAN_PERIOD = 64'd10_000_000;
+  localparam longint RESET_MIN = 64'd40_000_000;
+
+  // Stimulus sources
+  localparam int SOURCE_IDLE = 0;
+  localparam int SOURCE_SMALL = 1;
+  localparam int SOURCE_WIDE = 2;
+  localparam int SOURCE_FILE = 3;
+  localparam int SOURCE_RAMP_I = 4;
+  localparam int SOURCE_RAMP_Q = 5;
+  localparam int SOURCE_CORNERS = 6;
+  localparam int SOURCE_TOGGLE = 7;
+
+  // Lane checker states
+  localparam int LANE_IDLE = 0;
+  localparam int LANE_RESETTING = 1;
+  localparam int LANE_TRACKING = 2;
+  localparam int LANE_LOST = 3;
+
+  // Ports
+  logic         core_clk;
+  logic         core_rst_n;
+  logic [47:0]  s_axis_tdata;
+  logic         s_axis_tvalid;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic [7:0]   ring_in_data;
+  logic         ring_in_valid;
+  logic [7:0]   ring_out_data;
+  logic         ring_out_valid;
+  logic         seg_rst_n;
+  logic         scan_clk;
+  logic         scan_en;
+  logic         test_mode;
+  logic [35:0]  scan_in;
+  logic [35:0]  scan_out;
+  logic [7:0]   seg_clk;
+  logic [767:0] cell_word_0;
+  logic [767:0] cell_word_1;
+  logic [767:0] cell_word_2;
+  logic [767:0] cell_word_3;
+  logic [767:0] cell_word_4;
+  logic [767:0] cell_word_5;
+  logic [767:0] cell_word_6;
+  logic [767:0] cell_word_7;
+
+  scpa_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_data  (ring_in_data),
+    .ring_in_valid (ring_in_valid),
+    .ring_out_data (ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .seg_rst_n     (seg_rst_n),
+    .scan_clk      (scan_clk),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .seg_clk       (seg_clk),
+    .cell_word_0   (cell_word_0),
+    .cell_word_1   (cell_word_1),
+    .cell_word_2   (cell_word_2),
+    .cell_word_3   (cell_word_3),
+    .cell_word_4   (cell_word_4),
+    .cell_word_5   (cell_word_5),
+    .cell_word_6   (cell_word_6),
+    .cell_word_7   (cell_word_7)
+  );
+
+  logic [767:0] cell_words [8];
+  assign cell_words[0] = cell_word_0;
+  assign cell_words[1] = cell_word_1;
+  assign cell_words[2] = cell_word_2;
+  assign cell_words[3] = cell_word_3;
+  assign cell_words[4] = cell_word_4;
+  assign cell_words[5] = cell_word_5;
+  assign cell_words[6] = cell_word_6;
+  assign cell_words[7] = cell_word_7;
+
+  // Run control
+  string  test_name = "workload";
+  int     seed = 1;
+  real    period_ns = 0.892857;
+  longint core_period = 64'd892857;
+  int     errors = 0;
+  int     printed_errors = 0;
+  bit     finished = 1'b0;
+  longint watchdog_ns = 64'd400_000;
+  int unsigned random_state = 32'h1234_5678;
+
+  // Generated cases
+  logic [27:0]  case_table_ramp [256];
+  logic [27:0]  case_table_workload [256];
+  logic [48:0]  case_stream [3000];
+  logic [31:0]  case_masks [32];
+  logic [255:0] case_lane_words [256];
+  logic [767:0] case_cells_step1 [128];
+  logic [767:0] case_cells_step2 [128];
+  logic [767:0] case_cells_step4 [128];
+
+  // Table and mask beliefs
+  logic [27:0]  table_nodes [256];
+  bit           table_valid [256];
+  logic [127:0] mask_registers [8];
+  bit           tx_master = 1'b0;
+  bit           enable_queued = 1'b0;
+  bit           table_doubt = 1'b0;
+  int           core_reset_view = 0;
+  bit           expect_write_dropped = 1'b0;
+  bit           expect_table_lost = 1'b0;
+  bit           expect_mask_dropped [8];
+
+  // Core clock and beats
+  longint core_start = 64'd2_000_000;
+  int     core_edges = 0;
+  longint core_edge_time [HISTORY];
+  int     core_hold = 0;
+  int     source = SOURCE_IDLE;
+  int     source_index = 0;
+  int     stream_start = -1;
+  int     stream_length = 0;
+  int     driven = 0;
+  logic [47:0] beat_data [HISTORY];
+  bit     beat_valid [HISTORY];
+  int     value_i0 [HISTORY];
+  int     value_q0 [HISTORY];
+  int     value_i1 [HISTORY];
+  int     value_q1 [HISTORY];
+  bit     beat_table_ok [HISTORY];
+  int     const_data = 0;
+
+  // Transmit-valid timeline
+  int     tv_old = 0;
+  int     tv_target = 0;
+  int     tv_low = 0;
+  int     tv_high = 0;
+  int     tv_state [HISTORY];
+  int     tv_goal [HISTORY];
+  bit     chain_known [HISTORY];
+  int     chain_i [HISTORY];
+  int     chain_q [HISTORY];
+  int     core_reset_from = -1;
+
+  // Segment clocks
+  longint seg_period [8];
+  longint seg_drift [8];
+  longint seg_stretch [8];
+  bit     seg_stop [8];
+  longint seg_rise_time [8];
+  longint seg_drift_total [8];
+  int     seg_edges [8];
+
+  // Lane checker hypotheses
+  int     lane_state [8];
+  int     lane_grace [8];
+  bit     drift_mode = 1'b0;
+  int     step_mask = 7;
+  int     count [8];
+  int     h_next [8][HYPOTHESES];
+  int     h_pos [8][HYPOTHESES];
+  int     h_res_i [8][HYPOTHESES];
+  int     h_res_q [8][HYPOTHESES];
+  int     h_switched [8][HYPOTHESES];
+  int     h_switch_at [8][HYPOTHESES];
+  int     h_ptr0 [8][HYPOTHESES];
+  int     h_ptr1 [8][HYPOTHESES];
+  int     h_ptr2 [8][HYPOTHESES];
+  int     h_steps [8][HYPOTHESES];
+  int     h_started [8][HYPOTHESES];
+  int     h_first [8][HYPOTHESES];
+  int     h_stalls [8][HYPOTHESES];
+  int     h_drops [8][HYPOTHESES];
+  int     h_mask_wait [8][HYPOTHESES];
+  int     n_next [HYPOTHESES];
+  int     n_pos [HYPOTHESES];
+  int     n_res_i [HYPOTHESES];
+  int     n_res_q [HYPOTHESES];
+  int     n_switched [HYPOTHESES];
+  int     n_switch_at [HYPOTHESES];
+  int     n_ptr0 [HYPOTHESES];
+  int     n_ptr1 [HYPOTHESES];
+  int     n_ptr2 [HYPOTHESES];
+  int     n_steps [HYPOTHESES];
+  int     n_started [HYPOTHESES];
+  int     n_first [HYPOTHESES];
+  int     n_stalls [HYPOTHESES];
+  int     n_drops [HYPOTHESES];
+  int     n_mask_wait [HYPOTHESES];
+  int     n_count;
+  int     n_read_entry [HYPOTHESES];
+  int     n_read_latency [HYPOTHESES];
+  int     mask_wait_until = 0;
+
+  // Per-sample records
+  int     latency_record [8][HISTORY];
+  int     observed_i [HISTORY][2];
+  int     observed_q [HISTORY][2];
+  int     observed_lanes [HISTORY];
+  int     spread_checked = 0;
+  int     spread_failures = 0;
+  int     latency_max = 0;
+  int     latency_min = 99;
+  bit     latency_strict = 1'b1;
+  int     reads [8];
+  int     first_read_cycle [8];
+  int     last_read_cycle [8];
+  longint first_read_core [8];
+  longint last_read_core [8];
+  bit     measure = 1'b0;
+  int     measure_from = 0;
+  int     measure_to = 0;
+  int     cells_compared = 0;
+  int     stall_total [8];
+  int     drop_total [8];
+
+  // Ring agent
+  int     ring_edges = 0;
+  longint ring_edge_time [RING_HISTORY];
+  logic [8:0] ring_queue [16384];
+  int     ring_queue_frame [16384];
+  int     ring_queue_position [16384];
+  int     ring_head = 0;
+  int     ring_tail = 0;
+  logic [8:0] ring_sent [RING_HISTORY];
+  int     ring_sent_frame [RING_HISTORY];
+  int     ring_sent_position [RING_HISTORY];
+  bit     ring_sent_live [RING_HISTORY];
+  int     ring_blind_until = 0;
+  int     frames = 0;
+  int     frame_header [FRAMES];
+  int     frame_address [FRAMES];
+  logic [31:0] frame_data [FRAMES];
+  bit     frame_complete [FRAMES];
+  logic [31:0] frame_result [FRAMES];
+  bit     frame_returned [FRAMES];
+  int     frame_entry_edge [FRAMES];
+  int     ring_monitor_errors = 0;
+
+  // Utilities
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    int unsigned span;
+    span = high - low + 1;
+    return low + int'(random_next() % span);
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    if (printed_errors < 40) begin
+      $display("[%0d ps] MISMATCH %s", $time / 1000, message);
+    end
+    printed_errors++;
+  endtask
+
+  task automatic check_value(input string what, input longint seen, input longint expected);
+    if (seen != expected) begin
+      fail($sformatf("%s: read 0x%0h, expected 0x%0h", what, seen, expected));
+    end
+  endtask
+
+  task automatic note(input string message);
+    $display("[%0d ns] %s", $time / 1000000, message);
+  endtask
+
+  // Sample path model
+
+  function automatic int sign12(input logic [11:0] value);
+    return int'(signed'(value));
+  endfunction
+
+  function automatic int sign14(input logic [13:0] value);
+    return int'(signed'(value));
+  endfunction
+
+  function automatic int interpolate(input int n00, input int n10, input int n01, input int n11,
+                                     input int fx, input int fy);
+    longint r0;
+    longint r1;
+    longint total;
+    r0 = 256 * longint'(n00) + longint'(fx) * (n10 - n00);
+    r1 = 256 * longint'(n01) + longint'(fx) * (n11 - n01);
+    total = 256 * r0 + longint'(fy) * (r1 - r0);
+    return int'(total >>> 16);
+  endfunction
+
+  function automatic bit predistort(input int x_i, input int x_q, output int v_i, output int v_q);
+    int t_i;
+    int t_q;
+    int row;
+    int column;
+    int fx;
+    int fy;
+    logic [27:0] n00;
+    logic [27:0] n10;
+    logic [27:0] n01;
+    logic [27:0] n11;
+    t_i = 15 * (x_i + 2048);
+    t_q = 15 * (x_q + 2048);
+    row = t_i >> 12;
+    column = t_q >> 12;
+    fx = (t_i >> 4) & 255;
+    fy = (t_q >> 4) & 255;
+    n00 = table_nodes[16 * row + column];
+    n10 = table_nodes[16 * (row + 1) + column];
+    n01 = table_nodes[16 * row + column + 1];
+    n11 = table_nodes[16 * (row + 1) + column + 1];
+    v_i = interpolate(sign14(n00[13:0]), sign14(n10[13:0]), sign14(n01[13:0]), sign14(n11[13:0]), fx, fy);
+    v_q = interpolate(sign14(n00[27:14]), sign14(n10[27:14]), sign14(n01[27:14]), sign14(n11[27:14]), fx, fy);
+    return table_valid[16 * row + column] && table_valid[16 * (row + 1) + column]
+           && table_valid[16 * row + column + 1] && table_valid[16 * (row + 1) + column + 1];
+  endfunction
+
+  function automatic void saturate(input int n_i, input int n_q, output int s_i, output int s_q);
+    int a;
+    int b;
+    int excess;
+    int small_part;
+    a = (n_i < 0) ? -n_i : n_i;
+    b = (n_q < 0) ? -n_q : n_q;
+    if (a + b > 1024) begin
+      excess = a + b - 1024;
+      if (a >= b) begin
+        small_part = (excess / 2 < b) ? excess / 2 : b;
+        b = b - small_part;
+        a = a - (excess - small_part);
+      end else begin
+        small_part = (excess / 2 < a) ? excess / 2 : a;
+        a = a - small_part;
+        b = b - (excess - small_part);
+      end
+    end
+    s_i = (n_i < 0) ? -a : a;
+    s_q = (n_q < 0) ? -b : b;
+  endfunction
+
+  function automatic logic [15:0] lane_half(input int s_i, input int s_q, input int lane);
+    int a;
+    int b;
+    int count_i;
+    int count_q;
+    logic [15:0] half;
+    a = (s_i < 0) ? -s_i : s_i;
+    b = (s_q < 0) ? -s_q : s_q;
+    count_i = a / 8 + ((lane < a % 8) ? 1 : 0);
+    count_q = b / 8 + ((lane >= 8 - b % 8) ? 1 : 0);
+    half = '0;
+    half[6:0] = count_i[6:0];
+    half[7] = (s_i < 0);
+    half[14:8] = count_q[6:0];
+    half[15] = (s_q < 0);
+    return half;
+  endfunction
+
+  // Quantize one beat for one lane; residues in and out, tv gives transmit-valid
+  function automatic logic [31:0] lane_from_values(input int v_i0, input int v_q0, input int v_i1,
+                                                  input int v_q1, input int lane, input int tv,
+                                                  inout int res_i, inout int res_q);
+    int u;
+    int n_i;
+    int n_q;
+    int s_i;
+    int s_q;
+    logic [31:0] word;
+    if (!tv) begin
+      res_i = 0;
+      res_q = 0;
+      return 32'd0;
+    end
+    u = 3 * v_i0 + res_i;
+    n_i = u >>> 5;
+    res_i = u & 31;
+    u = 3 * v_q0 + res_q;
+    n_q = u >>> 5;
+    res_q = u & 31;
+    saturate(n_i, n_q, s_i, s_q);
+    word[15:0] = lane_half(s_i, s_q, lane);
+    u = 3 * v_i1 + res_i;
+    n_i = u >>> 5;
+    res_i = u & 31;
+    u = 3 * v_q1 + res_q;
+    n_q = u >>> 5;
+    res_q = u & 31;
+    saturate(n_i, n_q, s_i, s_q);
+    word[31:16] = lane_half(s_i, s_q, lane);
+    return word;
+  endfunction
+
+  function automatic logic [31:0] cycle_lane(input int cycle, input int lane, input int tv,
+                                            inout int res_i, inout int res_q);
+    int slot;
+    slot = cycle % HISTORY;
+    return lane_from_values(value_i0[slot], value_q0[slot], value_i1[slot], value_q1[slot], lane, tv,
+                            res_i, res_q);
+  endfunction
+
+  // Lane cell_index model
+
+  function automatic int round_start(input int position, input int step);
+    return position - position % step;
+  endfunction
+
+  function automatic logic [767:0] build_word(input logic [31:0] lane_word, input int pointer0,
+                                              input int pointer1, input int pointer2,
+                                              input int step, input logic [127:0] mask);
+    logic [767:0] word;
+    int used0;
+    int used1;
+    int used2;
+    int count_i;
+    int count_q;
+    int in_i;
+    int in_q;
+    int shared_i;
+    int shared_q;
+    int first;
+    int cell_index;
+    logic [2:0] state_i;
+    logic [2:0] state_q;
+    word = '0;
+    used0 = 0;
+    used1 = 0;
+    used2 = 0;
+    for (int sample = 0; sample < 2; sample++) begin
+      count_i = int'(lane_word[16 * sample +: 7]);
+      count_q = int'(lane_word[16 * sample + 8 +: 7]);
+      state_i = lane_word[16 * sample + 7] ? 3'd2 : 3'd1;
+      state_q = lane_word[16 * sample + 15] ? 3'd4 : 3'd3;
+      in_i = (count_i < 32) ? count_i : 32;
+      in_q = (count_q < 32) ? count_q : 32;
+      shared_i = (count_i > 32) ? count_i - 32 : 0;
+      shared_q = (count_q > 32) ? count_q - 32 : 0;
+      first = round_start((pointer0 + used0) % 32, step);
+      for (int k = 0; k < in_i; k++) begin
+        cell_index = (first + k) % 32;
+        if (!mask[cell_index]) word[6 * cell_index + 3 * sample +: 3] = state_i;
+      end
+      first = round_start((pointer1 + used1) % 32, step);
+      for (int k = 0; k < in_q; k++) begin
+        cell_index = 32 + (first + k) % 32;
+        if (!mask[cell_index]) word[6 * cell_index + 3 * sample +: 3] = state_q;
+      end
+      first = round_start((pointer2 + used2) % 64, step);
+      for (int k = 0; k < shared_i + shared_q; k++) begin
+        cell_index = 64 + (first + k) % 64;
+        if (!mask[cell_index]) word[6 * cell_index + 3 * sample +: 3] = (k < shared_i) ? state_i : state_q;
+      end
+      used0 = in_i;
+      used1 = in_q;
+      used2 = shared_i + shared_q;
+    end
+    return word;
+  endfunction
+
+  function automatic void advance_pointers(input logic [31:0] lane_word, inout int pointer0,
+                                           inout int pointer1, inout int pointer2);
+    int count_i;
+    int count_q;
+    for (int sample = 0; sample < 2; sample++) begin
+      count_i = int'(lane_word[16 * sample +: 7]);
+      count_q = int'(lane_word[16 * sample + 8 +: 7]);
+      pointer0 = (pointer0 + ((count_i < 32) ? count_i : 32)) % 32;
+      pointer1 = (pointer1 + ((count_q < 32) ? count_q : 32)) % 32;
+      pointer2 = (pointer2 + ((count_i > 32) ? count_i - 32 : 0) + ((count_q > 32) ? count_q - 32 : 0)) % 64;
+    end
+  endfunction
+
+  function automatic int step_of(input int index);
+    return (index == 0) ? 1 : ((index == 1) ? 2 : 4);
+  endfunction
+
+  // Transmit-valid timeline
+
+  function automatic int tv_mode_of(input int cycle);
+    if (cycle < tv_low) return tv_old;
+    if (cycle < tv_high) return 2;
+    return tv_target;
+  endfunction
+
+  function automatic void chain_step(input int cycle);
+    int slot;
+    int next;
+    int res_i;
+    int res_q;
+    int res_i_other;
+    int res_q_other;
+    logic [31:0] ignored;
+    slot = cycle % HISTORY;
+    next = (cycle + 1) % HISTORY;
+    res_i = chain_i[slot];
+    res_q = chain_q[slot];
+    if (tv_state[slot] == 0) begin
+      chain_known[next] = 1'b1;
+      chain_i[next] = 0;
+      chain_q[next] = 0;
+    end else if (!chain_known[slot]) begin
+      chain_known[next] = 1'b0;
+    end else if (tv_state[slot] == 1) begin
+      ignored = cycle_lane(cycle, 0, 1, res_i, res_q);
+      chain_known[next] = 1'b1;
+      chain_i[next] = res_i;
+      chain_q[next] = res_q;
+    end else begin
+      res_i_other = 0;
+      res_q_other = 0;
+      ignored = cycle_lane(cycle, 0, 1, res_i, res_q);
+      chain_known[next] = (res_i == 0) && (res_q == 0);
+      chain_i[next] = 0;
+      chain_q[next] = 0;
+    end
+  endfunction
+
+  // Move the transmit-valid switch window and repair beats already driven
+  task automatic set_tv_window(input int target, input int low, input int high);
+    int first;
+    tv_old = tv_mode_of(low);
+    if (tv_old == 2) tv_old = 1 - target;
+    tv_target = target;
+    tv_low = low;
+    tv_high = high;
+    first = (low < driven) ? low : driven;
+    for (int cycle = first; cycle <= driven; cycle++) begin
+      tv_state[cycle % HISTORY] = tv_mode_of(cycle);
+      tv_goal[cycle % HISTORY] = target;
+    end
+    for (int cycle = first; cycle <= driven; cycle++) begin
+      chain_step(cycle);
+    end
+  endtask
+
+  task automatic set_tv_known(input int value, input int from);
+    set_tv_window(value, from, from);
+  endtask
+
+  // Beat driver
+
+  function automatic logic [11:0] twelve(input int value);
+    return value[11:0];
+  endfunction
+
+  function automatic logic [47:0] make_beat(input int i0, input int q0, input int i1, input int q1);
+    return {twelve(q1), twelve(i1), twelve(q0), twelve(i0)};
+  endfunction
+
+  function automatic int small_value();
+    return random_range(-409, 409);
+  endfunction
+
+  task automatic next_beat(output logic [47:0] data, output bit valid);
+    int i0;
+    int i1;
+    int code;
+    valid = 1'b1;
+    data = '0;
+    case (source)
+      SOURCE_IDLE: begin
+        valid = 1'b0;
+        data = {random_next(), random_next()};
+      end
+      SOURCE_SMALL: begin
+        data = make_beat(small_value(), small_value(), small_value(), small_value());
+        if (random_range(0, 49) == 0) begin
+          valid = 1'b0;
+        end
+      end
+      SOURCE_WIDE: begin
+        data = {random_next(), random_next()};
+        if (random_range(0, 49) == 0) begin
+          valid = 1'b0;
+        end
+      end
+      SOURCE_FILE: begin
+        if (source_index < stream_length) begin
+          valid = case_stream[source_index][48];
+          data = case_stream[source_index][47:0];
+          if (source_index == 0) stream_start = driven;
+        end else begin
+          valid = 1'b0;
+        end
+        source_index++;
+      end
+      SOURCE_RAMP_I: begin
+        code = -2048 + 2 * source_index;
+        if (code < 2048) begin
+          data = make_beat(code, 0, code + 1, 0);
+        end
+        source_index++;
+      end
+      SOURCE_RAMP_Q: begin
+        code = -2048 + 2 * source_index;
+        if (code < 2048) begin
+          data = make_beat(0, code, 0, code + 1);
+        end
+        source_index++;
+      end
+      SOURCE_CORNERS: begin
+        case ((source_index / 16) % 12)
+          0: data = make_beat(2047, 2047, 2047, 2047);
+          1: data = make_beat(-2048, 2047, -2048, 2047);
+          2: data = make_beat(2047, -2048, 2047, -2048);
+          3: data = make_beat(-2048, -2048, -2048, -2048);
+          4: data = make_beat(2047, 0, -2048, 0);
+          5: data = make_beat(0, 2047, 0, -2048);
+          6: data = make_beat(2047, 1100, 1100, 2047);
+          7: data = make_beat(-2048, 1101, 1101, -2048);
+          8: data = make_beat(2047, random_range(-2048, 2047), random_range(-2048, 2047), 2047);
+          9: data = make_beat(-2048, random_range(-2048, 2047), random_range(-2048, 2047), -2048);
+          10: data = make_beat(random_range(1500, 2047), random_range(1500, 2047),
+                               random_range(-2048, -1500), random_range(-2048, -1500));
+          default: data = make_beat(random_range(-2048, 2047), random_range(-2048, 2047),
+                                    random_range(-2048, 2047), random_range(-2048, 2047));
+        endcase
+        source_index++;
+      end
+      SOURCE_TOGGLE: begin
+        i0 = random_range(200, 409);
+        i1 = random_range(200, 409);
+        if (random_next() & 1) i0 = -i0;
+        if (random_next() & 1) i1 = -i1;
+        data = make_beat(i0, small_value(), i1, small_value());
+      end
+      default: begin
+        valid = 1'b0;
+      end
+    endcase
+  endtask
+
+  // Record one beat under its capture index and work out its values
+  task automatic record_beat(input logic [47:0] data, input bit valid);
+    int slot;
+    int v_i;
+    int v_q;
+    bit ok;
+    slot = driven % HISTORY;
+    beat_data[slot] = data;
+    beat_valid[slot] = valid;
+    ok = predistort(valid ? sign12(data[11:0]) : 0, valid ? sign12(data[23:12]) : 0, v_i, v_q);
+    value_i0[slot] = v_i;
+    value_q0[slot] = v_q;
+    beat_table_ok[slot] = ok;
+    ok = predistort(valid ? sign12(data[35:24]) : 0, valid ? sign12(data[47:36]) : 0, v_i, v_q);
+    value_i1[slot] = v_i;
+    value_q1[slot] = v_q;
+    beat_table_ok[slot] = beat_table_ok[slot] & ok;
+    tv_state[slot] = tv_mode_of(driven);
+    tv_goal[slot] = tv_target;
+    if (core_reset_from >= 0 && driven >= core_reset_from) begin
+      tv_state[slot] = 0;
+    end
+    if (tv_state[slot] != 0 && !beat_table_ok[slot]) begin
+      fail($sformatf("bench: beat %0d may transmit through table nodes that were never loaded", driven));
+    end
+    latency_record[0][slot] = -1;
+    latency_record[1][slot] = -1;
+    latency_record[2][slot] = -1;
+    latency_record[3][slot] = -1;
+    latency_record[4][slot] = -1;
+    latency_record[5][slot] = -1;
+    latency_record[6][slot] = -1;
+    latency_record[7][slot] = -1;
+    observed_lanes[slot] = 0;
+    observed_i[slot][0] = 0;
+    observed_i[slot][1] = 0;
+    observed_q[slot][0] = 0;
+    observed_q[slot][1] = 0;
+    chain_step(driven);
+  endtask
+
+  // Core clock
+  initial begin
+    core_clk = 1'b0;
+    #(core_start);
+    forever begin
+      if (core_hold > 0) begin
+        core_hold--;
+        #(core_period);
+      end else begin
+        core_edge_time[core_edges % HISTORY] = now_fs();
+        core_edges++;
+        core_clk = 1'b1;
+        #(core_period / 2);
+        core_clk = 1'b0;
+        #(core_period - core_period / 2);
+      end
+    end
+  end
+
+  // Drive each beat half a cycle ahead of its capture edge
+  initial begin
+    logic [47:0] data;
+    bit valid;
+    s_axis_tdata = '0;
+    s_axis_tvalid = 1'b0;
+    wait (test_ready);
+    driven = 0;
+    next_beat(data, valid);
+    record_beat(data, valid);
+    s_axis_tdata = data;
+    s_axis_tvalid = valid;
+    forever begin
+      @(negedge core_clk);
+      driven = core_edges;
+      next_beat(data, valid);
+      record_beat(data, valid);
+      s_axis_tdata = data;
+      s_axis_tvalid = valid;
+    end
+  end
+
+  function automatic int core_index_at(input longint when);
+    int index;
+    index = core_edges;
+    while (index > 0 && core_edge_time[(index - 1) % HISTORY] >= when) begin
+      index--;
+    end
+    return index;
+  endfunction
+
+  function automatic longint now_fs();
+    return longint'($time);
+  endfunction
+
+  // Segment clocks
+  bit test_ready = 1'b0;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : segment
+    initial begin
+      longint period;
+      seg_clk[lane] = 1'b0;
+      wait (test_ready);
+      #(seg_stretch[lane]);
+      seg_stretch[lane] = 0;
+      forever begin
+        if (seg_stop[lane]) begin
+          #(core_period);
+        end else begin
+          period = seg_period[lane] + seg_drift[lane];
+          seg_drift_total[lane] += seg_drift[lane];
+          seg_rise_time[lane] = now_fs();
+          seg_edges[lane]++;
+          seg_clk[lane] = 1'b1;
+          #(period / 2);
+          seg_clk[lane] = 1'b0;
+          check_lane(lane, cell_words[lane]);
+          #(period - period / 2 + seg_stretch[lane]);
+          seg_stretch[lane] = 0;
+        end
+      end
+    end
+  end
+
+  // Ring and scan clocks
+  longint ring_start = 64'd3_000_000;
+
+  initial begin
+    ring_clk = 1'b0;
+    wait (test_ready);
+    #(ring_start);
+    forever begin
+      ring_edge_time[ring_edges % RING_HISTORY] = now_fs();
+      ring_edges++;
+      ring_clk = 1'b1;
+      #(RING_PERIOD / 2);
+      ring_clk = 1'b0;
+      ring_negedge();
+      #(RING_PERIOD / 2);
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      #(SCAN_PERIOD / 2);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // Ring agent: drive the next byte and compare what returns nine edges after entry
+  task automatic ring_negedge();
+    int slot;
+    int returned;
+    logic [8:0] sent;
+    logic [7:0] expected;
+    int frame;
+    int position;
+    slot = ring_edges % RING_HISTORY;
+    if (ring_head != ring_tail) begin
+      ring_in_valid = ring_queue[ring_head % 16384][8];
+      ring_in_data = ring_queue[ring_head % 16384][7:0];
+      ring_sent[slot] = ring_queue[ring_head % 16384];
+      ring_sent_frame[slot] = ring_queue_frame[ring_head % 16384];
+      ring_sent_position[slot] = ring_queue_position[ring_head % 16384];
+      if (ring_sent_position[slot] == 5 && ring_sent_frame[slot] >= 0) begin
+        frame_entry_edge[ring_sent_frame[slot]] = ring_edges;
+        frame_entered(ring_sent_frame[slot]);
+      end
+      ring_head++;
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'h00;
+      ring_sent[slot] = 9'h000;
+      ring_sent_frame[slot] = -1;
+      ring_sent_position[slot] = -1;
+    end
+    ring_sent_live[slot] = (ring_edges >= ring_blind_until);
+
+    // Compare the returning byte
+    returned = ring_edges - 1 - 9;
+    if (returned < 0 || ring_edges - 1 < ring_blind_until) return;
+    slot = returned % RING_HISTORY;
+    if (!ring_sent_live[slot]) return;
+    sent = ring_sent[slot];
+    frame = ring_sent_frame[slot];
+    position = ring_sent_position[slot];
+    if (ring_out_valid !== sent[8]) begin
+      ring_error($sformatf("ring_out_valid %b, expected %b", ring_out_valid, sent[8]));
+      return;
+    end
+    if (!sent[8]) return;
+    expected = sent[7:0];
+    if (position == 0 && sent[3:0] >= 1 && sent[3:0] <= 8) begin
+      expected[3:0] = 4'd9;
+    end
+    if (frame >= 0 && frame_complete[frame] && position >= 2 && frame_is_read(frame)) begin
+      frame_result[frame][8 * (position - 2) +: 8] = ring_out_data;
+      if (position == 5) frame_returned[frame] = 1'b1;
+      if (^ring_out_data === 1'bx) ring_error("ring_out_data unknown in a read");
+    end else if (frame >= 0 && !frame_complete[frame] && position >= 2) begin
+      if (position == 5) frame_returned[frame] = 1'b1;
+    end else begin
+      if (ring_out_data !== expected) begin
+        ring_error($sformatf("ring_out_data 0x%0h at frame byte %0d, expected 0x%0h", ring_out_data,
+                             position, expected));
+      end
+      if (frame >= 0 && position == 5) frame_returned[frame] = 1'b1;
+    end
+  endtask
+
+  task automatic ring_error(input string message);
+    ring_monitor_errors++;
+    fail({"ring: ", message});
+  endtask
+
+  function automatic bit frame_is_read(input int frame);
+    int header;
+    header = frame_header[frame];
+    return (header[7:6] == 2'b00) && (header[5:4] == 2'b00) && (header[3:0] <= 8);
+  endfunction
+
+  // Frame effects that act as byte 5 enters the top
+  task automatic frame_entered(input int frame);
+    int header;
+    int low;
+    header = frame_header[frame];
+    if (!frame_complete[frame] || header[7:6] != 2'b00) return;
+    if (header[3:0] == 0 && header[5:4] == 2'b10) begin
+      if (tx_master) begin
+        expect_write_dropped = 1'b1;
+      end else if (!core_rst_n || core_reset_view > 0) begin
+        expect_table_lost = 1'b1;
+        table_valid[frame_address[frame] & 255] = 1'b0;
+      end else begin
+        table_nodes[frame_address[frame] & 255] = frame_data[frame][27:0];
+        table_valid[frame_address[frame] & 255] = !table_doubt;
+      end
+    end
+    if (header[3:0] == 0 && header[5:4] == 2'b01 && frame_address[frame] == 0) begin
+      if (!frame_data[frame][0] && tx_master) begin
+        tx_master = 1'b0;
+        low = core_index_at(now_fs());
+        set_tv_window(0, low, low + 36);
+      end
+      if (frame_data[frame][0] && !tx_master) begin
+        fork
+          enable_returns(frame);
+        join_none
+      end
+    end
+  endtask
+
+  task automatic enable_returns(input int frame);
+    int low;
+    int edge_target;
+    edge_target = frame_entry_edge[frame] + 9;
+    while (ring_edges <= edge_target) @(posedge ring_clk);
+    if (ring_edges - 1 < ring_blind_until) return;
+    tx_master = 1'b1;
+    low = core_index_at(ring_edge_time[edge_target % RING_HISTORY]);
+    set_tv_window(1, low, low + 36);
+  endtask
+
+  task automatic ring_push(input logic [8:0] value, input int frame, input int position);
+    ring_queue[ring_tail % 16384] = value;
+    ring_queue_frame[ring_tail % 16384] = frame;
+    ring_queue_position[ring_tail % 16384] = position;
+    ring_tail++;
+  endtask
+
+  task automatic ring_gap(input int cycles);
+    for (int index = 0; index < cycles; index++) ring_push(9'h000, -1, -1);
+  endtask
+
+  task automatic send_frame(input int header, input int address, input logic [31:0] data,
+                            input int length, output int frame);
+    frame = frames % FRAMES;
+    frames++;
+    frame_header[frame] = header;
+    frame_address[frame] = address;
+    frame_data[frame] = data;
+    frame_complete[frame] = (length == 6);
+    frame_returned[frame] = 1'b0;
+    frame_result[frame] = '0;
+    frame_entry_edge[frame] = -1;
+    ring_push({1'b1, header[7:0]}, frame, 0);
+    if (length > 1) ring_push({1'b1, address[7:0]}, frame, 1);
+    for (int index = 0; index < 4; index++) begin
+      if (length > 2 + index) ring_push({1'b1, data[8 * index +: 8]}, frame, 2 + index);
+    end
+  endtask
+
+  task automatic ring_drain();
+    while (ring_head != ring_tail) @(posedge ring_clk);
+    repeat (12) @(posedge ring_clk);
+  endtask
+
+  task automatic wait_frame(input int frame);
+    int limit;
+    limit = 0;
+    while (!frame_returned[frame] && limit < 4000) begin
+      @(posedge ring_clk);
+      limit++;
+    end
+    if (!frame_returned[frame]) fail($sformatf("ring frame %0d never returned", frame));
+  endtask
+
+  task automatic ring_write(input int node, input int address, input logic [31:0] data);
+    int frame;
+    send_frame(16 + node, address, data, 6, frame);
+  endtask
+
+  task automatic ring_read(input int node, input int address, output logic [31:0] data);
+    int frame;
+    send_frame(node, address, 32'h0BAD_CAFE, 6, frame);
+    wait_frame(frame);
+    data = frame_result[frame];
+  endtask
+
+  task automatic table_write(input int index, input logic [27:0] node);
+    int frame;
+    send_frame(8'h20, index, {4'hA, node}, 6, frame);
+  endtask
+
+  // Register helpers
+
+  task automatic write_mask(input int lane, input logic [127:0] mask);
+    for (int index = 0; index < 4; index++) begin
+      ring_write(lane + 1, index, mask[32 * index +: 32]);
+    end
+    if (!enable_queued) mask_registers[lane] = mask;
+    if (enable_queued) expect_mask_dropped[lane] = 1'b1;
+  endtask
+
+  task automatic set_enable(input bit value);
+    ring_write(0, 0, {31'd0, value});
+    enable_queued = value;
+  endtask
+
+  task automatic load_table(input logic [27:0] nodes [256], input int first_row, input int last_row);
+    for (int i = first_row; i <= last_row; i++) begin
+      for (int j = first_row; j <= last_row; j++) begin
+        table_write(16 * i + j, nodes[16 * i + j]);
+      end
+    end
+    ring_drain();
+  endtask
+
+  task automatic check_top_status(input string where, input logic [31:0] expected);
+    logic [31:0] value;
+    ring_read(0, 1, value);
+    check_value({where, ": top STATUS"}, value, expected);
+  endtask
+
+  task automatic check_lane_status(input string where, input int lane, input logic [31:0] expected,
+                                   input logic [31:0] care);
+    logic [31:0] value;
+    ring_read(lane + 1, 4, value);
+    if ((value & care) != (expected & care)) begin
+      fail($sformatf("%s: lane %0d STATUS 0x%0h, expected 0x%0h under 0x%0h", where, lane, value,
+                     expected, care));
+    end
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_enable_active(input bit value);
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      ring_read(0, 1, status);
+      tries++;
+    end while (status[0] != value && tries < 20);
+    if (status[0] != value) fail($sformatf("TX_ACTIVE never became %0d", value));
+  endtask
+
+  // Resets
+
+  task automatic reset_begin(input bit core, input bit seg, input bit ring);
+    int next;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lane_state[lane] != LANE_IDLE) begin
+        lane_state[lane] = LANE_RESETTING;
+        lane_grace[lane] = 8;
+      end
+    end
+    next = core_index_at(now_fs());
+    if (core) begin
+      core_reset_from = next;
+      set_tv_known(0, next);
+      core_rst_n = 1'b0;
+      core_reset_view = 1;
+    end
+    if (seg) seg_rst_n = 1'b0;
+    if (ring) begin
+      ring_rst_n = 1'b0;
+      ring_blind_until = 1 << 30;
+      tx_master = 1'b0;
+      enable_queued = 1'b0;
+      expect_write_dropped = 1'b0;
+      expect_table_lost = 1'b0;
+      for (int lane = 0; lane < 8; lane++) begin
+        mask_registers[lane] = '0;
+        expect_mask_dropped[lane] = 1'b0;
+      end
+      if (!core) set_tv_window(0, next, next + 40);
+      ring_head = ring_tail;
+    end
+  endtask
+
+  task automatic reset_end(input bit core, input bit seg, input bit ring);
+    int release_cycle;
+    if (core) core_rst_n = 1'b1;
+    if (seg) seg_rst_n = 1'b1;
+    if (ring) begin
+      ring_rst_n = 1'b1;
+      ring_blind_until = ring_edges + 1;
+    end
+    if (core) begin
+      fork
+        begin
+          repeat (4) @(posedge ring_clk);
+          if (core_rst_n) core_reset_view = 0;
+        end
+      join_none
+      release_cycle = core_index_at(now_fs());
+      core_reset_from = -1;
+      set_tv_known(0, release_cycle);
+      if (tx_master) set_tv_window(1, release_cycle + 2, release_cycle + 90);
+    end
+    if (core_rst_n && seg_rst_n && ring_rst_n) begin
+      restart_lanes();
+    end
+  endtask
+
+  task automatic pulse_reset(input bit core, input bit seg, input bit ring, input longint length);
+    reset_begin(core, seg, ring);
+    #(length);
+    reset_end(core, seg, ring);
+  endtask
+
+  task automatic wait_ring_ready();
+    repeat (3) @(posedge ring_clk);
+    #(RING_PERIOD / 4);
+  endtask
+
+  // Lane checker
+
+  task automatic restart_lanes();
+    int release_cycle;
+    int anchor;
+    release_cycle = core_index_at(now_fs());
+    anchor = release_cycle;
+    while (anchor > 0 && anchor > driven - 4000 && !chain_known[anchor % HISTORY]) anchor--;
+    if (!chain_known[anchor % HISTORY]) fail("bench: no known residue to restart from");
+    mask_wait_until = release_cycle + 120;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lane_state[lane] == LANE_LOST && !seg_stop[lane]) begin
+        lane_state[lane] = LANE_RESETTING;
+      end
+      count[lane] = 0;
+      for (int first = release_cycle + 16; first <= release_cycle + 34; first++) begin
+        h_next[lane][count[lane]] = first;
+        h_pos[lane][count[lane]] = anchor;
+        h_res_i[lane][count[lane]] = chain_i[anchor % HISTORY];
+        h_res_q[lane][count[lane]] = chain_q[anchor % HISTORY];
+        h_switched[lane][count[lane]] = 0;
+        h_switch_at[lane][count[lane]] = -1;
+        h_ptr0[lane][count[lane]] = 0;
+        h_ptr1[lane][count[lane]] = 0;
+        h_ptr2[lane][count[lane]] = 0;
+        h_steps[lane][count[lane]] = step_mask;
+        h_started[lane][count[lane]] = 0;
+        h_first[lane][count[lane]] = first;
+        h_stalls[lane][count[lane]] = 0;
+        h_drops[lane][count[lane]] = 0;
+        h_mask_wait[lane][count[lane]] = 1;
+        count[lane]++;
+      end
+      first_read_cycle[lane] = -1;
+    end
+  endtask
+
+  function automatic bit same_state(input int lane, input int index);
+    for (int other = 0; other < n_count; other++) begin
+      if (n_next[other] == n_next[index] && n_pos[other] == n_pos[index]
+          && n_res_i[other] == n_res_i[index] && n_res_q[other] == n_res_q[index]
+          && n_switched[other] == n_switched[index] && n_ptr0[other] == n_ptr0[index]
+          && n_ptr1[other] == n_ptr1[index] && n_ptr2[other] == n_ptr2[index]
+          && n_started[other] == n_started[index] && n_mask_wait[other] == n_mask_wait[index]
+          && other != index) begin
+        n_steps[other] |= n_steps[index];
+        if (n_stalls[index] + n_drops[index] < n_stalls[other] + n_drops[other]) begin
+          n_stalls[other] = n_stalls[index];
+          n_drops[other] = n_drops[index];
+        end
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Add a child state unless an equal one is already there
+  task automatic add_child(input int lane, input int next, input int pos, input int res_i, input int res_q,
+                           input int switched, input int switch_at, input int pointer0,
+                           input int pointer1, input int pointer2, input int steps,
+                           input int started, input int first, input int stalls, input int drops,
+                           input int mask_wait, input int read_entry, input int read_latency);
+    if (steps == 0) return;
+    if (n_count >= HYPOTHESES) begin
+      fail($sformatf("lane %0d: more than %0d open alignments", lane, HYPOTHESES));
+      return;
+    end
+    n_next[n_count] = next;
+    n_pos[n_count] = pos;
+    n_res_i[n_count] = res_i;
+    n_res_q[n_count] = res_q;
+    n_switched[n_count] = switched;
+    n_switch_at[n_count] = switch_at;
+    n_ptr0[n_count] = pointer0;
+    n_ptr1[n_count] = pointer1;
+    n_ptr2[n_count] = pointer2;
+    n_steps[n_count] = steps;
+    n_started[n_count] = started;
+    n_first[n_count] = first;
+    n_stalls[n_count] = stalls;
+    n_drops[n_count] = drops;
+    n_mask_wait[n_count] = mask_wait;
+    n_read_entry[n_count] = read_entry;
+    n_read_latency[n_count] = read_latency;
+    if (!same_state(lane, n_count)) n_count++;
+  endtask
+
+  // Step the residue of one hypothesis through one cycle; returns the number of transmit-valid choices
+  function automatic int tv_choices(input int cycle, input int switched, output int tv0, output int tv1,
+                                    output int switched0, output int switched1);
+    int mode;
+    mode = tv_state[cycle % HISTORY];
+    if (mode == 0 || mode == 1) begin
+      tv0 = mode;
+      switched0 = 0;
+      return 1;
+    end
+    if (switched) begin
+      tv0 = tv_goal[cycle % HISTORY];
+      switched0 = 1;
+      return 1;
+    end
+    tv0 = 1 - tv_goal[cycle % HISTORY];
+    switched0 = 0;
+    tv1 = tv_goal[cycle % HISTORY];
+    switched1 = 1;
+    return 2;
+  endfunction
+
+  // Compare a read of entry 'entry' against the word seen; adds the children that match
+  task automatic try_read(input int lane, input int h, input int entry, input int res_i, input int res_q,
+                          input int switched, input int switch_at, input int stalls, input int drops,
+                          input int latency, input logic [767:0] seen, input bit seen_zero);
+    int choices;
+    int tv [2];
+    int sw [2];
+    int ri;
+    int rq;
+    int p0;
+    int p1;
+    int p2;
+    int matched;
+    int at;
+    int wait_flag;
+    logic [31:0] lane_word;
+    logic [767:0] expected;
+    choices = tv_choices(entry, switched, tv[0], tv[1], sw[0], sw[1]);
+    for (int choice = 0; choice < choices; choice++) begin
+      ri = res_i;
+      rq = res_q;
+      if (tv[choice] && !beat_table_ok[entry % HISTORY]) continue;
+      lane_word = cycle_lane(entry, lane, tv[choice], ri, rq);
+      at = (sw[choice] && !switched) ? entry : switch_at;
+      p0 = h_ptr0[lane][h];
+      p1 = h_ptr1[lane][h];
+      p2 = h_ptr2[lane][h];
+      matched = 0;
+      if (lane_word == 32'd0) begin
+        if (seen_zero) matched = h_steps[lane][h];
+      end else begin
+        for (int index = 0; index < 3; index++) begin
+          if (h_steps[lane][h][index]) begin
+            expected = build_word(lane_word, p0, p1, p2, step_of(index), mask_registers[lane]);
+            if (expected == seen) matched |= 1 << index;
+          end
+        end
+      end
+      wait_flag = seen_zero ? h_mask_wait[lane][h] : 0;
+      advance_pointers(lane_word, p0, p1, p2);
+      add_child(lane, entry + 1, entry + 1, ri, rq, sw[choice], at, p0, p1, p2, matched, 1,
+                h_first[lane][h], stalls, drops, wait_flag, entry, latency);
+
+      // Cells stay off until the mask copy has arrived after a restart
+      if (seen_zero && h_mask_wait[lane][h] && lane_word != 32'd0) begin
+        add_child(lane, entry + 1, entry + 1, ri, rq, sw[choice], at, p0, p1, p2, h_steps[lane][h], 1,
+                  h_first[lane][h], stalls, drops, 1, entry, latency);
+      end
+    end
+  endtask
+
+  task automatic check_lane(input int lane, input logic [767:0] seen);
+    longint launch;
+    int core_index;
+    int latency;
+    int choices;
+    int tv [2];
+    int sw [2];
+    int ri;
+    int rq;
+    int s0;
+    int s1;
+    int s2;
+    int s3;
+    int at;
+    bit seen_zero;
+    bit ready;
+    int low;
+    int high;
+    int entry;
+    int agree_entry;
+    int agree_latency;
+    int total_stalls;
+    int total_drops;
+    logic [31:0] ignored;
+    logic [767:0] file_word;
+
+    if (lane_state[lane] == LANE_IDLE || lane_state[lane] == LANE_LOST) return;
+    seen_zero = (seen == '0);
+    if (lane_state[lane] == LANE_RESETTING) begin
+      if (lane_grace[lane] > 0) begin
+        lane_grace[lane]--;
+        return;
+      end
+      if (!seen_zero || $isunknown(seen)) begin
+        fail($sformatf("lane %0d: cells on while the lane is in reset", lane));
+        lane_state[lane] = LANE_LOST;
+      end
+      if (count[lane] > 0 && core_rst_n && seg_rst_n && ring_rst_n) lane_state[lane] = LANE_TRACKING;
+      return;
+    end
+    if ($isunknown(seen)) begin
+      fail($sformatf("lane %0d: unknown cell_index word", lane));
+      lane_state[lane] = LANE_LOST;
+      return;
+    end
+    launch = seg_rise_time[lane];
+    core_index = core_index_at(launch);
+
+    // Bring every waiting hypothesis up to its first entry
+    for (int pass = 0; pass < 4; pass++) begin
+      n_count = 0;
+      for (int h = 0; h < count[lane]; h++) begin
+        if (h_started[lane][h] == 0 && h_pos[lane][h] < h_next[lane][h] && h_pos[lane][h] < driven) begin
+          choices = tv_choices(h_pos[lane][h], h_switched[lane][h], tv[0], tv[1], sw[0], sw[1]);
+          for (int choice = 0; choice < choices; choice++) begin
+            ri = h_res_i[lane][h];
+            rq = h_res_q[lane][h];
+            if (tv[choice] && !beat_table_ok[h_pos[lane][h] % HISTORY]) continue;
+            ignored = cycle_lane(h_pos[lane][h], lane, tv[choice], ri, rq);
+            at = (sw[choice] && !h_switched[lane][h]) ? h_pos[lane][h] : h_switch_at[lane][h];
+            add_child(lane, h_next[lane][h], h_pos[lane][h] + 1, ri, rq, sw[choice], at, 0, 0, 0,
+                      h_steps[lane][h], 0, h_first[lane][h], 0, 0, h_mask_wait[lane][h], -1, -1);
+          end
+        end else begin
+          add_child(lane, h_next[lane][h], h_pos[lane][h], h_res_i[lane][h], h_res_q[lane][h],
+                    h_switched[lane][h], h_switch_at[lane][h], h_ptr0[lane][h], h_ptr1[lane][h],
+                    h_ptr2[lane][h], h_steps[lane][h], h_started[lane][h], h_first[lane][h],
+                    h_stalls[lane][h], h_drops[lane][h], h_mask_wait[lane][h], -1, -1);
+        end
+      end
+      copy_children(lane);
+    end
+
+    // Try every action that the fill window allows at this edge
+    n_count = 0;
+    for (int h = 0; h < count[lane]; h++) begin
+      entry = h_next[lane][h];
+      latency = core_index - entry;
+      ready = (h_pos[lane][h] == entry);
+      if (h_mask_wait[lane][h] && entry > mask_wait_until) h_mask_wait[lane][h] = 0;
+      if (h_started[lane][h] == 0) begin
+        low = drift_mode ? 15 : 16;
+        high = drift_mode ? 17 : 16;
+        if (latency < high && seen_zero) begin
+          add_child(lane, entry, h_pos[lane][h], h_res_i[lane][h], h_res_q[lane][h], h_switched[lane][h],
+                    h_switch_at[lane][h], 0, 0, 0, h_steps[lane][h], 0, h_first[lane][h], 0, 0,
+                    h_mask_wait[lane][h], -1, -1);
+        end
+        if (latency >= low && latency <= high && ready) begin
+          try_read(lane, h, entry, h_res_i[lane][h], h_res_q[lane][h], h_switched[lane][h],
+                   h_switch_at[lane][h], 0, 0, latency, seen, seen_zero);
+        end
+        continue;
+      end
+      if (!ready) continue;
+
+      // Stall
+      if (seen_zero && (latency <= 15 || (drift_mode && latency == 16))) begin
+        add_child(lane, entry, entry, h_res_i[lane][h], h_res_q[lane][h], h_switched[lane][h],
+                  h_switch_at[lane][h], h_ptr0[lane][h], h_ptr1[lane][h], h_ptr2[lane][h],
+                  h_steps[lane][h], 1, h_first[lane][h], h_stalls[lane][h] + 1, h_drops[lane][h],
+                  h_mask_wait[lane][h], -1, -1);
+      end
+
+      // Read
+      if ((latency >= 16 && latency <= 17) || (drift_mode && (latency == 15 || latency == 18))) begin
+        try_read(lane, h, entry, h_res_i[lane][h], h_res_q[lane][h], h_switched[lane][h],
+                 h_switch_at[lane][h], h_stalls[lane][h], h_drops[lane][h], latency, seen, seen_zero);
+      end
+
+      // Drop one entry and read the next
+      if (latency >= 18 || (drift_mode && latency == 17)) begin
+        if (entry + 1 < driven) begin
+          choices = tv_choices(entry, h_switched[lane][h], tv[0], tv[1], sw[0], sw[1]);
+          for (int choice = 0; choice < choices; choice++) begin
+            ri = h_res_i[lane][h];
+            rq = h_res_q[lane][h];
+            if (tv[choice] && !beat_table_ok[entry % HISTORY]) continue;
+            ignored = cycle_lane(entry, lane, tv[choice], ri, rq);
+            at = (sw[choice] && !h_switched[lane][h]) ? entry : h_switch_at[lane][h];
+            try_read(lane, h, entry + 1, ri, rq, sw[choice], at, h_stalls[lane][h], h_drops[lane][h] + 1,
+                     latency - 1, seen, seen_zero);
+          end
+        end
+      end
+    end
+
+    if (n_count == 0) begin
+      report_lane_mismatch(lane, seen, core_index);
+      lane_state[lane] = LANE_LOST;
+      count[lane] = 0;
+      return;
+    end
+
+    // Record what every surviving alignment agrees on
+    agree_entry = n_read_entry[0];
+    agree_latency = n_read_latency[0];
+    total_stalls = n_stalls[0];
+    total_drops = n_drops[0];
+    for (int index = 1; index < n_count; index++) begin
+      if (n_read_entry[index] != agree_entry || n_read_latency[index] != agree_latency) agree_entry = -1;
+      if (n_stalls[index] + n_drops[index] < total_stalls + total_drops) begin
+        total_stalls = n_stalls[index];
+        total_drops = n_drops[index];
+      end
+    end
+    stall_total[lane] = total_stalls;
+    drop_total[lane] = total_drops;
+    if (agree_entry >= 0) begin
+      record_read(lane, agree_entry, agree_latency, seen, core_index);
+    end
+    copy_children(lane);
+    if (n_count == 1) begin
+      step_mask &= n_steps[0];
+    end
+  endtask
+
+  task automatic copy_children(input int lane);
+    for (int index = 0; index < n_count; index++) begin
+      h_next[lane][index] = n_next[index];
+      h_pos[lane][index] = n_pos[index];
+      h_res_i[lane][index] = n_res_i[index];
+      h_res_q[lane][index] = n_res_q[index];
+      h_switched[lane][index] = n_switched[index];
+      h_switch_at[lane][index] = n_switch_at[index];
+      h_ptr0[lane][index] = n_ptr0[index];
+      h_ptr1[lane][index] = n_ptr1[index];
+      h_ptr2[lane][index] = n_ptr2[index];
+      h_steps[lane][index] = n_steps[index] & step_mask;
+      h_started[lane][index] = n_started[index];
+      h_first[lane][index] = n_first[index];
+      h_stalls[lane][index] = n_stalls[index];
+      h_drops[lane][index] = n_drops[index];
+      h_mask_wait[lane][index] = n_mask_wait[index];
+    end
+    count[lane] = n_count;
+  endtask
+
+  task automatic report_lane_mismatch(input int lane, input logic [767:0] seen, input int core_index);
+    logic [31:0] lane_word;
+    logic [767:0] expected;
+    int ri;
+    int rq;
+    int s0;
+    int s1;
+    int s2;
+    int s3;
+    int on_seen;
+    int on_expected;
+    int entry;
+    on_seen = 0;
+    for (int cell_index = 0; cell_index < 128; cell_index++) begin
+      for (int sample = 0; sample < 2; sample++) begin
+        if (seen[6 * cell_index + 3 * sample +: 3] != 3'd0) on_seen++;
+      end
+    end
+    if (count[lane] == 0) begin
+      fail($sformatf("lane %0d: cell_index word with %0d cells on fits no alignment", lane, on_seen));
+      return;
+    end
+    entry = h_next[lane][0];
+    ri = h_res_i[lane][0];
+    rq = h_res_q[lane][0];
+    lane_word = cycle_lane(entry, lane, (tv_state[entry % HISTORY] == 1) ? 1 : 0, ri, rq);
+    expected = build_word(lane_word, h_ptr0[lane][0], h_ptr1[lane][0], h_ptr2[lane][0], 1,
+                          mask_registers[lane]);
+    on_expected = 0;
+    for (int cell_index = 0; cell_index < 128; cell_index++) begin
+      for (int sample = 0; sample < 2; sample++) begin
+        if (expected[6 * cell_index + 3 * sample +: 3] != 3'd0) on_expected++;
+      end
+    end
+    fail($sformatf("lane %0d: cell_index word fits no alignment (%0d alignments, %0d cells on; entry %0d at latency %0d would give lane word 0x%08h, %0d cells on, pointers %0d %0d %0d, started %0d)",
+                   lane, count[lane], on_seen, entry, core_index - entry, lane_word, on_expected,
+                   h_ptr0[lane][0], h_ptr1[lane][0], h_ptr2[lane][0], h_started[lane][0]));
+  endtask
+
+  task automatic record_read(input int lane, input int entry, input int latency, input logic [767:0] seen,
+                             input int core_index);
+    int slot;
+    int line;
+    int count_i;
+    int count_q;
+    logic [767:0] file_word;
+    bit compared;
+    slot = entry % HISTORY;
+    latency_record[lane][slot] = latency;
+    if (latency > latency_max) latency_max = latency;
+    if (latency < latency_min) latency_min = latency;
+    if (latency > 21) fail($sformatf("lane %0d: sample %0d latency %0d above 21", lane, entry, latency));
+    if (latency_strict && (latency < 16 || latency > 17)) begin
+      fail($sformatf("lane %0d: sample %0d latency %0d at a steady phase", lane, entry, latency));
+    end
+    if (first_read_cycle[lane] < 0) begin
+      first_read_cycle[lane] = entry;
+    end
+    if (measure && entry >= measure_from && entry < measure_to) begin
+      if (reads[lane] == 0) first_read_core[lane] = core_index;
+      reads[lane]++;
+      last_read_core[lane] = core_index;
+    end
+
+    // Sum the signed cells of each axis
+    for (int sample = 0; sample < 2; sample++) begin
+      count_i = 0;
+      count_q = 0;
+      for (int cell_index = 0; cell_index < 128; cell_index++) begin
+        case (seen[6 * cell_index + 3 * sample +: 3])
+          3'd1: count_i++;
+          3'd2: count_i--;
+          3'd3: count_q++;
+          3'd4: count_q--;
+          default: ;
+        endcase
+      end
+      observed_i[slot][sample] += count_i;
+      observed_q[slot][sample] += count_q;
+    end
+    observed_lanes[slot]++;
+
+    // Compare the first workload words with the model's files
+    if (stream_start >= 0 && entry >= stream_start && entry < stream_start + 16 && test_name == "workload") begin
+      line = 8 * (entry - stream_start) + lane;
+      compared = 1'b0;
+      for (int index = 0; index < 3; index++) begin
+        if (step_mask[index]) begin
+          file_word = (index == 0) ? case_cells_step1[line] : ((index == 1) ? case_cells_step2[line]
+                                                                            : case_cells_step4[line]);
+          if (file_word == seen) compared = 1'b1;
+        end
+      end
+      cells_compared++;
+      if (!compared) fail($sformatf("lane %0d: workload beat %0d differs from the model's cell_index word", lane,
+                                    entry - stream_start));
+    end
+  endtask
+
+  // Compare lane latencies of each sample once every lane has passed it
+  initial begin
+    int cycle;
+    int low;
+    int high;
+    int lanes;
+    wait (test_ready);
+    forever begin
+      @(posedge core_clk);
+      cycle = core_edges - 48;
+      if (cycle < 0) continue;
+      low = 99;
+      high = -1;
+      lanes = 0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (latency_record[lane][cycle % HISTORY] >= 0) begin
+          lanes++;
+          if (latency_record[lane][cycle % HISTORY] < low) low = latency_record[lane][cycle % HISTORY];
+          if (latency_record[lane][cycle % HISTORY] > high) high = latency_record[lane][cycle % HISTORY];
+        end
+      end
+      if (lanes >= 2) begin
+        spread_checked++;
+        if (high - low > 1) begin
+          spread_failures++;
+          fail($sformatf("sample %0d: lane latencies from %0d to %0d", cycle, low, high));
+        end
+      end
+    end
+  end
+
+  // Test steps
+
+  task automatic start_lanes_tracking();
+    for (int lane = 0; lane < 8; lane++) lane_state[lane] = LANE_RESETTING;
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    seg_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_blind_until = 1 << 30;
+    #(64'd60_000_000);
+    for (int lane = 0; lane < 8; lane++) lane_state[lane] = LANE_RESETTING;
+    core_rst_n = 1'b1;
+    #(64'd1_000_000 * random_range(0, 3));
+    ring_rst_n = 1'b1;
+    ring_blind_until = ring_edges + 1;
+    #(64'd1_000_000 * random_range(0, 3));
+    seg_rst_n = 1'b1;
+    restart_lanes();
+    wait_ring_ready();
+  endtask
+
+  task automatic check_defaults(input string where);
+    logic [31:0] value;
+    ring_read(0, 2, value);
+    check_value({where, ": ID"}, value, 32'h5343_5041);
+    ring_read(0, 0, value);
+    check_value({where, ": CTRL"}, value, 32'h0);
+    check_top_status(where, 32'h0);
+    for (int lane = 0; lane < 8; lane++) begin
+      check_lane_status(where, lane, 32'h3, 32'hFFFF_FFFF);
+    end
+  endtask
+
+  task automatic check_masks_read(input string where);
+    logic [31:0] value;
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int index = 0; index < 4; index++) begin
+        ring_read(lane + 1, index, value);
+        check_value($sformatf("%s: lane %0d MASK%0d", where, lane, index), value,
+                    mask_registers[lane][32 * index +: 32]);
+      end
+    end
+  endtask
+
+  task automatic run_source(input int kind, input int cycles);
+    source = kind;
+    source_index = 0;
+    wait_core(cycles);
+  endtask
+
+  task automatic settle();
+    source = SOURCE_IDLE;
+    wait_core(40);
+  endtask
+
+  task automatic use_steep_table();
+    logic [27:0] nodes [256];
+    for (int i = 0; i < 16; i++) begin
+      for (int j = 0; j < 16; j++) begin
+        nodes[16 * i + j] = {14'(2730 * (2 * j - 15)), 14'(2730 * (2 * i - 15))};
+      end
+    end
+    load_table(nodes, 6, 9);
+  endtask
+
+  task automatic use_masks(input int density);
+    logic [127:0] mask;
+    for (int lane = 0; lane < 8; lane++) begin
+      mask = '0;
+      for (int cell_index = 0; cell_index < 128; cell_index++) begin
+        if (random_range(0, 99) < density) mask[cell_index] = 1'b1;
+      end
+      write_mask(lane, mask);
+    end
+    ring_drain();
+  endtask
+
+  task automatic enable_and_wait();
+    set_enable(1'b1);
+    ring_drain();
+    wait_enable_active(1'b1);
+  endtask
+
+  task automatic disable_and_wait();
+    set_enable(1'b0);
+    ring_drain();
+    wait_enable_active(1'b0);
+  endtask
+
+  task automatic expect_running(input string where);
+    for (int lane = 0; lane < 8; lane++) begin
+      check_lane_status(where, lane, {29'd0, tx_master, 2'b11}, 32'h0000_0707);
+    end
+  endtask
+
+  task automatic expect_common_start(input string where);
+    int first;
+    first = -1;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lane_state[lane] != LANE_TRACKING) continue;
+      if (count[lane] != 1) continue;
+      if (first < 0) first = h_first[lane][0];
+      if (h_first[lane][0] != first) begin
+        fail($sformatf("%s: lane %0d restarted at beat %0d, lane 0 at %0d", where, lane, h_first[lane][0],
+                       first));
+      end
+    end
+  endtask
+
+  task automatic expect_no_slips(input string where);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (stall_total[lane] + drop_total[lane] != 0) begin
+        fail($sformatf("%s: lane %0d slipped (%0d stalls, %0d drops) at a steady phase", where, lane,
+                       stall_total[lane], drop_total[lane]));
+      end
+    end
+  endtask
+
+  // Workload
+
+  task automatic test_workload();
+    logic [255:0] words;
+    int res_i;
+    int res_q;
+    int ri;
+    int rq;
+    int v_i0;
+    int v_q0;
+    int v_i1;
+    int v_q1;
+    int samples;
+    int cycles;
+    int rate;
+    int lowest_rate;
+    logic [127:0] mask;
+    load_table(case_table_workload, 0, 15);
+    for (int lane = 0; lane < 8; lane++) begin
+      mask = {case_masks[4 * lane + 3], case_masks[4 * lane + 2], case_masks[4 * lane + 1], case_masks[4 * lane]};
+      write_mask(lane, mask);
+    end
+    ring_drain();
+    check_masks_read("workload");
+    check_top_status("workload table loaded", 32'h0);
+    enable_and_wait();
+    settle();
+
+    // Compare the bench's sample path with the model's lane words
+    res_i = 0;
+    res_q = 0;
+    for (int beat = 0; beat < 256; beat++) begin
+      probe_values(beat, v_i0, v_q0, v_i1, v_q1);
+      for (int lane = 0; lane < 8; lane++) begin
+        ri = res_i;
+        rq = res_q;
+        words[32 * lane +: 32] = lane_from_values(v_i0, v_q0, v_i1, v_q1, lane, 1, ri, rq);
+      end
+      res_i = ri;
+      res_q = rq;
+      if (words != case_lane_words[beat]) begin
+        fail($sformatf("bench sample path differs from the model at workload beat %0d", beat));
+      end
+    end
+
+    stream_length = 3000;
+    for (int lane = 0; lane < 8; lane++) reads[lane] = 0;
+    source = SOURCE_FILE;
+    source_index = 0;
+    wait_core(2);
+    if (!chain_known[stream_start % HISTORY] || chain_i[stream_start % HISTORY] != 0
+        || chain_q[stream_start % HISTORY] != 0) begin
+      fail("bench: residue not clear at the start of the workload stream");
+    end
+    measure_from = stream_start;
+    measure_to = stream_start + stream_length;
+    measure = 1'b1;
+    wait_core(stream_length + 60);
+    source = SOURCE_IDLE;
+    measure = 1'b0;
+    lowest_rate = 1 << 30;
+    for (int lane = 0; lane < 8; lane++) begin
+      samples = 2 * reads[lane];
+      cycles = int'(last_read_core[lane] - first_read_core[lane]) + 1;
+      rate = (cycles > 0) ? (1000 * samples + cycles / 2) / cycles : 0;
+      if (rate < lowest_rate) lowest_rate = rate;
+      if (reads[lane] < stream_length - 2) begin
+        fail($sformatf("lane %0d showed %0d of %0d workload beats", lane, reads[lane], stream_length));
+      end
+    end
+    if (cells_compared != 128) fail($sformatf("%0d of 128 model cell_index words compared", cells_compared));
+    expect_no_slips("workload");
+    expect_running("workload");
+    $display("FIGURE samples_per_kcycle %0d", lowest_rate);
+    $display("FIGURE latency_cycles %0d", latency_max);
+    disable_and_wait();
+  endtask
+
+  // Work out the values of one beat of the workload file
+  task automatic probe_values(input int beat, output int v_i0, output int v_q0, output int v_i1,
+                              output int v_q1);
+    bit ok;
+    logic [47:0] data;
+    data = case_stream[beat][47:0];
+    if (!case_stream[beat][48]) data = '0;
+    ok = predistort(sign12(data[11:0]), sign12(data[23:12]), v_i0, v_q0);
+    ok = predistort(sign12(data[35:24]), sign12(data[47:36]), v_i1, v_q1);
+  endtask
+
+  initial begin
+    for (int index = 0; index < HISTORY; index++) begin
+      tv_state[index] = 0;
+      tv_goal[index] = 0;
+      chain_known[index] = 1'b1;
+      chain_i[index] = 0;
+      chain_q[index] = 0;
+      beat_table_ok[index] = 1'b0;
+    end
+  end
+
+  // Main
+  initial begin
+    int value;
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("seed=%d", value)) seed = value;
+    if ($value$plusargs("period_ns=%f", period_ns)) ;
+    core_period = longint'(period_ns * 1.0e6 + 0.5);
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B) ^ test_hash(test_name);
+    if (random_state == 0) random_state = 1;
+    $readmemh("tests/cases/table_ramp.hex", case_table_ramp);
+    $readmemh("tests/cases/table_workload.hex", case_table_workload);
+    $readmemh("tests/cases/samples_workload.hex", case_stream);
+    $readmemh("tests/cases/masks_workload.hex", case_masks);
+    $readmemh("tests/cases/expect_workload_lanes.hex", case_lane_words);
+    $readmemh("tests/cases/expect_workload_cells_step1.hex", case_cells_step1);
+    $readmemh("tests/cases/expect_workload_cells_step2.hex", case_cells_step2);
+    $readmemh("tests/cases/expect_workload_cells_step4.hex", case_cells_step4);
+
+    // Idle inputs
+    ring_in_data = 8'h00;
+    ring_in_valid = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    core_rst_n = 1'b0;
+    seg_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    for (int index = 0; index < 256; index++) begin
+      table_nodes[index] = '0;
+      table_valid[index] = 1'b0;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      mask_registers[lane] = '0;
+      seg_period[lane] = core_period;
+      seg_drift[lane] = 0;
+      seg_drift_total[lane] = 0;
+      seg_stretch[lane] = longint'(random_next() % 32'd892857) + 64'd500_000;
+      seg_stop[lane] = 1'b0;
+      seg_edges[lane] = 0;
+      lane_state[lane] = LANE_IDLE;
+      count[lane] = 0;
+      reads[lane] = 0;
+      stall_total[lane] = 0;
+      drop_total[lane] = 0;
+      first_read_cycle[lane] = -1;
+    end
+    ring_start = 64'd3_000_000 + longint'(random_next() % 32'd10_000_000);
+    note($sformatf("test %s, seed %0d, core_clk period %0d fs", test_name, seed, core_period));
+    test_ready = 1'b1;
+
+    power_up();
+    check_defaults("power-up");
+    case (test_name)
+      "workload": test_workload();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+  function automatic int unsigned test_hash(input string name);
+    int unsigned hash;
+    hash = 32'd2166136261;
+    for (int index = 0; index < name.len(); index++) begin
+      hash = (hash ^ name[index]) * 32'd16777619;
+    end
+    return hash;
+  endfunction
+
+  task automatic finish_run();
+    finished = 1'b1;
+    note($sformatf("latency %0d to %0d over the run, %0d samples compared across lanes, rotation steps 0x%0h",
+                   latency_min, latency_max, spread_checked, step_mask));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d mismatches", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    if ($value$plusargs("watchdog_ns=%d", watchdog_ns)) ;
+    #(watchdog_ns * 64'd1_000_000);
+    if (!finished) begin
+      $display("watchdog: test %s still running after %0d ns", test_name, watchdog_ns);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+endmodule
