@@ -1,0 +1,95 @@
+include = "signoff/scpa_lane.limits.toml"
+design = "designs/scpa_lane.json"
+
+[vars]
+results = "build/flow/scpa_lane/results/asap7/scpa_lane/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scpa_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scpa_lane_shift.sdc"]
+
+# Port budgets of the lane, derived from the top's in the constraints
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "lane_*"
+modes = ["func"]
+input_ns = [-0.15, 0.35]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [-0.08, 4.5]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "cell_word*"
+modes = ["func"]
+output_ns = [0.0, 0.48]
+against = "pin"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [1.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after floorplan and the chains are stitched after global placement"
+
+[power]
+workload = "test=workload"
+
+# FIFO pointers
+# Synthesis merges the top bit of each Gray pointer with the top bit of its binary count, so
+# that bit leaves from the count register.
+[[crossing]]
+scheme = "synchroniser"
+from = ["write_side.write_gray", "write_side.write_pointer[3]", "read_side.read_gray", "read_side.read_count[3]", "read_side.drop_gray", "read_side.drop_count[3]"]
+reason = "Gray write, read and drop pointers of the lane FIFO, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["write_side.g_entry[*].entry_data"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+# Handshakes and status
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_node.mask_handshake.req_toggle", "mask_receive.copy_handshake.ack_toggle", "slip_send.event_handshake.req_toggle", "ring_node.slip_handshake.ack_toggle", "overflow_send.event_handshake.req_toggle", "ring_node.overflow_handshake.ack_toggle"]
+reason = "toggle request and acknowledge of the mask copy, slip and overflow handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_node.mask_handshake.data_held"]
+reason = "repair mask held by the ring end until the synchronized request loads it into seg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["encoder.running"]
+reason = "RUNNING status level into ring_clk"
+
+# Raw resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "seg_rst_n", "ring_rst_n"]
+reason = "raw resets, asynchronous at the pins, into a two-stage reset synchronizer in each domain"

@@ -1,0 +1,50 @@
+include = "signoff/scpa_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[vars]
+results = "build/flow/scpa_top/results/asap7/scpa_top/base"
+lane = "build/flow/scpa_lane/results/asap7/scpa_lane/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scpa_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scpa_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "scpa_lane"
+lef = "$lane/scpa_lane.lef"
+gds = "$lane/6_final.gds"
+lib = { slow = "$lane/scpa_lane_slow.lib", typical = "$lane/scpa_lane_typical.lib", fast = "$lane/scpa_lane_fast.lib" }
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [1.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after floorplan and the chains are stitched after global placement"
+
+[power]
+workload = "test=workload"
