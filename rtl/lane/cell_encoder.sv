@@ -29,31 +29,29 @@ module cell_encoder (
   assign drive = valid && mask_loaded;
 
   // Encode the state of every cell for both samples
-  always_comb begin
-    for (int sample = 0; sample < 2; sample++) begin
-      logic [2:0] i_state;
-      logic [2:0] q_state;
+  for (genvar sample = 0; sample < 2; sample++) begin : g_sample
+    logic [2:0] i_state;
+    logic [2:0] q_state;
 
-      i_state = i_sign[sample] ? 3'd2 : 3'd1;
-      q_state = q_sign[sample] ? 3'd4 : 3'd3;
+    assign i_state = i_sign[sample] ? 3'd2 : 3'd1;
+    assign q_state = q_sign[sample] ? 3'd4 : 3'd3;
 
-      for (int position = 0; position < 128; position++) begin
-        logic       on;
-        logic [2:0] state;
+    for (genvar position = 0; position < 128; position++) begin : g_cell
+      logic       on;
+      logic [2:0] state;
 
-        if (position < 32) begin
-          on    = i_mask[sample][position];
-          state = i_state;
-        end else if (position < 64) begin
-          on    = q_mask[sample][position-32];
-          state = q_state;
-        end else begin
-          on    = shared_mask[sample][position-64];
-          state = shared_i_mask[sample][position-64] ? i_state : q_state;
-        end
-
-        states[6*position + 3*sample +: 3] = (on && !repair_mask[position]) ? state : OFF;
+      if (position < 32) begin : g_i_pool
+        assign on    = i_mask[sample][position];
+        assign state = i_state;
+      end else if (position < 64) begin : g_q_pool
+        assign on    = q_mask[sample][position-32];
+        assign state = q_state;
+      end else begin : g_shared_pool
+        assign on    = shared_mask[sample][position-64];
+        assign state = shared_i_mask[sample][position-64] ? i_state : q_state;
       end
+
+      assign states[6*position + 3*sample +: 3] = (on && !repair_mask[position]) ? state : OFF;
     end
   end
 

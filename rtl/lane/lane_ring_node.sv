@@ -27,39 +27,39 @@ module lane_ring_node (
   localparam logic [1:0] OP_READ   = 2'd0;
   localparam logic [1:0] OP_WRITE  = 2'd1;
 
-  logic [2:0]      byte_index;
-  logic            header_plain;
-  logic [3:0]      header_node;
-  logic [1:0]      header_op;
-  logic [7:0]      header_out;
-  logic            frame_read;
-  logic            frame_write;
-  logic            frame_control;
-  logic            address_mask;
-  logic [1:0]      address_word;
-  logic            address_status;
-  logic            address_control;
-  logic [31:0]     frame_word;
-  logic [31:0]     write_data;
-  logic [31:0]     read_value;
-  logic [31:0]     status;
-  logic [7:0]      byte_out;
-  logic            last_byte;
-  logic            mask_write;
-  logic            mask_accept;
-  logic            status_write;
-  logic            control_write;
+  logic [2:0]       byte_index;
+  logic             header_plain;
+  logic [3:0]       header_node;
+  logic [1:0]       header_op;
+  logic [7:0]       header_out;
+  logic             frame_read;
+  logic             frame_write;
+  logic             frame_control;
+  logic             address_mask;
+  logic [1:0]       address_word;
+  logic             address_status;
+  logic             address_control;
+  logic [31:0]      frame_word;
+  logic [31:0]      write_data;
+  logic [31:0]      read_value;
+  logic [31:0]      status;
+  logic [7:0]       byte_out;
+  logic             last_byte;
+  logic             mask_write;
+  logic             mask_accept;
+  logic             status_write;
+  logic             control_write;
   logic [3:0][31:0] mask;
-  logic            mask_dirty;
-  logic            mask_busy;
-  logic            mask_current;
-  logic            enable_seen;
-  logic            running_seen;
-  logic            slip_event;
-  logic            overflow_event;
-  logic            slip_flag;
-  logic            overflow_flag;
-  logic            mask_dropped;
+  logic             mask_dirty;
+  logic             mask_busy;
+  logic             mask_current;
+  logic             enable_seen;
+  logic             running_seen;
+  logic             slip_event;
+  logic             overflow_event;
+  logic             slip_flag;
+  logic             overflow_flag;
+  logic             mask_dropped;
 
   // Count the bytes of a frame, restarting on every gap
   always_ff @(posedge ring_clock) begin
@@ -85,12 +85,12 @@ module lane_ring_node (
     end
   end
 
-  // Rewrite the node field: answer 1 as done (9), move 2 to 8 one lane closer
+  // Rewrite the node field of every header: 1 becomes done (9), 2 to 8 move one lane closer
   always_comb begin
     header_out = ring_in_data;
-    if (header_plain && header_node == NODE_SELF) begin
+    if (header_node == NODE_SELF) begin
       header_out[3:0] = NODE_DONE;
-    end else if (header_plain && header_node > NODE_SELF && header_node <= NODE_LAST) begin
+    end else if (header_node > NODE_SELF && header_node <= NODE_LAST) begin
       header_out[3:0] = header_node - 4'd1;
     end
   end

@@ -25,7 +25,6 @@ module pool_rotator #(
   logic [POINTER_WIDTH-1:0]      pointer_after_first;
   logic [1:0][POINTER_WIDTH-1:0] count_wrapped;
   logic [1:0][START_WIDTH-1:0]   start;
-  logic [1:0][SIZE-1:0]          on_code;
 
   // Take counts modulo the pool size, so a full pool adds zero
   for (genvar sample = 0; sample < 2; sample++) begin : g_wrap
@@ -43,16 +42,21 @@ module pool_rotator #(
     end
   end
 
-  // Register the sample starts, rounded down to the step, and the thermometer codes
+  // Register the sample starts, rounded down to the step
   always_ff @(posedge load_clock) begin
     start[0] <= pointer[POINTER_WIDTH-1 -: START_WIDTH];
     start[1] <= pointer_after_first[POINTER_WIDTH-1 -: START_WIDTH];
-    for (int sample = 0; sample < 2; sample++) begin
-      for (int position = 0; position < SIZE; position++) begin
-        on_code[sample][position] <= count[sample] > COUNT_WIDTH'(position);
-      end
-    end
   end
+
+  // Switch on the first count positions of a pool
+  function automatic logic [SIZE-1:0] thermometer(input logic [COUNT_WIDTH-1:0] amount);
+    logic [SIZE-1:0] result;
+
+    for (int position = 0; position < SIZE; position++) begin
+      result[position] = amount > COUNT_WIDTH'(position);
+    end
+    return result;
+  endfunction
 
   // Rotate a code left by start x STEP cells, one barrel level per start bit
   function automatic logic [SIZE-1:0] rotate(input logic [SIZE-1:0] code, input logic [START_WIDTH-1:0] amount);
@@ -67,31 +71,38 @@ module pool_rotator #(
     return result;
   endfunction
 
-  always_ff @(posedge shift_clock) begin
-    for (int sample = 0; sample < 2; sample++) begin
-      on_mask[sample] <= rotate(on_code[sample], start[sample]);
-    end
-  end
-
-  // Build the split mask of the shared pool the same way
-  if (SPLIT) begin : g_split
-    logic [1:0][SIZE-1:0] split_code;
+  // Code at S1 and rotate at S2, for each sample
+  for (genvar sample = 0; sample < 2; sample++) begin : g_sample
+    logic [SIZE-1:0] on_code;
+    logic [SIZE-1:0] on_rotated;
 
     always_ff @(posedge load_clock) begin
-      for (int sample = 0; sample < 2; sample++) begin
-        for (int position = 0; position < SIZE; position++) begin
-          split_code[sample][position] <= split_count[sample] > COUNT_WIDTH'(position);
-        end
-      end
+      on_code <= thermometer(count[sample]);
     end
 
     always_ff @(posedge shift_clock) begin
-      for (int sample = 0; sample < 2; sample++) begin
-        split_mask[sample] <= rotate(split_code[sample], start[sample]);
-      end
+      on_rotated <= rotate(on_code, start[sample]);
     end
-  end else begin : g_no_split
-    assign split_mask = '0;
+
+    assign on_mask[sample] = on_rotated;
+
+    // Build the split mask of the shared pool the same way
+    if (SPLIT) begin : g_split
+      logic [SIZE-1:0] split_code;
+      logic [SIZE-1:0] split_rotated;
+
+      always_ff @(posedge load_clock) begin
+        split_code <= thermometer(split_count[sample]);
+      end
+
+      always_ff @(posedge shift_clock) begin
+        split_rotated <= rotate(split_code, start[sample]);
+      end
+
+      assign split_mask[sample] = split_rotated;
+    end else begin : g_no_split
+      assign split_mask[sample] = '0;
+    end
   end
 
 endmodule
