@@ -75,7 +75,7 @@ module cell_encoder (
     end
   end
 
-  // Note that the register holds a word that may switch cells
+  // Track whether the register may switch cells
   always_ff @(posedge seg_clock) begin
     if (!rst_n) begin
       output_active <= 1'b0;

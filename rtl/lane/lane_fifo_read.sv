@@ -59,8 +59,8 @@ module lane_fifo_read (
     end
   end
 
-  // Count reads and drops in two Gray counters for the write side.
-  // A drop moves the read pointer by two, which would change two bits of a single Gray pointer at once.
+  // Report reads and drops to the write side as two Gray counters, because a drop moves the
+  // read pointer by two and would change two bits of a single Gray pointer at once.
   assign read_count_next = read_count + 4'd1;
   assign drop_count_next = drop_count + 4'd1;
 
