@@ -247,7 +247,9 @@ Frames
 A frame is six bytes on six consecutive cycles with ``ring_in_valid`` high.
 Frames may follow each other without a gap. Each node counts the bytes of a
 frame and restarts its count whenever the valid bit is low, so a frame cut
-short by a gap is ignored by every node and passed on as it is.
+short by a gap changes no register. Its bytes are still passed on, with the
+header's node field rewritten and any read data already substituted, as for
+a whole frame.
 
 .. list-table::
    :header-rows: 1

@@ -220,10 +220,19 @@ the phase must move a whole core cycle further before the next slip in the
 same direction, so each slip stands for 892.857 ps of accumulated drift.
 The integration notes state the drift allowed between slips from this rule.
 
-The read pointer reaches the write side through a Gray synchronizer. A write
-that finds the FIFO full (eight entries between the write pointer and the
-synchronized read pointer) is still made and raises the lane's ``OVERFLOW``
-status. It happens only when ``seg_clk`` stops.
+A drop moves the read pointer by two entries, which would change two bits of
+one Gray code at once. The read side therefore sends two Gray counters to the
+write side, one of reads and one of drops, each through its own synchronizer,
+and the write side adds them to rebuild the read pointer. A write that finds
+the FIFO full (eight entries between the write pointer and the rebuilt read
+pointer) is still made and raises the lane's ``OVERFLOW`` status. It happens
+only when ``seg_clk`` stops.
+
+The fill thresholds count core cycles exactly when ``seg_clk`` and
+``core_clk`` have equal periods. While the phase drifts, two ``seg_clk``
+periods differ slightly from two core periods, so in the cycle just before a
+slip an entry can be read at x = 2 or x = 5. The slip then follows at the
+next edge.
 
 The read side starts after a restart at the first edge at which the fill is
 1 or more, so every lane starts at x = 3. Until the first entry has reached
@@ -279,7 +288,7 @@ Crossings
    * - ``core_clk`` to ``seg_clk``, each lane
      - Gray write pointer, two-stage synchronizer; FIFO words qualified by it
    * - ``seg_clk`` to ``core_clk``, each lane
-     - Gray read pointer, two-stage synchronizer
+     - Gray read and drop counters, two-stage synchronizers
    * - ``ring_clk`` to ``core_clk`` and back
      - toggle request and acknowledge, each synchronized; held words
        (table node, transmit enable) qualified by the request
