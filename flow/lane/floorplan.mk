@@ -1,0 +1,15 @@
+# Lane floorplan settings
+
+# Outline: the core width is chosen for the strip ratio, and its height follows from the
+# cell area with scan flops, grown by LANE_GROWTH, at LANE_UTILIZATION.
+export LANE_CORE_WIDTH = 64.800
+export LANE_GROWTH = 1.15
+export LANE_UTILIZATION = 0.54
+export LANE_MARGIN = 0.540
+export PRE_FLOORPLAN_TCL = $(LANE_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(LANE_DIR)/pins.tcl
+export PDN_TCL = $(LANE_DIR)/pdn.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,159 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Collect each chain's scan flops by the functional clock that reaches them.
+# The SDC holds test_mode at 0, so every register sees exactly one functional clock.
+set chain_clock {}
+foreach entry $::env(SCAN_CHAINS) {
+  lassign [split $entry :] bit clock
+  dict lappend chain_clock $clock $bit
+}
+set domain {}
+dict for {clock bits} $chain_clock {
+  foreach cell [all_registers -cells -clock [get_clocks $clock]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[dict exists $domain $inst]} {
+      utl::error FLW 920 "Scan flop [$inst getName] is clocked by $clock and [dict get $domain $inst]."
+    }
+    dict set domain $inst $clock
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $domain $inst]} {
+    utl::error FLW 921 "Scan flop [$inst getName] is on no chain clock."
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order flops in columns, down the first and up the next, so a chain starts and ends at the north edge
+proc serpentine {insts column_count} {
+  set by_x [lsort -integer -index 1 [lmap inst $insts { list $inst [lindex [centre $inst] 0] }]]
+  set order {}
+  set size [expr {double([llength $by_x]) / $column_count}]
+  for {set column 0} {$column < $column_count} {incr column} {
+    set first [expr {int(round($column * $size))}]
+    set last [expr {int(round(($column + 1) * $size)) - 1}]
+    set members [lmap entry [lrange $by_x $first $last] {
+      set inst [lindex $entry 0]
+      list $inst [lindex [centre $inst] 1]
+    }]
+    set direction [expr {$column % 2 ? "-increasing" : "-decreasing"}]
+    foreach entry [lsort -integer $direction -index 1 $members] {
+      lappend order [lindex $entry 0]
+    }
+  }
+  return $order
+}
+
+proc first_stage {inst} {
+  return [regexp {(^|\.)stage1(\$|$)} [$inst getName]]
+}
+
+proc net_of_port {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 922 "Port $name is missing."
+  }
+  return $bterm
+}
+
+set column_width $::env(SCAN_COLUMN_WIDTH)
+dict for {clock bits} $chain_clock {
+  set members [dict keys [dict filter $domain value $clock]]
+
+  # Split the domain into one slice per chain, west to east
+  set by_x [lsort -integer -index 1 [lmap inst $members { list $inst [lindex [centre $inst] 0] }]]
+  set slice [expr {double([llength $by_x]) / [llength $bits]}]
+  set index 0
+  foreach bit $bits {
+    set first [expr {int(round($index * $slice))}]
+    set last [expr {int(round(($index + 1) * $slice)) - 1}]
+    set insts [lmap entry [lrange $by_x $first $last] { lindex $entry 0 }]
+    incr index
+
+    # Choose an even column count near the column width
+    set xs [lmap inst $insts { lindex [centre $inst] 0 }]
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}]
+    set column_count [expr {max(2, 2 * int(round($span / $column_width / 2)))}]
+    set chain [serpentine $insts $column_count]
+
+    # Keep a synchronizer's first stage off the end of the chain
+    if {[first_stage [lindex $chain end]]} {
+      for {set position [expr {[llength $chain] - 2}]} {$position >= 0} {incr position -1} {
+        if {![first_stage [lindex $chain $position]]} {
+          break
+        }
+      }
+      set tail [lindex $chain $position]
+      set chain [linsert [lreplace $chain $position $position] end $tail]
+    }
+
+    # Connect scan_in to the first flop and each QN to the next SI.
+    # SDFH has only QN, so the data inverts at every flop along the chain.
+    set scan_in [net_of_port $block "scan_in\[$bit\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$bit\]"]
+      $scan_in connect $net
+    }
+    set length 0
+    set previous ""
+    foreach inst $chain {
+      [$inst findITerm SI] connect $net
+      set output [$inst findITerm QN]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_[$inst getName]"]
+        $output connect $net
+      }
+      if {$previous ne ""} {
+        lassign [centre $previous] x0 y0
+        lassign [centre $inst] x1 y1
+        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      }
+      set previous $inst
+    }
+
+    # Move scan_out from its tie cell to the last flop, then drop the tie if nothing else uses it
+    set scan_out [net_of_port $block "scan_out\[$bit\]"]
+    set old_net [$scan_out getNet]
+    $scan_out connect $net
+    if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+      set loads 0
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        foreach iterm [$old_net getITerms] {
+          set driver [$iterm getInst]
+          $iterm disconnect
+          set used 0
+          foreach term [$driver getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+              incr used
+            }
+          }
+          if {$used == 0} {
+            odb::dbInst_destroy $driver
+          }
+        }
+        odb::dbNet_destroy $old_net
+      }
+    }
+
+    utl::info FLW 923 [format "Scan chain %d on %s: %d flops in %d columns, %.0f um, ends at %s." \
+      $bit $clock [llength $chain] $column_count [expr {double($length) / $dbu}] \
+      [[lindex $chain end] getName]]
+  }
+}
