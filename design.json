@@ -38,7 +38,42 @@
       "target_ns": 0.892857
     },
     {
-      "port": "seg_clk",
+      "port": "seg_clk[0]",
+      "period_ns": 0.892857,
+      "target_ns": 0.892857
+    },
+    {
+      "port": "seg_clk[1]",
+      "period_ns": 0.892857,
+      "target_ns": 0.892857
+    },
+    {
+      "port": "seg_clk[2]",
+      "period_ns": 0.892857,
+      "target_ns": 0.892857
+    },
+    {
+      "port": "seg_clk[3]",
+      "period_ns": 0.892857,
+      "target_ns": 0.892857
+    },
+    {
+      "port": "seg_clk[4]",
+      "period_ns": 0.892857,
+      "target_ns": 0.892857
+    },
+    {
+      "port": "seg_clk[5]",
+      "period_ns": 0.892857,
+      "target_ns": 0.892857
+    },
+    {
+      "port": "seg_clk[6]",
+      "period_ns": 0.892857,
+      "target_ns": 0.892857
+    },
+    {
+      "port": "seg_clk[7]",
       "period_ns": 0.892857,
       "target_ns": 0.892857
     },
@@ -49,7 +84,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10,
       "target_ns": 10
     }
   ],
@@ -83,7 +118,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=drift +seed=1",
+      "+test=reset_alone +seed=2",
+      "+test=reset_all +seed=3",
+      "+test=reset_transfer +seed=4",
+      "+test=ring_restart +seed=5",
+      "+test=loads +seed=6",
+      "+test=toggle +seed=7",
+      "+test=ramp +seed=8",
+      "+test=masks +seed=9",
+      "+test=two_lanes +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

@@ -17,6 +17,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 source [file join $constraints_dir scpa_common.sdc]
 
+# Constant cell-word bits
+# The I-pool cells (0 to 31) only take the states off, +I and -I, so bit 2 of their states is
+# tied low inside each lane and the lane's timing view has no arc to those pins.
+for {set lane 0} {$lane < 8} {incr lane} {
+  for {set cell 0} {$cell < 32} {incr cell} {
+    set_case_analysis 0 [get_ports "cell_word_$lane\[[expr {6 * $cell + 2}]\] cell_word_$lane\[[expr {6 * $cell + 5}]\]"]
+  }
+}
+
 # Derate the table SRAMs
 # The SRAM view is typical only, so its arcs carry 10% instead of 5%.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x28]

@@ -22,6 +22,15 @@ set_case_analysis 1 [get_ports scan_en]
 # timing view can't show that select, so hold the segment clocks still instead.
 set_case_analysis 0 [get_ports {seg_clk[*]}]
 
+# Constant cell-word bits
+# The I-pool cells (0 to 31) only take the states off, +I and -I, so bit 2 of their states is
+# tied low inside each lane and the lane's timing view has no arc to those pins.
+for {set lane 0} {$lane < 8} {incr lane} {
+  for {set cell 0} {$cell < 32} {incr cell} {
+    set_case_analysis 0 [get_ports "cell_word_$lane\[[expr {6 * $cell + 2}]\] cell_word_$lane\[[expr {6 * $cell + 5}]\]"]
+  }
+}
+
 source [file join $constraints_dir scpa_common.sdc]
 
 # Derate the table SRAMs

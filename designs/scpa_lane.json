@@ -38,7 +38,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10,
       "target_ns": 10
     }
   ],
@@ -84,7 +84,17 @@
     "seconds": 40,
     "instance": "dut.lane_slot[0].lane",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=drift +seed=1",
+      "+test=reset_alone +seed=2",
+      "+test=reset_all +seed=3",
+      "+test=reset_transfer +seed=4",
+      "+test=ring_restart +seed=5",
+      "+test=loads +seed=6",
+      "+test=toggle +seed=7",
+      "+test=ramp +seed=8",
+      "+test=masks +seed=9",
+      "+test=two_lanes +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

@@ -59,6 +59,12 @@ reason = "scan flops replace the plain ones after floorplan and the chains are s
 [power]
 workload = "test=workload"
 
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["cell_word[2]", "cell_word[5]", "cell_word[8]", "cell_word[11]", "cell_word[14]", "cell_word[17]", "cell_word[20]", "cell_word[23]", "cell_word[26]", "cell_word[29]", "cell_word[32]", "cell_word[35]", "cell_word[38]", "cell_word[41]", "cell_word[44]", "cell_word[47]", "cell_word[50]", "cell_word[53]", "cell_word[56]", "cell_word[59]", "cell_word[62]", "cell_word[65]", "cell_word[68]", "cell_word[71]", "cell_word[74]", "cell_word[77]", "cell_word[80]", "cell_word[83]", "cell_word[86]", "cell_word[89]", "cell_word[92]", "cell_word[95]", "cell_word[98]", "cell_word[101]", "cell_word[104]", "cell_word[107]", "cell_word[110]", "cell_word[113]", "cell_word[116]", "cell_word[119]", "cell_word[122]", "cell_word[125]", "cell_word[128]", "cell_word[131]", "cell_word[134]", "cell_word[137]", "cell_word[140]", "cell_word[143]", "cell_word[146]", "cell_word[149]", "cell_word[152]", "cell_word[155]", "cell_word[158]", "cell_word[161]", "cell_word[164]", "cell_word[167]", "cell_word[170]", "cell_word[173]", "cell_word[176]", "cell_word[179]", "cell_word[182]", "cell_word[185]", "cell_word[188]", "cell_word[191]"]
+reason = "bit 2 of an I-pool cell state is always low, because those cells only take the states off, +I and -I"
+
 # FIFO pointers
 # Synthesis merges the top bit of each Gray pointer with the top bit of its binary count, so
 # that bit leaves from the count register.
