@@ -13,6 +13,8 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS="$(DONT_USE)"
 STAGE = $(PYTHON) flow/scripts/stage.py
+REPORT = run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=place_timing \
+         REPORT_STAGE=3_place
 
 LANE_WORK = build/flow/scpa_lane
 LANE_RESULTS = $(LANE_WORK)/results/asap7/scpa_lane/base
@@ -20,7 +22,7 @@ LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk WORK_HOME=$(CURD
             SDC_FILE=$(abspath $(LANE_SDC))
 LANE_RTL = $(wildcard rtl/common/*.sv rtl/lane/*.sv)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-report
+.PHONY: lane-synth lane-floorplan lane-place lane-report lane-abstract
 
 # Lane stages
 lane-synth:
@@ -43,5 +45,49 @@ lane-place: lane-floorplan
 lane-report:
 	$(STAGE) $(LANE_WORK) place-report --after place --result $(LANE_WORK)/place_timing.rpt \
 	  --inputs flow/scripts/report_timing.tcl -- \
-	  $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl \
-	  RUN_LOG_NAME_STEM=place_timing REPORT_STAGE=3_place REPORT_FILE=$(CURDIR)/$(LANE_WORK)/place_timing.rpt
+	  $(LANE_ORFS) $(REPORT) REPORT_FILE=$(CURDIR)/$(LANE_WORK)/place_timing.rpt
+
+# Write each corner's view in a session of its own, so the fast view keeps its own clock-to-output
+LANE_ABSTRACT = $(LANE_RESULTS)/scpa_lane.lef $(LANE_RESULTS)/scpa_lane_slow.lib $(LANE_RESULTS)/scpa_lane_fast.lib
+lane-abstract: lane-place
+	$(STAGE) $(LANE_WORK) abstract --after place $(foreach file,$(LANE_ABSTRACT),--result $(file)) \
+	  --inputs flow/scripts/abstract.tcl -- \
+	  flow/scripts/each_corner.sh $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  ABSTRACT_STAGE=3_place RUN_LOG_NAME_STEM=abstract
+
+TOP_WORK = build/flow/scpa_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/scpa_top/base
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
+           SDC_FILE=$(abspath $(TOP_SDC))
+TOP_RTL = $(wildcard rtl/common/*.sv rtl/top/*.sv)
+
+.PHONY: top-synth top-floorplan top-place top-report top-route
+
+# Top stages, on the lane abstract
+top-synth: lane-abstract
+	$(STAGE) $(TOP_WORK) synth --after ../scpa_lane/abstract --result $(TOP_RESULTS)/1_synth.odb \
+	  --inputs $(TOP_RTL) $(TOP_SDC) flow/common.mk flow/top/config.mk -- \
+	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+top-floorplan: top-synth
+	$(STAGE) $(TOP_WORK) floorplan --after synth --result $(TOP_RESULTS)/2_floorplan.odb \
+	  --inputs flow/top/floorplan.mk flow/top/floorplan.tcl flow/top/pins.tcl flow/top/macros.tcl \
+	  flow/top/pdn.tcl flow/scripts/scan_replace.tcl -- \
+	  $(TOP_ORFS) do-floorplan
+
+top-place: top-floorplan
+	$(STAGE) $(TOP_WORK) place --after floorplan --result $(TOP_RESULTS)/3_place.odb \
+	  --inputs flow/top/place.mk flow/scripts/scan_stitch.tcl -- \
+	  $(TOP_ORFS) do-place
+	$(MAKE) --no-print-directory top-report
+
+top-report:
+	$(STAGE) $(TOP_WORK) place-report --after place --result $(TOP_WORK)/place_timing.rpt \
+	  --inputs flow/scripts/report_timing.tcl -- \
+	  $(TOP_ORFS) $(REPORT) REPORT_FILE=$(CURDIR)/$(TOP_WORK)/place_timing.rpt
+
+# Floorplan and scan targets on the placed levels; pass SETTING=VALUE to try a setting
+CHECK_LEVELS ?= scpa_lane scpa_top
+.PHONY: check-floorplan
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_LEVELS) $(CHECK_SETTINGS)

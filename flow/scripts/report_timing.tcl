@@ -5,13 +5,13 @@ load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
 estimate_parasitics -placement
 set report $::env(REPORT_FILE)
 
-# Report setup at the slow corner and hold at both, one line a figure
+# Report setup at the slow corner and hold at both, one line a figure (STA works in seconds)
 set figures [open $report w]
 foreach {corner side} {slow max slow min fast min} {
   set slack [sta::worst_slack_scene [sta::find_scene $corner] $side]
   set total [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]
   puts $figures [format "%s %s worst_slack_ps %.1f total_negative_slack_ps %.1f" \
-    $corner $side $slack $total]
+    $corner $side [expr {$slack * 1e12}] [expr {$total * 1e12}]]
 }
 
 # Count cells and area, fill, decap and taps aside

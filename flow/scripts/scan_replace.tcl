@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 # Stop on any register left without a scan twin
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && ![string match ICG* [$master getName]] \
+  if {[$master getType] eq "CORE" && [$master isSequential] && ![string match ICG* [$master getName]] \
         && ![string match SDFH* [$master getName]]} {
     utl::error FLW 901 "Register [$inst getName] ([$master getName]) has no scan twin."
   }

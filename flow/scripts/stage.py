@@ -21,7 +21,7 @@ def main():
     parser.add_argument("work", help="build folder of the design")
     parser.add_argument("stage")
     parser.add_argument("--after", action="append", default=[],
-                        help="stamp of an earlier stage, as FOLDER/STAGE or STAGE")
+                        help="earlier stage, as STAGE or FOLDER/STAGE with FOLDER relative to work")
     parser.add_argument("--inputs", nargs="*", default=[])
     parser.add_argument("--result", action="append", default=[],
                         help="file that the stage must leave behind")
@@ -41,7 +41,7 @@ def main():
     hasher.update(" ".join(command).encode())
     for earlier in args.after:
         folder, _, name = earlier.rpartition("/")
-        path = os.path.join(folder or args.work, "stamps", name)
+        path = os.path.join(args.work, folder, "stamps", name)
         if not os.path.exists(path):
             sys.exit(f"stage {args.stage}: stage {earlier} has not run")
         with open(path) as handle:

@@ -1,0 +1,7 @@
+#!/bin/sh
+# Run a flow command once for each corner
+set -e
+for corner in slow fast; do
+  echo "corner $corner"
+  "$@" CORNERS=$corner
+done

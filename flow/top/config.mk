@@ -1,0 +1,21 @@
+# Top scpa_top
+
+export DESIGN_NAME = scpa_top
+export DESIGN_NICKNAME = scpa_top
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+include $(TOP_DIR)/../common.mk
+
+# Lane abstract from the lane's own build, and the table SRAM
+LANE_VIEWS = $(PROJECT_DIR)/build/flow/scpa_lane/results/asap7/scpa_lane/base
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(LANE_VIEWS)/scpa_lane.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(LANE_VIEWS)/scpa_lane_slow.lib
+export SLOW_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(LANE_VIEWS)/scpa_lane_slow.lib
+export FAST_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(LANE_VIEWS)/scpa_lane_fast.lib
+
+# Synthesis
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+
+include $(TOP_DIR)/floorplan.mk
+include $(TOP_DIR)/place.mk

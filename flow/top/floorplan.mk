@@ -1,0 +1,24 @@
+# Top floorplan settings
+
+# Outline: eight lane pitches by the lane height plus the band. The band holds the top's cells
+# with scan flops, grown by TOP_GROWTH, and the SRAMs at TOP_UTILIZATION, less the channels.
+export TOP_CHANNEL = 1.080
+export TOP_GROWTH = 1.15
+export TOP_UTILIZATION = 0.52
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(TOP_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+
+# SRAM pairs: each pair faces its pins into an island, two pairs either side of the centre
+export SRAM_ISLAND = 14.0
+export SRAM_CENTRE_GAP = 40.0
+export SRAM_PAIR_GAP = 20.0
+
+# Rows stop this far from a macro, which leaves the channels without rows
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,42 @@
+# Top outline
+
+source $::env(FLOW_SCRIPTS)/scan_replace.tcl
+
+# Measure the top's own cells and the SRAMs, and find the lane
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  switch -glob [$master getName] {
+    scpa_lane { set lane $master }
+    fakeram7_* { set sram_area [expr {$sram_area + $area}] }
+    default { set cell_area [expr {$cell_area + $area}] }
+  }
+}
+set lane_width [expr {double([$lane getWidth]) / $dbu}]
+set lane_height [expr {double([$lane getHeight]) / $dbu}]
+
+# Set the length from the lane pitch
+set pitch [expr {$lane_width + $::env(TOP_CHANNEL)}]
+set length [expr {8 * $pitch}]
+
+# Size the band from the top region, counting the eight channels once
+set row_height 0.270
+set region [expr {($cell_area * $::env(TOP_GROWTH) + $sram_area) / $::env(TOP_UTILIZATION)}]
+set channel_area [expr {8 * $::env(TOP_CHANNEL) * $lane_height}]
+set band [expr {ceil(($region - $channel_area) / $length / $row_height) * $row_height}]
+set height [expr {$lane_height + $band}]
+
+# Rows fill the die, so the lanes sit on the south edge and the SRAMs reach the north edge
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $length $height]
+set ::env(CORE_AREA) $::env(DIE_AREA)
+
+utl::info FLW 940 [format "Top cell area %.1f um2, SRAMs %.1f um2, region %.1f um2." \
+  $cell_area $sram_area $region]
+utl::info FLW 941 [format "Lane %.3f x %.3f um at pitch %.3f um, band %.3f um." \
+  $lane_width $lane_height $pitch $band]
+utl::info FLW 942 [format "Die %.3f x %.3f um, strip ratio %.2f." \
+  $length $height [expr {$length / $height}]]

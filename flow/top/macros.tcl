@@ -1,0 +1,59 @@
+# Top macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set site 0.054
+
+# Find the lanes and SRAMs by master, indexed by their generate slot
+set lanes {}
+set srams {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "scpa_lane" && [regexp {lane_slot\[(\d+)\]} [$inst getName] -> index]} {
+    dict set lanes $index $inst
+  } elseif {$master eq "fakeram7_64x28" && [regexp {sram_slot\[(\d+)\]} [$inst getName] -> index]} {
+    dict set srams $index $inst
+  }
+}
+if {[dict size $lanes] != 8 || [dict size $srams] != 8} {
+  utl::error FLW 950 "Found [dict size $lanes] lanes and [dict size $srams] SRAMs, expected 8 of each."
+}
+
+proc place_fixed {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIXED
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  utl::info FLW 951 [format "%s at %.3f %.3f %s." [$inst getName] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $orientation]
+}
+
+# Place lane k on the south edge with its west edge at k x L / 8
+set lane_pitch [expr {$die_width / 8}]
+dict for {index inst} $lanes {
+  place_fixed $inst [expr {$index * $lane_pitch}] 0 R0
+}
+
+# Build each SRAM pair as west macro (mirrored, pins east), island, east macro (pins west).
+# Sample 0 owns SRAMs 0 to 3 west of the centre and sample 1 owns 4 to 7 east of it, inner pair first.
+set sram_master [[dict get $srams 0] getMaster]
+set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+set island [expr {ceil($::env(SRAM_ISLAND) / $site) * $site}]
+set pair_width [expr {2 * $sram_width + $island}]
+set centre [expr {round($die_width / 2 / $site) * $site}]
+set half_gap [expr {round($::env(SRAM_CENTRE_GAP) / 2 / $site) * $site}]
+set pair_gap [expr {round($::env(SRAM_PAIR_GAP) / $site) * $site}]
+# Keep the SRAM's M4 pins on track, within one track of the north edge
+set top [expr {floor(($die_height - $sram_height) / 0.048) * 0.048}]
+foreach {pair first side} {0 0 west 1 2 west 0 4 east 1 6 east} {
+  set offset [expr {$half_gap + $pair * ($pair_width + $pair_gap)}]
+  set west [expr {$side eq "west" ? $centre - $offset - $pair_width : $centre + $offset}]
+  set west [expr {floor($west / $site) * $site}]
+  set east [expr {ceil(($west + $sram_width + $island) / $site) * $site}]
+  place_fixed [dict get $srams $first] $west $top MY
+  place_fixed [dict get $srams [expr {$first + 1}]] $east $top R0
+}

@@ -1,0 +1,32 @@
+# Top power grid
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails in the band, M7 straps over the whole die, M8 and M9 mesh for the bumps
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.320 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.8 -offset 3.2
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.25
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# Space the M8 to M9 cuts at 114 nm, since the stock array breaks the GDS check
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Join the lanes' M6 pins from the M7 straps. The stock V6 array stands 34 nm apart, under
+# the deck's 45 nm, so the cut pitch is set here.
+define_pdn_grid -name lanes -macro -cells scpa_lane -voltage_domains CORE
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Strap the SRAMs' M4 pins on M5 and join them to the M7 straps
+define_pdn_grid -name srams -macro -cells fakeram7_64x28 -voltage_domains CORE \
+  -halo {1.08 0.54 1.08 0.54}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M7}

@@ -1,0 +1,8 @@
+# Top placement settings
+
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Scan chains as scan_in bit and clock; scan_in[35:4] pass to the lanes
+export SCAN_CHAINS = 0:core_clk 1:core_clk 2:core_clk 3:ring_clk
+export SCAN_COLUMN_WIDTH = 12.0
