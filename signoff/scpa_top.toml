@@ -48,3 +48,26 @@ reason = "scan flops replace the plain ones after floorplan and the chains are s
 
 [power]
 workload = "test=workload"
+
+# Ring handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_node.config_send.req_toggle", "ring_node.config_receive.ack_toggle", "ring_node.table_send.req_toggle", "ring_node.table_receive.ack_toggle"]
+reason = "toggle request and acknowledge of the configuration and table handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_node.config_send.data_held", "ring_node.table_send.data_held"]
+reason = "transmit enable, table node and word held by the ring end until the synchronized request selects them"
+
+# Raw resets
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "seg_rst_n", "ring_rst_n"]
+to = ["lane_slot[*].lane.core_rst_n", "lane_slot[*].lane.seg_rst_n", "lane_slot[*].lane.ring_rst_n"]
+reason = "each lane brings the raw resets into its domains through its own reset synchronizers, which the lane's crossing check verifies"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "seg_rst_n", "ring_rst_n"]
+reason = "raw resets, asynchronous at the pins, into a two-stage reset synchronizer in each domain of the top"
