@@ -16,7 +16,6 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks scan_clk]
 }
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports scan_clk]
 # scan_clk shares every tree with a functional clock behind the clock muxes, and only one of
 # them runs in any mode, so the two are never timed against each other.
 set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk seg_clk_* ring_clk}]
