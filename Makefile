@@ -6,6 +6,8 @@ PYTHON ?= python3
 
 LANE_SDC ?= constraints/scpa_lane.sdc
 TOP_SDC ?= constraints/scpa_top.sdc
+LANE_SDC_FILES = $(LANE_SDC) $(wildcard constraints/scpa_common.sdc constraints/scpa_lane_*.sdc)
+TOP_SDC_FILES = $(TOP_SDC) $(wildcard constraints/scpa_common.sdc constraints/scpa_top_*.sdc)
 
 # Flop without a scan twin is barred here, because the platform overwrites DONT_USE_CELLS
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -27,7 +29,7 @@ LANE_RTL = $(wildcard rtl/common/*.sv rtl/lane/*.sv)
 # Lane stages
 lane-synth:
 	$(STAGE) $(LANE_WORK) synth --result $(LANE_RESULTS)/1_synth.odb \
-	  --inputs $(LANE_RTL) $(LANE_SDC) flow/common.mk flow/lane/config.mk -- \
+	  --inputs $(LANE_RTL) $(LANE_SDC_FILES) flow/common.mk flow/lane/config.mk -- \
 	  $(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 lane-floorplan: lane-synth
@@ -66,7 +68,7 @@ TOP_RTL = $(wildcard rtl/common/*.sv rtl/top/*.sv)
 # Top stages, on the lane abstract
 top-synth: lane-abstract
 	$(STAGE) $(TOP_WORK) synth --after ../scpa_lane/abstract --result $(TOP_RESULTS)/1_synth.odb \
-	  --inputs $(TOP_RTL) $(TOP_SDC) flow/common.mk flow/top/config.mk -- \
+	  --inputs $(TOP_RTL) $(TOP_SDC_FILES) flow/common.mk flow/top/config.mk -- \
 	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 top-floorplan: top-synth
@@ -91,3 +93,10 @@ CHECK_LEVELS ?= scpa_lane scpa_top
 .PHONY: check-floorplan
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(CHECK_LEVELS) $(CHECK_SETTINGS)
+
+# Global route of the placed top, to read the band's overflow
+top-route: top-place
+	$(STAGE) $(TOP_WORK) route --after place --result $(TOP_WORK)/route.rpt \
+	  --inputs flow/scripts/global_route.tcl -- \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=3_7_place_grt \
+	  ROUTE_REPORT=$(CURDIR)/$(TOP_WORK)/route.rpt

@@ -295,7 +295,7 @@ def check_top(block, settings, target):
     srams = []
     for inst in block.getInsts():
         name = inst.getMaster().getName()
-        match = re.search(r"lane_slot\[(\d+)\]", inst.getName())
+        match = re.search(r"lane_slot\\?\[(\d+)", inst.getName())
         if name == "scpa_lane" and match:
             lanes[int(match.group(1))] = inst
         elif name.startswith("fakeram7_64x28"):

@@ -15,6 +15,10 @@ export SRAM_ISLAND = 14.0
 export SRAM_CENTRE_GAP = 40.0
 export SRAM_PAIR_GAP = 20.0
 
+# Every macro is placed by script. The macro placer still runs on them, and its stock halo
+# around the lanes, which touch the die edge, stops it.
+export MACRO_PLACE_HALO = 0 0
+
 # Rows stop this far from a macro, which leaves the channels without rows
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54

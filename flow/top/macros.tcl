@@ -12,9 +12,9 @@ set lanes {}
 set srams {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master eq "scpa_lane" && [regexp {lane_slot\[(\d+)\]} [$inst getName] -> index]} {
+  if {$master eq "scpa_lane" && [regexp {lane_slot\\?\[(\d+)} [$inst getName] -> index]} {
     dict set lanes $index $inst
-  } elseif {$master eq "fakeram7_64x28" && [regexp {sram_slot\[(\d+)\]} [$inst getName] -> index]} {
+  } elseif {$master eq "fakeram7_64x28" && [regexp {sram_slot\\?\[(\d+)} [$inst getName] -> index]} {
     dict set srams $index $inst
   }
 }
@@ -24,7 +24,7 @@ if {[dict size $lanes] != 8 || [dict size $srams] != 8} {
 
 proc place_fixed {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-  $inst setPlacementStatus FIXED
+  $inst setPlacementStatus LOCKED
   set box [$inst getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   utl::info FLW 951 [format "%s at %.3f %.3f %s." [$inst getName] \
