@@ -12,7 +12,7 @@ module core_reset_control (
 
   logic ring_reset_n;
   logic seg_reset_n;
-  logic [5:0] restart_count;
+  logic [7:0] restart_count;
 
   // Synchronize every raw reset into core_clk
   reset_sync core_reset_sync (
@@ -36,15 +36,15 @@ module core_reset_control (
   // Hold the core end of each ring handshake with the ring end
   assign handshake_reset_n = core_reset_n && ring_reset_n;
 
-  // Count 32 cycles after the last reset is released
+  // Count 128 cycles after the last reset is released
   always_ff @(posedge clk) begin
     if (!(core_reset_n && ring_reset_n && seg_reset_n)) begin
       restart_count <= '0;
-    end else if (!restart_count[5]) begin
-      restart_count <= restart_count + 6'd1;
+    end else if (!restart_count[7]) begin
+      restart_count <= restart_count + 8'd1;
     end
   end
 
-  assign lane_enable = restart_count[5];
+  assign lane_enable = restart_count[7];
 
 endmodule
