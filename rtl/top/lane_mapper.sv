@@ -4,7 +4,8 @@ module lane_mapper (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
-  input  logic [1:0][1:0][10:0]  count,
+  input  logic [1:0][1:0][9:0]   magnitude,
+  input  logic [1:0][1:0]        negative,
   input  logic                   count_live,
   output logic [7:0][31:0]       lane_word,
   output logic                   lane_word_live
@@ -14,15 +15,14 @@ module lane_mapper (
   logic [7:0][31:0]     next_lane_word;
 
   for (genvar s = 0; s < 2; s++) begin : sample_slot
-    logic signed [10:0] count_i;
-    logic signed [10:0] count_q;
     logic        [9:0]  size_i;
     logic        [9:0]  size_q;
+    logic        [9:0]  larger_i;
+    logic        [9:0]  larger_q;
+    logic        [9:0]  smaller_i;
+    logic        [9:0]  smaller_q;
     logic               saturate;
     logic               i_larger;
-    logic        [9:0]  spread;
-    logic        [9:0]  kept_more;
-    logic        [9:0]  kept_less;
     logic        [9:0]  held_i;
     logic        [9:0]  held_q;
     logic        [6:0]  whole_i;
@@ -32,21 +32,20 @@ module lane_mapper (
     logic        [7:0]  extra_i;
     logic        [7:0]  extra_q;
 
-    assign count_i = count[s][0];
-    assign count_q = count[s][1];
-    assign size_i  = 10'(count_i < 0 ? -count_i : count_i);
-    assign size_q  = 10'(count_q < 0 ? -count_q : count_q);
+    assign size_i = magnitude[s][0];
+    assign size_q = magnitude[s][1];
 
     // Remove the excess over 1,024 cells, the larger axis giving the odd cell.
-    // With D = |A - B|, that leaves 512 + floor(D / 2) on the larger axis and 512 - floor(D / 2)
-    // on the smaller, which saves a subtraction after the sum.
+    // With D = |A - B|, the larger axis keeps (1024 + D) / 2 and the smaller (1025 - D) / 2, both
+    // rounded down. Every candidate is formed in parallel, so that no adder follows a comparison.
     assign saturate  = 11'(size_i) + 11'(size_q) >= 11'd1024;
     assign i_larger  = size_i >= size_q;
-    assign spread    = i_larger ? size_i - size_q : size_q - size_i;
-    assign kept_more = 10'd512 + (spread >> 1);
-    assign kept_less = 10'd512 - (spread >> 1);
-    assign held_i    = !saturate ? size_i : i_larger ? kept_more : kept_less;
-    assign held_q    = !saturate ? size_q : i_larger ? kept_less : kept_more;
+    assign larger_i  = 10'((11'd1024 + 11'(size_i) - 11'(size_q)) >> 1);
+    assign larger_q  = 10'((11'd1024 + 11'(size_q) - 11'(size_i)) >> 1);
+    assign smaller_i = 10'((11'd1025 + 11'(size_i) - 11'(size_q)) >> 1);
+    assign smaller_q = 10'((11'd1025 + 11'(size_q) - 11'(size_i)) >> 1);
+    assign held_i    = !saturate ? size_i : i_larger ? larger_i : smaller_i;
+    assign held_q    = !saturate ? size_q : i_larger ? smaller_q : larger_q;
 
     // Hand the I remainder out from lane 0 and the Q remainder from lane 7
     assign whole_i      = held_i[9:3];
@@ -68,8 +67,8 @@ module lane_mapper (
       assign more_q  = extra_q[k];
       assign cells_i = more_i ? whole_i_more : whole_i;
       assign cells_q = more_q ? whole_q_more : whole_q;
-      assign sign_i  = count_i < 0 && (more_i || whole_i != '0);
-      assign sign_q  = count_q < 0 && (more_q || whole_q != '0);
+      assign sign_i  = negative[s][0] && (more_i || whole_i != '0);
+      assign sign_q  = negative[s][1] && (more_q || whole_q != '0);
 
       assign next_lane_word[k][16*s +: 16] = {sign_q, cells_q, sign_i, cells_i};
     end

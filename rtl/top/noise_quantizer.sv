@@ -5,38 +5,56 @@ module noise_quantizer (
   input  logic                   rst_n,
   input  logic [1:0][1:0][13:0]  value,
   input  logic                   value_tx_valid,
-  output logic [1:0][1:0][10:0]  count,
+  output logic [1:0][1:0][9:0]   magnitude,
+  output logic [1:0][1:0]        negative,
   output logic                   count_live
 );
 
   for (genvar c = 0; c < 2; c++) begin : axis_slot
-    logic        [4:0]  residue;
-    logic signed [15:0] scaled_0;
-    logic signed [15:0] scaled_1;
-    logic        [5:0]  low_0;
-    logic        [5:0]  low_1;
-    logic signed [10:0] high_0;
-    logic signed [10:0] high_1;
-
-    assign scaled_0 = 16'sd3 * 16'($signed(value[0][c]));
-    assign scaled_1 = 16'sd3 * 16'($signed(value[1][c]));
-    assign high_0   = scaled_0[15:5];
-    assign high_1   = scaled_1[15:5];
+    logic        [4:0]      residue;
+    logic        [1:0][5:0] low;
 
     // Run the residue through sample 0, then sample 1, on the low five bits only
-    assign low_0 = {1'b0, scaled_0[4:0]} + {1'b0, residue};
-    assign low_1 = {1'b0, scaled_1[4:0]} + {1'b0, low_0[4:0]};
+    for (genvar s = 0; s < 2; s++) begin : sample_slot
+      logic signed [15:0] scaled;
+      logic signed [10:0] high;
+      logic signed [10:0] high_up;
+      logic        [9:0]  size;
+      logic        [9:0]  size_up;
+      logic               carry;
 
-    // Clear counts and residue for a beat without transmit-valid
+      assign scaled = 16'sd3 * 16'($signed(value[s][c]));
+      assign high   = scaled[15:5];
+
+      if (s == 0) begin : first
+        assign low[s] = {1'b0, scaled[4:0]} + {1'b0, residue};
+      end else begin : second
+        assign low[s] = {1'b0, scaled[4:0]} + {1'b0, low[s-1][4:0]};
+      end
+
+      // Form both signed counts and their magnitudes before the residue carry settles
+      assign carry   = low[s][5];
+      assign high_up = high + 11'sd1;
+      assign size    = 10'(high[10] ? -high : high);
+      assign size_up = 10'(high_up[10] ? ~high : high_up);
+
+      // Clear counts for a beat without transmit-valid
+      always_ff @(posedge clk) begin
+        if (!rst_n || !value_tx_valid) begin
+          magnitude[s][c] <= '0;
+          negative[s][c]  <= 1'b0;
+        end else begin
+          magnitude[s][c] <= carry ? size_up : size;
+          negative[s][c]  <= carry ? high_up[10] : high[10];
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n || !value_tx_valid) begin
-        residue     <= '0;
-        count[0][c] <= '0;
-        count[1][c] <= '0;
+        residue <= '0;
       end else begin
-        residue     <= low_1[4:0];
-        count[0][c] <= low_0[5] ? high_0 + 11'sd1 : high_0;
-        count[1][c] <= low_1[5] ? high_1 + 11'sd1 : high_1;
+        residue <= low[1][4:0];
       end
     end
   end

@@ -1,37 +1,54 @@
 // Bank parity swap
 
 module parity_swap (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   scan_en,
-  input  logic [7:0][27:0]       bank_data,
-  input  logic [1:0][1:0]        parity,
-  input  logic [1:0][7:0]        frac_x,
-  input  logic [1:0][7:0]        frac_y,
-  input  logic                   lookup_tx_valid,
-  output logic [1:0][3:0][27:0]  corner,
-  output logic [1:0][7:0]        corner_frac_x,
-  output logic [1:0][7:0]        corner_frac_y,
-  output logic                   corner_tx_valid
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic [7:0][27:0]            bank_data,
+  input  logic [1:0][1:0]             parity,
+  input  logic [1:0][7:0]             frac_x,
+  input  logic [1:0][7:0]             frac_y,
+  input  logic                        lookup_tx_valid,
+  output logic [1:0][1:0][1:0][13:0]  corner_base,
+  output logic [1:0][1:0][1:0][14:0]  corner_step,
+  output logic [1:0][7:0]             corner_frac_x,
+  output logic [1:0][7:0]             corner_frac_y,
+  output logic                        corner_tx_valid
 );
 
-  logic                  corner_clk;
-  logic [1:0][3:0][27:0] next_corner;
+  logic                        corner_clk;
+  logic [1:0][1:0][1:0][13:0]  next_base;
+  logic [1:0][1:0][1:0][14:0]  next_step;
 
   // Take corner (i + di, j + dj) from bank {pi ^ di, pj ^ dj}
   for (genvar s = 0; s < 2; s++) begin : sample_slot
-    for (genvar c = 0; c < 4; c++) begin : corner_slot
-      localparam logic ROW_STEP    = 1'(c & 1);
-      localparam logic COLUMN_STEP = 1'(c >> 1);
+    for (genvar j = 0; j < 2; j++) begin : column_slot
+      localparam logic COLUMN_STEP = 1'(j);
 
-      logic [1:0] bank;
+      logic [1:0]  low_bank;
+      logic [1:0]  high_bank;
+      logic [27:0] low_node;
+      logic [27:0] high_node;
 
-      assign bank              = {parity[s][1] ^ ROW_STEP, parity[s][0] ^ COLUMN_STEP};
-      assign next_corner[s][c] = bank_data[{1'(s), bank}];
+      assign low_bank  = {parity[s][1], parity[s][0] ^ COLUMN_STEP};
+      assign high_bank = {!parity[s][1], parity[s][0] ^ COLUMN_STEP};
+      assign low_node  = bank_data[{1'(s), low_bank}];
+      assign high_node = bank_data[{1'(s), high_bank}];
+
+      // Subtract along the row here, where the read leaves slack
+      for (genvar c = 0; c < 2; c++) begin : axis_slot
+        logic signed [13:0] low_value;
+        logic signed [13:0] high_value;
+
+        assign low_value          = low_node[14*c +: 14];
+        assign high_value         = high_node[14*c +: 14];
+        assign next_base[s][j][c] = low_value;
+        assign next_step[s][j][c] = 15'(high_value) - 15'(low_value);
+      end
     end
   end
 
-  // Register corners N00, N10, N01, N11 with their fractions
+  // Register N00 and N01 with the row steps and fractions
   clock_gate corner_gate (
     .clk         (clk),
     .enable      (lookup_tx_valid),
@@ -40,7 +57,8 @@ module parity_swap (
   );
 
   always_ff @(posedge corner_clk) begin
-    corner        <= next_corner;
+    corner_base   <= next_base;
+    corner_step   <= next_step;
     corner_frac_x <= frac_x;
     corner_frac_y <= frac_y;
   end

@@ -30,41 +30,43 @@ module scpa_top (
   output logic [767:0] cell_word_7
 );
 
-  logic                  core_root_clk;
-  logic                  ring_root_clk;
+  logic                       core_root_clk;
+  logic                       ring_root_clk;
 
-  logic                  core_reset_n;
-  logic                  core_handshake_rst_n;
-  logic                  lane_enable;
+  logic                       core_reset_n;
+  logic                       core_handshake_rst_n;
+  logic                       lane_enable;
 
-  logic                  core_tx_enable;
-  logic                  table_write;
-  logic [7:0]            table_node;
-  logic [27:0]           table_word;
+  logic                       core_tx_enable;
+  logic                       table_write;
+  logic [7:0]                 table_node;
+  logic [27:0]                table_word;
 
-  logic [47:0]           sample_data;
-  logic                  sample_tx_valid;
-  logic [7:0][27:0]      bank_data;
-  logic [1:0][1:0]       parity;
-  logic [1:0][7:0]       frac_x;
-  logic [1:0][7:0]       frac_y;
-  logic                  lookup_tx_valid;
-  logic [1:0][3:0][27:0] corner;
-  logic [1:0][7:0]       corner_frac_x;
-  logic [1:0][7:0]       corner_frac_y;
-  logic                  corner_tx_valid;
-  logic [1:0][1:0][13:0] value;
-  logic                  value_tx_valid;
-  logic [1:0][1:0][10:0] count;
-  logic                  count_live;
-  logic [7:0][31:0]      lane_word;
-  logic                  lane_word_live;
-  logic [7:0][31:0]      lane_data;
-  logic [7:0]            lane_valid;
+  logic [47:0]                sample_data;
+  logic                       sample_tx_valid;
+  logic [7:0][27:0]           bank_data;
+  logic [1:0][1:0]            parity;
+  logic [1:0][7:0]            frac_x;
+  logic [1:0][7:0]            frac_y;
+  logic                       lookup_tx_valid;
+  logic [1:0][1:0][1:0][13:0] corner_base;
+  logic [1:0][1:0][1:0][14:0] corner_step;
+  logic [1:0][7:0]            corner_frac_x;
+  logic [1:0][7:0]            corner_frac_y;
+  logic                       corner_tx_valid;
+  logic [1:0][1:0][13:0]      value;
+  logic                       value_tx_valid;
+  logic [1:0][1:0][9:0]       magnitude;
+  logic [1:0][1:0]            negative;
+  logic                       count_live;
+  logic [7:0][31:0]           lane_word;
+  logic                       lane_word_live;
+  logic [7:0][31:0]           lane_data;
+  logic [7:0]                 lane_valid;
 
-  logic [8:0][7:0]       ring_link_data;
-  logic [8:0]            ring_link_valid;
-  logic [7:0][767:0]     cell_word;
+  logic [8:0][7:0]            ring_link_data;
+  logic [8:0]                 ring_link_valid;
+  logic [7:0][767:0]          cell_word;
 
   // Select scan_clk at the clock roots in test mode
   clock_mux core_clock_mux (
@@ -115,7 +117,7 @@ module scpa_top (
     .table_word           (table_word)
   );
 
-  // Sample path, E0 to E9
+  // Sample path, E0 to E10
   sample_input sample_in (
     .clk             (core_root_clk),
     .rst_n           (core_reset_n),
@@ -152,7 +154,8 @@ module scpa_top (
     .frac_x          (frac_x),
     .frac_y          (frac_y),
     .lookup_tx_valid (lookup_tx_valid),
-    .corner          (corner),
+    .corner_base     (corner_base),
+    .corner_step     (corner_step),
     .corner_frac_x   (corner_frac_x),
     .corner_frac_y   (corner_frac_y),
     .corner_tx_valid (corner_tx_valid)
@@ -162,7 +165,8 @@ module scpa_top (
     .clk             (core_root_clk),
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
-    .corner          (corner),
+    .corner_base     (corner_base),
+    .corner_step     (corner_step),
     .frac_x          (corner_frac_x),
     .frac_y          (corner_frac_y),
     .corner_tx_valid (corner_tx_valid),
@@ -175,7 +179,8 @@ module scpa_top (
     .rst_n          (core_reset_n),
     .value          (value),
     .value_tx_valid (value_tx_valid),
-    .count          (count),
+    .magnitude      (magnitude),
+    .negative       (negative),
     .count_live     (count_live)
   );
 
@@ -183,7 +188,8 @@ module scpa_top (
     .clk            (core_root_clk),
     .rst_n          (core_reset_n),
     .scan_en        (scan_en),
-    .count          (count),
+    .magnitude      (magnitude),
+    .negative       (negative),
     .count_live     (count_live),
     .lane_word      (lane_word),
     .lane_word_live (lane_word_live)

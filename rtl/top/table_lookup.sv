@@ -30,6 +30,8 @@ module table_lookup (
     logic [11:0] offset_q;
     logic [15:0] scaled_i;
     logic [15:0] scaled_q;
+    logic [2:0]  row_up_half;
+    logic [2:0]  column_up_half;
 
     // Offset to 0..4095 and scale onto the 15 grid intervals
     assign offset_i = {~sample_data[24*s+11], sample_data[24*s+10 -: 11]};
@@ -40,6 +42,10 @@ module table_lookup (
     assign {row[s], next_frac_x[s]}    = 12'(scaled_i >> 4);
     assign {column[s], next_frac_y[s]} = 12'(scaled_q >> 4);
 
+    // Form i + 1 and j + 1 beside i and j, so that no increment follows the scaling
+    assign row_up_half    = 3'((scaled_i + 16'd4096) >> 13);
+    assign column_up_half = 3'((scaled_q + 16'd4096) >> 13);
+
     // Address each bank at the corner of matching row and column parity
     for (genvar b = 0; b < 4; b++) begin : bank_slot
       localparam logic ROW_PARITY    = 1'(b >> 1);
@@ -48,8 +54,8 @@ module table_lookup (
       logic [2:0] row_half;
       logic [2:0] column_half;
 
-      assign row_half    = row[s][3:1] + 3'(row[s][0] && !ROW_PARITY);
-      assign column_half = column[s][3:1] + 3'(column[s][0] && !COLUMN_PARITY);
+      assign row_half    = ROW_PARITY ? row[s][3:1] : row_up_half;
+      assign column_half = COLUMN_PARITY ? column[s][3:1] : column_up_half;
       assign read_address[4*s+b] = {row_half, column_half};
     end
   end
