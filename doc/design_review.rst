@@ -43,7 +43,7 @@ Findings on the architecture plan
        that started at 20 cycles passed 21 after one cycle of drift.
      - serious
      - Every lane writes a sample at the same edge and reads it inside
-       one absolute window, so latency is 16 or 17 cycles. Drift beyond
+       one absolute window, so latency is 17 or 18 cycles. Drift beyond
        it gives a flagged slip (specification, FIFO crossing).
      - Sixteen random ``seg_clk`` phases with opposite drift ramps on
        neighbouring lanes, checking every lane at most 21 cycles and the
@@ -210,7 +210,7 @@ plan and is fixed in the specification.
      - ``ring_rst_n`` is synchronized into both sides of every lane
        FIFO's reset, like the other two resets.
      - ``ring_rst_n`` alone in mid-stream: every lane restarts at
-       16 cycles (planned).
+       17 cycles (planned).
    * - E
      - The top's IR run had no load for the lanes, so the drop in the
        M7 straps and the mesh over them was taken without the lanes'

@@ -99,10 +99,10 @@ reset acts on that domain's own clock edges.
 Latency and phase drift
 -----------------------
 
-A sample reaches the cell-word pins 16 or 17 ``core_clk`` cycles after
+A sample reaches the cell-word pins 17 or 18 ``core_clk`` cycles after
 the edge that captures it, in every lane, against a bound of 21. The count
 ends at the first ``core_clk`` edge at or after the ``seg_clk[k]`` edge
-that launches the cell word. A lane starts at 16 after every restart, and
+that launches the cell word. A lane starts at 17 after every restart, and
 keeps inside the window by comparing the fill of its FIFO at each read
 edge with one absolute window common to every lane (specification, FIFO
 crossing).
@@ -137,7 +137,7 @@ them in any order.
 
 After any reset the top holds the lanes idle for 128 ``core_clk`` cycles
 after it sees all three resets released, and every lane then restarts at
-16 cycles with its cells off until its first sample and its repair mask
+17 cycles with its cells off until its first sample and its repair mask
 have arrived, which ``RUNNING`` in the lane's ``STATUS`` shows. Wait
 three ``ring_clk`` cycles after ``ring_rst_n`` rises before the first ring
 frame.

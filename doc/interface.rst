@@ -490,7 +490,7 @@ Restarts
 After any reset the top holds ``lane_valid`` low for 128 ``core_clk`` cycles
 after its own view of all three resets has been released. Each lane starts
 reading at the first ``seg_clk`` edge at which its synchronized write pointer
-shows an entry, so every lane starts at the same latency, 16 cycles, and
+shows an entry, so every lane starts at the same latency, 17 cycles, and
 holds its cells off until that first entry and its mask have arrived.
 
 The first ring access after a ring reset must wait three ``ring_clk`` cycles

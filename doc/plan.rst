@@ -146,21 +146,31 @@ lanes must agree within one cycle for any ``seg_clk`` phase.
      - grid index and fractions; bank addresses into the SRAMs
      - ``core_clk``
    * - E2
-     - SRAM read and parity swap into the interpolator's first register
+     - SRAM read and parity swap: N00, N01 and the row differences
+       N10 - N00 and N11 - N01
      - ``core_clk``
-   * - E3 to E5
-     - x lerp, y lerp products, y lerp sum
+   * - E3
+     - x products fx(N10 - N00) and fx(N11 - N01) in carry-save form
+     - ``core_clk``
+   * - E4
+     - x sums r0 and r1 - r0
+     - ``core_clk``
+   * - E5
+     - y product fy(r1 - r0) in carry-save form
      - ``core_clk``
    * - E6
-     - quantizer counts and residues
+     - y sum v
      - ``core_clk``
    * - E7
+     - quantizer counts (magnitude and sign) and residues
+     - ``core_clk``
+   * - E8
      - saturation and lane split
      - ``core_clk``
-   * - E8, E9
+   * - E9, E10
      - lane bus stages, equal for every lane
      - ``core_clk``
-   * - E10
+   * - E11
      - lane FIFO entry
      - ``core_clk``
    * - S0
@@ -176,11 +186,16 @@ lanes must agree within one cycle for any ``seg_clk`` phase.
      - cell states with the repair mask (the output register)
      - ``seg_clk``
 
-Every lane writes a given sample at the same edge E10. With x the number of
-core cycles from E10 to the first ``core_clk`` edge at or after the read edge
-S0, the latency is 13 + x. The FIFO crossing keeps x at
-3 or 4 in every lane, so the latency is 16 or 17 cycles in every lane, with
-four cycles of margin to the bound.
+Every lane writes a given sample at the same edge E11. With x the number of
+core cycles from E11 to the first ``core_clk`` edge at or after the read edge
+S0, the latency is 14 + x. The FIFO crossing keeps x at 3 or 4 in every lane,
+so the latency is 17 or 18 cycles in every lane, with three cycles of margin
+to the bound.
+
+The interpolator takes four stages, one more than the architecture plan's
+three. At ASAP7's slow corner a 15 x 8 product and its sum did not fit one
+892.857 ps stage, so each product is kept in carry-save form and added in the
+following stage.
 
 FIFO crossing
 ~~~~~~~~~~~~~
