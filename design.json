@@ -19,6 +19,7 @@
     "rtl/lane/pool_decoder.sv",
     "rtl/lane/status_event_send.sv",
     "rtl/lane/scpa_lane.sv",
+    "rtl/top/carry_save_product.sv",
     "rtl/top/bilinear_interp.sv",
     "rtl/top/core_reset_control.sv",
     "rtl/top/lane_bus.sv",

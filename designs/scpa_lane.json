@@ -63,6 +63,7 @@
     "top": "scpa_top_tb",
     "files": [
       "rtl/common/sram_64x28.sv",
+      "rtl/top/carry_save_product.sv",
       "rtl/top/bilinear_interp.sv",
       "rtl/top/core_reset_control.sv",
       "rtl/top/lane_bus.sv",
