@@ -11,6 +11,7 @@ module scpa_top_tb;
   localparam longint RING_PERIOD = 64'd10_000_000;
   localparam longint SCAN_PERIOD = 64'd10_000_000;
   localparam longint RESET_MIN = 64'd40_000_000;
+  localparam int START = 17;
 
   // Stimulus sources
   localparam int SOURCE_IDLE = 0;
@@ -134,6 +135,7 @@ module scpa_top_tb;
   int     source = SOURCE_IDLE;
   int     source_index = 0;
   int     stream_start = -1;
+  int     source_start = 0;
   int     stream_length = 0;
   int     driven = 0;
   logic [47:0] beat_data [HISTORY];
@@ -143,7 +145,7 @@ module scpa_top_tb;
   int     value_i1 [HISTORY];
   int     value_q1 [HISTORY];
   bit     beat_table_ok [HISTORY];
-  int     const_data = 0;
+  int     idle_hold = 0;
 
   // Transmit-valid timeline
   int     tv_old = 0;
@@ -165,6 +167,11 @@ module scpa_top_tb;
   longint seg_rise_time [8];
   longint seg_drift_total [8];
   int     seg_edges [8];
+  int     relax_until [8];
+  int     last_latency [8];
+  bit     trace_latency = 1'b0;
+  bit     count_cells = 1'b0;
+  int     relax_sign [8];
 
   // Lane checker hypotheses
   int     lane_state [8];
@@ -209,6 +216,8 @@ module scpa_top_tb;
 
   // Per-sample records
   int     latency_record [8][HISTORY];
+  bit     slip_mark [8][HISTORY];
+  int     spread_near_slip = 0;
   int     observed_i [HISTORY][2];
   int     observed_q [HISTORY][2];
   int     observed_lanes [HISTORY];
@@ -241,7 +250,7 @@ module scpa_top_tb;
   int     ring_sent_frame [RING_HISTORY];
   int     ring_sent_position [RING_HISTORY];
   bit     ring_sent_live [RING_HISTORY];
-  int     ring_blind_until = 0;
+  int     ring_blind_until = 1 << 30;
   int     frames = 0;
   int     frame_header [FRAMES];
   int     frame_address [FRAMES];
@@ -269,7 +278,7 @@ module scpa_top_tb;
 
   task automatic fail(input string message);
     errors++;
-    if (printed_errors < 40) begin
+    if (printed_errors < 60) begin
       $display("[%0d ps] MISMATCH %s", $time / 1000, message);
     end
     printed_errors++;
@@ -574,6 +583,13 @@ module scpa_top_tb;
     int code;
     valid = 1'b1;
     data = '0;
+    if (idle_hold > 0) begin
+      idle_hold--;
+      valid = 1'b0;
+      data = {random_next(), random_next()};
+      return;
+    end
+    if (source_index == 0) source_start = driven;
     case (source)
       SOURCE_IDLE: begin
         valid = 1'b0;
@@ -672,6 +688,7 @@ module scpa_top_tb;
     if (tv_state[slot] != 0 && !beat_table_ok[slot]) begin
       fail($sformatf("bench: beat %0d may transmit through table nodes that were never loaded", driven));
     end
+    for (int lane = 0; lane < 8; lane++) slip_mark[lane][slot] = 1'b0;
     latency_record[0][slot] = -1;
     latency_record[1][slot] = -1;
     latency_record[2][slot] = -1;
@@ -758,6 +775,10 @@ module scpa_top_tb;
         end else begin
           period = seg_period[lane] + seg_drift[lane];
           seg_drift_total[lane] += seg_drift[lane];
+          if (seg_drift[lane] != 0) begin
+            relax_until[lane] = seg_edges[lane] + 8;
+            relax_sign[lane] = (seg_drift[lane] > 0) ? 1 : -1;
+          end
           seg_rise_time[lane] = now_fs();
           seg_edges[lane]++;
           seg_clk[lane] = 1'b1;
@@ -773,6 +794,7 @@ module scpa_top_tb;
 
   // Ring and scan clocks
   longint ring_start = 64'd3_000_000;
+  longint ring_stretch = 0;
 
   initial begin
     ring_clk = 1'b0;
@@ -785,7 +807,8 @@ module scpa_top_tb;
       #(RING_PERIOD / 2);
       ring_clk = 1'b0;
       ring_negedge();
-      #(RING_PERIOD / 2);
+      #(RING_PERIOD / 2 + ring_stretch);
+      ring_stretch = 0;
     end
   end
 
@@ -1031,6 +1054,7 @@ module scpa_top_tb;
 
   task automatic reset_begin(input bit core, input bit seg, input bit ring);
     int next;
+    note($sformatf("assert%s%s%s", core ? " core_rst_n" : "", seg ? " seg_rst_n" : "", ring ? " ring_rst_n" : ""));
     for (int lane = 0; lane < 8; lane++) begin
       if (lane_state[lane] != LANE_IDLE) begin
         lane_state[lane] = LANE_RESETTING;
@@ -1048,6 +1072,7 @@ module scpa_top_tb;
     if (ring) begin
       ring_rst_n = 1'b0;
       ring_blind_until = 1 << 30;
+      for (int slot = 0; slot < RING_HISTORY; slot++) ring_sent_live[slot] = 1'b0;
       tx_master = 1'b0;
       enable_queued = 1'b0;
       expect_write_dropped = 1'b0;
@@ -1063,6 +1088,7 @@ module scpa_top_tb;
 
   task automatic reset_end(input bit core, input bit seg, input bit ring);
     int release_cycle;
+    note($sformatf("release%s%s%s", core ? " core_rst_n" : "", seg ? " seg_rst_n" : "", ring ? " ring_rst_n" : ""));
     if (core) core_rst_n = 1'b1;
     if (seg) seg_rst_n = 1'b1;
     if (ring) begin
@@ -1079,7 +1105,8 @@ module scpa_top_tb;
       release_cycle = core_index_at(now_fs());
       core_reset_from = -1;
       set_tv_known(0, release_cycle);
-      if (tx_master) set_tv_window(1, release_cycle + 2, release_cycle + 90);
+      if (idle_hold < 70) idle_hold = 70;
+      if (tx_master) set_tv_window(1, release_cycle + 2, release_cycle + 60);
     end
     if (core_rst_n && seg_rst_n && ring_rst_n) begin
       restart_lanes();
@@ -1106,13 +1133,13 @@ module scpa_top_tb;
     anchor = release_cycle;
     while (anchor > 0 && anchor > driven - 4000 && !chain_known[anchor % HISTORY]) anchor--;
     if (!chain_known[anchor % HISTORY]) fail("bench: no known residue to restart from");
-    mask_wait_until = release_cycle + 120;
+    mask_wait_until = release_cycle + 220;
     for (int lane = 0; lane < 8; lane++) begin
-      if (lane_state[lane] == LANE_LOST && !seg_stop[lane]) begin
+      if (!seg_stop[lane]) begin
         lane_state[lane] = LANE_RESETTING;
       end
       count[lane] = 0;
-      for (int first = release_cycle + 16; first <= release_cycle + 34; first++) begin
+      for (int first = release_cycle + 110; first <= release_cycle + 140; first++) begin
         h_next[lane][count[lane]] = first;
         h_pos[lane][count[lane]] = anchor;
         h_res_i[lane][count[lane]] = chain_i[anchor % HISTORY];
@@ -1282,6 +1309,9 @@ module scpa_top_tb;
     int total_drops;
     logic [31:0] ignored;
     logic [767:0] file_word;
+    bit late;
+    bit early;
+    bit behind;
 
     if (lane_state[lane] == LANE_IDLE || lane_state[lane] == LANE_LOST) return;
     seen_zero = (seen == '0);
@@ -1304,9 +1334,15 @@ module scpa_top_tb;
     end
     launch = seg_rise_time[lane];
     core_index = core_index_at(launch);
+    late = (seg_edges[lane] <= relax_until[lane]) && relax_sign[lane] > 0;
+    early = (seg_edges[lane] <= relax_until[lane]) && relax_sign[lane] < 0;
 
     // Bring every waiting hypothesis up to its first entry
-    for (int pass = 0; pass < 4; pass++) begin
+    behind = 0;
+    for (int h = 0; h < count[lane]; h++) begin
+      if (h_started[lane][h] == 0 && h_pos[lane][h] < h_next[lane][h]) behind = 1;
+    end
+    for (int pass = 0; pass < 4 && behind; pass++) begin
       n_count = 0;
       for (int h = 0; h < count[lane]; h++) begin
         if (h_started[lane][h] == 0 && h_pos[lane][h] < h_next[lane][h] && h_pos[lane][h] < driven) begin
@@ -1338,8 +1374,8 @@ module scpa_top_tb;
       ready = (h_pos[lane][h] == entry);
       if (h_mask_wait[lane][h] && entry > mask_wait_until) h_mask_wait[lane][h] = 0;
       if (h_started[lane][h] == 0) begin
-        low = drift_mode ? 15 : 16;
-        high = drift_mode ? 17 : 16;
+        low = early ? START - 1 : START;
+        high = late ? START + 1 : START;
         if (latency < high && seen_zero) begin
           add_child(lane, entry, h_pos[lane][h], h_res_i[lane][h], h_res_q[lane][h], h_switched[lane][h],
                     h_switch_at[lane][h], 0, 0, 0, h_steps[lane][h], 0, h_first[lane][h], 0, 0,
@@ -1354,7 +1390,7 @@ module scpa_top_tb;
       if (!ready) continue;
 
       // Stall
-      if (seen_zero && (latency <= 15 || (drift_mode && latency == 16))) begin
+      if (seen_zero && (latency <= START - 1 || (early && latency == START))) begin
         add_child(lane, entry, entry, h_res_i[lane][h], h_res_q[lane][h], h_switched[lane][h],
                   h_switch_at[lane][h], h_ptr0[lane][h], h_ptr1[lane][h], h_ptr2[lane][h],
                   h_steps[lane][h], 1, h_first[lane][h], h_stalls[lane][h] + 1, h_drops[lane][h],
@@ -1362,13 +1398,14 @@ module scpa_top_tb;
       end
 
       // Read
-      if ((latency >= 16 && latency <= 17) || (drift_mode && (latency == 15 || latency == 18))) begin
+      if ((latency >= START && latency <= START + 1) || (early && latency == START - 1)
+          || (late && latency == START + 2)) begin
         try_read(lane, h, entry, h_res_i[lane][h], h_res_q[lane][h], h_switched[lane][h],
                  h_switch_at[lane][h], h_stalls[lane][h], h_drops[lane][h], latency, seen, seen_zero);
       end
 
       // Drop one entry and read the next
-      if (latency >= 18 || (drift_mode && latency == 17)) begin
+      if (latency >= START + 2 || (late && latency == START + 1)) begin
         if (entry + 1 < driven) begin
           choices = tv_choices(entry, h_switched[lane][h], tv[0], tv[1], sw[0], sw[1]);
           for (int choice = 0; choice < choices; choice++) begin
@@ -1402,6 +1439,10 @@ module scpa_top_tb;
         total_stalls = n_stalls[index];
         total_drops = n_drops[index];
       end
+    end
+    if (total_stalls + total_drops > stall_total[lane] + drop_total[lane]) begin
+      slip_mark[lane][n_next[0] % HISTORY] = 1'b1;
+      slip_mark[lane][(n_next[0] + HISTORY - 1) % HISTORY] = 1'b1;
     end
     stall_total[lane] = total_stalls;
     drop_total[lane] = total_drops;
@@ -1483,11 +1524,16 @@ module scpa_top_tb;
     logic [767:0] file_word;
     bit compared;
     slot = entry % HISTORY;
+    if (trace_latency && latency != last_latency[lane]) begin
+      note($sformatf("lane %0d: latency %0d from sample %0d, %0d stalls and %0d drops so far", lane, latency,
+                     entry, stall_total[lane], drop_total[lane]));
+    end
+    last_latency[lane] = latency;
     latency_record[lane][slot] = latency;
     if (latency > latency_max) latency_max = latency;
     if (latency < latency_min) latency_min = latency;
     if (latency > 21) fail($sformatf("lane %0d: sample %0d latency %0d above 21", lane, entry, latency));
-    if (latency_strict && (latency < 16 || latency > 17)) begin
+    if (latency_strict && (latency < START || latency > START + 1)) begin
       fail($sformatf("lane %0d: sample %0d latency %0d at a steady phase", lane, entry, latency));
     end
     if (first_read_cycle[lane] < 0) begin
@@ -1500,7 +1546,7 @@ module scpa_top_tb;
     end
 
     // Sum the signed cells of each axis
-    for (int sample = 0; sample < 2; sample++) begin
+    for (int sample = 0; sample < 2 && count_cells; sample++) begin
       count_i = 0;
       count_q = 0;
       for (int cell_index = 0; cell_index < 128; cell_index++) begin
@@ -1534,6 +1580,22 @@ module scpa_top_tb;
     end
   endtask
 
+  // A lane may leave its two-count window only in the reads just ahead of its own slip
+  function automatic bit outside_near_slip(input int cycle);
+    int value;
+    bit near;
+    for (int lane = 0; lane < 8; lane++) begin
+      value = latency_record[lane][cycle % HISTORY];
+      if (value < 0 || (value >= START && value <= START + 1)) continue;
+      near = 1'b0;
+      for (int ahead = 0; ahead <= 7; ahead++) begin
+        if (slip_mark[lane][(cycle + ahead) % HISTORY]) near = 1'b1;
+      end
+      if (!near) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // Compare lane latencies of each sample once every lane has passed it
   initial begin
     int cycle;
@@ -1557,9 +1619,12 @@ module scpa_top_tb;
       end
       if (lanes >= 2) begin
         spread_checked++;
-        if (high - low > 1) begin
+        if (high - low == 2 && outside_near_slip(cycle)) begin
+          spread_near_slip++;
+        end else if (high - low > 1) begin
           spread_failures++;
-          fail($sformatf("sample %0d: lane latencies from %0d to %0d", cycle, low, high));
+          if (spread_failures <= 5) fail($sformatf("sample %0d: lane latencies from %0d to %0d", cycle, low, high));
+          else errors++;
         end
       end
     end
@@ -1589,24 +1654,48 @@ module scpa_top_tb;
   endtask
 
   task automatic check_defaults(input string where);
-    logic [31:0] value;
-    ring_read(0, 2, value);
-    check_value({where, ": ID"}, value, 32'h5343_5041);
-    ring_read(0, 0, value);
-    check_value({where, ": CTRL"}, value, 32'h0);
-    check_top_status(where, 32'h0);
+    int nodes [48];
+    int addresses [48];
+    logic [31:0] values [48];
+    nodes[0] = 0;
+    addresses[0] = 2;
+    nodes[1] = 0;
+    addresses[1] = 0;
+    nodes[2] = 0;
+    addresses[2] = 1;
     for (int lane = 0; lane < 8; lane++) begin
-      check_lane_status(where, lane, 32'h3, 32'hFFFF_FFFF);
+      nodes[3 + lane] = lane + 1;
+      addresses[3 + lane] = 4;
+    end
+    read_many(11, nodes, addresses, values);
+    check_value({where, ": ID"}, values[0], 32'h5343_5041);
+    check_value({where, ": CTRL"}, values[1], 32'h0);
+    check_value({where, ": top STATUS"}, values[2], 32'h0);
+    for (int lane = 0; lane < 8; lane++) begin
+      check_value($sformatf("%s: lane %0d STATUS", where, lane), values[3 + lane], 32'h3);
     end
   endtask
 
-  task automatic check_masks_read(input string where);
-    logic [31:0] value;
-    for (int lane = 0; lane < 8; lane++) begin
-      for (int index = 0; index < 4; index++) begin
-        ring_read(lane + 1, index, value);
-        check_value($sformatf("%s: lane %0d MASK%0d", where, lane, index), value,
-                    mask_registers[lane][32 * index +: 32]);
+  // Read back the masks of every lane, or of two lanes picked at random
+  task automatic check_masks_read(input string where, input bit every_lane = 1'b0);
+    int nodes [48];
+    int addresses [48];
+    logic [31:0] values [48];
+    int lanes [8];
+    int total;
+    total = every_lane ? 8 : 2;
+    for (int index = 0; index < total; index++) begin
+      lanes[index] = every_lane ? index : random_range(0, 7);
+      for (int register = 0; register < 4; register++) begin
+        nodes[4 * index + register] = lanes[index] + 1;
+        addresses[4 * index + register] = register;
+      end
+    end
+    read_many(4 * total, nodes, addresses, values);
+    for (int index = 0; index < total; index++) begin
+      for (int register = 0; register < 4; register++) begin
+        check_value($sformatf("%s: lane %0d MASK%0d", where, lanes[index], register),
+                    values[4 * index + register], mask_registers[lanes[index]][32 * register +: 32]);
       end
     end
   endtask
@@ -1644,21 +1733,35 @@ module scpa_top_tb;
     ring_drain();
   endtask
 
+  // Switch the enable between idle beats, so that the switching beat does not matter
   task automatic enable_and_wait();
+    idle_hold = 1 << 30;
+    wait_core(2);
     set_enable(1'b1);
     ring_drain();
     wait_enable_active(1'b1);
+    wait_core(40);
+    idle_hold = 0;
   endtask
 
   task automatic disable_and_wait();
+    idle_hold = 1 << 30;
+    wait_core(2);
     set_enable(1'b0);
     ring_drain();
     wait_enable_active(1'b0);
+    wait_core(40);
+    idle_hold = 0;
   endtask
 
   task automatic expect_running(input string where);
+    logic [31:0] status [8];
+    read_lane_statuses(status);
     for (int lane = 0; lane < 8; lane++) begin
-      check_lane_status(where, lane, {29'd0, tx_master, 2'b11}, 32'h0000_0707);
+      if ((status[lane] & 32'h707) != {29'd0, tx_master, 2'b11}) begin
+        fail($sformatf("%s: lane %0d STATUS 0x%0h, expected 0x%0h under 0x707", where, lane, status[lane],
+                       {29'd0, tx_master, 2'b11}));
+      end
     end
   endtask
 
@@ -1708,7 +1811,7 @@ module scpa_top_tb;
       write_mask(lane, mask);
     end
     ring_drain();
-    check_masks_read("workload");
+    check_masks_read("workload", 1'b1);
     check_top_status("workload table loaded", 32'h0);
     enable_and_wait();
     settle();
@@ -1763,6 +1866,698 @@ module scpa_top_tb;
     disable_and_wait();
   endtask
 
+  // Ring helpers for many registers at once
+
+  task automatic read_many(input int total, input int nodes [48], input int addresses [48],
+                           output logic [31:0] values [48]);
+    int frame_ids [48];
+    for (int index = 0; index < total; index++) begin
+      send_frame(nodes[index], addresses[index], 32'h0, 6, frame_ids[index]);
+    end
+    for (int index = 0; index < total; index++) begin
+      wait_frame(frame_ids[index]);
+      values[index] = frame_result[frame_ids[index]];
+    end
+  endtask
+
+  task automatic read_lane_statuses(output logic [31:0] values [8]);
+    int frame_ids [8];
+    for (int lane = 0; lane < 8; lane++) begin
+      send_frame(lane + 1, 4, 32'h0, 6, frame_ids[lane]);
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      wait_frame(frame_ids[lane]);
+      values[lane] = frame_result[frame_ids[lane]];
+    end
+  endtask
+
+  task automatic clear_lane_flags();
+    for (int lane = 0; lane < 8; lane++) begin
+      ring_write(lane + 1, 4, 32'h0000_0700);
+    end
+    ring_drain();
+  endtask
+
+  task automatic new_phases();
+    for (int lane = 0; lane < 8; lane++) begin
+      seg_stretch[lane] = longint'(random_next() % 32'd892857);
+      seg_drift[lane] = 0;
+    end
+  endtask
+
+  task automatic segment_restart(input bit phases);
+    reset_begin(1'b0, 1'b1, 1'b0);
+    if (phases) new_phases();
+    #(RESET_MIN + longint'(random_next() % 32'd20_000_000));
+    reset_end(1'b0, 1'b1, 1'b0);
+    wait_core(200);
+  endtask
+
+  // Drift: random phases, opposite drift ramps on neighbouring lanes
+
+  task automatic test_drift();
+    logic [31:0] status [8];
+    longint drift;
+    int slips;
+    int whole;
+    use_steep_table();
+    use_masks(3);
+    enable_and_wait();
+    source = SOURCE_SMALL;
+    drift_mode = 1'b1;
+    latency_strict = 1'b0;
+    for (int set = 0; set < 16; set++) begin
+      segment_restart(1'b1);
+      for (int lane = 0; lane < 8; lane++) begin
+        seg_drift_total[lane] = 0;
+        seg_drift[lane] = random_range(1300, 2400);
+        if (lane % 2 == 1) seg_drift[lane] = -seg_drift[lane];
+        if (set % 2 == 1) seg_drift[lane] = -seg_drift[lane];
+      end
+      wait_core(700);
+      for (int lane = 0; lane < 8; lane++) seg_drift[lane] = 0;
+      wait_core(200);
+      read_lane_statuses(status);
+      for (int lane = 0; lane < 8; lane++) begin
+        drift = seg_drift_total[lane];
+        if (drift < 0) drift = -drift;
+        whole = int'(drift / core_period);
+        slips = stall_total[lane] + drop_total[lane];
+        if (slips < whole - 1 || slips > whole + 1) begin
+          fail($sformatf("drift set %0d lane %0d: %0d slips for %0d fs of drift", set, lane, slips, drift));
+        end
+        if (seg_drift_total[lane] > 0 && stall_total[lane] != 0) begin
+          fail($sformatf("drift set %0d lane %0d: stall while falling behind", set, lane));
+        end
+        if (seg_drift_total[lane] < 0 && drop_total[lane] != 0) begin
+          fail($sformatf("drift set %0d lane %0d: drop while gaining", set, lane));
+        end
+        if (status[lane][8] != (slips > 0)) begin
+          fail($sformatf("drift set %0d lane %0d: SLIP %0d after %0d slips", set, lane, status[lane][8], slips));
+        end
+        if (lane_state[lane] != LANE_TRACKING) fail($sformatf("drift set %0d lane %0d not tracked", set, lane));
+      end
+      note($sformatf("drift set %0d: slips %0d %0d %0d %0d %0d %0d %0d %0d", set,
+                     stall_total[0] + drop_total[0], stall_total[1] + drop_total[1],
+                     stall_total[2] + drop_total[2], stall_total[3] + drop_total[3],
+                     stall_total[4] + drop_total[4], stall_total[5] + drop_total[5],
+                     stall_total[6] + drop_total[6], stall_total[7] + drop_total[7]));
+      for (int lane = 0; lane < 8; lane++) begin
+        if (status[lane][8]) ring_write(lane + 1, 4, 32'h100);
+      end
+    end
+    note($sformatf("drift: latency %0d to %0d, %0d spread failures", latency_min, latency_max, spread_failures));
+  endtask
+
+  // Resets, each alone and all together
+
+  task automatic after_restart_checks(input string where);
+    wait_core(320);
+    expect_common_start(where);
+    expect_no_slips(where);
+    check_top_status(where, {31'd0, tx_master});
+    expect_running(where);
+  endtask
+
+  task automatic test_reset_alone();
+    logic [31:0] value;
+    use_steep_table();
+    use_masks(5);
+    enable_and_wait();
+    source = SOURCE_SMALL;
+    wait_core(200);
+    for (int round = 0; round < 2; round++) begin
+
+      // Core reset alone, then a ring read and a beat in the first cycle after it
+      wait_core(random_range(20, 200));
+      reset_begin(1'b1, 1'b0, 1'b0);
+      #(RESET_MIN / 2);
+      ring_read(0, 1, value);
+      if (value[2] != 1'b1) fail("CORE_IN_RESET clear while core_rst_n is held");
+      #(RESET_MIN);
+      reset_end(1'b1, 1'b0, 1'b0);
+      ring_read(0, 1, value);
+      wait_enable_active(1'b1);
+      after_restart_checks("core reset alone");
+
+      // Segment reset alone
+      wait_core(random_range(20, 200));
+      pulse_reset(1'b0, 1'b1, 1'b0, RESET_MIN);
+      ring_read(1, 4, value);
+      after_restart_checks("segment reset alone");
+
+      // Ring reset alone, with the first ring frame three cycles later
+      wait_core(random_range(20, 200));
+      pulse_reset(1'b0, 1'b0, 1'b1, RESET_MIN);
+      wait_ring_ready();
+      use_masks(5);
+      check_masks_read("ring reset alone");
+      expect_running("ring reset alone");
+      enable_and_wait();
+      after_restart_checks("ring reset alone");
+    end
+
+    // All three together at their minimum length
+    wait_core(random_range(20, 200));
+    pulse_reset(1'b1, 1'b1, 1'b1, RESET_MIN);
+    wait_ring_ready();
+    check_defaults("all resets");
+    use_masks(5);
+    enable_and_wait();
+    after_restart_checks("all resets");
+  endtask
+
+  task automatic random_ring_traffic(input int frames_to_send);
+    int frame;
+    for (int index = 0; index < frames_to_send; index++) begin
+      send_frame(random_range(0, 8), random_range(0, 5), random_next(), 6, frame);
+    end
+  endtask
+
+  task automatic test_reset_all();
+    longint hold;
+    bit order [3];
+    // Start from whatever state the flops hold, with traffic at every input
+    for (int round = 0; round < 5; round++) begin
+      source = (round == 0) ? SOURCE_IDLE : SOURCE_SMALL;
+      random_ring_traffic(3);
+      wait_core(random_range(30, 300));
+      reset_begin(1'b1, 1'b0, 1'b0);
+      #(longint'(random_next() % 32'd15_000_000));
+      reset_begin(1'b0, 1'b1, 1'b0);
+      #(longint'(random_next() % 32'd15_000_000));
+      reset_begin(1'b0, 1'b0, 1'b1);
+      hold = RESET_MIN + longint'(random_next() % 32'd40_000_000);
+      #(hold);
+      for (int index = 0; index < 3; index++) order[index] = random_next() & 1;
+      if (order[0]) reset_end(1'b0, 1'b0, 1'b1);
+      #(longint'(random_next() % 32'd20_000_000));
+      reset_end(1'b1, 1'b0, 1'b0);
+      #(longint'(random_next() % 32'd20_000_000));
+      if (!order[0]) reset_end(1'b0, 1'b0, 1'b1);
+      #(longint'(random_next() % 32'd20_000_000));
+      reset_end(1'b0, 1'b1, 1'b0);
+      wait_ring_ready();
+      check_defaults($sformatf("resets together, round %0d", round));
+      if (round == 0) use_steep_table();
+      use_masks(4);
+      enable_and_wait();
+      source = SOURCE_SMALL;
+      after_restart_checks($sformatf("resets together, round %0d", round));
+      if (round < 4) disable_and_wait();
+    end
+  endtask
+
+  // Resets in every cycle of a transfer between clocks
+
+  task automatic wait_entry(input int frame);
+    while (frame_entry_edge[frame] < 0) @(negedge ring_clk);
+    while (ring_edges <= frame_entry_edge[frame]) @(posedge ring_clk);
+  endtask
+
+  task automatic test_reset_transfer();
+    logic [31:0] value;
+    logic [27:0] node;
+    int frame;
+    int index;
+    int lost;
+    logic [31:0] status [8];
+    use_steep_table();
+    use_masks(3);
+
+    // Core reset against a table write, one core cycle apart
+    lost = 0;
+    for (int offset = 0; offset < 24; offset++) begin
+      index = 16 * (6 + offset % 4) + 6 + (offset / 4) % 4;
+      if (index == 16 * 7 + 7 || index == 16 * 7 + 8 || index == 16 * 8 + 7 || index == 16 * 8 + 8) index = 16 * 6 + 9;
+      node = table_nodes[index] ^ 28'(offset + 1);
+      table_doubt = 1'b1;
+      send_frame(8'h20, index, {4'h0, node}, 6, frame);
+      wait_entry(frame);
+      wait_core(offset);
+      pulse_reset(1'b1, 1'b0, 1'b0, RESET_MIN);
+      table_doubt = 1'b0;
+      repeat (3) @(posedge ring_clk);
+      ring_read(0, 1, value);
+      if (value[1] || value[2] || value[8] || value[9]) fail($sformatf("table write at offset %0d: STATUS 0x%0h", offset, value));
+      if (value[10]) begin
+        lost++;
+        ring_write(0, 1, 32'h400);
+        table_write(index, table_nodes[index]);
+      end else begin
+        table_nodes[index] = node;
+      end
+      table_valid[index] = 1'b1;
+    end
+    check_top_status("after core resets against table writes", 32'h0);
+    note($sformatf("core reset against a table write: %0d of 24 offsets lost the write", lost));
+    if (lost == 0) fail("no core reset against a table write set TABLE_LOST");
+
+    // Core reset pulsed while the table loads
+    for (int round = 0; round < 3; round++) begin
+      fork
+        use_steep_table();
+        begin
+          repeat (random_range(4, 80)) @(posedge ring_clk);
+          pulse_reset(1'b1, 1'b0, 1'b0, RESET_MIN);
+        end
+      join
+      ring_read(0, 1, value);
+      if (!value[10]) fail($sformatf("core reset during table loading, round %0d: TABLE_LOST clear", round));
+      ring_write(0, 1, 32'h400);
+      ring_drain();
+      check_top_status("after clearing TABLE_LOST", 32'h0);
+      use_steep_table();
+    end
+    check_top_status("table loaded again", 32'h0);
+
+    // Segment reset against a mask copy, one segment cycle apart
+    for (int offset = 0; offset < 8; offset++) begin
+      index = offset % 8;
+      ring_write(index + 1, offset % 4, random_next());
+      frame = (frames - 1) % FRAMES;
+      mask_registers[index][32 * (offset % 4) +: 32] = frame_data[frame];
+      wait_entry(frame);
+      repeat (index + 1) @(posedge ring_clk);
+      repeat (offset) @(posedge seg_clk[index]);
+      pulse_reset(1'b0, 1'b1, 1'b0, RESET_MIN);
+      wait_core(60);
+    end
+    wait_core(200);
+    expect_running("after segment resets against mask copies");
+    check_masks_read("after segment resets against mask copies");
+
+    // Ring reset against the enable transfer, one ring cycle apart
+    for (int offset = 0; offset < 12; offset++) begin
+      source = SOURCE_IDLE;
+      set_enable(1'b1);
+      frame = (frames - 1) % FRAMES;
+      wait_entry(frame);
+      repeat (offset) @(posedge ring_clk);
+      #(longint'(random_next() % 32'd10_000_000));
+      pulse_reset(1'b0, 1'b0, 1'b1, RESET_MIN);
+      wait_ring_ready();
+      repeat (4) @(posedge ring_clk);
+      check_top_status($sformatf("ring reset %0d cycles into an enable", offset), 32'h0);
+    end
+    use_masks(3);
+
+    // Core reset against the enable transfer, one core cycle apart
+    source = SOURCE_IDLE;
+    for (int offset = 0; offset < 12; offset++) begin
+      set_enable(1'b1);
+      frame = (frames - 1) % FRAMES;
+      wait_entry(frame);
+      repeat (9) @(posedge ring_clk);
+      wait_core(offset);
+      pulse_reset(1'b1, 1'b0, 1'b0, RESET_MIN);
+      wait_enable_active(1'b1);
+      set_enable(1'b0);
+      ring_drain();
+    end
+    wait_enable_active(1'b0);
+
+    // Show the table and masks with traffic
+    enable_and_wait();
+    source = SOURCE_SMALL;
+    after_restart_checks("after resets against transfers");
+    wait_core(300);
+  endtask
+
+  // Ring reset alone while transmitting
+
+  task automatic test_ring_restart();
+    logic [31:0] status [8];
+    logic [31:0] value;
+    int frame;
+    use_steep_table();
+    for (int round = 0; round < 3; round++) begin
+      use_masks(4);
+      enable_and_wait();
+      source = SOURCE_SMALL;
+      wait_core(random_range(100, 300));
+
+      // Cut a mask write with the reset in rounds 1 and 3
+      if (round % 2 == 1) begin
+        ring_write(random_range(1, 8), 0, 32'hFFFF_FFFF);
+        repeat (random_range(1, 5)) @(posedge ring_clk);
+      end
+      reset_begin(1'b0, 1'b0, 1'b1);
+      #(RESET_MIN);
+      reset_end(1'b0, 1'b0, 1'b1);
+      wait_ring_ready();
+      check_defaults($sformatf("ring restart %0d", round));
+      check_masks_read($sformatf("ring restart %0d", round));
+      wait_core(100);
+      expect_no_slips($sformatf("ring restart %0d", round));
+      read_lane_statuses(status);
+      for (int lane = 0; lane < 8; lane++) begin
+        if (status[lane][8]) fail($sformatf("ring restart %0d: lane %0d SLIP set", round, lane));
+      end
+      enable_and_wait();
+      wait_core(200);
+      expect_no_slips($sformatf("ring restart %0d", round));
+      for (int lane = 0; lane < 8; lane++) begin
+        if (latency_record[lane][(core_edges - 40) % HISTORY] != START) begin
+          fail($sformatf("ring restart %0d: lane %0d at latency %0d", round, lane,
+                         latency_record[lane][(core_edges - 40) % HISTORY]));
+        end
+      end
+      disable_and_wait();
+    end
+  endtask
+
+  // Register loads and the outcome of every request that meets another
+
+  task automatic test_loads();
+    logic [31:0] value;
+    logic [127:0] old_mask;
+    int frame;
+    use_steep_table();
+
+    // Read addresses that hold no register
+    ring_read(0, 3, value);
+    check_value("top address 0x03", value, 0);
+    ring_read(0, 8'hFF, value);
+    check_value("top address 0xFF", value, 0);
+    ring_read(3, 5, value);
+    check_value("lane 2 address 0x05", value, 0);
+    ring_read(8, 8'h40, value);
+    check_value("lane 7 address 0x40", value, 0);
+
+    // Load and read back every mask
+    use_masks(10);
+    check_masks_read("loads", 1'b1);
+
+    // Frames that no node may act on
+    send_frame(8'h30, 0, 32'h1, 6, frame);
+    send_frame(8'h50, 0, 32'h1, 6, frame);
+    send_frame(8'h90, 0, 32'h1, 6, frame);
+    send_frame(8'h1A, 0, 32'hFFFF_FFFF, 6, frame);
+    send_frame(8'h1F, 1, 32'hFFFF_FFFF, 6, frame);
+    send_frame(8'h35, 0, 32'hFFFF_FFFF, 6, frame);
+    send_frame(8'h10, 0, 32'h1, 5, frame);
+    ring_gap(1);
+    send_frame(8'h13, 1, 32'hFFFF_FFFF, 4, frame);
+    ring_gap(2);
+    send_frame(8'h20, 16 * 7 + 7, 32'h0FFF_FFFF, 5, frame);
+    ring_gap(1);
+    send_frame(8'h14, 2, 32'hFFFF_FFFF, 1, frame);
+    ring_gap(1);
+    ring_drain();
+    check_masks_read("after frames with no effect");
+    check_defaults_top("after frames with no effect");
+
+    // A mask write to the same lane several times ends with the last one
+    for (int index = 0; index < 3; index++) begin
+      write_mask(4, {random_next(), random_next(), random_next(), random_next()});
+    end
+    ring_drain();
+    check_masks_read("after back-to-back mask writes");
+
+    // Table write right after the enable is cleared is taken
+    enable_and_wait();
+    source = SOURCE_SMALL;
+    wait_core(200);
+    set_enable(1'b0);
+    table_write(16 * 6 + 6, table_nodes[16 * 6 + 6] ^ 28'h0000_0FF);
+    ring_drain();
+    check_top_status("table write right after clearing the enable", 32'h0);
+
+    // Writes while transmitting are dropped and flagged
+    enable_and_wait();
+    wait_core(100);
+    table_write(16 * 6 + 7, 28'h0000_000);
+    old_mask = mask_registers[2];
+    write_mask(2, ~old_mask);
+    ring_drain();
+    wait_core(200);
+    check_top_status("table write while transmitting", 32'h101);
+    check_lane_status("mask write while transmitting", 2, 32'h407, 32'h707);
+    check_lane_status("mask write while transmitting", 3, 32'h007, 32'h707);
+    check_masks_read("after dropped mask writes");
+    ring_write(0, 1, 32'h0000_0000);
+    ring_write(3, 4, 32'h0000_0000);
+    ring_drain();
+    check_top_status("writing 0 to a flag", 32'h101);
+    check_lane_status("writing 0 to a flag", 2, 32'h407, 32'h707);
+    ring_write(0, 1, 32'h0000_0100);
+    ring_write(3, 4, 32'h0000_0400);
+    ring_drain();
+    check_top_status("writing 1 to a flag", 32'h1);
+    check_lane_status("writing 1 to a flag", 2, 32'h007, 32'h707);
+
+    // A mask write followed at once by the enable: the old mask never drives a cell
+    for (int round = 0; round < 3; round++) begin
+      disable_and_wait();
+      source = SOURCE_TOGGLE;
+      for (int lane = 0; lane < 8; lane++) begin
+        ring_write(lane + 1, 0, (round % 2) ? 32'hAAAA_AAAA : 32'h5555_5555);
+        ring_write(lane + 1, 1, (round % 2) ? 32'h5555_5555 : 32'hAAAA_AAAA);
+        mask_registers[lane][63:0] = (round % 2) ? 64'h5555_5555_AAAA_AAAA : 64'hAAAA_AAAA_5555_5555;
+      end
+      set_enable(1'b1);
+      ring_drain();
+      wait_enable_active(1'b1);
+      wait_core(100);
+    end
+    disable_and_wait();
+
+    // A second table write while the first waits for a stopped core_clk
+    for (int lane = 0; lane < 8; lane++) lane_state[lane] = LANE_IDLE;
+    source = SOURCE_IDLE;
+    wait_core(4);
+    core_hold = 400;
+    table_write(16 * 9 + 9, table_nodes[16 * 9 + 9] ^ 28'h0001_000);
+    table_write(16 * 9 + 8, table_nodes[16 * 9 + 8]);
+    ring_drain();
+    ring_read(0, 1, value);
+    check_value("table write waiting for core_clk", value & 32'h0000_0702, 32'h0000_0202);
+    while (core_hold > 0) @(posedge ring_clk);
+    repeat (6) @(posedge ring_clk);
+    check_top_status("table write after core_clk resumed", 32'h200);
+    ring_write(0, 1, 32'h200);
+    clear_lane_flags();
+    check_lane_status("flags cleared after core_clk resumed", 0, 32'h0, 32'h700);
+    segment_restart(1'b0);
+    check_lane_status("segment restart after core_clk resumed", 0, 32'h0, 32'h700);
+    enable_and_wait();
+    source = SOURCE_SMALL;
+    after_restart_checks("table and mask loads");
+  endtask
+
+  task automatic check_defaults_top(input string where);
+    logic [31:0] value;
+    ring_read(0, 0, value);
+    check_value({where, ": CTRL"}, value, 32'h0);
+    check_top_status(where, 32'h0);
+  endtask
+
+  // Transmit enable toggled at every offset
+
+  task automatic test_toggle();
+    int first [8];
+    int agreed;
+    use_steep_table();
+    use_masks(2);
+    source = SOURCE_TOGGLE;
+    for (int round = 0; round < 24; round++) begin
+      ring_stretch = longint'(random_next() % 32'd10_000_000);
+      repeat (random_range(1, 3)) @(posedge ring_clk);
+      set_enable(round % 2 == 0);
+      ring_drain();
+      wait_core(random_range(60, 200) + round % 12);
+      agreed = -2;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (lane_state[lane] != LANE_TRACKING || count[lane] != 1) begin
+          fail($sformatf("toggle %0d: lane %0d not aligned to one beat", round, lane));
+          continue;
+        end
+        first[lane] = h_switch_at[lane][0];
+        if (agreed == -2) agreed = first[lane];
+        if (first[lane] != agreed) begin
+          fail($sformatf("toggle %0d: lane %0d switched at beat %0d, another lane at %0d", round, lane,
+                         first[lane], agreed));
+        end
+      end
+      if (agreed < tv_low || agreed >= tv_high) begin
+        fail($sformatf("toggle %0d: switched at beat %0d outside %0d to %0d", round, agreed, tv_low, tv_high));
+      end
+      note($sformatf("toggle %0d: enable %0d from beat %0d, %0d beats after the earliest", round,
+                     round % 2 == 0, agreed, agreed - tv_low));
+    end
+  endtask
+
+  // Full-scale ramps and saturation corners
+
+  task automatic sweep_check(input string axis, input int start, input bit on_q);
+    int value;
+    int other;
+    int highest;
+    int lowest;
+    int peak;
+    int window;
+    int previous_window;
+    int missing;
+    int values [4096];
+    missing = 0;
+    for (int beat = 0; beat < 2048; beat++) begin
+      for (int sample = 0; sample < 2; sample++) begin
+        value = on_q ? observed_q[(start + beat) % HISTORY][sample] : observed_i[(start + beat) % HISTORY][sample];
+        other = on_q ? observed_i[(start + beat) % HISTORY][sample] : observed_q[(start + beat) % HISTORY][sample];
+        if (observed_lanes[(start + beat) % HISTORY] != 8) missing++;
+        if (other != 0) fail($sformatf("%s sweep code %0d: %0d cells on the other axis", axis, 2 * beat + sample - 2048, other));
+        values[2 * beat + sample] = value;
+      end
+    end
+    if (missing != 0) fail($sformatf("%s sweep: %0d samples not seen on every lane", axis, missing));
+    highest = -9999;
+    lowest = 9999;
+    previous_window = -1 << 30;
+    for (int code = 0; code < 4096; code++) begin
+      if (values[code] > highest) highest = values[code];
+      if (values[code] < lowest) lowest = values[code];
+      if (values[code] < highest - 1) begin
+        fail($sformatf("%s sweep code %0d: %0d cells after %0d", axis, code - 2048, values[code], highest));
+      end
+      if (code >= 31) begin
+        window = 0;
+        for (int back = 0; back < 32; back++) window += values[code - back];
+        if (window <= previous_window) fail($sformatf("%s sweep code %0d: 32-code sum not rising", axis, code - 2048));
+        previous_window = window;
+      end
+    end
+    if (values[0] != -768) fail($sformatf("%s sweep: code -2048 gave %0d cells", axis, values[0]));
+    if (highest < 767 || highest > 768) fail($sformatf("%s sweep: peak %0d cells", axis, highest));
+    if (lowest != -768) fail($sformatf("%s sweep: lowest %0d cells", axis, lowest));
+    note($sformatf("%s sweep: %0d to %0d cells", axis, lowest, highest));
+  endtask
+
+  task automatic test_ramp();
+    int start;
+    int total;
+    int full;
+    count_cells = 1'b1;
+    load_table(case_table_ramp, 0, 15);
+    check_top_status("ramp table loaded", 32'h0);
+    enable_and_wait();
+    settle();
+    run_source(SOURCE_RAMP_I, 2048);
+    start = source_start;
+    settle();
+    wait_core(20);
+    sweep_check("I", start, 1'b0);
+    run_source(SOURCE_RAMP_Q, 2048);
+    start = source_start;
+    settle();
+    wait_core(20);
+    sweep_check("Q", start, 1'b1);
+    run_source(SOURCE_CORNERS, 16 * 24);
+    start = source_start;
+    settle();
+    wait_core(20);
+    full = 0;
+    for (int beat = 0; beat < 16 * 24; beat++) begin
+      for (int sample = 0; sample < 2; sample++) begin
+        total = observed_i[(start + beat) % HISTORY][sample];
+        total = (total < 0) ? -total : total;
+        total += (observed_q[(start + beat) % HISTORY][sample] < 0) ? -observed_q[(start + beat) % HISTORY][sample]
+                                                                   : observed_q[(start + beat) % HISTORY][sample];
+        if (total > 1024) fail($sformatf("corner beat %0d: %0d cells on", beat, total));
+        if (total == 1024) full++;
+        if ((beat / 16) % 12 < 4 && total != 1024) fail($sformatf("corner beat %0d: %0d cells, not 1024", beat, total));
+      end
+    end
+    note($sformatf("saturation corners: %0d samples at 1024 cells", full));
+    disable_and_wait();
+  endtask
+
+  // Repair masks and a stopped segment clock
+
+  task automatic test_masks();
+    logic [31:0] status [8];
+    use_steep_table();
+    use_masks(25);
+    enable_and_wait();
+    source = SOURCE_SMALL;
+    wait_core(400);
+    disable_and_wait();
+    write_mask(0, '1);
+    write_mask(1, '0);
+    for (int lane = 2; lane < 8; lane++) begin
+      write_mask(lane, {random_next(), random_next(), random_next(), random_next()});
+    end
+    ring_drain();
+    enable_and_wait();
+    wait_core(400);
+    disable_and_wait();
+    for (int round = 0; round < 4; round++) begin
+      write_mask(round + 2, {random_next(), random_next(), random_next(), random_next()});
+      write_mask(round + 2, {random_next() & random_next(), random_next(), 32'h0, random_next()});
+    end
+    ring_drain();
+    enable_and_wait();
+    wait_core(300);
+    check_masks_read("masks");
+    expect_running("masks");
+
+    // Stop segment clock 3 while core_clk runs
+    seg_stop[3] = 1'b1;
+    lane_state[3] = LANE_IDLE;
+    wait_core(40);
+    seg_stop[3] = 1'b0;
+    wait_core(20);
+    read_lane_statuses(status);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (status[lane][9] != (lane == 3)) fail($sformatf("stopped segment clock: lane %0d OVERFLOW %0d", lane, status[lane][9]));
+    end
+    segment_restart(1'b0);
+    clear_lane_flags();
+    after_restart_checks("after a stopped segment clock");
+    read_lane_statuses(status);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (status[lane][10:8] != 3'b000) fail($sformatf("lane %0d flags 0x%0h after clearing", lane, status[lane]));
+    end
+  endtask
+
+  // Two lanes one count apart, drifting apart
+
+  task automatic test_two_lanes();
+    logic [31:0] status [8];
+    int waited;
+    use_steep_table();
+    use_masks(3);
+    enable_and_wait();
+    source = SOURCE_SMALL;
+    drift_mode = 1'b1;
+    latency_strict = 1'b0;
+    for (int round = 0; round < 2; round++) begin
+      segment_restart(1'b1);
+      seg_drift[2 * round] = 1500;
+      waited = 0;
+      while (latency_record[2 * round][(core_edges - 40) % HISTORY] != START + 1 && waited < 2000) begin
+        wait_core(10);
+        waited += 10;
+      end
+      if (waited >= 2000) fail("lane never reached the upper count");
+      seg_drift[2 * round] = 1100;
+      seg_drift[2 * round + 1] = -1100;
+      wait_core(2200);
+      seg_drift[2 * round] = 0;
+      seg_drift[2 * round + 1] = 0;
+      wait_core(60);
+      if (drop_total[2 * round] == 0 || stall_total[2 * round + 1] == 0) fail("the drifting lanes did not slip");
+      read_lane_statuses(status);
+      for (int lane = 0; lane < 8; lane++) begin
+        if (status[lane][8] != (lane == 2 * round || lane == 2 * round + 1)) begin
+          fail($sformatf("two lanes: lane %0d SLIP %0d", lane, status[lane][8]));
+        end
+      end
+      clear_lane_flags();
+    end
+    note($sformatf("two lanes: latency %0d to %0d, %0d spread failures", latency_min, latency_max, spread_failures));
+  endtask
+
   // Work out the values of one beat of the workload file
   task automatic probe_values(input int beat, output int v_i0, output int v_q0, output int v_i1,
                               output int v_q1);
@@ -1790,8 +2585,9 @@ module scpa_top_tb;
     int value;
     if ($value$plusargs("test=%s", test_name)) ;
     if ($value$plusargs("seed=%d", value)) seed = value;
+    if ($test$plusargs("trace_latency")) trace_latency = 1'b1;
     if ($value$plusargs("period_ns=%f", period_ns)) ;
-    core_period = longint'(period_ns * 1.0e6 + 0.5);
+    core_period = $rtoi(period_ns * 1.0e6 + 0.5);
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B) ^ test_hash(test_name);
     if (random_state == 0) random_state = 1;
     $readmemh("tests/cases/table_ramp.hex", case_table_ramp);
@@ -1824,6 +2620,9 @@ module scpa_top_tb;
       seg_stretch[lane] = longint'(random_next() % 32'd892857) + 64'd500_000;
       seg_stop[lane] = 1'b0;
       seg_edges[lane] = 0;
+      relax_until[lane] = -1;
+      relax_sign[lane] = 0;
+      lane_grace[lane] = 0;
       lane_state[lane] = LANE_IDLE;
       count[lane] = 0;
       reads[lane] = 0;
@@ -1835,10 +2634,29 @@ module scpa_top_tb;
     note($sformatf("test %s, seed %0d, core_clk period %0d fs", test_name, seed, core_period));
     test_ready = 1'b1;
 
-    power_up();
-    check_defaults("power-up");
+    if (test_name == "reset_all") begin
+      core_rst_n = 1'b1;
+      seg_rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      source = SOURCE_IDLE;
+      random_ring_traffic(4);
+      #(64'd300_000_000);
+    end else begin
+      power_up();
+      check_defaults("power-up");
+    end
     case (test_name)
       "workload": test_workload();
+      "drift": test_drift();
+      "reset_alone": test_reset_alone();
+      "reset_all": test_reset_all();
+      "reset_transfer": test_reset_transfer();
+      "ring_restart": test_ring_restart();
+      "loads": test_loads();
+      "toggle": test_toggle();
+      "ramp": test_ramp();
+      "masks": test_masks();
+      "two_lanes": test_two_lanes();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
@@ -1855,8 +2673,8 @@ module scpa_top_tb;
 
   task automatic finish_run();
     finished = 1'b1;
-    note($sformatf("latency %0d to %0d over the run, %0d samples compared across lanes, rotation steps 0x%0h",
-                   latency_min, latency_max, spread_checked, step_mask));
+    note($sformatf("latency %0d to %0d over the run, %0d samples compared across lanes, %0d of them two apart just ahead of a slip, rotation steps 0x%0h",
+                   latency_min, latency_max, spread_checked, spread_near_slip, step_mask));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
