@@ -18,7 +18,7 @@ TOP_RUNS = [
     "+test=workload",
     "+test=drift +seed=1",
     "+test=reset_alone +seed=2",
-    "+test=reset_all +seed=3",
+    "+test=reset_all +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
     "+test=reset_transfer +seed=4",
     "+test=ring_restart +seed=5",
     "+test=loads +seed=6",
@@ -31,20 +31,20 @@ TOP_RUNS = [
 LANE_RUNS = ["+seed=1"]
 
 
-def rtl_files():
+def rtl_files(source, levels):
     files = []
-    for folder in ("rtl/common", "rtl/lane", "rtl/top", "tb/models"):
-        files += sorted(glob.glob(os.path.join(ROOT, folder, "*.sv")))
+    for folder in ["rtl/common"] + ["rtl/%s" % level for level in levels] + ["tb/models"]:
+        files += sorted(glob.glob(os.path.join(source, folder, "*.sv")))
     return files
 
 
-def build(name, top, bench, threads):
+def build(name, top, bench, threads, files):
     folder = os.path.join(BUILD, name)
     os.makedirs(folder, exist_ok=True)
     log = os.path.join(folder, "build.log")
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "-O2", "-j", str(threads), "--top-module", top,
-               "-Mdir", os.path.join(folder, "obj"), "-o", top] + rtl_files() + [bench]
+               "-Mdir", os.path.join(folder, "obj"), "-o", top] + files + [bench]
     print("build %s" % name, flush=True)
     start = time.time()
     with open(log, "w") as handle:
@@ -72,8 +72,9 @@ def run(name, binary, plusargs):
     except subprocess.TimeoutExpired:
         code = -1
     seconds = time.time() - start
+    # Leave out the simulator's own report after $finish
     with open(log) as handle:
-        lines = [line.rstrip() for line in handle if line.strip()]
+        lines = [line.rstrip() for line in handle if line.strip() and not line.startswith("- ")]
     passed = code == 0 and lines and lines[-1] == "BENCH PASS" and not any("BENCH FAIL" in line for line in lines)
     figures = [line for line in lines if line.startswith("FIGURE ")]
     detail = "; ".join(figures) if passed else (lines[-1] if lines else "no output")
@@ -84,6 +85,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--only", help="run only top runs whose plusargs contain this text")
+    parser.add_argument("--rtl", default=ROOT, help="folder that holds rtl/ and tb/models/ (default: this checkout)")
     arguments = parser.parse_args()
     passed = 0
     failed = 0
@@ -100,9 +102,11 @@ def main():
         failed += 1
 
     # Build both benches
-    top_binary = build("top", "scpa_top_tb", os.path.join(ROOT, "tb", "scpa_top_tb.sv"), arguments.threads)
+    source = os.path.abspath(arguments.rtl)
+    top_binary = build("top", "scpa_top_tb", os.path.join(ROOT, "tb", "scpa_top_tb.sv"), arguments.threads,
+                       rtl_files(source, ("lane", "top")))
     lane_binary = build("lane", "scpa_lane_step4_tb", os.path.join(ROOT, "tb", "scpa_lane_step4_tb.sv"),
-                        arguments.threads)
+                        arguments.threads, rtl_files(source, ("lane",)))
 
     # Run the benches
     jobs = [("top", top_binary, plusargs) for plusargs in TOP_RUNS

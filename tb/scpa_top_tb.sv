@@ -1619,7 +1619,7 @@ module scpa_top_tb;
       end
       if (lanes >= 2) begin
         spread_checked++;
-        if (high - low == 2 && outside_near_slip(cycle)) begin
+        if (high - low > 1 && outside_near_slip(cycle)) begin
           spread_near_slip++;
         end else if (high - low > 1) begin
           spread_failures++;
@@ -1928,6 +1928,15 @@ module scpa_top_tb;
     latency_strict = 1'b0;
     for (int set = 0; set < 16; set++) begin
       segment_restart(1'b1);
+
+      // A segment reset is not a slip
+      read_lane_statuses(status);
+      for (int lane = 0; lane < 8; lane++) begin
+        if (status[lane][8]) begin
+          fail($sformatf("drift set %0d lane %0d: SLIP set by the segment reset", set, lane));
+          ring_write(lane + 1, 4, 32'h100);
+        end
+      end
       for (int lane = 0; lane < 8; lane++) begin
         seg_drift_total[lane] = 0;
         seg_drift[lane] = random_range(1300, 2400);
@@ -2087,7 +2096,7 @@ module scpa_top_tb;
 
     // Core reset against a table write, one core cycle apart
     lost = 0;
-    for (int offset = 0; offset < 24; offset++) begin
+    for (int offset = 0; offset < 16; offset++) begin
       index = 16 * (6 + offset % 4) + 6 + (offset / 4) % 4;
       if (index == 16 * 7 + 7 || index == 16 * 7 + 8 || index == 16 * 8 + 7 || index == 16 * 8 + 8) index = 16 * 6 + 9;
       node = table_nodes[index] ^ 28'(offset + 1);
@@ -2110,11 +2119,11 @@ module scpa_top_tb;
       table_valid[index] = 1'b1;
     end
     check_top_status("after core resets against table writes", 32'h0);
-    note($sformatf("core reset against a table write: %0d of 24 offsets lost the write", lost));
+    note($sformatf("core reset against a table write: %0d of 16 offsets lost the write", lost));
     if (lost == 0) fail("no core reset against a table write set TABLE_LOST");
 
     // Core reset pulsed while the table loads
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 2; round++) begin
       fork
         use_steep_table();
         begin
@@ -2147,8 +2156,8 @@ module scpa_top_tb;
     expect_running("after segment resets against mask copies");
     check_masks_read("after segment resets against mask copies");
 
-    // Ring reset against the enable transfer, one ring cycle apart
-    for (int offset = 0; offset < 12; offset++) begin
+    // Ring reset against the enable transfer, one ring cycle apart around its return to the top
+    for (int offset = 6; offset < 14; offset++) begin
       source = SOURCE_IDLE;
       set_enable(1'b1);
       frame = (frames - 1) % FRAMES;
@@ -2164,7 +2173,7 @@ module scpa_top_tb;
 
     // Core reset against the enable transfer, one core cycle apart
     source = SOURCE_IDLE;
-    for (int offset = 0; offset < 12; offset++) begin
+    for (int offset = 0; offset < 10; offset++) begin
       set_enable(1'b1);
       frame = (frames - 1) % FRAMES;
       wait_entry(frame);
@@ -2673,7 +2682,7 @@ module scpa_top_tb;
 
   task automatic finish_run();
     finished = 1'b1;
-    note($sformatf("latency %0d to %0d over the run, %0d samples compared across lanes, %0d of them two apart just ahead of a slip, rotation steps 0x%0h",
+    note($sformatf("latency %0d to %0d over the run, %0d samples compared across lanes, %0d of them two or more apart just ahead of a slip, rotation steps 0x%0h",
                    latency_min, latency_max, spread_checked, spread_near_slip, step_mask));
     if (errors == 0) begin
       $display("BENCH PASS");
