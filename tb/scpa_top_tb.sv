@@ -102,6 +102,7 @@ module scpa_top_tb;
   int     errors = 0;
   int     printed_errors = 0;
   bit     finished = 1'b0;
+  bit     test_ready = 1'b0;
   longint watchdog_ns = 64'd400_000;
   int unsigned random_state = 32'h1234_5678;
 
@@ -114,6 +115,13 @@ module scpa_top_tb;
   logic [767:0] case_cells_step1 [128];
   logic [767:0] case_cells_step2 [128];
   logic [767:0] case_cells_step4 [128];
+
+  // Ring read lists and results
+  int          read_nodes [48];
+  int          read_addresses [48];
+  logic [31:0] read_values [48];
+  logic [31:0] status [8];
+  logic [27:0] load_nodes [256];
 
   // Table and mask beliefs
   logic [27:0]  table_nodes [256];
@@ -315,7 +323,7 @@ module scpa_top_tb;
     return int'(total >>> 16);
   endfunction
 
-  function automatic bit predistort(input int x_i, input int x_q, output int v_i, output int v_q);
+  task automatic predistort(input int x_i, input int x_q, output int v_i, output int v_q, output bit ok);
     int t_i;
     int t_q;
     int row;
@@ -338,11 +346,11 @@ module scpa_top_tb;
     n11 = table_nodes[16 * (row + 1) + column + 1];
     v_i = interpolate(sign14(n00[13:0]), sign14(n10[13:0]), sign14(n01[13:0]), sign14(n11[13:0]), fx, fy);
     v_q = interpolate(sign14(n00[27:14]), sign14(n10[27:14]), sign14(n01[27:14]), sign14(n11[27:14]), fx, fy);
-    return table_valid[16 * row + column] && table_valid[16 * (row + 1) + column]
-           && table_valid[16 * row + column + 1] && table_valid[16 * (row + 1) + column + 1];
-  endfunction
+    ok = table_valid[16 * row + column] && table_valid[16 * (row + 1) + column]
+         && table_valid[16 * row + column + 1] && table_valid[16 * (row + 1) + column + 1];
+  endtask
 
-  function automatic void saturate(input int n_i, input int n_q, output int s_i, output int s_q);
+  task automatic saturate(input int n_i, input int n_q, output int s_i, output int s_q);
     int a;
     int b;
     int excess;
@@ -363,7 +371,7 @@ module scpa_top_tb;
     end
     s_i = (n_i < 0) ? -a : a;
     s_q = (n_q < 0) ? -b : b;
-  endfunction
+  endtask
 
   function automatic logic [15:0] lane_half(input int s_i, input int s_q, input int lane);
     int a;
@@ -384,19 +392,19 @@ module scpa_top_tb;
   endfunction
 
   // Quantize one beat for one lane; residues in and out, tv gives transmit-valid
-  function automatic logic [31:0] lane_from_values(input int v_i0, input int v_q0, input int v_i1,
-                                                  input int v_q1, input int lane, input int tv,
-                                                  inout int res_i, inout int res_q);
+  task automatic lane_from_values(input int v_i0, input int v_q0, input int v_i1, input int v_q1,
+                                 input int lane, input int tv, inout int res_i, inout int res_q,
+                                 output logic [31:0] word);
     int u;
     int n_i;
     int n_q;
     int s_i;
     int s_q;
-    logic [31:0] word;
+    word = 32'd0;
     if (!tv) begin
       res_i = 0;
       res_q = 0;
-      return 32'd0;
+      return;
     end
     u = 3 * v_i0 + res_i;
     n_i = u >>> 5;
@@ -414,16 +422,15 @@ module scpa_top_tb;
     res_q = u & 31;
     saturate(n_i, n_q, s_i, s_q);
     word[31:16] = lane_half(s_i, s_q, lane);
-    return word;
-  endfunction
+  endtask
 
-  function automatic logic [31:0] cycle_lane(input int cycle, input int lane, input int tv,
-                                            inout int res_i, inout int res_q);
+  task automatic cycle_lane(input int cycle, input int lane, input int tv, inout int res_i, inout int res_q,
+                           output logic [31:0] word);
     int slot;
     slot = cycle % HISTORY;
-    return lane_from_values(value_i0[slot], value_q0[slot], value_i1[slot], value_q1[slot], lane, tv,
-                            res_i, res_q);
-  endfunction
+    lane_from_values(value_i0[slot], value_q0[slot], value_i1[slot], value_q1[slot], lane, tv, res_i, res_q,
+                     word);
+  endtask
 
   // Lane cell_index model
 
@@ -483,7 +490,7 @@ module scpa_top_tb;
     return word;
   endfunction
 
-  function automatic void advance_pointers(input logic [31:0] lane_word, inout int pointer0,
+  task automatic advance_pointers(input logic [31:0] lane_word, inout int pointer0,
                                            inout int pointer1, inout int pointer2);
     int count_i;
     int count_q;
@@ -494,7 +501,7 @@ module scpa_top_tb;
       pointer1 = (pointer1 + ((count_q < 32) ? count_q : 32)) % 32;
       pointer2 = (pointer2 + ((count_i > 32) ? count_i - 32 : 0) + ((count_q > 32) ? count_q - 32 : 0)) % 64;
     end
-  endfunction
+  endtask
 
   function automatic int step_of(input int index);
     return (index == 0) ? 1 : ((index == 1) ? 2 : 4);
@@ -508,7 +515,7 @@ module scpa_top_tb;
     return tv_target;
   endfunction
 
-  function automatic void chain_step(input int cycle);
+  task automatic chain_step(input int cycle);
     int slot;
     int next;
     int res_i;
@@ -527,19 +534,19 @@ module scpa_top_tb;
     end else if (!chain_known[slot]) begin
       chain_known[next] = 1'b0;
     end else if (tv_state[slot] == 1) begin
-      ignored = cycle_lane(cycle, 0, 1, res_i, res_q);
+      cycle_lane(cycle, 0, 1, res_i, res_q, ignored);
       chain_known[next] = 1'b1;
       chain_i[next] = res_i;
       chain_q[next] = res_q;
     end else begin
       res_i_other = 0;
       res_q_other = 0;
-      ignored = cycle_lane(cycle, 0, 1, res_i, res_q);
+      cycle_lane(cycle, 0, 1, res_i, res_q, ignored);
       chain_known[next] = (res_i == 0) && (res_q == 0);
       chain_i[next] = 0;
       chain_q[next] = 0;
     end
-  endfunction
+  endtask
 
   // Move the transmit-valid switch window and repair beats already driven
   task automatic set_tv_window(input int target, input int low, input int high);
@@ -672,11 +679,11 @@ module scpa_top_tb;
     slot = driven % HISTORY;
     beat_data[slot] = data;
     beat_valid[slot] = valid;
-    ok = predistort(valid ? sign12(data[11:0]) : 0, valid ? sign12(data[23:12]) : 0, v_i, v_q);
+    predistort(valid ? sign12(data[11:0]) : 0, valid ? sign12(data[23:12]) : 0, v_i, v_q, ok);
     value_i0[slot] = v_i;
     value_q0[slot] = v_q;
     beat_table_ok[slot] = ok;
-    ok = predistort(valid ? sign12(data[35:24]) : 0, valid ? sign12(data[47:36]) : 0, v_i, v_q);
+    predistort(valid ? sign12(data[35:24]) : 0, valid ? sign12(data[47:36]) : 0, v_i, v_q, ok);
     value_i1[slot] = v_i;
     value_q1[slot] = v_q;
     beat_table_ok[slot] = beat_table_ok[slot] & ok;
@@ -760,7 +767,6 @@ module scpa_top_tb;
   endfunction
 
   // Segment clocks
-  bit test_ready = 1'b0;
 
   for (genvar lane = 0; lane < 8; lane++) begin : segment
     initial begin
@@ -1010,10 +1016,10 @@ module scpa_top_tb;
     enable_queued = value;
   endtask
 
-  task automatic load_table(input logic [27:0] nodes [256], input int first_row, input int last_row);
+  task automatic load_table(input int first_row, input int last_row);
     for (int i = first_row; i <= last_row; i++) begin
       for (int j = first_row; j <= last_row; j++) begin
-        table_write(16 * i + j, nodes[16 * i + j]);
+        table_write(16 * i + j, load_nodes[16 * i + j]);
       end
     end
     ring_drain();
@@ -1212,26 +1218,28 @@ module scpa_top_tb;
   endtask
 
   // Step the residue of one hypothesis through one cycle; returns the number of transmit-valid choices
-  function automatic int tv_choices(input int cycle, input int switched, output int tv0, output int tv1,
-                                    output int switched0, output int switched1);
+  task automatic tv_choices(input int cycle, input int switched, output int tv0, output int tv1,
+                            output int switched0, output int switched1, output int choices);
     int mode;
     mode = tv_state[cycle % HISTORY];
     if (mode == 0 || mode == 1) begin
       tv0 = mode;
       switched0 = 0;
-      return 1;
+      choices = 1;
+      return;
     end
     if (switched) begin
       tv0 = tv_goal[cycle % HISTORY];
       switched0 = 1;
-      return 1;
+      choices = 1;
+      return;
     end
     tv0 = 1 - tv_goal[cycle % HISTORY];
     switched0 = 0;
     tv1 = tv_goal[cycle % HISTORY];
     switched1 = 1;
-    return 2;
-  endfunction
+    choices = 2;
+  endtask
 
   // Compare a read of entry 'entry' against the word seen; adds the children that match
   task automatic try_read(input int lane, input int h, input int entry, input int res_i, input int res_q,
@@ -1250,12 +1258,12 @@ module scpa_top_tb;
     int wait_flag;
     logic [31:0] lane_word;
     logic [767:0] expected;
-    choices = tv_choices(entry, switched, tv[0], tv[1], sw[0], sw[1]);
+    tv_choices(entry, switched, tv[0], tv[1], sw[0], sw[1], choices);
     for (int choice = 0; choice < choices; choice++) begin
       ri = res_i;
       rq = res_q;
       if (tv[choice] && !beat_table_ok[entry % HISTORY]) continue;
-      lane_word = cycle_lane(entry, lane, tv[choice], ri, rq);
+      cycle_lane(entry, lane, tv[choice], ri, rq, lane_word);
       at = (sw[choice] && !switched) ? entry : switch_at;
       p0 = h_ptr0[lane][h];
       p1 = h_ptr1[lane][h];
@@ -1346,12 +1354,12 @@ module scpa_top_tb;
       n_count = 0;
       for (int h = 0; h < count[lane]; h++) begin
         if (h_started[lane][h] == 0 && h_pos[lane][h] < h_next[lane][h] && h_pos[lane][h] < driven) begin
-          choices = tv_choices(h_pos[lane][h], h_switched[lane][h], tv[0], tv[1], sw[0], sw[1]);
+          tv_choices(h_pos[lane][h], h_switched[lane][h], tv[0], tv[1], sw[0], sw[1], choices);
           for (int choice = 0; choice < choices; choice++) begin
             ri = h_res_i[lane][h];
             rq = h_res_q[lane][h];
             if (tv[choice] && !beat_table_ok[h_pos[lane][h] % HISTORY]) continue;
-            ignored = cycle_lane(h_pos[lane][h], lane, tv[choice], ri, rq);
+            cycle_lane(h_pos[lane][h], lane, tv[choice], ri, rq, ignored);
             at = (sw[choice] && !h_switched[lane][h]) ? h_pos[lane][h] : h_switch_at[lane][h];
             add_child(lane, h_next[lane][h], h_pos[lane][h] + 1, ri, rq, sw[choice], at, 0, 0, 0,
                       h_steps[lane][h], 0, h_first[lane][h], 0, 0, h_mask_wait[lane][h], -1, -1);
@@ -1407,12 +1415,12 @@ module scpa_top_tb;
       // Drop one entry and read the next
       if (latency >= START + 2 || (late && latency == START + 1)) begin
         if (entry + 1 < driven) begin
-          choices = tv_choices(entry, h_switched[lane][h], tv[0], tv[1], sw[0], sw[1]);
+          tv_choices(entry, h_switched[lane][h], tv[0], tv[1], sw[0], sw[1], choices);
           for (int choice = 0; choice < choices; choice++) begin
             ri = h_res_i[lane][h];
             rq = h_res_q[lane][h];
             if (tv[choice] && !beat_table_ok[entry % HISTORY]) continue;
-            ignored = cycle_lane(entry, lane, tv[choice], ri, rq);
+            cycle_lane(entry, lane, tv[choice], ri, rq, ignored);
             at = (sw[choice] && !h_switched[lane][h]) ? entry : h_switch_at[lane][h];
             try_read(lane, h, entry + 1, ri, rq, sw[choice], at, h_stalls[lane][h], h_drops[lane][h] + 1,
                      latency - 1, seen, seen_zero);
@@ -1501,7 +1509,7 @@ module scpa_top_tb;
     entry = h_next[lane][0];
     ri = h_res_i[lane][0];
     rq = h_res_q[lane][0];
-    lane_word = cycle_lane(entry, lane, (tv_state[entry % HISTORY] == 1) ? 1 : 0, ri, rq);
+    cycle_lane(entry, lane, (tv_state[entry % HISTORY] == 1) ? 1 : 0, ri, rq, lane_word);
     expected = build_word(lane_word, h_ptr0[lane][0], h_ptr1[lane][0], h_ptr2[lane][0], 1,
                           mask_registers[lane]);
     on_expected = 0;
@@ -1654,48 +1662,42 @@ module scpa_top_tb;
   endtask
 
   task automatic check_defaults(input string where);
-    int nodes [48];
-    int addresses [48];
-    logic [31:0] values [48];
-    nodes[0] = 0;
-    addresses[0] = 2;
-    nodes[1] = 0;
-    addresses[1] = 0;
-    nodes[2] = 0;
-    addresses[2] = 1;
+    read_nodes[0] = 0;
+    read_addresses[0] = 2;
+    read_nodes[1] = 0;
+    read_addresses[1] = 0;
+    read_nodes[2] = 0;
+    read_addresses[2] = 1;
     for (int lane = 0; lane < 8; lane++) begin
-      nodes[3 + lane] = lane + 1;
-      addresses[3 + lane] = 4;
+      read_nodes[3 + lane] = lane + 1;
+      read_addresses[3 + lane] = 4;
     end
-    read_many(11, nodes, addresses, values);
-    check_value({where, ": ID"}, values[0], 32'h5343_5041);
-    check_value({where, ": CTRL"}, values[1], 32'h0);
-    check_value({where, ": top STATUS"}, values[2], 32'h0);
+    read_many(11);
+    check_value({where, ": ID"}, read_values[0], 32'h5343_5041);
+    check_value({where, ": CTRL"}, read_values[1], 32'h0);
+    check_value({where, ": top STATUS"}, read_values[2], 32'h0);
     for (int lane = 0; lane < 8; lane++) begin
-      check_value($sformatf("%s: lane %0d STATUS", where, lane), values[3 + lane], 32'h3);
+      check_value($sformatf("%s: lane %0d STATUS", where, lane), read_values[3 + lane], 32'h3);
     end
   endtask
 
   // Read back the masks of every lane, or of two lanes picked at random
   task automatic check_masks_read(input string where, input bit every_lane = 1'b0);
-    int nodes [48];
-    int addresses [48];
-    logic [31:0] values [48];
     int lanes [8];
     int total;
     total = every_lane ? 8 : 2;
     for (int index = 0; index < total; index++) begin
       lanes[index] = every_lane ? index : random_range(0, 7);
       for (int register = 0; register < 4; register++) begin
-        nodes[4 * index + register] = lanes[index] + 1;
-        addresses[4 * index + register] = register;
+        read_nodes[4 * index + register] = lanes[index] + 1;
+        read_addresses[4 * index + register] = register;
       end
     end
-    read_many(4 * total, nodes, addresses, values);
+    read_many(4 * total);
     for (int index = 0; index < total; index++) begin
       for (int register = 0; register < 4; register++) begin
         check_value($sformatf("%s: lane %0d MASK%0d", where, lanes[index], register),
-                    values[4 * index + register], mask_registers[lanes[index]][32 * register +: 32]);
+                    read_values[4 * index + register], mask_registers[lanes[index]][32 * register +: 32]);
       end
     end
   endtask
@@ -1712,13 +1714,12 @@ module scpa_top_tb;
   endtask
 
   task automatic use_steep_table();
-    logic [27:0] nodes [256];
     for (int i = 0; i < 16; i++) begin
       for (int j = 0; j < 16; j++) begin
-        nodes[16 * i + j] = {14'(2730 * (2 * j - 15)), 14'(2730 * (2 * i - 15))};
+        load_nodes[16 * i + j] = {14'(2730 * (2 * j - 15)), 14'(2730 * (2 * i - 15))};
       end
     end
-    load_table(nodes, 6, 9);
+    load_table(6, 9);
   endtask
 
   task automatic use_masks(input int density);
@@ -1755,8 +1756,7 @@ module scpa_top_tb;
   endtask
 
   task automatic expect_running(input string where);
-    logic [31:0] status [8];
-    read_lane_statuses(status);
+    read_lane_statuses();
     for (int lane = 0; lane < 8; lane++) begin
       if ((status[lane] & 32'h707) != {29'd0, tx_master, 2'b11}) begin
         fail($sformatf("%s: lane %0d STATUS 0x%0h, expected 0x%0h under 0x707", where, lane, status[lane],
@@ -1800,12 +1800,14 @@ module scpa_top_tb;
     int v_q0;
     int v_i1;
     int v_q1;
+    logic [31:0] lane_word;
     int samples;
     int cycles;
     int rate;
     int lowest_rate;
     logic [127:0] mask;
-    load_table(case_table_workload, 0, 15);
+    for (int index = 0; index < 256; index++) load_nodes[index] = case_table_workload[index];
+    load_table(0, 15);
     for (int lane = 0; lane < 8; lane++) begin
       mask = {case_masks[4 * lane + 3], case_masks[4 * lane + 2], case_masks[4 * lane + 1], case_masks[4 * lane]};
       write_mask(lane, mask);
@@ -1824,7 +1826,8 @@ module scpa_top_tb;
       for (int lane = 0; lane < 8; lane++) begin
         ri = res_i;
         rq = res_q;
-        words[32 * lane +: 32] = lane_from_values(v_i0, v_q0, v_i1, v_q1, lane, 1, ri, rq);
+        lane_from_values(v_i0, v_q0, v_i1, v_q1, lane, 1, ri, rq, lane_word);
+        words[32 * lane +: 32] = lane_word;
       end
       res_i = ri;
       res_q = rq;
@@ -1868,26 +1871,25 @@ module scpa_top_tb;
 
   // Ring helpers for many registers at once
 
-  task automatic read_many(input int total, input int nodes [48], input int addresses [48],
-                           output logic [31:0] values [48]);
+  task automatic read_many(input int total);
     int frame_ids [48];
     for (int index = 0; index < total; index++) begin
-      send_frame(nodes[index], addresses[index], 32'h0, 6, frame_ids[index]);
+      send_frame(read_nodes[index], read_addresses[index], 32'h0, 6, frame_ids[index]);
     end
     for (int index = 0; index < total; index++) begin
       wait_frame(frame_ids[index]);
-      values[index] = frame_result[frame_ids[index]];
+      read_values[index] = frame_result[frame_ids[index]];
     end
   endtask
 
-  task automatic read_lane_statuses(output logic [31:0] values [8]);
+  task automatic read_lane_statuses();
     int frame_ids [8];
     for (int lane = 0; lane < 8; lane++) begin
       send_frame(lane + 1, 4, 32'h0, 6, frame_ids[lane]);
     end
     for (int lane = 0; lane < 8; lane++) begin
       wait_frame(frame_ids[lane]);
-      values[lane] = frame_result[frame_ids[lane]];
+      status[lane] = frame_result[frame_ids[lane]];
     end
   endtask
 
@@ -1916,7 +1918,6 @@ module scpa_top_tb;
   // Drift: random phases, opposite drift ramps on neighbouring lanes
 
   task automatic test_drift();
-    logic [31:0] status [8];
     longint drift;
     int slips;
     int whole;
@@ -1930,7 +1931,7 @@ module scpa_top_tb;
       segment_restart(1'b1);
 
       // A segment reset is not a slip
-      read_lane_statuses(status);
+      read_lane_statuses();
       for (int lane = 0; lane < 8; lane++) begin
         if (status[lane][8]) begin
           fail($sformatf("drift set %0d lane %0d: SLIP set by the segment reset", set, lane));
@@ -1946,7 +1947,7 @@ module scpa_top_tb;
       wait_core(700);
       for (int lane = 0; lane < 8; lane++) seg_drift[lane] = 0;
       wait_core(200);
-      read_lane_statuses(status);
+      read_lane_statuses();
       for (int lane = 0; lane < 8; lane++) begin
         drift = seg_drift_total[lane];
         if (drift < 0) drift = -drift;
@@ -1974,6 +1975,7 @@ module scpa_top_tb;
       for (int lane = 0; lane < 8; lane++) begin
         if (status[lane][8]) ring_write(lane + 1, 4, 32'h100);
       end
+      ring_drain();
     end
     note($sformatf("drift: latency %0d to %0d, %0d spread failures", latency_min, latency_max, spread_failures));
   endtask
@@ -2090,7 +2092,6 @@ module scpa_top_tb;
     int frame;
     int index;
     int lost;
-    logic [31:0] status [8];
     use_steep_table();
     use_masks(3);
 
@@ -2196,7 +2197,6 @@ module scpa_top_tb;
   // Ring reset alone while transmitting
 
   task automatic test_ring_restart();
-    logic [31:0] status [8];
     logic [31:0] value;
     int frame;
     use_steep_table();
@@ -2219,7 +2219,7 @@ module scpa_top_tb;
       check_masks_read($sformatf("ring restart %0d", round));
       wait_core(100);
       expect_no_slips($sformatf("ring restart %0d", round));
-      read_lane_statuses(status);
+      read_lane_statuses();
       for (int lane = 0; lane < 8; lane++) begin
         if (status[lane][8]) fail($sformatf("ring restart %0d: lane %0d SLIP set", round, lane));
       end
@@ -2447,7 +2447,8 @@ module scpa_top_tb;
     int total;
     int full;
     count_cells = 1'b1;
-    load_table(case_table_ramp, 0, 15);
+    for (int index = 0; index < 256; index++) load_nodes[index] = case_table_ramp[index];
+    load_table(0, 15);
     check_top_status("ramp table loaded", 32'h0);
     enable_and_wait();
     settle();
@@ -2484,7 +2485,6 @@ module scpa_top_tb;
   // Repair masks and a stopped segment clock
 
   task automatic test_masks();
-    logic [31:0] status [8];
     use_steep_table();
     use_masks(25);
     enable_and_wait();
@@ -2516,14 +2516,14 @@ module scpa_top_tb;
     wait_core(40);
     seg_stop[3] = 1'b0;
     wait_core(20);
-    read_lane_statuses(status);
+    read_lane_statuses();
     for (int lane = 0; lane < 8; lane++) begin
       if (status[lane][9] != (lane == 3)) fail($sformatf("stopped segment clock: lane %0d OVERFLOW %0d", lane, status[lane][9]));
     end
     segment_restart(1'b0);
     clear_lane_flags();
     after_restart_checks("after a stopped segment clock");
-    read_lane_statuses(status);
+    read_lane_statuses();
     for (int lane = 0; lane < 8; lane++) begin
       if (status[lane][10:8] != 3'b000) fail($sformatf("lane %0d flags 0x%0h after clearing", lane, status[lane]));
     end
@@ -2532,7 +2532,6 @@ module scpa_top_tb;
   // Two lanes one count apart, drifting apart
 
   task automatic test_two_lanes();
-    logic [31:0] status [8];
     int waited;
     use_steep_table();
     use_masks(3);
@@ -2556,7 +2555,7 @@ module scpa_top_tb;
       seg_drift[2 * round + 1] = 0;
       wait_core(60);
       if (drop_total[2 * round] == 0 || stall_total[2 * round + 1] == 0) fail("the drifting lanes did not slip");
-      read_lane_statuses(status);
+      read_lane_statuses();
       for (int lane = 0; lane < 8; lane++) begin
         if (status[lane][8] != (lane == 2 * round || lane == 2 * round + 1)) begin
           fail($sformatf("two lanes: lane %0d SLIP %0d", lane, status[lane][8]));
@@ -2574,8 +2573,8 @@ module scpa_top_tb;
     logic [47:0] data;
     data = case_stream[beat][47:0];
     if (!case_stream[beat][48]) data = '0;
-    ok = predistort(sign12(data[11:0]), sign12(data[23:12]), v_i0, v_q0);
-    ok = predistort(sign12(data[35:24]), sign12(data[47:36]), v_i1, v_q1);
+    predistort(sign12(data[11:0]), sign12(data[23:12]), v_i0, v_q0, ok);
+    predistort(sign12(data[35:24]), sign12(data[47:36]), v_i1, v_q1, ok);
   endtask
 
   initial begin
