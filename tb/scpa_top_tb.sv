@@ -2371,7 +2371,8 @@ module scpa_top_tb;
     use_masks(2);
     source = SOURCE_TOGGLE;
     for (int round = 0; round < 24; round++) begin
-      ring_stretch = longint'(random_next() % 32'd10_000_000);
+      // Move the ring clock by 1/24 of a core cycle each round to sweep the crossing phase
+      ring_stretch = core_period + core_period / 24;
       repeat (random_range(1, 3)) @(posedge ring_clk);
       set_enable(round % 2 == 0);
       ring_drain();
