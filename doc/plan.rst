@@ -365,6 +365,11 @@ through a synchronizer. A handshake whose sending end leaves reset sends
 its current word again, which is how the enable and the masks are copied
 again after a reset.
 
+The links that carry slip and overflow events to ``ring_clk`` are the
+exception: both of their ends are reset by ``ring_rst_n`` alone. A core or
+segment reset reaches the two ends of a link at different times, and an end
+reset alone would turn its toggle into a false event at the other.
+
 Transmit enable and table writes
 --------------------------------
 

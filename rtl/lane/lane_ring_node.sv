@@ -4,7 +4,6 @@ module lane_ring_node (
   input  logic         ring_clock,
   input  logic         rst_n,
   input  logic         seg_link_rst_n,
-  input  logic         core_link_rst_n,
   input  logic         scan_en,
   input  logic [7:0]   ring_in_data,
   input  logic         ring_in_valid,
@@ -221,7 +220,7 @@ module lane_ring_node (
   // Receive the slip and overflow events
   handshake_receive slip_handshake (
     .clk        (ring_clock),
-    .rst_n      (seg_link_rst_n),
+    .rst_n      (rst_n),
     .req_toggle (slip_request_toggle),
     .done       (1'b1),
     .pending    (slip_event),
@@ -230,7 +229,7 @@ module lane_ring_node (
 
   handshake_receive overflow_handshake (
     .clk        (ring_clock),
-    .rst_n      (core_link_rst_n),
+    .rst_n      (rst_n),
     .req_toggle (overflow_request_toggle),
     .done       (1'b1),
     .pending    (overflow_event),

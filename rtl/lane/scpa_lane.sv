@@ -33,12 +33,12 @@ module scpa_lane #(
   logic             seg_clock;
   logic             ring_clock;
   logic             fifo_write_rst_n;
-  logic             core_link_rst_n;
+  logic             core_event_rst_n;
+  logic             seg_event_rst_n;
   logic             pipeline_rst_n;
   logic             seg_link_rst_n;
   logic             node_rst_n;
   logic             ring_seg_link_rst_n;
-  logic             ring_core_link_rst_n;
   logic [3:0]       write_gray;
   logic [3:0]       read_gray;
   logic [3:0]       drop_gray;
@@ -105,12 +105,12 @@ module scpa_lane #(
     .seg_rst_n            (seg_rst_n),
     .ring_rst_n           (ring_rst_n),
     .fifo_write_rst_n     (fifo_write_rst_n),
-    .core_link_rst_n      (core_link_rst_n),
+    .core_event_rst_n     (core_event_rst_n),
     .pipeline_rst_n       (pipeline_rst_n),
     .seg_link_rst_n       (seg_link_rst_n),
+    .seg_event_rst_n      (seg_event_rst_n),
     .node_rst_n           (node_rst_n),
-    .ring_seg_link_rst_n  (ring_seg_link_rst_n),
-    .ring_core_link_rst_n (ring_core_link_rst_n)
+    .ring_seg_link_rst_n  (ring_seg_link_rst_n)
   );
 
   // Write the FIFO on core_clk
@@ -129,7 +129,7 @@ module scpa_lane #(
 
   status_event_send overflow_send (
     .clk                (core_clock),
-    .rst_n              (core_link_rst_n),
+    .rst_n              (core_event_rst_n),
     .event_pulse        (overflow),
     .acknowledge_toggle (overflow_acknowledge_toggle),
     .request_toggle     (overflow_request_toggle)
@@ -152,7 +152,7 @@ module scpa_lane #(
 
   status_event_send slip_send (
     .clk                (seg_clock),
-    .rst_n              (seg_link_rst_n),
+    .rst_n              (seg_event_rst_n),
     .event_pulse        (slip),
     .acknowledge_toggle (slip_acknowledge_toggle),
     .request_toggle     (slip_request_toggle)
@@ -231,7 +231,6 @@ module scpa_lane #(
     .ring_clock                  (ring_clock),
     .rst_n                       (node_rst_n),
     .seg_link_rst_n              (ring_seg_link_rst_n),
-    .core_link_rst_n             (ring_core_link_rst_n),
     .scan_en                     (scan_en),
     .ring_in_data                (ring_in_data),
     .ring_in_valid               (ring_in_valid),
