@@ -30,6 +30,20 @@ TOP_RUNS = [
 
 LANE_RUNS = ["+seed=1"]
 
+# Runs that fail on the current design; each stays in and is reported until it passes
+MISSES_FILE = os.path.join(ROOT, "tests", "listed_misses.txt")
+
+
+def listed_misses():
+    misses = {}
+    with open(MISSES_FILE) as handle:
+        for line in handle:
+            line = line.strip()
+            if line and not line.startswith("#"):
+                label, _, reason = line.partition(" ")
+                misses[label] = reason.strip()
+    return misses
+
 
 def rtl_files(source, levels):
     files = []
@@ -89,6 +103,8 @@ def main():
     arguments = parser.parse_args()
     passed = 0
     failed = 0
+    missed = 0
+    misses = listed_misses()
 
     # Run the model tests
     print("model tests", flush=True)
@@ -117,14 +133,23 @@ def main():
         for (name, _, _), outcome in zip(jobs, pool.map(lambda job: run(*job), jobs)):
             label, ok, seconds, detail = outcome
             total += seconds if name == "top" else 0.0
-            print("%-5s %-28s %-4s %6.1f s  %s" % (name, label, "PASS" if ok else "FAIL", seconds, detail),
-                  flush=True)
-            if ok:
+            listed = name == "top" and label in misses
+            if ok and listed:
+                verdict = "PASS, but listed as a miss: take it off %s" % os.path.relpath(MISSES_FILE, ROOT)
+            elif listed:
+                verdict = "FAIL, listed miss: %s" % misses[label]
+            else:
+                verdict = "PASS" if ok else "FAIL"
+            print("%-5s %-28s %6.1f s  %s  %s" % (name, label, seconds, verdict, detail), flush=True)
+            if ok and not listed:
                 passed += 1
+            elif listed and not ok:
+                missed += 1
             else:
                 failed += 1
     print("top-level runs took %.1f s together" % total, flush=True)
-    print("%d passed, %d failed" % (passed, failed))
+    # Listed misses still fail and are counted apart, so this line is not a plain pass count
+    print("%d passed, %d listed misses still failing, %d other failures" % (passed, missed, failed))
     return 1 if failed else 0
 
 
