@@ -18,6 +18,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 892
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLOW_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
+
+# Typical corner, used only to write the typical view of a block
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TYPICAL_MACRO_LIBS)
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 

@@ -12,6 +12,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(LANE_VIEWS)/sc
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(LANE_VIEWS)/scpa_lane_slow.lib
 export SLOW_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(LANE_VIEWS)/scpa_lane_slow.lib
 export FAST_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(LANE_VIEWS)/scpa_lane_fast.lib
+export TYPICAL_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(LANE_VIEWS)/scpa_lane_typical.lib
 
 # Synthesis
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
