@@ -40,7 +40,7 @@ lane-floorplan: lane-synth
 
 lane-place: lane-floorplan
 	$(STAGE) $(LANE_WORK) place --after floorplan --result $(LANE_RESULTS)/3_place.odb \
-	  --inputs flow/lane/place.mk flow/scripts/scan_stitch.tcl -- \
+	  --inputs flow/lane/place.mk flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl -- \
 	  $(LANE_ORFS) do-place
 	$(MAKE) --no-print-directory lane-report
 
@@ -50,10 +50,11 @@ lane-report:
 	  $(LANE_ORFS) $(REPORT) REPORT_FILE=$(CURDIR)/$(LANE_WORK)/place_timing.rpt
 
 # Write each corner's view in a session of its own, so the fast view keeps its own clock-to-output
-LANE_ABSTRACT = $(LANE_RESULTS)/scpa_lane.lef $(LANE_RESULTS)/scpa_lane_slow.lib $(LANE_RESULTS)/scpa_lane_fast.lib
+LANE_ABSTRACT = $(LANE_RESULTS)/scpa_lane.lef $(LANE_RESULTS)/scpa_lane_slow.lib $(LANE_RESULTS)/scpa_lane_fast.lib \
+                $(LANE_RESULTS)/scpa_lane_typical.lib
 lane-abstract: lane-place
 	$(STAGE) $(LANE_WORK) abstract --after place $(foreach file,$(LANE_ABSTRACT),--result $(file)) \
-	  --inputs flow/scripts/abstract.tcl -- \
+	  --inputs flow/scripts/abstract.tcl flow/scripts/each_corner.sh -- \
 	  flow/scripts/each_corner.sh $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	  ABSTRACT_STAGE=3_place RUN_LOG_NAME_STEM=abstract
 
@@ -67,8 +68,8 @@ TOP_RTL = $(wildcard rtl/common/*.sv rtl/top/*.sv)
 
 # Top stages, on the lane abstract
 top-synth: lane-abstract
-	$(STAGE) $(TOP_WORK) synth --after ../scpa_lane/abstract --result $(TOP_RESULTS)/1_synth.odb \
-	  --inputs $(TOP_RTL) $(TOP_SDC_FILES) flow/common.mk flow/top/config.mk -- \
+	$(STAGE) $(TOP_WORK) synth --result $(TOP_RESULTS)/1_synth.odb \
+	  --inputs $(TOP_RTL) $(TOP_SDC_FILES) $(LANE_ABSTRACT) flow/common.mk flow/top/config.mk -- \
 	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 top-floorplan: top-synth
@@ -79,7 +80,8 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(STAGE) $(TOP_WORK) place --after floorplan --result $(TOP_RESULTS)/3_place.odb \
-	  --inputs flow/top/place.mk flow/scripts/scan_stitch.tcl -- \
+	  --inputs flow/top/place.mk flow/top/place.tcl flow/top/port_buffers.tcl \
+	  flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl -- \
 	  $(TOP_ORFS) do-place
 	$(MAKE) --no-print-directory top-report
 
@@ -95,8 +97,9 @@ check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(CHECK_LEVELS) $(CHECK_SETTINGS)
 
 # Global route of the placed top, to read the band's overflow
+ROUTE_ITERATIONS ?= 10
 top-route: top-place
 	$(STAGE) $(TOP_WORK) route --after place --result $(TOP_WORK)/route.rpt \
 	  --inputs flow/scripts/global_route.tcl -- \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=3_7_place_grt \
-	  ROUTE_REPORT=$(CURDIR)/$(TOP_WORK)/route.rpt
+	  ROUTE_REPORT=$(CURDIR)/$(TOP_WORK)/route.rpt ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)

@@ -65,6 +65,10 @@ def microns(block, value):
     return value / block.getDbUnitsPerMicron()
 
 
+def box_area(block, box):
+    return microns(block, box.xMax() - box.xMin()) * microns(block, box.yMax() - box.yMin())
+
+
 def pin_boxes(bterm):
     boxes = []
     for bpin in bterm.getBPins():
@@ -313,7 +317,7 @@ def check_top(block, settings, target):
     channels = [microns(block, edge - box.xMax()) for box, edge in zip(boxes, edges)]
     report("widest channel", f"{max(channels):.3f} um", 0 < min(channels) and max(channels) <= target["channel"],
            f"at most {target['channel']} um")
-    lane_height = microns(block, boxes[0].dy())
+    lane_height = microns(block, boxes[0].yMax() - boxes[0].yMin())
     report("band height", f"{height - lane_height:.3f} um", height > lane_height, "above the lanes")
 
     # Keep-outs: no rows or cells in a channel or under a macro
@@ -345,8 +349,10 @@ def check_top(block, settings, target):
     report("SRAMs", len(srams), len(srams) == 8, 8)
     srams.sort(key=lambda inst: inst.getBBox().xMin())
     pairs = [srams[i:i + 2] for i in range(0, len(srams), 2)]
-    north = [inst for inst in srams if die.yMax() - inst.getBBox().yMax() >= 48]
-    report("SRAMs flush north", f"{len(srams) - len(north)} of {len(srams)}", not north, "within one M4 track")
+    core = block.getCoreArea()
+    north = [inst for inst in srams if not 0 <= core.yMax() - inst.getBBox().yMax() < 48]
+    report("SRAMs flush with the north core edge", f"{len(srams) - len(north)} of {len(srams)}", not north,
+           "within one M4 track")
     facing = [pair for pair in pairs if len(pair) == 2 and pair[0].getOrient() == "MY"
               and pair[1].getOrient() == "R0"]
     report("SRAM pairs facing inwards", f"{len(facing)} of {len(pairs)}", len(facing) == 4,
@@ -356,9 +362,8 @@ def check_top(block, settings, target):
            bool(islands) and min(islands) >= target["island"], f"at least {target['island']} um")
     west_pairs = sum(1 for pair in pairs if pair[-1].getBBox().xMax() <= die.xMax() / 2)
     report("pairs west of the centre", west_pairs, west_pairs == 2, 2)
-    check_utilization(block, target, sum(microns(block, box.dx()) * microns(block, box.dy()) for box in boxes),
-                      sum(microns(block, inst.getBBox().dx()) * microns(block, inst.getBBox().dy())
-                          for inst in srams))
+    check_utilization(block, target, sum(box_area(block, box) for box in boxes),
+                      sum(box_area(block, inst.getBBox()) for inst in srams))
 
     # Pins: the sample path at the centre of the north edge, lane pins under their lane
     inner = (pairs[1][1].getBBox().xMax(), pairs[2][0].getBBox().xMin()) if len(pairs) == 4 else (0, 0)

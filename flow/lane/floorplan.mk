@@ -1,8 +1,10 @@
 # Lane floorplan settings
 
 # Outline: the core width is chosen for the strip ratio, and its height follows from the
-# cell area with scan flops, grown by LANE_GROWTH, at LANE_UTILIZATION.
-export LANE_CORE_WIDTH = 64.800
+# cell area with scan flops, grown by LANE_GROWTH, at LANE_UTILIZATION. At the first
+# synthesis with scan (1,787 um2 of lane cells, 2,802 um2 of top cells) a core 60.48 um wide
+# gives a strip of 6.4:1 with a 14 um band; 56.16 um would leave only 5.56:1.
+export LANE_CORE_WIDTH = 60.480
 export LANE_GROWTH = 1.15
 export LANE_UTILIZATION = 0.54
 export LANE_MARGIN = 0.540

@@ -1,5 +1,8 @@
 # Lane outline
 
+# Bar the dont-use cells here too, since the floorplan's own timing repair does not
+set_dont_use $::env(DONT_USE_CELLS)
+
 source $::env(FLOW_SCRIPTS)/scan_replace.tcl
 
 # Measure the cell area with the scan flops in place

@@ -7,7 +7,8 @@ set report $::env(ROUTE_REPORT)
 
 # Route without timing repair, so the overflow shows the floorplan as placed
 pin_access
-global_route -congestion_report_file [file rootname $report].congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file [file rootname $report].congestion.rpt \
+  -congestion_iterations $::env(ROUTE_ITERATIONS) -allow_congestion -verbose
 orfs_write_db $::env(RESULTS_DIR)/3_7_place_grt.odb
 
 # Time the placed design on the routed wires

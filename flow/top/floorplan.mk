@@ -5,6 +5,7 @@
 export TOP_CHANNEL = 1.080
 export TOP_GROWTH = 1.15
 export TOP_UTILIZATION = 0.52
+export TOP_MARGIN = 0.540
 export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(TOP_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl

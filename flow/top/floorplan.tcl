@@ -1,5 +1,8 @@
 # Top outline
 
+# Bar the dont-use cells here too, since the floorplan's own timing repair does not
+set_dont_use $::env(DONT_USE_CELLS)
+
 source $::env(FLOW_SCRIPTS)/scan_replace.tcl
 
 # Measure the top's own cells and the SRAMs, and find the lane
@@ -27,12 +30,14 @@ set length [expr {8 * $pitch}]
 set row_height 0.270
 set region [expr {($cell_area * $::env(TOP_GROWTH) + $sram_area) / $::env(TOP_UTILIZATION)}]
 set channel_area [expr {8 * $::env(TOP_CHANNEL) * $lane_height}]
-set band [expr {ceil(($region - $channel_area) / $length / $row_height) * $row_height}]
+set margin $::env(TOP_MARGIN)
+set band [expr {ceil(($region - $channel_area) / $length / $row_height) * $row_height + $margin}]
 set height [expr {$lane_height + $band}]
 
-# Rows fill the die, so the lanes sit on the south edge and the SRAMs reach the north edge
+# Start the rows at the south edge under the lanes, and stop them below a margin on the north
+# edge, which holds the pins and keeps the last rail inside the die
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $length $height]
-set ::env(CORE_AREA) $::env(DIE_AREA)
+set ::env(CORE_AREA) [format "0 0 %.3f %.3f" $length [expr {$height - $margin}]]
 
 utl::info FLW 940 [format "Top cell area %.1f um2, SRAMs %.1f um2, region %.1f um2." \
   $cell_area $sram_area $region]

@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
-set die_height [expr {double([$die yMax]) / $dbu}]
+set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
 set site 0.054
 
 # Find the lanes and SRAMs by master, indexed by their generate slot
@@ -47,8 +47,8 @@ set pair_width [expr {2 * $sram_width + $island}]
 set centre [expr {round($die_width / 2 / $site) * $site}]
 set half_gap [expr {round($::env(SRAM_CENTRE_GAP) / 2 / $site) * $site}]
 set pair_gap [expr {round($::env(SRAM_PAIR_GAP) / $site) * $site}]
-# Keep the SRAM's M4 pins on track, within one track of the north edge
-set top [expr {floor(($die_height - $sram_height) / 0.048) * 0.048}]
+# Keep the SRAM's M4 pins on track, within one track of the north core edge
+set top [expr {floor(($core_top - $sram_height) / 0.048) * 0.048}]
 foreach {pair first side} {0 0 west 1 2 west 0 4 east 1 6 east} {
   set offset [expr {$half_gap + $pair * ($pair_width + $pair_gap)}]
   set west [expr {$side eq "west" ? $centre - $offset - $pair_width : $centre + $offset}]

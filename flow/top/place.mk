@@ -1,7 +1,12 @@
 # Top placement settings
 
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# Ports are buffered after global placement, where the ones at lane pins are left bare
+export DONT_BUFFER_PORTS = 1
+export TOP_DIR
 
 # Scan chains as scan_in bit and clock; scan_in[35:4] pass to the lanes
 export SCAN_CHAINS = 0:core_clk 1:core_clk 2:core_clk 3:ring_clk
