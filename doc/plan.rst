@@ -544,10 +544,52 @@ the residue and each pool pointer, are narrow adds.
 Sizes
 -----
 
-The planned sizes are 20,000 cells per lane and 16,000 for the top, about
-176,000 in all. The sign-off ceilings are 40,000 for the lane and 32,000 for
-the top. ``ROTATION_STEP`` is chosen at the first synthesis with scan to come
-nearest the lane's planned size.
+The architecture plan estimated 20,000 cells per lane and 16,000 for the top,
+about 176,000 in all. The first synthesis with scan measured less for the
+lane and more for the top, and these figures replace the estimate. The
+sign-off ceilings stay at 40,000 for the lane and 32,000 for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Placed cells
+     - Placed cell area
+   * - ``scpa_lane``
+     - 13,305
+     - 13,116
+     - 1,776 um2
+   * - ``scpa_top`` (own cells, SRAMs and lanes apart)
+     - 18,994
+     - 19,155
+     - 2,776 um2
+   * - Whole block (eight lanes and the top)
+     -
+     - 124,083
+     -
+
+``ROTATION_STEP`` is 1. A trial synthesis of the lane gave 8,394 generic
+cells at a step of 1, 7,956 at 2 and 7,615 at 4, so a step of 1 comes
+nearest the planned size. The lane's function is complete at that size, so
+the difference from the estimate is not padded.
+
+The outline follows from the measured areas by the rules of the floorplan
+table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Lane core
+     - 60.480 x 63.180 um (die 61.560 x 64.260 um)
+   * - Lane pitch and channel
+     - 62.640 um, channel 1.080 um
+   * - Band height
+     - 14.040 um
+   * - Die
+     - 501.120 x 78.300 um, strip ratio 6.40
 
 Scan
 ----
