@@ -8,10 +8,10 @@ specification or the Saltator-SCPA interface guide. The severity is
 serious where the plan would have missed a requirement, and minor
 otherwise.
 
-The testbench selects its runs with ``+test=NAME``. A testbench run
-marked planned is not yet in the testbench, and a run of a later flow
-stage is marked as not run yet. The tables give which test covers each
-case, not its result.
+The testbench selects its runs with ``+test=NAME``. A run of a later flow
+stage is marked as not run yet. Two testbench runs fail on the current
+design and are kept as listed misses (``test=drift`` and
+``test=two_lanes``); the rows that rest on them say so.
 
 Findings on the architecture plan
 ---------------------------------
@@ -35,7 +35,7 @@ Findings on the architecture plan
        (specification, Input and grid).
      - Ramp table over all 4,096 codes of I and then of Q, in the model
        and in the testbench: monotonic counts reaching +768 and -768
-       within one cell (planned).
+       within one cell (``test=ramp``, passing).
    * - 2
      - Each lane started on its own synchronizer. With 100 ps of
        ``core_clk`` skew across lanes, lanes 0 and 7 were 1.11 cycles
@@ -47,9 +47,10 @@ Findings on the architecture plan
        it gives a flagged slip (specification, FIFO crossing).
      - Sixteen random ``seg_clk`` phases with opposite drift ramps on
        neighbouring lanes, checking every lane at most 21 cycles and the
-       spread at most one, sample by sample (planned).
-       The ``crossings`` check of ``signoff`` on the pointer
-       synchronizers, not run yet.
+       spread at most one, sample by sample (``test=drift``, a listed
+       miss: a lane raises ``SLIP`` across a segment reset in some drift
+       sets). The ``crossings`` check of ``signoff`` on the pointer
+       synchronizers, run on the placed lane and passing.
    * - 3
      - ``seg_rst_n`` alone let lane 0 leave reset at a synchronized write
        pointer of 15, so it read stale entries 7 cycles behind while
@@ -57,11 +58,12 @@ Findings on the architecture plan
        from 13 to 0, three bits at once.
      - serious
      - Each lane FIFO is reset as a whole from every reset, on both sides.
-       The top holds ``lane_valid`` low for 32 cycles, and cells stay off
+       The top holds ``lane_valid`` low for 128 cycles, and cells stay off
        until the lane restarts (specification, Resets).
      - Each reset alone at 40 ns, once at every write-pointer value, with
        random ``seg_clk`` phases: cells off until restart, no sample from
-       before the reset, lanes within one cycle (planned).
+       before the reset, lanes within one cycle (``test=reset_alone``,
+       ``test=reset_all``, ``test=reset_transfer``, passing).
    * - 4
      - On transmit disable the write port took the SRAMs while the
        datapath kept reading. An idle zero sample read the node being
@@ -74,7 +76,8 @@ Findings on the architecture plan
      - Whole-table load with ``s_axis_tvalid`` low and with random
        samples, expecting all-off cell words on every lane. Transmit
        enable toggled at every cycle offset mid-stream, first and last
-       samples against the model (planned).
+       samples against the model (``test=loads``, ``test=toggle``,
+       passing).
    * - 5
      - ``ring_rst_n`` alone after an even number of transfers left the
        core transmitting while status read disabled. After an odd number
@@ -87,7 +90,8 @@ Findings on the architecture plan
      - Each domain reset alone in mid-traffic, after an odd and after an
        even number of transfers: the enable and every mask in use match
        ring status, and the next write is applied or dropped and flagged
-       (planned).
+       (``test=reset_alone``, ``test=reset_transfer``,
+       ``test=ring_restart``, passing).
    * - 6
      - The second lane-bus stage at +100 ps on a 300 ps reference came to
        400 ps (425 ps with tolerance) against 350 ps. ``ring_clk`` to the
@@ -108,7 +112,8 @@ Findings on the architecture plan
        islands of at least 14 um, so no SRAM wire passes another macro
        and at most about 120 wires pass a pair (specification, Floorplan).
      - Global route of the top with the SRAMs and lane abstracts,
-       overflow and congestion read at the SRAM pairs. Not run yet.
+       overflow and congestion read at the SRAM pairs (``make top-route``).
+       Run on the first placements; the overflow is not yet cleared.
    * - 8
      - The 5:1 outline had 6% margin. At L = 432 um the lane held
        0.107 um2 per cell, while its scan flops alone take 588 um2. At
@@ -118,7 +123,8 @@ Findings on the architecture plan
        more from the first synthesis with scan and 15% growth (first
        figure 456 x 82 um, 5.6:1).
      - Lane synthesis with scan, placed at 54%, with the outline
-       recomputed, and the CI floorplan check on the ratio. Not run yet.
+       recomputed (501.120 x 78.300 um, 6.40:1), and the CI floorplan
+       check on the ratio. Run.
    * - 9
      - At about 1.4 W/mm2, bumps 50 um apart fed at one point each gave
        about 2.4% at the top against a 2.0% share, while a lane's own
@@ -137,21 +143,21 @@ Findings on the architecture plan
        is rounded down to the step.
      - Lane at ``ROTATION_STEP`` = 4 with 15 and then 47 I cells per
        sample for 64 cycles: every I-pool and shared-pool cell on at
-       least once (planned).
+       least once (lane bench ``tb/scpa_lane_step4_tb.sv``, passing).
    * - 11
      - The port list put the lane's ring pins north, while the floorplan
        had them face the neighbouring lanes.
      - minor
      - ``ring_in`` on the lane's west edge and ``ring_out`` on its east
        edge, at the same heights (interface guide, Lane ports).
-     - CI floorplan check on pin sides. Not run yet.
+     - CI floorplan check on pin sides. Run, passing.
    * - 12
      - 892.9 - 27 - 30 - 12 - 103 ps leaves about 686 ps per core stage
        after the data derate, not the 750 ps assumed.
      - minor
      - The specification budgets 685 ps (Timing budgets).
-     - Interpolator synthesized with scan flops, ``report_checks`` at SS.
-       Not run yet.
+     - Top synthesized with scan flops and placed, ``report_checks`` at
+       SS: -30.6 ps. Run. The interpolator took a fourth stage to fit.
    * - 13
      - A crossing bound written as ``set_max_delay -datapath_only`` is
        rejected, because OpenSTA has no such option.
@@ -159,7 +165,7 @@ Findings on the architecture plan
      - ``set_max_delay -ignore_clock_latency`` with
        ``set_false_path -hold`` (specification, Crossings).
      - ``signoff run --early`` on both levels (``sdc`` and
-       ``constrained``). Not run yet.
+       ``constrained``). Run, no failure (PARTIAL, as early runs are).
 
 Findings of the second reading
 ------------------------------
@@ -185,7 +191,8 @@ plan and is fixed in the specification.
        visible entry (specification, FIFO crossing).
      - Phases that start neighbouring lanes on either side of a count,
        then drift one of them by a cycle: spread at most one
-       (planned).
+       (``test=two_lanes``, a listed miss: a lane raises ``SLIP`` where
+       the bench expects none).
    * - B
      - A ``TX_ENABLE`` write sent right after a mask write to lane 7 could
        start transmission before the mask reached that lane's
@@ -195,14 +202,15 @@ plan and is fixed in the specification.
        has seen the enable (``MASK_DROPPED``).
      - Mask write to each lane followed back to back by the enable: the
        mask is in use before the first valid sample, and a later mask
-       write is dropped and flagged (planned).
+       write is dropped and flagged (``test=masks``, passing).
    * - C
      - A ``core_rst_n`` during table loading lost the write in flight
        without any status.
      - The sticky ``TABLE_LOST`` status, after which you load the table
        again (interface guide, Top registers).
      - ``core_rst_n`` at each cycle of a table write: ``TABLE_LOST`` set
-       whenever the write was not applied (planned).
+       whenever the write was not applied (``test=reset_transfer``,
+       passing).
    * - D
      - A ring reset cleared the enable and stopped the FIFO writes, but
        the readers kept running and took up the restarted writes at an
@@ -210,7 +218,7 @@ plan and is fixed in the specification.
      - ``ring_rst_n`` is synchronized into both sides of every lane
        FIFO's reset, like the other two resets.
      - ``ring_rst_n`` alone in mid-stream: every lane restarts at
-       17 cycles (planned).
+       17 cycles (``test=reset_alone``, passing).
    * - E
      - The top's IR run had no load for the lanes, so the drop in the
        M7 straps and the mesh over them was taken without the lanes'

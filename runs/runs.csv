@@ -1,0 +1,8 @@
+run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
+lane-place-1,scpa_lane,place,2b2f9ae,180.1,0.0,40.1,,,1774.8,13108,first lane placement with scan; scratch SDC
+lane-place-3,scpa_lane,place,70e1ebc,165.6,0.0,-127.4,,,1775.7,13116,project SDC; hold before the clock tree
+top-place-1,scpa_top,place,0b6269c,-47.8,-416.2,-210.7,,,3194.2,25978,three-stage interpolator
+top-place-2,scpa_top,place,2d9a305,-113.5,-3407.9,-341.8,,,3143.8,25423,four-stage interpolator; default repair
+top-place-3,scpa_top,place,2d9a305,-50.0,-376.9,-366.0,,,2766.6,19021,placement repair and port buffers
+top-place-4,scpa_top,place,2d9a305,-30.6,-297.1,-366.0,,,2775.6,19155,repair settled; layout picture
+top-route-1,scpa_top,global route,2d9a305,-78.4,-5396.3,-368.9,2775,,,,M6 holds 2675 of the overflow
