@@ -1909,8 +1909,12 @@ module scpa_top_tb;
 
   task automatic segment_restart(input bit phases);
     reset_begin(1'b0, 1'b1, 1'b0);
+
+    // Move the phases only once the reset has acted, since the lanes rightly slip at a phase step
+    // taken in the cycles before their synchronizers apply the reset
+    #(RESET_MIN / 2);
     if (phases) new_phases();
-    #(RESET_MIN + longint'(random_next() % 32'd20_000_000));
+    #(RESET_MIN / 2 + longint'(random_next() % 32'd20_000_000));
     reset_end(1'b0, 1'b1, 1'b0);
     wait_core(200);
   endtask
