@@ -50,7 +50,7 @@ both levels with scan flops, stitched chains and a designed floorplan.
 
 What is open:
 
-- Under the testbench's drift ramps (1.3 to 3.3 ps of phase per cycle), a
+- Under the testbench's drift ramps (1.3 to 2.4 ps of phase per `seg_clk` cycle), a
   lane's latency can reach 16 or 19 cycles in the cycle just before a slip,
   because the fill is sampled two `seg_clk` cycles before the read. There,
   neighbouring lanes differ by two: 525 of 49,175 compared samples in
