@@ -6,3 +6,5 @@ top-place-2,scpa_top,place,2d9a305,-113.5,-3407.9,-341.8,,,3143.8,25423,four-sta
 top-place-3,scpa_top,place,2d9a305,-50.0,-376.9,-366.0,,,2766.6,19021,placement repair and port buffers
 top-place-4,scpa_top,place,2d9a305,-30.6,-297.1,-366.0,,,2775.6,19155,repair settled; layout picture
 top-route-1,scpa_top,global route,2d9a305,-78.4,-5396.3,-368.9,2775,,,,M6 holds 2675 of the overflow
+top-route-place2,scpa_top,global route,2d9a305,,,,1256448,,3143.8,25423,database of top-place-2; 2 overflow iterations; cell words climbed to port buffers in the band
+top-route-place3,scpa_top,global route,2d9a305,-77.0,-6138.2,-369.0,2254,,2766.6,19021,database of top-place-3; port buffers off the lane pins

@@ -1,0 +1,84 @@
+Top band routing
+================
+
+The top was placed on the placed lane's abstract with its SRAMs in four
+facing pairs and routed globally (``make top-route``) to read the overflow in
+the band, on M2 to M7 with the platform's 0.25 layer adjustment.
+
+Cause
+-----
+
+The first global route, on the database of ``top-place-2``, found a demand of 466% on M3 and 227% on M5.
+It had not finished 7 of its 50 overflow iterations after 15 minutes and was
+stopped. A run of 2 iterations gave:
+
+.. code-block:: text
+
+   M3              207633        967357          465.90%             1 / 14 / 888648
+   M5              160914        365056          226.86%             0 /  9 / 339425
+   Total           957233       1642821          171.62%            27 / 29 / 1256448
+   [INFO GRT-0018] Total wirelength: 994944 um
+
+The guides of ``cell_word_0[295]`` showed the cause. The stock flow buffers
+every port, so the output buffer of each cell-word bit was placed in the band,
+and the net climbed 64 um over the lane to reach it and came back down to the
+south pin:
+
+.. code-block:: text
+
+   BTERM cell_word_0[295] M5 23712 0 23736 192
+   ITERM output287 Y 23760 65340 23508 65097
+   GUIDE M3 23370 0 23940 65550
+
+Each lane carried 48,500 um of such wire.
+
+Fix
+---
+
+The top's ports are now buffered after global placement by
+``flow/top/port_buffers.tcl``, which takes the buffer off every port that
+meets a lane pin (5,685 of them). The lane's own port buffer drives those
+pins. The top's south pins are copied from the lane's pin shapes, so each
+cell-word net is a zero-length join.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wire length
+     - Overflow
+     - M6 usage
+     - Iterations
+   * - ``top-route-place2``
+     - 994,944 um
+     - 1,256,448
+     - 52%
+     - 2
+   * - ``top-route-place3``
+     - 216,057 um
+     - 2,254
+     - 46%
+     - 10
+   * - ``top-route-1``
+     - 206,096 um
+     - 2,775
+     - 44%
+     - 10
+
+Remaining overflow
+------------------
+
+In ``top-route-1`` the band uses 51% of M2, 50% of M4 and 44% of M6, so the east-west
+wiring fits. The remaining overflow lies in 181 gcells:
+
+* 205 units over the SRAM rows, in gcells of zero capacity at the pin edges of
+  the SRAMs (mostly the R0 macro of the western pairs). The nets there are the
+  SRAMs' own pins.
+* 84 units in the band below the SRAMs, and 62 inside the lanes' footprint
+  near their north edge (lane bus and scan wires at the lane pins).
+* 57 units at x = 0, where the ring enters lane 0. Lane 0's ``ring_in`` pins
+  lie on the die's west edge, under the lane's M6 obstruction, so only a via
+  from M7 can reach them.
+
+Not checked: detailed routing. The zero-capacity gcells at the SRAM pins and
+the lane 0 ring entry must be confirmed there.
