@@ -32,8 +32,27 @@ was taken from the measured area.
    * - SLVT share, placed
      - 16.9%
 
-The lane is 35% under its planned 20,000 cells, and ``ROTATION_STEP`` = 1
-already gives the largest rotator, so it stays at 1. Of the 2,319 flops, 219
+The lane is 35% under its planned 20,000 cells. A larger ``ROTATION_STEP``
+only shrinks the rotator, as a synthesis of each step shows (before scan), so
+the step stays at 1, which comes nearest the planned size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ROTATION_STEP``
+     - Cells
+     - Area (um2)
+   * - 1
+     - 13,305
+     - 1,618.0
+   * - 2
+     - 12,486
+     - 1,535.5
+   * - 4
+     - 11,744
+     - 1,463.6
+
+ Of the 2,319 flops, 219
 still carry an enable mux. Gating them with Yosys ``clockgate`` would save
 about 20 um2 (1%) and add as many gated branches to the tree, so it was not
 done.
