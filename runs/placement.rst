@@ -82,15 +82,9 @@ Top: global route of the band
 -----------------------------
 
 ``top-route-1`` routed the placed top globally to read the band (finding 7
-of the review). It finished with congestion: 2,775 overflowed edges, 2,675
-of them on M6, while M7 carried 0.5% of its capacity.
-
-::
-
-    M6    137236    60354    43.98%    10 /  0 / 2675
-    Total 996205   293587    29.47%    14 /  4 / 2775
-
-M6 runs east to west, and the lanes block M1 to M6 under their footprints,
-so the band's east-west wiring has M2, M4 and M6 only over a band 14 um
-high. The congestion map has not been read region by region yet, so the
-cause is not settled. This is open.
+of the review). It finished with 2,775 overflowed edges. The band itself
+fits (51% of M2, 50% of M4, 44% of M6); the overflow lies at the SRAMs' pin
+edges, at the lanes' north pins and at lane 0's ring entry on the die's
+west edge. The record "Top band routing" gives the cause of the first,
+much larger overflow, the fix and the remaining overflow by region. The
+overflow is still open.

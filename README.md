@@ -35,7 +35,7 @@ da9d6f2.
 | Strip ratio | at least 5.5:1 | 6.40 (501.120 x 78.300 um) | `top-place-4` |
 | Lane utilization | 54% | 46.5% placed, 53.4% with the planned growth | `lane-place-3` |
 | Channels between lanes | at most 10 um | 1.080 um | `top-place-4` |
-| Top band global route | no overflow | 2,775 overflowed edges, 2,675 on M6 | `top-route-1` |
+| Top band global route | no overflow | 2,775 overflowed edges, at the SRAM pin edges, the lane pins and the ring entry | `top-route-1` |
 | Insertion delay, skew, latency offsets | see the specification | not run (no clock tree yet) | |
 | Hold buffers, SLVT share, IR drop | see the specification | not run (no routed layout yet) | |
 
@@ -57,7 +57,7 @@ What is open:
   `test=drift`. The bound of 21 holds, and at a steady phase every lane is
   at 17 or 18. The testbench allows this case and counts it.
 - Mutants are not run in CI yet.
-- The top band overflows at global route, mostly on M6 (`runs/placement.rst`).
+- The top overflows at global route (2,775 edges) at the SRAM pin edges, the lanes' north pins and lane 0's ring entry (`runs/top-band-routing.rst`).
 - Clock trees, the skew schedule, routing, GDS, IR drop and full sign-off.
 
 ## Tests
