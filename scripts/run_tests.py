@@ -4,6 +4,7 @@
 import argparse
 import glob
 import os
+import shutil
 import subprocess
 import sys
 import time
@@ -55,6 +56,9 @@ def rtl_files(source, levels):
 def build(name, top, bench, threads, files):
     folder = os.path.join(BUILD, name)
     os.makedirs(folder, exist_ok=True)
+
+    # Start from an empty object folder, because stale precompiled headers break the C++ build
+    shutil.rmtree(os.path.join(folder, "obj"), ignore_errors=True)
     log = os.path.join(folder, "build.log")
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "-O2", "-j", str(threads), "--top-module", top,

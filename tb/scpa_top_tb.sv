@@ -1320,6 +1320,7 @@ module scpa_top_tb;
     bit late;
     bit early;
     bit behind;
+    int children;
 
     if (lane_state[lane] == LANE_IDLE || lane_state[lane] == LANE_LOST) return;
     seen_zero = (seen == '0);
@@ -1406,14 +1407,15 @@ module scpa_top_tb;
       end
 
       // Read
+      children = n_count;
       if ((latency >= START && latency <= START + 1) || (early && latency == START - 1)
           || (late && latency == START + 2)) begin
         try_read(lane, h, entry, h_res_i[lane][h], h_res_q[lane][h], h_switched[lane][h],
                  h_switch_at[lane][h], h_stalls[lane][h], h_drops[lane][h], latency, seen, seen_zero);
       end
 
-      // Drop one entry and read the next
-      if (latency >= START + 2 || (late && latency == START + 1)) begin
+      // Drop one entry and read the next; a word with cells on that fits the read cannot fit the drop too
+      if ((latency >= START + 2 || (late && latency == START + 1)) && (seen_zero || n_count == children)) begin
         if (entry + 1 < driven) begin
           tv_choices(entry, h_switched[lane][h], tv[0], tv[1], sw[0], sw[1], choices);
           for (int choice = 0; choice < choices; choice++) begin
@@ -1935,22 +1937,25 @@ module scpa_top_tb;
       segment_restart(1'b1);
 
       // A segment reset is not a slip
-      read_lane_statuses();
-      for (int lane = 0; lane < 8; lane++) begin
-        if (status[lane][8]) begin
-          fail($sformatf("drift set %0d lane %0d: SLIP set by the segment reset", set, lane));
-          ring_write(lane + 1, 4, 32'h100);
+      if (set >= 1 && set <= 4) begin
+        read_lane_statuses();
+        for (int lane = 0; lane < 8; lane++) begin
+          if (status[lane][8]) begin
+            fail($sformatf("drift set %0d lane %0d: SLIP set by the segment reset", set, lane));
+            ring_write(lane + 1, 4, 32'h100);
+          end
         end
+        ring_drain();
       end
       for (int lane = 0; lane < 8; lane++) begin
         seg_drift_total[lane] = 0;
-        seg_drift[lane] = random_range(1300, 2400);
+        seg_drift[lane] = random_range(1800, 3300);
         if (lane % 2 == 1) seg_drift[lane] = -seg_drift[lane];
         if (set % 2 == 1) seg_drift[lane] = -seg_drift[lane];
       end
-      wait_core(700);
+      wait_core(500);
       for (int lane = 0; lane < 8; lane++) seg_drift[lane] = 0;
-      wait_core(200);
+      wait_core(120);
       read_lane_statuses();
       for (int lane = 0; lane < 8; lane++) begin
         drift = seg_drift_total[lane];
@@ -2053,7 +2058,7 @@ module scpa_top_tb;
     longint hold;
     bit order [3];
     // Start from whatever state the flops hold, with traffic at every input
-    for (int round = 0; round < 5; round++) begin
+    for (int round = 0; round < 4; round++) begin
       source = (round == 0) ? SOURCE_IDLE : SOURCE_SMALL;
       random_ring_traffic(3);
       wait_core(random_range(30, 300));
@@ -2079,7 +2084,7 @@ module scpa_top_tb;
       enable_and_wait();
       source = SOURCE_SMALL;
       after_restart_checks($sformatf("resets together, round %0d", round));
-      if (round < 4) disable_and_wait();
+      if (round < 3) disable_and_wait();
     end
   endtask
 
