@@ -47,8 +47,9 @@ Findings on the architecture plan
      - Sixteen random ``seg_clk`` phases with opposite drift ramps on
        neighbouring lanes, checking every lane at most 21 cycles and the
        spread at most one, sample by sample (``test=drift``, passing;
-       under its fast drift ramps lanes differ by two in the cycle just
-       ahead of a slip, which the run allows and counts). The ``crossings`` check of ``signoff`` on the pointer
+       under its drift ramps lanes differ by two or three for a few
+       samples just ahead of a slip, which the run allows and counts, so
+       this finding is not fully closed). The ``crossings`` check of ``signoff`` on the pointer
        synchronizers, run on the placed lane and passing.
    * - 3
      - ``seg_rst_n`` alone let lane 0 leave reset at a synchronized write

@@ -244,10 +244,13 @@ pointer) is still made and raises the lane's ``OVERFLOW`` status. It happens
 only when ``seg_clk`` stops.
 
 The fill thresholds count core cycles exactly when ``seg_clk`` and
-``core_clk`` have equal periods. While the phase drifts, two ``seg_clk``
-periods differ slightly from two core periods, so in the cycle just before a
-slip an entry can be read at x = 2 or x = 5. The slip then follows at the
-next edge.
+``core_clk`` have equal periods. While the phase drifts, the fill is sampled
+two ``seg_clk`` edges before the read and the latency is counted three edges
+after it, so a lane can show 16 cycles for a few samples before a stall and
+19 for a few samples before a drop. Neighbouring lanes can then differ by two
+or three cycles until the slip. This is a known limit of the window. The
+testbench allows it only where every lane outside 17 and 18 slips within its
+next seven reads, and counts those samples.
 
 The read side starts after a restart at the first edge at which the fill is
 1 or more, so every lane starts at x = 3. Until the first entry has reached

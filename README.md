@@ -27,7 +27,7 @@ da9d6f2.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 2,000 samples per 1,000 core cycles | 2000 | bench `test=workload` |
-| Latency, sample pin to cell-word pin | at most 21 cycles, lanes within one | 17 in the workload run; 16 to 19 under drift, two apart only just ahead of a slip | bench `test=workload`, `test=drift` |
+| Latency, sample pin to cell-word pin | at most 21 cycles, lanes within one | 17 in the workload run; 16 to 19 under drift, up to three apart just ahead of a slip | bench `test=workload`, `test=drift` |
 | Lane placed setup WNS at SS, `func` | no worse than -45 ps | +165.6 ps | `lane-place-3` |
 | Top placed setup WNS at SS, `func` | no worse than -45 ps | -30.6 ps (TNS -297 ps) | `top-place-4` |
 | Lane cells | planned 20,000, ceiling 40,000 | 13,305 synthesized, 13,116 placed | `lane-place-3` |
@@ -50,12 +50,14 @@ both levels with scan flops, stitched chains and a designed floorplan.
 
 What is open:
 
-- Under the testbench's drift ramps (1.3 to 2.4 ps of phase per `seg_clk` cycle), a
-  lane's latency can reach 16 or 19 cycles in the cycle just before a slip,
-  because the fill is sampled two `seg_clk` cycles before the read. There,
-  neighbouring lanes differ by two: 525 of 49,175 compared samples in
-  `test=drift`. The bound of 21 holds, and at a steady phase every lane is
-  at 17 or 18. The testbench allows this case and counts it.
+- Under the testbench's drift ramps (1.3 to 2.4 ps of phase per `seg_clk`
+  cycle), a lane can show 16 cycles for a few samples before a stall and 19
+  for a few before a drop, because the fill is sampled two `seg_clk` cycles
+  before the read. There, neighbouring lanes differ by two or three cycles:
+  525 of 49,175 compared samples in `test=drift`. The bound of 21 holds, and
+  at a steady phase every lane is at 17 or 18. The testbench allows this
+  case only just ahead of a slip and counts it. The requirement of lanes
+  within one cycle is therefore not met while the phase drifts.
 - Mutants are not run in CI yet.
 - The top overflows at global route (2,775 edges) at the SRAM pin edges, the lanes' north pins and lane 0's ring entry (`runs/top-band-routing.rst`).
 - Clock trees, the skew schedule, routing, GDS, IR drop and full sign-off.
