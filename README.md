@@ -58,7 +58,9 @@ What is open:
   at a steady phase every lane is at 17 or 18. The testbench allows this
   case only just ahead of a slip and counts it. The requirement of lanes
   within one cycle is therefore not met while the phase drifts.
-- Mutants are not run in CI yet.
+- Mutants run in CI at both levels. Two lane mutants survive within the
+  bars and still need better tests: an inverted clock pin on a FIFO entry's
+  clock gate, and the ring node's byte counter losing its reset.
 - The top overflows at global route (2,775 edges) at the SRAM pin edges, the lanes' north pins and lane 0's ring entry (`runs/top-band-routing.rst`).
 - Clock trees, the skew schedule, routing, GDS, IR drop and full sign-off.
 
