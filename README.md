@@ -54,7 +54,8 @@ What is open:
   cycle), a lane can show 16 cycles for a few samples before a stall and 19
   for a few before a drop, because the fill is sampled two `seg_clk` cycles
   before the read. There, neighbouring lanes differ by two or three cycles:
-  525 of 49,175 compared samples in `test=drift`. The bound of 21 holds, and
+  525 of 49,175 compared samples in `test=drift` at commit da9d6f2. The bound
+  of 21 holds, and
   at a steady phase every lane is at 17 or 18. The testbench allows this
   case only just ahead of a slip and counts it. The requirement of lanes
   within one cycle is therefore not met while the phase drifts.
