@@ -50,15 +50,15 @@ both levels with scan flops, stitched chains and a designed floorplan.
 
 What is open:
 
-- Under the testbench's drift ramps (1.3 to 2.4 ps of phase per `seg_clk`
+- Under the testbench's drift ramps (1.8 to 3.3 ps of phase per `seg_clk`
   cycle), a lane can show 16 cycles for a few samples before a stall and 19
   for a few before a drop, because the fill is sampled two `seg_clk` cycles
-  before the read. There, neighbouring lanes differ by two or three cycles:
-  525 of 49,175 compared samples in `test=drift` at commit da9d6f2. The bound
-  of 21 holds, and
-  at a steady phase every lane is at 17 or 18. The testbench allows this
-  case only just ahead of a slip and counts it. The requirement of lanes
-  within one cycle is therefore not met while the phase drifts.
+  before the read. There, neighbouring lanes differ by two or three cycles
+  (525 of 49,175 compared samples in `test=drift` at commit da9d6f2, with
+  ramps of 1.3 to 2.4 ps). The bound of 21 holds, and at a steady phase
+  every lane is at 17 or 18. The testbench allows this case only just ahead
+  of a slip and counts it. The requirement of lanes within one cycle is
+  therefore not met while the phase drifts.
 - Mutants run in CI at both levels. Two lane mutants survive within the
   bars and still need better tests: an inverted clock pin on a FIFO entry's
   clock gate, and the ring node's byte counter losing its reset.
