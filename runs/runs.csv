@@ -8,3 +8,6 @@ top-place-4,scpa_top,place,2d9a305,-30.6,-297.1,-366.0,,,2775.6,19155,repair set
 top-route-1,scpa_top,global route,2d9a305,-78.4,-5396.3,-368.9,2775,,,,M6 holds 2675 of the overflow
 top-route-place2,scpa_top,global route,2d9a305,,,,1256448,,3143.8,25423,database of top-place-2; 2 overflow iterations; cell words climbed to port buffers in the band
 top-route-place3,scpa_top,global route,2d9a305,-77.0,-6138.2,-369.0,2254,,2766.6,19021,database of top-place-3; port buffers off the lane pins
+lane-place-4,scpa_lane,place,1115a5e,196.3,0.0,-127.3,,,1798.0,13084,rebuild on the current RTL; 13294 cells at synthesis
+top-place-5,scpa_top,place,1115a5e,-25.8,-169.5,-334.2,,,2775.8,19186,rebuild on lane-place-4
+top-route-2,scpa_top,global route,1115a5e,-62.6,-5469.3,-337.1,2688,,2775.8,19186,M6 holds 2579 of the overflow
