@@ -548,7 +548,8 @@ Sizes
 -----
 
 The architecture plan estimated 20,000 cells per lane and 16,000 for the top,
-about 176,000 in all. The first synthesis with scan measured less for the
+about 176,000 in all. The first synthesis with scan (runs lane-place-3 and top-place-4 in the
+table of runs) measured less for the
 lane and more for the top, and these figures replace the estimate. The
 sign-off ceilings stay at 40,000 for the lane and 32,000 for the top.
 

@@ -20,7 +20,8 @@ The picture is the top after global placement (run `top-place-4`), drawn by
 The design is not signed off. Both levels are placed at full size with the
 clock at 1.12 GHz. Clock trees, routing, GDS and the full `signoff` runs
 have not been run yet. The placement figures come from the runs named in
-`runs/runs.csv` (RTL of commit 2d9a305, flow scripts as committed in
+`runs/runs.csv` (RTL of commit 1115a5e, or 2d9a305 for the rows naming
+`lane-place-3` and `top-place-4`, flow scripts as committed in
 5b2e98b); the bench figures from `python3 scripts/run_tests.py` at commit
 da9d6f2.
 
@@ -28,14 +29,14 @@ da9d6f2.
 |---|---|---|---|
 | Throughput | 2,000 samples per 1,000 core cycles | 2000 | bench `test=workload` |
 | Latency, sample pin to cell-word pin | at most 21 cycles, lanes within one | 17 in the workload run; 16 to 19 under drift, up to three apart just ahead of a slip | bench `test=workload`, `test=drift` |
-| Lane placed setup WNS at SS, `func` | no worse than -45 ps | +165.6 ps | `lane-place-3` |
-| Top placed setup WNS at SS, `func` | no worse than -45 ps | -30.6 ps (TNS -297 ps) | `top-place-4` |
-| Lane cells | planned 20,000, ceiling 40,000 | 13,305 synthesized, 13,116 placed | `lane-place-3` |
-| Top cells | planned 16,000, ceiling 32,000 | 18,994 synthesized, 19,155 placed | `top-place-4` |
+| Lane placed setup WNS at SS, `func` | no worse than -45 ps | +196.3 ps | `lane-place-4` |
+| Top placed setup WNS at SS, `func` | no worse than -45 ps | -25.8 ps (TNS -169.5 ps) | `top-place-5` |
+| Lane cells | planned 20,000, ceiling 40,000 | 13,294 synthesized, 13,084 placed | `lane-place-4` |
+| Top cells | planned 16,000, ceiling 32,000 | 18,994 synthesized, 19,186 placed | `top-place-5` |
 | Strip ratio | at least 5.5:1 | 6.40 (501.120 x 78.300 um) | `top-place-4` |
 | Lane utilization | 54% | 46.5% placed, 53.4% with the planned growth | `lane-place-3` |
 | Channels between lanes | at most 10 um | 1.080 um | `top-place-4` |
-| Top band global route | no overflow | 2,775 overflowed edges, at the SRAM pin edges, the lane pins and the ring entry | `top-route-1` |
+| Top band global route | no overflow | 2,688 overflowed edges, at the SRAM pin edges, the lane pins and the ring entry | `top-route-2` |
 | Insertion delay, skew, latency offsets | see the specification | not run (no clock tree yet) | |
 | Hold buffers, SLVT share, IR drop | see the specification | not run (no routed layout yet) | |
 
