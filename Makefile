@@ -21,10 +21,10 @@ REPORT = run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_ST
 LANE_WORK = build/flow/scpa_lane
 LANE_RESULTS = $(LANE_WORK)/results/asap7/scpa_lane/base
 LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk WORK_HOME=$(CURDIR)/$(LANE_WORK) \
-            SDC_FILE=$(abspath $(LANE_SDC))
+            SDC_FILE=$(abspath $(LANE_SDC)) FLOW_SDC=$(abspath $(LANE_SDC))
 LANE_RTL = $(wildcard rtl/common/*.sv rtl/lane/*.sv)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-report lane-abstract
+.PHONY: lane-synth lane-floorplan lane-place lane-report lane-cts lane-route lane-final lane-abstract
 
 # Lane stages
 lane-synth:
@@ -49,31 +49,58 @@ lane-report:
 	  --inputs flow/scripts/report_timing.tcl -- \
 	  $(LANE_ORFS) $(REPORT) REPORT_FILE=$(CURDIR)/$(LANE_WORK)/place_timing.rpt
 
+lane-cts: lane-place
+	$(STAGE) $(LANE_WORK) cts --after place --result $(LANE_RESULTS)/4_cts.odb \
+	  --inputs flow/lane/cts.mk constraints/skew_schedule.csv flow/scripts/cts_schedule.tcl \
+	  flow/scripts/clock_schedule.tcl flow/scripts/clock_delay.tcl flow/scripts/cts_roots.tcl -- \
+	  $(LANE_ORFS) do-cts
+
+lane-route: lane-cts
+	$(STAGE) $(LANE_WORK) route --after cts --result $(LANE_RESULTS)/5_route.odb \
+	  --inputs flow/lane/route.mk $(wildcard flow/scripts/route_*.tcl) -- \
+	  $(LANE_ORFS) do-route
+
+lane-final: lane-route
+	$(STAGE) $(LANE_WORK) final --after route --result $(LANE_RESULTS)/6_final.odb \
+	  --result $(LANE_RESULTS)/6_final.gds --inputs flow/lane/final.mk -- \
+	  $(LANE_ORFS) do-finish do-gds
+
 # Write each corner's view in a session of its own, so the fast view keeps its own clock-to-output
-LANE_ABSTRACT = $(LANE_RESULTS)/scpa_lane.lef $(LANE_RESULTS)/scpa_lane_slow.lib $(LANE_RESULTS)/scpa_lane_fast.lib \
-                $(LANE_RESULTS)/scpa_lane_typical.lib
-lane-abstract: lane-place
-	$(STAGE) $(LANE_WORK) abstract --after place $(foreach file,$(LANE_ABSTRACT),--result $(file)) \
+VIEW_FILES = scpa_lane.lef scpa_lane_slow.lib scpa_lane_fast.lib scpa_lane_typical.lib
+LANE_ABSTRACT = $(addprefix $(LANE_RESULTS)/,$(VIEW_FILES))
+lane-abstract: lane-final
+	$(STAGE) $(LANE_WORK) abstract --after final $(foreach file,$(LANE_ABSTRACT),--result $(file)) \
 	  --inputs flow/scripts/abstract.tcl flow/scripts/each_corner.sh -- \
 	  flow/scripts/each_corner.sh $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
-	  ABSTRACT_STAGE=3_place RUN_LOG_NAME_STEM=abstract
+	  ABSTRACT_STAGE=6_final VIEWS_DIR=$(CURDIR)/$(LANE_RESULTS) RUN_LOG_NAME_STEM=abstract
+
+# Views of the placed lane, estimates that let the top synthesize before the lane is routed
+LANE_PLACED_VIEWS = $(LANE_WORK)/placed_views
+lane-placed-views: lane-place
+	$(STAGE) $(LANE_WORK) placed-views --after place \
+	  $(foreach file,$(VIEW_FILES),--result $(LANE_PLACED_VIEWS)/$(file)) \
+	  --inputs flow/scripts/abstract.tcl flow/scripts/each_corner.sh -- \
+	  flow/scripts/each_corner.sh $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  ABSTRACT_STAGE=3_place VIEWS_DIR=$(CURDIR)/$(LANE_PLACED_VIEWS) RUN_LOG_NAME_STEM=placed_views
 
 TOP_WORK = build/flow/scpa_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/scpa_top/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
-           SDC_FILE=$(abspath $(TOP_SDC))
+           SDC_FILE=$(abspath $(TOP_SDC)) FLOW_SDC=$(abspath $(TOP_SDC))
 TOP_RTL = $(wildcard rtl/common/*.sv rtl/top/*.sv)
 
-.PHONY: top-synth top-floorplan top-place top-report top-route
+.PHONY: top-synth top-floorplan top-place top-report top-cts top-route top-final
 
-# Top stages, on the lane abstract
-top-synth: lane-abstract
+# Top stages, synthesized on the placed lane's views and laid out on the routed lane's
+top-synth: lane-placed-views
 	$(STAGE) $(TOP_WORK) synth --result $(TOP_RESULTS)/1_synth.odb \
-	  --inputs $(TOP_RTL) $(TOP_SDC_FILES) $(LANE_ABSTRACT) flow/common.mk flow/top/config.mk -- \
-	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	  --inputs $(TOP_RTL) $(TOP_SDC_FILES) $(addprefix $(LANE_PLACED_VIEWS)/,$(VIEW_FILES)) \
+	  flow/common.mk flow/top/config.mk -- \
+	  $(TOP_ORFS) LANE_VIEWS=$(CURDIR)/$(LANE_PLACED_VIEWS) do-yosys-canonicalize do-yosys do-1_synth
 
-top-floorplan: top-synth
-	$(STAGE) $(TOP_WORK) floorplan --after synth --result $(TOP_RESULTS)/2_floorplan.odb \
+top-floorplan: top-synth lane-abstract
+	$(STAGE) $(TOP_WORK) floorplan --after synth --after ../scpa_lane/abstract \
+	  --result $(TOP_RESULTS)/2_floorplan.odb \
 	  --inputs flow/top/floorplan.mk flow/top/floorplan.tcl flow/top/pins.tcl flow/top/macros.tcl \
 	  flow/top/pdn.tcl flow/scripts/scan_replace.tcl -- \
 	  $(TOP_ORFS) do-floorplan
@@ -90,16 +117,25 @@ top-report:
 	  --inputs flow/scripts/report_timing.tcl -- \
 	  $(TOP_ORFS) $(REPORT) REPORT_FILE=$(CURDIR)/$(TOP_WORK)/place_timing.rpt
 
+top-cts: top-place
+	$(STAGE) $(TOP_WORK) cts --after place --result $(TOP_RESULTS)/4_cts.odb \
+	  --inputs flow/top/cts.mk flow/top/cts_split.tcl flow/top/cts_trunks.tcl constraints/skew_schedule.csv \
+	  flow/scripts/clock_schedule.tcl flow/scripts/clock_delay.tcl flow/scripts/cts_roots.tcl -- \
+	  $(TOP_ORFS) do-cts
+
+top-route: top-cts
+	$(STAGE) $(TOP_WORK) route --after cts --result $(TOP_RESULTS)/5_route.odb \
+	  --inputs flow/top/route.mk $(wildcard flow/scripts/route_*.tcl) -- \
+	  $(TOP_ORFS) do-route
+
+top-final: top-route
+	$(STAGE) $(TOP_WORK) final --after route --result $(TOP_RESULTS)/6_final.odb \
+	  --result $(TOP_RESULTS)/6_final.gds --inputs flow/top/final.mk -- \
+	  $(TOP_ORFS) do-finish do-gds
+
 # Floorplan and scan targets on the placed levels; pass SETTING=VALUE to try a setting
 CHECK_LEVELS ?= scpa_lane scpa_top
 .PHONY: check-floorplan
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(CHECK_LEVELS) $(CHECK_SETTINGS)
 
-# Global route of the placed top, to read the band's overflow
-ROUTE_ITERATIONS ?= 10
-top-route: top-place
-	$(STAGE) $(TOP_WORK) route --after place --result $(TOP_WORK)/route.rpt \
-	  --inputs flow/scripts/global_route.tcl -- \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=3_7_place_grt \
-	  ROUTE_REPORT=$(CURDIR)/$(TOP_WORK)/route.rpt ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)

@@ -18,13 +18,13 @@ source /opt/signoff/sdc.tcl
 
 # core_clk: lane bus into the FIFO
 # The top launches the bus from its last stage at the reference latency and the FIFO write
-# registers are clocked 200 ps later by the skew schedule. Of the top's 550 ps for clock to
-# output and the hop of a quarter strip, 350 ps remain after the FIFO's own clock edge. The
-# earliest change, 50 ps of clock to output and wire less the 200 ps, gives -150 ps, and the
-# lane pays that hold with delay cells because the top band has no room for them.
+# registers are clocked 100 ps later by the skew schedule. Of the top's 550 ps for clock to
+# output and the last hop, 450 ps remain after the FIFO's own clock edge. The earliest change,
+# 50 ps of clock to output and wire less the 100 ps, gives -50 ps, and the lane pays that hold
+# with delay cells because the top band has no room for them.
 set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max 350 [get_ports {lane_valid lane_data[*]}]
-set_input_delay {*}$core_outside -min -150 [get_ports {lane_valid lane_data[*]}]
+set_input_delay {*}$core_outside -max 450 [get_ports {lane_valid lane_data[*]}]
+set_input_delay {*}$core_outside -min -50 [get_ports {lane_valid lane_data[*]}]
 
 # core_clk: crossings
 # The Gray write pointer and the FIFO words it qualifies reach seg_clk through two-stage

@@ -26,7 +26,7 @@ load_ff = 4
 [[timing.port]]
 name = "lane_*"
 modes = ["func"]
-input_ns = [-0.15, 0.35]
+input_ns = [-0.05, 0.45]
 
 [[timing.port]]
 name = "ring_in_*"

@@ -12,3 +12,6 @@ export VERILOG_FILES = $(filter-out %/sram_64x28.sv,$(sort $(wildcard $(PROJECT_
 
 include $(LANE_DIR)/floorplan.mk
 include $(LANE_DIR)/place.mk
+include $(LANE_DIR)/cts.mk
+include $(LANE_DIR)/route.mk
+include $(LANE_DIR)/final.mk

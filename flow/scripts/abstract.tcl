@@ -18,11 +18,19 @@ foreach line [split $text "\n"] {
 close $copy
 
 load_design $stage.odb $sdc_name
-estimate_parasitics -placement
+
+# Read the extracted parasitics of a routed block, else estimate them from placement
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing view of this corner and the shared LEF
+set views $::env(VIEWS_DIR)
+file mkdir $views
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
-  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  $views/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 utl::info FLW 930 "Abstract of $stage written for the $corner corner."

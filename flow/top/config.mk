@@ -20,3 +20,6 @@ export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
 
 include $(TOP_DIR)/floorplan.mk
 include $(TOP_DIR)/place.mk
+include $(TOP_DIR)/cts.mk
+include $(TOP_DIR)/route.mk
+include $(TOP_DIR)/final.mk

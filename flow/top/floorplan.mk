@@ -6,6 +6,10 @@ export TOP_CHANNEL = 1.080
 export TOP_GROWTH = 1.15
 export TOP_UTILIZATION = 0.52
 export TOP_MARGIN = 0.540
+
+# Each lane sits this far east of its slot's west edge, a multiple of the M3 and M5 pitches that
+# keeps its pins on the top's tracks. The strip's west end then has room for lane 0's ring entry.
+export LANE_OFFSET = 0.576
 export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(TOP_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl

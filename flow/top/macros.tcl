@@ -31,10 +31,10 @@ proc place_fixed {inst x y orientation} {
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $orientation]
 }
 
-# Place lane k on the south edge with its west edge at k x L / 8
+# Place lane k on the south edge with its west edge LANE_OFFSET east of k x L / 8
 set lane_pitch [expr {$die_width / 8}]
 dict for {index inst} $lanes {
-  place_fixed $inst [expr {$index * $lane_pitch}] 0 R0
+  place_fixed $inst [expr {$index * $lane_pitch + $::env(LANE_OFFSET)}] 0 R0
 }
 
 # Build each SRAM pair as west macro (mirrored, pins east), island, east macro (pins west).

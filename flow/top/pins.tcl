@@ -22,7 +22,7 @@ foreach mterm [$lane getMTerms] {
   set y [expr {double([$shape yMin] + [$shape yMax]) / 2 / $dbu}]
   for {set k 0} {$k < 8} {incr k} {
     set port [expr {$base eq "seg_clk" ? "seg_clk\[$k\]" : "cell_word_$k$bit"}]
-    place_pin -pin_name $port -layer $layer -location [list [expr {$k * $pitch + $x}] $y] \
+    place_pin -pin_name $port -layer $layer -location [list [expr {$k * $pitch + $::env(LANE_OFFSET) + $x}] $y] \
       -pin_size [list $width $height]
   }
 }

@@ -1,0 +1,1 @@
+# Lane fill and final report settings

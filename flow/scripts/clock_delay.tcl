@@ -1,0 +1,185 @@
+# Delay insertion toward the skew schedule
+
+# Input through which a clock passes a tree cell, or NULL
+proc clock_through_pin {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+    return [$inst findITerm A]
+  }
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  return NULL
+}
+
+# Output of a tree cell
+proc clock_out_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Database names escape the brackets that STA names leave bare
+proc database_groups {groups} {
+  set result {}
+  foreach {pin group} $groups {
+    dict set result [string map {[ \\[ ] \\]} $pin] $group
+  }
+  return $result
+}
+
+# Database pin of a pin name
+proc find_iterm {pin} {
+  set split [string last "/" $pin]
+  set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error "skew schedule: no instance for $pin"
+  }
+  return [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+}
+
+# Groups of the sinks below a clock net
+proc net_sink_groups {net groups memo_name} {
+  upvar 1 $memo_name memo
+  set name [$net getName]
+  if {[info exists memo($name)]} {
+    return $memo($name)
+  }
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $groups $pin]} {
+      lappend found [dict get $groups $pin]
+      continue
+    }
+    set through [clock_through_pin $inst]
+    if {$through ne "NULL" && [$through getId] == [$iterm getId]} {
+      set output [clock_out_pin $inst]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend found {*}[net_sink_groups [$output getNet] $groups memo]
+      }
+    }
+  }
+  set memo($name) [lsort -unique $found]
+  return $memo($name)
+}
+
+# Pins where one group's subtree leaves the shared tree, by net
+proc insertion_points {group groups memo_name} {
+  upvar 1 $memo_name memo
+  set block [ord::get_db_block]
+  set points {}
+  foreach {pin sink_group} $groups {
+    if {$sink_group ne $group} {
+      continue
+    }
+    set iterm [find_iterm $pin]
+
+    # Climb while the net above feeds this group alone
+    while {[net_sink_groups [$iterm getNet] $groups memo] eq [list $group]} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set through [clock_through_pin [$driver getInst]]
+      if {$through eq "NULL" || [$through getNet] eq "NULL"} {
+        break
+      }
+      set iterm $through
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set net [[$iterm getNet] getName]
+    if {![dict exists $points $net] || $name ni [dict get $points $net]} {
+      dict lappend points $net $name
+    }
+  }
+  return $points
+}
+
+# Move a group's points one buffer up the tree, where the driving cell is a buffer
+proc advance_points {points} {
+  set moved 0
+  dict for {net pins} $points {
+    set net_object [[ord::get_db_block] findNet $net]
+    set driver [$net_object getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+    foreach pin $pins {
+      set iterm [find_iterm $pin]
+      $iterm disconnect
+      $iterm connect $above
+    }
+    incr moved
+  }
+  return $moved
+}
+
+# Bring each group toward its offset. Late groups first move up the tree as far as they can,
+# then every group that is early for its offset gets buffers ahead of it.
+proc apply_clock_schedule {level schedule buffer_cell rounds} {
+  set rows [schedule_rows $schedule $level]
+  set clocks [lsort -unique [lmap row $rows {dict get $row clock}]]
+  set offsets {}
+  foreach row $rows {
+    dict set offsets [dict get $row group] [dict get $row offset_ps]
+  }
+
+  foreach phase {advance delay} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+      estimate_parasitics -placement
+      set changed 0
+      foreach clock $clocks {
+        set groups [group_of_pins $clock $rows [clock_sink_pins $clock $rows]]
+        set latencies [group_latencies $groups]
+
+        # Measure from the reference group, or from the group that is latest for its offset
+        set base -1e9
+        dict for {group figures} $latencies {
+          set offset [dict get $offsets $group]
+          if {$phase eq "advance" && $offset == 0} {
+            set base [lindex $figures 0]
+            break
+          }
+          if {$phase eq "delay"} {
+            set base [expr {max($base, [lindex $figures 0] - $offset)}]
+          }
+        }
+        array unset memo
+        dict for {group figures} $latencies {
+          set mean [lindex $figures 0]
+          set need [expr {$base + [dict get $offsets $group] - $mean}]
+          puts [format "skew schedule %s round %d: %s %s mean %.1f ps, %d sinks, needs %+.1f ps" \
+            $phase $round $clock $group $mean [lindex $figures 3] $need]
+          if {$base < -1e8 || abs($need) < 12.0} {
+            continue
+          }
+          set points [insertion_points $group [database_groups $groups] memo]
+
+          # Move a late group up the tree
+          if {$phase eq "advance" && $need < 0} {
+            incr changed [advance_points $points]
+          }
+
+          # Put one more buffer ahead of each point of an early group
+          if {$phase eq "delay" && $need > 0} {
+            dict for {net pins} $points {
+              set index [incr ::clock_delay_count]
+              insert_buffer -net $net -load_pins $pins -buffer_cell $buffer_cell \
+                -buffer_name clock_delay_$index -net_name clock_delay_net_$index
+              incr changed
+            }
+          }
+        }
+      }
+      if {$changed == 0} {
+        break
+      }
+    }
+  }
+}

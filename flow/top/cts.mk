@@ -1,0 +1,15 @@
+# Top clock tree settings
+
+# SRAM and lane clock pins leave the tree builder's nets and hang on trunks of their own
+export PRE_CTS_TCL = $(TOP_DIR)/cts_split.tcl
+export POST_CTS_TCL = $(TOP_DIR)/cts_trunks.tcl
+export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
+
+# Timing repair after the tree waits for the skew schedule
+export SKIP_CTS_REPAIR_TIMING = 1
+export SKEW_SCHEDULE = $(PROJECT_DIR)/constraints/skew_schedule.csv
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+export CTS_SNAPSHOTS = 1
+
+# Trunks above the leaves route on M5 to M7
+export MIN_CLK_ROUTING_LAYER = M5

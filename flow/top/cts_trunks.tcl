@@ -1,0 +1,94 @@
+# Clock trunks, skew schedule and repair after the tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Build a balanced binary trunk over pins sorted west to east, buffers at the pins' mean x
+proc build_trunk {pins input_net cell y prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set xs {}
+  foreach pin $pins {
+    set box [[$block findITerm $pin] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+  set name ${prefix}_[incr ::trunk_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $buffer setLocation $x [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  [$buffer findITerm Y] connect $output_net
+  if {[llength $pins] <= 2} {
+    foreach pin $pins {
+      [$block findITerm $pin] connect $output_net
+    }
+    return
+  }
+  set half [expr {[llength $pins] / 2}]
+  build_trunk [lrange $pins 0 [expr {$half - 1}]] $output_net $cell $y $prefix
+  build_trunk [lrange $pins $half end] $output_net $cell $y $prefix
+}
+
+proc pins_west_to_east {names} {
+  set block [ord::get_db_block]
+  set keyed {}
+  foreach name $names {
+    set box [[$block findITerm $name] getBBox]
+    lappend keyed [list [$box xMin] $name]
+  }
+  return [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+}
+
+# Group the held pins by root net and kind
+set groups {}
+foreach held $::held_clock_pins {
+  lassign $held pin net
+  set kind [lindex [split $pin "/"] end]
+  dict lappend groups "$net $kind" $pin
+}
+
+# Run each trunk in the band just north of the lanes, and the SRAM trees under the macros' row
+set lane_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "scpa_lane"} {
+    set lane_top [expr {max($lane_top, [[$inst getBBox] yMax])}]
+  }
+}
+set band_y [expr {double($lane_top) / $dbu + 1.08}]
+dict for {key pins} $groups {
+  lassign $key net kind
+  set root [$block findNet $net]
+  set y $band_y
+  if {$kind eq "clk"} {
+    set sram [[$block findITerm [lindex $pins 0]] getInst]
+    set y [expr {double([[$sram getBBox] yMin]) / $dbu - 2.16}]
+  }
+  build_trunk [pins_west_to_east $pins] $root $::env(CLOCK_TRUNK_CELL) $y trunk_$kind
+  utl::info FLW 961 [format "Trunk for %d %s pins on %s at y %.2f." [llength $pins] $kind $net $y]
+}
+detailed_placement
+
+# Time the built tree with the port budgets at the registers' mean arrival
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_SCRIPTS)/clock_schedule.tcl
+source $::env(FLOW_SCRIPTS)/clock_delay.tcl
+
+# Delay each group toward its offset, with the functional clocks alone
+set_case_analysis 0 [get_ports test_mode]
+apply_clock_schedule $::env(DESIGN_NAME) $::env(SKEW_SCHEDULE) $::env(CLOCK_DELAY_CELL) 16
+unset_case_analysis [get_ports test_mode]
+detailed_placement
+
+# Repair setup and hold at both corners on the scheduled tree
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

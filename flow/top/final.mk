@@ -1,0 +1,1 @@
+# Top fill and final report settings

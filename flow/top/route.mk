@@ -1,0 +1,3 @@
+# Top routing settings
+
+export DETAILED_ROUTE_END_ITERATION = 64
