@@ -1,0 +1,339 @@
+#!/usr/bin/env python3
+"""Clock latency against the skew schedule"""
+
+import argparse
+import csv
+import os
+import re
+import shutil
+import statistics
+import subprocess
+import sys
+
+PROJECT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+COLUMNS = ["level", "clock", "group", "sinks", "offset_ps", "target_ps", "limit_ps"]
+LANE_PATH = re.compile(r"^(lane_slot\[(\d+)\]\.lane)/")
+
+misses = []
+
+
+def report(name, value, passed, limit):
+    print(f"  {'PASS' if passed else 'MISS'}  {name:<52} {value:<24} {limit}")
+    if not passed:
+        misses.append(name)
+
+
+def fail(message):
+    print(f"  MISS  {message}")
+    misses.append(message)
+
+
+def finish():
+    if misses:
+        print(f"FAIL: {len(misses)} misses")
+        for miss in misses:
+            print(f"  {miss}")
+        sys.exit(1)
+    print("PASS")
+    sys.exit(0)
+
+
+def glob_pattern(pattern):
+    """Glob with * and ? as wildcards; brackets stand for themselves, as in bus indices."""
+    text = "".join(".*" if char == "*" else "." if char == "?" else re.escape(char) for char in pattern)
+    return re.compile(text + r"\Z")
+
+
+def read_schedule(path, level):
+    if not os.path.exists(path):
+        fail(f"schedule {path} is missing")
+        finish()
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames != COLUMNS:
+            fail(f"schedule columns are {reader.fieldnames}, expected {COLUMNS}")
+            finish()
+        rows = []
+        for number, row in enumerate(reader, start=2):
+            if row["level"] != level:
+                continue
+            try:
+                for key in ("offset_ps", "target_ps", "limit_ps"):
+                    row[key] = float(row[key])
+            except (TypeError, ValueError):
+                fail(f"schedule line {number} has a field that is not a number: {row}")
+                continue
+            row["patterns"] = row["sinks"].split()
+            if not row["clock"] or not row["group"] or not row["patterns"]:
+                fail(f"schedule line {number} lacks a clock, group or sink pattern")
+                continue
+            row["clock_match"] = glob_pattern(row["clock"])
+            row["matchers"] = [(pattern, glob_pattern(pattern)) for pattern in row["patterns"] if pattern != "*"]
+            row["line"] = number
+            rows.append(row)
+    if not rows:
+        fail(f"schedule has no rows for {level}")
+        finish()
+    return rows
+
+
+def layout_inputs(level, args):
+    """Netlists and slow-corner parasitics, with the instance path of each block copy."""
+    def files(name):
+        if args.orfs:
+            folder = os.path.join(PROJECT, "build/flow", name, "results/asap7", name, "base")
+            return os.path.join(folder, "6_final.v"), os.path.join(folder, "6_final.spef")
+        folder = args.out.get(name, os.path.join(PROJECT, "build/signoff", name))
+        return os.path.join(folder, "layout/final.v"), os.path.join(folder, "parasitics/slow.spef")
+
+    netlist, spef = files(level)
+    netlists = [netlist]
+    spefs = [("", spef)]
+    if level == "scpa_top":
+        lane_netlist, lane_spef = files("scpa_lane")
+        netlists.append(lane_netlist)
+        copies = []
+        if os.path.exists(netlist):
+            with open(netlist) as handle:
+                copies = re.findall(r"^\s*scpa_lane\s+\\?(\S+)\s*\(", handle.read(), re.M)
+        if len(copies) != 8:
+            fail(f"top netlist {netlist} holds {len(copies)} lane copies, expected 8")
+        spefs += [(copy, lane_spef) for copy in copies]
+    for path in netlists + [spef for _, spef in spefs]:
+        if not os.path.exists(path):
+            fail(f"input {os.path.relpath(path, PROJECT)} is missing")
+    return netlists, spefs
+
+
+def tcl_list(items):
+    return " ".join("{" + item + "}" for item in items)
+
+
+def run_latencies(level, args):
+    tool = "openroad" if args.db else "sta"
+    if not shutil.which(tool):
+        fail(f"{tool} is not installed")
+        finish()
+    environment = dict(os.environ, CHECK_LEVEL=level, CHECK_MODE="func", CHECK_CORNER="slow")
+    if args.db:
+        if not os.path.exists(args.db):
+            fail(f"database {args.db} is missing")
+            finish()
+        environment["CHECK_DB"] = os.path.abspath(args.db)
+        print(f"{level}: {os.path.relpath(args.db, PROJECT)}, parasitics estimated from placement")
+    else:
+        known = len(misses)
+        netlists, spefs = layout_inputs(level, args)
+        if len(misses) > known:
+            finish()
+        environment["CHECK_NETLISTS"] = tcl_list(netlists)
+        environment["CHECK_SPEFS"] = tcl_list(item for pair in spefs for item in pair)
+        print(f"{level}: {', '.join(os.path.relpath(path, PROJECT) for path in netlists)}")
+
+    # Time the layout and keep the tool's output in the log
+    os.makedirs(os.path.dirname(args.log), exist_ok=True)
+    command = [tool, "-no_init", "-no_splash", "-exit", "-threads", str(args.threads),
+               os.path.join(PROJECT, "scripts/clock_latency.tcl")]
+    lines = []
+    with open(args.log, "w") as log:
+        process = subprocess.Popen(command, cwd=PROJECT, env=environment, stdout=subprocess.PIPE,
+                                   stderr=subprocess.STDOUT, text=True)
+        for line in process.stdout:
+            log.write(line)
+            lines.append(line.rstrip("\n"))
+            if re.match(r"^(session|constraints|parasitics):", line):
+                print(f"  {line.rstrip()}")
+        process.wait()
+    print(f"  log {os.path.relpath(args.log, PROJECT)}")
+    if process.returncode != 0 or "latency dump complete" not in lines:
+        fail(f"{tool} stopped (exit {process.returncode}); see the log")
+        finish()
+    return lines
+
+
+def parse_latencies(lines):
+    clocks = {}
+    sinks = []
+    unreached = []
+    for line in lines:
+        fields = line.split()
+        if not fields:
+            continue
+        if re.match(r"^(Error|\[ERROR)", line):
+            fail(f"tool error: {line}")
+        elif re.match(r"^Warning:? ?198\b.*module (\S+) not found", line):
+            module = re.search(r"module (\S+) not found", line).group(1)
+            if not re.search(r"_ASAP7_75t_", module):
+                fail(f"netlist module {module} is missing and was linked as a black box")
+        elif fields[0] == "clock":
+            if len(fields) != 4:
+                fail(f"can't parse: {line}")
+                continue
+            clocks[fields[1]] = {"period": float(fields[2]), "propagated": fields[3] == "propagated"}
+        elif fields[0] == "sink":
+            if len(fields) != 6:
+                fail(f"can't parse: {line}")
+                continue
+            _, clock, kind, latency, edge, pin = fields
+            path, _, pin_name = pin.replace("\\", "").rpartition("/")
+            lane = LANE_PATH.match(path + "/")
+            sinks.append({"clock": clock, "kind": kind, "latency": float(latency), "edge": edge,
+                          "instance": path.replace("/", "."), "pin": pin_name,
+                          "lane": int(lane.group(2)) if lane else None})
+        elif fields[0] == "unreached":
+            unreached.append(fields[-1])
+    return clocks, sinks, unreached
+
+
+def assign_groups(rows, clocks, sinks):
+    """Give each sink the first row of its clock whose pattern matches, else the clock's '*' row."""
+    groups = {}
+    for row in rows:
+        for clock in clocks:
+            if row["clock_match"].match(clock):
+                groups.setdefault((clock, row["group"]), {"row": row, "sinks": []})
+    unscheduled = []
+    for sink in sinks:
+        subject = sink["instance"]
+        pin_subject = f"{subject}/{sink['pin']}"
+        chosen = None
+        for row in rows:
+            if not row["clock_match"].match(sink["clock"]):
+                continue
+            if any(matcher.match(pin_subject if "/" in pattern else subject) for pattern, matcher in row["matchers"]):
+                chosen = row
+                break
+        if chosen is None and sink["kind"] == "register":
+            chosen = next((row for row in rows if row["clock_match"].match(sink["clock"]) and "*" in row["patterns"]),
+                          None)
+        if chosen is None:
+            unscheduled.append(sink)
+            continue
+        sink["group"] = chosen["group"]
+        groups[(sink["clock"], chosen["group"])]["sinks"].append(sink)
+    return groups, unscheduled
+
+
+def check_groups(level, groups, args):
+    print("groups at SS, latest rising edge at each sink (ps)")
+    for (clock, name), group in groups.items():
+        row = group["row"]
+        label = f"{clock} {name}"
+        latencies = [sink["latency"] for sink in group["sinks"]]
+        if not latencies:
+            fail(f"{label}: schedule line {row['line']} matches no sink")
+            continue
+        mean = statistics.fmean(latencies)
+        print(f"  {label}: {len(latencies)} sinks, mean {mean:.1f}, least {min(latencies):.1f}, "
+              f"most {max(latencies):.1f}, offset {row['offset_ps']:+.0f}")
+        if row["target_ps"] == 0:
+            fail(f"{label}: target_ps is 0, so the schedule gives no target yet (line {row['line']})")
+        else:
+            report(f"{label} mean against target", f"{mean:.1f} ps", abs(mean - row["target_ps"]) <= args.tolerance,
+                   f"{row['target_ps']:.0f} +/- {args.tolerance:.0f} ps")
+        if row["limit_ps"] == 0:
+            fail(f"{label}: limit_ps is 0, so the schedule gives no insertion limit yet (line {row['line']})")
+        else:
+            report(f"{label} most latency", f"{max(latencies):.1f} ps", max(latencies) <= row["limit_ps"],
+                   f"at most {row['limit_ps']:.0f} ps")
+
+
+def check_domains(level, clocks, groups, args):
+    print("domains")
+    for clock in clocks:
+        members = [group for (name, _), group in groups.items() if name == clock]
+        sinks = [sink | {"target": group["row"]["target_ps"], "offset": group["row"]["offset_ps"]}
+                 for group in members for sink in group["sinks"]]
+        if not sinks:
+            continue
+
+        # Insertion, the lanes' FIFO write registers apart
+        for sink in sinks:
+            sink["fifo"] = clock == "core_clk" and (level == "scpa_lane" or sink["lane"] is not None)
+        fifo = [sink for sink in sinks if sink["fifo"]]
+        others = [sink for sink in sinks if not sink["fifo"]]
+        if others:
+            most = max(sink["latency"] for sink in others)
+            report(f"{clock} insertion", f"{most:.1f} ps", most <= args.insertion, f"at most {args.insertion:.0f} ps")
+        if fifo:
+            most = max(sink["latency"] for sink in fifo)
+            report(f"{clock} insertion, lane FIFO write registers", f"{most:.1f} ps", most <= args.fifo_insertion,
+                   f"at most {args.fifo_insertion:.0f} ps")
+
+        # Skew beyond the schedule
+        # Differences between targets are what count, so the offsets stand in while any target is unset.
+        key = "target" if all(sink["target"] != 0 for sink in sinks) else "offset"
+        for sink in sinks:
+            sink["beyond"] = sink["latency"] - sink[key]
+        source = "targets" if key == "target" else "offsets, targets unset"
+        lanes = sorted({sink["lane"] for sink in sinks} - {None})
+        if clock == "core_clk" and len(lanes) > 1:
+            own = [sink["beyond"] for sink in sinks if sink["lane"] is None]
+            worst = 0.0
+            for lane in lanes:
+                values = own + [sink["beyond"] for sink in sinks if sink["lane"] == lane]
+                worst = max(worst, max(values) - min(values))
+            report(f"{clock} skew beyond schedule, top and each lane", f"{worst:.1f} ps ({source})",
+                   worst <= args.skew, f"at most {args.skew:.0f} ps")
+            values = [sink["beyond"] for sink in fifo]
+            spread = max(values) - min(values)
+            report(f"{clock} FIFO write registers across lanes", f"{spread:.1f} ps ({source})",
+                   spread <= args.lane_spread, f"at most {args.lane_spread:.0f} ps")
+        else:
+            values = [sink["beyond"] for sink in sinks]
+            spread = max(values) - min(values)
+            report(f"{clock} skew beyond schedule", f"{spread:.1f} ps ({source})", spread <= args.skew,
+                   f"at most {args.skew:.0f} ps")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Clock latency of each schedule group at SS in func mode")
+    parser.add_argument("level", choices=["scpa_lane", "scpa_top"])
+    parser.add_argument("--schedule", default=os.path.join(PROJECT, "constraints/skew_schedule.csv"))
+    parser.add_argument("--out", action="append", default=[], metavar="LEVEL=DIR",
+                        help="sign-off output folder of a level (default build/signoff/LEVEL)")
+    parser.add_argument("--orfs", action="store_true", help="read 6_final.v and 6_final.spef of the flow instead")
+    parser.add_argument("--db", help="time this database with parasitics estimated from placement (lane only)")
+    parser.add_argument("--tolerance", type=float, default=25.0)
+    parser.add_argument("--skew", type=float, default=80.0)
+    parser.add_argument("--lane-spread", type=float, default=100.0)
+    parser.add_argument("--insertion", type=float, default=350.0)
+    parser.add_argument("--fifo-insertion", type=float, default=600.0)
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--log")
+    args = parser.parse_args()
+    args.out = dict(item.split("=", 1) for item in args.out)
+    args.log = args.log or os.path.join(PROJECT, "build/checks", args.level, "clock_latency.log")
+    if args.db and args.level == "scpa_top":
+        parser.error("the top's database holds the lanes as abstracts; time the top from its netlists")
+
+    rows = read_schedule(args.schedule, args.level)
+    print(f"schedule: {len(rows)} rows for {args.level} in {os.path.relpath(args.schedule, PROJECT)}")
+    lines = run_latencies(args.level, args)
+    clocks, sinks, unreached = parse_latencies(lines)
+
+    # Session sanity
+    print(f"clocks: {', '.join(sorted(clocks)) or 'none'}; {len(sinks)} sinks")
+    report("clocks propagated", f"{sum(clock['propagated'] for clock in clocks.values())} of {len(clocks)}",
+           bool(clocks) and all(clock["propagated"] for clock in clocks.values()), "every clock")
+    report("register clock pins without a clock", len(unreached), not unreached, "none")
+    for name in unreached[:5]:
+        print(f"    {name}")
+    inverted = sum(1 for sink in sinks if sink["edge"] == "fall")
+    if inverted:
+        print(f"  note: {inverted} sinks take their rising edge from the clock's falling edge")
+
+    # Groups and domains
+    groups, unscheduled = assign_groups(rows, clocks, sinks)
+    report("sinks in no schedule group", len(unscheduled), not unscheduled, "none")
+    for sink in unscheduled[:5]:
+        print(f"    {sink['clock']} {sink['instance']}/{sink['pin']}")
+    for row in rows:
+        if not any(row["clock_match"].match(clock) for clock in clocks):
+            fail(f"schedule line {row['line']} names clock {row['clock']}, which the SDC does not create")
+    check_groups(args.level, groups, args)
+    check_domains(args.level, clocks, groups, args)
+    finish()
+
+
+main()
