@@ -58,6 +58,7 @@ module scan_shift_tb;
       scan_clk = 1'b0;
       if ((cycle + 1) % 256 == 0 || cycle + 1 == CYCLES) begin
         $display("shifted %0d of %0d cycles", cycle + 1, CYCLES);
+        $fflush();
       end
     end
     $fclose(trace);
