@@ -530,7 +530,7 @@ def check(arguments):
             stubs.add(master)
         else:
             raise Failure("no simulation model for %s" % master)
-    if stubs and "ICGx1_ASAP7_75t_R" not in models:
+    if any(CLOCK_GATE.match(master) for master in stubs) and "ICGx1_ASAP7_75t_R" not in models:
         raise Failure("no clock gate model in %s" % MODELS)
     own = len([master for master in masters if master in models])
     print("  %d masters: %d from Liberty, %d own models, %d written here" %
