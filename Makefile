@@ -51,7 +51,7 @@ lane-report:
 
 lane-cts: lane-place
 	$(STAGE) $(LANE_WORK) cts --after place --result $(LANE_RESULTS)/4_cts.odb \
-	  --inputs flow/lane/cts.mk constraints/skew_schedule.csv flow/scripts/cts_schedule.tcl \
+	  --inputs flow/lane/cts.mk constraints/scpa_lane_skew.csv flow/scripts/cts_schedule.tcl \
 	  flow/scripts/clock_schedule.tcl flow/scripts/clock_delay.tcl flow/scripts/cts_roots.tcl -- \
 	  $(LANE_ORFS) do-cts
 
@@ -119,7 +119,7 @@ top-report:
 
 top-cts: top-place
 	$(STAGE) $(TOP_WORK) cts --after place --result $(TOP_RESULTS)/4_cts.odb \
-	  --inputs flow/top/cts.mk flow/top/cts_split.tcl flow/top/cts_trunks.tcl constraints/skew_schedule.csv \
+	  --inputs flow/top/cts.mk flow/top/cts_split.tcl flow/top/cts_trunks.tcl constraints/scpa_top_skew.csv \
 	  flow/scripts/clock_schedule.tcl flow/scripts/clock_delay.tcl flow/scripts/cts_roots.tcl -- \
 	  $(TOP_ORFS) do-cts
 

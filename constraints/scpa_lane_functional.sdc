@@ -37,9 +37,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # seg_clk: cell words
 # The segment launches seg_clk and captures the cell words with it, so the budget counts from
-# the lane's seg_clk pin. The lane keeps 30 ps of the top's 450 ps for the top's buffers on
-# seg_clk and on the cell words.
-set_output_delay -clock seg_clk -max 480 [get_ports {cell_word[*]}]
+# the lane's seg_clk pin. The top joins both to its own pins without wire or buffer, so the
+# lane takes the whole 450 ps.
+set_output_delay -clock seg_clk -max 450 [get_ports {cell_word[*]}]
 set_output_delay -clock seg_clk -min 0 [get_ports {cell_word[*]}]
 
 # seg_clk: crossings

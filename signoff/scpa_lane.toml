@@ -41,7 +41,7 @@ output_ns = [0.0, 4.5]
 [[timing.port]]
 name = "cell_word*"
 modes = ["func"]
-output_ns = [0.0, 0.48]
+output_ns = [0.0, 0.45]
 against = "pin"
 
 [[timing.port]]

@@ -4,7 +4,8 @@
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_roots.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_schedule.tcl
-export SKEW_SCHEDULE = $(PROJECT_DIR)/constraints/skew_schedule.csv
+export SKEW_SCHEDULE = $(PROJECT_DIR)/constraints/scpa_lane_skew.csv
+export SKEW_SCHEDULE_LEVEL = scpa_lane
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 export CTS_SNAPSHOTS = 1
 

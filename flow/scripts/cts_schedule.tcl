@@ -9,7 +9,7 @@ source $::env(FLOW_SCRIPTS)/clock_delay.tcl
 
 # Delay each register group toward its offset, with the functional clocks alone
 set_case_analysis 0 [get_ports test_mode]
-apply_clock_schedule $::env(DESIGN_NAME) $::env(SKEW_SCHEDULE) $::env(CLOCK_DELAY_CELL) 12
+apply_clock_schedule $::env(SKEW_SCHEDULE_LEVEL) $::env(SKEW_SCHEDULE) $::env(CLOCK_DELAY_CELL) 12
 unset_case_analysis [get_ports test_mode]
 detailed_placement
 

@@ -80,7 +80,7 @@ source $::env(FLOW_SCRIPTS)/clock_delay.tcl
 
 # Delay each group toward its offset, with the functional clocks alone
 set_case_analysis 0 [get_ports test_mode]
-apply_clock_schedule $::env(DESIGN_NAME) $::env(SKEW_SCHEDULE) $::env(CLOCK_DELAY_CELL) 16
+apply_clock_schedule $::env(SKEW_SCHEDULE_LEVEL) $::env(SKEW_SCHEDULE) $::env(CLOCK_DELAY_CELL) 16
 unset_case_analysis [get_ports test_mode]
 detailed_placement
 

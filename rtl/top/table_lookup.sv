@@ -92,8 +92,9 @@ module table_lookup (
     for (int s = 0; s < 2; s++) begin
       frac_x[s] <= next_frac_x[s];
       frac_y[s] <= next_frac_y[s];
-      parity[s] <= {row[s][0], column[s][0]};
     end
+    parity[0] <= {row[0][0], column[0][0]};
+    parity[1] <= {row[1][0], column[1][0]};
   end
 
   always_ff @(posedge clk) begin
