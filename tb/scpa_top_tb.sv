@@ -217,6 +217,11 @@ module scpa_top_tb;
   int     n_stalls [HYPOTHESES];
   int     n_drops [HYPOTHESES];
   int     n_mask_wait [HYPOTHESES];
+  int     n_key [HYPOTHESES];
+  int     key_slot_child [1024];
+  int     key_slot_stamp [1024];
+  int     key_stamp = 0;
+  logic [767:0] state_bits;
   int     n_count;
   int     n_read_entry [HYPOTHESES];
   int     n_read_latency [HYPOTHESES];
@@ -731,26 +736,31 @@ module scpa_top_tb;
     end
   end
 
-  // Drive each beat half a cycle ahead of its capture edge
-  initial begin
+  // Drive each beat half a cycle ahead of its capture edge.
+  // The beat work runs in a plain process rather than a suspending one, because the simulator
+  // compiles long suspending processes without optimization.
+  task automatic drive_beat(input int index);
     logic [47:0] data;
     bit valid;
-    s_axis_tdata = '0;
-    s_axis_tvalid = 1'b0;
-    wait (test_ready);
-    driven = 0;
+    driven = index;
     next_beat(data, valid);
     record_beat(data, valid);
     s_axis_tdata = data;
     s_axis_tvalid = valid;
-    forever begin
-      @(negedge core_clk);
-      driven = core_edges;
-      next_beat(data, valid);
-      record_beat(data, valid);
-      s_axis_tdata = data;
-      s_axis_tvalid = valid;
-    end
+  endtask
+
+  bit beats_started = 1'b0;
+
+  initial begin
+    s_axis_tdata = '0;
+    s_axis_tvalid = 1'b0;
+    wait (test_ready);
+    drive_beat(0);
+    beats_started = 1'b1;
+  end
+
+  always @(negedge core_clk) begin
+    if (beats_started && core_edges > 0) drive_beat(core_edges);
   end
 
   function automatic int core_index_at(input longint when);
@@ -790,12 +800,21 @@ module scpa_top_tb;
           seg_clk[lane] = 1'b1;
           #(period / 2);
           seg_clk[lane] = 1'b0;
-          check_lane(lane, cell_words[lane]);
           #(period - period / 2 + seg_stretch[lane]);
           seg_stretch[lane] = 0;
         end
       end
     end
+  end
+
+  // Check each lane's cell word at its falling segment clock edge
+  logic [7:0] seg_clk_before = '0;
+
+  always @(seg_clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (seg_clk_before[lane] && !seg_clk[lane]) check_lane(lane, cell_words[lane]);
+    end
+    seg_clk_before = seg_clk;
   end
 
   // Ring and scan clocks
@@ -1167,14 +1186,28 @@ module scpa_top_tb;
     end
   endtask
 
+  // Find an equal child through a table of state keys, since comparing every pair dominated the run time
   function automatic bit same_state(input int lane, input int index);
-    for (int other = 0; other < n_count; other++) begin
-      if (n_next[other] == n_next[index] && n_pos[other] == n_pos[index]
+    int key;
+    int slot;
+    int other;
+    key = n_next[index];
+    key = key * 33 + n_pos[index];
+    key = key * 33 + n_res_i[index];
+    key = key * 33 + n_res_q[index];
+    key = key * 33 + n_ptr0[index];
+    key = key * 33 + n_ptr1[index];
+    key = key * 33 + n_ptr2[index];
+    key = key * 8 + 4 * n_switched[index] + 2 * n_started[index] + n_mask_wait[index];
+    n_key[index] = key;
+    slot = (key ^ (key >>> 10) ^ (key >>> 20)) & 1023;
+    while (key_slot_stamp[slot] == key_stamp) begin
+      other = key_slot_child[slot];
+      if (n_key[other] == key && n_next[other] == n_next[index] && n_pos[other] == n_pos[index]
           && n_res_i[other] == n_res_i[index] && n_res_q[other] == n_res_q[index]
           && n_switched[other] == n_switched[index] && n_ptr0[other] == n_ptr0[index]
           && n_ptr1[other] == n_ptr1[index] && n_ptr2[other] == n_ptr2[index]
-          && n_started[other] == n_started[index] && n_mask_wait[other] == n_mask_wait[index]
-          && other != index) begin
+          && n_started[other] == n_started[index] && n_mask_wait[other] == n_mask_wait[index]) begin
         n_steps[other] |= n_steps[index];
         if (n_stalls[index] + n_drops[index] < n_stalls[other] + n_drops[other]) begin
           n_stalls[other] = n_stalls[index];
@@ -1182,9 +1215,17 @@ module scpa_top_tb;
         end
         return 1'b1;
       end
+      slot = (slot + 1) & 1023;
     end
+    key_slot_stamp[slot] = key_stamp;
+    key_slot_child[slot] = index;
     return 1'b0;
   endfunction
+
+  task automatic clear_children();
+    n_count = 0;
+    key_stamp++;
+  endtask
 
   // Add a child state unless an equal one is already there
   task automatic add_child(input int lane, input int next, input int pos, input int res_i, input int res_q,
@@ -1352,7 +1393,7 @@ module scpa_top_tb;
       if (h_started[lane][h] == 0 && h_pos[lane][h] < h_next[lane][h]) behind = 1;
     end
     for (int pass = 0; pass < 4 && behind; pass++) begin
-      n_count = 0;
+      clear_children();
       for (int h = 0; h < count[lane]; h++) begin
         if (h_started[lane][h] == 0 && h_pos[lane][h] < h_next[lane][h] && h_pos[lane][h] < driven) begin
           tv_choices(h_pos[lane][h], h_switched[lane][h], tv[0], tv[1], sw[0], sw[1], choices);
@@ -1376,7 +1417,7 @@ module scpa_top_tb;
     end
 
     // Try every action that the fill window allows at this edge
-    n_count = 0;
+    clear_children();
     for (int h = 0; h < count[lane]; h++) begin
       entry = h_next[lane][h];
       latency = core_index - entry;
@@ -1532,6 +1573,9 @@ module scpa_top_tb;
     int count_i;
     int count_q;
     logic [767:0] file_word;
+    logic [767:0] plane0;
+    logic [767:0] plane1;
+    logic [767:0] plane2;
     bit compared;
     slot = entry % HISTORY;
     if (trace_latency && latency != last_latency[lane]) begin
@@ -1555,19 +1599,13 @@ module scpa_top_tb;
       last_read_core[lane] = core_index;
     end
 
-    // Sum the signed cells of each axis
+    // Sum the signed cells of each axis, a whole bit plane of states at a time
     for (int sample = 0; sample < 2 && count_cells; sample++) begin
-      count_i = 0;
-      count_q = 0;
-      for (int cell_index = 0; cell_index < 128; cell_index++) begin
-        case (seen[6 * cell_index + 3 * sample +: 3])
-          3'd1: count_i++;
-          3'd2: count_i--;
-          3'd3: count_q++;
-          3'd4: count_q--;
-          default: ;
-        endcase
-      end
+      plane0 = (seen >> (3 * sample)) & state_bits;
+      plane1 = (seen >> (3 * sample + 1)) & state_bits;
+      plane2 = (seen >> (3 * sample + 2)) & state_bits;
+      count_i = $countones(plane0 & ~plane1 & ~plane2) - $countones(~plane0 & plane1 & ~plane2);
+      count_q = $countones(plane0 & plane1 & ~plane2) - $countones(~plane0 & ~plane1 & plane2);
       observed_i[slot][sample] += count_i;
       observed_q[slot][sample] += count_q;
     end
@@ -2596,6 +2634,9 @@ module scpa_top_tb;
       chain_q[index] = 0;
       beat_table_ok[index] = 1'b0;
     end
+    for (int slot = 0; slot < 1024; slot++) key_slot_stamp[slot] = 0;
+    state_bits = '0;
+    for (int cell_index = 0; cell_index < 128; cell_index++) state_bits[6 * cell_index] = 1'b1;
   end
 
   // Main
