@@ -15,7 +15,7 @@ misses = []
 
 
 def report(name, value, passed, limit):
-    print(f"  {'PASS' if passed else 'MISS'}  {name:<30} {value:<34} {limit}")
+    print(f"  {'PASS' if passed else 'MISS'}  {name:<36} {value:<30} {limit}")
     if not passed:
         misses.append(name)
 
@@ -93,19 +93,16 @@ def run_session(mode, corner, args):
 
 def judge(mode, corner, lines, args):
     results = {}
-    unannotated = partial = registers = unclocked = None
+    unannotated = idle = partial = registers = unclocked = None
     for line in lines:
         if re.match(r"^(Error|\[ERROR)", line):
             fail(f"{mode} {corner}: tool error: {line}")
         match = re.match(r"^Warning:? ?198\b.*module (\S+) not found", line)
         if match and not re.search(r"_ASAP7_75t_", match.group(1)):
             fail(f"{mode} {corner}: netlist module {match.group(1)} is missing and was linked as a black box")
-        match = re.match(r"^Found (\d+) unannotated drivers", line)
+        match = re.match(r"^annotation unannotated (\d+) idle (\d+) partial (\d+)$", line)
         if match:
-            unannotated = int(match.group(1))
-        match = re.match(r"^Found (\d+) partially unannotated drivers", line)
-        if match:
-            partial = int(match.group(1))
+            unannotated, idle, partial = (int(group) for group in match.groups())
         match = re.match(r"^registers (\d+) unclocked (\d+)$", line)
         if match:
             registers, unclocked = int(match.group(1)), int(match.group(2))
@@ -127,8 +124,8 @@ def judge(mode, corner, lines, args):
     if unannotated is None:
         fail(f"{label}: no parasitic annotation report")
     else:
-        report(f"{label} unannotated drivers", unannotated, unannotated == 0, "none")
-        print(f"        {partial} drivers partly annotated, lane ports among them")
+        report(f"{label} unannotated loaded nets", unannotated, unannotated == 0, "none")
+        print(f"        {idle} unannotated drivers without loads, {partial} drivers partly annotated")
     if registers is None:
         fail(f"{label}: no register count")
     else:
