@@ -39,7 +39,7 @@ def finish():
 
 
 def glob_pattern(pattern):
-    """Glob with * and ? as wildcards; brackets stand for themselves, as in bus indices."""
+    """Glob with * and ? as wildcards. Brackets stand for themselves, as in bus indices."""
     text = "".join(".*" if char == "*" else "." if char == "?" else re.escape(char) for char in pattern)
     return re.compile(text + r"\Z")
 
@@ -214,7 +214,7 @@ def assign_groups(rows, clocks, sinks):
     return groups, unscheduled
 
 
-def check_groups(level, groups, args):
+def check_groups(groups, args):
     print("groups at SS, latest rising edge at each sink (ps)")
     for (clock, name), group in groups.items():
         row = group["row"]
@@ -331,7 +331,7 @@ def main():
     for row in rows:
         if not any(row["clock_match"].match(clock) for clock in clocks):
             fail(f"schedule line {row['line']} names clock {row['clock']}, which the SDC does not create")
-    check_groups(args.level, groups, args)
+    check_groups(groups, args)
     check_domains(args.level, clocks, groups, args)
     finish()
 
