@@ -54,7 +54,9 @@ def read_schedule(path, level):
             fail(f"schedule columns are {reader.fieldnames}, expected {COLUMNS}")
             finish()
         rows = []
+        levels = set()
         for number, row in enumerate(reader, start=2):
+            levels.add(row["level"])
             if row["level"] != level:
                 continue
             try:
@@ -72,7 +74,7 @@ def read_schedule(path, level):
             row["line"] = number
             rows.append(row)
     if not rows:
-        fail(f"schedule has no rows for {level}")
+        fail(f"schedule has no rows for {level} (levels in the file: {', '.join(sorted(levels)) or 'none'})")
         finish()
     return rows
 
@@ -289,7 +291,7 @@ def check_domains(level, clocks, groups, args):
 def main():
     parser = argparse.ArgumentParser(description="Clock latency of each schedule group at SS in func mode")
     parser.add_argument("level", choices=["scpa_lane", "scpa_top"])
-    parser.add_argument("--schedule", default=os.path.join(PROJECT, "constraints/skew_schedule.csv"))
+    parser.add_argument("--schedule", help="schedule table (default constraints/LEVEL_skew.csv)")
     parser.add_argument("--out", action="append", default=[], metavar="LEVEL=DIR",
                         help="sign-off output folder of a level (default build/signoff/LEVEL)")
     parser.add_argument("--orfs", action="store_true", help="read 6_final.v and 6_final.spef of the flow instead")
@@ -303,6 +305,7 @@ def main():
     parser.add_argument("--log")
     args = parser.parse_args()
     args.out = dict(item.split("=", 1) for item in args.out)
+    args.schedule = args.schedule or os.path.join(PROJECT, "constraints", f"{args.level}_skew.csv")
     args.log = args.log or os.path.join(PROJECT, "build/checks", args.level, "clock_latency.log")
     if args.db and args.level == "scpa_top":
         parser.error("the top's database holds the lanes as abstracts; time the top from its netlists")
