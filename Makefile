@@ -139,3 +139,14 @@ CHECK_LEVELS ?= scpa_lane scpa_top
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(CHECK_LEVELS) $(CHECK_SETTINGS)
 
+
+# Scan shift through every chain and the four-state reset check; SCAN_VIEW=3_place.odb checks
+# an earlier stage
+SCAN_VIEW ?= 6_final.v
+.PHONY: scan-shift reset-x
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(LANE_RESULTS)/$(SCAN_VIEW)
+	$(PYTHON) scripts/scan_shift.py $(TOP_RESULTS)/$(SCAN_VIEW) $(LANE_RESULTS)/$(SCAN_VIEW)
+
+reset-x:
+	$(PYTHON) scripts/reset_x_check.py

@@ -63,8 +63,8 @@ From west to east:
 South edge
 ~~~~~~~~~~
 
-The south pins of lane k lie within lane k's own width, which starts at
-k x L / 8 from the die's west edge (L is the die length). They are on M3
+The south pins of lane k lie within lane k's own width, which starts
+0.576 um east of k x L / 8 from the die's west edge (L is the die length). They are on M3
 and M5. Cell c of the lane (0 to 127) is cell c of segment k counted from
 the west, and its six wires are adjacent.
 

@@ -405,9 +405,11 @@ Floorplan
 ---------
 
 The die is a strip of at least 5.5:1 between the TX DFE to the north and the
-PA array to the south. The lanes sit in one row along the south edge, lane k
-with its west edge at k x L / 8, where L is the die length, and channels of
-at most 10 um between them hold no rows. The top's logic and SRAMs fill the
+PA array to the south. The lanes sit in one row along the south edge at a pitch of L / 8, where L
+is the die length. Lane k's west edge is 0.576 um east of k x L / 8, a
+multiple of the M3 and M5 pitches that keeps the lane's pins on the top's
+tracks and leaves lane 0's ring entry a channel at the die's west end. The
+channels of at most 10 um between lanes hold no rows. The top's logic and SRAMs fill the
 band north of the lanes.
 
 .. list-table::
@@ -470,10 +472,13 @@ The feed points model a flip-chip bump array: VDD and VSS bumps each at a
 Clock trees and skew schedule
 -----------------------------
 
-``core_clk`` runs from its north pin in a balanced trunk along the band,
-with one tap for each lane's ``core_clk`` pin. Trunks of ``core_clk`` and
-``ring_clk`` are wired on M5 and above with LVT clock buffers. The schedule
-gives each group a target latency at SS.
+``core_clk`` and ``ring_clk`` reach the lanes through trunks of their own
+along the band, with one tap for every two lanes, wired on M5 and above with
+LVT buffers. The SRAM clock pins hang on a trunk under the SRAM row. The tree
+builder makes the remaining trees. The skew schedule gives each register
+group and macro its offset from its domain's reference and its target
+latency at SS, with the reasons, and is kept in the skew schedule guide. Its
+main offsets are:
 
 .. list-table::
    :header-rows: 1
@@ -481,33 +486,21 @@ gives each group a target latency at SS.
    * - Domain
      - Group
      - Offset
-     - Reason
    * - ``core_clk``
-     - top registers, lane bus stages included (reference, at most 280 ps)
+     - top registers, lane-bus stages included (reference)
      - 0
-     -
    * - ``core_clk``
      - SRAM clock pins
      - -80 ps
-     - More time for the read into the interpolator; the SRAM inputs' 50 ps
-       hold is then met without buffers.
    * - ``core_clk``
      - lane FIFO write registers, every lane
-     - +200 ps, at most 600 ps absolute, 100 ps across lanes
-     - The last bus hop spans up to a quarter of the strip. Its hold is met
-       with delay cells.
+     - +100 ps
    * - ``seg_clk``
-     - lane pipeline (reference, about 250 ps)
+     - lane pipeline (reference)
      - 0
-     -
    * - ``seg_clk``
      - cell-word output registers
-     - -100 ps
-     - The 450 ps output budget counts from the ``seg_clk`` pin.
-   * - ``ring_clk``
-     - every register
-     - 0
-     -
+     - -60 ps
 
 Insertion delay is at most 350 ps per domain and 600 ps for ``core_clk`` to
 the lane FIFOs. Skew beyond the schedule is at most 80 ps per domain and

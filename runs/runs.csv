@@ -11,3 +11,7 @@ top-route-place3,scpa_top,global route,2d9a305,-77.0,-6138.2,-369.0,2254,,2766.6
 lane-place-4,scpa_lane,place,1115a5e,196.3,0.0,-127.3,,,1798.0,13084,rebuild on the current RTL; 13294 cells at synthesis
 top-place-5,scpa_top,place,1115a5e,-25.8,-169.5,-334.2,,,2775.8,19186,rebuild on lane-place-4
 top-route-2,scpa_top,global route,1115a5e,-62.6,-5469.3,-337.1,2688,,2775.8,19186,M6 holds 2579 of the overflow
+lane-cts-3,scpa_lane,clock tree,4086df6,,,,,,,,x1 clock root gates; cell-word registers 45 ps early at the root (schedule stopped)
+lane-cts-5,scpa_lane,clock tree,4086df6,-0.2,,-26.9,,,,,FIFO write +200 ps; hold not repaired on the write pointer
+lane-cts-6,scpa_lane,clock tree,4086df6,-0.4,,9.9,,,,,FIFO write +100 ps; seg pipeline 316.9 ps and cell words 253.4 ps
+lane-route-6,scpa_lane,global route,4086df6,-10.9,-646.8,,0,,,,cell-word outputs short with a 480 ps output delay; stopped

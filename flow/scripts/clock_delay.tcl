@@ -122,7 +122,7 @@ proc advance_points {points} {
 
 # Bring each group toward its offset. Late groups first move up the tree as far as they can,
 # then every group that is early for its offset gets buffers ahead of it.
-proc apply_clock_schedule {level schedule buffer_cell rounds} {
+proc apply_clock_schedule {level schedule buffer_cell rounds {most_buffers 1}} {
   set rows [schedule_rows $schedule $level]
   set clocks [lsort -unique [lmap row $rows {dict get $row clock}]]
   set offsets {}
@@ -166,12 +166,16 @@ proc apply_clock_schedule {level schedule buffer_cell rounds} {
             incr changed [advance_points $points]
           }
 
-          # Put one more buffer ahead of each point of an early group
+          # Put buffers ahead of each point of an early group, about one for every 30 ps
           if {$phase eq "delay" && $need > 0} {
+            set count [expr {min($most_buffers, max(1, int($need / 30.0)))}]
             dict for {net pins} $points {
-              set index [incr ::clock_delay_count]
-              insert_buffer -net $net -load_pins $pins -buffer_cell $buffer_cell \
-                -buffer_name clock_delay_$index -net_name clock_delay_net_$index
+              for {set buffer 0} {$buffer < $count} {incr buffer} {
+                set index [incr ::clock_delay_count]
+                insert_buffer -net $net -load_pins $pins -buffer_cell $buffer_cell \
+                  -buffer_name clock_delay_$index -net_name clock_delay_net_$index
+                set net clock_delay_net_$index
+              }
               incr changed
             }
           }

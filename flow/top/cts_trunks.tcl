@@ -3,13 +3,20 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Database pin of a held pin name
+proc find_held_iterm {name} {
+  set split [string last "/" $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]]
+  return [$inst findITerm [string range $name [expr {$split + 1}] end]]
+}
+
 # Build a balanced binary trunk over pins sorted west to east, buffers at the pins' mean x
 proc build_trunk {pins input_net cell y prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set xs {}
   foreach pin $pins {
-    set box [[$block findITerm $pin] getBBox]
+    set box [[find_held_iterm $pin] getBBox]
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
   }
   set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
@@ -23,7 +30,7 @@ proc build_trunk {pins input_net cell y prefix} {
   [$buffer findITerm Y] connect $output_net
   if {[llength $pins] <= 2} {
     foreach pin $pins {
-      [$block findITerm $pin] connect $output_net
+      [find_held_iterm $pin] connect $output_net
     }
     return
   }
@@ -36,7 +43,7 @@ proc pins_west_to_east {names} {
   set block [ord::get_db_block]
   set keyed {}
   foreach name $names {
-    set box [[$block findITerm $name] getBBox]
+    set box [[find_held_iterm $name] getBBox]
     lappend keyed [list [$box xMin] $name]
   }
   return [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
@@ -63,7 +70,7 @@ dict for {key pins} $groups {
   set root [$block findNet $net]
   set y $band_y
   if {$kind eq "clk"} {
-    set sram [[$block findITerm [lindex $pins 0]] getInst]
+    set sram [[find_held_iterm [lindex $pins 0]] getInst]
     set y [expr {double([[$sram getBBox] yMin]) / $dbu - 2.16}]
   }
   build_trunk [pins_west_to_east $pins] $root $::env(CLOCK_TRUNK_CELL) $y trunk_$kind
@@ -80,7 +87,7 @@ source $::env(FLOW_SCRIPTS)/clock_delay.tcl
 
 # Delay each group toward its offset, with the functional clocks alone
 set_case_analysis 0 [get_ports test_mode]
-apply_clock_schedule $::env(SKEW_SCHEDULE_LEVEL) $::env(SKEW_SCHEDULE) $::env(CLOCK_DELAY_CELL) 16
+apply_clock_schedule $::env(SKEW_SCHEDULE_LEVEL) $::env(SKEW_SCHEDULE) $::env(CLOCK_DELAY_CELL) 16 4
 unset_case_analysis [get_ports test_mode]
 detailed_placement
 

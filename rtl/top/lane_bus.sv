@@ -11,11 +11,10 @@ module lane_bus (
   output logic [7:0]        lane_valid
 );
 
-  logic             hop_clk;
-  logic             far_clk;
+  logic [7:0]       hop_clk;
+  logic [7:0]       far_clk;
   logic             hop_live;
   logic             far_live;
-  logic [7:0][31:0] hop_data;
   logic [7:0]       hop_valid;
 
   // Start live, so that both stages take the zero words during reset
@@ -29,30 +28,39 @@ module lane_bus (
     end
   end
 
-  // Gate each stage while no live word passes
-  clock_gate hop_gate (
-    .clk         (clk),
-    .enable      (lane_word_live || hop_live),
-    .test_enable (scan_en),
-    .gated_clk   (hop_clk)
-  );
+  // Gate each stage while no live word passes, with one gate per lane so that each gate
+  // sits with its lane's registers along the strip
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    clock_gate hop_gate (
+      .clk         (clk),
+      .enable      (lane_word_live || hop_live),
+      .test_enable (scan_en),
+      .gated_clk   (hop_clk[lane])
+    );
 
-  clock_gate far_gate (
-    .clk         (clk),
-    .enable      (hop_live || far_live),
-    .test_enable (scan_en),
-    .gated_clk   (far_clk)
-  );
+    clock_gate far_gate (
+      .clk         (clk),
+      .enable      (hop_live || far_live),
+      .test_enable (scan_en),
+      .gated_clk   (far_clk[lane])
+    );
 
-  // Carry words and restart flags through two stages for every lane
-  always_ff @(posedge hop_clk) begin
-    hop_data <= lane_word;
+    // Carry the words through two stages
+    logic [31:0] hop_word;
+    logic [31:0] far_word;
+
+    always_ff @(posedge hop_clk[lane]) begin
+      hop_word <= lane_word[lane];
+    end
+
+    always_ff @(posedge far_clk[lane]) begin
+      far_word <= hop_word;
+    end
+
+    assign lane_data[lane] = far_word;
   end
 
-  always_ff @(posedge far_clk) begin
-    lane_data <= hop_data;
-  end
-
+  // Carry the restart flags
   always_ff @(posedge clk) begin
     hop_valid  <= {8{lane_enable}};
     lane_valid <= hop_valid;

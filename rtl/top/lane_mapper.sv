@@ -11,7 +11,7 @@ module lane_mapper (
   output logic                   lane_word_live
 );
 
-  logic                 lane_word_clk;
+  logic [7:0]           lane_word_clk;
   logic [7:0][31:0]     next_lane_word;
 
   for (genvar s = 0; s < 2; s++) begin : sample_slot
@@ -83,16 +83,22 @@ module lane_mapper (
     end
   end
 
-  // Load while a live beat enters or leaves
-  clock_gate lane_word_gate (
-    .clk         (clk),
-    .enable      (count_live || lane_word_live),
-    .test_enable (scan_en),
-    .gated_clk   (lane_word_clk)
-  );
+  // Load while a live beat enters or leaves, with one gate per lane word
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane_word
+    clock_gate lane_word_gate (
+      .clk         (clk),
+      .enable      (count_live || lane_word_live),
+      .test_enable (scan_en),
+      .gated_clk   (lane_word_clk[lane])
+    );
 
-  always_ff @(posedge lane_word_clk) begin
-    lane_word <= next_lane_word;
+    logic [31:0] word;
+
+    always_ff @(posedge lane_word_clk[lane]) begin
+      word <= next_lane_word[lane];
+    end
+
+    assign lane_word[lane] = word;
   end
 
 endmodule
