@@ -157,6 +157,7 @@ def parse_latencies(lines):
     clocks = {}
     sinks = []
     unreached = []
+    annotation = None
     for line in lines:
         fields = line.split()
         if not fields:
@@ -184,7 +185,13 @@ def parse_latencies(lines):
                           "lane": int(lane.group(2)) if lane else None})
         elif fields[0] == "unreached":
             unreached.append(fields[-1])
-    return clocks, sinks, unreached
+        elif fields[0] == "annotation":
+            match = re.match(r"^annotation unannotated (\d+) idle (\d+) partial (\d+)$", line)
+            if not match:
+                fail(f"can't parse: {line}")
+                continue
+            annotation = [int(group) for group in match.groups()]
+    return clocks, sinks, unreached, annotation
 
 
 def assign_groups(rows, clocks, sinks):
@@ -313,12 +320,17 @@ def main():
     rows = read_schedule(args.schedule, args.level)
     print(f"schedule: {len(rows)} rows for {args.level} in {os.path.relpath(args.schedule, PROJECT)}")
     lines = run_latencies(args.level, args)
-    clocks, sinks, unreached = parse_latencies(lines)
+    clocks, sinks, unreached, annotation = parse_latencies(lines)
 
     # Session sanity
     print(f"clocks: {', '.join(sorted(clocks)) or 'none'}; {len(sinks)} sinks")
     report("clocks propagated", f"{sum(clock['propagated'] for clock in clocks.values())} of {len(clocks)}",
            bool(clocks) and all(clock["propagated"] for clock in clocks.values()), "every clock")
+    if not args.db:
+        if annotation is None:
+            fail("no parasitic annotation report")
+        else:
+            report("unannotated loaded nets", annotation[0], annotation[0] == 0, "none")
     report("register clock pins without a clock", len(unreached), not unreached, "none")
     for name in unreached[:5]:
         print(f"    {name}")

@@ -34,6 +34,11 @@ proc report_sink {kind pin} {
   }
 }
 
+# Parasitic annotation
+if {[llength $spefs]} {
+  report_annotation
+}
+
 # Search once before walking the paths
 sta::worst_slack_cmd max
 

@@ -2,31 +2,8 @@
 
 source [file join [file dirname [info script]] timing_session.tcl]
 
-# Parasitic annotation of every loaded net
-# Dummy clock loads drive no net, so their outputs are left out of the count.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set text [sta::redirect_string_end]
-set loaded 0
-set idle 0
-foreach line [split $text "\n"] {
-  set name [string trim $line]
-  if {[regexp {^Found (\d+) partially} $name -> partial]} {
-    break
-  }
-  if {$name eq "" || [string match "Found*" $name]} {
-    continue
-  }
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
-  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-  if {$pin eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
-    incr loaded
-    puts "unannotated $name"
-  } else {
-    incr idle
-  }
-}
-puts "annotation unannotated $loaded idle $idle partial $partial"
+# Parasitic annotation
+report_annotation
 
 # Registers that no clock reaches
 set clocked {}

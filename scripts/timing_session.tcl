@@ -34,6 +34,34 @@ if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
   link_design $level
 }
 
+# Count the loaded nets that no SPEF annotates
+# Dummy clock loads drive no net, so their outputs are left out of the count.
+proc report_annotation {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set loaded 0
+  set idle 0
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {[regexp {^Found (\d+) partially} $name -> partial]} {
+      break
+    }
+    if {$name eq "" || [string match "Found*" $name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$pin eq "" || ($net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
+      incr loaded
+      puts "unannotated $name"
+    } else {
+      incr idle
+    }
+  }
+  puts "annotation unannotated $loaded idle $idle partial $partial"
+}
+
 # Annotate parasitics of every level, the blocks' under their instance path
 proc read_parasitics {spefs} {
   foreach {path spef} $spefs {
