@@ -179,6 +179,12 @@ module scpa_top_tb;
   int     last_latency [8];
   bit     trace_latency = 1'b0;
   bit     count_cells = 1'b0;
+  bit     overrun_watch [8];
+  bit     skip_armed [8];
+  int     seg_skip [8];
+  int     overrun_words = 0;
+  int     overrun_latency_min = 99;
+  int     overrun_latency_max = 0;
   int     relax_sign [8];
 
   // Lane checker hypotheses
@@ -786,7 +792,8 @@ module scpa_top_tb;
       #(seg_stretch[lane]);
       seg_stretch[lane] = 0;
       forever begin
-        if (seg_stop[lane]) begin
+        if (seg_stop[lane] || seg_skip[lane] > 0) begin
+          if (seg_skip[lane] > 0) seg_skip[lane]--;
           #(core_period);
         end else begin
           period = seg_period[lane] + seg_drift[lane];
@@ -812,7 +819,11 @@ module scpa_top_tb;
 
   always @(seg_clk) begin
     for (int lane = 0; lane < 8; lane++) begin
-      if (seg_clk_before[lane] && !seg_clk[lane]) check_lane(lane, cell_words[lane]);
+      if (seg_clk_before[lane] && !seg_clk[lane]) begin
+        check_lane(lane, cell_words[lane]);
+        if (skip_armed[lane]) skip_at_entry_zero(lane);
+        if (overrun_watch[lane]) check_overrun_word(lane, cell_words[lane]);
+      end
     end
     seg_clk_before = seg_clk;
   end
@@ -1947,13 +1958,14 @@ module scpa_top_tb;
     end
   endtask
 
-  task automatic segment_restart(input bit phases);
+  task automatic segment_restart(input bit phases, input bit low_half = 1'b0);
     reset_begin(1'b0, 1'b1, 1'b0);
 
     // Move the phases only once the reset has acted, since the lanes rightly slip at a phase step
     // taken in the cycles before their synchronizers apply the reset
     #(RESET_MIN / 2);
     if (phases) new_phases();
+    for (int lane = 0; lane < 8 && low_half; lane++) place_phase(lane, 60 + 4 * lane);
     #(RESET_MIN / 2 + longint'(random_next() % 32'd20_000_000));
     reset_end(1'b0, 1'b1, 1'b0);
     wait_core(200);
@@ -2490,6 +2502,108 @@ module scpa_top_tb;
     note($sformatf("%s sweep: %0d to %0d cells", axis, lowest, highest));
   endtask
 
+  // Overrun checks: the FIFO may lose entries, but never shows one before its write edge
+
+  // Identify the beat of a cell word by its signed cell counts and check that it was written in time
+  task automatic check_overrun_word(input int lane, input logic [767:0] seen);
+    logic [767:0] plane0;
+    logic [767:0] plane1;
+    logic [767:0] plane2;
+    int count_i [2];
+    int count_q [2];
+    int core_index;
+    int latency;
+    int ri;
+    int rq;
+    int early;
+    bit in_time;
+    logic [31:0] lane_word;
+    logic [15:0] half;
+    if ($isunknown(seen)) begin
+      fail($sformatf("lane %0d: unknown cell word after an overrun", lane));
+      return;
+    end
+    if (seen == '0) return;
+    for (int sample = 0; sample < 2; sample++) begin
+      plane0 = (seen >> (3 * sample)) & state_bits;
+      plane1 = (seen >> (3 * sample + 1)) & state_bits;
+      plane2 = (seen >> (3 * sample + 2)) & state_bits;
+      count_i[sample] = $countones(plane0 & ~plane1 & ~plane2) - $countones(~plane0 & plane1 & ~plane2);
+      count_q[sample] = $countones(plane0 & plane1 & ~plane2) - $countones(~plane0 & ~plane1 & plane2);
+    end
+    core_index = core_index_at(seg_rise_time[lane]);
+    early = -1;
+    in_time = 1'b0;
+    for (int entry = core_index - 40; entry <= core_index - 12; entry++) begin
+      if (tv_state[entry % HISTORY] != 1 || !chain_known[entry % HISTORY]) continue;
+      ri = chain_i[entry % HISTORY];
+      rq = chain_q[entry % HISTORY];
+      cycle_lane(entry, lane, 1, ri, rq, lane_word);
+      if (lane_word == 32'd0) continue;
+      for (int sample = 0; sample < 2; sample++) begin
+        half = lane_word[16 * sample +: 16];
+        if (count_i[sample] != (half[7] ? -int'(half[6:0]) : int'(half[6:0]))) lane_word = '0;
+        if (count_q[sample] != (half[15] ? -int'(half[14:8]) : int'(half[14:8]))) lane_word = '0;
+      end
+      if (lane_word == 32'd0) continue;
+      latency = core_index - entry;
+      if (latency >= START - 2) begin
+        in_time = 1'b1;
+        if (latency < overrun_latency_min) overrun_latency_min = latency;
+        if (latency > overrun_latency_max) overrun_latency_max = latency;
+      end else begin
+        early = entry;
+      end
+    end
+    overrun_words++;
+    if (!in_time && early >= 0) begin
+      fail($sformatf("lane %0d: beat %0d shown at latency %0d after an overrun, before its FIFO write", lane, early,
+                     core_index - early));
+    end else if (!in_time) begin
+      fail($sformatf("lane %0d: cell word after an overrun fits no beat written in the last 40 cycles", lane));
+    end
+  endtask
+
+  // Move a lane's segment clock rises to a fraction of the core cycle after each core_clk rise
+  task automatic place_phase(input int lane, input int percent);
+    longint offset;
+    longint target;
+    offset = (seg_rise_time[lane] - core_edge_time[(core_edges - 1) % HISTORY]) % core_period;
+    if (offset < 0) offset += core_period;
+    target = core_period * percent / 100;
+    seg_stretch[lane] = (target - offset + core_period) % core_period;
+  endtask
+
+  // Skip segment clock rises so that the next read takes FIFO entry 0 in the cycle in which it is written
+  // again. The rise then falls in the low half of core_clk, where an entry that took its data on the
+  // falling edge would already hold the new word.
+  task automatic skip_at_entry_zero(input int lane);
+    int next_beat;
+    next_beat = core_index_at(seg_rise_time[lane]) + 4 - last_latency[lane];
+    if ((next_beat - first_read_cycle[lane]) % 8 != 0) return;
+    seg_skip[lane] = 22 - last_latency[lane];
+    skip_armed[lane] = 1'b0;
+    lane_state[lane] = LANE_IDLE;
+    overrun_watch[lane] = 1'b1;
+  endtask
+
+  task automatic overrun_fifos();
+    segment_restart(1'b0, 1'b1);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lane_state[lane] != LANE_TRACKING || count[lane] != 1 || first_read_cycle[lane] < 0) begin
+        fail($sformatf("lane %0d not tracked before the overrun", lane));
+      end
+      skip_armed[lane] = 1'b1;
+    end
+    wait_core(60);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (skip_armed[lane]) fail($sformatf("lane %0d never skipped to entry 0", lane));
+      overrun_watch[lane] = 1'b0;
+      skip_armed[lane] = 1'b0;
+    end
+    segment_restart(1'b0);
+  endtask
+
   task automatic test_ramp();
     int start;
     int total;
@@ -2527,6 +2641,19 @@ module scpa_top_tb;
       end
     end
     note($sformatf("saturation corners: %0d samples at 1024 cells", full));
+
+    // Overrun the FIFOs with wide samples
+    source = SOURCE_WIDE;
+    wait_core(40);
+    overrun_fifos();
+    read_lane_statuses();
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!status[lane][9]) fail($sformatf("lane %0d OVERFLOW clear after the overruns", lane));
+    end
+    clear_lane_flags();
+    after_restart_checks("after FIFO overruns");
+    note($sformatf("overruns: %0d cell words at latency %0d to %0d", overrun_words, overrun_latency_min,
+                   overrun_latency_max));
     disable_and_wait();
   endtask
 
@@ -2681,6 +2808,9 @@ module scpa_top_tb;
       seg_edges[lane] = 0;
       relax_until[lane] = -1;
       relax_sign[lane] = 0;
+      overrun_watch[lane] = 1'b0;
+      skip_armed[lane] = 1'b0;
+      seg_skip[lane] = 0;
       lane_grace[lane] = 0;
       lane_state[lane] = LANE_IDLE;
       count[lane] = 0;
