@@ -119,7 +119,7 @@ top-report:
 
 top-cts: top-place
 	$(STAGE) $(TOP_WORK) cts --after place --result $(TOP_RESULTS)/4_cts.odb \
-	  --inputs flow/top/cts.mk flow/top/cts_split.tcl flow/top/cts_trunks.tcl constraints/scpa_top_skew.csv \
+	  --inputs flow/top/cts.mk flow/top/cts_split.tcl flow/top/cts_trunks.tcl flow/top/cts_balance.tcl constraints/scpa_top_skew.csv \
 	  flow/scripts/clock_schedule.tcl flow/scripts/clock_delay.tcl flow/scripts/cts_roots.tcl -- \
 	  $(TOP_ORFS) do-cts
 
@@ -150,3 +150,24 @@ scan-shift:
 
 reset-x:
 	$(PYTHON) scripts/reset_x_check.py
+
+# Sign-off of both levels from the routed databases, then the project's own checks. Every step
+# runs, and the target fails if any of them failed.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_CHECKS = \
+  "signoff run signoff/scpa_lane.toml --out build/signoff/scpa_lane -j $(SIGNOFF_THREADS)" \
+  "signoff run signoff/scpa_top.toml --out build/signoff/scpa_top -j $(SIGNOFF_THREADS)" \
+  "$(PYTHON) scripts/check_clock_schedule.py scpa_lane" \
+  "$(PYTHON) scripts/check_clock_schedule.py scpa_top" \
+  "$(PYTHON) scripts/flat_timing.py" \
+  "$(PYTHON) scripts/check_layout.py" \
+  "$(MAKE) --no-print-directory scan-shift" \
+  "$(MAKE) --no-print-directory reset-x"
+.PHONY: signoff
+signoff: lane-abstract top-final
+	@failed=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "=== $$check"; \
+	  sh -c "$$check" || { echo "FAILED: $$check"; failed=1; }; \
+	done; \
+	exit $$failed

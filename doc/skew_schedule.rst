@@ -9,9 +9,10 @@ and ``constraints/scpa_top_skew.csv``.
 
 Latency is the arrival of the rising clock edge at a register's clock pin,
 counted from the clock's pin on the die edge, with propagated clocks at SS. A
-group's latency is the mean over its registers. Targets were set from the
-built clock trees and hold the routed layout, so a routed group that moves
-more than 25 ps from its target is a miss.
+group's latency is the mean over its registers. The lane's targets are the
+latencies of its first routed build (run ``lane-final-2``), rounded to 5 ps,
+and hold every later build and each lane copy in the top to them, so a group
+that moves more than 25 ps is a miss.
 
 Limits
 ------
@@ -46,27 +47,27 @@ Latencies count from the lane's own clock pins.
    * - ``core_clk``
      - every register, the FIFO write side (reference)
      - 0
-     - 195 ps
+     - 190 ps
      - The top clocks the lane's ``core_clk`` pin so that these registers
        sit 100 ps after the top's registers.
    * - ``seg_clk``
      - pipeline: FIFO read side, pool decoder, rotators, repair mask
        (reference)
      - 0
-     - 315 ps
+     - 295 ps
      - One buffer at the root pads the pipeline, so that the cell-word
        registers can lead it.
    * - ``seg_clk``
      - cell-word output registers (``encoder.cell_word``)
      - -60 ps
-     - 255 ps
+     - 235 ps
      - The 450 ps output budget counts from the ``seg_clk`` pin, and these
        registers' latency is paid from it. Their clock gate sits on the root
        net of the tree, which is as early as the 640-register branch can be.
    * - ``ring_clk``
      - every register
      - 0
-     - 205 ps
+     - 190 ps
      -
 
 Top

@@ -1,4 +1,4 @@
-include = "signoff/scpa_top.limits.toml"
+include = ["signoff/scpa_top.limits.toml", "signoff/scpa_top_bumps.toml"]
 design = "design.json"
 patience = 4
 

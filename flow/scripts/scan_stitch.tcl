@@ -157,3 +157,49 @@ dict for {clock bits} $chain_clock {
       [[lindex $chain end] getName]]
   }
 }
+
+# Buffer the scan ports at their pins, because the flow buffered the ports before the chains
+# reached them. Ports that meet a lane's pin keep the lane's own buffer.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      set bare 0
+      break
+    }
+    if {![string match BUF* [$master getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+
+  # Put the buffer between the pin and the rest of the net
+  set name [string map {[ _ ] _} [$bterm getName]]buffer
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block ${name}_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  utl::info FLW 924 "Scan port [$bterm getName] buffered."
+}

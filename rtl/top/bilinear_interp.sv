@@ -13,42 +13,9 @@ module bilinear_interp (
   output logic                        value_tx_valid
 );
 
-  logic x_product_clk;
-  logic x_sum_clk;
-  logic y_product_clk;
-  logic y_sum_clk;
   logic x_product_tx_valid;
   logic x_sum_tx_valid;
   logic y_product_tx_valid;
-
-  // Gate each stage on the sample entering it
-  clock_gate x_product_gate (
-    .clk         (clk),
-    .enable      (corner_tx_valid),
-    .test_enable (scan_en),
-    .gated_clk   (x_product_clk)
-  );
-
-  clock_gate x_sum_gate (
-    .clk         (clk),
-    .enable      (x_product_tx_valid),
-    .test_enable (scan_en),
-    .gated_clk   (x_sum_clk)
-  );
-
-  clock_gate y_product_gate (
-    .clk         (clk),
-    .enable      (x_sum_tx_valid),
-    .test_enable (scan_en),
-    .gated_clk   (y_product_clk)
-  );
-
-  clock_gate y_sum_gate (
-    .clk         (clk),
-    .enable      (y_product_tx_valid),
-    .test_enable (scan_en),
-    .gated_clk   (y_sum_clk)
-  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,8 +32,42 @@ module bilinear_interp (
   end
 
   for (genvar s = 0; s < 2; s++) begin : sample_slot
+    logic              x_product_clk;
+    logic              x_sum_clk;
+    logic              y_product_clk;
+    logic              y_sum_clk;
     logic        [7:0] product_frac_y;
     logic        [7:0] sum_frac_y;
+
+    // Gate each stage on the sample entering it, with gates of its own for each sample
+    // because the two samples' registers lie on opposite sides of the strip's centre
+    clock_gate x_product_gate (
+      .clk         (clk),
+      .enable      (corner_tx_valid),
+      .test_enable (scan_en),
+      .gated_clk   (x_product_clk)
+    );
+
+    clock_gate x_sum_gate (
+      .clk         (clk),
+      .enable      (x_product_tx_valid),
+      .test_enable (scan_en),
+      .gated_clk   (x_sum_clk)
+    );
+
+    clock_gate y_product_gate (
+      .clk         (clk),
+      .enable      (x_sum_tx_valid),
+      .test_enable (scan_en),
+      .gated_clk   (y_product_clk)
+    );
+
+    clock_gate y_sum_gate (
+      .clk         (clk),
+      .enable      (y_product_tx_valid),
+      .test_enable (scan_en),
+      .gated_clk   (y_sum_clk)
+    );
 
     always_ff @(posedge x_product_clk) begin
       product_frac_y <= frac_y[s];
@@ -78,6 +79,7 @@ module bilinear_interp (
 
     // Interpolate I (c = 0) and Q (c = 1) alike
     for (genvar c = 0; c < 2; c++) begin : axis_slot
+      logic        [13:0] result;
       logic signed [13:0] n00;
       logic signed [13:0] n01;
       logic signed [14:0] step_i;
@@ -161,8 +163,10 @@ module bilinear_interp (
       assign total_y = 30'((31'(base_y) << 8) + sum_y + carry_y);
 
       always_ff @(posedge y_sum_clk) begin
-        value[s][c] <= 14'(total_y >> 16);
+        result <= 14'(total_y >> 16);
       end
+
+      assign value[s][c] = result;
     end
   end
 

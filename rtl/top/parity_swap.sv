@@ -16,7 +16,6 @@ module parity_swap (
   output logic                        corner_tx_valid
 );
 
-  logic                        corner_clk;
   logic [1:0][1:0][1:0][13:0]  next_base;
   logic [1:0][1:0][1:0][14:0]  next_step;
 
@@ -48,19 +47,33 @@ module parity_swap (
     end
   end
 
-  // Register N00 and N01 with the row steps and fractions
-  clock_gate corner_gate (
-    .clk         (clk),
-    .enable      (lookup_tx_valid),
-    .test_enable (scan_en),
-    .gated_clk   (corner_clk)
-  );
+  // Register N00 and N01 with the row steps and fractions, with a gate for each sample
+  // because the two samples' registers lie on opposite sides of the strip's centre
+  for (genvar s = 0; s < 2; s++) begin : gate_slot
+    logic                  corner_clk;
+    logic [1:0][1:0][13:0] base;
+    logic [1:0][1:0][14:0] step;
+    logic [7:0]            held_frac_x;
+    logic [7:0]            held_frac_y;
 
-  always_ff @(posedge corner_clk) begin
-    corner_base   <= next_base;
-    corner_step   <= next_step;
-    corner_frac_x <= frac_x;
-    corner_frac_y <= frac_y;
+    clock_gate corner_gate (
+      .clk         (clk),
+      .enable      (lookup_tx_valid),
+      .test_enable (scan_en),
+      .gated_clk   (corner_clk)
+    );
+
+    always_ff @(posedge corner_clk) begin
+      base        <= next_base[s];
+      step        <= next_step[s];
+      held_frac_x <= frac_x[s];
+      held_frac_y <= frac_y[s];
+    end
+
+    assign corner_base[s]   = base;
+    assign corner_step[s]   = step;
+    assign corner_frac_x[s] = held_frac_x;
+    assign corner_frac_y[s] = held_frac_y;
   end
 
   always_ff @(posedge clk) begin

@@ -206,7 +206,9 @@ module scpa_top (
     .lane_valid     (lane_valid)
   );
 
-  // Lanes, chained on the ring from lane 0 to lane 7
+  // Lanes, chained on the ring from lane 0 to lane 7. Each lane shifts on the top's core_clk
+  // tree, which carries scan_clk in test mode, so its chains and the top's share one balanced
+  // tree and the lane bus keeps its hold margin in shift.
   for (genvar k = 0; k < 8; k++) begin : lane_slot
     scpa_lane lane (
       .core_clk       (core_root_clk),
@@ -216,7 +218,7 @@ module scpa_top (
       .ring_clk       (ring_root_clk),
       .ring_rst_n     (ring_rst_n),
       .seg_rst_n      (seg_rst_n),
-      .scan_clk       (scan_clk),
+      .scan_clk       (core_root_clk),
       .scan_en        (scan_en),
       .test_mode      (test_mode),
       .scan_in        (scan_in[4*k+7 -: 4]),

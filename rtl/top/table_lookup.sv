@@ -16,7 +16,6 @@ module table_lookup (
   output logic                 lookup_tx_valid
 );
 
-  logic              grid_clk;
   logic [7:0][5:0]   read_address;
   logic [1:0][3:0]   row;
   logic [1:0][3:0]   column;
@@ -80,21 +79,29 @@ module table_lookup (
     );
   end
 
-  // Register fractions and parities
-  clock_gate grid_gate (
-    .clk         (clk),
-    .enable      (sample_tx_valid),
-    .test_enable (scan_en),
-    .gated_clk   (grid_clk)
-  );
+  // Register fractions and parities, with a gate for each sample
+  for (genvar s = 0; s < 2; s++) begin : gate_slot
+    logic       grid_clk;
+    logic [7:0] held_frac_x;
+    logic [7:0] held_frac_y;
+    logic [1:0] held_parity;
 
-  always_ff @(posedge grid_clk) begin
-    for (int s = 0; s < 2; s++) begin
-      frac_x[s] <= next_frac_x[s];
-      frac_y[s] <= next_frac_y[s];
+    clock_gate grid_gate (
+      .clk         (clk),
+      .enable      (sample_tx_valid),
+      .test_enable (scan_en),
+      .gated_clk   (grid_clk)
+    );
+
+    always_ff @(posedge grid_clk) begin
+      held_frac_x <= next_frac_x[s];
+      held_frac_y <= next_frac_y[s];
+      held_parity <= {row[s][0], column[s][0]};
     end
-    parity[0] <= {row[0][0], column[0][0]};
-    parity[1] <= {row[1][0], column[1][0]};
+
+    assign frac_x[s] = held_frac_x;
+    assign frac_y[s] = held_frac_y;
+    assign parity[s] = held_parity;
   end
 
   always_ff @(posedge clk) begin
