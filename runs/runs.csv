@@ -17,4 +17,4 @@ lane-cts-6,scpa_lane,clock tree,4086df6,-0.4,,9.9,,,,,FIFO write +100 ps; seg pi
 lane-route-6,scpa_lane,global route,4086df6,-10.9,-646.8,,0,,,,cell-word outputs short with a 480 ps output delay; stopped
 top-cts-trial-1,scpa_top,clock tree,4086df6,,,,,,,,placed lane views; top registers 495.1 ps mean; one gate per bus stage
 top-cts-trial-3,scpa_top,clock tree,4c557e4,,,,,,,,gates by lane; top registers 391.5 ps
-top-cts-trial-5,scpa_top,clock tree,4c557e4,-160.1,,,,,,,gates by sample; top registers 377.4 ps; hold repair stopped at 4185 buffers (RSZ-0060)
+top-cts-trial-5,scpa_top,clock tree,b0313cb,-160.1,,,,,,,gates by sample; top registers 377.4 ps; hold repair stopped at 4185 buffers (RSZ-0060)
