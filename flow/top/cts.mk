@@ -7,7 +7,7 @@ export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
 
 # Timing repair after the tree waits for the skew schedule
 export SKIP_CTS_REPAIR_TIMING = 1
-export SKEW_SCHEDULE = $(PROJECT_DIR)/constraints/scpa_top_skew.csv
+export SKEW_SCHEDULE = $(PROJECT_DIR)/constraints/scpa_top_tree_skew.csv
 # The top's tree sees each lane as a macro, so its rows name the lanes' clock pins
 export SKEW_SCHEDULE_LEVEL = scpa_top_tree
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
