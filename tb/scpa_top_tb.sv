@@ -1773,14 +1773,23 @@ module scpa_top_tb;
     load_table(6, 9);
   endtask
 
-  task automatic use_masks(input int density);
+  // Write random masks, one register of each lane unless whole masks are asked for, to keep the ring traffic short
+  task automatic use_masks(input int density, input bit whole = 1'b0);
     logic [127:0] mask;
+    int register;
     for (int lane = 0; lane < 8; lane++) begin
       mask = '0;
       for (int cell_index = 0; cell_index < 128; cell_index++) begin
         if (random_range(0, 99) < density) mask[cell_index] = 1'b1;
       end
-      write_mask(lane, mask);
+      if (whole) begin
+        write_mask(lane, mask);
+      end else begin
+        register = random_range(0, 3);
+        ring_write(lane + 1, register, mask[32 * register +: 32]);
+        if (!enable_queued) mask_registers[lane][32 * register +: 32] = mask[32 * register +: 32];
+        if (enable_queued) expect_mask_dropped[lane] = 1'b1;
+      end
     end
     ring_drain();
   endtask
@@ -2003,10 +2012,13 @@ module scpa_top_tb;
         if (lane % 2 == 1) seg_drift[lane] = -seg_drift[lane];
         if (set % 2 == 1) seg_drift[lane] = -seg_drift[lane];
       end
-      wait_core(500);
+      // Drift three times longer in the last two sets, so that every lane drops several entries in a row
+      wait_core((set >= 14) ? 1500 : 500);
       for (int lane = 0; lane < 8; lane++) seg_drift[lane] = 0;
       wait_core(120);
-      read_lane_statuses();
+
+      // Read the SLIP flags in the first eight sets only, since their reads and clears take a third of a set
+      if (set < 8) read_lane_statuses();
       for (int lane = 0; lane < 8; lane++) begin
         drift = seg_drift_total[lane];
         if (drift < 0) drift = -drift;
@@ -2021,9 +2033,10 @@ module scpa_top_tb;
         if (seg_drift_total[lane] < 0 && drop_total[lane] != 0) begin
           fail($sformatf("drift set %0d lane %0d: drop while gaining", set, lane));
         end
-        if (status[lane][8] != (slips > 0)) begin
+        if (set < 8 && status[lane][8] != (slips > 0)) begin
           fail($sformatf("drift set %0d lane %0d: SLIP %0d after %0d slips", set, lane, status[lane][8], slips));
         end
+        if (set < 8 && status[lane][9]) fail($sformatf("drift set %0d lane %0d: OVERFLOW set", set, lane));
         if (lane_state[lane] != LANE_TRACKING) fail($sformatf("drift set %0d lane %0d not tracked", set, lane));
       end
       note($sformatf("drift set %0d: slips %0d %0d %0d %0d %0d %0d %0d %0d", set,
@@ -2031,10 +2044,16 @@ module scpa_top_tb;
                      stall_total[2] + drop_total[2], stall_total[3] + drop_total[3],
                      stall_total[4] + drop_total[4], stall_total[5] + drop_total[5],
                      stall_total[6] + drop_total[6], stall_total[7] + drop_total[7]));
-      for (int lane = 0; lane < 8; lane++) begin
+      for (int lane = 0; lane < 8 && set < 8; lane++) begin
         if (status[lane][8]) ring_write(lane + 1, 4, 32'h100);
       end
       ring_drain();
+    end
+
+    // Drift alone never fills a FIFO
+    read_lane_statuses();
+    for (int lane = 0; lane < 8; lane++) begin
+      if (status[lane][9]) fail($sformatf("drift: lane %0d OVERFLOW set", lane));
     end
     note($sformatf("drift: latency %0d to %0d, %0d spread failures", latency_min, latency_max, spread_failures));
   endtask
@@ -2314,7 +2333,7 @@ module scpa_top_tb;
     check_value("lane 7 address 0x40", value, 0);
 
     // Load and read back every mask
-    use_masks(10);
+    use_masks(10, 1'b1);
     check_masks_read("loads", 1'b1);
 
     // Frames that no node may act on
@@ -2455,6 +2474,47 @@ module scpa_top_tb;
       note($sformatf("toggle %0d: enable %0d from beat %0d, %0d beats after the earliest", round,
                      round % 2 == 0, agreed, agreed - tv_low));
     end
+    enable_behind_table_write();
+  endtask
+
+  // Set the enable while a table write waits for the core, with core_clk and every segment clock held
+  // for the same number of cycles, so that the lanes stay aligned and are checked throughout
+  task automatic enable_behind_table_write();
+    int held_at;
+    int frame;
+    logic [31:0] value;
+    if (tx_master) disable_and_wait();
+    wait_core(100);
+    core_hold = 600;
+    for (int lane = 0; lane < 8; lane++) seg_skip[lane] = 600;
+    repeat (2) @(posedge ring_clk);
+    held_at = core_edges;
+    table_write(16 * 7 + 8, table_nodes[16 * 7 + 8]);
+    set_enable(1'b1);
+    frame = (frames - 1) % FRAMES;
+    wait_entry(frame);
+    while (!tx_master) @(posedge ring_clk);
+    ring_read(0, 1, value);
+    check_value("enable behind a table write, clocks held: top STATUS", value & 32'h0000_0703, 32'h0000_0002);
+
+    // The enable leaves the ring only once the write is applied and acknowledged through two ring_clk
+    // flops, and then needs two core_clk flops, so no beat earlier than 14 after the clocks resume transmits
+    set_tv_window(1, held_at + 14, held_at + 80);
+    while (core_hold > 0) @(posedge ring_clk);
+    wait_enable_active(1'b1);
+    wait_core(100);
+    check_top_status("enable behind a table write", 32'h1);
+    if (core_edges - held_at < 100) fail("core_clk did not resume");
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lane_state[lane] != LANE_TRACKING || count[lane] != 1) begin
+        fail($sformatf("enable behind a table write: lane %0d not aligned to one beat", lane));
+      end else if (h_switch_at[lane][0] < held_at + 14) begin
+        fail($sformatf("enable behind a table write: lane %0d switched at beat %0d, %0d after the clocks resumed",
+                       lane, h_switch_at[lane][0], h_switch_at[lane][0] - held_at));
+      end
+    end
+    note($sformatf("enable behind a table write: switched %0d beats after the clocks resumed",
+                   h_switch_at[0][0] - held_at));
   endtask
 
   // Full-scale ramps and saturation corners
@@ -2661,7 +2721,7 @@ module scpa_top_tb;
 
   task automatic test_masks();
     use_steep_table();
-    use_masks(25);
+    use_masks(25, 1'b1);
     enable_and_wait();
     source = SOURCE_SMALL;
     wait_core(400);
@@ -2735,6 +2795,7 @@ module scpa_top_tb;
         if (status[lane][8] != (lane == 2 * round || lane == 2 * round + 1)) begin
           fail($sformatf("two lanes: lane %0d SLIP %0d", lane, status[lane][8]));
         end
+        if (status[lane][9]) fail($sformatf("two lanes: lane %0d OVERFLOW set", lane));
       end
       clear_lane_flags();
     end
