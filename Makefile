@@ -119,7 +119,7 @@ top-report:
 
 top-cts: top-place
 	$(STAGE) $(TOP_WORK) cts --after place --result $(TOP_RESULTS)/4_cts.odb \
-	  --inputs flow/top/cts.mk flow/top/cts_split.tcl flow/top/cts_trunks.tcl flow/top/cts_balance.tcl constraints/scpa_top_tree_skew.csv \
+	  --inputs flow/top/cts.mk flow/top/cts_split.tcl flow/top/cts_trunks.tcl constraints/scpa_top_tree_skew.csv \
 	  flow/scripts/clock_schedule.tcl flow/scripts/clock_delay.tcl flow/scripts/cts_roots.tcl -- \
 	  $(TOP_ORFS) do-cts
 

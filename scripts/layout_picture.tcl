@@ -11,9 +11,17 @@ gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+gui::set_display_controls "Heat Maps/*" visible false
+if {[info exists ::env(ROUTED)]} {
+  # Show the routed signal and clock wires instead of the density
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+} else {
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# Scale to about 1,600 pixels across the die
+# Scale to about PIXELS across the die, 1,600 unless given
+set pixels [expr {[info exists ::env(PIXELS)] ? $::env(PIXELS) : 1600}]
 set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
-save_image -resolution [expr {$width / 1600.0}] $::env(PNG)
+save_image -resolution [expr {$width / double($pixels)}] $::env(PNG)

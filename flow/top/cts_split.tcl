@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set ::held_clock_pins {}
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
-    scpa_lane { set pins {core_clk scan_clk ring_clk} }
+    scpa_lane { set pins {core_clk ring_clk} }
     fakeram7_64x28 { set pins {clk} }
     default { continue }
   }

@@ -54,11 +54,6 @@ set groups {}
 foreach held $::held_clock_pins {
   lassign $held pin net
   set kind [lindex [split $pin "/"] end]
-
-  # Each lane's shift clock pin rides the core_clk trunk beside its core_clk pin
-  if {$kind eq "scan_clk"} {
-    set kind core_clk
-  }
   dict lappend groups "$net $kind" $pin
 }
 
@@ -90,11 +85,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_SCRIPTS)/clock_schedule.tcl
 source $::env(FLOW_SCRIPTS)/clock_delay.tcl
 
-# Bring the gated branches of the top's registers together, then delay each group toward its
-# offset, with the functional clocks alone
-source $::env(TOP_DIR)/cts_balance.tcl
+# Delay each group toward its offset, with the functional clocks alone
 set_case_analysis 0 [get_ports test_mode]
-balance_gated_branches core_clk $::env(CLOCK_DELAY_CELL) 6 20
 apply_clock_schedule $::env(SKEW_SCHEDULE_LEVEL) $::env(SKEW_SCHEDULE) $::env(CLOCK_DELAY_CELL) 20 2
 unset_case_analysis [get_ports test_mode]
 detailed_placement
