@@ -2890,7 +2890,20 @@ module scpa_top_tb;
       ring_rst_n = 1'b1;
       source = SOURCE_IDLE;
       random_ring_traffic(4);
-      #(64'd300_000_000);
+
+      // Shift for 20 scan_clk cycles first, with scan_clk at every clock root, and go on from that state
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      repeat (20) begin
+        @(negedge scan_clk);
+        scan_in = {random_next(), random_next()};
+      end
+      @(negedge scan_clk);
+      test_mode = 1'b0;
+      scan_en = 1'b0;
+      scan_in = '0;
+      note("shift mode left after 20 scan_clk cycles");
+      #(64'd100_000_000);
     end else begin
       power_up();
       check_defaults("power-up");
