@@ -70,3 +70,27 @@ has the latency of its functional one.
 
 Not checked in these trials: routing, and timing against the routed lane's
 views, which carry the lane's own clock latency.
+
+Shift clock of the lanes
+------------------------
+
+With the lanes' ``scan_clk`` pins on the ``core_clk`` trunk (``top-final-2``),
+the workload ran the lanes' shift clock at the core period, which the lane's
+sign-off refused (``clock/scan_clk: period_ns is 10; the runs applied
+0.8929 ns``), and the flow timed the cell words from that pin against the
+segment clocks (-299.6 ps after the tree, on 6,022 endpoints):
+
+.. code-block:: text
+
+   final | 0 | 0 | 0 | 0 | 0 | +0.0% | -299.557 | -10918.6 | -1586863.8 | 6022 | cell_word_0[643]
+
+Each lane's shift clock now passes a clock gate that opens on ``test_mode``.
+The flow's constraints leave ``test_mode`` free, so they drop ``core_clk`` to
+the segment clocks, which only those paths join. The first version named the
+6,144 cell-word ports in that exception, and the tree stage then spent
+18 minutes in the timer before the schedule started (a stack showed
+``sta::ExceptionFromTo::to_string`` sorting the pins), so it names the clocks.
+
+The balance of gated branches that was tried in the same stage stopped on
+``[ERROR EST-0104] inconsistent parasitics state`` after three rounds, having
+moved the top's mean by 4 ps, and is left out.
