@@ -25,9 +25,3 @@ source [file join $constraints_dir scpa_top_scan_ports.sdc]
 set_input_delay {*}$scan_outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$scan_outside -min 1000 [get_ports scan_en]
 
-# Lane shift clocks
-# With test_mode free, core_clk passes each lane's shift gate and the lane's view times the cell
-# words from its scan_clk pin. That never happens: the gate is shut in functional mode and passes
-# scan_clk in test mode. Only those paths join core_clk to the segment clocks, so drop them here.
-# Sign-off's modes hold test_mode. Naming the 6,144 ports instead made every timing update crawl.
-set_false_path -from [get_clocks core_clk] -to [get_clocks {seg_clk_*}]

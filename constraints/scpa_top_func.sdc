@@ -12,9 +12,9 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 # The test controller parks the chain inputs while scan_en is low, and no flop reads them then.
 set_case_analysis 0 [get_ports {scan_in[*]}]
-# Each lane's scan_clk pin takes the core_clk tree, and the lane's own muxes pass its functional
-# clocks in this mode. The lane's timing view can't show that select, so hold those pins still.
-set_case_analysis 0 [get_pins {lane_slot*/scan_clk}]
+# scan_clk goes straight to the lanes, whose own muxes pass the functional clocks. The lane's
+# timing view can't show that select, so hold scan_clk still instead.
+set_case_analysis 0 [get_ports scan_clk]
 
 source [file join $constraints_dir scpa_top_functional.sdc]
 

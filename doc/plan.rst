@@ -580,13 +580,13 @@ table above.
    * - Item
      - Figure
    * - Lane core
-     - 60.480 x 63.180 um (die 61.560 x 64.260 um)
+     - 60.480 x 63.720 um (die 61.560 x 64.800 um, 3,989.1 um2)
    * - Lane pitch and channel
      - 62.640 um, channel 1.080 um
    * - Band height
      - 14.040 um
    * - Die
-     - 501.120 x 78.300 um, strip ratio 6.40
+     - 501.120 x 78.840 um (39,508.3 um2), strip ratio 6.36
 
 Scan
 ----

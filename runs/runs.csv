@@ -19,3 +19,4 @@ top-cts-trial-1,scpa_top,clock tree,4086df6,,,,,,,,placed lane views; top regist
 top-cts-trial-3,scpa_top,clock tree,4c557e4,,,,,,,,gates by lane; top registers 391.5 ps
 top-cts-trial-5,scpa_top,clock tree,b0313cb,-160.1,,,,,,,gates by sample; top registers 377.4 ps; hold repair stopped at 4185 buffers (RSZ-0060)
 top-final-2,scpa_top,clock tree,b0313cb,-299.6,-10918.6,9.9,,,,,lanes shift on the core_clk trunk; cell words timed from the lane scan_clk pin; stopped
+top-final-5,scpa_top,clock tree,274f749,,,,,,,,lane shift clocks gated on test_mode; tree stage stopped on a domain error in the mean clock arrival

@@ -49,27 +49,26 @@ insertion limit. The deepest branch still has the root mux, three buffer
 levels, two of the tree builder's delay buffers, a clock gate and three
 levels below it, about 35 ps each at SS.
 
-Hold in shift mode
-------------------
+Hold at the ring inputs
+-----------------------
 
 Hold repair of ``top-cts-trial-5`` ran out of buffers:
 
 .. code-block:: text
 
-   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0046] Found 960 endpoints with hold violations.
+        0 | 0 |    0 | 0 | +0.0% | -1768.453 | -188690.344 | lane_slot[6].lane/ring_in_data[3]
+     1500 | 0 | 4105 | 0 | +0.8% | -1369.996 | -111856.320 | scan_out[23]
    [INFO RSZ-0032] Inserted 4185 hold buffers.
    [ERROR RSZ-0060] Max buffer count reached.
 
-The lanes took ``scan_clk`` straight from its port, while the top's registers
-took it through the top's tree, about 350 ps later. The flow's constraints
-leave ``scan_en`` free, so the lane bus into every lane FIFO was timed for
-hold in shift mode across that gap. The lanes' ``scan_clk`` pins now take the
-top's ``core_clk`` tree, which carries ``scan_clk`` in test mode, beside each
-lane's ``core_clk`` pin on the same trunk tap. The lane's shift clock then
-has the latency of its functional one.
-
-Not checked in these trials: routing, and timing against the routed lane's
-views, which carry the lane's own clock latency.
+The misses were at the lanes' ring inputs and the scan outputs, against the
+placed lane's views, whose clocks are ideal. The cause was first taken to be
+the lanes' ``scan_clk``, which comes straight from its port, and the lanes'
+``scan_clk`` pins were put on the ``core_clk`` trunk (``top-final-2``). With
+the routed lane's views that run repaired hold at the tree without trouble
+(824 endpoints, worst +9.9 ps), but it caused the faults below, so the lanes
+take ``scan_clk`` from its port again, as in the RTL before.
 
 Shift clock of the lanes
 ------------------------
@@ -84,13 +83,25 @@ segment clocks (-299.6 ps after the tree, on 6,022 endpoints):
 
    final | 0 | 0 | 0 | 0 | 0 | +0.0% | -299.557 | -10918.6 | -1586863.8 | 6022 | cell_word_0[643]
 
-Each lane's shift clock now passes a clock gate that opens on ``test_mode``.
-The flow's constraints leave ``test_mode`` free, so they drop ``core_clk`` to
-the segment clocks, which only those paths join. The first version named the
-6,144 cell-word ports in that exception, and the tree stage then spent
-18 minutes in the timer before the schedule started (a stack showed
-``sta::ExceptionFromTo::to_string`` sorting the pins), so it names the clocks.
+A clock gate per lane that opened on ``test_mode`` was tried next, with a
+false path from ``core_clk`` to the segment clocks in the flow's constraints.
+The first version of that exception named the 6,144 cell-word ports, and the
+tree stage then spent 18 minutes in the timer before the schedule started (a
+stack showed ``sta::ExceptionFromTo::to_string`` sorting the pins). Named by
+clock, the tree stage (``top-final-5``) stopped while the constraints were
+read again after the tree, in the mean clock arrival of ``at_mean_arrival``:
 
-The balance of gated branches that was tried in the same stage stopped on
+.. code-block:: text
+
+   Error: cts.tcl, 90 domain error: argument not in valid range
+
+That was not diagnosed, and the gate and the exception were removed. The
+lanes' shift clock is therefore the ``scan_clk`` port, and the lanes' chains
+shift on a tree apart from the top's.
+
+Gate balance
+------------
+
+The balance of gated branches that was tried in the tree stage stopped on
 ``[ERROR EST-0104] inconsistent parasitics state`` after three rounds, having
 moved the top's mean by 4 ps, and is left out.

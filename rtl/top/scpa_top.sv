@@ -206,19 +206,8 @@ module scpa_top (
     .lane_valid     (lane_valid)
   );
 
-  // Lanes, chained on the ring from lane 0 to lane 7. Each lane shifts on the top's core_clk
-  // tree, which carries scan_clk in test mode, so its chains and the top's share one tree. The
-  // gate stops that clock outside test mode, where the lane's own muxes never select it.
+  // Lanes, chained on the ring from lane 0 to lane 7
   for (genvar k = 0; k < 8; k++) begin : lane_slot
-    logic shift_clk;
-
-    clock_gate shift_gate (
-      .clk         (core_root_clk),
-      .enable      (test_mode),
-      .test_enable (scan_en),
-      .gated_clk   (shift_clk)
-    );
-
     scpa_lane lane (
       .core_clk       (core_root_clk),
       .core_rst_n     (core_rst_n),
@@ -227,7 +216,7 @@ module scpa_top (
       .ring_clk       (ring_root_clk),
       .ring_rst_n     (ring_rst_n),
       .seg_rst_n      (seg_rst_n),
-      .scan_clk       (shift_clk),
+      .scan_clk       (scan_clk),
       .scan_en        (scan_en),
       .test_mode      (test_mode),
       .scan_in        (scan_in[4*k+7 -: 4]),
