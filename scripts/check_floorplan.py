@@ -147,8 +147,10 @@ def check_chains(block, chains):
         while True:
             scan_inputs = [sink for sink in sinks if isinstance(sink, odb.dbITerm)]
             ports = [sink for sink in sinks if isinstance(sink, odb.dbBTerm)]
-            if ports and ports[0].getName() == f"scan_out[{bit}]" and not scan_inputs:
-                ended = ports[0]
+            # The last flop may also drive functional outputs, so look for the chain's own port
+            ends = [sink for sink in ports if sink.getName() == f"scan_out[{bit}]"]
+            if ends and not scan_inputs:
+                ended = ends[0]
                 break
             if len(scan_inputs) != 1 or len(flops) > len(scan_flops):
                 break
