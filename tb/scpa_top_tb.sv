@@ -1373,6 +1373,7 @@ module scpa_top_tb;
     bit early;
     bit behind;
     int children;
+    int jump;
 
     if (lane_state[lane] == LANE_IDLE || lane_state[lane] == LANE_LOST) return;
     seen_zero = (seen == '0);
@@ -1397,6 +1398,23 @@ module scpa_top_tb;
     core_index = core_index_at(launch);
     late = (seg_edges[lane] <= relax_until[lane]) && relax_sign[lane] > 0;
     early = (seg_edges[lane] <= relax_until[lane]) && relax_sign[lane] < 0;
+
+    // Move waiting hypotheses straight over beats whose transmit-valid and residues are settled
+    for (int h = 0; h < count[lane]; h++) begin
+      if (h_started[lane][h] != 0) continue;
+      jump = h_pos[lane][h];
+      while (jump < h_next[lane][h] && jump < driven && tv_state[jump % HISTORY] != 2
+             && (tv_state[jump % HISTORY] == 0 || beat_table_ok[jump % HISTORY])
+             && chain_known[(jump + 1) % HISTORY]) begin
+        jump++;
+      end
+      if (jump != h_pos[lane][h]) begin
+        h_pos[lane][h] = jump;
+        h_res_i[lane][h] = chain_i[jump % HISTORY];
+        h_res_q[lane][h] = chain_q[jump % HISTORY];
+        h_switched[lane][h] = 0;
+      end
+    end
 
     // Bring every waiting hypothesis up to its first entry
     behind = 0;
