@@ -25,8 +25,15 @@ proc schedule_rows {path level} {
 # Clock pins of one clock's sinks, registers and listed macro pins
 proc clock_sink_pins {clock rows} {
   set pins {}
+  set block [ord::get_db_block]
   foreach pin [get_pins -quiet -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
-    lappend pins [get_full_name $pin]
+    # Macros count as registers in STA, but only a row that names their pins takes them
+    set name [get_full_name $pin]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend pins $name
   }
   foreach row $rows {
     if {[dict get $row clock] ne $clock} {

@@ -68,6 +68,12 @@ set band_y [expr {double($lane_top) / $dbu + 1.08}]
 dict for {key pins} $groups {
   lassign $key net kind
   set root [$block findNet $net]
+  if {$kind eq "seg_clk"} {
+    foreach pin $pins {
+      [find_held_iterm $pin] connect $root
+    }
+    continue
+  }
   set y $band_y
   if {$kind eq "clk"} {
     set sram [[find_held_iterm [lindex $pins 0]] getInst]
