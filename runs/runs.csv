@@ -20,3 +20,4 @@ top-cts-trial-3,scpa_top,clock tree,4c557e4,,,,,,,,gates by lane; top registers 
 top-cts-trial-5,scpa_top,clock tree,b0313cb,-160.1,,,,,,,gates by sample; top registers 377.4 ps; hold repair stopped at 4185 buffers (RSZ-0060)
 top-final-2,scpa_top,clock tree,b0313cb,-299.6,-10918.6,9.9,,,,,lanes shift on the core_clk trunk; cell words timed from the lane scan_clk pin; stopped
 top-final-5,scpa_top,clock tree,274f749,,,,,,,,lane shift clocks gated on test_mode; tree stage stopped on a domain error in the mean clock arrival
+top-final-6,scpa_top,clock tree,47fe594,-134.3,-6192.7,9.9,,,,,top registers 383.6 ps; schedule delay buffers on the seg_clk port nets cost the cell words 83 ps; stopped
