@@ -97,12 +97,14 @@ Findings on the architecture plan
        400 ps (425 ps with tolerance) against 350 ps. ``ring_clk`` to the
        end lanes was estimated at 345 to 385 ps with RVT buffers.
      - serious
-     - Bus stages sit at the reference, at most 280 ps. Only the FIFO
-       write registers get +200 ps, within 600 ps. ``core_clk`` and
-       ``ring_clk`` trunks use M5 and above with LVT buffers.
-     - Clock latency script on the clock tree database at SS: each
-       group's maximum against 350 ps (600 ps for the FIFOs) and against
-       its schedule within 25 ps. Not run yet.
+     - Bus stages sit at the reference. Only the FIFO write registers are
+       late, by +100 ps, within 600 ps. ``core_clk`` and ``ring_clk`` reach
+       the lanes on trunks of their own, on M5 and above with LVT buffers
+       (skew schedule guide).
+     - ``scripts/check_clock_schedule.py`` on the routed layout at SS: each
+       group against its target within 25 ps and its most latency against
+       350 ps (600 ps for the FIFOs). The lane passes (``lane-final-3``);
+       the top's figures are in the README.
    * - 7
      - The band height counted the channels twice (7.6 um by the plan's
        own rule). With sets of four macros whose pins faced the centre,

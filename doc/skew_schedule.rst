@@ -72,3 +72,60 @@ Latencies count from the lane's own clock pins.
 
 Top
 ---
+
+The top is timed flat, with every lane, so its latencies count from the top's
+own clock pins through each lane. The targets are the latencies of the
+top's clock tree (run ``top-final-8``) rounded to 5 ps. The top's tree stage
+reads the offsets of its macro pins from
+``constraints/scpa_top_tree_skew.csv``, where each lane's ``core_clk`` pin is
+offset by the lane FIFO's +100 ps less the lane's own 190 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Group
+     - Offset
+     - Target
+     - Reason
+   * - ``core_clk``
+     - top registers, lane-bus stages included (reference)
+     - 0
+     - 385 ps
+     -
+   * - ``core_clk``
+     - SRAM clock pins
+     - -80 ps
+     - 305 ps
+     - The read, its wire and the parity swap fill the stage into the
+       interpolator, so the read starts early. The SRAM inputs' 50 ps hold
+       is then met with fewer buffers.
+   * - ``core_clk``
+     - lane FIFO write registers, every lane
+     - +100 ps
+     - 490 ps, at most 600 ps
+     - The last lane-bus hop spans up to a quarter of the strip. The lane
+       pays the hold of its inputs with delay cells, because the band has
+       no room for them.
+   * - ``seg_clk_0`` to ``seg_clk_7``
+     - lane pipeline and cell-word registers
+     - 0 and -60 ps
+     - 295 ps and 235 ps
+     - As in the lane, because each ``seg_clk[k]`` port meets lane k's pin
+       without a buffer.
+   * - ``ring_clk``
+     - top ring registers (reference)
+     - 0
+     - 300 ps
+     -
+   * - ``ring_clk``
+     - lane ring registers
+     - +190 ps
+     - 490 ps
+     - The ring trunk is left unpadded. The links have 4.5 ns of budget on
+       each side of a 10 ns period, so the offset costs them nothing.
+
+The top's registers miss the 350 ps insertion limit by about 35 ps, and the
+lanes' ring registers by about 140 ps, because the top's tree has a root mux,
+three buffer levels, the tree builder's delay buffers, a clock gate and three
+levels below it (run record "Top clock tree trials").
