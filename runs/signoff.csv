@@ -9,6 +9,7 @@ scpa_lane,exceptions,23
 scpa_lane,hold_slack_ns,0.000923
 scpa_lane,max_delays_ns,0.8
 scpa_lane,period_ns,0.892857
+scpa_lane,power_mw,5.38433
 scpa_lane,setup_slack_ns,0.033179
 scpa_lane,synth_cells,13294
 scpa_lane,timed_endpoints,10732
