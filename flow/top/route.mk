@@ -1,3 +1,7 @@
 # Top routing settings
 
 export DETAILED_ROUTE_END_ITERATION = 64
+
+# Hand the few congested gcells at the SRAM pin edges to the detailed router. Thirty rounds
+# of rip-up at global route left them and took over half an hour each time.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
