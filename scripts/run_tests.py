@@ -31,6 +31,12 @@ TOP_RUNS = [
 
 LANE_RUNS = ["+seed=1"]
 
+# Lane benches at the lane's own ports: name, top module, file
+LANE_BENCHES = [
+    ("lane", "scpa_lane_step4_tb", "scpa_lane_step4_tb.sv"),
+    ("lane_ports", "scpa_lane_tb", "scpa_lane_tb.sv"),
+]
+
 # Runs that fail on the current design; each stays in and is reported until it passes
 MISSES_FILE = os.path.join(ROOT, "tests", "listed_misses.txt")
 
@@ -125,13 +131,16 @@ def main():
     source = os.path.abspath(arguments.rtl)
     top_binary = build("top", "scpa_top_tb", os.path.join(ROOT, "tb", "scpa_top_tb.sv"), arguments.threads,
                        rtl_files(source, ("lane", "top")))
-    lane_binary = build("lane", "scpa_lane_step4_tb", os.path.join(ROOT, "tb", "scpa_lane_step4_tb.sv"),
-                        arguments.threads, rtl_files(source, ("lane",)))
+    lane_binaries = []
+    for name, top, bench in LANE_BENCHES:
+        lane_binaries.append((name, build(name, top, os.path.join(ROOT, "tb", bench), arguments.threads,
+                                          rtl_files(source, ("lane",)))))
 
     # Run the benches
     jobs = [("top", top_binary, plusargs) for plusargs in TOP_RUNS
             if not arguments.only or arguments.only in plusargs]
-    jobs += [("lane", lane_binary, plusargs) for plusargs in LANE_RUNS if not arguments.only]
+    jobs += [(name, binary, plusargs) for name, binary in lane_binaries for plusargs in LANE_RUNS
+             if not arguments.only]
     total = 0.0
     with ThreadPoolExecutor(max_workers=arguments.threads) as pool:
         for (name, _, _), outcome in zip(jobs, pool.map(lambda job: run(*job), jobs)):
@@ -144,7 +153,7 @@ def main():
                 verdict = "FAIL, listed miss: %s" % misses[label]
             else:
                 verdict = "PASS" if ok else "FAIL"
-            print("%-5s %-28s %6.1f s  %s  %s" % (name, label, seconds, verdict, detail), flush=True)
+            print("%-10s %-28s %6.1f s  %s  %s" % (name, label, seconds, verdict, detail), flush=True)
             if ok and not listed:
                 passed += 1
             elif listed and not ok:
