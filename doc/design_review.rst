@@ -115,7 +115,8 @@ Findings on the architecture plan
        and at most about 120 wires pass a pair (specification, Floorplan).
      - Global route of the top with the SRAMs and lane abstracts,
        overflow and congestion read at the SRAM pairs (``make top-route``).
-       Run on the first placements; the overflow is not yet cleared.
+       Run on every placement; the overflow at the SRAM pairs is not yet
+       cleared, and the top has not been routed.
    * - 8
      - The 5:1 outline had 6% margin. At L = 432 um the lane held
        0.107 um2 per cell, while its scan flops alone take 588 um2. At
@@ -134,8 +135,10 @@ Findings on the architecture plan
      - serious
      - 0.5% within a lane and 2.5% at the top. Each bump is fed as points
        on the straps under its 16 um pad (specification, Power grid).
-     - ``signoff`` IR check on the first placed top with the workload's
-       power and the lanes loaded. Not run yet.
+     - ``signoff`` IR check of the top with the workload's power, the lanes
+       loaded and the bump array as feed points
+       (``signoff/scpa_top_bumps.toml``). Not run: the top has no routed
+       layout yet. The lane's own drop is 0.33% (``signoff-lane-5``).
    * - 10
      - ``ROTATION_STEP`` = 4 with 15 I cells per sample and starts rounded
        up returned the pointer to 0 every cycle, so cells 15 and 31 were
@@ -227,4 +230,5 @@ plan and is fixed in the specification.
      - Each lane's M6 supply pins draw the lane's own workload power in
        the top's IR run, which fails if a lane has no load
        (specification, Power grid).
-     - ``signoff`` IR check on the placed top. Not run yet.
+     - ``signoff`` IR check of the routed top. Not run: the top has no
+       routed layout yet.

@@ -21,3 +21,7 @@ top-cts-trial-5,scpa_top,clock tree,b0313cb,-160.1,,,,,,,gates by sample; top re
 top-final-2,scpa_top,clock tree,b0313cb,-299.6,-10918.6,9.9,,,,,lanes shift on the core_clk trunk; cell words timed from the lane scan_clk pin; stopped
 top-final-5,scpa_top,clock tree,274f749,,,,,,,,lane shift clocks gated on test_mode; tree stage stopped on a domain error in the mean clock arrival
 top-final-6,scpa_top,clock tree,47fe594,-134.3,-6192.7,9.9,,,,,top registers 383.6 ps; schedule delay buffers on the seg_clk port nets cost the cell words 83 ps; stopped
+lane-final-3,scpa_lane,gds,b0313cb,33.2,0.0,0.9,0,0,2023.2,15243,scan ports buffered; routed clean; signoff figures from signoff-lane-5
+signoff-lane-5,scpa_lane,signoff,47fe594,33.2,0.0,0.9,0,0,2023.2,15243,SIGNOFF PASS in both modes
+top-final-8,scpa_top,clock tree,b19f82c,-134.0,-6192.7,10.0,,,,19066,top registers 385.6 ps; lane core_clk pins 301.2 ps; SRAM pins 306.7 ps
+top-final-9,scpa_top,global route,f8c6ecc,,,,,,,,ten rip-up rounds with congestion allowed; not finished when the build stopped

@@ -99,3 +99,9 @@ reason = "RUNNING status level into ring_clk"
 scheme = "reset"
 from = ["core_rst_n", "seg_rst_n", "ring_rst_n"]
 reason = "raw resets, asynchronous at the pins, into a two-stage reset synchronizer in each domain"
+
+# Bench at the lane's own ports, where ring_in_valid can stay high through a ring reset
+[[extra_bench]]
+top = "scpa_lane_tb"
+files = ["tb/scpa_lane_tb.sv"]
+plusargs = ["+seed=1"]
