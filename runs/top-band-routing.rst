@@ -82,3 +82,31 @@ wiring fits. The remaining overflow lies in 181 gcells:
 
 Not checked: detailed routing. The zero-capacity gcells at the SRAM pins and
 the lane 0 ring entry must be confirmed there.
+
+Clock-tree database of the routed lane
+--------------------------------------
+
+The top was routed globally again on the database of ``top-final-8``, with
+the routed lane's views, the lanes 0.576 um east of their slots (so that
+lane 0's ring entry has a channel) and the trunks on M5 and above. The
+congestion reports of the stock 30 rounds of rip-up placed 1,618 congested
+gcells, almost all in the band over the SRAM pairs:
+
+.. code-block:: text
+
+   count  x (um, 25 um bins)  y (um, 10 um bins)
+     245  150                 70
+     238  325                 70
+     191  350                 70
+     186  150                 60
+     151  350                 60
+
+The router restarted its rounds three times, once after dropping the
+clock trunks' non-default rule (``GRT-0273``), and was stopped after more
+than half an hour. ``top-final-9`` then allowed congestion after ten rounds,
+so that the detailed router could take the remaining gcells, but it too
+restarted its rounds and had not finished when the build stopped.
+
+Not checked: detailed routing of the top, and whether the SRAM pairs' pin
+edges route at all. The next step is a floorplan change at the pairs (wider
+islands or a soft blockage over their mouths), judged at global route.
