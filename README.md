@@ -35,7 +35,7 @@ freeze is the lane die 61.560 x 64.800 um (core 60.480 x 63.720 um,
 |---|---|---|---|
 | Throughput | 2,000 samples per 1,000 core cycles | 2000 | bench `test=workload` |
 | Latency, sample pin to cell-word pin | at most 21 cycles, lanes within one | 17 in the workload run; 16 to 19 under drift, up to three apart just ahead of a slip | bench `test=workload`, `test=drift` |
-| Lane setup and hold, both modes, SS and FF, extracted | no negative slack | setup +33.2 ps, hold +0.9 ps (30 of 30 slack items) | `signoff-lane-4` |
+| Lane setup and hold, both modes, SS and FF, extracted | no negative slack | setup +33.2 ps, hold +0.9 ps (30 of 30 slack items) | `signoff-lane-5` |
 | Lane cells | planned 20,000, ceiling 40,000 | 13,294 synthesized, 15,243 routed with the tree, repair and hold buffers | `lane-final-3` |
 | Lane utilization | 54% | 52.5% (2,023.2 um2 of cells in a 60.48 x 63.72 um core) | `lane-final-3`, `check_layout.py` |
 | Lane clock latency against the schedule | within 25 ps of each target at SS | `core_clk` 189.6 (190), `seg_clk` pipeline 293.8 (295), cell-word registers 234.3 (235), `ring_clk` 190.7 (190) ps | `lane-final-3`, `check_clock_schedule.py` |
