@@ -83,13 +83,14 @@ lane-placed-views: lane-place
 	  flow/scripts/each_corner.sh $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	  ABSTRACT_STAGE=3_place VIEWS_DIR=$(CURDIR)/$(LANE_PLACED_VIEWS) RUN_LOG_NAME_STEM=placed_views
 
-TOP_WORK = build/flow/scpa_top
+TOP_WORK ?= build/flow/scpa_top
+TOP_CORES ?= $(NUM_CORES)
 TOP_RESULTS = $(TOP_WORK)/results/asap7/scpa_top/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
-           SDC_FILE=$(abspath $(TOP_SDC)) FLOW_SDC=$(abspath $(TOP_SDC))
+           SDC_FILE=$(abspath $(TOP_SDC)) FLOW_SDC=$(abspath $(TOP_SDC)) NUM_CORES=$(TOP_CORES)
 TOP_RTL = $(wildcard rtl/common/*.sv rtl/top/*.sv)
 
-.PHONY: top-synth top-floorplan top-place top-report top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-place top-report top-place-route top-cts top-route top-final
 
 # Top stages, synthesized on the placed lane's views and laid out on the routed lane's
 top-synth: lane-placed-views
@@ -116,6 +117,13 @@ top-report:
 	$(STAGE) $(TOP_WORK) place-report --after place --result $(TOP_WORK)/place_timing.rpt \
 	  --inputs flow/scripts/report_timing.tcl -- \
 	  $(TOP_ORFS) $(REPORT) REPORT_FILE=$(CURDIR)/$(TOP_WORK)/place_timing.rpt
+
+# Global route of the placed top, which judges a floorplan before the clock tree
+top-place-route: top-place
+	$(STAGE) $(TOP_WORK) place-route --after place --result $(TOP_WORK)/place_route.rpt \
+	  --inputs flow/scripts/global_route.tcl -- \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=place_route \
+	  ROUTE_REPORT=$(CURDIR)/$(TOP_WORK)/place_route.rpt ROUTE_ITERATIONS=10
 
 top-cts: top-place
 	$(STAGE) $(TOP_WORK) cts --after place --result $(TOP_RESULTS)/4_cts.odb \

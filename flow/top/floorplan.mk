@@ -17,6 +17,11 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 
 # SRAM pairs: each pair faces its pins into an island, two pairs either side of the centre
 export SRAM_ISLAND = 14.0
+
+# Band height under the SRAMs. About 380 nets pass each pair, where M2, M4 and M6 give about
+# 42 tracks per um of band and only M6 crosses the macros. 10.8 um left 1,218 units of M6
+# overflow at the pairs after placement, and 13.5 um none.
+export SRAM_CLEARANCE = 13.5
 export SRAM_CENTRE_GAP = 40.0
 export SRAM_PAIR_GAP = 20.0
 

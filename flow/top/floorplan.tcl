@@ -15,7 +15,10 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   switch -glob [$master getName] {
     scpa_lane { set lane $master }
-    fakeram7_* { set sram_area [expr {$sram_area + $area}] }
+    fakeram7_* {
+      set sram_area [expr {$sram_area + $area}]
+      set sram_height [expr {double([$master getHeight]) / $dbu}]
+    }
     default { set cell_area [expr {$cell_area + $area}] }
   }
 }
@@ -32,6 +35,10 @@ set region [expr {($cell_area * $::env(TOP_GROWTH) + $sram_area) / $::env(TOP_UT
 set channel_area [expr {8 * $::env(TOP_CHANNEL) * $lane_height}]
 set margin $::env(TOP_MARGIN)
 set band [expr {ceil(($region - $channel_area) / $length / $row_height) * $row_height + $margin}]
+
+# Keep room under the SRAMs for the wires that pass a pair, since only M6 crosses over them
+set clearance [expr {ceil(($sram_height + $::env(SRAM_CLEARANCE)) / $row_height) * $row_height + $margin}]
+set band [expr {max($band, $clearance)}]
 set height [expr {$lane_height + $band}]
 
 # Start the rows at the south edge under the lanes, and stop them below a margin on the north
