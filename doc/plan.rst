@@ -429,9 +429,17 @@ band north of the lanes.
    * - Top region
      - (top cell area + SRAM area) / 0.52
    * - Band height
-     - (top region - channel area) / L, counting the channels once
+     - the larger of (top region - channel area) / L, counting the channels
+       once, and the SRAM height plus 13.5 um, rounded up to whole rows
    * - Die
      - L x (lane height + band height)
+
+The second term of the band height keeps room below the SRAMs for the
+wires that pass a pair. About 380 nets cross the band at every pair, and only
+M6 crosses over a macro, while the band below it gives about 42 tracks per
+um on M2, M4 and M6. A clearance of 10.8 um left M6 overflow at the pairs
+after placement, and 13.5 um none (run record "Top band routing"). The band
+is then set by the wiring, so the top region is less than 52% utilized.
 
 Utilization is taken on the final layout, over every placed cell but fill,
 decap and taps: 54% of each lane's core, and 52% of the top region, which is

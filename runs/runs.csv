@@ -25,3 +25,5 @@ lane-final-3,scpa_lane,gds,b0313cb,33.2,0.0,0.9,0,0,2023.2,15243,scan ports buff
 signoff-lane-5,scpa_lane,signoff,47fe594,33.2,0.0,0.9,0,0,2023.2,15243,SIGNOFF PASS in both modes
 top-final-8,scpa_top,clock tree,b19f82c,-134.0,-6192.7,10.0,,,,19066,top registers 385.6 ps; lane core_clk pins 301.2 ps; SRAM pins 306.7 ps
 top-final-9,scpa_top,global route,f8c6ecc,,,,,,,,ten rip-up rounds with congestion allowed; not finished when the build stopped
+top-place-route-4,scpa_top,global route,ad08ff7,-73.2,,,1218,,3115.7,23697,ABC delay script; 10.8 um band under the SRAMs; placement setup -2.4 ps
+top-place-route-5,scpa_top,global route,ad08ff7,-49.2,,-31.5,0,,3121.2,23720,ABC delay script; 13.5 um band under the SRAMs; placement setup -3.2 ps; hold before repair

@@ -110,3 +110,63 @@ restarted its rounds and had not finished when the build stopped.
 Not checked: detailed routing of the top, and whether the SRAM pairs' pin
 edges route at all. The next step is a floorplan change at the pairs (wider
 islands or a soft blockage over their mouths), judged at global route.
+
+Band under the SRAMs
+--------------------
+
+The guides of the congested gcells in ``top-final-8`` were nets of the
+datapath, 20 to 150 um long, passing the SRAM pairs. About 320 to 400 nets
+cross every vertical cut of the band. Over a 6 um SRAM only M6 carries
+horizontal wires, about 6 per 0.57 um gcell, while the band below the macros
+gives about 42 tracks per um on M2, M4 and M6. With the band set by the
+utilization rule alone (14.04 um), the SRAMs left about 8 um of it below
+them.
+
+Synthesis was a second cause of the top's timing. The stock ABC script left
+ripple carries (chains of ``MAJ`` cells) in the interpolator's five-operand
+23-bit add of ``step_y`` and on the ``swap.corner_step`` path from the SRAMs,
+the paths that missed by up to 134.0 ps after the tree in ``top-final-8``.
+
+The band is now the larger of the utilization rule and the SRAM height plus
+``SRAM_CLEARANCE``, rounded up to rows, and the top is mapped with
+``ABC_AREA = 1``, whose script maps for delay. ``ABC_CLOCK_PERIOD_IN_PS``
+made no difference to that script (two trials gave the same netlist). The
+trials were placed in folders of their own (``TOP_WORK``) and judged with
+``make top-place-route``, a global route of the placed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Synthesis
+     - Clearance
+     - Die
+     - Top cell area
+     - Placement setup
+     - Global route
+   * - ``top-final-8``
+     - stock script
+     - none (band 14.04 um)
+     - 501.120 x 78.840 um, 6.36:1
+     - 2,774.6 um2
+     - -14.3 ps, -134.0 ps after the tree
+     - 1,618 congested gcells, not converged
+   * - ``top-place-route-4``
+     - delay script
+     - 10.8 um
+     - 501.120 x 82.350 um, 6.09:1
+     - 3,115.7 um2, 23,697 cells
+     - -2.4 ps
+     - 1,218 units on M6, setup -73.2 ps
+   * - ``top-place-route-5``
+     - delay script
+     - 13.5 um
+     - 501.120 x 85.050 um, 5.89:1
+     - 3,121.2 um2, 23,720 cells
+     - -3.2 ps
+     - no overflow in 19 s, setup -49.2 ps
+
+The 13.5 um band costs 6,271 um2 of die (16%) and 12% more top cell area,
+and keeps the strip above 5.5:1. The top region's utilization falls below
+the 52% of the utilization rule, because the band is now set by the wires
+that pass the pairs, not by the cells.
