@@ -24,3 +24,58 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 960 "Held [llength $::held_clock_pins] macro clock pins off the tree."
+
+# Find the register behind a lane ring input, through buffers and inverters
+proc ring_source {iterm} {
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE" && [$master isSequential]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+  }
+  return ""
+}
+
+# Hold the clock pins of the registers that feed lane 0's ring inputs too. They sit beside
+# lane 0, and the tree builder cloned the ring_clk mux for them, which ran the port's net
+# 110 um west and put 180 ps ahead of the mux. POST_CTS_TCL hangs them on the ring trunk.
+set ::held_ring_sources {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "scpa_lane"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match ring_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set register [ring_source $iterm]
+    if {$register eq ""} {
+      continue
+    }
+    set clock_pin [$register findITerm CLK]
+    lappend ::held_ring_sources [list "[$register getName]/CLK" [[$clock_pin getNet] getName]]
+    $clock_pin disconnect
+  }
+}
+utl::info FLW 965 "Held [llength $::held_ring_sources] ring source register clock pins off the tree."
+
+# Swap the top's clock gates for the x4 LVT variant. The x1 RVT gate of the RTL wrapper took
+# 42 to 58 ps at SS and needed two or three buffer levels below it, which set the top's depth.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+utl::info FLW 964 "Swapped $swapped clock gates to ICGx4_ASAP7_75t_L."

@@ -82,6 +82,25 @@ dict for {key pins} $groups {
   build_trunk [pins_west_to_east $pins] $root $::env(CLOCK_TRUNK_CELL) $y trunk_$kind
   utl::info FLW 961 [format "Trunk for %d %s pins on %s at y %.2f." [llength $pins] $kind $net $y]
 }
+
+# Hang each held ring source register on the ring trunk's nearest leaf
+set leaves {}
+foreach held $::held_clock_pins {
+  set pin [lindex $held 0]
+  if {[lindex [split $pin "/"] end] eq "ring_clk"} {
+    set leaf [[find_held_iterm $pin] getNet]
+    lappend leaves [list [lindex [[[$leaf getFirstOutput] getInst] getLocation] 0] $leaf]
+  }
+}
+foreach held $::held_ring_sources {
+  set iterm [find_held_iterm [lindex $held 0]]
+  set x [lindex [[$iterm getInst] getLocation] 0]
+  set nearest [lindex [lsort -integer -index 0 [lmap leaf $leaves {
+    list [expr {abs([lindex $leaf 0] - $x)}] [lindex $leaf 1]
+  }]] 0 1]
+  $iterm connect $nearest
+}
+utl::info FLW 966 "Hung [llength $::held_ring_sources] ring source registers on the ring trunk."
 detailed_placement
 
 # Time the built tree with the port budgets at the registers' mean arrival
