@@ -24,9 +24,13 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name lanes -macro -cells scpa_lane -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Strap the SRAMs' M4 pins on M5 and join them to the M7 straps
+# Strap the SRAMs' M4 pins on M5 and cross them on M6, which the M7 straps meet. M5 and M7
+# both run north-south, so a grid without M6 joined an SRAM only where two straps happened
+# to overlap, and seven of the eight were left floating.
 define_pdn_grid -name srams -macro -cells fakeram7_64x28 -voltage_domains CORE \
   -halo {1.08 0.54 1.08 0.54}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid srams -layer M6 -width 0.16 -spacing 0.096 -pitch 3.0 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M7}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.34 0.08}
