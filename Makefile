@@ -138,7 +138,7 @@ top-route: top-cts
 
 top-final: top-route
 	$(STAGE) $(TOP_WORK) final --after route --result $(TOP_RESULTS)/6_final.odb \
-	  --result $(TOP_RESULTS)/6_final.gds --inputs flow/top/final.mk flow/top/final_joins.tcl -- \
+	  --result $(TOP_RESULTS)/6_final.gds --inputs flow/top/final.mk flow/top/final_report.tcl -- \
 	  $(TOP_ORFS) do-finish do-gds
 
 # Floorplan and scan targets on the placed levels; pass SETTING=VALUE to try a setting

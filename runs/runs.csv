@@ -27,3 +27,11 @@ top-final-8,scpa_top,clock tree,b19f82c,-134.0,-6192.7,10.0,,,,19066,top registe
 top-final-9,scpa_top,global route,f8c6ecc,,,,,,,,ten rip-up rounds with congestion allowed; not finished when the build stopped
 top-place-route-4,scpa_top,global route,ad08ff7,-73.2,,,1218,,3115.7,23697,ABC delay script; 10.8 um band under the SRAMs; placement setup -2.4 ps
 top-place-route-5,scpa_top,global route,ad08ff7,-49.2,,-31.5,0,,3121.2,23720,ABC delay script; 13.5 um band under the SRAMs; placement setup -3.2 ps; hold before repair
+lane-final-4,scpa_lane,gds,ad08ff7,,,,0,,2023.2,15243,rebuild of lane-final-3 from the same inputs; stage keys unchanged
+signoff-lane-6,scpa_lane,signoff,ad08ff7,33.2,0.0,0.9,0,0,2023.2,15243,SIGNOFF PASS in both modes on lane-final-4
+top-final-10,scpa_top,detailed route,108c114,1.4,,10.0,0,0,,23720,13.5 um band; tree: top registers 393.2 ps; detailed route clean in 9 rounds but stopped on unrouted zero-length joins
+top-cts-trial-6,scpa_top,clock tree,108c114,0.2,,-81.8,,,,,x4 gates and BUFx24 trunks of four pins a leaf; top registers 406.5 ps; hold repair stopped
+top-cts-trial-7,scpa_top,clock tree,108c114,0.8,,10.0,,,,,ring source registers on the ring trunk; top ring registers 220.1 ps; lane ring pins 226.6 ps
+top-cts-trial-8,scpa_top,clock tree,108c114,0.2,,10.0,,,,,as trial 7 with x4 gates; top registers 369.6 ps; schedule delayed the ring tree to 338.7 ps
+top-cts-trial-9,scpa_top,clock tree,108c114,1.3,,10.0,,,,,as trial 8 with the lane ring pin offset at +30 ps; ring 199.6 and 227.2 ps; 985 hold buffers
+top-final-11,scpa_top,final,dc237c5,2.6,,10.0,0,0,,,routed clean (199857 um at global route); final report stopped on ODB-0420 at the join wires and then PSM-0069 at seven floating SRAM grids

@@ -170,3 +170,36 @@ The 13.5 um band costs 6,271 um2 of die (16%) and 12% more top cell area,
 and keeps the strip above 5.5:1. The top region's utilization falls below
 the 52% of the utilization rule, because the band is now set by the wires
 that pass the pairs, not by the cells.
+
+Detailed route and final report
+-------------------------------
+
+On the 13.5 um band the top routed globally without overflow after the
+tree (199,857 um in ``top-final-11``), and the detailed router reached no
+violations in nine rounds. ``top-final-10`` then stopped at the end of
+detailed routing:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Error: detail_route.tcl, 79 Design has unrouted nets.
+
+The 6,152 cell-word and ``seg_clk`` nets each join a top port to a lane pin
+of the same shape, so the router gives them no wire. ``flow/top/route_joins.tcl``
+draws a wire inside each such pin after detailed routing. Extraction in the
+final report then stopped on those wires (``ODB-0420 tmg_conn::detachTilePins:
+tilepin inside iterm``), so ``flow/top/final_joins.tcl`` takes them off again
+before the final database is written. The pins overlap, so the layout stays
+joined without them.
+
+The static IR step of the final report then stopped on ``PSM-0069``: seven of
+the eight SRAMs' M5 straps met no M7 strap. Both layers run north-south, and
+pdngen had joined them only where two straps happened to overlap:
+
+.. code-block:: text
+
+   [WARNING PDN-0110] No via inserted between M5 and M7 at (273.8320, 78.4800) - (273.8360, 84.4800) on VDD
+   [WARNING PSM-0039] Unconnected instance lookup.sram_slot\[2\].sram.macro/VDD at location (131.299um, 81.600um).
+
+The SRAM grid now crosses its M5 straps with M6 straps (0.16 um wide, 3 um
+pitch), which the M7 straps meet.

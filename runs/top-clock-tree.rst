@@ -105,3 +105,100 @@ Gate balance
 The balance of gated branches that was tried in the tree stage stopped on
 ``[ERROR EST-0104] inconsistent parasitics state`` after three rounds, having
 moved the top's mean by 4 ps, and is left out.
+
+Ring clock mux cloned by the tree builder
+-----------------------------------------
+
+On the 13.5 um band (``top-final-10``) the top's ring registers came out at
+381.7 ps and the lanes' ``ring_clk`` pins at 382.4 ps, so the lanes' ring
+registers sat near 570 ps. The clock path to a lane pin showed 257 ps ahead
+of the trunk:
+
+.. code-block:: text
+
+     1   20.0   72.9   83.3   83.3 ^ ring_clk (in)
+     2   10.6   25.0   57.2  140.5 ^ clkbuf_0_ring_clk/Y (BUFx24_ASAP7_75t_L)
+     1   11.5   15.1   40.9  181.4 ^ clkbuf_1_1_0_ring_clk/Y (BUFx24_ASAP7_75t_L)
+     3    9.7   79.1   76.3  257.6 ^ _43059_/Y (AO21x2_ASAP7_75t_L)
+     2   40.7   34.3   42.6  300.2 ^ trunk_ring_clk_8/Y (BUFx12f_ASAP7_75t_L)
+     2   22.6   31.9  103.6  403.8 ^ trunk_ring_clk_9/Y (BUFx12f_ASAP7_75t_L)
+     2   20.4   31.4   53.1  456.9 ^ trunk_ring_clk_11/Y (BUFx12f_ASAP7_75t_L)
+
+The mux sits at x = 240 um beside the port, but the port's root buffer was
+at x = 132 um. ``clock_tree_synthesis`` had cloned the mux
+(``clone_1__43059_``) for the eight ``ring_node.entry_data`` registers, which
+drive lane 0's ring inputs from x = 25 to 39 um, and had built a tree from
+the port to both copies. The clone is made inside the tree builder: it
+appears with ``repair_clock_inverters`` alone skipped, with and without sink
+clustering, and ``set_dont_touch`` on the mux only makes the tree builder
+stop on ``ODB-0370``.
+
+``flow/top/cts_split.tcl`` now also holds the clock pins of the registers
+that drive a lane's ring inputs (nine, ``entry_valid`` included), and
+``flow/top/cts_trunks.tcl`` hangs each on the ring trunk's nearest leaf. The
+mux then has no distant sinks and is not cloned. These registers now launch
+at the same time as lane 0's ``ring_clk`` pin, which the ring link into the
+lane needs anyway.
+
+Clock gate drive
+----------------
+
+The deepest branch of the top's ``core_clk`` tree, which sets every other
+branch through the tree builder's delay buffers, ran through an x1 RVT clock
+gate (42 to 58 ps) and two or three buffer levels below it. The top's 38
+gates are now swapped to ``ICGx4_ASAP7_75t_L`` before the tree is built. The
+swap is made in the flow, so the RTL wrapper keeps ``ICGx1_ASAP7_75t_R``.
+
+With the faster ring tree, the lanes' ring pins were 27.6 ps later than the
+top's ring registers, against a tree offset of +10 ps. The schedule then
+delayed the 127 top ring registers, and one delay cell at the root of that
+tree overshot by 67 ps. The offset is now +30 ps, the trunk's own delay.
+
+.. list-table:: Trials on one placement, 4 threads, SS with placement parasitics
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Top registers
+     - Top ring registers
+     - Lane ``ring_clk`` pins
+     - Hold buffers
+   * - ``top-final-10``
+     - as before
+     - 393.2 ps
+     - 381.7 ps
+     - 382.4 ps
+     - 1,174
+   * - ``top-cts-trial-6``
+     - x4 gates, BUFx24 trunks with four pins a leaf
+     - 406.5 ps
+     - 361.1 ps
+     - 375.5 ps
+     - 17, hold repair stopped at -81.8 ps
+   * - ``top-cts-trial-7``
+     - ring sources held
+     - 391.0 ps
+     - 220.1 ps
+     - 226.6 ps
+     - 1,179
+   * - ``top-cts-trial-8``
+     - ring sources held, x4 gates
+     - 369.6 ps
+     - 338.7 ps
+     - 347.1 ps
+     - 912
+   * - ``top-cts-trial-9``
+     - ring sources held, x4 gates, ring pin offset +30 ps
+     - 369.6 ps
+     - 199.6 ps
+     - 227.2 ps
+     - 985
+
+``top-cts-trial-9`` is the flow now. Its setup after repair was +1.3 ps and
+hold +10.0 ps, both estimated from placement. The top's registers stay
+about 20 ps above the 350 ps insertion limit, and the lanes' ring registers,
+190 ps inside the lane, about 70 ps above it.
+
+In ``top-cts-trial-6`` hold repair stopped at
+``ring_node.table_receive.req_sync.stage1`` with 17 buffers, on a tree that
+still had the cloned mux. That was not diagnosed further.

@@ -1,4 +1,4 @@
-# Zero-length joins without wire
+# Top final report hook
 
 # Take the wires of the zero-length joins off again before extraction, which stops on a
 # port pin inside a lane pin (ODB-0420). The pins overlap, so the layout stays connected.
@@ -24,3 +24,8 @@ foreach net [$block getNets] {
   incr joins
 }
 utl::info FLW 968 "Took the wires off $joins zero-length joins."
+
+# Give M8 and M9 the extraction rules' resistance, which the platform leaves at zero, so
+# that the static IR step can solve the top's mesh (PSM-0021)
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
