@@ -3,6 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 LANE_SDC ?= constraints/scpa_lane.sdc
 TOP_SDC ?= constraints/scpa_top.sdc
@@ -138,8 +139,10 @@ top-route: top-cts
 
 top-final: top-route
 	$(STAGE) $(TOP_WORK) final --after route --result $(TOP_RESULTS)/6_final.odb \
-	  --result $(TOP_RESULTS)/6_final.gds --inputs flow/top/final.mk flow/top/final_report.tcl -- \
-	  $(TOP_ORFS) do-finish do-gds
+	  --result $(TOP_RESULTS)/6_final.gds --inputs flow/top/final.mk flow/top/final_report.tcl \
+	  flow/top/gds_lane_cells.py -- \
+	  sh -c '$(TOP_ORFS) do-finish do-gds && \
+	  $(KLAYOUT_PYTHON) flow/top/gds_lane_cells.py $(TOP_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds'
 
 # Floorplan and scan targets on the placed levels; pass SETTING=VALUE to try a setting
 CHECK_LEVELS ?= scpa_lane scpa_top

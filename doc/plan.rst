@@ -482,8 +482,10 @@ Clock trees and skew schedule
 
 ``core_clk`` and ``ring_clk`` reach the lanes through trunks of their own
 along the band, with one tap for every two lanes, wired on M5 and above with
-LVT buffers. The SRAM clock pins hang on a trunk under the SRAM row. The tree
-builder makes the remaining trees. The skew schedule gives each register
+LVT buffers. The SRAM clock pins hang on a trunk under the SRAM row, and the
+registers that drive lane 0's ring inputs on the ring trunk beside lane 0. The
+tree builder makes the remaining trees, through the top's clock gates, which
+are the x4 LVT variant (``ICGx4_ASAP7_75t_L``) in the layout. The skew schedule gives each register
 group and macro its offset from its domain's reference and its target
 latency at SS, with the reasons, and is kept in the skew schedule guide. Its
 main offsets are:

@@ -74,11 +74,13 @@ Top
 ---
 
 The top is timed flat, with every lane, so its latencies count from the top's
-own clock pins through each lane. The targets are the latencies of the
-top's clock tree (run ``top-final-8``) rounded to 5 ps. The top's tree stage
-reads the offsets of its macro pins from
-``constraints/scpa_top_tree_skew.csv``, where each lane's ``core_clk`` pin is
-offset by the lane FIFO's +100 ps less the lane's own 190 ps.
+own clock pins through each lane. The reference targets are the mean
+latencies of the routed top (run ``top-final-12``), extracted at SS and
+rounded to 5 ps, and each other group's target is its reference plus its
+offset. The top's tree stage reads the offsets of its macro pins from
+``constraints/scpa_top_tree_skew.csv``. There, each lane's ``core_clk`` pin is
+offset by the lane FIFO's +100 ps less the lane's own 190 ps, and each lane's
+``ring_clk`` pin by +30 ps, the delay of the ring trunk itself.
 
 .. list-table::
    :header-rows: 1
@@ -91,19 +93,19 @@ offset by the lane FIFO's +100 ps less the lane's own 190 ps.
    * - ``core_clk``
      - top registers, lane-bus stages included (reference)
      - 0
-     - 385 ps
+     - 365 ps
      -
    * - ``core_clk``
      - SRAM clock pins
      - -80 ps
-     - 305 ps
+     - 285 ps
      - The read, its wire and the parity swap fill the stage into the
        interpolator, so the read starts early. The SRAM inputs' 50 ps hold
        is then met with fewer buffers.
    * - ``core_clk``
      - lane FIFO write registers, every lane
      - +100 ps
-     - 490 ps, at most 600 ps
+     - 465 ps, at most 600 ps
      - The last lane-bus hop spans up to a quarter of the strip. The lane
        pays the hold of its inputs with delay cells, because the band has
        no room for them.
@@ -116,16 +118,20 @@ offset by the lane FIFO's +100 ps less the lane's own 190 ps.
    * - ``ring_clk``
      - top ring registers (reference)
      - 0
-     - 300 ps
+     - 190 ps
      -
    * - ``ring_clk``
      - lane ring registers
      - +190 ps
-     - 490 ps
+     - 380 ps
      - The ring trunk is left unpadded. The links have 4.5 ns of budget on
        each side of a 10 ns period, so the offset costs them nothing.
 
-The top's registers miss the 350 ps insertion limit by about 35 ps, and the
-lanes' ring registers by about 140 ps, because the top's tree has a root mux,
-three buffer levels, the tree builder's delay buffers, a clock gate and three
-levels below it (run record "Top clock tree trials").
+The registers that drive lane 0's ring inputs hang on the ring trunk beside
+lane 0, so they launch with lane 0's ``ring_clk`` pin.
+
+On the routed top the latest top register is at 397.0 ps and the latest
+lane ring register at 410.0 ps, against the 350 ps insertion limit. The top's
+tree has a root mux, four buffer levels along the strip, the tree builder's
+delay buffers, a clock gate and two levels below it, and the lane adds 190 ps
+of its own to the ring (run record "Top clock tree trials").
