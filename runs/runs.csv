@@ -35,6 +35,6 @@ top-cts-trial-7,scpa_top,clock tree,108c114,0.8,,10.0,,,,,ring source registers 
 top-cts-trial-8,scpa_top,clock tree,108c114,0.2,,10.0,,,,,as trial 7 with x4 gates; top registers 369.6 ps; schedule delayed the ring tree to 338.7 ps
 top-cts-trial-9,scpa_top,clock tree,108c114,1.3,,10.0,,,,,as trial 8 with the lane ring pin offset at +30 ps; ring 199.6 and 227.2 ps; 985 hold buffers
 top-final-11,scpa_top,final,dc237c5,2.6,,10.0,0,0,,,routed clean (199857 um at global route); final report stopped on ODB-0420 at the join wires and then PSM-0069 at seven floating SRAM grids
-top-final-12,scpa_top,gds,f4c0b1e,-10.0,-12.5,4.7,0,0,3399.1,25611,first routed top with GDS; figures from signoff-top-1; top region 39.3%
-signoff-top-1,scpa_top,signoff,f4c0b1e,-10.0,-12.5,-64.7,0,,3399.1,25611,every check but drc; open: parasitics slack clocks electrical ir lvs; hold figure is shift-mode output hold
-signoff-top-2,scpa_top,signoff,f4c0b1e,,,,,,,,lvs only after the lane cells of the GDS were redrawn from the lane's GDS: pass
+top-final-12,scpa_top,gds,0169671,-10.0,-12.5,4.7,0,0,3399.1,25611,first routed top with GDS; figures from signoff-top-1; top region 39.3%
+signoff-top-1,scpa_top,signoff,e07a3d6,-10.0,-12.5,-64.7,0,,3399.1,25611,every check but drc; open: parasitics slack clocks electrical ir lvs; hold figure is shift-mode output hold
+signoff-top-2,scpa_top,signoff,0169671,,,,,,,,lvs only after the lane cells of the GDS were redrawn from the lane's GDS: pass
