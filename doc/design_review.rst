@@ -115,8 +115,9 @@ Findings on the architecture plan
        and at most about 120 wires pass a pair (specification, Floorplan).
      - Global route of the top with the SRAMs and lane abstracts,
        overflow and congestion read at the SRAM pairs (``make top-route``).
-       Run on every placement; the overflow at the SRAM pairs is not yet
-       cleared, and the top has not been routed.
+       The pairs overflowed until the band under the SRAMs was raised to
+       13.5 um; the top then routed with no overflow and no router
+       violation (``top-final-12``, run record "Top band routing").
    * - 8
      - The 5:1 outline had 6% margin. At L = 432 um the lane held
        0.107 um2 per cell, while its scan flops alone take 588 um2. At
@@ -137,8 +138,9 @@ Findings on the architecture plan
        on the straps under its 16 um pad (specification, Power grid).
      - ``signoff`` IR check of the top with the workload's power, the lanes
        loaded and the bump array as feed points
-       (``signoff/scpa_top_bumps.toml``). Not run: the top has no routed
-       layout yet. The lane's own drop is 0.33% (``signoff-lane-5``).
+       (``signoff/scpa_top_bumps.toml``). Run: 5.77% on VDD and 7.85% on
+       VSS at the SRAMs, not met (``signoff-top-1``). The lane's own drop is
+       0.33% (``signoff-lane-5``).
    * - 10
      - ``ROTATION_STEP`` = 4 with 15 I cells per sample and starts rounded
        up returned the pointer to 0 every cycle, so cells 15 and 31 were

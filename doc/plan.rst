@@ -551,10 +551,11 @@ Sizes
 -----
 
 The architecture plan estimated 20,000 cells per lane and 16,000 for the top,
-about 176,000 in all. The first synthesis with scan (runs lane-place-3 and top-place-4 in the
-table of runs) measured less for the
-lane and more for the top, and these figures replace the estimate. The
-sign-off ceilings stay at 40,000 for the lane and 32,000 for the top.
+about 176,000 in all. Synthesis with scan measured less for the lane (run
+lane-place-3 in the table of runs) and more for the top, whose figures are
+those of ABC's delay script (run top-final-12), and these figures replace
+the estimate. The sign-off ceilings stay at 40,000 for the lane and 32,000
+for the top.
 
 .. list-table::
    :header-rows: 1
@@ -568,12 +569,12 @@ sign-off ceilings stay at 40,000 for the lane and 32,000 for the top.
      - 13,116
      - 1,776 um2
    * - ``scpa_top`` (own cells, SRAMs and lanes apart)
-     - 18,994
-     - 19,155
-     - 2,776 um2
+     - 23,882
+     - 23,732
+     - 3,122 um2
    * - Whole block (eight lanes and the top)
      -
-     - 124,083
+     - 128,660
      -
 
 ``ROTATION_STEP`` is 1. A trial synthesis of the lane gave 8,394 generic
@@ -594,9 +595,9 @@ table above.
    * - Lane pitch and channel
      - 62.640 um, channel 1.080 um
    * - Band height
-     - 14.040 um
+     - 20.250 um, set by the SRAM clearance
    * - Die
-     - 501.120 x 78.840 um (39,508.3 um2), strip ratio 6.36
+     - 501.120 x 85.050 um (42,620.3 um2), strip ratio 5.89
 
 Scan
 ----

@@ -18,36 +18,55 @@ The picture is the routed lane of run `lane-final-3`, drawn by
 
 The design is not signed off. The lane is built from RTL to GDS and passes
 sign-off in full in both modes (`signoff run signoff/scpa_lane.toml`:
-SIGNOFF PASS, run `signoff-lane-5`, on the RTL of commit 47fe594 and the GDS of
-`lane-final-3`). The top is placed and has its clock tree (`top-final-8`),
-but its global route had not converged when this build stopped, so the top
-has no routed database or GDS yet, and only its function checks have run
-(`signoff run signoff/scpa_top.toml --only lock,design,bench,coverage,mutants`:
-all pass). Figures name their runs, listed in `runs/runs.csv`.
+SIGNOFF PASS, runs `signoff-lane-5` and, on a rebuild from the same inputs,
+`signoff-lane-6`). The top is routed with its eight lanes and has a GDS
+(`top-final-12`). Its sign-off has run every check but DRC in both modes
+(`signoff-top-1`, LVS again in `signoff-top-2`). Function, coverage,
+mutants, equivalence, crossings, placement, grid, routing, power and LVS
+pass, and the open items are listed below and in `signoff/pending`. The DRC
+run of the top had not finished when this build stopped. Figures name their
+runs, listed in `runs/runs.csv`.
 
 RTL freeze: the RTL of both levels is frozen at commit 47fe594. Changes from
-here on go through an ECO on the frozen design's database. The outline at
-freeze is the lane die 61.560 x 64.800 um (core 60.480 x 63.720 um,
-3,989.1 um2) and the top die 501.120 x 78.840 um (39,508.3 um2), strip ratio
-6.36:1, channels 1.080 um.
+here on go through an ECO on the frozen design's database. The lane's
+outline is the one at freeze: die 61.560 x 64.800 um (core 60.480 x
+63.720 um, 3,989.1 um2). The top's floorplan changed after freeze, with the
+RTL unchanged: the band under the SRAMs is now 13.5 um, because the top did
+not route on the freeze outline (run record "Top band routing"). The top die
+is 501.120 x 85.050 um (42,620.3 um2, core 501.120 x 84.510 um), strip ratio
+5.89:1, channels 1.080 um.
+
+![Routed top scpa_top: eight lanes along the south edge, the band with the SRAM pairs along the north edge](runs/scpa_top_final.png)
+
+The picture is the routed top of run `top-final-12`, drawn by
+`scripts/layout_picture.sh` with `ROUTED=1`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 2,000 samples per 1,000 core cycles | 2000 | bench `test=workload` |
 | Latency, sample pin to cell-word pin | at most 21 cycles, lanes within one | 17 in the workload run; 16 to 19 under drift, up to three apart just ahead of a slip | bench `test=workload`, `test=drift` |
-| Lane setup and hold, both modes, SS and FF, extracted | no negative slack | setup +33.2 ps, hold +0.9 ps (30 of 30 slack items) | `signoff-lane-5` |
-| Lane cells | planned 20,000, ceiling 40,000 | 13,294 synthesized, 15,243 routed with the tree, repair and hold buffers | `lane-final-3` |
-| Lane utilization | 54% | 52.5% (2,023.2 um2 of cells in a 60.48 x 63.72 um core) | `lane-final-3`, `check_layout.py` |
+| Lane setup and hold, both modes, SS and FF, extracted | no negative slack | setup +33.2 ps, hold +0.9 ps (30 of 30 slack items) | `signoff-lane-6` |
+| Lane cells | planned 20,000, ceiling 40,000 | 13,294 synthesized, 15,243 routed with the tree, repair and hold buffers | `lane-final-4` |
+| Lane utilization | 54% | 52.5% (2,023.2 um2 of cells in a 60.48 x 63.72 um core) | `lane-final-4`, `check_layout.py` |
 | Lane clock latency against the schedule | within 25 ps of each target at SS | `core_clk` 189.6 (190), `seg_clk` pipeline 293.8 (295), cell-word registers 234.3 (235), `ring_clk` 190.7 (190) ps | `lane-final-3`, `check_clock_schedule.py` |
 | Lane insertion delay, skew beyond the schedule | 350 ps, 80 ps | at most 308.6 ps; 15.2, 27.9, 13.5 ps | `lane-final-3`, `check_clock_schedule.py` |
-| Lane hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 6.29%, 13.59% | `lane-final-3`, `check_layout.py` |
-| Lane DRC, LVS, static IR drop, power | no error; drop at most 0.5% | clean, clean, 0.33% (2.3 mV); 5.38 mW in the workload | `signoff-lane-5` |
-| Top cells | planned 16,000, ceiling 32,000 | 19,066 placed | `top-final-8` |
-| Top placed setup WNS at SS (ideal clocks) | no worse than -45 ps | -14.3 ps (TNS -80.5 ps) | `top-final-8` |
-| Top setup and hold after the clock tree, SS, estimated | no negative slack | setup -134.0 ps (interpolator and parity-swap paths), hold +10.0 ps | `top-final-8` |
-| Top clock latency at the tree, SS | 350 ps per domain, 600 ps to the lane FIFOs | top registers 385.6 ps, lane FIFO write registers about 491 ps, lane ring registers about 492 ps | `top-final-8` |
-| Strip ratio, channels | at least 5:1 (5.5 planned), at most 10 um | 6.36, 1.080 um | `top-final-8` |
-| Top routing, GDS, IR drop, DRC, LVS | clean; top drop at most 2.5% | not reached: global route still congested at the SRAM pairs | `top-final-9` |
+| Lane hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 6.29%, 13.59% | `lane-final-4`, `check_layout.py` |
+| Lane DRC, LVS, static IR drop, power | no error; drop at most 0.5% | clean, clean, 0.33% (2.3 mV); 5.38 mW in the workload | `signoff-lane-6` |
+| Top cells | planned 16,000, ceiling 32,000 | 23,882 synthesized, 25,611 routed | `top-final-12`, `signoff-top-1` |
+| Top setup, func mode, SS, extracted | no negative slack | -10.0 ps on 2 endpoints (TNS -12.5 ps); +151.1 ps at TT | `signoff-top-1` |
+| Top hold, func mode, SS, TT and FF, extracted | no negative slack | +24.4, +12.8, +4.7 ps | `signoff-top-1` |
+| Top shift mode, SS, extracted | no negative slack | setup +634.8 ps; output hold -64.7 ps on 416 of 5,677 output endpoints | `signoff-top-1` |
+| Top flat timing with every lane, func mode | no negative slack | setup -10.0 ps; hold -90.7 ps (SS) and -71.6 ps (FF) at the ring_out ports | `top-final-12`, `flat_timing.py` |
+| Top clock latency, SS, extracted | within 25 ps of each target; 350 ps per domain, 600 ps to the lane FIFOs | top registers mean 365.2 ps, latest 397.0 ps; SRAM pins 281.7 ps; lane FIFO write registers latest 479.3 ps; top ring registers 192.0 ps; lane ring registers mean 399.8 ps, latest 410.0 ps | `top-final-12`, `check_clock_schedule.py` |
+| Top skew beyond the schedule | 80 ps per domain, 100 ps for `core_clk` across lanes | 61.4 ps, 24.8 ps across lanes; `ring_clk` 53.3 ps | `top-final-12`, `check_clock_schedule.py` |
+| Top hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 2.49%, 21.22% | `top-final-12`, `check_layout.py` |
+| Top region utilization | 52% | 39.3% (3,399.1 um2 of cells and 702.2 um2 of SRAMs in 10,436.9 um2) | `top-final-12`, `check_layout.py` |
+| Strip ratio, channels | at least 5:1 (5.5 planned), at most 10 um | 5.89, 1.080 um | `top-final-12`, `check_layout.py` |
+| Top routing, LVS | clean | 0 router violations, 164,088 um of wire; LVS clean | `signoff-top-1`, `signoff-top-2` |
+| Top static IR drop | at most 2.5% | 5.77% on VDD, 7.85% on VSS, both at the SRAMs | `signoff-top-1` |
+| Top power in the workload | | 84.35 mW, 80.24 mW of it in the lanes and SRAMs | `signoff-top-1` |
+| Top DRC | no class of error beyond a stock block's | not finished when this build stopped | `signoff-top-3` |
+| Scan shift through every chain of the final netlists | every chain | 36 of 36 chains, 20,867 scan flops | `top-final-12`, `scan_shift.py` |
 
 `ROTATION_STEP` is 1. The lane measured about two thirds of its planned size
 with its function complete, so the specification's size section gives the
@@ -56,24 +75,40 @@ measured figures.
 What is closed: the specification and interface guide, the reference model,
 the RTL of both levels, the self-checking testbench with coverage and
 mutants in CI, the constraints of both levels in both modes, the skew
-schedule (`doc/skew_schedule.rst`), and the lane from RTL to GDS and its
-views.
+schedule (`doc/skew_schedule.rst`), the lane from RTL to GDS and its
+views, and the top's routing, GDS and LVS. The flow swaps the top's clock
+gates from the RTL wrapper's `ICGx1_ASAP7_75t_R` to `ICGx4_ASAP7_75t_L`, and
+equivalence and the RTL check pass on that netlist (`signoff-top-1`).
 
 What is open:
 
-- The top's global route keeps overflow in the band at the SRAM pairs
-  (x about 150 to 175 um and 325 to 375 um). Thirty rounds of rip-up in
-  `top-final-8` ran past half an hour without clearing it, and the run with
-  ten rounds and the rest left to the detailed router (`top-final-9`) had not
-  finished when this build stopped. The top therefore has no routed
-  database, GDS, extracted timing, IR, DRC or LVS, and `make signoff` fails
-  at the top's final stage.
-- The top's clock tree is deeper than its limits allow: its registers sit at
-  385.6 ps against 350 ps, and the lanes' ring registers at about 492 ps. The
-  top's setup after the tree is -134.0 ps, on interpolator and parity-swap
-  paths between gated branches whose latencies differ by up to 130 ps. Three
-  attempts are recorded (gates by lane, gates by sample, a balance of gated
-  branches that stopped on EST-0104) in `runs/top-clock-tree.rst`.
+- The top's setup misses by 10.0 ps at SS on two paths from the quantizer's
+  magnitude to the mapper's lane words (`signoff-top-1`).
+- In shift mode the top's output ports miss hold by up to 64.7 ps at SS (416
+  of 5,677 endpoints at SS, 5,137 at FF). The shift-mode port budget counts
+  from the `scan_clk` mean arrival, 529 ps at SS, which the top's gated core
+  tree sets, while the lanes' shift clock comes straight from the port. In
+  flat timing the `ring_out` ports also miss hold in func mode (-90.7 ps),
+  because there the `ring_clk` mean arrival includes the lanes' ring
+  registers.
+- The top's static IR drop is 5.77% on VDD and 7.85% on VSS at the SRAMs,
+  against 2.5%. Standard cells beside the SRAMs already read 3% on VSS, which
+  has one bump row over the 85 um strip.
+- The top's insertion delay is over 350 ps: the latest top register is at
+  397.0 ps and the latest lane ring register at 410.0 ps, which includes the
+  lane's own 190 ps. Five tree trials are recorded in
+  `runs/top-clock-tree.rst`.
+- Eight register clock pins under `swap.gate_slot[0]` show 93.0 ps of slew at
+  TT against the SDC's 60 ps.
+- The 6,152 cell-word and `seg_clk` nets join a top port to a lane pin of the
+  same shape, so they carry no wire and sign-off finds no parasitics on them,
+  and sign-off counts 5,691 top ports without a buffer of the top's. The
+  lane's own port buffer drives each of them.
+- The top region is 39.3% utilized (42.1% at placement with growth, against
+  52% in `make check-floorplan`), since the band is set by the wires that
+  pass the SRAM pairs.
+- The top's DRC run had not finished when this build stopped, so `make
+  signoff` has not yet run in one piece.
 - Under the testbench's drift ramps (1.8 to 3.3 ps of phase per `seg_clk`
   cycle), a lane can show 16 cycles for a few samples before a stall and 19
   for a few before a drop, because the fill is sampled two `seg_clk` cycles
