@@ -1,0 +1,62 @@
+Top sign-off
+============
+
+The routed top of ``top-final-12`` was signed off with every check but DRC
+(``signoff-top-1``), and DRC was started in a run of its own. Function,
+coverage, mutants, gate-level simulation, equivalence with the RTL,
+crossings, placement, macros, grid, routing and power pass.
+
+LVS and the GDS merge
+---------------------
+
+LVS first refused the GDS:
+
+.. code-block:: text
+
+   fail gds/cells: 1 cells differ between the GDS and the database: scpa_lane is not drawn as in its library
+
+The flow's GDS merge reads the platform's standard cells and then the lane's
+GDS, which holds the same cells and vias again, and adds the second copy's
+shapes to the first. Every standard cell inside the lane was drawn twice.
+Redrawing every cell that the lane's GDS holds from the lane's GDS then lost
+3,584 of the top's own via shapes at the SRAM pins, because one M4 to M5 via
+has the same name in the top and in the lane but different shapes.
+``flow/top/gds_lane_cells.py`` now keeps one copy of each cell that both draw
+alike and gives the lane its own copy of that via. LVS passes
+(``signoff-top-2``).
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - setup, func, SS
+     - -10.0 ps on 2 endpoints
+     - ``quantizer.magnitude`` to the mapper's lane words. The repair after
+       global route saw +2.6 ps.
+   * - output hold, shift
+     - -64.7 ps at SS, 416 of 5,677 endpoints (5,137 at FF)
+     - The shift-mode budget counts from the ``scan_clk`` mean arrival,
+       529 ps at SS, which the top's core tree behind the clock muxes sets.
+       The lanes' shift clock and the ring registers are earlier.
+   * - static IR drop
+     - 5.77% on VDD, 7.85% on VSS, against 2.5%
+     - Worst at the SRAMs. Cells beside them read 3% on VSS, which has one
+       bump row (y = 39.4 um) over the 85 um strip.
+   * - clock slew, TT
+     - 93.0 ps against 60 ps
+     - 8 register clock pins under ``swap.gate_slot[0]``.
+   * - parasitics
+     - 6,152 nets without parasitics
+     - The zero-length joins of the cell-word and ``seg_clk`` ports, which
+       carry no wire in the final database.
+   * - port buffers
+     - 5,691 ports
+     - The same ports, driven by the lanes' own port buffers.
+
+Not checked here: DRC, whose run had not finished when this record was
+written.
