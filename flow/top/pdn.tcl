@@ -13,7 +13,10 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.320 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.8 -offset 3.2
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.25
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+
+# Space the stacked cuts from the rails to M7 at 80 nm. The stock V6 array stood 34 nm apart,
+# under the deck's 45 nm (V6.S.1-2-3 at 13,909 places in signoff-top-3).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 
 # Space the M8 to M9 cuts at 114 nm, since the stock array breaks the GDS check

@@ -8,3 +8,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 
 # Cell-word and seg_clk nets join a top port to a lane pin of the same shape
 export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/route_joins.tcl
+
+# Setup margin for the repair after global route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_margin.tcl
