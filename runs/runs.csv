@@ -38,3 +38,4 @@ top-final-11,scpa_top,final,dc237c5,2.6,,10.0,0,0,,,routed clean (199857 um at g
 top-final-12,scpa_top,gds,0169671,-10.0,-12.5,4.7,0,0,3399.1,25611,first routed top with GDS; figures from signoff-top-1; top region 39.3%
 signoff-top-1,scpa_top,signoff,e07a3d6,-10.0,-12.5,-64.7,0,,3399.1,25611,every check but drc; open: parasitics slack clocks electrical ir lvs; hold figure is shift-mode output hold
 signoff-top-2,scpa_top,signoff,0169671,,,,,,,,lvs only after the lane cells of the GDS were redrawn from the lane's GDS: pass
+signoff-top-3,scpa_top,signoff,0169671,,,,,13909,,,drc only on 92 of 459 windows: V6.S.1-2-3 in the rail-to-M7 via stacks, which stock blocks never break; 102086 markers in 17 rules that stock blocks break too

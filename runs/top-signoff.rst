@@ -60,3 +60,18 @@ Open items
 
 Not checked here: DRC, whose run had not finished when this record was
 written.
+
+DRC
+---
+
+The DRC run of the same GDS (``signoff-top-3``) ran the deck on 92 of the
+die's 459 windows and failed one rule that stock blocks never break:
+
+.. code-block:: text
+
+   fail rule/V6.S.1-2-3: 13909 of 'Min. spacing between V6 : 45nm' at (164.77, 73.98) in scpa_top, ...
+   note: 102086 markers lie in 17 rules that stock blocks break too, and are not judged
+
+All of them lie in the via stacks from the M2 rails to the M7 straps, whose
+V6 cuts pdngen set 34 nm apart. ``flow/top/pdn.tcl`` now gives that
+connection an 80 nm cut pitch, which leaves 48 nm between V6 cuts.
