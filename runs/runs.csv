@@ -39,3 +39,6 @@ top-final-12,scpa_top,gds,0169671,-10.0,-12.5,4.7,0,0,3399.1,25611,first routed 
 signoff-top-1,scpa_top,signoff,e07a3d6,-10.0,-12.5,-64.7,0,,3399.1,25611,every check but drc; open: parasitics slack clocks electrical ir lvs; hold figure is shift-mode output hold
 signoff-top-2,scpa_top,signoff,0169671,,,,,,,,lvs only after the lane cells of the GDS were redrawn from the lane's GDS: pass
 signoff-top-3,scpa_top,signoff,0169671,,,,,13909,,,drc only on 92 of 459 windows: V6.S.1-2-3 in the rail-to-M7 via stacks, which stock blocks never break; 102086 markers in 17 rules that stock blocks break too
+top-final-13,scpa_top,gds,d665b2b,11.8,0.0,3.3,0,0,3409.2,25685,80 nm rail-to-M7 via pitch and 20 ps setup margin at global route; figures from signoff-top-4
+signoff-top-4,scpa_top,signoff,d665b2b,11.8,0.0,-63.2,0,,3409.2,25685,every check but drc; open: parasitics slack clocks electrical ir; hold figure is shift-mode output hold
+signoff-top-5,scpa_top,signoff,d665b2b,,,,,0,,,drc only on 92 of 459 windows: no rule beyond those that stock blocks break

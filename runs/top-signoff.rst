@@ -75,3 +75,45 @@ die's 459 windows and failed one rule that stock blocks never break:
 All of them lie in the via stacks from the M2 rails to the M7 straps, whose
 V6 cuts pdngen set 34 nm apart. ``flow/top/pdn.tcl`` now gives that
 connection an 80 nm cut pitch, which leaves 48 nm between V6 cuts.
+
+Second pass
+-----------
+
+``top-final-13`` was built with the 80 nm via pitch and with the repair
+after global route working to a 20 ps setup margin (it reached +20.5 ps
+there). Its sign-off (``signoff-top-4``, DRC in ``signoff-top-5``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``signoff-top-1`` and ``-3``
+     - ``signoff-top-4`` and ``-5``
+   * - setup, func, SS
+     - -10.0 ps
+     - +11.8 ps
+   * - hold, func, SS, TT, FF
+     - +24.4, +12.8, +4.7 ps
+     - +28.0, +15.4, +3.3 ps
+   * - output hold, shift, SS
+     - -64.7 ps, 416 endpoints
+     - -63.2 ps, 1,457 endpoints
+   * - clock-pin slew at TT
+     - 93.0 ps, 8 pins
+     - 73.5 ps, 4 pins
+   * - capacitance
+     - pass
+     - 3 pins over 23.04 fF, worst 29.1 fF
+   * - static IR drop, VDD and VSS
+     - 5.77%, 7.85%
+     - 5.78%, 7.85%
+   * - DRC rules beyond a stock block's
+     - V6.S.1-2-3, 13,909 markers
+     - none
+   * - LVS
+     - pass after the GDS step
+     - pass
+
+The three capacitance misses are mapper drivers of lane 7's cell counts
+(``AOI21x1``), whose nets run about 150 um east to the lane's word
+registers. They were not repaired in this build.
