@@ -138,8 +138,8 @@ Findings on the architecture plan
        on the straps under its 16 um pad (specification, Power grid).
      - ``signoff`` IR check of the top with the workload's power, the lanes
        loaded and the bump array as feed points
-       (``signoff/scpa_top_bumps.toml``). Run: 5.77% on VDD and 7.85% on
-       VSS at the SRAMs, not met (``signoff-top-1``). The lane's own drop is
+       (``signoff/scpa_top_bumps.toml``). Run: 5.78% on VDD and 7.85% on
+       VSS at the SRAMs, not met (``signoff-top-4``). The lane's own drop is
        0.33% (``signoff-lane-5``).
    * - 10
      - ``ROTATION_STEP`` = 4 with 15 I cells per sample and starts rounded

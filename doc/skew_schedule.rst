@@ -130,8 +130,9 @@ offset by the lane FIFO's +100 ps less the lane's own 190 ps, and each lane's
 The registers that drive lane 0's ring inputs hang on the ring trunk beside
 lane 0, so they launch with lane 0's ``ring_clk`` pin.
 
-On the routed top the latest top register is at 397.0 ps and the latest
-lane ring register at 410.0 ps, against the 350 ps insertion limit. The top's
+On the routed top (run ``top-final-13``) the latest top register is at
+403.6 ps and the latest lane ring register at 417.1 ps, against the 350 ps
+insertion limit. The top's
 tree has a root mux, four buffer levels along the strip, the tree builder's
 delay buffers, a clock gate and two levels below it, and the lane adds 190 ps
 of its own to the ring (run record "Top clock tree trials").

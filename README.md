@@ -20,11 +20,12 @@ The design is not signed off. The lane is built from RTL to GDS and passes
 sign-off in full in both modes (`signoff run signoff/scpa_lane.toml`:
 SIGNOFF PASS, runs `signoff-lane-5` and, on a rebuild from the same inputs,
 `signoff-lane-6`). The top is routed with its eight lanes and has a GDS
-(`top-final-12`). Its sign-off has run every check but DRC in both modes
-(`signoff-top-1`, LVS again in `signoff-top-2`). Function, coverage,
-mutants, equivalence, crossings, placement, grid, routing, power and LVS
-pass, and the open items are listed below and in `signoff/pending`. The DRC
-run of the top had not finished when this build stopped. Figures name their
+(`top-final-13`). Its sign-off has run every check in both modes, DRC in a
+run of its own (`signoff-top-4`, `signoff-top-5`). Function, coverage,
+mutants, gate-level simulation, equivalence, crossings, placement, grid,
+routing, power, setup and func-mode hold, DRC and LVS pass. Parasitics,
+shift-mode output hold, clock slew, port buffers and capacitance, and IR
+drop are open, as listed below and in `signoff/pending`. Figures name their
 runs, listed in `runs/runs.csv`.
 
 RTL freeze: the RTL of both levels is frozen at commit 47fe594. Changes from
@@ -38,7 +39,7 @@ is 501.120 x 85.050 um (42,620.3 um2, core 501.120 x 84.510 um), strip ratio
 
 ![Routed top scpa_top: eight lanes along the south edge, the band with the SRAM pairs along the north edge](runs/scpa_top_final.png)
 
-The picture is the routed top of run `top-final-12`, drawn by
+The picture is the routed top of run `top-final-13`, drawn by
 `scripts/layout_picture.sh` with `ROUTED=1`.
 
 | Target | Limit | Measured | Run |
@@ -52,21 +53,21 @@ The picture is the routed top of run `top-final-12`, drawn by
 | Lane insertion delay, skew beyond the schedule | 350 ps, 80 ps | at most 308.6 ps; 15.2, 27.9, 13.5 ps | `lane-final-3`, `check_clock_schedule.py` |
 | Lane hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 6.29%, 13.59% | `lane-final-4`, `check_layout.py` |
 | Lane DRC, LVS, static IR drop, power | no error; drop at most 0.5% | clean, clean, 0.33% (2.3 mV); 5.38 mW in the workload | `signoff-lane-6` |
-| Top cells | planned 16,000, ceiling 32,000 | 23,882 synthesized, 25,611 routed | `top-final-12`, `signoff-top-1` |
-| Top setup, func mode, SS, extracted | no negative slack | -10.0 ps on 2 endpoints (TNS -12.5 ps); +151.1 ps at TT | `signoff-top-1` |
-| Top hold, func mode, SS, TT and FF, extracted | no negative slack | +24.4, +12.8, +4.7 ps | `signoff-top-1` |
-| Top shift mode, SS, extracted | no negative slack | setup +634.8 ps; output hold -64.7 ps on 416 of 5,677 output endpoints | `signoff-top-1` |
-| Top flat timing with every lane, func mode | no negative slack | setup -10.0 ps; hold -90.7 ps (SS) and -71.6 ps (FF) at the ring_out ports | `top-final-12`, `flat_timing.py` |
-| Top clock latency, SS, extracted | within 25 ps of each target; 350 ps per domain, 600 ps to the lane FIFOs | top registers mean 365.2 ps, latest 397.0 ps; SRAM pins 281.7 ps; lane FIFO write registers latest 479.3 ps; top ring registers 192.0 ps; lane ring registers mean 399.8 ps, latest 410.0 ps | `top-final-12`, `check_clock_schedule.py` |
-| Top skew beyond the schedule | 80 ps per domain, 100 ps for `core_clk` across lanes | 61.4 ps, 24.8 ps across lanes; `ring_clk` 53.3 ps | `top-final-12`, `check_clock_schedule.py` |
-| Top hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 2.49%, 21.22% | `top-final-12`, `check_layout.py` |
-| Top region utilization | 52% | 39.3% (3,399.1 um2 of cells and 702.2 um2 of SRAMs in 10,436.9 um2) | `top-final-12`, `check_layout.py` |
-| Strip ratio, channels | at least 5:1 (5.5 planned), at most 10 um | 5.89, 1.080 um | `top-final-12`, `check_layout.py` |
-| Top routing, LVS | clean | 0 router violations, 164,088 um of wire; LVS clean | `signoff-top-1`, `signoff-top-2` |
-| Top static IR drop | at most 2.5% | 5.77% on VDD, 7.85% on VSS, both at the SRAMs | `signoff-top-1` |
-| Top power in the workload | | 84.35 mW, 80.24 mW of it in the lanes and SRAMs | `signoff-top-1` |
-| Top DRC | no class of error beyond a stock block's | not finished when this build stopped | `signoff-top-3` |
-| Scan shift through every chain of the final netlists | every chain | 36 of 36 chains, 20,867 scan flops | `top-final-12`, `scan_shift.py` |
+| Top cells | planned 16,000, ceiling 32,000 | 23,882 synthesized, 25,685 routed | `signoff-top-4` |
+| Top setup, func mode, SS, extracted | no negative slack | +11.8 ps; +151.1 ps at TT | `signoff-top-4` |
+| Top hold, func mode, SS, TT and FF, extracted | no negative slack | +28.0, +15.4, +3.3 ps | `signoff-top-4` |
+| Top shift mode, SS, extracted | no negative slack | setup +632.2 ps; output hold -63.2 ps on 1,457 of 5,677 output endpoints | `signoff-top-4` |
+| Top flat timing with every lane | no negative slack | func setup +11.8 ps, func hold -89.8 ps (SS) and -71.7 ps (FF) at the ring_out ports; shift hold +34.5 and +10.0 ps | `top-final-13`, `flat_timing.py` |
+| Top clock latency, SS, extracted | within 25 ps of each target; 350 ps per domain, 600 ps to the lane FIFOs | top registers mean 368.1 ps, latest 403.6 ps; SRAM pins 285.9 ps; lane FIFO write registers mean 466.7 ps, latest 482.2 ps; top ring registers 195.9 ps; lane ring registers mean 403.1 ps, latest 417.1 ps | `top-final-13`, `check_clock_schedule.py` |
+| Top skew beyond the schedule | 80 ps per domain, 100 ps for `core_clk` across lanes | 66.6 ps, 33.4 ps across lanes; `ring_clk` 54.7 ps | `top-final-13`, `check_clock_schedule.py` |
+| Top clock-pin slew at TT | at most 60 ps | 73.5 ps on 4 pins | `signoff-top-4` |
+| Top hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 2.44%, 21.29% | `top-final-13`, `check_layout.py` |
+| Top region utilization | 52% | 39.4% (3,409.2 um2 of cells and 702.2 um2 of SRAMs in 10,436.9 um2) | `top-final-13`, `check_layout.py` |
+| Strip ratio, channels | at least 5:1 (5.5 planned), at most 10 um | 5.89, 1.080 um | `top-final-13`, `check_layout.py` |
+| Top routing, DRC, LVS | clean; no class of error beyond a stock block's | 0 router violations, 163,819 um of wire; DRC clean on 92 of 459 windows; LVS clean | `signoff-top-4`, `signoff-top-5` |
+| Top static IR drop | at most 2.5% | 5.78% on VDD, 7.85% on VSS, both at the SRAMs | `signoff-top-4` |
+| Top power in the workload | | 84.37 mW, 80.24 mW of it in the lanes and SRAMs | `signoff-top-4` |
+| Scan shift through every chain of the final netlists | every chain | 36 of 36 chains, 20,867 scan flops | `top-final-13`, `scan_shift.py` |
 
 `ROTATION_STEP` is 1. The lane measured about two thirds of its planned size
 with its function complete, so the specification's size section gives the
@@ -78,37 +79,37 @@ mutants in CI, the constraints of both levels in both modes, the skew
 schedule (`doc/skew_schedule.rst`), the lane from RTL to GDS and its
 views, and the top's routing, GDS and LVS. The flow swaps the top's clock
 gates from the RTL wrapper's `ICGx1_ASAP7_75t_R` to `ICGx4_ASAP7_75t_L`, and
-equivalence and the RTL check pass on that netlist (`signoff-top-1`).
+equivalence and the RTL check pass on that netlist (`signoff-top-4`).
 
 What is open:
 
-- The top's setup misses by 10.0 ps at SS on two paths from the quantizer's
-  magnitude to the mapper's lane words (`signoff-top-1`).
-- In shift mode the top's output ports miss hold by up to 64.7 ps at SS (416
-  of 5,677 endpoints at SS, 5,137 at FF). The shift-mode port budget counts
-  from the `scan_clk` mean arrival, 529 ps at SS, which the top's gated core
-  tree sets, while the lanes' shift clock comes straight from the port. In
-  flat timing the `ring_out` ports also miss hold in func mode (-90.7 ps),
-  because there the `ring_clk` mean arrival includes the lanes' ring
-  registers.
-- The top's static IR drop is 5.77% on VDD and 7.85% on VSS at the SRAMs,
+- In shift mode the top's output ports miss hold by up to 63.2 ps at SS
+  (1,457 of 5,677 endpoints at SS, 5,641 at FF). The shift-mode port budget
+  counts from the `scan_clk` mean arrival, which the top's core tree behind
+  the clock muxes sets, while the lanes' shift clock comes straight from the
+  port. In flat timing the `ring_out` ports also miss hold in func mode
+  (-89.8 ps), because there the `ring_clk` mean arrival includes the lanes'
+  ring registers (`signoff-top-4`, `flat_timing.py`).
+- The top's static IR drop is 5.78% on VDD and 7.85% on VSS at the SRAMs,
   against 2.5%. Standard cells beside the SRAMs already read 3% on VSS, which
   has one bump row over the 85 um strip.
 - The top's insertion delay is over 350 ps: the latest top register is at
-  397.0 ps and the latest lane ring register at 410.0 ps, which includes the
+  403.6 ps and the latest lane ring register at 417.1 ps, which includes the
   lane's own 190 ps. Five tree trials are recorded in
   `runs/top-clock-tree.rst`.
-- Eight register clock pins under `swap.gate_slot[0]` show 93.0 ps of slew at
-  TT against the SDC's 60 ps.
+- Four register clock pins under `interp.sample_slot[1]` show 73.5 ps of slew
+  at TT against sign-off's 60 ps, and three mapper drivers of lane 7's cell
+  counts load 25 to 29 fF against their 23.04 fF limit.
 - The 6,152 cell-word and `seg_clk` nets join a top port to a lane pin of the
   same shape, so they carry no wire and sign-off finds no parasitics on them,
   and sign-off counts 5,691 top ports without a buffer of the top's. The
   lane's own port buffer drives each of them.
-- The top region is 39.3% utilized (42.1% at placement with growth, against
+- The top region is 39.4% utilized (42.1% at placement with growth, against
   52% in `make check-floorplan`), since the band is set by the wires that
   pass the SRAM pairs.
-- The top's DRC run had not finished when this build stopped, so `make
-  signoff` has not yet run in one piece.
+- `make signoff` has not yet run in one piece: the top's figures come from
+  two sign-off runs (all but DRC, then DRC) and the project's checks run one
+  by one on the same build.
 - Under the testbench's drift ramps (1.8 to 3.3 ps of phase per `seg_clk`
   cycle), a lane can show 16 cycles for a few samples before a stall and 19
   for a few before a drop, because the fill is sampled two `seg_clk` cycles
