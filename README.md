@@ -9,10 +9,11 @@ shaping and drives the state of 1,024 unit cells, split over eight lanes of
 OpenROAD-flow-scripts as two levels: the lane `scpa_lane`, hardened once and
 placed eight times along the south edge, and the top `scpa_top`.
 
-![Routed lane scpa_lane: FIFO along the north edge, cell-word registers and pins along the south edge](runs/scpa_lane_final.png)
+![Routed top scpa_top: eight lanes along the south edge, the band with the SRAM pairs along the north edge](runs/scpa_top_final.png)
 
-The picture is the routed lane of run `lane-final-3`, drawn by
-`scripts/layout_picture.sh` with `ROUTED=1`.
+The picture is the routed top of run `top-final-13`, drawn by
+`scripts/layout_picture.sh` with `ROUTED=1`. The routed lane's picture is
+`runs/scpa_lane_final.png` (run `lane-final-3`).
 
 ## Status
 
@@ -36,11 +37,6 @@ RTL unchanged: the band under the SRAMs is now 13.5 um, because the top did
 not route on the freeze outline (run record "Top band routing"). The top die
 is 501.120 x 85.050 um (42,620.3 um2, core 501.120 x 84.510 um), strip ratio
 5.89:1, channels 1.080 um.
-
-![Routed top scpa_top: eight lanes along the south edge, the band with the SRAM pairs along the north edge](runs/scpa_top_final.png)
-
-The picture is the routed top of run `top-final-13`, drawn by
-`scripts/layout_picture.sh` with `ROUTED=1`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
