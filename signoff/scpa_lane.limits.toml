@@ -32,3 +32,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at the specification's 54% utilization of the routed lane's cell area at RTL freeze (2,023.2 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 3900

@@ -63,3 +63,10 @@ min = 2000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 21
+
+# Outline at the specification's utilization: eight lanes at 54% and the top region at 52% of the routed
+# top's cells and SRAMs at RTL freeze (3,409.2 um2 and 702.2 um2), with a 0.54 um margin on the north and
+# south edges
+[[goal]]
+figure = "die_area_um2"
+max = 39700
