@@ -410,13 +410,15 @@ Lane registers (node k + 1)
      - 8 ``SLIP``
      - read, write 1 to clear
      - 0
-     - the FIFO reader stalled or dropped an entry
+     - the FIFO read side stalled or dropped an entry because the lane's
+       phase left the read window
    * -
      -
      - 9 ``OVERFLOW``
      - read, write 1 to clear
      - 0
-     - a FIFO write found the FIFO full
+     - a FIFO write found eight entries in use, which happens only while
+       ``seg_clk`` is stopped
    * -
      -
      - 10 ``MASK_DROPPED``

@@ -202,38 +202,151 @@ FIFO crossing
 
 Each lane's FIFO has eight entries of 32 bits, written on ``core_clk`` and
 read on the lane's ``seg_clk``. The 4-bit write pointer is Gray coded and
-reaches the read side through a two-stage synchronizer, so at a read edge S
-the read side sees the write pointer w that was sampled two ``seg_clk``
-edges earlier. With r the next entry to read, the read side computes the
-fill n = (w - r) mod 16 and acts at S as follows.
+reaches the read side through two two-stage synchronizers, one clocked on
+the rising ``seg_clk`` edge and one on the falling edge. The falling
+synchronizer's output is retimed onto the rising edge. At a read edge S the
+read side therefore holds two samples of the write pointer: w, taken at the
+rising edge two cycles before S, and w', taken at the falling edge half a
+cycle before that.
+
+With r the next entry to read, the read side computes the fill
+n = (w - r) mod 16 and the late bit, which is set when w differs from w'
+(a write landed between the two samples). It acts at S as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Fill n
+     - Late bit
      - Action at S
-     - x of the entry read
+     - Position v of entry r
    * - 0
+     - either
      - no read; every cell is off for this cycle (a stall)
-     - none
-   * - 1 or 2
+     - 2 or less
+   * - 1
+     - set
      - read entry r
-     - 3 or 4
-   * - 3 or more
+     - above 2, at most 2.5
+   * - 1
+     - clear
+     - read entry r
+     - above 2.5, at most 3
+   * - 2
+     - set
+     - read entry r
+     - above 3, at most 3.5
+   * - 2
+     - clear
      - read entry r + 1 and drop entry r (a drop)
-     - 4
+     - above 3.5, at most 4
+   * - 3 or more
+     - either
+     - read entry r + 1 and drop entry r (a drop)
+     - above 4
 
-Since the write side writes every cycle, a fill of 1 means that entry r was
-written between two and three core cycles before S (x = 3), and a fill of
-2 means between three and four (x = 4). The window is the same absolute
-count in every lane, because every lane writes the same sample at the same
-edge. It spans two adjacent counts, so the lanes agree within one cycle.
+Position and window
+^^^^^^^^^^^^^^^^^^^
 
-A stall or a drop is a slip. Each slip sets the lane's ``SLIP`` status and
-moves that lane's latency back into the window by one cycle. After a slip
-the phase must move a whole core cycle further before the next slip in the
-same direction, so each slip stands for 892.857 ps of accumulated drift.
-The integration notes state the drift allowed between slips from this rule.
+The position v of an entry is the time from its E11 edge to S, in core
+cycles, less the skew D between the two sides. D is the time by which the
+write pointer's change reaches the synchronizers' first stages after
+``seg_clk`` does, with both clocks counted from their pins, so
+
+    D = t(core_clk at the FIFO write registers) + t(clock to output and wire)
+    - t(seg_clk at the synchronizers)
+
+Because the write side writes every cycle, the rising sample sees entry r
+written when v > 2, and the falling sample when v > 2.5. The two samples
+together place v in one of the half-cycle bins in the last column. The read
+side accepts an entry whose position lies above 2 and at most 3.5, and so
+keeps every read in that window of 1.5 cycles. A drop moves the next read to
+the following entry, whose position is one cycle lower, and a stall gives
+the same entry one more cycle.
+
+The window is one cycle for the slip plus half a cycle of hysteresis. A stall
+takes place at v = 2 and leaves the lane at v = 3, half a cycle short of the
+drop threshold. A drop takes place at v = 3.5 and leaves the lane at
+v = 2.5, half a cycle above the stall threshold. Synchronizer jitter moves a
+sample across one threshold at a time, so a lane that has just slipped can't
+slip back.
+
+Latency window
+^^^^^^^^^^^^^^
+
+The latency of an entry read at S is 14 + x, where x is ceil(v + D / T) for
+a core period T at a steady phase. An entry read inside the window has x of
+3 or 4 exactly when D lies between 0 and T / 2 (446.4 ps), so the latency
+is 17 or 18 in every lane with three cycles of margin to the bound of 21.
+The half cycle is the whole margin for the skew between the two sides, the
+synchronizers' aperture and the drift during the read side's lag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term at SS
+     - Least
+     - Most
+   * - ``core_clk`` at the FIFO write registers, from the top's pin (target
+       465 ps, lanes within 100 ps)
+     - 415 ps
+     - 515 ps
+   * - Clock to output and wire of the Gray register
+     - 40 ps
+     - 90 ps
+   * - ``seg_clk`` at the synchronizers, from the lane's pin
+     - 250 ps
+     - 400 ps
+   * - D
+     - 55 ps
+     - 355 ps
+   * - Drift during the lag, at 3.5 ps per cycle
+     - -19.3 ps
+     - +19.3 ps
+   * - Aperture and clock jitter
+     - -10 ps
+     - +10 ps
+   * - D with drift, aperture and jitter
+     - 25.7 ps
+     - 384.3 ps
+   * - Margin within 0 to 446.4 ps
+     - 25.7 ps
+     - 62.1 ps
+
+At FF every insertion delay shrinks by about the same factor (about 0.6), so
+D moves towards zero. The least D is then about 34 ps, which leaves a margin
+of about 5 ps at the window's lower edge. That edge is the tightest point of
+the budget. Insertion of ``core_clk`` at the limit of 600 ps fits only with
+``seg_clk`` at the synchronizers no earlier than 273 ps.
+
+A simulation without clock delays has D = 0, on the lower edge. Under drift
+towards earlier ``seg_clk`` edges it reads up to five entries at x = 2 ahead
+of each stall. A testbench that checks the window under drift must
+therefore give ``core_clk`` at the design a delay within the budget (230 ps
+is the nominal D) and count latency from its own undelayed edges.
+
+Drift
+^^^^^
+
+While the phase drifts, the samples are taken 2 and 2.5 ``seg_clk`` cycles
+before S and the cell word is launched 3 cycles after it. A drift of d ps
+per core cycle therefore moves the true position up to 5.5 d from the
+sampled one. The design allows a drift between ``seg_clk[k]`` and
+``core_clk`` of at most 3.5 ps of phase per core cycle (3,920 ppm), which
+takes 19.3 ps of the margin on each side.
+
+A slip moves the lane's position back into the window by one cycle. The
+next slip in the same direction follows after exactly one more core cycle
+(892.857 ps) of accumulated drift, so a lane slips once for every core
+cycle that its phase moves. After a drift reversal the first slip in the
+new direction needs at least half a core cycle (446.4 ps) of drift. A lane
+never slips twice within less than 446.4 ps of phase movement.
+
+Slips, start and the read pointer
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A stall or a drop is a slip and sets the lane's ``SLIP`` status. Each lane
+slips on its own phase alone, and the other lanes are not affected.
 
 A drop moves the read pointer by two entries, which would change two bits of
 one Gray code at once. The read side therefore sends two Gray counters to the
@@ -243,20 +356,17 @@ the FIFO full (eight entries between the write pointer and the rebuilt read
 pointer) is still made and raises the lane's ``OVERFLOW`` status. It happens
 only when ``seg_clk`` stops.
 
-The fill thresholds count core cycles exactly when ``seg_clk`` and
-``core_clk`` have equal periods. While the phase drifts, the fill is sampled
-two ``seg_clk`` edges before the read and the latency is counted three edges
-after it, so a lane can show 16 cycles for a few samples before a stall and
-19 for a few samples before a drop. Neighbouring lanes can then differ by two
-or three cycles until the slip. This is a known limit of the window. The
-testbench allows it only where every lane outside 17 and 18 slips within its
-next seven reads, and counts those samples.
-
 The read side starts after a restart at the first edge at which the fill is
-1 or more, so every lane starts at x = 3. Until the first entry has reached
-the output register and the lane's repair mask has been copied into
-``seg_clk``, every cell of the lane is off. A stall before the first read is
-not a slip.
+1 or more. The fill rises by one entry per edge while the FIFO fills, so the
+first read has fill 1 and v above 2 and at most 3. Every lane starts at
+x = 3 when D is zero, and at x = 3 or 4 within the budget. Until the first
+entry has reached the output register and the lane's repair mask has been
+copied into ``seg_clk``, every cell of the lane is off. A stall before the
+first read is not a slip.
+
+The synchronizer on the falling edge is built from falling-edge scan flops.
+They head a ``seg_clk`` scan chain, so the chain shifts without a lockup
+latch.
 
 Clocks
 ------

@@ -1,5 +1,6 @@
 # Reference model checks
 
+import math
 import os
 import random
 import sys
@@ -7,6 +8,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "model"))
 
 import scpa_model as m  # noqa: E402
+import fifo_crossing as crossing  # noqa: E402
 
 
 # Grid index
@@ -288,3 +290,110 @@ def test_count_is_kept_for_every_step():
 
 def test_mask_bit_order():
     assert m.mask_bits([1, 0, 0, 0x80000000]) == 1 | (1 << 127)
+
+
+# FIFO crossing
+
+def test_read_action_table():
+    assert crossing.read_action(0, False) == crossing.STALL
+    assert crossing.read_action(0, True) == crossing.STALL
+    assert crossing.read_action(1, True) == crossing.READ
+    assert crossing.read_action(1, False) == crossing.READ
+    assert crossing.read_action(2, True) == crossing.READ
+    assert crossing.read_action(2, False) == crossing.DROP
+    for fill in range(3, 16):
+        assert crossing.read_action(fill, False) == crossing.DROP
+        assert crossing.read_action(fill, True) == crossing.DROP
+
+
+def test_samples_give_half_cycle_bins():
+    # Sweep the position of entry 0 at a steady phase and compare with the bins of the rule
+    for step in range(1, 400):
+        position = 1.5 + step / 100 + 1e-6
+        read_edge = (position + crossing.FIRST_WRITE) * crossing.PERIOD_PS
+        rise = crossing.Lane(0, 0).written(read_edge - 2 * crossing.PERIOD_PS)
+        fall = crossing.Lane(0, 0).written(read_edge - 2.5 * crossing.PERIOD_PS)
+        assert crossing.half_fill(rise, rise != fall) == math.ceil(2 * position - 4)
+
+
+def lane_latencies(skew, rate, phases=range(0, 893, 31), cycles=6000, reverse_every=1500, jitter=0.0):
+    spread = {}
+    slips = []
+    for index, phase in enumerate(phases):
+        direction = 1 if index % 2 == 0 else -1
+        lane = crossing.Lane(phase + 0.37, skew, crossing.ramp_drift(direction * rate, reverse_every), jitter, seed=index)
+        reads, lane_slips = lane.run(cycles)
+        slips.append(lane_slips)
+        for entry, latency in crossing.latency_by_entry(reads).items():
+            spread.setdefault(entry, set()).add(latency)
+    return spread, slips
+
+
+def test_steady_phase_keeps_window():
+    for skew in (30.0, 230.0, 415.0):
+        spread, slips = lane_latencies(skew, 0.0, cycles=400)
+        assert all(latencies <= {17, 18} for latencies in spread.values()), skew
+        assert not any(slips), skew
+
+
+def test_drift_keeps_lanes_within_one_cycle():
+    for skew in (30.0, 230.0, 415.0):
+        for rate in (crossing.MAX_DRIFT_PS, 1.0):
+            spread, _ = lane_latencies(skew, rate, jitter=10.0)
+            latencies = set().union(*spread.values())
+            assert latencies <= {17, 18}, (skew, rate, latencies)
+            assert all(max(values) - min(values) <= 1 for values in spread.values())
+
+
+def test_skew_outside_budget_leaves_window():
+    spread, _ = lane_latencies(-40.0, crossing.MAX_DRIFT_PS, cycles=3000)
+    assert 16 in set().union(*spread.values())
+    spread, _ = lane_latencies(480.0, crossing.MAX_DRIFT_PS, cycles=3000)
+    assert 19 in set().union(*spread.values())
+
+
+def test_one_slip_per_cycle_of_drift():
+    for rate in (crossing.MAX_DRIFT_PS, -crossing.MAX_DRIFT_PS, 0.9):
+        lane = crossing.Lane(400.0, 230.0, crossing.ramp_drift(rate), 10.0)
+        reads, slips = lane.run(20000)
+        whole = abs(rate) * 20000 / crossing.PERIOD_PS
+        kinds = {kind for _, kind in slips}
+        # The first slip comes after up to a cycle and a half, then one per cycle
+        assert whole - 1.5 < len(slips) <= whole + 1, (rate, len(slips), whole)
+        assert kinds == ({crossing.DROP} if rate > 0 else {crossing.STALL})
+
+
+def test_slips_stay_apart():
+    # Drift that reverses often never makes a lane slip twice within half a cycle of phase
+    for phase in range(0, 893, 47):
+        rate = crossing.MAX_DRIFT_PS
+        lane = crossing.Lane(phase + 0.5, 230.0, crossing.ramp_drift(rate, 97), 10.0, seed=phase)
+        _, slips = lane.run(8000)
+        for (first, _), (second, _) in zip(slips, slips[1:]):
+            assert (second - first) * rate >= crossing.PERIOD_PS / 2 - 2 * 10.0 - 5.5 * rate
+
+
+def test_jitter_at_each_threshold_does_not_thrash():
+    # Park the phase on every bin edge and let each sample jitter by 20 ps either way
+    for skew in (30.0, 230.0, 415.0):
+        for half_cycles in range(8):
+            phase = (skew + half_cycles * crossing.PERIOD_PS / 2) % crossing.PERIOD_PS
+            _, slips = crossing.Lane(phase, skew, jitter_ps=20.0, seed=half_cycles).run(4000)
+            assert len(slips) <= 1, (skew, half_cycles, slips)
+
+
+def test_start_at_lower_cycle():
+    for phase in range(0, 893, 23):
+        reads, _ = crossing.Lane(phase + 0.2, 0.0).run(40)
+        assert reads[0][2] == 17
+        reads, _ = crossing.Lane(phase + 0.2, 230.0).run(40)
+        assert reads[0][2] in (17, 18)
+
+
+def test_zero_skew_reads_early_before_a_stall():
+    # Without clock delays the window's lower edge meets the latency count
+    lane = crossing.Lane(300.0, 0.0, crossing.ramp_drift(-crossing.MAX_DRIFT_PS))
+    reads, slips = lane.run(3000)
+    early = [edge for edge, _, latency in reads if latency == 16]
+    assert early and slips
+    assert max(sum(1 for edge in early if stall - 8 <= edge < stall) for stall, _ in slips) <= 6

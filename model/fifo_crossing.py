@@ -1,0 +1,102 @@
+"""Lane FIFO crossing model"""
+
+import math
+import random
+
+PERIOD_PS = 892.857
+PIPELINE_BEFORE_FIFO = 11
+PIPELINE_AFTER_READ = 3
+MAX_DRIFT_PS = 3.5
+FIRST_WRITE = 4
+
+STALL, READ, DROP = "stall", "read", "drop"
+
+
+# Read rule
+
+def read_action(fill, late):
+    """Action at a read edge from the rising-edge fill and the late bit"""
+    if fill == 0:
+        return STALL
+    if fill == 1 or (fill == 2 and late):
+        return READ
+    return DROP
+
+
+def half_fill(fill, late):
+    """Fill in half entries, the sum of the rising and the falling sample's fills"""
+    return 2 * fill - int(late)
+
+
+# Timing
+
+class Lane:
+    """One lane's crossing in continuous time.
+
+    Entry n is written at the core_clk edge (n + FIRST_WRITE) * PERIOD_PS, and its pointer
+    change reaches the synchronizers skew_ps later than seg_clk does. drift is a function of
+    the seg_clk edge count that gives the period change of that cycle in ps. Each sample sees
+    its own random jitter of up to jitter_ps either way.
+    """
+
+    def __init__(self, phase_ps, skew_ps, drift=None, jitter_ps=0.0, seed=1):
+        self.phase = phase_ps
+        self.skew = skew_ps
+        self.drift = drift or (lambda edge: 0.0)
+        self.jitter = jitter_ps
+        self.random = random.Random(seed)
+
+    def edges(self, count):
+        rises = []
+        time = self.phase
+        for edge in range(count):
+            period = PERIOD_PS + self.drift(edge)
+            rises.append((time, time + period / 2))
+            time += period
+        return rises
+
+    def written(self, time):
+        """Write pointer that a sample at this time sees"""
+        shift = self.skew + self.random.uniform(-self.jitter, self.jitter)
+        return max(0, math.floor((time - shift) / PERIOD_PS - 1e-9) + 1 - FIRST_WRITE)
+
+    def run(self, count):
+        """Reads as (edge, entry, latency) and slips as (edge, kind)"""
+        rises = self.edges(count + PIPELINE_AFTER_READ + 3)
+        reads = []
+        slips = []
+        read_pointer = 0
+        started = False
+        for edge in range(3, count):
+            rise_sample = self.written(rises[edge - 2][0])
+            fall_sample = self.written(rises[edge - 3][1])
+            fill = rise_sample - read_pointer
+            late = rise_sample != fall_sample
+            action = read_action(fill, late)
+            if action == STALL:
+                if started:
+                    slips.append((edge, STALL))
+                continue
+            if action == DROP:
+                slips.append((edge, DROP))
+                read_pointer += 1
+            started = True
+            launch = rises[edge + PIPELINE_AFTER_READ][0]
+            capture = (read_pointer + FIRST_WRITE - PIPELINE_BEFORE_FIFO) * PERIOD_PS
+            latency = math.ceil((launch - capture) / PERIOD_PS - 1e-9)
+            reads.append((edge, read_pointer, latency))
+            read_pointer += 1
+        return reads, slips
+
+
+def latency_by_entry(reads):
+    return {entry: latency for _, entry, latency in reads}
+
+
+def ramp_drift(rate_ps, reverse_every=None):
+    """Constant drift of rate_ps per cycle, reversed every reverse_every cycles"""
+    def drift(edge):
+        if reverse_every and (edge // reverse_every) % 2:
+            return -rate_ps
+        return rate_ps
+    return drift
