@@ -1,100 +1,173 @@
 Saltator-SCPA integration notes
 ===============================
 
-Saltator-SCPA is a strip placed between the TX DFE to the north and the PA
+Saltator-SCPA is a strip that sits between the TX DFE to the north and the PA
 array to the south. It takes two IQ samples per ``core_clk`` cycle from the
-DFE and drives the on, sign and axis state of 1,024 unit cells, 128 for
-each of the eight array segments. Lane k sits directly over segment k and
-is clocked after its FIFO by that segment's own ``seg_clk[k]``. The ports,
-the register ring and the register map are given in the Saltator-SCPA
-interface guide.
+DFE and drives the on, sign and axis state of 1,024 unit cells, 128 for each
+of the eight array segments. Lane k sits directly over segment k and is
+clocked after its FIFO by that segment's own ``seg_clk[k]``. The ports, the
+register ring and the register map are given in the Saltator-SCPA interface
+guide, and the position of every pin in the Saltator-SCPA pin orders.
+
+The figures below come from the routed lane of run ``lane-final-4`` (signed
+off as ``signoff-lane-6``) and the routed top of run ``top-final-13`` (signed
+off as ``signoff-top-4``, DRC as ``signoff-top-5``), unless a row names
+another run. The table of runs lists each of them with its commit. The top is
+not signed off yet: read the last section before you rely on a figure of the
+top. Both runs predate the lane FIFO's read at half-cycle resolution, which
+the specification now gives and which adds the falling-edge synchronizer.
+Their figures stand until a lane and top built with it are signed off.
 
 Neighbours
 ----------
 
-The north edge faces the TX DFE. It receives the samples
-(``s_axis_tdata``, ``s_axis_tvalid``) and ``core_clk`` from the TX PLL
-divider, the register ring and ``ring_clk`` from the control hub, the
-three resets, and the test pins of the test controller, whose wires must
-be brought to the same edge. The sample inputs have no TREADY. The block
-takes a beat in every cycle, and a cycle with ``s_axis_tvalid`` low is a
-pair of zero samples.
+The north edge faces the TX DFE. It receives the samples (``s_axis_tdata``,
+``s_axis_tvalid``) and ``core_clk`` from the TX PLL divider, the register ring
+and ``ring_clk`` from the control hub, the three resets, and the test pins of
+the test controller, whose wires you must bring to the same edge. The 147
+north pins sit in a row of 35 um at the middle of the edge, on M5 at a
+0.240 um pitch. From west to east they are the scan inputs and the test
+controls, ``ring_clk``, ``ring_rst_n`` and the ring inputs, ``seg_rst_n`` and
+``core_rst_n``, the samples with ``core_clk`` between bits 23 and 24, the ring
+outputs and the scan outputs.
 
-The south edge faces the PA array. Segment k sends ``seg_clk[k]`` into
-lane k and receives ``cell_word_k[767:0]`` from it, so every segment
-connects only to the lane directly above it.
+The south edge faces the PA array. Segment k sends ``seg_clk[k]`` into lane k
+and receives ``cell_word_k[767:0]`` from it, so every segment connects only to
+the lane directly above it. Lane k starts 0.576 um east of k x 62.640 um, and
+its 769 pins alternate between M3 and M5 in bit order from west to east, six
+wires over each array cell, with ``seg_clk[k]`` between cells 63 and 64.
 
-Pin order
----------
-
-The tables below give each pin's edge and order. The coordinates and
-layers are in the pin report that the floorplan scripts generate. Buses
-run in ascending bit order from west to east.
-
-North edge
-~~~~~~~~~~
-
-The ring, clock and sample groups (2 to 4) are centred on the middle of
-the edge, over the input registers, and the test pins lie west of them.
-From west to east:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Order
-     - Pins
-     - Neighbour
-   * - 1
-     - ``scan_in[0]`` to ``scan_in[35]``, ``scan_out[0]`` to
-       ``scan_out[35]``, ``scan_clk``, ``scan_en``, ``test_mode``
-     - test controller
-   * - 2
-     - ``ring_rst_n``, ``ring_clk``, ``ring_in_valid``, ``ring_in_data[0]``
-       to ``ring_in_data[7]``, ``ring_out_valid``, ``ring_out_data[0]`` to
-       ``ring_out_data[7]``
-     - control hub
-   * - 3
-     - ``seg_rst_n``, ``core_rst_n``, ``core_clk``
-     - control hub, TX PLL divider
-   * - 4
-     - ``s_axis_tvalid``, ``s_axis_tdata[0]`` to ``s_axis_tdata[47]``
-     - TX DFE
-
-South edge
-~~~~~~~~~~
-
-The south pins of lane k lie within lane k's own width, which starts
-0.576 um east of k x L / 8 from the die's west edge (L is the die length). They are on M3
-and M5. Cell c of the lane (0 to 127) is cell c of segment k counted from
-the west, and its six wires are adjacent.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Position, west to east
-     - Pins
-   * - cells 0 to 63
-     - ``cell_word_k[0]`` to ``cell_word_k[383]``
-   * - centre of the lane
-     - ``seg_clk[k]``
-   * - cells 64 to 127
-     - ``cell_word_k[384]`` to ``cell_word_k[767]``
-
-Within one cell c the six wires are, from west to east,
-``cell_word_k[6c]`` to ``cell_word_k[6c+5]``. The first three carry the
-state of sample 0 (least significant bit first) and the last three the
-state of sample 1, which is the later in time. A state is 0 (off), 1 (+I),
-2 (-I), 3 (+Q) or 4 (-Q).
+The block has no TREADY. It takes a beat in every cycle, and a cycle with
+``s_axis_tvalid`` low is a pair of zero samples.
 
 Clocks
 ------
 
-``core_clk`` and every ``seg_clk[k]`` have a period of 892.857 ps.
-``seg_clk[k]`` may have any phase against ``core_clk`` and the other
-segments, and may drift as given below. ``ring_clk`` runs at 10 ns,
-asynchronous to the others, and ``scan_clk`` at 10 ns in shift mode only.
-Every clock must run while a reset is asserted, because each domain's
-reset acts on that domain's own clock edges.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pins
+     - Period
+     - Uncertainty, setup and hold
+     - Relation
+   * - ``core_clk``
+     - north
+     - 892.857 ps
+     - 27 ps, 8 ps
+     - reference of the samples
+   * - ``seg_clk[k]``
+     - south, lane k
+     - 892.857 ps
+     - 27 ps, 8 ps
+     - any phase against ``core_clk`` and the other segments, drifting
+   * - ``ring_clk``
+     - north
+     - 10 ns
+     - 300 ps, 8 ps
+     - asynchronous to the others
+   * - ``scan_clk``
+     - north
+     - 10 ns, shift mode only
+     - 300 ps, 8 ps
+     - replaces every other clock in shift mode
+
+Every register and clock gate acts on the rising edge, except the lane FIFO's
+synchronizer on the falling edge of ``seg_clk[k]``. The constraints assume a
+50% duty cycle on every clock, on which sign-off's pulse-width check passes
+with at least 334.8 ps of margin on the 892.857 ps clocks
+(``signoff-top-4``). Your source's jitter and its skew to the neighbour's
+registers must fit within the uncertainty of the table. Every clock must run
+while a reset is asserted, because each domain's reset acts on that domain's
+own clock edges.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The block clocks some groups early or late on purpose (Saltator-SCPA skew
+schedule). As seen from the clock pins, the mean latencies at SS are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Group
+     - Offset in the schedule
+     - Mean latency at SS
+     - Run
+   * - ``core_clk``
+     - top registers, the input registers among them
+     - 0 (reference)
+     - 368.1 ps, latest 403.6 ps
+     - ``top-final-13``
+   * - ``core_clk``
+     - SRAM clock pins
+     - -80 ps
+     - 285.9 ps
+     - ``top-final-13``
+   * - ``core_clk``
+     - lane FIFO write registers, every lane
+     - +100 ps
+     - 466.7 ps, latest 482.2 ps
+     - ``top-final-13``
+   * - ``seg_clk[k]``
+     - lane pipeline
+     - 0 (reference)
+     - 293.8 ps
+     - ``lane-final-3``
+   * - ``seg_clk[k]``
+     - cell-word output registers
+     - -60 ps
+     - 234.3 ps
+     - ``lane-final-3``
+   * - ``ring_clk``
+     - top ring registers
+     - 0 (reference)
+     - 195.9 ps
+     - ``top-final-13``
+   * - ``ring_clk``
+     - lane ring registers
+     - +190 ps
+     - 403.1 ps, latest 417.1 ps
+     - ``top-final-13``
+
+``lane-final-4`` is a rebuild of ``lane-final-3`` from the same inputs, with
+the same stage keys. Each ``seg_clk[k]`` pin meets lane k's own pin without a
+buffer, so its latencies are the lane's.
+
+Segment clock phase
+~~~~~~~~~~~~~~~~~~~
+
+``seg_clk[k]`` may have any phase against ``core_clk`` and against the other
+segments, and the phase may drift. Lane k follows the drift by slipping: a
+stall or a drop of one FIFO entry moves the lane back into its read window by
+one core cycle and sets its ``SLIP`` status. The limits below are those of the
+specification (FIFO crossing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Drift of ``seg_clk[k]`` against ``core_clk``
+     - at most 3.5 ps of phase per core cycle (3,920 ppm)
+   * - Drift between two slips in the same direction
+     - exactly one core cycle (892.857 ps)
+   * - Drift before the first slip after a reversal
+     - at least half a core cycle (446.4 ps)
+   * - Duty cycle of ``seg_clk[k]``
+     - 50%, with no term for an error in the window's budget
+
+A lane therefore slips once for every core cycle that its phase moves, and
+never twice within less than 446.4 ps of phase movement. A steady offset of
+1 ppm gives one slip about every 893 us.
+
+The read window is placed by two samples of the FIFO's write pointer, one on
+the rising and one on the falling edge of ``seg_clk[k]``, and the falling
+sample sets the drop threshold. A high phase shorter than half the period
+moves that threshold later by the shortfall, which comes out of the 62.1 ps
+that the specification's budget leaves above the window at SS. Keep the
+duty-cycle error of ``seg_clk[k]`` at the lane pin to a small part of that.
 
 Latency and phase drift
 -----------------------
@@ -129,18 +202,21 @@ slips per lane. ``OVERFLOW`` is set only when ``seg_clk[k]`` stops while
 Resets and restart
 ------------------
 
-The three resets are active low and asynchronous at the pins. Each must
-be held low for at least 40 ns (four ``ring_clk`` periods). A shorter
-pulse may act in some domains and not in others. At power-up, start every
-clock, assert all three resets together, hold them for 40 ns and release
-them in any order.
+The three resets (``core_rst_n``, ``seg_rst_n``, ``ring_rst_n``) are active
+low and asynchronous at the pins. Each must be held low for at least 40 ns
+(four ``ring_clk`` periods), so that every synchronizer of the slowest domain
+sees it on two edges. A shorter pulse may act in some domains and not in
+others. The resets have no order. At power-up, start every clock, assert all
+three resets together, hold them for 40 ns and release them in any order.
 
 After any reset the top holds the lanes idle for 128 ``core_clk`` cycles
-after it sees all three resets released, and every lane then restarts at
-17 cycles with its cells off until its first sample and its repair mask
-have arrived, which ``RUNNING`` in the lane's ``STATUS`` shows. Wait
-three ``ring_clk`` cycles after ``ring_rst_n`` rises before the first ring
-frame.
+(114 ns) after it sees all three resets released, and every lane then
+restarts at 17 cycles with its cells off until its first sample and its
+repair mask have arrived, which ``RUNNING`` in the lane's ``STATUS`` shows.
+Wait three ``ring_clk`` cycles after ``ring_rst_n`` rises before the first
+ring frame. The first sample after a core reset is taken two ``core_clk``
+edges after ``core_rst_n`` rises, but reaches the cells only after the
+restart.
 
 .. list-table::
    :header-rows: 1
@@ -150,24 +226,25 @@ frame.
      - What you do afterwards
    * - ``core_rst_n``
      - ring registers, table contents
-     - Read the top ``STATUS``, and reload the table if ``TABLE_LOST``
+     - Read the top ``STATUS``, and load the table again if ``TABLE_LOST``
        is set.
    * - ``seg_rst_n``
      - ring registers, table contents
      - Nothing. Every lane copies its mask again and restarts.
    * - ``ring_rst_n``
      - table contents
-     - Load every mask and set ``TX_ENABLE`` again. Reload the table too
-       if the reset came during table loading, because the reset also
-       clears ``TABLE_LOST``.
+     - Load every mask and set ``TX_ENABLE`` again. Load the table too if
+       the reset came during table loading, because the reset also clears
+       ``TABLE_LOST``.
 
 Programming
 -----------
 
-Frames are six bytes on consecutive ``ring_clk`` cycles. The table below
-gives the frames used in bring-up. A lane frame returns to the control hub
-with node field 9, and a read returns the register's value in bytes 2 to
-5, least significant byte first.
+Frames are six bytes on consecutive ``ring_clk`` cycles with
+``ring_in_valid`` high. A frame leaves ``ring_out_*`` ten ``ring_clk`` cycles
+after it entered, having passed the top and every lane. A lane frame returns
+with node field 9, and a read returns the register's value in bytes 2 to 5,
+least significant byte first. The frames used in bring-up are:
 
 .. list-table::
    :header-rows: 1
@@ -213,74 +290,374 @@ To change the table or a mask, clear ``TX_ENABLE`` first. Writes made while
 it is set are dropped and flagged. Cells are off while the block does not
 transmit.
 
-If ``TABLE_LOST`` is set, the core was reset while the table was being
-loaded, and some nodes were not written. The ring holds no copy of the
-table. Wait until ``CORE_IN_RESET`` is clear, make sure ``TX_ENABLE`` is
-clear, clear ``TABLE_LOST`` by writing 1 to it, load the whole table again
-and repeat steps 4 and 5.
-
-Scan
-----
-
-Every register is a scan flop, and each chain stays inside one clock tree
-of one level. In shift mode you hold ``test_mode`` high, which selects
-``scan_clk`` at every clock root, and shift with ``scan_en``.
+The block reports its state in the two ``STATUS`` registers. The sticky bits
+stay set until you write 1 to them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chain
-     - Level
-     - Clock tree
-   * - 0, 1, 2
+   * - Bit
+     - Register
+     - Set when
+     - What you do
+   * - ``TX_ACTIVE``
      - top
-     - ``core_clk``
-   * - 3
+     - the core has taken the transmit enable
+     - Wait for it after writing ``CTRL``.
+   * - ``TABLE_BUSY``
      - top
-     - ``ring_clk``
-   * - 4k + 4, 4k + 5
-     - lane k
-     - ``seg_clk[k]``
-   * - 4k + 6
-     - lane k
-     - ``core_clk``
-   * - 4k + 7
-     - lane k
-     - ``ring_clk``
+     - a table write is in flight
+     - Nothing. Back-to-back frames never overrun an idle core.
+   * - ``CORE_IN_RESET``
+     - top
+     - ``core_rst_n`` is low, as seen in ``ring_clk``
+     - Wait before loading the table.
+   * - ``WRITE_DROPPED`` (sticky)
+     - top
+     - a table write came while ``TX_ENABLE`` was set
+     - Clear ``TX_ENABLE`` and write the node again.
+   * - ``TABLE_OVERRUN`` (sticky)
+     - top
+     - a table write came while another was in flight
+     - Write the node again.
+   * - ``TABLE_LOST`` (sticky)
+     - top
+     - the core was reset during a table write
+     - Load the whole table again.
+   * - ``MASK_CURRENT``
+     - lane
+     - the mask in use equals the mask registers
+     - Wait for it after a mask write.
+   * - ``RUNNING``, ``ENABLE_SEEN``
+     - lane
+     - the lane drives cells; the lane has seen ``TX_ENABLE``
+     - Check both after enabling.
+   * - ``SLIP`` (sticky)
+     - lane
+     - the FIFO read side stalled or dropped an entry because the lane's
+       phase left the read window
+     - Count it as a phase slip of ``seg_clk[k]``.
+   * - ``OVERFLOW`` (sticky)
+     - lane
+     - a FIFO write found eight entries in use, which happens only while
+       ``seg_clk[k]`` is stopped
+     - Check the segment clock.
+   * - ``MASK_DROPPED`` (sticky)
+     - lane
+     - a mask write came while the lane's enable was set
+     - Clear ``TX_ENABLE`` and write the mask again.
 
-Because the ASAP7 scan flop has only a QN output, the data is inverted
-from flop to flop along a chain. The flow notes this when it stitches the
-chains after placement, and its scan report gives each chain's length and
-the polarity of its output against its input. Build the test patterns
-from that report.
+If ``TABLE_LOST`` is set, some nodes were not written, and the ring holds no
+copy of the table. Wait until ``CORE_IN_RESET`` is clear, make sure
+``TX_ENABLE`` is clear, clear ``TABLE_LOST``, load the whole table again and
+repeat steps 4 and 5.
 
 Port timing
 -----------
+
+The budgets count from the mean arrival of the port's clock at the block's
+registers, not from the clock pin, except for the cell words, which count
+from ``seg_clk[k]`` at the lane's pin. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF in sign-off. Setup is
+timed at SS (0.63 V, 100 C) and hold at SS, TT and FF, with 5% on-chip
+variation on cells and nets.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget
-     - Reference
+     - Mode
+     - Clock
+     - Input delay or output delay, min and max
    * - ``s_axis_tdata``, ``s_axis_tvalid``
-     - 360 ps input delay
-     - ``core_clk``, mean arrival at the input registers
+     - func
+     - ``core_clk``
+     - input 0 and 360 ps
    * - ``ring_in_*``
-     - 4.5 ns input delay
-     - ``ring_clk``, mean arrival at the registers
-   * - ``ring_out_*``
-     - 4.5 ns output delay
+     - func
      - ``ring_clk``
+     - input 0 and 4.5 ns
+   * - ``ring_out_*``
+     - func
+     - ``ring_clk``
+     - output 0 and 4.5 ns
    * - ``cell_word_k``
-     - 450 ps output delay
-     - ``seg_clk[k]`` at the lane's pin
-   * - every input, every output
-     - driven by ``BUFx4_ASAP7_75t_R``, loaded with 4 fF
-     -
+     - func
+     - ``seg_clk[k]`` at the pin
+     - output 0 and 450 ps
+   * - ``core_rst_n``, ``seg_rst_n``, ``ring_rst_n``
+     - both
+     - none
+     - asynchronous, 40 ns pulse at least
+   * - every sample, ring, scan and cell-word port
+     - shift
+     - ``scan_clk``
+     - input 1.0 and 4.0 ns, output 0 and 4.0 ns
+   * - ``test_mode``
+     - both
+     - none
+     - static: low in func, high in shift
 
-Setup is timed at SS (0.63 V, 100 C) with 27 ps of uncertainty on the
-892.857 ps clocks and 300 ps on the 10 ns clocks. Hold is timed at SS and
-FF with 8 ps. The cell words settle at least 450 ps before the next
-edge of ``seg_clk[k]`` at the lane's pin, which is the time that segment k
-has to capture them.
+In func mode ``scan_en`` and ``scan_in`` are held low and ``scan_clk`` still.
+In shift mode ``test_mode`` and ``scan_en`` are high and every ``seg_clk[k]``
+is held still, because the lanes shift on ``scan_clk`` straight from the pin.
+
+The mean arrivals that the budgets count from, at the registers behind the
+ports (``signoff-top-4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - func
+     - 342.7 ps
+     - 260.0 ps
+     - 213.2 ps
+   * - ``ring_clk``
+     - func
+     - 181.4 ps
+     - 133.7 ps
+     - 107.2 ps
+   * - ``scan_clk``
+     - shift
+     - 531.9 ps
+     - 406.8 ps
+     - 335.2 ps
+
+So a sample must settle within 360 ps after the ``core_clk`` edge reaches the
+input registers, which at SS is 702.7 ps after the edge at the pin, and must
+not change before that edge reaches them.
+
+Lane k's cell words change between 167.2 ps (FF) and 347.5 ps (SS) after the
+rising edge of ``seg_clk[k]`` at the pin, with 4 fF on each pin (the lane's
+Liberty views of ``lane-final-4``). The budget gives segment k up to 450 ps
+of setup time before the next edge and no hold time after the launching
+edge, and sign-off leaves 42.0 ps of setup margin at SS (``signoff-top-4``).
+In practice the words hold for at least 167.2 ps after the edge. The pin of
+``cell_word_k`` is the lane's own pin, driven by the lane's port buffer, with
+no wire or buffer of the top's, so the segment's wire to it is all the load
+that the pin sees. Bits 6c + 2 and 6c + 5 of cells 0 to 31 (the I pool) are
+held at 0.
+
+Power
+-----
+
+The block's supplies are ``VDD`` and ``VSS``, 0.70 V at TT. The top's grid
+runs from the M1 and M2 rails up to an M8 and M9 mesh, and the lanes' grids
+end on their M6 pins, which the top's M7 straps meet. You feed the block from
+a flip-chip bump array over the strip: bump sites on a 50 um grid in x and y,
+VDD and VSS alternating along every row and every column, each with a 16 um
+pad on the M9 mesh. The bump model that sign-off uses today is listed in the
+Saltator-SCPA pin orders, section "Supply bumps".
+
+Static IR drop is shared between the levels: at most 0.5% of the supply
+inside a lane, from its M6 pins, and at most 2.5% at the top, from the bumps
+with every lane loaded. Your package and bumps come on top of that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power in the workload, TT
+     - Current per rail
+     - Static drop, limit
+     - Run
+   * - one lane
+     - 5.38 mW
+     - 7.7 mA
+     - 0.33% (2.3 mV), 0.5%
+     - ``signoff-lane-6``
+   * - top with eight lanes and eight SRAMs
+     - 84.37 mW
+     - 120.5 mA
+     - 5.78% on VDD, 7.85% on VSS, 2.5%
+     - ``signoff-top-4``
+   * - of which the lanes and SRAMs
+     - 80.24 mW
+     - 114.6 mA
+     -
+     - ``signoff-top-4``
+
+The power is the average over the workload bench (``test=workload``,
+24.6 us) at TT, without glitches, and the current is that power at 0.70 V.
+The top's drop is taken with each lane drawing its own workload power and
+each SRAM 1.5 mW. It misses its 2.5% at the SRAMs, as listed in the last
+section. No peak or dynamic current has been analysed, and ASAP7 gives no
+current-density limits, so electromigration is not checked.
+
+Scan
+----
+
+Every register is a scan flop, and each chain stays inside one clock tree of
+one level. Hold ``test_mode`` high, which selects ``scan_clk`` at every clock
+root, and shift with ``scan_en`` high at up to 100 MHz (the 10 ns
+``scan_clk``). There are 36 chains, from ``scan_in[n]`` to ``scan_out[n]``,
+with 20,867 flops in all. The longest has 849 flops, so a full load takes
+849 shift cycles (8.49 us).
+
+Because the ASAP7 scan flop has only a QN output, the data is inverted from
+flop to flop. The last column gives what ``scan_out[n]`` shows of the bit
+that entered ``scan_in[n]`` one chain length earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock tree
+     - Flops
+     - At ``scan_out``
+   * - 0, 1, 2
+     - top
+     - ``core_clk``
+     - 735, 734, 735
+     - inverted, direct, inverted
+   * - 3
+     - top
+     - ``ring_clk``
+     - 127
+     - inverted
+   * - 4k + 4, 4k + 5
+     - lane k
+     - ``seg_clk[k]``
+     - 849, 848
+     - inverted, direct
+   * - 4k + 6
+     - lane k
+     - ``core_clk``
+     - 291
+     - inverted
+   * - 4k + 7
+     - lane k
+     - ``ring_clk``
+     - 329
+     - inverted
+
+These are the chains of the final netlists of ``top-final-13`` and
+``lane-final-4``, traced and shifted through by ``scripts/scan_shift.py``.
+Only shift is a timed mode. Capture with ``scan_en`` low on ``scan_clk`` is
+not constrained, and no test patterns come with the block.
+
+Views and hand-off
+------------------
+
+``make handoff`` writes the views of both levels from their final databases
+into ``build/handoff/scpa_lane`` and ``build/handoff/scpa_top``. It reads the
+results that ``make signoff`` leaves and never starts the flow, and it stops
+with a plain message when a final result is missing. Name the runs as you
+hand off, for example ``make handoff LANE_RUN=lane-final-4
+TOP_RUN=top-final-13``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File, for each level
+     - Contents
+   * - ``LEVEL.gds``
+     - the final layout; the top's holds the lanes' cells
+   * - ``LEVEL.lef``
+     - the abstract, with every occupied layer blocked
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C)
+   * - ``LEVEL.v``
+     - the final netlist; the top instantiates ``scpa_lane`` eight times
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - the extracted parasitics for each corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode as read on the final layout
+   * - ``scpa_top_pins.csv``
+     - every pin of the top with its position, and for the south pins the
+       lane, pool, cell, sample and state bit
+
+Each timing view is written in a session with one corner loaded, from the
+flow's constraints without ``set_driving_cell``, and the top's views are
+written with the hand-off's own lane views loaded. ``test_mode`` and
+``scan_en`` are free in those constraints, so the views hold the arcs of both
+modes. ASAP7 has one set of extraction rules, so the three SPEF files of a
+level hold the same extraction. The mode constraints take their port
+budgets from a register clock pin near the mean arrival at all three corners,
+so you can read them without the sign-off's own scripts.
+
+The hand-off ends with two checks. The pin orders are compared with the
+Saltator-SCPA pin orders, and the hand-off stops if a pin has moved or the
+bump model has changed. Regenerate that document with ``make pin-orders
+LANE_RUN=... TOP_RUN=...`` and commit it. Then
+``build/handoff/manifest.json`` is written, with each file's size and
+SHA-256, the commit and changed files of the checkout, the flow's stage keys,
+and the verdict of the sign-off report that judged the same database. It is
+written only when every view exists, is not empty, holds its own level and
+corner, shows clock-to-output rising from the fast to the slow view, and the
+lane views equal those that the top was built on.
+
+To time the chip, use the top's LEF and Liberty, which include the lanes
+through their views. To time the block flat, read both netlists, link
+``scpa_top``, and read the top's SPEF and each lane's under its instance
+(``read_spef -path lane_slot[k].lane``). Flat timing finds hold misses at the
+ring outputs that the top's views do not show (next section). The SRAM
+``fakeram7_64x28`` has a typical view only, which the constraints derate by
+10% at every corner.
+
+What is not signed off
+----------------------
+
+The lane passes sign-off in both modes (``signoff-lane-6``). The top's
+sign-off is open on the items below, each listed as pending, and ``make
+signoff`` has not yet run in one piece.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Shift-mode output hold
+     - -63.2 ps at SS at ``ring_out_data``, on 1,457 of 5,677 output
+       endpoints at SS and 5,641 at FF, because the shift budget counts from
+       the ``scan_clk`` mean arrival of the top's core tree while the lanes
+       shift on a clock straight from the pin
+     - ``signoff-top-4``
+   * - Flat func-mode hold at the ring outputs
+     - -89.8 ps at SS and -71.7 ps at FF at ``ring_out_*``, whose budget counts
+       from a ``ring_clk`` mean arrival that includes the lanes' ring registers
+     - ``top-final-13``, ``flat_timing.py``
+   * - Static IR drop
+     - 5.78% on VDD and 7.85% on VSS at the SRAMs, against 2.5%, with a
+       bump model of one VSS row over the 85 um strip
+     - ``signoff-top-4``
+   * - Clock-pin slew at TT
+     - 73.5 ps against 60 ps on 4 register clock pins under
+       ``interp.sample_slot[1]``
+     - ``signoff-top-4``
+   * - Capacitance
+     - 3 mapper drivers of lane 7's cell counts over 23.04 fF, worst 29.1 fF
+     - ``signoff-top-4``
+   * - Port buffers
+     - 5,691 top ports meet a lane pin with no buffer of the top's; the
+       lane's own port buffer drives each
+     - ``signoff-top-4``
+   * - Parasitics
+     - the 6,152 cell-word and ``seg_clk`` nets join a top port to a lane pin
+       of the same shape and carry no wire, so they have no parasitics; the
+       pins overlap and LVS passes
+     - ``signoff-top-4``
+   * - Insertion delay
+     - latest top register 403.6 ps and latest lane ring register 417.1 ps
+       at SS, against 350 ps
+     - ``top-final-13``, ``check_clock_schedule.py``
+   * - Top region utilization
+     - 36.6% placed, 42.1% with growth, against 52%, because the band under
+       the SRAMs is set by the wires that pass them
+     - ``top-final-13``, ``check_floorplan.py``
+   * - Lanes within one cycle under drift
+     - neighbouring lanes differ by two or three cycles for a few samples
+       just ahead of a slip
+     - bench ``test=drift``
+
+DRC ran on 92 of the die's 459 windows (``signoff-top-5``) and found no rule
+beyond those that stock blocks break.
