@@ -172,6 +172,7 @@ SIGNOFF_CHECKS = \
   "$(PYTHON) scripts/check_clock_schedule.py scpa_top" \
   "$(PYTHON) scripts/flat_timing.py" \
   "$(PYTHON) scripts/check_layout.py" \
+  "$(PYTHON) scripts/check_port_buffers.py --top $(TOP_RESULTS)/6_final.odb --lane $(LANE_RESULTS)/6_final.v" \
   "$(MAKE) --no-print-directory scan-shift" \
   "$(MAKE) --no-print-directory reset-x"
 .PHONY: signoff

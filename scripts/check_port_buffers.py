@@ -146,9 +146,30 @@ def judge_lane_port(port, direction, pins, find):
         return "tied", "%s %s" % (master, name)
     if direction == "input" and BUFFER.match(master) and pin == "A":
         return "buffered", "%s %s" % (master, name)
+    if direction == "clock" and name in CLOCK_ROOTS:
+        return "buffered", "%s %s" % (master, name)
     if direction == "output":
         return "failure", "driven by %s, not by a buffer's Y" % listing
+    if direction == "clock":
+        return "failure", "feeds %s, not the root of a buffered clock tree" % listing
     return "failure", "feeds %s, not a buffer's A" % listing
+
+
+def clock_roots(module, pins, find):
+    """Cells whose output drives only buffers and clock pins, the roots of the clock trees"""
+    roots = set()
+    for master, name, connections in module.instances:
+        for pin in ("Y", "GCLK"):
+            if pin not in connections:
+                continue
+            loads = pins.get(find(connections[pin][0]), [])
+            loads = [load for load in loads if load[1] != name.lstrip("\\")]
+            if loads and all((BUFFER.match(load[0]) and load[2] == "A") or load[2] == "CLK" for load in loads):
+                roots.add(name.lstrip("\\"))
+    return roots
+
+
+CLOCK_ROOTS = set()
 
 
 # Checks
@@ -242,7 +263,9 @@ def check(arguments):
     lane_ports = {}
     for bit in range(CELL_WORD_WIDTH):
         lane_ports["cell_word[%d]" % bit] = judge_lane_port("cell_word[%d]" % bit, "output", pins, find)
-    lane_ports["seg_clk"] = judge_lane_port("seg_clk", "input", pins, find)
+    # A clock port counts as buffered where it feeds one cell alone, the root of its buffered tree
+    CLOCK_ROOTS.update(clock_roots(module, pins, find))
+    lane_ports["seg_clk"] = judge_lane_port("seg_clk", "clock", pins, find)
     if module.direction.get("cell_word") != "output" or module.width.get("cell_word") != (CELL_WORD_WIDTH - 1, 0):
         raise Failure("the lane's cell_word is not output [%d:0]" % (CELL_WORD_WIDTH - 1))
     if module.direction.get("seg_clk") != "input" or module.width.get("seg_clk") is not None:
