@@ -25,7 +25,7 @@ define handoff_level
 	cp $(2)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	for corner in $(HANDOFF_CORNERS); do cp $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef; done
 	@echo "handoff: $(1) abstract and Liberty, log in $(HANDOFF_WORK)/$(1)/views.log"
-	flow/scripts/each_corner.sh $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	@flow/scripts/each_corner.sh $(3) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	  ABSTRACT_STAGE=6_final RUN_LOG_NAME_STEM=views >$(HANDOFF_WORK)/$(1)/views.log 2>&1 || \
 	  { tail -n 20 $(HANDOFF_WORK)/$(1)/views.log; exit 1; }
 	@for mode in $(HANDOFF_MODES); do \

@@ -165,7 +165,7 @@ def read_pins(block):
 
 
 def centre(pin):
-    return ((pin.box[0] + pin.box[2]) // 2, (pin.box[1] + pin.box[3]) // 2)
+    return ((pin.box[0] + pin.box[2]) / 2, (pin.box[1] + pin.box[3]) / 2)
 
 
 def along(pin):
