@@ -638,9 +638,11 @@ signoff`` has not yet run in one piece.
      - 3 mapper drivers of lane 7's cell counts over 23.04 fF, worst 29.1 fF
      - ``signoff-top-4``
    * - Port buffers
-     - 5,691 top ports meet a lane pin with no buffer of the top's; the
-       lane's own port buffer drives each
-     - ``signoff-top-4``
+     - sign-off wants a buffer of the top's at each of the 5,691 switching
+       cell-word ports and does not credit the lane's port buffer behind the
+       abutted lane pin; the project's own port-buffer check stands in and
+       passes, with each of the 6,152 south ports on exactly one lane pin
+     - ``signoff-top-4``, ``check_port_buffers.py``
    * - Parasitics
      - the 6,152 cell-word and ``seg_clk`` nets join a top port to a lane pin
        of the same shape and carry no wire, so they have no parasitics; the
