@@ -4,6 +4,7 @@
     "rtl/common/clock_gate.sv",
     "rtl/common/clock_mux.sv",
     "rtl/common/sync_bit.sv",
+    "rtl/common/sync_bit_fall.sv",
     "rtl/common/handshake_receive.sv",
     "rtl/common/handshake_send.sv",
     "rtl/common/reset_sync.sv",

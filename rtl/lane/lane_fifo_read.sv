@@ -15,9 +15,12 @@ module lane_fifo_read (
 );
 
   logic [3:0] write_gray_seen;
+  logic [3:0] write_gray_fall_synced;
+  logic [3:0] write_gray_fall_seen;
   logic [3:0] write_pointer_seen;
   logic [3:0] read_pointer;
   logic [3:0] fill;
+  logic       late;
   logic       empty;
   logic       started;
   logic [3:0] read_count;
@@ -25,7 +28,7 @@ module lane_fifo_read (
   logic [3:0] drop_count;
   logic [3:0] drop_count_next;
 
-  // Synchronize the Gray write pointer
+  // Synchronize the Gray write pointer on both edges
   for (genvar index = 0; index < 4; index++) begin : g_write_gray_sync
     sync_bit sync (
       .clk      (seg_clock),
@@ -35,16 +38,37 @@ module lane_fifo_read (
     );
   end
 
+  for (genvar index = 0; index < 4; index++) begin : g_write_gray_fall_sync
+    sync_bit_fall sync (
+      .clk      (seg_clock),
+      .rst_n    (rst_n),
+      .data_in  (write_gray[index]),
+      .data_out (write_gray_fall_synced[index])
+    );
+  end
+
+  // Retime the falling-edge sample, which is then half a cycle older than the rising one
+  always_ff @(posedge seg_clock) begin
+    if (!rst_n) begin
+      write_gray_fall_seen <= '0;
+    end else begin
+      write_gray_fall_seen <= write_gray_fall_synced;
+    end
+  end
+
   // Convert the synchronized write pointer to binary
   for (genvar index = 0; index < 4; index++) begin : g_write_binary
     assign write_pointer_seen[index] = ^write_gray_seen[3:index];
   end
 
-  // Decide between stall, read and drop from the fill
+  // Decide between stall, read and drop from the fill and the late bit.
+  // A write between the two samples puts entry r within half a cycle of the window's top, so
+  // a fill of 2 is still read. Without it the entry is older and is dropped.
   assign fill  = write_pointer_seen - read_pointer;
+  assign late  = write_gray_seen != write_gray_fall_seen;
   assign empty = fill == 4'd0;
   assign read  = rst_n && !empty;
-  assign skip  = fill[3] || fill[2] || (fill[1] && fill[0]);
+  assign skip  = fill[3] || fill[2] || (fill[1] && (fill[0] || !late));
 
   // Offer entry r and entry r + 1, selected late by skip
   assign word_current = entries[read_pointer[2:0]];
