@@ -1,7 +1,7 @@
 # Scan flop replacement
 
-# Swap each DFFHQN for the SDFH of the same drive and threshold voltage.
-# OpenROAD's scan_replace is not used, because it fails on ASAP7's scan cells.
+# Swap each DFFHQN for the SDFH and each falling-edge DFFLQN for the SDFL of the same drive and
+# threshold voltage. OpenROAD's scan_replace is not used, because it fails on ASAP7's scan cells.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
 set swapped 0
@@ -9,10 +9,13 @@ set area_before 0
 set area_after 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive threshold]} {
+  if {![regexp {^DFF(H|L)QNx([123])_ASAP7_75t_(L|R|SL)$} [$master getName] -> edge drive threshold]} {
     continue
   }
-  set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$threshold]
+  set scan_master [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$threshold]
+  if {$scan_master eq "NULL"} {
+    utl::error FLW 902 "No scan twin SDF${edge}x${drive}_ASAP7_75t_$threshold for [$inst getName]."
+  }
 
   # Keep the nets and the name, then rebuild the instance on the scan master
   set name [$inst getName]
@@ -38,7 +41,7 @@ foreach inst [$block getInsts] {
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE" && [$master isSequential] && ![string match ICG* [$master getName]] \
-        && ![string match SDFH* [$master getName]]} {
+        && ![regexp {^SDF[HL]} [$master getName]]} {
     utl::error FLW 901 "Register [$inst getName] ([$master getName]) has no scan twin."
   }
 }

@@ -14,7 +14,7 @@ set domain {}
 dict for {clock bits} $chain_clock {
   foreach cell [all_registers -cells -clock [get_clocks $clock]] {
     set inst [sta::sta_to_db_inst $cell]
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![regexp {^SDF[HL]} [[$inst getMaster] getName]]} {
       continue
     }
     if {[dict exists $domain $inst]} {
@@ -24,7 +24,7 @@ dict for {clock bits} $chain_clock {
   }
 }
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $domain $inst]} {
+  if {[regexp {^SDF[HL]} [[$inst getMaster] getName]] && ![dict exists $domain $inst]} {
     utl::error FLW 921 "Scan flop [$inst getName] is on no chain clock."
   }
 }
@@ -58,6 +58,10 @@ proc first_stage {inst} {
   return [regexp {(^|\.)stage1(\$|$)} [$inst getName]]
 }
 
+proc falling_edge {inst} {
+  return [string match SDFL* [[$inst getMaster] getName]]
+}
+
 proc net_of_port {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -86,19 +90,48 @@ dict for {clock bits} $chain_clock {
     set column_count [expr {max(2, 2 * int(round($span / $column_width / 2)))}]
     set chain [serpentine $insts $column_count]
 
+    # Move falling-edge flops to the head of the chain. Each then launches half a cycle before
+    # the rising-edge flop behind it captures, so the chain shifts without a lockup latch.
+    set falling {}
+    set rising {}
+    foreach inst $chain {
+      if {[falling_edge $inst]} {
+        lappend falling $inst
+      } else {
+        lappend rising $inst
+      }
+    }
+    set chain [concat $falling $rising]
+
     # Keep a synchronizer's first stage off the end of the chain
     if {[first_stage [lindex $chain end]]} {
       for {set position [expr {[llength $chain] - 2}]} {$position >= 0} {incr position -1} {
-        if {![first_stage [lindex $chain $position]]} {
+        set inst [lindex $chain $position]
+        if {![first_stage $inst] && ![falling_edge $inst]} {
           break
         }
+      }
+      if {$position < 0} {
+        utl::error FLW 925 "Scan chain $bit has no rising-edge flop to end on."
       }
       set tail [lindex $chain $position]
       set chain [linsert [lreplace $chain $position $position] end $tail]
     }
 
+    # Stop on an order that can't shift
+    set previous_rising 0
+    foreach inst $chain {
+      if {[falling_edge $inst] && $previous_rising} {
+        utl::error FLW 926 "Scan chain $bit has falling-edge flop [$inst getName] after a rising-edge flop."
+      }
+      set previous_rising [expr {![falling_edge $inst]}]
+    }
+    if {[first_stage [lindex $chain end]] || [falling_edge [lindex $chain end]]} {
+      utl::error FLW 927 "Scan chain $bit ends on [[lindex $chain end] getName]."
+    }
+
     # Connect scan_in to the first flop and each QN to the next SI.
-    # SDFH has only QN, so the data inverts at every flop along the chain.
+    # SDFH and SDFL have only QN, so the data inverts at every flop along the chain.
     set scan_in [net_of_port $block "scan_in\[$bit\]"]
     set net [$scan_in getNet]
     if {$net eq "NULL"} {
@@ -152,8 +185,8 @@ dict for {clock bits} $chain_clock {
       }
     }
 
-    utl::info FLW 923 [format "Scan chain %d on %s: %d flops in %d columns, %.0f um, ends at %s." \
-      $bit $clock [llength $chain] $column_count [expr {double($length) / $dbu}] \
+    utl::info FLW 923 [format "Scan chain %d on %s: %d flops (%d falling-edge) in %d columns, %.0f um, ends at %s." \
+      $bit $clock [llength $chain] [llength $falling] $column_count [expr {double($length) / $dbu}] \
       [[lindex $chain end] getName]]
   }
 }
