@@ -19,12 +19,14 @@ PROJECT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)
 TARGETS = {
     "scpa_lane": {
         "utilization": 0.54,
+        "growth": 1.12,
         "top_layer": "M6",
         "supply_layer": "M6",
         "chains": {0: "seg_clk", 1: "seg_clk", 2: "core_clk", 3: "ring_clk"},
     },
     "scpa_top": {
         "utilization": 0.52,
+        "growth": 1.125,
         "top_layer": "M7",
         "chains": {0: "core_clk", 1: "core_clk", 2: "core_clk", 3: "ring_clk"},
         "strip_ratio": 5.5,
@@ -32,7 +34,6 @@ TARGETS = {
         "island": 14.0,
     },
 }
-GROWTH = 1.15
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 SETTINGS = ["LANE_OFFSET", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SCAN_CHAINS", "LANE_UTILIZATION", "LANE_GROWTH",
             "TOP_UTILIZATION", "TOP_GROWTH", "TOP_CHANNEL", "SRAM_ISLAND", "MACRO_ROWS_HALO_X",
@@ -204,8 +205,8 @@ def check_utilization(block, target, excluded_area=0.0, macro_area=0.0):
     utilization = (cell_area + macro_area) / (core_area - excluded_area)
     report("utilization now", f"{100 * utilization:.1f}%", utilization <= target["utilization"],
            f"at most {100 * target['utilization']:.0f}%")
-    report("utilization with growth", f"{100 * utilization * GROWTH:.1f}%",
-           abs(utilization * GROWTH - target["utilization"]) <= 0.08,
+    report("utilization with growth", f"{100 * utilization * target['growth']:.1f}%",
+           abs(utilization * target["growth"] - target["utilization"]) <= 0.08,
            f"{100 * target['utilization']:.0f}% within 8 points")
 
 
@@ -235,7 +236,8 @@ def check_lane(block, settings, target):
           f"core {microns(block, core.dx()):.3f} x {microns(block, core.dy()):.3f} um")
     report("LANE_UTILIZATION", settings.get("LANE_UTILIZATION"),
            settings.get("LANE_UTILIZATION") == str(target["utilization"]), target["utilization"])
-    report("LANE_GROWTH", settings.get("LANE_GROWTH"), settings.get("LANE_GROWTH") == str(GROWTH), GROWTH)
+    report("LANE_GROWTH", settings.get("LANE_GROWTH"), settings.get("LANE_GROWTH") == str(target["growth"]),
+           target["growth"])
     check_utilization(block, target)
 
     # Pin sides and order
@@ -289,7 +291,8 @@ def check_top(block, settings, target):
     report("strip ratio", f"{ratio:.2f}", ratio >= target["strip_ratio"], f"at least {target['strip_ratio']}")
     report("TOP_UTILIZATION", settings.get("TOP_UTILIZATION"),
            settings.get("TOP_UTILIZATION") == str(target["utilization"]), target["utilization"])
-    report("TOP_GROWTH", settings.get("TOP_GROWTH"), settings.get("TOP_GROWTH") == str(GROWTH), GROWTH)
+    report("TOP_GROWTH", settings.get("TOP_GROWTH"), settings.get("TOP_GROWTH") == str(target["growth"]),
+           target["growth"])
     channel_setting = float(settings.get("TOP_CHANNEL") or "nan")
     report("TOP_CHANNEL", settings.get("TOP_CHANNEL"), channel_setting <= target["channel"],
            f"at most {target['channel']} um")
