@@ -336,11 +336,14 @@ sampled one. The design allows a drift between ``seg_clk[k]`` and
 takes 19.3 ps of the margin on each side.
 
 A slip moves the lane's position back into the window by one cycle. The
-next slip in the same direction follows after exactly one more core cycle
-(892.857 ps) of accumulated drift, so a lane slips once for every core
-cycle that its phase moves. After a drift reversal the first slip in the
-new direction needs at least half a core cycle (446.4 ps) of drift. A lane
-never slips twice within less than 446.4 ps of phase movement.
+next slip in the same direction follows after one more core cycle
+(892.857 ps) of sampled phase, so a lane slips once for every core cycle
+that its phase moves. Counted at the pins, the spacing differs from one
+cycle by the drift of one edge (at most 3.5 ps) and by 5.5 times any change
+of drift rate between the two slips. After a drift reversal the first slip
+in the new direction needs half a core cycle (446.4 ps) of sampled phase,
+which is at least 388 ps at the pins with the drift and jitter of the
+budget. A lane never slips twice within less phase movement than that.
 
 Slips, start and the read pointer
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
