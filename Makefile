@@ -25,6 +25,11 @@ LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk WORK_HOME=$(CURD
             SDC_FILE=$(abspath $(LANE_SDC)) FLOW_SDC=$(abspath $(LANE_SDC))
 LANE_RTL = $(wildcard rtl/common/*.sv rtl/lane/*.sv)
 
+# Both levels to GDS, with the lane's views
+.DEFAULT_GOAL := all
+.PHONY: all
+all: lane-abstract top-final
+
 .PHONY: lane-synth lane-floorplan lane-place lane-report lane-cts lane-route lane-final lane-abstract
 
 # Lane stages
@@ -88,7 +93,8 @@ TOP_WORK ?= build/flow/scpa_top
 TOP_CORES ?= $(NUM_CORES)
 TOP_RESULTS = $(TOP_WORK)/results/asap7/scpa_top/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
-           SDC_FILE=$(abspath $(TOP_SDC)) FLOW_SDC=$(abspath $(TOP_SDC)) NUM_CORES=$(TOP_CORES)
+           SDC_FILE=$(abspath $(TOP_SDC)) FLOW_SDC=$(abspath $(TOP_SDC)) NUM_CORES=$(TOP_CORES) \
+           LANE_VIEWS=$(CURDIR)/$(LANE_RESULTS)
 TOP_RTL = $(wildcard rtl/common/*.sv rtl/top/*.sv)
 
 .PHONY: top-synth top-floorplan top-place top-report top-place-route top-cts top-route top-final
@@ -183,3 +189,6 @@ signoff: lane-abstract top-final
 	  sh -c "$$check" || { echo "FAILED: $$check"; failed=1; }; \
 	done; \
 	exit $$failed
+
+# Hand-off views of both levels
+include flow/handoff.mk

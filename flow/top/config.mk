@@ -6,8 +6,9 @@ TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(TOP_DIR)/../common.mk
 
-# Lane abstract from the lane's own build, and the table SRAM
-LANE_VIEWS = $(PROJECT_DIR)/build/flow/scpa_lane/results/asap7/scpa_lane/base
+# Lane abstract from the lane's own build, and the table SRAM. The Makefile names the lane's
+# build folder.
+LANE_VIEWS ?= $(PROJECT_DIR)/build/flow/scpa_lane/results/asap7/scpa_lane/base
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(LANE_VIEWS)/scpa_lane.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(LANE_VIEWS)/scpa_lane_slow.lib
 export SLOW_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(LANE_VIEWS)/scpa_lane_slow.lib
