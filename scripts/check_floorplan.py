@@ -136,7 +136,7 @@ def chain_sinks(net):
 
 
 def check_chains(block, chains):
-    scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(("SDFH", "SDFL"))]
     cache = {}
     stitched = 0
     for bit, clock in sorted(chains.items()):
@@ -173,7 +173,7 @@ def check_chains(block, chains):
            "every scan flop")
     plain = [inst.getName() for inst in block.getInsts()
              if inst.getMaster().getType() == "CORE" and inst.getMaster().isSequential()
-             and not re.match(r"^(SDFH|ICG)", inst.getMaster().getName())]
+             and not re.match(r"^(SDFH|SDFL|ICG)", inst.getMaster().getName())]
     report("registers without scan", len(plain), not plain, "none")
 
 
