@@ -10,8 +10,8 @@ TOP_SDC ?= constraints/scpa_top.sdc
 LANE_SDC_FILES = $(LANE_SDC) $(wildcard constraints/scpa_common.sdc constraints/scpa_lane_*.sdc)
 TOP_SDC_FILES = $(TOP_SDC) $(wildcard constraints/scpa_common.sdc constraints/scpa_top_*.sdc)
 
-# Flop without a scan twin is barred here, because the platform overwrites DONT_USE_CELLS
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# Flops without a scan twin are barred here, because the platform overwrites DONT_USE_CELLS
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS="$(DONT_USE)"
