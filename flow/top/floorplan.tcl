@@ -39,7 +39,10 @@ set band [expr {ceil(($region - $channel_area) / $length / $row_height) * $row_h
 # Keep room under the SRAMs for the wires that pass a pair, since only M6 crosses over them
 set clearance [expr {ceil(($sram_height + $::env(SRAM_CLEARANCE)) / $row_height) * $row_height + $margin}]
 set band [expr {max($band, $clearance)}]
-set height [expr {$lane_height + $band}]
+
+# Raise the lanes off the south edge, where each cell-word and seg_clk port meets its lane pin
+# through a short stub, so that every join has a wire for extraction
+set height [expr {$::env(LANE_RISE) + $lane_height + $band}]
 
 # Start the rows at the south edge under the lanes, and stop them below a margin on the north
 # edge, which holds the pins and keeps the last rail inside the die

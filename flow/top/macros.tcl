@@ -31,10 +31,11 @@ proc place_fixed {inst x y orientation} {
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $orientation]
 }
 
-# Place lane k on the south edge with its west edge LANE_OFFSET east of k x L / 8
+# Place lane k LANE_RISE above the south edge with its west edge LANE_OFFSET east of k x L / 8.
+# The strip below the lanes holds the stubs from the cell-word and seg_clk ports at the die edge.
 set lane_pitch [expr {$die_width / 8}]
 dict for {index inst} $lanes {
-  place_fixed $inst [expr {$index * $lane_pitch + $::env(LANE_OFFSET)}] 0 R0
+  place_fixed $inst [expr {$index * $lane_pitch + $::env(LANE_OFFSET)}] $::env(LANE_RISE) R0
 }
 
 # Build each SRAM pair as west macro (mirrored, pins east), island, east macro (pins west).
@@ -57,3 +58,45 @@ foreach {pair first side} {0 0 west 1 2 west 0 4 east 1 6 east} {
   place_fixed [dict get $srams $first] $west $top MY
   place_fixed [dict get $srams [expr {$first + 1}]] $east $top R0
 }
+
+# Keep cells out of the band under each SRAM, so that the room there carries only the wires that
+# must pass the macro. Cells placed under a pair left most of the nets that crossed it local ones,
+# 182 of the 422 under an outer pair within 30 um. The rows there are cut, rather than blocked, so
+# that no tap cell lands in them.
+set band_bottom 0
+dict for {index inst} $lanes {
+  set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax])}]
+}
+set sram_bottom [[[dict get $srams 0] getBBox] yMin]
+set corridors {}
+dict for {index inst} $srams {
+  lappend corridors [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+}
+set corridors [lsort -integer -index 0 $corridors]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $band_bottom || [$box yMax] > $sram_bottom} {
+    continue
+  }
+  set site [$row getSite]
+  set width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set start [$box xMin]
+  set end [$box xMax]
+  odb::dbRow_destroy $row
+  set segment 0
+  foreach corridor [concat $corridors [list [list $end $end]]] {
+    lassign $corridor left right
+    set sites [expr {($left - $start) / $width}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$segment $site $start $y $orient HORIZONTAL $sites $width
+      incr segment
+    }
+    set start [expr {max($start, int(ceil(double($right) / $width)) * $width)}]
+  }
+  incr cut
+}
+utl::info FLW 952 "Cut $cut rows under [dict size $srams] SRAMs."
