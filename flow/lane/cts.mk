@@ -7,6 +7,12 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_schedule.tcl
 export SKEW_SCHEDULE = $(PROJECT_DIR)/constraints/scpa_lane_skew.csv
 export SKEW_SCHEDULE_LEVEL = scpa_lane
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+
+# Clock cells in SLVT. With LVT the ring tree took 205 ps and the FIFO write tree 194 ps
+# (lane_g), which put the lane's ring registers 417 ps after the top's ring_clk pin.
+export CLOCK_VT = SL
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+                      BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_SNAPSHOTS = 1
 
 # Trunks above the leaves route on M5 and M6

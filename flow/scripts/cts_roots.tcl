@@ -1,8 +1,10 @@
 # Clock root gates
 
-# Swap the gates of each clock mux, which synthesis maps to weak cells, for the x2 LVT variant.
-# An x1 gate driving the root buffer added 40 ps to every register of the lane.
+# Swap the gates of each clock mux, which synthesis maps to weak cells, for the x2 variant of
+# the clock tree's threshold voltage. An x1 gate driving the root buffer added 40 ps to every
+# register of the lane.
 set block [ord::get_db_block]
+set threshold [expr {[info exists ::env(CLOCK_VT)] ? $::env(CLOCK_VT) : "L"}]
 foreach port {core_clk seg_clk* ring_clk scan_clk} {
   foreach bterm [$block getBTerms] {
     if {![string match $port [$bterm getName]]} {
@@ -14,7 +16,7 @@ foreach port {core_clk seg_clk* ring_clk scan_clk} {
       if {![regexp {^(AO|AND|OA|OR|NAND|NOR)[0-9]+x[0-9p]+_ASAP7_75t_} $master]} {
         continue
       }
-      regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} $master {x2_ASAP7_75t_L} stronger
+      regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} $master x2_ASAP7_75t_$threshold stronger
       set replacement [[ord::get_db] findMaster $stronger]
       if {$replacement ne "NULL" && $stronger ne $master} {
         $inst swapMaster $replacement

@@ -3,7 +3,14 @@
 # SRAM and lane clock pins leave the tree builder's nets and hang on trunks of their own
 export PRE_CTS_TCL = $(TOP_DIR)/cts_split.tcl
 export POST_CTS_TCL = $(TOP_DIR)/cts_trunks.tcl
-export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
+
+# Clock cells in SLVT. With LVT the top's registers sat at 390 ps after the tree (top_t1), over
+# the 350 ps insertion limit; SLVT buffers, gates and root gates took the mean to 304 ps.
+export CLOCK_VT = SL
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+                      BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_SL
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 
 # Timing repair after the tree waits for the skew schedule
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -68,9 +68,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 965 "Held [llength $::held_ring_sources] ring source register clock pins off the tree."
 
-# Swap the top's clock gates for the x4 LVT variant. The x1 RVT gate of the RTL wrapper took
+# Swap the top's clock gates for CLOCK_GATE_CELL. The x1 RVT gate of the RTL wrapper took
 # 42 to 58 ps at SS and needed two or three buffer levels below it, which set the top's depth.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 set swapped 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
@@ -78,4 +78,4 @@ foreach inst [$block getInsts] {
     incr swapped
   }
 }
-utl::info FLW 964 "Swapped $swapped clock gates to ICGx4_ASAP7_75t_L."
+utl::info FLW 964 "Swapped $swapped clock gates to $::env(CLOCK_GATE_CELL)."

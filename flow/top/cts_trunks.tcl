@@ -113,7 +113,83 @@ source $::env(FLOW_SCRIPTS)/clock_delay.tcl
 # Delay each group toward its offset, with the functional clocks alone
 set_case_analysis 0 [get_ports test_mode]
 apply_clock_schedule $::env(SKEW_SCHEDULE_LEVEL) $::env(SKEW_SCHEDULE) $::env(CLOCK_DELAY_CELL) 20 2
+
+# Measure the mean arrival at the top's core and ring registers
+proc mean_latency {clock} {
+  set total 0.0
+  set pins [clock_sink_pins $clock {}]
+  foreach pin $pins {
+    set total [expr {$total + [pin_latency $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set core_mean [mean_latency core_clk]
+set ring_mean [mean_latency ring_clk]
 unset_case_analysis [get_ports test_mode]
+detailed_placement
+
+# Follow a net back through single-input cells to see whether a port drives it
+proc traces_to_net {net target depth} {
+  if {$net eq "NULL" || $depth > 8} {
+    return 0
+  }
+  if {[$net getId] == [$target getId]} {
+    return 1
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [traces_to_net [$iterm getNet] $target [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Put a chain of delay cells ahead of one pin
+proc delay_pin {iterm count cell} {
+  set pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set net [[$iterm getNet] getName]
+  for {set step 0} {$step < $count} {incr step} {
+    set index [incr ::shift_delay_count]
+    insert_buffer -net $net -load_pins [get_pins $pin] -buffer_cell $cell \
+      -buffer_name shift_delay_$index -net_name shift_delay_net_$index
+    set net shift_delay_net_$index
+  }
+}
+
+# Delay scan_clk into the ring tree and into the lanes, which only shift mode uses. Shift-mode
+# port budgets count from the mean arrival of scan_clk at the top's registers, which the core
+# tree sets, while the ring tree and the lanes' cell-word registers sit 100 to 180 ps earlier,
+# so their outputs missed hold at every port (signoff-top-4). One delay cell gives about 30 ps.
+set ::shift_delay_count 0
+set scan_net [[$block findBTerm scan_clk] getNet]
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_cells [expr {max(0, round(($core_mean - $ring_mean) / 30.0))}]
+foreach iterm [$ring_net getITerms] {
+  foreach input [[$iterm getInst] getITerms] {
+    if {[$input getIoType] eq "INPUT" && [$input getId] != [$iterm getId] \
+          && [traces_to_net [$input getNet] $scan_net 0]} {
+      delay_pin $input $ring_cells $::env(CLOCK_DELAY_CELL)
+    }
+  }
+}
+set lane_rows [schedule_rows $::env(PROJECT_DIR)/constraints/scpa_lane_skew.csv scpa_lane]
+foreach row $lane_rows {
+  if {[dict get $row group] eq "cell_word_registers"} {
+    set lane_word [dict get $row target_ps]
+  }
+}
+set lane_cells [expr {max(0, round(($core_mean - $lane_word) / 30.0))}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "scpa_lane"} {
+    delay_pin [$inst findITerm scan_clk] $lane_cells $::env(CLOCK_DELAY_CELL)
+  }
+}
+utl::info FLW 969 [format "Shift delay: core %.1f ps, ring %.1f ps, %d cells into the ring tree and %d into each lane." \
+  $core_mean $ring_mean $ring_cells $lane_cells]
 detailed_placement
 
 # Repair setup and hold at both corners on the scheduled tree
