@@ -5,13 +5,17 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails in the band, M7 straps over the whole die, M8 and M9 mesh for the bumps
+# Rails in the band, M7 straps over the whole die, M8 and M9 mesh for the bumps.
+# Signoff reads M7 to M9 at 0.4 ohm a square, so a 1.6 um strap 25 um apart dropped 10 ohm
+# between an SRAM and its bump (signoff-top-4). The mesh takes the deck's widest strap (2 um)
+# at the widest spacing rule (1 um) on M8 and M9, and M7, which carries almost no signal
+# wire at the top, doubles its straps.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.320 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.8 -offset 3.2
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.25
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.320 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
 add_pdn_connect -grid top -layers {M1 M2}
 
 # Space the stacked cuts from the rails to M7 at 80 nm. The stock V6 array stood 34 nm apart,
@@ -33,7 +37,7 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name srams -macro -cells fakeram7_64x28 -voltage_domains CORE \
   -halo {1.08 0.54 1.08 0.54}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
-add_pdn_stripe -grid srams -layer M6 -width 0.16 -spacing 0.096 -pitch 3.0 -offset 1.0
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 3.0 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -1,6 +1,11 @@
 # Top placement settings
 
 export PLACE_DENSITY = 0.60
+
+# Size drivers for 30% more load than the placement estimate at every repair. Three of the
+# mapper's drivers into lane 7 came out of routing at up to 29.1 fF against 23.04 fF, where
+# the estimate had them within the limit.
+export CAP_MARGIN = 30
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
