@@ -234,3 +234,140 @@ plan and is fixed in the specification.
        (specification, Power grid).
      - ``signoff`` IR check of the routed top. Not run: the top has no
        routed layout yet.
+
+Reviews of later changes
+------------------------
+
+Changes to the architecture after the first layouts get the same review
+before they are built. The reviewer gets the specification and the
+proposed change only.
+
+Band with the SRAM pairs at the strip's ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The proposal moved each sample's two SRAM pairs to one end of the strip,
+where only the end lanes' buses and the ring pass them, lowered the
+clearance under the SRAMs from 13.5 to 8.0 um, raised the lanes 0.54 um
+off the south edge so that every cell-word port reaches its lane pin by a
+stub, and set the band by the utilization rule alone (top die 501.120 x
+79.110 um). The review measured the paths on ``top-final-13`` and found the
+change could not be built as proposed. It was not built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - R1
+     - The address path from the input register at the centre to the
+       outer pairs has 39.7 ps of slack at SS on ``top-final-13``, with
+       96 um of wire costing 128 ps. At the strip's ends the pins lie
+       106 to 120 um further, about -75 to -110 ps.
+     - serious
+     - The pairs stay beside the centre, within about 130 um of the
+       sample logic. Moving them out needs an address register at each
+       end, which adds a pipeline stage.
+     - Setup at SS on the SRAMs' address, enable and write inputs of the
+       routed top.
+   * - R2
+     - At the inner pair the proposal left out the sample's own read data
+       and the swap's outputs, about 170 nets, so about 300 nets pass
+       under a macro with 8.85 um below it: 0.81 of its tracks, against
+       0.84 at 10.8 um, which overflowed.
+     - serious
+     - The clearance floor stays at 13.5 um until a global route of a
+       smaller band shows no overflow at the pairs.
+     - Global route of the placed top, overflow at the pairs.
+   * - R3
+     - Raised by 0.54 um, the lanes' M6 ring pins lie 28 nm off the top's
+       M6 tracks (540 mod 64 nm) and M4 12 nm off.
+     - serious
+     - The lanes rise 0.576 um, a multiple of the M2, M4 and M6 pitches.
+     - Detailed route and DRC of the ring pins on the routed top.
+   * - R4
+     - The lane at 230 rows holds 2,023.2 um2 of cells at 53.87%, 4.9 um2
+       under 54%.
+     - minor
+     - The lane is hardened again at the new height and held to 54%.
+     - ``check_layout.py`` on the routed lane.
+   * - R5
+     - The die and band rules of the specification no longer match the
+       outline (lane rise, growth 1.125), and the growth was measured with
+       the SRAMs beside the centre.
+     - minor
+     - The floorplan rules in the specification follow the scripts.
+     - Utilization on the final layout.
+   * - R6
+     - With the interpolator left to the placer, its last stage could end
+       140 um from the quantizer, where the worst path into the quantizer
+       has 165.6 ps of slack today.
+     - minor
+     - Not built.
+     - Setup at SS into the quantizer registers.
+   * - R7
+     - The table write crossing to the outer SRAMs (800 ps bound) would
+       keep about 40 ps.
+     - minor
+     - Not built.
+     - As for R1.
+   * - R8
+     - Top registers reach 403.6 ps against 350 ps already on
+       ``top-final-13``.
+     - minor
+     - Open, listed in ``signoff/pending``.
+     - ``check_clock_schedule.py scpa_top``.
+
+Band with routing corridors under the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second proposal kept the pairs beside the centre, cut the rows under
+each SRAM so that the room there carries only passing wires, set the band
+by the utilization rule (15.39 um) and raised the lanes 0.576 um for the
+cell-word stubs. The placed trial routed globally without overflow. The
+review measured the trial and accepted the change with one more condition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - C1
+     - The rows left after the cut hold 5,275 um2, so the placed cells
+       fill 59% of them and about 66% with the measured growth, above the
+       placement density of 0.60.
+     - serious
+     - The clearance floor under the SRAMs is 9.2 um, which adds two rows
+       (band 15.93 um, top die within the 39,700 um2 goal).
+     - Placement and global route of the routed build.
+   * - C2
+     - The SRAM read into the swap registers kept 23.5 ps of setup slack
+       at placement against 89.1 ps with the larger band, and the total
+       negative slack at placement rose from -589 to -1,647 ps.
+     - serious
+     - The change is carried through the tree, routing and sign-off.
+     - Setup at SS on the routed top (``signoff``).
+   * - C3
+     - The clearance under the SRAMs is 8.772 um, not 8.85 um, because the
+       SRAMs' top edge sits on the M4 grid.
+     - minor
+     - Figures corrected.
+     - None needed.
+   * - C4
+     - The lane rise of 0.576 um is a multiple of the M4 and M6 pitches
+       but not of M2's. Every ring pin is on M6 and on track.
+     - minor
+     - Comment corrected.
+     - None needed.
+   * - C5
+     - The specification's band rule still named the 13.5 um clearance.
+     - minor
+     - The Floorplan section follows the scripts.
+     - None needed.
