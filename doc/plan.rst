@@ -531,7 +531,7 @@ band north of the lanes.
    * - Item
      - Rule
    * - Lane core
-     - lane cell area with scan and 15% growth / 0.54
+     - lane cell area with scan and 12% growth / 0.54
    * - Lane width
      - set by the strip ratio, and at least the width that the 769 south
        pins need on M3 and M5
@@ -540,19 +540,30 @@ band north of the lanes.
    * - Length L
      - 8 x lane pitch
    * - Top region
-     - (top cell area + SRAM area) / 0.52
+     - (top cell area with 12.5% growth + SRAM area) / 0.52
    * - Band height
      - the larger of (top region - channel area) / L, counting the channels
-       once, and the SRAM height plus 13.5 um, rounded up to whole rows
+       once, and the SRAM height plus 9.2 um, rounded up to whole rows,
+       plus the 0.54 um pin margin on the north edge
    * - Die
-     - L x (lane height + band height)
+     - L x (0.576 um + lane height + band height)
 
-The second term of the band height keeps room below the SRAMs for the
-wires that pass a pair. About 380 nets cross the band at every pair, and only
-M6 crosses over a macro, while the band below it gives about 42 tracks per
-um on M2, M4 and M6. A clearance of 10.8 um left M6 overflow at the pairs
-after placement, and 13.5 um none (run record "Top band routing"). The band
-is then set by the wiring, so the top region is less than 52% utilized.
+The growth figures are those measured from floorplan to routing: 11.9% in
+the lane and 12.4% at the top.
+
+No cell sits under an SRAM. The rows in the band below each macro are cut,
+so the room there carries only the wires that must pass it, on M2, M4 and
+M6, and M6 also crosses over the macro. With cells under the pairs, about
+380 nets crossed each pair, most of them local, and a clearance of 10.8 um
+overflowed at global route. With the rows cut, a band of 15.39 um routed
+globally without overflow (run record "Top band routing"). The second term
+of the band height adds two rows to that, because the cells would otherwise
+fill 59% of the rows that remain.
+
+The lanes sit 0.576 um above the die's south edge, a multiple of the M4 and
+M6 pitches, so that their ring pins stay on the top's tracks. Each cell-word
+and ``seg_clk`` port lies at the die edge directly under its lane pin, on
+the same layer, and a short vertical wire joins the two.
 
 Utilization is taken on the final layout, over every placed cell but fill,
 decap and taps: 54% of each lane's core, and 52% of the top region, which is
