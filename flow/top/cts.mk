@@ -9,7 +9,9 @@ export POST_CTS_TCL = $(TOP_DIR)/cts_trunks.tcl
 export CLOCK_VT = SL
 export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
                       BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
-export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_SL
+export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_SL
+# Four lane pins a trunk buffer, which leaves two levels along the strip
+export CLOCK_TRUNK_LEAF_PINS = 4
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 
 # Timing repair after the tree waits for the skew schedule

@@ -10,7 +10,8 @@ proc find_held_iterm {name} {
   return [$inst findITerm [string range $name [expr {$split + 1}] end]]
 }
 
-# Build a balanced binary trunk over pins sorted west to east, buffers at the pins' mean x
+# Build a balanced binary trunk over pins sorted west to east, buffers at the pins' mean x, down
+# to CLOCK_TRUNK_LEAF_PINS pins a buffer
 proc build_trunk {pins input_net cell y prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -28,7 +29,7 @@ proc build_trunk {pins input_net cell y prefix} {
   set output_net [odb::dbNet_create $block ${name}_net]
   $output_net setSigType CLOCK
   [$buffer findITerm Y] connect $output_net
-  if {[llength $pins] <= 2} {
+  if {[llength $pins] <= $::env(CLOCK_TRUNK_LEAF_PINS)} {
     foreach pin $pins {
       [find_held_iterm $pin] connect $output_net
     }
