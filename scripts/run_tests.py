@@ -4,6 +4,7 @@
 import argparse
 import glob
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -39,17 +40,40 @@ LANE_BENCHES = [
 
 # Runs that fail on the current design; each stays in and is reported until it passes
 MISSES_FILE = os.path.join(ROOT, "tests", "listed_misses.txt")
+MISS_LINE = re.compile(r'^(\S+)\s+"([^"]+)"\s+(\S.*)$')
 
 
 def listed_misses():
     misses = {}
     with open(MISSES_FILE) as handle:
-        for line in handle:
+        for number, line in enumerate(handle, 1):
             line = line.strip()
-            if line and not line.startswith("#"):
-                label, _, reason = line.partition(" ")
-                misses[label] = reason.strip()
+            if not line or line.startswith("#"):
+                continue
+            match = MISS_LINE.match(line)
+            if not match:
+                raise SystemExit("%s line %d: expected a run label, a quoted mismatch pattern and a reason"
+                                 % (os.path.relpath(MISSES_FILE, ROOT), number))
+            label, pattern, reason = match.groups()
+            try:
+                misses[label] = (re.compile(pattern), reason)
+            except re.error as error:
+                raise SystemExit("%s line %d: %s" % (os.path.relpath(MISSES_FILE, ROOT), number, error))
     return misses
+
+
+# A listed run counts as its listed miss only when it ran to its end and every mismatch it printed is of
+# the listed kind, so that a crash, a time-out or a new kind of mismatch is not hidden behind the entry
+def listed_failure(outcome, pattern):
+    mismatches = [line.split("MISMATCH ", 1)[1] for line in outcome["lines"] if "MISMATCH " in line]
+    if outcome["code"] != 0 or not outcome["lines"] or outcome["lines"][-1] != "BENCH FAIL":
+        return False, "did not end in BENCH FAIL"
+    if not mismatches:
+        return False, "printed no mismatch"
+    others = [line for line in mismatches if not pattern.search(line)]
+    if others:
+        return False, "%d other mismatches, first: %s" % (len(others), others[0])
+    return True, "%d mismatches of the listed kind printed" % len(mismatches)
 
 
 def rtl_files(source, levels):
@@ -85,7 +109,7 @@ def run(name, binary, plusargs):
     label = plusargs.replace("+", "").replace(" ", ",")
     log = os.path.join(BUILD, name, label.replace("=", "_").replace(",", "_") + ".log")
     if binary is None:
-        return label, False, 0.0, "not built"
+        return label, False, 0.0, "not built", {"code": None, "lines": []}
     command = [binary] + plusargs.split() + [PERIOD]
     start = time.time()
     try:
@@ -102,18 +126,22 @@ def run(name, binary, plusargs):
     passed = code == 0 and lines and lines[-1] == "BENCH PASS" and not any("BENCH FAIL" in line for line in lines)
     figures = [line for line in lines if line.startswith("FIGURE ")]
     detail = "; ".join(figures) if passed else (lines[-1] if lines else "no output")
-    return label, passed, seconds, detail
+    return label, passed, seconds, detail, {"code": code, "lines": lines}
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser()
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--only", help="run only top runs whose plusargs contain this text")
     parser.add_argument("--rtl", default=ROOT, help="folder that holds rtl/ and tb/models/ (default: this checkout)")
+    parser.add_argument("--build", default=BUILD, help="folder for the benches and logs (default: build/tests)")
     arguments = parser.parse_args()
+    BUILD = os.path.abspath(arguments.build)
     passed = 0
     failed = 0
     missed = 0
+    stale = 0
     misses = listed_misses()
 
     # Run the model tests
@@ -142,28 +170,48 @@ def main():
     jobs += [(name, binary, plusargs) for name, binary in lane_binaries for plusargs in LANE_RUNS
              if not arguments.only]
     total = 0.0
+    ran = set()
     with ThreadPoolExecutor(max_workers=arguments.threads) as pool:
         for (name, _, _), outcome in zip(jobs, pool.map(lambda job: run(*job), jobs)):
-            label, ok, seconds, detail = outcome
+            label, ok, seconds, detail, result = outcome
             total += seconds if name == "top" else 0.0
             listed = name == "top" and label in misses
+            if name == "top":
+                ran.add(label)
+
+            # A listed run that passes counts against the run until its entry is taken off
             if ok and listed:
                 verdict = "PASS, but listed as a miss: take it off %s" % os.path.relpath(MISSES_FILE, ROOT)
+                stale += 1
             elif listed:
-                verdict = "FAIL, listed miss: %s" % misses[label]
+                pattern, reason = misses[label]
+                expected, why = listed_failure(result, pattern)
+                if expected:
+                    verdict = "FAIL, listed miss: %s" % reason
+                    detail = why
+                    missed += 1
+                else:
+                    verdict = "FAIL, and not as listed (%s)" % why
+                    failed += 1
             else:
                 verdict = "PASS" if ok else "FAIL"
+                if ok:
+                    passed += 1
+                else:
+                    failed += 1
             print("%-10s %-28s %6.1f s  %s  %s" % (name, label, seconds, verdict, detail), flush=True)
-            if ok and not listed:
-                passed += 1
-            elif listed and not ok:
-                missed += 1
-            else:
-                failed += 1
+
+    # An entry that names no run hides nothing, but it is out of date
+    for label in sorted(misses):
+        if label not in ran and not arguments.only:
+            print("listed miss %s matches no run: take it off %s" % (label, os.path.relpath(MISSES_FILE, ROOT)),
+                  flush=True)
+            stale += 1
     print("top-level runs took %.1f s together" % total, flush=True)
     # Listed misses still fail and are counted apart, so this line is not a plain pass count
-    print("%d passed, %d listed misses still failing, %d other failures" % (passed, missed, failed))
-    return 1 if failed else 0
+    print("%d passed, %d listed misses still failing, %d listed misses out of date, %d other failures"
+          % (passed, missed, stale, failed))
+    return 1 if failed or stale else 0
 
 
 if __name__ == "__main__":
