@@ -138,16 +138,15 @@ proc apply_clock_schedule {level schedule buffer_cell rounds {most_buffers 1}} {
         set groups [group_of_pins $clock $rows [clock_sink_pins $clock $rows]]
         set latencies [group_latencies $groups]
 
-        # Measure from the reference group, or from the group that is latest for its offset
+        # Measure from the reference group. A group that stays late for its offset is left
+        # there, because delaying the reference after it chased the whole domain upwards: each
+        # buffer overshot the 12 ps tolerance, and the top's registers went from 329 to 357 ps
+        # (top_t3).
         set base -1e9
         dict for {group figures} $latencies {
-          set offset [dict get $offsets $group]
-          if {$phase eq "advance" && $offset == 0} {
+          if {[dict get $offsets $group] == 0} {
             set base [lindex $figures 0]
             break
-          }
-          if {$phase eq "delay"} {
-            set base [expr {max($base, [lindex $figures 0] - $offset)}]
           }
         }
         array unset memo
