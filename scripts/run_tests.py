@@ -32,6 +32,9 @@ TOP_RUNS = [
 
 LANE_RUNS = ["+seed=1"]
 
+# Exit criteria that a run reports on a line of its own, which must end in PASS
+CRITERIA = {"+test=drift": "latency bound over 16 random seg_clk phases:"}
+
 # Lane benches at the lane's own ports: name, top module, file
 LANE_BENCHES = [
     ("lane", "scpa_lane_step4_tb", "scpa_lane_step4_tb.sv"),
@@ -125,7 +128,16 @@ def run(name, binary, plusargs):
         lines = [line.rstrip() for line in handle if line.strip() and not line.startswith("- ")]
     passed = code == 0 and lines and lines[-1] == "BENCH PASS" and not any("BENCH FAIL" in line for line in lines)
     figures = [line for line in lines if line.startswith("FIGURE ")]
-    detail = "; ".join(figures) if passed else (lines[-1] if lines else "no output")
+    detail = lines[-1] if lines else "no output"
+    for test, criterion in CRITERIA.items():
+        if test in plusargs.split():
+            reported = [line for line in lines if line.startswith(criterion)]
+            figures += reported
+            if passed and (len(reported) != 1 or not reported[0].endswith(", PASS")):
+                passed = False
+                detail = "no line '%s ... PASS'" % criterion
+    if passed:
+        detail = "; ".join(figures)
     return label, passed, seconds, detail, {"code": code, "lines": lines}
 
 

@@ -13,6 +13,9 @@ module scpa_top_tb;
   localparam longint RESET_MIN = 64'd40_000_000;
   localparam int START = 17;
 
+  // Least phase movement at the pins between a slip and the next one in the other direction
+  localparam longint REVERSAL_MIN = 64'd388_000;
+
   // Stimulus sources
   localparam int SOURCE_IDLE = 0;
   localparam int SOURCE_SMALL = 1;
@@ -31,6 +34,7 @@ module scpa_top_tb;
 
   // Ports
   logic         core_clk;
+  logic         core_clk_design;
   logic         core_rst_n;
   logic [47:0]  s_axis_tdata;
   logic         s_axis_tvalid;
@@ -57,7 +61,7 @@ module scpa_top_tb;
   logic [767:0] cell_word_7;
 
   scpa_top dut (
-    .core_clk      (core_clk),
+    .core_clk      (core_clk_design),
     .core_rst_n    (core_rst_n),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
@@ -104,6 +108,7 @@ module scpa_top_tb;
   bit     finished = 1'b0;
   bit     test_ready = 1'b0;
   longint watchdog_ns = 64'd400_000;
+  longint core_delay = 64'd230_000;
   int unsigned random_state = 32'h1234_5678;
 
   // Generated cases
@@ -175,7 +180,8 @@ module scpa_top_tb;
   longint seg_rise_time [8];
   longint seg_drift_total [8];
   int     seg_edges [8];
-  int     relax_until [8];
+  int     late_until [8];
+  int     early_until [8];
   int     last_latency [8];
   bit     trace_latency = 1'b0;
   bit     count_cells = 1'b0;
@@ -185,7 +191,6 @@ module scpa_top_tb;
   int     overrun_words = 0;
   int     overrun_latency_min = 99;
   int     overrun_latency_max = 0;
-  int     relax_sign [8];
 
   // Lane checker hypotheses
   int     lane_state [8];
@@ -235,13 +240,12 @@ module scpa_top_tb;
 
   // Per-sample records
   int     latency_record [8][HISTORY];
-  bit     slip_mark [8][HISTORY];
-  int     spread_near_slip = 0;
   int     observed_i [HISTORY][2];
   int     observed_q [HISTORY][2];
   int     observed_lanes [HISTORY];
   int     spread_checked = 0;
   int     spread_failures = 0;
+  int     spread_worst = 0;
   int     latency_max = 0;
   int     latency_min = 99;
   bit     latency_strict = 1'b1;
@@ -256,6 +260,10 @@ module scpa_top_tb;
   int     cells_compared = 0;
   int     stall_total [8];
   int     drop_total [8];
+  int     slip_kind [8];
+  longint slip_phase [8];
+  longint rate_high [8];
+  longint rate_low [8];
 
   // Ring agent
   int     ring_edges = 0;
@@ -706,7 +714,6 @@ module scpa_top_tb;
     if (tv_state[slot] != 0 && !beat_table_ok[slot]) begin
       fail($sformatf("bench: beat %0d may transmit through table nodes that were never loaded", driven));
     end
-    for (int lane = 0; lane < 8; lane++) slip_mark[lane][slot] = 1'b0;
     latency_record[0][slot] = -1;
     latency_record[1][slot] = -1;
     latency_record[2][slot] = -1;
@@ -741,6 +748,11 @@ module scpa_top_tb;
       end
     end
   end
+
+  // Delay core_clk into the design by the FIFO crossing's nominal skew, so that a read edge places
+  // entries as it does in the layout. Without the delay the skew sits on the read window's lower edge.
+  // Latency is still counted from the bench's own edges.
+  always @(core_clk) core_clk_design <= #(core_delay) core_clk;
 
   // Drive each beat half a cycle ahead of its capture edge.
   // The beat work runs in a plain process rather than a suspending one, because the simulator
@@ -787,6 +799,7 @@ module scpa_top_tb;
   for (genvar lane = 0; lane < 8; lane++) begin : segment
     initial begin
       longint period;
+      longint stretch;
       seg_clk[lane] = 1'b0;
       wait (test_ready);
       #(seg_stretch[lane]);
@@ -798,17 +811,21 @@ module scpa_top_tb;
         end else begin
           period = seg_period[lane] + seg_drift[lane];
           seg_drift_total[lane] += seg_drift[lane];
-          if (seg_drift[lane] != 0) begin
-            relax_until[lane] = seg_edges[lane] + 8;
-            relax_sign[lane] = (seg_drift[lane] > 0) ? 1 : -1;
-          end
+
+          // Relax the checker for eight edges after drift in each direction. Both directions then hold for a
+          // while after a reversal, when the words seen were decided on samples taken before it.
+          if (seg_drift[lane] > 0) late_until[lane] = seg_edges[lane] + 8;
+          if (seg_drift[lane] < 0) early_until[lane] = seg_edges[lane] + 8;
           seg_rise_time[lane] = now_fs();
           seg_edges[lane]++;
           seg_clk[lane] = 1'b1;
           #(period / 2);
           seg_clk[lane] = 1'b0;
-          #(period - period / 2 + seg_stretch[lane]);
+
+          // Take the stretch before waiting, so that one set during the low half is kept for the next cycle
+          stretch = seg_stretch[lane];
           seg_stretch[lane] = 0;
+          #(period - period / 2 + stretch);
         end
       end
     end
@@ -1175,6 +1192,7 @@ module scpa_top_tb;
         lane_state[lane] = LANE_RESETTING;
       end
       count[lane] = 0;
+      slip_kind[lane] = 0;
       for (int first = release_cycle + 110; first <= release_cycle + 140; first++) begin
         h_next[lane][count[lane]] = first;
         h_pos[lane][count[lane]] = anchor;
@@ -1374,6 +1392,11 @@ module scpa_top_tb;
     bit behind;
     int children;
     int jump;
+    int kind;
+    longint spacing;
+    longint slack;
+    longint rate;
+    longint change;
 
     if (lane_state[lane] == LANE_IDLE || lane_state[lane] == LANE_LOST) return;
     seen_zero = (seen == '0);
@@ -1396,8 +1419,8 @@ module scpa_top_tb;
     end
     launch = seg_rise_time[lane];
     core_index = core_index_at(launch);
-    late = (seg_edges[lane] <= relax_until[lane]) && relax_sign[lane] > 0;
-    early = (seg_edges[lane] <= relax_until[lane]) && relax_sign[lane] < 0;
+    late = seg_edges[lane] <= late_until[lane];
+    early = seg_edges[lane] <= early_until[lane];
 
     // Move waiting hypotheses straight over beats whose transmit-valid and residues are settled
     for (int h = 0; h < count[lane]; h++) begin
@@ -1454,7 +1477,7 @@ module scpa_top_tb;
       if (h_mask_wait[lane][h] && entry > mask_wait_until) h_mask_wait[lane][h] = 0;
       if (h_started[lane][h] == 0) begin
         low = early ? START - 1 : START;
-        high = late ? START + 1 : START;
+        high = late ? START + 2 : START + 1;
         if (latency < high && seen_zero) begin
           add_child(lane, entry, h_pos[lane][h], h_res_i[lane][h], h_res_q[lane][h], h_switched[lane][h],
                     h_switch_at[lane][h], 0, 0, 0, h_steps[lane][h], 0, h_first[lane][h], 0, 0,
@@ -1520,9 +1543,34 @@ module scpa_top_tb;
         total_drops = n_drops[index];
       end
     end
+
+    // Check that a slip in the direction of the last one comes one core cycle of drift later. Counted at
+    // the pins, the spacing also moves by 5.5 times any change of rate in between. The rest of the slack
+    // covers a slip that the alignments agree on up to eight edges after it took place.
+    if (seg_drift[lane] > rate_high[lane]) rate_high[lane] = seg_drift[lane];
+    if (seg_drift[lane] < rate_low[lane]) rate_low[lane] = seg_drift[lane];
+    rate = (rate_high[lane] > -rate_low[lane]) ? rate_high[lane] : -rate_low[lane];
+    if (total_stalls + total_drops == stall_total[lane] + drop_total[lane] + 1) begin
+      kind = (total_drops > drop_total[lane]) ? 2 : 1;
+      spacing = seg_drift_total[lane] - slip_phase[lane];
+      if (spacing < 0) spacing = -spacing;
+      slack = 8 * rate + 64'd2000;
+      change = (rate_high[lane] - rate_low[lane]) * 11 / 2;
+      if (slip_kind[lane] == kind && (spacing < core_period - slack - change
+                                      || spacing > core_period + slack + change)) begin
+        fail($sformatf("lane %0d: %s %0d fs of drift after the last one", lane, (kind == 2) ? "drop" : "stall",
+                       spacing));
+      end
+      if (slip_kind[lane] != 0 && slip_kind[lane] != kind && spacing < REVERSAL_MIN - slack) begin
+        fail($sformatf("lane %0d: %s %0d fs of drift after a %s", lane, (kind == 2) ? "drop" : "stall", spacing,
+                       (kind == 2) ? "stall" : "drop"));
+      end
+    end
     if (total_stalls + total_drops > stall_total[lane] + drop_total[lane]) begin
-      slip_mark[lane][n_next[0] % HISTORY] = 1'b1;
-      slip_mark[lane][(n_next[0] + HISTORY - 1) % HISTORY] = 1'b1;
+      slip_kind[lane] = (total_drops > drop_total[lane]) ? 2 : 1;
+      slip_phase[lane] = seg_drift_total[lane];
+      rate_high[lane] = seg_drift[lane];
+      rate_low[lane] = seg_drift[lane];
     end
     stall_total[lane] = total_stalls;
     drop_total[lane] = total_drops;
@@ -1657,22 +1705,6 @@ module scpa_top_tb;
     end
   endtask
 
-  // A lane may leave its two-count window only in the reads just ahead of its own slip
-  function automatic bit outside_near_slip(input int cycle);
-    int value;
-    bit near;
-    for (int lane = 0; lane < 8; lane++) begin
-      value = latency_record[lane][cycle % HISTORY];
-      if (value < 0 || (value >= START && value <= START + 1)) continue;
-      near = 1'b0;
-      for (int ahead = 0; ahead <= 7; ahead++) begin
-        if (slip_mark[lane][(cycle + ahead) % HISTORY]) near = 1'b1;
-      end
-      if (!near) return 1'b0;
-    end
-    return 1'b1;
-  endfunction
-
   // Compare lane latencies of each sample once every lane has passed it
   initial begin
     int cycle;
@@ -1696,9 +1728,8 @@ module scpa_top_tb;
       end
       if (lanes >= 2) begin
         spread_checked++;
-        if (high - low > 1 && outside_near_slip(cycle)) begin
-          spread_near_slip++;
-        end else if (high - low > 1) begin
+        if (high - low > spread_worst) spread_worst = high - low;
+        if (high - low > 1) begin
           spread_failures++;
           if (spread_failures <= 5) fail($sformatf("sample %0d: lane latencies from %0d to %0d", cycle, low, high));
           else errors++;
@@ -1992,26 +2023,176 @@ module scpa_top_tb;
     // taken in the cycles before their synchronizers apply the reset
     #(RESET_MIN / 2);
     if (phases) new_phases();
-    for (int lane = 0; lane < 8 && low_half; lane++) place_phase(lane, 60 + 4 * lane);
+    for (int lane = 0; lane < 8 && low_half; lane++) begin
+      place_offset(lane, (core_period * (60 + 4 * lane) / 100 + core_delay) % core_period);
+    end
     #(RESET_MIN / 2 + longint'(random_next() % 32'd20_000_000));
     reset_end(1'b0, 1'b1, 1'b0);
     wait_core(200);
   endtask
 
-  // Drift: random phases, opposite drift ramps on neighbouring lanes
+  // Drift: sixteen phase sets, each drawn from a seed of its own, opposite drift on neighbouring lanes
+
+  localparam longint DRIFT_LIMIT = 64'd3500;
+
+  int unsigned set_state = 1;
+  longint      set_rate [8];
+  longint      set_offset [8];
+
+  function automatic int unsigned set_next();
+    set_state ^= set_state << 13;
+    set_state ^= set_state >> 17;
+    set_state ^= set_state << 5;
+    return set_state;
+  endfunction
+
+  // Scramble a set's seed into its start state, because the seeds are successive states of the run's
+  // own generator and would otherwise give overlapping sequences
+  function automatic int unsigned set_start(input int unsigned seed);
+    int unsigned value;
+    value = seed;
+    value ^= value >> 16;
+    value *= 32'h85EB_CA6B;
+    value ^= value >> 13;
+    value *= 32'hC2B2_AE35;
+    value ^= value >> 16;
+    return (value == 0) ? 1 : value;
+  endfunction
+
+  function automatic longint set_range(input longint low, input longint high);
+    return low + longint'(set_next()) % (high - low + 1);
+  endfunction
+
+  // Turn a phase drift per core cycle into the change of each seg_clk period, rounded towards zero
+  function automatic longint edge_drift(input longint rate);
+    return rate * core_period / (core_period - rate);
+  endfunction
+
+  // Start the slow rates, or the limit on the falling lanes alone ahead of them
+  task automatic start_drift(input bit slow);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (slow) seg_drift[lane] = edge_drift(set_rate[lane]);
+      else seg_drift[lane] = (set_rate[lane] > 0) ? edge_drift(DRIFT_LIMIT) : 0;
+    end
+  endtask
+
+  // Draw the phases and rates of one set.
+  // In sets 0 to 3 each lane drifts slowly across one edge of its read window. The design samples the
+  // write pointer core_delay after a bench core_clk rise, so a gaining lane is placed just after that
+  // point, above its stall edge. A falling lane starts half a cycle later, less a few ps, and drifts a
+  // whole cycle at the limit first, which leaves it just short of its drop edge.
+  task automatic draw_set(input int set, output string kind, output int pre_cycles, output int cycles,
+                          output bit reverse);
+    longint magnitude;
+    longint distance;
+    int sign;
+    pre_cycles = 0;
+    cycles = 500;
+    reverse = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      sign = ((lane + set) % 2 == 0) ? 1 : -1;
+      if (set < 4) begin
+        magnitude = set_range(40, 300);
+        distance = set_range(8000, 8000 + magnitude * 480);
+        if (sign > 0) set_offset[lane] = (core_delay + core_period / 2 - distance) % core_period;
+        else set_offset[lane] = (core_delay + distance) % core_period;
+      end else begin
+        if (set < 8) magnitude = set_range(20, 1500);
+        else if (set < 12) magnitude = (lane / 2 == set % 4) ? DRIFT_LIMIT : set_range(1500, DRIFT_LIMIT);
+        else magnitude = DRIFT_LIMIT;
+        set_offset[lane] = set_range(0, core_period - 1);
+      end
+      set_rate[lane] = sign * magnitude;
+    end
+    if (set < 4) begin
+      kind = "slow across a window edge";
+      pre_cycles = int'(core_period / DRIFT_LIMIT);
+      cycles = 800;
+    end else if (set < 8) begin
+      kind = "slow to moderate";
+    end else if (set < 12) begin
+      kind = "fast, two lanes at the limit";
+    end else if (set < 14) begin
+      kind = "every lane at the limit, reversed halfway";
+      reverse = 1'b1;
+    end else begin
+      kind = "every lane at the limit";
+      cycles = 1500;
+    end
+  endtask
+
+  // Restart the lanes at the drawn phases, set while the segment reset holds them
+  task automatic restart_at_offsets();
+    reset_begin(1'b0, 1'b1, 1'b0);
+    #(RESET_MIN / 2);
+    for (int lane = 0; lane < 8; lane++) begin
+      seg_drift[lane] = 0;
+      place_offset(lane, set_offset[lane]);
+    end
+    #(RESET_MIN / 2 + longint'(set_next() % 32'd20_000_000));
+    reset_end(1'b0, 1'b1, 1'b0);
+    wait_core(200);
+  endtask
 
   task automatic test_drift();
-    longint drift;
-    int slips;
-    int whole;
+    int          first_set;
+    int          last_set;
+    int unsigned seeds [16];
+    int unsigned replay_seed;
+    string       kind;
+    string       seed_list;
+    string       line;
+    int          pre_cycles;
+    int          cycles;
+    int          edge_slips [8];
+    longint      first_leg [8];
+    longint      second_leg;
+    longint      gained;
+    longint      fell;
+    bit          reverse;
+    int          slips;
+    int          whole;
+    int          compared_from;
+    int          sets_done;
+    int          spread_before;
+    bit          bound_met;
+
+    // Run every set, or replay one with +drift_set=N +drift_seed=HEX
+    first_set = 0;
+    last_set = 15;
+    for (int set = 0; set < 16; set++) seeds[set] = random_next();
+    if ($value$plusargs("drift_set=%d", first_set)) begin
+      last_set = first_set;
+      if ($value$plusargs("drift_seed=%h", replay_seed)) seeds[first_set] = replay_seed;
+    end
+    if (first_set < 0 || last_set > 15) begin
+      fail($sformatf("drift: no set %0d", first_set));
+      return;
+    end
+
     use_steep_table();
     use_masks(3);
     enable_and_wait();
     source = SOURCE_SMALL;
     drift_mode = 1'b1;
     latency_strict = 1'b0;
-    for (int set = 0; set < 16; set++) begin
-      segment_restart(1'b1);
+    latency_min = 99;
+    latency_max = 0;
+    spread_worst = 0;
+    compared_from = spread_checked;
+    sets_done = 0;
+    seed_list = "";
+    for (int set = first_set; set <= last_set; set++) begin
+      set_state = set_start(seeds[set]);
+      draw_set(set, kind, pre_cycles, cycles, reverse);
+      seed_list = {seed_list, (seed_list == "") ? "" : " ", $sformatf("%08h", seeds[set])};
+      note($sformatf("drift set %0d, seed %08h, %s", set, seeds[set], kind));
+      line = "";
+      for (int lane = 0; lane < 8; lane++) begin
+        line = {line, $sformatf(" %0d/%0d", set_offset[lane] / 1000, set_rate[lane])};
+      end
+      note($sformatf("drift set %0d phase ps/rate fs per cycle:%s", set, line));
+      restart_at_offsets();
 
       // A segment reset is not a slip
       if (set >= 1 && set <= 4) begin
@@ -2024,32 +2205,51 @@ module scpa_top_tb;
         end
         ring_drain();
       end
-      for (int lane = 0; lane < 8; lane++) begin
-        seg_drift_total[lane] = 0;
-        seg_drift[lane] = random_range(1800, 3300);
-        if (lane % 2 == 1) seg_drift[lane] = -seg_drift[lane];
-        if (set % 2 == 1) seg_drift[lane] = -seg_drift[lane];
+
+      // Drift, at the limit first where the set asks for it
+      spread_before = spread_failures;
+      for (int lane = 0; lane < 8; lane++) seg_drift_total[lane] = 0;
+      if (pre_cycles > 0) begin
+        start_drift(1'b0);
+        wait_core(pre_cycles);
       end
-      // Drift three times longer in the last two sets, so that every lane drops several entries in a row
-      wait_core((set >= 14) ? 1500 : 500);
+      for (int lane = 0; lane < 8; lane++) edge_slips[lane] = stall_total[lane] + drop_total[lane];
+      start_drift(1'b1);
+      wait_core(cycles);
+
+      // Reverse every lane in the sets that ask for it, and keep the drift of each direction apart
+      for (int lane = 0; lane < 8; lane++) first_leg[lane] = seg_drift_total[lane];
+      if (reverse) begin
+        for (int lane = 0; lane < 8; lane++) seg_drift[lane] = edge_drift(-set_rate[lane]);
+        wait_core(cycles);
+      end
       for (int lane = 0; lane < 8; lane++) seg_drift[lane] = 0;
       wait_core(120);
 
       // Read the SLIP flags in the first eight sets only, since their reads and clears take a third of a set
       if (set < 8) read_lane_statuses();
       for (int lane = 0; lane < 8; lane++) begin
-        drift = seg_drift_total[lane];
-        if (drift < 0) drift = -drift;
-        whole = int'(drift / core_period);
+        second_leg = seg_drift_total[lane] - first_leg[lane];
+        gained = ((first_leg[lane] < 0) ? -first_leg[lane] : 0) + ((second_leg < 0) ? -second_leg : 0);
+        fell = ((first_leg[lane] > 0) ? first_leg[lane] : 0) + ((second_leg > 0) ? second_leg : 0);
         slips = stall_total[lane] + drop_total[lane];
-        if (slips < whole - 1 || slips > whole + 1) begin
-          fail($sformatf("drift set %0d lane %0d: %0d slips for %0d fs of drift", set, lane, slips, drift));
+        whole = int'(gained / core_period);
+        if (stall_total[lane] < whole - 1 || stall_total[lane] > whole + 1) begin
+          fail($sformatf("drift set %0d lane %0d: %0d stalls for %0d fs of gain", set, lane, stall_total[lane],
+                         gained));
         end
-        if (seg_drift_total[lane] > 0 && stall_total[lane] != 0) begin
+        whole = int'(fell / core_period);
+        if (drop_total[lane] < whole - 1 || drop_total[lane] > whole + 1) begin
+          fail($sformatf("drift set %0d lane %0d: %0d drops for %0d fs of lag", set, lane, drop_total[lane], fell));
+        end
+        if (gained == 0 && stall_total[lane] != 0) begin
           fail($sformatf("drift set %0d lane %0d: stall while falling behind", set, lane));
         end
-        if (seg_drift_total[lane] < 0 && drop_total[lane] != 0) begin
+        if (fell == 0 && drop_total[lane] != 0) begin
           fail($sformatf("drift set %0d lane %0d: drop while gaining", set, lane));
+        end
+        if (set < 4 && slips == edge_slips[lane]) begin
+          fail($sformatf("drift set %0d lane %0d: no slip on crossing its window edge", set, lane));
         end
         if (set < 8 && status[lane][8] != (slips > 0)) begin
           fail($sformatf("drift set %0d lane %0d: SLIP %0d after %0d slips", set, lane, status[lane][8], slips));
@@ -2057,15 +2257,17 @@ module scpa_top_tb;
         if (set < 8 && status[lane][9]) fail($sformatf("drift set %0d lane %0d: OVERFLOW set", set, lane));
         if (lane_state[lane] != LANE_TRACKING) fail($sformatf("drift set %0d lane %0d not tracked", set, lane));
       end
-      note($sformatf("drift set %0d: slips %0d %0d %0d %0d %0d %0d %0d %0d", set,
-                     stall_total[0] + drop_total[0], stall_total[1] + drop_total[1],
+      note($sformatf("drift set %0d: slips %0d %0d %0d %0d %0d %0d %0d %0d, %0d samples more than one cycle apart",
+                     set, stall_total[0] + drop_total[0], stall_total[1] + drop_total[1],
                      stall_total[2] + drop_total[2], stall_total[3] + drop_total[3],
                      stall_total[4] + drop_total[4], stall_total[5] + drop_total[5],
-                     stall_total[6] + drop_total[6], stall_total[7] + drop_total[7]));
+                     stall_total[6] + drop_total[6], stall_total[7] + drop_total[7],
+                     spread_failures - spread_before));
       for (int lane = 0; lane < 8 && set < 8; lane++) begin
         if (status[lane][8]) ring_write(lane + 1, 4, 32'h100);
       end
       ring_drain();
+      sets_done++;
     end
 
     // Drift alone never fills a FIFO
@@ -2073,7 +2275,14 @@ module scpa_top_tb;
     for (int lane = 0; lane < 8; lane++) begin
       if (status[lane][9]) fail($sformatf("drift: lane %0d OVERFLOW set", lane));
     end
-    note($sformatf("drift: latency %0d to %0d, %0d spread failures", latency_min, latency_max, spread_failures));
+
+    // Report the exit criterion; any mismatch in the run fails it, since a lost lane leaves latencies unmeasured
+    if (spread_checked == compared_from) fail("drift: no sample compared across lanes");
+    bound_met = errors == 0 && sets_done == last_set - first_set + 1 && spread_checked > compared_from
+                && latency_max <= 21 && spread_worst <= 1;
+    $display("latency bound over %0d random seg_clk phases: seeds %s, worst latency %0d, worst spread %0d, %0d samples compared, %s",
+             sets_done, seed_list, latency_max, spread_worst, spread_checked - compared_from,
+             bound_met ? "PASS" : "FAIL");
   endtask
 
   // Resets, each alone and all together
@@ -2323,7 +2532,8 @@ module scpa_top_tb;
       wait_core(200);
       expect_no_slips($sformatf("ring restart %0d", round));
       for (int lane = 0; lane < 8; lane++) begin
-        if (latency_record[lane][(core_edges - 40) % HISTORY] != START) begin
+        if (latency_record[lane][(core_edges - 40) % HISTORY] < START
+            || latency_record[lane][(core_edges - 40) % HISTORY] > START + 1) begin
           fail($sformatf("ring restart %0d: lane %0d at latency %0d", round, lane,
                          latency_record[lane][(core_edges - 40) % HISTORY]));
         end
@@ -2642,13 +2852,11 @@ module scpa_top_tb;
     end
   endtask
 
-  // Move a lane's segment clock rises to a fraction of the core cycle after each core_clk rise
-  task automatic place_phase(input int lane, input int percent);
+  // Move a lane's segment clock rises to an offset after each core_clk rise
+  task automatic place_offset(input int lane, input longint target);
     longint offset;
-    longint target;
     offset = (seg_rise_time[lane] - core_edge_time[(core_edges - 1) % HISTORY]) % core_period;
     if (offset < 0) offset += core_period;
-    target = core_period * percent / 100;
     seg_stretch[lane] = (target - offset + core_period) % core_period;
   endtask
 
@@ -2853,6 +3061,7 @@ module scpa_top_tb;
     if ($test$plusargs("trace_latency")) trace_latency = 1'b1;
     if ($value$plusargs("period_ns=%f", period_ns)) ;
     core_period = $rtoi(period_ns * 1.0e6 + 0.5);
+    if ($value$plusargs("core_delay_ps=%d", value)) core_delay = 64'd1000 * value;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B) ^ test_hash(test_name);
     if (random_state == 0) random_state = 1;
     $readmemh("tests/cases/table_ramp.hex", case_table_ramp);
@@ -2885,8 +3094,8 @@ module scpa_top_tb;
       seg_stretch[lane] = longint'(random_next() % 32'd892857) + 64'd500_000;
       seg_stop[lane] = 1'b0;
       seg_edges[lane] = 0;
-      relax_until[lane] = -1;
-      relax_sign[lane] = 0;
+      late_until[lane] = -1;
+      early_until[lane] = -1;
       overrun_watch[lane] = 1'b0;
       skip_armed[lane] = 1'b0;
       seg_skip[lane] = 0;
@@ -2896,10 +3105,14 @@ module scpa_top_tb;
       reads[lane] = 0;
       stall_total[lane] = 0;
       drop_total[lane] = 0;
+      slip_kind[lane] = 0;
+      rate_high[lane] = 0;
+      rate_low[lane] = 0;
       first_read_cycle[lane] = -1;
     end
     ring_start = 64'd3_000_000 + longint'(random_next() % 32'd10_000_000);
-    note($sformatf("test %s, seed %0d, core_clk period %0d fs", test_name, seed, core_period));
+    note($sformatf("test %s, seed %0d, core_clk period %0d fs, %0d fs later at the design", test_name, seed,
+                   core_period, core_delay));
     test_ready = 1'b1;
 
     if (test_name == "reset_all") begin
@@ -2954,8 +3167,8 @@ module scpa_top_tb;
 
   task automatic finish_run();
     finished = 1'b1;
-    note($sformatf("latency %0d to %0d over the run, %0d samples compared across lanes, %0d of them two or more apart just ahead of a slip, rotation steps 0x%0h",
-                   latency_min, latency_max, spread_checked, spread_near_slip, step_mask));
+    note($sformatf("latency %0d to %0d over the run, %0d samples compared across lanes, %0d of them more than one cycle apart, rotation steps 0x%0h",
+                   latency_min, latency_max, spread_checked, spread_failures, step_mask));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
