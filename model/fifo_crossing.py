@@ -7,6 +7,8 @@ PERIOD_PS = 892.857
 PIPELINE_BEFORE_FIFO = 11
 PIPELINE_AFTER_READ = 3
 MAX_DRIFT_PS = 3.5
+MAX_JITTER_PS = 10.0
+MAX_DUTY_ERROR_PS = 26.8
 FIRST_WRITE = 4
 
 STALL, READ, DROP = "stall", "read", "drop"
@@ -36,22 +38,24 @@ class Lane:
     Entry n is written at the core_clk edge (n + FIRST_WRITE) * PERIOD_PS, and its pointer
     change reaches the synchronizers skew_ps later than seg_clk does. drift is a function of
     the seg_clk edge count that gives the period change of that cycle in ps. Each sample sees
-    its own random jitter of up to jitter_ps either way.
+    its own random jitter of up to jitter_ps either way. duty is the high phase of seg_clk as a
+    fraction of its period, so a duty below 0.5 moves every falling edge earlier.
     """
 
-    def __init__(self, phase_ps, skew_ps, drift=None, jitter_ps=0.0, seed=1):
+    def __init__(self, phase_ps, skew_ps, drift=None, jitter_ps=0.0, seed=1, duty=0.5):
         self.phase = phase_ps
         self.skew = skew_ps
         self.drift = drift or (lambda edge: 0.0)
         self.jitter = jitter_ps
         self.random = random.Random(seed)
+        self.duty = duty
 
     def edges(self, count):
         rises = []
         time = self.phase
         for edge in range(count):
             period = PERIOD_PS + self.drift(edge)
-            rises.append((time, time + period / 2))
+            rises.append((time, time + period * self.duty))
             time += period
         return rises
 

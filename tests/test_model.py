@@ -316,12 +316,13 @@ def test_samples_give_half_cycle_bins():
         assert crossing.half_fill(rise, rise != fall) == math.ceil(2 * position - 4)
 
 
-def lane_latencies(skew, rate, phases=range(0, 893, 31), cycles=6000, reverse_every=1500, jitter=0.0):
+def lane_latencies(skew, rate, phases=range(0, 893, 31), cycles=6000, reverse_every=1500, jitter=0.0, duty=0.5):
     spread = {}
     slips = []
     for index, phase in enumerate(phases):
         direction = 1 if index % 2 == 0 else -1
-        lane = crossing.Lane(phase + 0.37, skew, crossing.ramp_drift(direction * rate, reverse_every), jitter, seed=index)
+        lane = crossing.Lane(phase + 0.37, skew, crossing.ramp_drift(direction * rate, reverse_every), jitter,
+                             seed=index, duty=duty)
         reads, lane_slips = lane.run(cycles)
         slips.append(lane_slips)
         for entry, latency in crossing.latency_by_entry(reads).items():
@@ -352,6 +353,39 @@ def test_skew_outside_budget_leaves_window():
     assert 19 in set().union(*spread.values())
 
 
+def upper_skew_limit():
+    # The largest D, with setup, that the window check allows at the falling stage
+    return crossing.PERIOD_PS / 2 - 5.5 * crossing.MAX_DRIFT_PS - crossing.MAX_JITTER_PS - crossing.MAX_DUTY_ERROR_PS
+
+
+def high_phase(excess_ps):
+    return 0.5 + excess_ps / crossing.PERIOD_PS
+
+
+def test_duty_limit_keeps_window():
+    # Falling edges early by the whole duty error, at the largest skew that the window check passes
+    duty = high_phase(-crossing.MAX_DUTY_ERROR_PS)
+    spread, _ = lane_latencies(upper_skew_limit(), crossing.MAX_DRIFT_PS, jitter=crossing.MAX_JITTER_PS, duty=duty)
+    assert set().union(*spread.values()) <= {17, 18}
+    assert all(max(values) - min(values) <= 1 for values in spread.values())
+
+
+def test_duty_beyond_limit_leaves_window():
+    duty = high_phase(-1.5 * crossing.MAX_DUTY_ERROR_PS)
+    spread, _ = lane_latencies(upper_skew_limit(), crossing.MAX_DRIFT_PS, jitter=crossing.MAX_JITTER_PS, duty=duty)
+    assert 19 in set().union(*spread.values())
+    spread, _ = lane_latencies(upper_skew_limit() + 5.0, crossing.MAX_DRIFT_PS, jitter=crossing.MAX_JITTER_PS,
+                               duty=high_phase(-crossing.MAX_DUTY_ERROR_PS))
+    assert 19 in set().union(*spread.values())
+
+
+def test_long_high_phase_keeps_window():
+    for skew in (30.0, upper_skew_limit()):
+        duty = high_phase(crossing.MAX_DUTY_ERROR_PS)
+        spread, _ = lane_latencies(skew, crossing.MAX_DRIFT_PS, jitter=crossing.MAX_JITTER_PS, duty=duty)
+        assert set().union(*spread.values()) <= {17, 18}, skew
+
+
 def test_one_slip_per_cycle_of_drift():
     for rate in (crossing.MAX_DRIFT_PS, -crossing.MAX_DRIFT_PS, 0.9):
         lane = crossing.Lane(400.0, 230.0, crossing.ramp_drift(rate), 10.0)
@@ -364,13 +398,22 @@ def test_one_slip_per_cycle_of_drift():
 
 
 def test_slips_stay_apart():
-    # Drift that reverses often never makes a lane slip twice within half a cycle of phase
-    for phase in range(0, 893, 47):
-        rate = crossing.MAX_DRIFT_PS
-        lane = crossing.Lane(phase + 0.5, 230.0, crossing.ramp_drift(rate, 97), 10.0, seed=phase)
-        _, slips = lane.run(8000)
-        for (first, _), (second, _) in zip(slips, slips[1:]):
-            assert (second - first) * rate >= crossing.PERIOD_PS / 2 - 2 * 10.0 - 5.5 * rate
+    # Drift that reverses every 160 cycles (560 ps of phase) makes a lane slip back and forth, never twice
+    # within half a cycle of phase less the jitter of both samples, the drift during the lag and any excess
+    # of the high phase
+    rate = crossing.MAX_DRIFT_PS
+    jitter = crossing.MAX_JITTER_PS
+    for excess in (0.0, crossing.MAX_DUTY_ERROR_PS):
+        bound = crossing.PERIOD_PS / 2 - 2 * jitter - 5.5 * rate - excess
+        reversals = 0
+        for phase in range(0, 893, 47):
+            lane = crossing.Lane(phase + 0.5, 230.0, crossing.ramp_drift(rate, 160), jitter, seed=phase,
+                                 duty=high_phase(excess))
+            _, slips = lane.run(8000)
+            for (first, first_kind), (second, second_kind) in zip(slips, slips[1:]):
+                assert (second - first) * rate >= bound, (excess, phase, first, second)
+                reversals += first_kind != second_kind
+        assert reversals > 50, (excess, reversals)
 
 
 def test_jitter_at_each_threshold_does_not_thrash():
@@ -388,6 +431,14 @@ def test_start_at_lower_cycle():
         assert reads[0][2] == 17
         reads, _ = crossing.Lane(phase + 0.2, 230.0).run(40)
         assert reads[0][2] in (17, 18)
+
+
+def test_start_at_upper_cycle_for_skew_of_phases():
+    # A lane starts at 18 for a share D / T of seg_clk phases
+    for skew in (230.0, 415.0):
+        starts = [crossing.Lane(phase + 0.2, skew).run(40)[0][0][2] for phase in range(893)]
+        assert set(starts) == {17, 18}
+        assert abs(starts.count(18) - skew) <= 1, (skew, starts.count(18))
 
 
 def test_zero_skew_reads_early_before_a_stall():
