@@ -250,11 +250,16 @@ Position and window
 
 The position v of an entry is the time from its E11 edge to S, in core
 cycles, less the skew D between the two sides. D is the time by which the
-write pointer's change reaches the synchronizers' first stages after
+write pointer's change reaches a synchronizer's first stage after
 ``seg_clk`` does, with both clocks counted from their pins, so
 
     D = t(core_clk at the FIFO write registers) + t(clock to output and wire)
-    - t(seg_clk at the synchronizers)
+    - t(seg_clk at the synchronizer)
+
+For the falling synchronizer the last term is counted from the falling edge
+at the pin. Each synchronizer has its own D, and where the two differ the
+rising synchronizer's D places the stall threshold and the falling
+synchronizer's D the drop threshold.
 
 Because the write side writes every cycle, the rising sample sees entry r
 written when v > 2, and the falling sample when v > 2.5. The two samples
@@ -278,51 +283,132 @@ The latency of an entry read at S is 14 + x, where x is ceil(v + D / T) for
 a core period T at a steady phase. An entry read inside the window has x of
 3 or 4 exactly when D lies between 0 and T / 2 (446.4 ps), so the latency
 is 17 or 18 in every lane with three cycles of margin to the bound of 21.
-The half cycle is the whole margin for the skew between the two sides, the
-synchronizers' aperture and the drift during the read side's lag.
+The rising synchronizer's D must stay above 0 and the falling
+synchronizer's D below T / 2, and that half cycle is the whole margin for
+the skew between the two sides, the first stages' setup and hold, the drift
+and jitter during the read side's lag and the duty cycle of ``seg_clk``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Term at SS
-     - Least
-     - Most
-   * - ``core_clk`` at the FIFO write registers, from the top's pin (target
-       465 ps, lanes within 100 ps)
-     - 415 ps
-     - 515 ps
-   * - Clock to output and wire of the Gray register
-     - 40 ps
-     - 90 ps
-   * - ``seg_clk`` at the synchronizers, from the lane's pin
-     - 250 ps
-     - 400 ps
-   * - D
-     - 55 ps
-     - 355 ps
-   * - Drift during the lag, at 3.5 ps per cycle
-     - -19.3 ps
-     - +19.3 ps
-   * - Aperture and clock jitter
-     - -10 ps
-     - +10 ps
-   * - D with drift, aperture and jitter
-     - 25.7 ps
-     - 384.3 ps
-   * - Margin within 0 to 446.4 ps
-     - 25.7 ps
-     - 62.1 ps
+   * - Term
+     - Lower edge (rising D)
+     - Upper edge (falling D)
+   * - First stage's sampling window
+     - D less its hold
+     - D plus its setup
+   * - Drift during the lag of 5.5 cycles, at 3.5 ps per cycle
+     - 19.3 ps
+     - 19.3 ps
+   * - Jitter of ``seg_clk[k]`` against ``core_clk`` over the lag
+     - 10 ps
+     - 10 ps
+   * - Duty cycle of ``seg_clk[k]`` at the lane's pin, 47% to 53%
+     -
+     - 26.8 ps
+   * - D with hold or setup must lie
+     - at or above 29.3 ps
+     - at or below 390.4 ps
 
-At FF every insertion delay shrinks by about the same factor (about 0.6), so
-D moves towards zero. The least D is then about 34 ps, which leaves a margin
-of about 5 ps at the window's lower edge. That edge is the tightest point of
-the budget. Insertion of ``core_clk`` at the limit of 600 ps fits only with
-``seg_clk`` at the synchronizers no earlier than 273 ps.
+A first stage samples somewhere between its setup time before the edge and
+its hold time after it, so a pointer change inside that interval may be seen
+at either edge. The setup and hold are therefore added to D rather than
+counted as a fixed aperture.
+
+The jitter term is how far the phase of ``seg_clk[k]`` moves against
+``core_clk``, beyond the drift, between a sample and the launch 5.5 cycles
+later. It is a requirement on both sources (Saltator-SCPA integration
+notes, Segment clock phase) and is separate from the 27 ps setup
+uncertainty of the constraints. That uncertainty covers one cycle of jitter
+and the skew to the neighbours' registers on the synchronous ports. A
+source that spent all of it on jitter would not fit the window, which
+compares a sample with edges of the same two clocks 5.5 cycles later.
+
+The falling sample sets the drop threshold. A high phase that is d short of
+half the period moves the falling edge d earlier, so the highest read lies
+at v = 3.5 + d / T and the upper edge moves down by d. The clock tree inside
+the lane adds its own difference between rise and fall delays at the
+falling-edge flops, which is part of the falling synchronizer's D as
+measured. A high phase longer than half the period moves the drop threshold
+down instead. That keeps the latency but narrows the hysteresis after each
+slip by the excess.
+
+Measured window
+^^^^^^^^^^^^^^^
+
+``scripts/check_fifo_window.py`` measures D of every pointer bit into both
+synchronizers of every lane, flat on the routed top and lanes with their
+extracted parasitics, at SS and FF. It takes each setup and hold from the
+Liberty at the path's slews, sets the late arrival of one clock against the
+early arrival of the other, and fails unless every lane lies inside the
+limits above. The figures below are from its run on the routed top of
+``top-final-13`` with the routed lane of ``lane-final-5``. Each gives the
+range or the worst value over the eight lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - SS
+     - FF
+   * - ``core_clk`` at the pointer registers, from the top's pin
+     - 376.9 to 458.0 ps
+     - 234.6 to 283.5 ps
+   * - Clock to output and wire, bits 0 to 2
+     - 68.1 to 87.4 ps
+     - 35.7 to 47.3 ps
+   * - Clock to output and wire, bit 3
+     - 128.5 to 188.1 ps
+     - 65.6 to 94.7 ps
+   * - ``seg_clk`` at the rising first stages, from the lane's pin
+     - 186.5 to 220.9 ps
+     - 122.3 to 143.9 ps
+   * - ``seg_clk`` at the falling first stages, from the falling edge
+     - 203.8 to 239.9 ps
+     - 125.0 to 147.6 ps
+   * - Least rising D less hold
+     - 225.0 ps
+     - 126.2 ps
+   * - Most falling D plus setup, bits 0 to 2
+     - 369.8 ps
+     - 221.7 ps
+   * - Most falling D plus setup, bit 3
+     - 432.6 ps
+     - 250.5 ps
+   * - Margin at the lower edge
+     - 195.8 ps
+     - 97.0 ps
+   * - Margin at the upper edge, bits 0 to 2
+     - 20.6 ps
+     - 168.7 ps
+   * - Margin at the upper edge, bit 3
+     - -42.2 ps
+     - 139.9 ps
+
+The lane's constraints hold the clock to output, the wire and the first
+stage's setup to 130 ps, since OpenSTA checks a path delay bound with the
+endpoint's setup inside. That leaves about 100 ps for clock to output and
+wire. The tightest point is the upper edge at SS, and the duty limit is set
+there: with bits 0 to 2 at the 130 ps bound (116.0 ps measured), the
+falling D with setup would reach 383.9 ps and keep 6.5 ps with 26.8 ps spent
+on the duty cycle. The margin at that edge is also all that later changes
+may add to ``core_clk`` at the pointer registers against ``seg_clk`` at the
+falling stages. The lower edge, once estimated at about 5 ps at FF
+from insertion delays scaled by 0.6, has 97.0 ps, because the lane's
+``seg_clk`` tree reaches the synchronizers well before the 250 to 400 ps
+that the estimate assumed.
+
+Bit 3 fails. The Gray code's top bit equals the binary pointer's top bit,
+and synthesis keeps both in one register, ``write_side.write_pointer[3]``,
+which the 130 ps bound on ``write_side.write_gray*`` does not name. Its path
+to the synchronizers is held only by the 800 ps crossing bound and carries
+hold buffers. The check passes only once that path is held like the other
+three.
 
 A simulation without clock delays has D = 0, on the lower edge. Under drift
 towards earlier ``seg_clk`` edges it reads up to five entries at x = 2 ahead
 of each stall. A testbench that checks the window under drift must
-therefore give ``core_clk`` at the design a delay within the budget (230 ps
+therefore give ``core_clk`` at the design a delay within the window (230 ps
 is the nominal D) and count latency from its own undelayed edges.
 
 Drift
@@ -336,14 +422,16 @@ sampled one. The design allows a drift between ``seg_clk[k]`` and
 takes 19.3 ps of the margin on each side.
 
 A slip moves the lane's position back into the window by one cycle. The
-next slip in the same direction follows after one more core cycle
+next slip in the same direction follows after about one more core cycle
 (892.857 ps) of sampled phase, so a lane slips once for every core cycle
 that its phase moves. Counted at the pins, the spacing differs from one
-cycle by the drift of one edge (at most 3.5 ps) and by 5.5 times any change
-of drift rate between the two slips. After a drift reversal the first slip
-in the new direction needs half a core cycle (446.4 ps) of sampled phase,
-which is at least 388 ps at the pins with the drift and jitter of the
-budget. A lane never slips twice within less phase movement than that.
+cycle by the jitter of the two samples, by the drift of one edge (at most
+3.5 ps) and by 5.5 times any change of drift rate between the two slips.
+After a drift reversal the first slip in the new direction needs half a
+core cycle of sampled phase. At the pins that is at least about 407 ps:
+446.4 ps less 20 ps for the jitter of the two samples and 19.3 ps for the
+drift during the lag. A high phase longer than half the period shortens it
+by the excess, to about 380 ps at the duty limit.
 
 Slips, start and the read pointer
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -361,8 +449,10 @@ only when ``seg_clk`` stops.
 
 The read side starts after a restart at the first edge at which the fill is
 1 or more. The fill rises by one entry per edge while the FIFO fills, so the
-first read has fill 1 and v above 2 and at most 3. Every lane starts at
-x = 3 when D is zero, and at x = 3 or 4 within the budget. Until the first
+first read has fill 1 and v above 2 and at most 3. Its x is 4 when
+v + D / T exceeds 3, which happens for a share D / T of the ``seg_clk``
+phases (230 of 893 at D = 230 ps). A lane therefore starts at a latency of
+17 or 18 cycles, and lanes can start one cycle apart. Until the first
 entry has reached the output register and the lane's repair mask has been
 copied into ``seg_clk``, every cell of the lane is off. A stall before the
 first read is not a slip.
@@ -387,7 +477,8 @@ Clocks
      - top registers, SRAMs, lane FIFO write side
    * - ``seg_clk[k]``
      - array segment k, south edge of lane k
-     - 892.857 ps, any phase, drifting
+     - 892.857 ps, any phase, drifting; duty cycle 47% to 53% at the
+       lane's pin
      - lane k after its FIFO
    * - ``ring_clk``
      - control hub, north edge
@@ -417,7 +508,8 @@ Crossings
    * - Crossing
      - Scheme
    * - ``core_clk`` to ``seg_clk``, each lane
-     - Gray write pointer, two-stage synchronizer; FIFO words qualified by it
+     - Gray write pointer, two-stage synchronizers on both ``seg_clk``
+       edges; FIFO words qualified by it
    * - ``seg_clk`` to ``core_clk``, each lane
      - Gray read and drop counters, two-stage synchronizers
    * - ``ring_clk`` to ``core_clk`` and back
@@ -473,7 +565,7 @@ all three resets has been released. That is longer than the slowest
 handshake that a reset restarts: the mask copy after a segment or ring
 reset waits up to three ``ring_clk`` cycles for the ring end to leave reset
 and then up to four ``seg_clk`` cycles, about 45 ns in all. Every lane then starts writing at the same
-first beat, and starts reading at x = 3 as described above.
+first beat, and starts reading at x = 3 or 4 as described above.
 
 The two ends of every toggle handshake are reset together: each end is held
 in reset by its own domain's reset and by the other end's reset, brought in
