@@ -27,6 +27,7 @@ module scpa_lane_tb;
   longint core_period = 64'd892857;
   int     errors = 0;
   bit     finished = 1'b0;
+  int     seg_skip = 0;
 
   scpa_lane dut (
     .core_clk      (core_clk),
@@ -67,13 +68,19 @@ module scpa_lane_tb;
     end
   end
 
+  // Skip seg_skip rises at a time, keeping the phase
   initial begin
     #(64'd1_300_000);
     forever begin
-      seg_clk = 1'b1;
-      #(core_period / 2);
-      seg_clk = 1'b0;
-      #(core_period - core_period / 2);
+      if (seg_skip > 0) begin
+        seg_skip--;
+        #(core_period);
+      end else begin
+        seg_clk = 1'b1;
+        #(core_period / 2);
+        seg_clk = 1'b0;
+        #(core_period - core_period / 2);
+      end
     end
   end
 
@@ -190,7 +197,44 @@ module scpa_lane_tb;
     end
   end
 
+  // Check every word against the repair mask while mask_phase is set
+  localparam logic [127:0] MASK = {32'h0F0F_F0F0, 32'hAAAA_AAAA, 32'h5555_5555, 32'hFFFF_0000};
+  bit mask_phase = 1'b0;
+  int masked_words = 0;
+
+  always @(negedge seg_clk) begin
+    if (mask_phase && cell_word != '0) begin
+      masked_words++;
+      for (int cell_index = 0; cell_index < 128; cell_index++) begin
+        if (MASK[cell_index] && cell_word[6 * cell_index +: 6] != 6'd0) begin
+          fail($sformatf("cell %0d on, though its repair-mask bit is set", cell_index));
+          break;
+        end
+      end
+    end
+  end
+
+  // Stop seg_clk for a number of cycles and read OVERFLOW, which must be set only when a write found eight
+  // entries in use. The write side sees a read two core_clk edges after it, so with the lane reading each
+  // entry v cycles after its write, a stop of L cycles leaves 2 + floor(v) + L entries in use.
+  task automatic stop_segment(input int cycles, input bit overflow);
+    logic [31:0] value;
+    @(negedge seg_clk);
+    seg_skip = cycles;
+    repeat (cycles + 20) @(posedge core_clk);
+
+    // Wait for the overflow event to cross into ring_clk
+    ring_idle(8);
+    read_register(4, value);
+    if (value[9] != overflow) begin
+      fail($sformatf("seg_clk stopped for %0d cycles: OVERFLOW %0d", cycles, value[9]));
+    end
+    ring_frame(8'h11, 8'h04, 32'h0000_0300);
+    ring_idle(2);
+  endtask
+
   initial begin
+    logic [31:0] value;
     $display("lane test at the ports");
     #(64'd60_000_000);
     core_rst_n = 1'b1;
@@ -207,6 +251,38 @@ module scpa_lane_tb;
     data_phase = 1'b0;
     $display("%0d cell words compared", words_seen);
     if (words_seen < 80) fail($sformatf("only %0d cell words with cells on", words_seen));
+
+    // Hold the masked cells off across a segment reset, with samples written from the first cycle
+    lane_data = WORD;
+    for (int register = 0; register < 4; register++) ring_frame(8'h11, register[7:0], MASK[32 * register +: 32]);
+    ring_idle(4);
+    read_register(4, value);
+    if (!value[0]) fail("MASK_CURRENT clear after the mask writes");
+    mask_phase = 1'b1;
+    seg_rst_n = 1'b0;
+    #(64'd50_000_000);
+    seg_rst_n = 1'b1;
+    repeat (300) @(posedge core_clk);
+    mask_phase = 1'b0;
+    $display("%0d cell words checked against the repair mask after a segment reset", masked_words);
+    if (masked_words < 100) fail($sformatf("only %0d cell words with cells on after the segment reset", masked_words));
+    read_register(4, value);
+    if (!value[0] || !value[1]) fail($sformatf("STATUS 0x%0h after the segment reset", value));
+    ring_frame(8'h11, 8'h04, 32'h0000_0700);
+    ring_idle(2);
+
+    // Stop seg_clk one cycle short of an overflow, first at v = 2.34 after the restart, then at v = 3.34,
+    // where the stop leaves the lane, at several read counts, and then long enough for one
+    stop_segment(3, 1'b0);
+    for (int round = 0; round < 4; round++) begin
+      repeat (20 + round) @(posedge core_clk);
+      stop_segment(2, 1'b0);
+    end
+    stop_segment(3, 1'b1);
+    $display("OVERFLOW checked after seg_clk stops of 2 and 3 cycles");
+    lane_valid = 1'b0;
+    for (int register = 0; register < 4; register++) ring_frame(8'h11, register[7:0], 32'h0);
+    ring_idle(4);
 
     // Ring resets inside a frame
     expect_register("after power-up", 1, 32'h0);
