@@ -77,7 +77,9 @@ synchronizer on the falling edge of ``seg_clk[k]``. The constraints assume a
 50% duty cycle on every clock, on which sign-off's pulse-width check passes
 with at least 334.8 ps of margin on the 892.857 ps clocks
 (``signoff-top-4``). Your source's jitter and its skew to the neighbour's
-registers must fit within the uncertainty of the table. Every clock must run
+registers must fit within the uncertainty of the table. ``seg_clk[k]`` has
+tighter limits on its duty cycle and jitter, given under Segment clock
+phase. Every clock must run
 while a reset is asserted, because each domain's reset acts on that domain's
 own clock edges.
 
@@ -151,23 +153,32 @@ specification (FIFO crossing).
      - Value
    * - Drift of ``seg_clk[k]`` against ``core_clk``
      - at most 3.5 ps of phase per core cycle (3,920 ppm)
+   * - Jitter of ``seg_clk[k]`` against ``core_clk`` over six cycles,
+       beyond the drift
+     - within 10 ps either way
+   * - Duty cycle of ``seg_clk[k]`` at the lane's pin
+     - 47% to 53% (high phase within 26.8 ps of 446.4 ps)
    * - Drift between two slips in the same direction
-     - exactly one core cycle (892.857 ps)
+     - about one core cycle (892.857 ps)
    * - Drift before the first slip after a reversal
-     - at least half a core cycle (446.4 ps)
-   * - Duty cycle of ``seg_clk[k]``
-     - 50%, with no term for an error in the window's budget
+     - at least about 407 ps, or about 380 ps with the high phase at 53%
 
-A lane therefore slips once for every core cycle that its phase moves, and
-never twice within less than 446.4 ps of phase movement. A steady offset of
-1 ppm gives one slip about every 893 us.
+A lane therefore slips once for every core cycle that its phase moves. A
+steady offset of 1 ppm gives one slip about every 893 us.
 
-The read window is placed by two samples of the FIFO's write pointer, one on
-the rising and one on the falling edge of ``seg_clk[k]``, and the falling
+The jitter limit applies to the phase of ``seg_clk[k]`` against
+``core_clk`` between a sample of the FIFO's write pointer and the launch of
+the cell word 5.5 cycles later. It is separate from the 27 ps setup
+uncertainty in the clock table, which covers one cycle of jitter and your
+skew on the synchronous ports, and a source that meets only the
+uncertainty can move a lane's latency outside 17 and 18.
+
+The read window is placed by two samples of the write pointer, one on the
+rising and one on the falling edge of ``seg_clk[k]``, and the falling
 sample sets the drop threshold. A high phase shorter than half the period
-moves that threshold later by the shortfall, which comes out of the 62.1 ps
-that the specification's budget leaves above the window at SS. Keep the
-duty-cycle error of ``seg_clk[k]`` at the lane pin to a small part of that.
+moves that threshold later by the shortfall. Beyond the duty limit a lane
+can then read a sample at 19 cycles at SS. A longer high phase keeps the
+latency but shortens the spacing of slips after a reversal.
 
 Latency and phase drift
 -----------------------
@@ -175,10 +186,11 @@ Latency and phase drift
 A sample reaches the cell-word pins 17 or 18 ``core_clk`` cycles after
 the edge that captures it, in every lane, against a bound of 21. The count
 ends at the first ``core_clk`` edge at or after the ``seg_clk[k]`` edge
-that launches the cell word. A lane starts at 17 after every restart, and
-keeps inside the window by comparing the fill of its FIFO at each read
-edge with one absolute window common to every lane (specification, FIFO
-crossing).
+that launches the cell word. Each lane keeps inside one read window common
+to every lane by checking the fill of its FIFO at each read edge
+(specification, FIFO crossing). After a restart a lane starts at 17 or 18,
+depending on the phase of ``seg_clk[k]``, so lanes can start one cycle
+apart.
 
 When the phase of ``seg_clk[k]`` drifts against ``core_clk``, lane k
 slips. If ``seg_clk[k]`` gains on ``core_clk``, the lane stalls, and every
@@ -186,12 +198,14 @@ cell of the segment is off for one cycle. If it falls behind, the lane
 drops one FIFO entry, so the segment misses two samples. Either slip sets
 ``SLIP`` in the lane's ``STATUS``, and the other lanes are unaffected.
 
-A slip takes place only after a whole core cycle (892.857 ps) of
-accumulated phase drift since the last slip in that lane, in either
-direction. At start the lane is at the lower count, at an arbitrary point
-inside it, so early drift (``seg_clk[k]`` gaining) of up to one cycle may
-cause the first stall. Late drift needs between one and two cycles
-(892.857 to 1,785.714 ps) before the first drop.
+A lane slips once for every core cycle (892.857 ps) that its phase drifts.
+After a restart the lane sits anywhere in the lower part of its window, so
+drift with ``seg_clk[k]`` gaining causes the first stall after up to one
+cycle, and drift the other way the first drop after half a cycle to one and
+a half (446.4 to 1,339.3 ps). After a slip the next one in the same
+direction follows after about one more cycle, and one in the other
+direction after at least about 407 ps. These figures hold for a drift of at
+most 3.5 ps per cycle and a duty cycle of 47% to 53% (Segment clock phase).
 
 A steady frequency offset of 1 ppm between ``seg_clk[k]`` and
 ``core_clk`` accumulates one cycle of drift every 10^6 cycles, about one
@@ -211,7 +225,7 @@ three resets together, hold them for 40 ns and release them in any order.
 
 After any reset the top holds the lanes idle for 128 ``core_clk`` cycles
 (114 ns) after it sees all three resets released, and every lane then
-restarts at 17 cycles with its cells off until its first sample and its
+restarts at 17 or 18 cycles with its cells off until its first sample and its
 repair mask have arrived, which ``RUNNING`` in the lane's ``STATUS`` shows.
 Wait three ``ring_clk`` cycles after ``ring_rst_n`` rises before the first
 ring frame. The first sample after a core reset is taken two ``core_clk``

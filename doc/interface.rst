@@ -119,7 +119,7 @@ Top ports
      - 8
      - south, under lane k
      -
-     - bit k clocks lane k after its FIFO
+     - bit k clocks lane k after its FIFO; duty cycle 47% to 53%
    * - ``cell_word_0`` to ``cell_word_7``
      - out
      - 768 each
@@ -214,7 +214,7 @@ Lane ports
      - 1
      - south
      -
-     - segment clock
+     - segment clock; duty cycle 47% to 53%
    * - ``cell_word``
      - out
      - 768
@@ -492,8 +492,9 @@ Restarts
 After any reset the top holds ``lane_valid`` low for 128 ``core_clk`` cycles
 after its own view of all three resets has been released. Each lane starts
 reading at the first ``seg_clk`` edge at which its synchronized write pointer
-shows an entry, so every lane starts at the same latency, 17 cycles, and
-holds its cells off until that first entry and its mask have arrived.
+shows an entry. It starts at a latency of 17 or 18 cycles, depending on the
+phase of its ``seg_clk``, and holds its cells off until that first entry and
+its mask have arrived.
 
 The first ring access after a ring reset must wait three ``ring_clk`` cycles
 after ``ring_rst_n`` rises, until every node has left reset. The first
