@@ -371,3 +371,112 @@ review measured the trial and accepted the change with one more condition.
      - minor
      - The Floorplan section follows the scripts.
      - None needed.
+
+Lane FIFO read at half-cycle resolution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change samples the Gray write pointer on both ``seg_clk`` edges and
+keeps each read in a window of 1.5 cycles with half a cycle of hysteresis.
+The review found the logic sound and the timing budget open. The window is
+now measured on the routed layouts by ``check_fifo_window.py``, which runs
+in ``make signoff``. F7 to F9 came up while the first six were closed. On
+``top-final-13`` with ``lane-final-5`` the check fails at SS for F7, which
+stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - F1
+     - The falling sample sets the drop threshold, and a high phase d
+       short of half the period moves the highest read to v = 3.5 + d / T.
+       At the budget's D of 355 ps with drift and 10 ps of jitter the
+       upper edge failed beyond d = 62 ps (43% duty), and the model read
+       samples at 19 cycles for d of 70 to 90 ps.
+     - serious
+     - ``seg_clk[k]`` has a duty cycle of 47% to 53% at the lane's pin
+       (specification, Clocks and FIFO crossing; interface guide;
+       integration notes), and the window gives it 26.8 ps at the upper
+       edge. The tree's rise and fall difference is measured within the
+       falling synchronizer's D. The model takes the duty cycle.
+     - ``test_duty_limit_keeps_window`` (falling edges 26.8 ps early at
+       the check's largest D: 17 or 18), ``test_duty_beyond_limit_leaves_window``
+       (40.2 ps early, or 5 ps more D: 19) and
+       ``test_long_high_phase_keeps_window``, passing.
+   * - F2
+     - Nothing checked D, the time by which the pointer's change reaches
+       the synchronizers after ``seg_clk``, counted from both pins.
+     - serious
+     - The lane's constraints bound the pointer into both synchronizers
+       (130 ps with the first stage's setup). ``check_fifo_window.py``
+       measures D of every bit into both synchronizers of every lane,
+       flat with SPEF at SS and FF, and fails outside the window.
+     - ``check_fifo_window.py``: fails at SS on ``top-final-13`` with
+       ``lane-final-5`` (F7), passes at FF. Seen to fail with a lower
+       window edge of 100 ps at FF (margin -3.0 ps) and with a hand-edited
+       SPEF on bit 1.
+   * - F3
+     - The margin of about 5 ps at the FF lower edge came from insertion
+       delays scaled by 0.6, and the 10 ps aperture and jitter term lay
+       below the 27 ps setup uncertainty that sources may use.
+     - serious
+     - Measured: 97.0 ps at the FF lower edge and 195.8 ps at SS. The
+       jitter term is a separate limit on ``seg_clk[k]`` against
+       ``core_clk`` over the lag of 5.5 cycles (integration notes,
+       Segment clock phase), because the 27 ps also covers skew on the
+       synchronous ports.
+     - ``check_fifo_window.py`` at SS and FF.
+   * - F4
+     - "Never slips twice within less than 446.4 ps" and "exactly one
+       more core cycle" were wrong: the jitter alone gives 426.4 ps, and
+       the model slipped back after 437.5 ps.
+     - minor
+     - About one cycle. After a reversal at least about 407 ps at the
+       pins, and about 380 ps with the high phase at 53%.
+     - ``test_slips_stay_apart``, passing.
+   * - F5
+     - The start was given as 17 cycles. With D = 230 ps, 230 of 893
+       ``seg_clk`` phases start at 18.
+     - minor
+     - 17 or 18 in the specification, the interface guide and the
+       integration notes.
+     - ``test_start_at_upper_cycle_for_skew_of_phases``, passing. The
+       testbench's restart runs accept 17 or 18.
+   * - F6
+     - The Crossings table named one two-stage synchronizer for the write
+       pointer.
+     - minor
+     - Two, on both ``seg_clk`` edges.
+     - None needed.
+   * - F7
+     - Bit 3 of the Gray pointer is the binary pointer's register
+       ``write_side.write_pointer[3]``, which the bound on
+       ``write_side.write_gray*`` does not name. On ``lane-final-5`` its
+       clock to output and wire is 128.5 to 188.1 ps at SS through hold
+       buffers, and the falling D with setup reaches 432.6 ps against
+       390.4 ps in lanes 4 and 5.
+     - serious
+     - Open. The bound must hold that register too, or the Gray register
+       must be kept apart from the binary pointer in synthesis.
+     - ``check_fifo_window.py`` at SS, failing (margin -42.2 ps).
+   * - F8
+     - A first stage samples between its setup before the edge and its
+       hold after it, up to 30.6 ps and 13.2 ps at SS, not within 10 ps
+       of the edge.
+     - serious
+     - The check adds each first stage's setup to D at the upper edge and
+       subtracts its hold at the lower, from the Liberty at the path's
+       slews.
+     - ``check_fifo_window.py``.
+   * - F9
+     - ``test_slips_stay_apart`` reversed the drift every 97 cycles, 340 ps
+       of phase, so its 19 phases gave one slip and no pair to check.
+     - minor
+     - The drift reverses every 160 cycles, and the test requires more
+       than 50 reversals.
+     - ``test_slips_stay_apart``, passing.
