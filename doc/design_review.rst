@@ -378,8 +378,8 @@ Lane FIFO read at half-cycle resolution
 The change samples the Gray write pointer on both ``seg_clk`` edges and
 keeps each read in a window of 1.5 cycles with half a cycle of hysteresis.
 The review found the logic sound and the timing budget open. The window is
-now measured on the routed layouts by ``check_fifo_window.py``, which runs
-in ``make signoff``. F7 to F9 came up while the first six were closed. On
+now measured on the routed layouts by ``check_fifo_window.py``. F7 to F9
+came up while the first six were closed. On
 ``top-final-13`` with ``lane-final-5`` the check fails at SS for F7, which
 stays open.
 
