@@ -437,7 +437,8 @@ stays open.
        the model slipped back after 437.5 ps.
      - minor
      - About one cycle. After a reversal at least about 407 ps at the
-       pins, and about 380 ps with the high phase at 53%.
+       pins, and about 360 ps with the high phase at 53% and the falling
+       synchronizer's D 19.2 ps below the rising one's.
      - ``test_slips_stay_apart``, passing.
    * - F5
      - The start was given as 17 cycles. With D = 230 ps, 230 of 893

@@ -161,7 +161,7 @@ specification (FIFO crossing).
    * - Drift between two slips in the same direction
      - about one core cycle (892.857 ps)
    * - Drift before the first slip after a reversal
-     - at least about 407 ps, or about 380 ps with the high phase at 53%
+     - at least about 360 ps
 
 A lane therefore slips once for every core cycle that its phase moves. A
 steady offset of 1 ppm gives one slip about every 893 us.
@@ -204,7 +204,7 @@ drift with ``seg_clk[k]`` gaining causes the first stall after up to one
 cycle, and drift the other way the first drop after half a cycle to one and
 a half (446.4 to 1,339.3 ps). After a slip the next one in the same
 direction follows after about one more cycle, and one in the other
-direction after at least about 407 ps. These figures hold for a drift of at
+direction after at least about 360 ps. These figures hold for a drift of at
 most 3.5 ps per cycle and a duty cycle of 47% to 53% (Segment clock phase).
 
 A steady frequency offset of 1 ppm between ``seg_clk[k]`` and

@@ -431,7 +431,9 @@ After a drift reversal the first slip in the new direction needs half a
 core cycle of sampled phase. At the pins that is at least about 407 ps:
 446.4 ps less 20 ps for the jitter of the two samples and 19.3 ps for the
 drift during the lag. A high phase longer than half the period shortens it
-by the excess, to about 380 ps at the duty limit.
+by the excess, and so does a falling synchronizer's D below the rising
+one's, by up to 19.2 ps on ``lane-final-5``. With both, the spacing is at
+least about 360 ps.
 
 Slips, start and the read pointer
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
