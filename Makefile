@@ -179,6 +179,7 @@ SIGNOFF_CHECKS = \
   "$(PYTHON) scripts/flat_timing.py" \
   "$(PYTHON) scripts/check_layout.py" \
   "$(PYTHON) scripts/check_port_buffers.py --top $(TOP_RESULTS)/6_final.odb --lane $(LANE_RESULTS)/6_final.v" \
+  "$(PYTHON) scripts/check_fifo_window.py --top $(TOP_RESULTS) --lane $(LANE_RESULTS)" \
   "$(MAKE) --no-print-directory scan-shift" \
   "$(MAKE) --no-print-directory reset-x"
 .PHONY: signoff
