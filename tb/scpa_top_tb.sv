@@ -2516,6 +2516,13 @@ module scpa_top_tb;
         ring_write(random_range(1, 8), 0, 32'hFFFF_FFFF);
         repeat (random_range(1, 5)) @(posedge ring_clk);
       end
+
+      // Overflow every FIFO just ahead of the reset, which must drop the events still on their way
+      for (int lane = 0; lane < 8; lane++) begin
+        lane_state[lane] = LANE_IDLE;
+        seg_skip[lane] = 6;
+      end
+      wait_core(6 + 2 * round);
       reset_begin(1'b0, 1'b0, 1'b1);
       #(RESET_MIN);
       reset_end(1'b0, 1'b0, 1'b1);
@@ -2579,9 +2586,16 @@ module scpa_top_tb;
     ring_gap(1);
     send_frame(8'h14, 2, 32'hFFFF_FFFF, 1, frame);
     ring_gap(1);
+
+    // Write 1 to top addresses that hold no writable register, one address bit at a time
+    for (int bit_index = 0; bit_index < 8; bit_index++) send_frame(8'h10, 1 << bit_index, 32'h1, 6, frame);
     ring_drain();
     check_masks_read("after frames with no effect");
     check_defaults_top("after frames with no effect");
+    read_lane_statuses();
+    for (int lane = 0; lane < 8; lane++) begin
+      if (status[lane][2]) fail($sformatf("lane %0d ENABLE_SEEN set by a write to no register of the top", lane));
+    end
 
     // A mask write to the same lane several times ends with the last one
     for (int index = 0; index < 3; index++) begin
