@@ -14,6 +14,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 source [file join $constraints_dir scpa_lane_functional.sdc]
+source [file join $constraints_dir scpa_lane_pointer.sdc]
 
 # Scan outputs
 # The chain ends toggle with functional data that nobody samples outside shift. Bound them

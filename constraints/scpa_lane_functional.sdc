@@ -31,14 +31,6 @@ set_input_delay {*}$core_outside -min -50 [get_ports {lane_valid lane_data[*]}]
 # synchronizers, so bound their skew instead of timing them against an unrelated edge.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks seg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks seg_clk]
-set gray_first_nets [get_nets -of_objects [get_pins {read_side.g_write_gray_sync*.sync.stage1*/D read_side.g_write_gray_fall_sync*.sync.stage1*/D}]]
-# The Gray write pointer's delay into both synchronizers moves the read side's window, so it is
-# held to the 130 ps that the window's budget counts for clock to output and wire. At 100 ps
-# the flow could not pay the 25 ps of shift-mode hold on the same path (lane-final-5). The
-# bound starts from the clock, because synthesis merges Gray bit 3 into the binary pointer, and
-# passes the nets into the first stages, which scan replacement keeps while it rebuilds the
-# flops themselves.
-set_max_delay 130 -ignore_clock_latency -from [get_clocks core_clk] -through $gray_first_nets -to [get_clocks seg_clk]
 # The overflow toggle and the FIFO's reset view reach ring_clk through synchronizers.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

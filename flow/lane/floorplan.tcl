@@ -5,6 +5,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 source $::env(FLOW_SCRIPTS)/scan_replace.tcl
 
+# Bound the FIFO's write pointer now that its synchronizers are scan flops
+source $::env(PROJECT_DIR)/constraints/scpa_lane_pointer.sdc
+
 # Measure the cell area with the scan flops in place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
