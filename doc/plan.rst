@@ -699,11 +699,16 @@ Clock trees and skew schedule
 -----------------------------
 
 ``core_clk`` and ``ring_clk`` reach the lanes through trunks of their own
-along the band, with one tap for every two lanes, wired on M5 and above with
-LVT buffers. The SRAM clock pins hang on a trunk under the SRAM row, and the
-registers that drive lane 0's ring inputs on the ring trunk beside lane 0. The
-tree builder makes the remaining trees, through the top's clock gates, which
-are the x4 LVT variant (``ICGx4_ASAP7_75t_L``) in the layout. The skew schedule gives each register
+along the band, with one tap for every four lanes, wired on M5 and above.
+The SRAM clock pins hang on a trunk under the SRAM row, and the registers
+that drive lane 0's ring inputs on the ring trunk beside lane 0. The tree
+builder makes the remaining trees, through the top's clock gates, which are
+the x4 variant (``ICGx4_ASAP7_75t_SL``) in the layout. Every clock buffer,
+trunk buffer, root gate and top clock gate is SLVT at both levels, which
+keeps the top's registers within the 350 ps limit. In shift mode the ring
+tree and the lanes receive ``scan_clk`` through delay cells, so that their
+port registers launch at about the mean arrival at the top's registers,
+from which the shift-mode port budgets count. The skew schedule gives each register
 group and macro its offset from its domain's reference and its target
 latency at SS, with the reasons, and is kept in the skew schedule guide. Its
 main offsets are:
@@ -722,13 +727,13 @@ main offsets are:
      - -80 ps
    * - ``core_clk``
      - lane FIFO write registers, every lane
-     - +100 ps
+     - +80 ps
    * - ``seg_clk``
      - lane pipeline (reference)
      - 0
    * - ``seg_clk``
      - cell-word output registers
-     - -60 ps
+     - -35 ps
 
 Insertion delay is at most 350 ps per domain and 600 ps for ``core_clk`` to
 the lane FIFOs. Skew beyond the schedule is at most 80 ps per domain and
