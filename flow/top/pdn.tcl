@@ -8,12 +8,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails in the band, M7 straps over the whole die, M8 and M9 mesh for the bumps.
 # Signoff reads M7 to M9 at 0.4 ohm a square, so a 1.6 um strap 25 um apart dropped 10 ohm
 # between an SRAM and its bump (signoff-top-4). The mesh takes the deck's widest strap (2 um)
-# at the widest spacing rule (1 um) on M8 and M9, and M7, which carries almost no signal
-# wire at the top, doubles its straps.
+# at the widest spacing rule (1 um) on M8 and M9. M7 keeps its 10.8 um pitch: at 5.4 um the
+# rail-to-M7 via stacks left 74 M3 spacing errors and shorts in the band that detailed
+# routing could not clear (top_t3).
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.320 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.320 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
 add_pdn_connect -grid top -layers {M1 M2}
