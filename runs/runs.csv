@@ -38,7 +38,13 @@ top-final-11,scpa_top,final,dc237c5,2.6,,10.0,0,0,,,routed clean (199857 um at g
 top-final-12,scpa_top,gds,0169671,-10.0,-12.5,4.7,0,0,3399.1,25611,first routed top with GDS; figures from signoff-top-1; top region 39.3%
 signoff-top-1,scpa_top,signoff,e07a3d6,-10.0,-12.5,-64.7,0,,3399.1,25611,every check but drc; open: parasitics slack clocks electrical ir lvs; hold figure is shift-mode output hold
 signoff-top-2,scpa_top,signoff,0169671,,,,,,,,lvs only after the lane cells of the GDS were redrawn from the lane's GDS: pass
-signoff-top-3,scpa_top,signoff,0169671,,,,,13909,,,drc only on 92 of 459 windows: V6.S.1-2-3 in the rail-to-M7 via stacks, which stock blocks never break; 102086 markers in 17 rules that stock blocks break too
+signoff-top-3,scpa_top,signoff,0169671,,,,,13909,,,drc only on 92 of 459 windows: V6.S.1-2-3 in the rail-to-M7 via stacks that stock blocks never break; 102086 markers in 17 rules that stock blocks break too
 top-final-13,scpa_top,gds,d665b2b,11.8,0.0,3.3,0,0,3409.2,25685,80 nm rail-to-M7 via pitch and 20 ps setup margin at global route; figures from signoff-top-4
 signoff-top-4,scpa_top,signoff,d665b2b,11.8,0.0,-63.2,0,,3409.2,25685,every check but drc; open: parasitics slack clocks electrical ir; hold figure is shift-mode output hold
 signoff-top-5,scpa_top,signoff,d665b2b,,,,,0,,,drc only on 92 of 459 windows: no rule beyond those that stock blocks break
+lane_g,scpa_lane,gds,793f85c,,,,,,2011.7,,lane core by the measured 12% growth: 230 rows; die 61.56 x 63.18 um (3889.4 um2); 53.6% utilized; previous RTL
+top_t1,scpa_top,global route,1aea0af,-46.4,-589.1,19.7,0,,,,trial on lane_g: lanes 0.576 um up for stubs; band 20.25 um; cells under the SRAMs; then clock tree trials V0 to V4
+top_t2,scpa_top,global route,1aea0af,-54.4,-1647.3,19.2,0,,,,trial on lane_g: rows cut under the SRAMs; band 15.39 um; die 501.12 x 79.146 um; a first run with blockages stopped on DPL-0033 at 88 taps
+lane_g-cts-slvt,scpa_lane,clock tree,f1c6930,,,,,,,,SLVT clock cells: FIFO write 170.6; pipeline 279.9; ring 178.1 ps (LVT 194.4; 313.5; 205.4)
+top_t3,scpa_top,route,60b9fa6,,,,0,74,,,trial on lane_g through routing: schedule chased the ring tree to 470 ps; 74 M3 spacing errors and shorts at the rail-to-M7 via stacks with M7 at 5.4 um; detailed routing killed at 48 GB
+lane-final-5,scpa_lane,signoff,10249e3,-16.0,-81.6,-25.2,0,0,1963.1,14716,new FIFO read side and SLVT trees; die 3839.5 um2; 52.96%; Gray pointer over its 100 ps bound by 16 ps; 3 shift holds on it; 25 pins 12 ps over slew at FF; exceptions check miscounted a continued line
