@@ -261,6 +261,7 @@ module scpa_top_tb;
   int     stall_total [8];
   int     drop_total [8];
   int     slip_kind [8];
+  string  slip_names [3] = '{"none", "stall", "drop"};
   longint slip_phase [8];
   longint rate_high [8];
   longint rate_low [8];
@@ -1558,12 +1559,11 @@ module scpa_top_tb;
       change = (rate_high[lane] - rate_low[lane]) * 11 / 2;
       if (slip_kind[lane] == kind && (spacing < core_period - slack - change
                                       || spacing > core_period + slack + change)) begin
-        fail($sformatf("lane %0d: %s %0d fs of drift after the last one", lane, (kind == 2) ? "drop" : "stall",
-                       spacing));
+        fail($sformatf("lane %0d: %s %0d fs of drift after the last one", lane, slip_names[kind], spacing));
       end
       if (slip_kind[lane] != 0 && slip_kind[lane] != kind && spacing < REVERSAL_MIN - slack) begin
-        fail($sformatf("lane %0d: %s %0d fs of drift after a %s", lane, (kind == 2) ? "drop" : "stall", spacing,
-                       (kind == 2) ? "stall" : "drop"));
+        fail($sformatf("lane %0d: %s %0d fs of drift after a %s", lane, slip_names[kind], spacing,
+                       slip_names[3 - kind]));
       end
     end
     if (total_stalls + total_drops > stall_total[lane] + drop_total[lane]) begin
