@@ -352,7 +352,9 @@ at these ports:
   with the same direction, layer and box as the port.
 * In the lane's final netlist (``6_final.v``), the net of each
   ``cell_word`` port holds exactly one cell pin, the ``Y`` of a buffer, and
-  the net of ``seg_clk`` holds exactly one cell pin, the ``A`` of a buffer.
+  the net of ``seg_clk`` holds exactly one cell pin, the root of the lane's
+  clock tree: a cell whose output drives only buffers and clock pins. At
+  the lane's own sign-off, a clock port needs no port buffer either.
   A ``cell_word`` bit that a tie cell drives is counted apart as tied: it
   never switches, and sign-off asks for a buffer only at ports that do.
 
@@ -389,12 +391,16 @@ pins, 704 bits per lane leave through a ``BUFx2`` port buffer and 64 are
 tied low: bit 2 of every I-pool cell state, which is 0, 1 or 2 and never
 sets that bit. The lane has no buffer on ``seg_clk``. The port goes straight
 to the ``seg_clk`` half of the test clock mux (``AO21x2``), as do
-``core_clk`` and ``ring_clk`` to theirs. The lane's placement inserted 47
-input and 713 output buffers (RSZ-0027, RSZ-0028), and no clock input is
-among them. Either the lane gets a buffer on ``seg_clk`` ahead of the mux,
-which adds its delay to the cell-word budget that counts from the port, or
-the mux input is accepted as the port's receiver. Until one of them is
-decided, this check fails.
+``core_clk`` and ``ring_clk`` to theirs, and the mux is the root of the
+tree. The first version of the check asked for a buffer there and failed on
+the eight ``seg_clk`` ports. It now takes a clock port's single receiver as
+its buffer when that cell's output drives only buffers and clock pins:
+
+.. code-block:: text
+
+     seg_clk: 1 buffered, 0 tied, 0 failed (1 AO21x2_ASAP7_75t_L)
+   6152 top ports: 6152 meet exactly one lane pin of the same bit and shape, and of those 5640 are buffered in the lane, 512 tied in the lane and 0 have no lane buffer
+   PORT BUFFERS PASS
 
 Bad inputs
 ~~~~~~~~~~
@@ -418,9 +424,10 @@ The copies are in ``/var/cache/scpa/port_buffers/bad``.
      - FAIL: ``does not exist or cannot be read``
    * - lane netlist with a ``BUFx2`` put between ``seg_clk`` and the mux
      - PASS: 5,640 buffered, 512 tied
-
-The last copy shows that the check passes once the lane buffers
-``seg_clk``. It is not the lane that was built.
+   * - lane netlist whose ``seg_clk`` feeds an ``AND3`` of the data path
+       in place of the mux
+     - FAIL: ``feeds AND3x1_ASAP7_75t_R _23048_/A, not the root of a
+       buffered clock tree``
 
 Not checked
 -----------
