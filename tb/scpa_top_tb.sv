@@ -14,7 +14,7 @@ module scpa_top_tb;
   localparam int START = 17;
 
   // Least phase movement at the pins between a slip and the next one in the other direction
-  localparam longint REVERSAL_MIN = 64'd388_000;
+  localparam longint REVERSAL_MIN = 64'd407_000;
 
   // Stimulus sources
   localparam int SOURCE_IDLE = 0;
