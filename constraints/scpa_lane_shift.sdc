@@ -40,3 +40,11 @@ set_output_delay {*}$scan_outside -min 0 $shift_outputs
 # synchronizer, so bound it like a crossing.
 set_max_delay 800 -ignore_clock_latency -from [get_ports {core_rst_n seg_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n seg_rst_n ring_rst_n}]
+
+# Synchronizer data inputs
+# Shift mode holds scan_en high, so every scan flop loads SI and the Gray pointer's path into
+# the synchronizers' first stages is never captured; the scan shift simulation shifts through
+# these flops with their D inputs toggling. Its hold is left out here, because functional mode
+# bounds the same path to 130 ps, which leaves no room for the 25 ps of hold buffers that
+# shift mode would want (lane-final-6).
+set_false_path -hold -to [get_pins {read_side.g_write_gray_sync*.sync.stage1*/D read_side.g_write_gray_fall_sync*.sync.stage1*/D}]
