@@ -20,8 +20,10 @@ add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.
 add_pdn_connect -grid top -layers {M1 M2}
 
 # Space the stacked cuts from the rails to M7 at 80 nm. The stock V6 array stood 34 nm apart,
-# under the deck's 45 nm (V6.S.1-2-3 at 13,909 places in signoff-top-3).
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08}
+# under the deck's 45 nm (V6.S.1-2-3 at 13,909 places in signoff-top-3). Each stack takes two
+# cuts a level: six spanned most of the M7 strap, and their pads on M3 left 31 shorts in the
+# band, which holds its cells in fewer rows since the corridors (top-final-14).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08} -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 
 # Space the M8 to M9 cuts at 114 nm, since the stock array breaks the GDS check

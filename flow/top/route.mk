@@ -1,6 +1,8 @@
 # Top routing settings
 
-export DETAILED_ROUTE_END_ITERATION = 64
+# Stop before the router's stubborn-tile rounds, which grew to 48 GB on 74 errors it could not
+# clear and were killed (top_t3)
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # Hand the few congested gcells at the SRAM pin edges to the detailed router. Thirty rounds
 # of rip-up at global route left them and took over half an hour each time.
