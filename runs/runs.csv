@@ -48,3 +48,6 @@ top_t2,scpa_top,global route,1aea0af,-54.4,-1647.3,19.2,0,,,,trial on lane_g: ro
 lane_g-cts-slvt,scpa_lane,clock tree,f1c6930,,,,,,,,SLVT clock cells: FIFO write 170.6; pipeline 279.9; ring 178.1 ps (LVT 194.4; 313.5; 205.4)
 top_t3,scpa_top,route,60b9fa6,,,,0,74,,,trial on lane_g through routing: schedule chased the ring tree to 470 ps; 74 M3 spacing errors and shorts at the rail-to-M7 via stacks with M7 at 5.4 um; detailed routing killed at 48 GB
 lane-final-5,scpa_lane,signoff,10249e3,-16.0,-81.6,-25.2,0,0,1963.1,14716,new FIFO read side and SLVT trees; die 3839.5 um2; 52.96%; Gray pointer over its 100 ps bound by 16 ps; 3 shift holds on it; 25 pins 12 ps over slew at FF; exceptions check miscounted a continued line
+lane-final-6,scpa_lane,gds,da94075,7.5,0.0,7.1,0,0,1966.3,,built by make signoff from a clean checkout; die 61.56 x 62.37 um (3839.5 um2); 53.05% utilized; SLVT clock cells; Gray pointer bound 130 ps
+top-final-14,scpa_top,route,da94075,,,,0,31,,,built by make signoff from a clean checkout on lane-final-6; detailed routing stuck at 31 M3 shorts and spacing errors against the rail-to-M7 via stacks at 33 GB and was stopped
+signoff-lane-7,scpa_lane,signoff,5289f1b,7.5,0.0,7.1,0,0,1966.3,,SIGNOFF PASS on lane-final-6 with the shift-mode exception at the synchronizers' data pins; IR 0.36%; 5.98 mW
