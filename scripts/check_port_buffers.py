@@ -198,9 +198,13 @@ def check_top_port(port, lanes):
         return lane, pin, "meets lane pin %s, not %s" % (iterm["pin"], pin)
     if iterm["io"] != direction:
         return lane, pin, "lane pin is %s, not %s" % (iterm["io"], direction)
-    if len(port["pins"]) != 1 or port["pins"][0]["box"] != iterm["box"] or [port["pins"][0]["layer"]] != iterm["layers"]:
+    # The port lies on the die edge directly under its lane pin, same layer and width, and a stub joins them
+    shape = port["pins"][0] if len(port["pins"]) == 1 else None
+    under = bool(shape) and shape["box"][0] == iterm["box"][0] and shape["box"][2] == iterm["box"][2] \
+        and shape["box"][3] <= iterm["box"][1]
+    if not under or [shape["layer"]] != iterm["layers"]:
         shapes = " ".join("%s %s" % (shape["layer"], shape["box"]) for shape in port["pins"])
-        return lane, pin, "port shape %s differs from the lane pin's %s %s" % (shapes, " ".join(iterm["layers"]),
+        return lane, pin, "port shape %s is not under the lane pin's %s %s" % (shapes, " ".join(iterm["layers"]),
                                                                                iterm["box"])
     return lane, pin, None
 
@@ -295,7 +299,7 @@ def check(arguments):
         results[kind] += 1
         if kind == "failure":
             failures.append("%s: lane %d pin %s %s" % (port["name"], lane, pin, text))
-    print("%d top ports: %d meet exactly one lane pin of the same bit and shape, and of those %d are buffered in "
+    print("%d top ports: %d meet exactly one lane pin of the same bit, layer and width above them, and of those %d are buffered in "
           "the lane, %d tied in the lane and %d have no lane buffer" % (
               len(ports), len(ports) - results["top"], results["buffered"], results["tied"], results["failure"]))
     for line in failures[:20]:
