@@ -35,7 +35,7 @@ TARGETS = {
     },
 }
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
-SETTINGS = ["LANE_OFFSET", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SCAN_CHAINS", "LANE_UTILIZATION", "LANE_GROWTH",
+SETTINGS = ["LANE_OFFSET", "LANE_RISE", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SCAN_CHAINS", "LANE_UTILIZATION", "LANE_GROWTH",
             "TOP_UTILIZATION", "TOP_GROWTH", "TOP_CHANNEL", "SRAM_ISLAND", "MACRO_ROWS_HALO_X",
             "MACRO_ROWS_HALO_Y"]
 
@@ -316,9 +316,11 @@ def check_top(block, settings, target):
         return
     boxes = [lanes[k].getBBox() for k in range(8)]
     offset = float(settings.get("LANE_OFFSET") or 0) * block.getDbUnitsPerMicron()
+    rise = round(float(settings.get("LANE_RISE") or 0) * block.getDbUnitsPerMicron())
     misplaced = [k for k in range(8) if abs(boxes[k].xMin() - round(k * die.dx() / 8 + offset)) > 1
-                 or boxes[k].yMin() != die.yMin() or lanes[k].getOrient() != "R0"]
-    report("lane placement", f"{8 - len(misplaced)} of 8", not misplaced, "west edge LANE_OFFSET east of k L/8, south, R0")
+                 or boxes[k].yMin() != die.yMin() + rise or lanes[k].getOrient() != "R0"]
+    report("lane placement", f"{8 - len(misplaced)} of 8", not misplaced,
+           "west edge LANE_OFFSET east of k L/8, LANE_RISE above the south edge, R0")
     edges = [box.xMin() for box in boxes[1:]] + [die.xMax()]
     channels = [microns(block, edge - box.xMax()) for box, edge in zip(boxes, edges)]
     report("widest channel", f"{max(channels):.3f} um", 0 < min(channels) and max(channels) <= target["channel"],
