@@ -86,7 +86,7 @@ def layout_inputs(level, args):
             folder = os.path.join(PROJECT, "build/flow", name, "results/asap7", name, "base")
             return os.path.join(folder, "6_final.v"), os.path.join(folder, "6_final.spef")
         folder = args.out.get(name, os.path.join(PROJECT, "build/signoff", name))
-        return os.path.join(folder, "layout/final.v"), os.path.join(folder, "parasitics/slow.spef")
+        return os.path.join(folder, "layout/final.v"), os.path.join(folder, "parasitics/SS.spef")
 
     netlist, spef = files(level)
     netlists = [netlist]

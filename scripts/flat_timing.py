@@ -39,6 +39,10 @@ def tcl_list(items):
     return " ".join("{" + item + "}" for item in items)
 
 
+# Sign-off names its parasitics by process corner
+SIGNOFF_CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+
+
 def layout_inputs(corner, args):
     """Netlists and parasitics of the top and the lane, with the instance path of each lane."""
     def files(name):
@@ -46,7 +50,7 @@ def layout_inputs(corner, args):
             folder = os.path.join(PROJECT, "build/flow", name, "results/asap7", name, "base")
             return os.path.join(folder, "6_final.v"), os.path.join(folder, "6_final.spef")
         folder = args.out.get(name, os.path.join(PROJECT, "build/signoff", name))
-        return os.path.join(folder, "layout/final.v"), os.path.join(folder, f"parasitics/{corner}.spef")
+        return os.path.join(folder, "layout/final.v"), os.path.join(folder, f"parasitics/{SIGNOFF_CORNERS[corner]}.spef")
 
     top_netlist, top_spef = files("scpa_top")
     lane_netlist, lane_spef = files("scpa_lane")
@@ -72,6 +76,8 @@ def run_session(mode, corner, args):
                        CHECK_SPEFS=tcl_list(item for pair in spefs for item in pair))
     if mode == "func":
         environment["CHECK_EXTRA_SDC"] = os.path.join(PROJECT, "scripts/flat_crossings.tcl")
+    else:
+        environment["CHECK_EXTRA_SDC"] = os.path.join(PROJECT, "scripts/flat_shift.tcl")
     log_path = os.path.join(args.logs, f"flat_{mode}_{corner}.log")
     command = ["sta", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads),
                os.path.join(PROJECT, "scripts/flat_timing.tcl")]
