@@ -51,3 +51,5 @@ lane-final-5,scpa_lane,signoff,10249e3,-16.0,-81.6,-25.2,0,0,1963.1,14716,new FI
 lane-final-6,scpa_lane,gds,da94075,7.5,0.0,7.1,0,0,1966.3,,built by make signoff from a clean checkout; die 61.56 x 62.37 um (3839.5 um2); 53.05% utilized; SLVT clock cells; Gray pointer bound 130 ps
 top-final-14,scpa_top,route,da94075,,,,0,31,,,built by make signoff from a clean checkout on lane-final-6; detailed routing stuck at 31 M3 shorts and spacing errors against the rail-to-M7 via stacks at 33 GB and was stopped
 signoff-lane-7,scpa_lane,signoff,5289f1b,7.5,0.0,7.1,0,0,1966.3,,SIGNOFF PASS on lane-final-6 with the shift-mode exception at the synchronizers' data pins; IR 0.36%; 5.98 mW
+top-final-15,scpa_top,gds,0c84730,-0.35,-0.35,0.8,0,0,3409.8,25698,on lane-final-6; rail-to-M7 stacks of two cuts a level; detailed routing clean after 4 iterations (5916 > 547 > 306 > 21 > 0); die 501.12 x 78.876 um (39526.3 um2)
+signoff-top-6,scpa_top,signoff,7339b9a,-0.35,-0.35,-0.96,0,0,3409.8,25698,every check with drc on 82 of 408 windows; parasitics drc lvs routing goals pass; open: slack (setup -0.35 ps and shift output hold -0.96 ps at FF on one endpoint each) clocks electrical ir
