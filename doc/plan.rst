@@ -814,13 +814,14 @@ table above.
    * - Item
      - Figure
    * - Lane core
-     - 60.480 x 63.720 um (die 61.560 x 64.800 um, 3,989.1 um2)
+     - 60.480 x 61.290 um (die 61.560 x 62.370 um, 3,839.5 um2), from
+       1,786.6 um2 of cells at floorplan
    * - Lane pitch and channel
      - 62.640 um, channel 1.080 um
    * - Band height
-     - 20.250 um, set by the SRAM clearance
+     - 15.930 um, set by the floor under the SRAMs
    * - Die
-     - 501.120 x 85.050 um (42,620.3 um2), strip ratio 5.89
+     - 501.120 x 78.876 um (39,526.3 um2), strip ratio 6.35
 
 Scan
 ----
