@@ -342,8 +342,8 @@ extracted parasitics, at SS and FF. It takes each setup and hold from the
 Liberty at the path's slews, sets the late arrival of one clock against the
 early arrival of the other, and fails unless every lane lies inside the
 limits above. The figures below are from its run on the routed top of
-``top-final-13`` with the routed lane of ``lane-final-5``. Each gives the
-range or the worst value over the eight lanes.
+``top-final-15`` with the routed lane of ``lane-final-6``. Each gives the
+range or the worst value over the eight lanes and the four pointer bits.
 
 .. list-table::
    :header-rows: 1
@@ -352,58 +352,43 @@ range or the worst value over the eight lanes.
      - SS
      - FF
    * - ``core_clk`` at the pointer registers, from the top's pin
-     - 376.9 to 458.0 ps
-     - 234.6 to 283.5 ps
-   * - Clock to output and wire, bits 0 to 2
-     - 68.1 to 87.4 ps
-     - 35.7 to 47.3 ps
-   * - Clock to output and wire, bit 3
-     - 128.5 to 188.1 ps
-     - 65.6 to 94.7 ps
+     - 323.1 to 412.9 ps
+     - 208.9 to 272.8 ps
+   * - Clock to output and wire
+     - 72.0 to 94.6 ps
+     - 38.0 to 51.0 ps
    * - ``seg_clk`` at the rising first stages, from the lane's pin
-     - 186.5 to 220.9 ps
-     - 122.3 to 143.9 ps
+     - 186.2 to 219.6 ps
+     - 122.1 to 142.9 ps
    * - ``seg_clk`` at the falling first stages, from the falling edge
-     - 203.8 to 239.9 ps
-     - 125.0 to 147.6 ps
+     - 203.4 to 238.8 ps
+     - 124.8 to 146.5 ps
    * - Least rising D less hold
-     - 225.0 ps
-     - 126.2 ps
-   * - Most falling D plus setup, bits 0 to 2
-     - 369.8 ps
-     - 221.7 ps
-   * - Most falling D plus setup, bit 3
-     - 432.6 ps
-     - 250.5 ps
+     - 175.5 ps
+     - 102.1 ps
+   * - Most falling D plus setup
+     - 332.0 ps
+     - 214.9 ps
    * - Margin at the lower edge
-     - 195.8 ps
-     - 97.0 ps
-   * - Margin at the upper edge, bits 0 to 2
-     - 20.6 ps
-     - 168.7 ps
-   * - Margin at the upper edge, bit 3
-     - -42.2 ps
-     - 139.9 ps
+     - 146.3 ps
+     - 72.8 ps
+   * - Margin at the upper edge
+     - 58.4 ps
+     - 175.5 ps
 
 The lane's constraints hold the clock to output, the wire and the first
-stage's setup to 130 ps, since OpenSTA checks a path delay bound with the
-endpoint's setup inside. That leaves about 100 ps for clock to output and
-wire. The tightest point is the upper edge at SS, and the duty limit is set
-there: with bits 0 to 2 at the 130 ps bound (116.0 ps measured), the
-falling D with setup would reach 383.9 ps and keep 6.5 ps with 26.8 ps spent
-on the duty cycle. The margin at that edge is also all that later changes
-may add to ``core_clk`` at the pointer registers against ``seg_clk`` at the
-falling stages. The lower edge, once estimated at about 5 ps at FF
-from insertion delays scaled by 0.6, has 97.0 ps, because the lane's
-``seg_clk`` tree reaches the synchronizers well before the 250 to 400 ps
-that the estimate assumed.
-
-Bit 3 fails. The Gray code's top bit equals the binary pointer's top bit,
-and synthesis keeps both in one register, ``write_side.write_pointer[3]``,
-which the 130 ps bound on ``write_side.write_gray*`` does not name. Its path
-to the synchronizers is held only by the 800 ps crossing bound and carries
-hold buffers. The check passes only once that path is held like the other
-three.
+stage's setup of every pointer bit to 130 ps, since OpenSTA checks a path
+delay bound with the endpoint's setup inside. The bound starts from
+``core_clk`` itself, because synthesis keeps the Gray code's top bit and the
+binary pointer's top bit in one register, ``write_side.write_pointer[3]``,
+which a bound naming the Gray registers missed (-42.2 ps on
+``top-final-13`` with ``lane-final-5``). The tightest point is the upper
+edge at SS, and the duty limit is set there. The margin at that edge is also
+all that later changes may add to ``core_clk`` at the pointer registers
+against ``seg_clk`` at the falling stages. The lower edge, once estimated at
+about 5 ps at FF from insertion delays scaled by 0.6, has 72.8 ps, because
+the lane's ``seg_clk`` tree reaches the synchronizers well before the 250 to
+400 ps that the estimate assumed.
 
 A simulation without clock delays has D = 0, on the lower edge. Under drift
 towards earlier ``seg_clk`` edges it reads up to five entries at x = 2 ahead
