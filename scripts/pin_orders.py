@@ -321,10 +321,10 @@ def check_lanes(top_pins, lane_pins, lanes):
                 continue
             x, y = origins[k]
             lane_box = (pin.box[0] + x, pin.box[1] + y, pin.box[2] + x, pin.box[3] + y)
-            inside = lane_box[0] <= top.box[0] and lane_box[1] <= top.box[1] and \
-                top.box[2] <= lane_box[2] and top.box[3] <= lane_box[3]
-            if top.layer != pin.layer or not inside:
-                fail(f"scpa_top: {top_name} does not lie on lane {k}'s {name} pin")
+            # The port lies on the die edge directly under the lane pin, which a stub joins
+            under = lane_box[0] == top.box[0] and lane_box[2] == top.box[2] and top.box[3] <= lane_box[1]
+            if top.layer != pin.layer or not under:
+                fail(f"scpa_top: {top_name} does not lie under lane {k}'s {name} pin")
             if first is None:
                 first = top
             shifted = (first.box[0] + k * pitch, first.box[1], first.box[2] + k * pitch, first.box[3])
