@@ -13,7 +13,7 @@ placed eight times along the south edge, and the top `scpa_top`.
 
 The picture is the routed top of run `top-final-15`, drawn by
 `scripts/layout_picture.sh` with `ROUTED=1`. The routed lane's picture is
-`runs/scpa_lane_final.png` (run `lane-final-3`).
+`runs/scpa_lane_final.png` (run `lane-final-6`).
 
 ## Status
 
