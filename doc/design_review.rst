@@ -46,11 +46,11 @@ Findings on the architecture plan
        it gives a flagged slip (specification, FIFO crossing).
      - Sixteen random ``seg_clk`` phases with opposite drift ramps on
        neighbouring lanes, checking every lane at most 21 cycles and the
-       spread at most one, sample by sample (``test=drift``, passing;
-       under its drift ramps lanes differ by two or three for a few
-       samples just ahead of a slip, which the run allows and counts, so
-       this finding is not fully closed). The ``crossings`` check of ``signoff`` on the pointer
-       synchronizers, run on the placed lane and passing.
+       spread at most one, sample by sample, with no sample excused
+       (``test=drift``, passing since the read side samples the write
+       pointer on both edges; review F1 to F9 below). The ``crossings``
+       check of ``signoff`` on the pointer synchronizers, and
+       ``check_fifo_window.py`` on the routed layouts, both passing.
    * - 3
      - ``seg_rst_n`` alone let lane 0 leave reset at a synchronized write
        pointer of 15, so it read stale entries 7 cycles behind while
@@ -224,7 +224,7 @@ plan and is fixed in the specification.
      - ``ring_rst_n`` is synchronized into both sides of every lane
        FIFO's reset, like the other two resets.
      - ``ring_rst_n`` alone in mid-stream: every lane restarts at
-       17 cycles (``test=reset_alone``, passing).
+       17 or 18 cycles (``test=reset_alone``, passing).
    * - E
      - The top's IR run had no load for the lanes, so the drop in the
        M7 straps and the mesh over them was taken without the lanes'
