@@ -232,8 +232,9 @@ plan and is fixed in the specification.
      - Each lane's M6 supply pins draw the lane's own workload power in
        the top's IR run, which fails if a lane has no load
        (specification, Power grid).
-     - ``signoff`` IR check of the routed top. Not run: the top has no
-       routed layout yet.
+     - ``signoff`` IR check of the routed top with every lane loaded
+       (``signoff-top-6``: 2.95% on VDD and 3.16% on VSS, open against
+       2.5%).
 
 Reviews of later changes
 ------------------------
