@@ -9,19 +9,19 @@ clocked after its FIFO by that segment's own ``seg_clk[k]``. The ports, the
 register ring and the register map are given in the Saltator-SCPA interface
 guide, and the position of every pin in the Saltator-SCPA pin orders.
 
-The figures below come from the routed lane of run ``lane-final-4`` (signed
-off as ``signoff-lane-6``) and the routed top of run ``top-final-13`` (signed
-off as ``signoff-top-4``, DRC as ``signoff-top-5``), unless a row names
-another run. The table of runs lists each of them with its commit. The top is
-not signed off yet: read the last section before you rely on a figure of the
-top. Both runs predate the lane FIFO's read at half-cycle resolution, which
-the specification now gives and which adds the falling-edge synchronizer.
-Their figures stand until a lane and top built with it are signed off.
+The figures below come from the routed lane of run ``lane-final-6`` (signed
+off as ``signoff-lane-7``) and the routed top of run ``top-final-15``, built
+on that lane (signed off as ``signoff-top-6``, with DRC in the same run),
+unless a row names another run. The table of runs lists each of them with
+its commit. Both runs include the lane FIFO's read at half-cycle resolution
+with its falling-edge synchronizer. The top is not signed off yet, so read
+the last section before you rely on a figure of the top.
 
 Neighbours
 ----------
 
-The north edge faces the TX DFE. It receives the samples (``s_axis_tdata``,
+The top's die is 501.120 x 78.876 um and each lane's 61.560 x 62.370 um. The
+north edge faces the TX DFE. It receives the samples (``s_axis_tdata``,
 ``s_axis_tvalid``) and ``core_clk`` from the TX PLL divider, the register ring
 and ``ring_clk`` from the control hub, the three resets, and the test pins of
 the test controller, whose wires you must bring to the same edge. The 147
@@ -35,7 +35,10 @@ The south edge faces the PA array. Segment k sends ``seg_clk[k]`` into lane k
 and receives ``cell_word_k[767:0]`` from it, so every segment connects only to
 the lane directly above it. Lane k starts 0.576 um east of k x 62.640 um, and
 its 769 pins alternate between M3 and M5 in bit order from west to east, six
-wires over each array cell, with ``seg_clk[k]`` between cells 63 and 64.
+wires over each array cell, with ``seg_clk[k]`` between cells 63 and 64. The
+lanes sit 0.576 um above the die's south edge. Each cell-word and
+``seg_clk`` port of the top lies on the die edge directly under its lane pin,
+on the same layer, and a short vertical stub joins the two.
 
 The block has no TREADY. It takes a beat in every cycle, and a cycle with
 ``s_axis_tvalid`` low is a pair of zero samples.
@@ -75,8 +78,8 @@ Clocks
 Every register and clock gate acts on the rising edge, except the lane FIFO's
 synchronizer on the falling edge of ``seg_clk[k]``. The constraints assume a
 50% duty cycle on every clock, on which sign-off's pulse-width check passes
-with at least 334.8 ps of margin on the 892.857 ps clocks
-(``signoff-top-4``). Your source's jitter and its skew to the neighbour's
+with at least 317.4 ps of margin on the 892.857 ps clocks
+(``signoff-top-6``). Your source's jitter and its skew to the neighbour's
 registers must fit within the uncertainty of the table. ``seg_clk[k]`` has
 tighter limits on its duty cycle and jitter, given under Segment clock
 phase. Every clock must run
@@ -100,42 +103,44 @@ schedule). As seen from the clock pins, the mean latencies at SS are:
    * - ``core_clk``
      - top registers, the input registers among them
      - 0 (reference)
-     - 368.1 ps, latest 403.6 ps
-     - ``top-final-13``
+     - 319.7 ps, latest 374.1 ps
+     - ``top-final-15``
    * - ``core_clk``
      - SRAM clock pins
      - -80 ps
-     - 285.9 ps
-     - ``top-final-13``
+     - 227.8 ps
+     - ``top-final-15``
    * - ``core_clk``
      - lane FIFO write registers, every lane
-     - +100 ps
-     - 466.7 ps, latest 482.2 ps
-     - ``top-final-13``
+     - +80 ps
+     - 393.2 ps, latest 413.2 ps
+     - ``top-final-15``
    * - ``seg_clk[k]``
      - lane pipeline
      - 0 (reference)
-     - 293.8 ps
-     - ``lane-final-3``
+     - 213.4 ps, latest 223.3 ps
+     - ``top-final-15``
    * - ``seg_clk[k]``
      - cell-word output registers
-     - -60 ps
-     - 234.3 ps
-     - ``lane-final-3``
+     - -35 ps
+     - 181.7 ps, latest 186.9 ps
+     - ``top-final-15``
    * - ``ring_clk``
      - top ring registers
      - 0 (reference)
-     - 195.9 ps
-     - ``top-final-13``
+     - 199.5 ps
+     - ``top-final-15``
    * - ``ring_clk``
      - lane ring registers
-     - +190 ps
-     - 403.1 ps, latest 417.1 ps
-     - ``top-final-13``
+     - +145 ps
+     - 340.3 ps, latest 353.1 ps
+     - ``top-final-15``
 
-``lane-final-4`` is a rebuild of ``lane-final-3`` from the same inputs, with
-the same stage keys. Each ``seg_clk[k]`` pin meets lane k's own pin without a
-buffer, so its latencies are the lane's.
+The top is timed flat through every lane, so the ``seg_clk[k]`` rows count
+from the top's port, across its stub to the lane's pin, and are the same in
+every lane. Timed alone from its own pin, ``lane-final-6`` gives 224.4 ps for
+the pipeline and 192.8 ps for the cell-word registers, each within 25 ps of
+its target (220 ps and 185 ps).
 
 Segment clock phase
 ~~~~~~~~~~~~~~~~~~~
@@ -179,6 +184,12 @@ sample sets the drop threshold. A high phase shorter than half the period
 moves that threshold later by the shortfall. Beyond the duty limit a lane
 can then read a sample at 19 cycles at SS. A longer high phase keeps the
 latency but shortens the spacing of slips after a reversal.
+
+With the drift, jitter and duty limits taken off the read window, every lane
+of ``top-final-15`` keeps at least 58.4 ps of margin at SS (upper edge) and
+72.8 ps at FF (lower edge), as measured by ``check_fifo_window.py``. The SS
+margin is all that a later change may add to ``core_clk`` at the FIFO write
+registers against ``seg_clk[k]`` at the lane's falling-edge synchronizer.
 
 Latency and phase drift
 -----------------------
@@ -417,7 +428,7 @@ In shift mode ``test_mode`` and ``scan_en`` are high and every ``seg_clk[k]``
 is held still, because the lanes shift on ``scan_clk`` straight from the pin.
 
 The mean arrivals that the budgets count from, at the registers behind the
-ports (``signoff-top-4``):
+ports (``signoff-top-6``):
 
 .. list-table::
    :header-rows: 1
@@ -429,34 +440,36 @@ ports (``signoff-top-4``):
      - FF
    * - ``core_clk``
      - func
-     - 342.7 ps
-     - 260.0 ps
-     - 213.2 ps
+     - 297.9 ps
+     - 236.9 ps
+     - 205.6 ps
    * - ``ring_clk``
      - func
-     - 181.4 ps
-     - 133.7 ps
-     - 107.2 ps
+     - 186.0 ps
+     - 139.9 ps
+     - 116.3 ps
    * - ``scan_clk``
      - shift
-     - 531.9 ps
-     - 406.8 ps
-     - 335.2 ps
+     - 467.9 ps
+     - 371.9 ps
+     - 322.4 ps
 
 So a sample must settle within 360 ps after the ``core_clk`` edge reaches the
-input registers, which at SS is 702.7 ps after the edge at the pin, and must
+input registers, which at SS is 657.9 ps after the edge at the pin, and must
 not change before that edge reaches them.
 
-Lane k's cell words change between 167.2 ps (FF) and 347.5 ps (SS) after the
-rising edge of ``seg_clk[k]`` at the pin, with 4 fF on each pin (the lane's
-Liberty views of ``lane-final-4``). The budget gives segment k up to 450 ps
-of setup time before the next edge and no hold time after the launching
-edge, and sign-off leaves 42.0 ps of setup margin at SS (``signoff-top-4``).
-In practice the words hold for at least 167.2 ps after the edge. The pin of
-``cell_word_k`` is the lane's own pin, driven by the lane's port buffer, with
-no wire or buffer of the top's, so the segment's wire to it is all the load
-that the pin sees. Bits 6c + 2 and 6c + 5 of cells 0 to 31 (the I pool) are
-held at 0.
+Lane k's cell words change between 153.0 ps (FF) and 310.9 ps (SS) after the
+rising edge of ``seg_clk[k]`` at the lane's pin, with 4 fF on each pin. These
+are the least and the most clock-to-output delay over the 704 switching bits
+in the lane's Liberty views of ``lane-final-6``, read at 4 fF. The budget
+gives segment k up to 450 ps of setup time before the next edge and no hold
+time after the launching edge, and sign-off leaves 80.2 ps of setup margin at
+SS at ``cell_word_0[558]`` (``signoff-top-6``). In practice the words hold
+for at least 153.0 ps after the edge. Each ``cell_word_k`` bit is driven by
+the lane's port buffer through the lane's pin and the top's stub, with no
+buffer of the top's, so the stub and the segment's wire are all the load
+that the buffer sees. Bits 6c + 2 and 6c + 5 of cells 0 to 31 (the I pool)
+are held at 0.
 
 Power
 -----
@@ -464,10 +477,13 @@ Power
 The block's supplies are ``VDD`` and ``VSS``, 0.70 V at TT. The top's grid
 runs from the M1 and M2 rails up to an M8 and M9 mesh, and the lanes' grids
 end on their M6 pins, which the top's M7 straps meet. You feed the block from
-a flip-chip bump array over the strip: bump sites on a 50 um grid in x and y,
-VDD and VSS alternating along every row and every column, each with a 16 um
-pad on the M9 mesh. The bump model that sign-off uses today is listed in the
-Saltator-SCPA pin orders, section "Supply bumps".
+a flip-chip bump array over the strip. The bump sites lie on a 25 um grid in
+x and y, with VDD and VSS alternating along every row and every column, so
+the bumps of one rail stand 50 um apart along a row or a column. The strip
+holds three rows of 20 sites, 30 bumps a rail. Each bump has a 16 um pad and
+feeds the 2 um M9 straps of its rail under the pad, which lie 6 um apart.
+The bump model that sign-off uses is listed in the Saltator-SCPA pin orders,
+section "Supply bumps".
 
 Static IR drop is shared between the levels: at most 0.5% of the supply
 inside a lane, from its M6 pins, and at most 2.5% at the top, from the bumps
@@ -482,27 +498,28 @@ with every lane loaded. Your package and bumps come on top of that.
      - Static drop, limit
      - Run
    * - one lane
-     - 5.38 mW
-     - 7.7 mA
-     - 0.33% (2.3 mV), 0.5%
-     - ``signoff-lane-6``
+     - 5.98 mW
+     - 8.5 mA
+     - 0.36% (2.5 mV), 0.5%
+     - ``signoff-lane-7``
    * - top with eight lanes and eight SRAMs
-     - 84.37 mW
-     - 120.5 mA
-     - 5.78% on VDD, 7.85% on VSS, 2.5%
-     - ``signoff-top-4``
+     - 89.82 mW
+     - 128.3 mA
+     - 2.95% on VDD, 3.16% on VSS, 2.5%
+     - ``signoff-top-6``
    * - of which the lanes and SRAMs
-     - 80.24 mW
-     - 114.6 mA
+     - 84.97 mW
+     - 121.4 mA
      -
-     - ``signoff-top-4``
+     - ``signoff-top-6``
 
 The power is the average over the workload bench (``test=workload``,
 24.6 us) at TT, without glitches, and the current is that power at 0.70 V.
 The top's drop is taken with each lane drawing its own workload power and
-each SRAM 1.5 mW. It misses its 2.5% at the SRAMs, as listed in the last
-section. No peak or dynamic current has been analysed, and ASAP7 gives no
-current-density limits, so electromigration is not checked.
+each SRAM 1.5 mW. It misses its 2.5%, on VDD at SRAM 6 and on VSS at a
+``core_clk`` delay buffer, as listed in the last section. No peak or dynamic
+current has been analysed, and ASAP7 gives no current-density limits, so
+electromigration is not checked.
 
 Scan
 ----
@@ -511,8 +528,8 @@ Every register is a scan flop, and each chain stays inside one clock tree of
 one level. Hold ``test_mode`` high, which selects ``scan_clk`` at every clock
 root, and shift with ``scan_en`` high at up to 100 MHz (the 10 ns
 ``scan_clk``). There are 36 chains, from ``scan_in[n]`` to ``scan_out[n]``,
-with 20,867 flops in all. The longest has 849 flops, so a full load takes
-849 shift cycles (8.49 us).
+with 20,963 flops in all. The longest has 855 flops, so a full load takes
+855 shift cycles (8.55 us).
 
 Because the ASAP7 scan flop has only a QN output, the data is inverted from
 flop to flop. The last column gives what ``scan_out[n]`` shows of the bit
@@ -539,7 +556,7 @@ that entered ``scan_in[n]`` one chain length earlier.
    * - 4k + 4, 4k + 5
      - lane k
      - ``seg_clk[k]``
-     - 849, 848
+     - 855, 854
      - inverted, direct
    * - 4k + 6
      - lane k
@@ -552,8 +569,8 @@ that entered ``scan_in[n]`` one chain length earlier.
      - 329
      - inverted
 
-These are the chains of the final netlists of ``top-final-13`` and
-``lane-final-4``, traced and shifted through by ``scripts/scan_shift.py``.
+These are the chains of the final netlists of ``top-final-15`` and
+``lane-final-6``, traced and shifted through by ``scripts/scan_shift.py``.
 Only shift is a timed mode. Capture with ``scan_en`` low on ``scan_clk`` is
 not constrained, and no test patterns come with the block.
 
@@ -564,8 +581,8 @@ Views and hand-off
 into ``build/handoff/scpa_lane`` and ``build/handoff/scpa_top``. It reads the
 results that ``make signoff`` leaves and never starts the flow, and it stops
 with a plain message when a final result is missing. Name the runs as you
-hand off, for example ``make handoff LANE_RUN=lane-final-4
-TOP_RUN=top-final-13``.
+hand off, for example ``make handoff LANE_RUN=lane-final-6
+TOP_RUN=top-final-15``.
 
 .. list-table::
    :header-rows: 1
@@ -609,6 +626,11 @@ written only when every view exists, is not empty, holds its own level and
 corner, shows clock-to-output rising from the fast to the slow view, and the
 lane views equal those that the top was built on.
 
+The current hand-off was written with ``make handoff LANE_RUN=lane-final-6
+TOP_RUN=top-final-15`` at commit 14fd5b5 and passed both checks. Its
+manifest gives the lane's sign-off verdict as PASS and the top's as FAIL, on
+the same databases, because of the open items in the next section.
+
 To time the chip, use the top's LEF and Liberty, which include the lanes
 through their views. To time the block flat, read both netlists, link
 ``scpa_top``, and read the top's SPEF and each lane's under its instance
@@ -620,9 +642,14 @@ ring outputs that the top's views do not show (next section). The SRAM
 What is not signed off
 ----------------------
 
-The lane passes sign-off in both modes (``signoff-lane-6``). The top's
-sign-off is open on the items below, each listed as pending, and ``make
-signoff`` has not yet run in one piece.
+The lane passes sign-off in both modes (``signoff-lane-7``), with 7.5 ps of
+setup and 7.1 ps of hold slack. The top's sign-off (``signoff-top-6``) passes
+function, equivalence, routing, parasitics, DRC, LVS, power and the outline
+goal, and is open on the items below, each listed as pending. ``make
+signoff`` has not yet run in one piece. Its run from a clean checkout built
+``lane-final-6`` and stopped in the top's detailed routing on shorts against
+the power grid's via stacks (``top-final-14``), and ``top-final-15`` was then
+built on the same lane with the fix.
 
 .. list-table::
    :header-rows: 1
@@ -630,50 +657,43 @@ signoff`` has not yet run in one piece.
    * - Item
      - Figure
      - Run
+   * - Func-mode setup
+     - -0.35 ps at SS on 1 of 5,336 endpoints, from
+       ``lookup.gate_slot[1].held_parity[0]`` to ``swap.corner_step[101]``
+     - ``signoff-top-6``
    * - Shift-mode output hold
-     - -63.2 ps at SS at ``ring_out_data``, on 1,457 of 5,677 output
-       endpoints at SS and 5,641 at FF, because the shift budget counts from
-       the ``scan_clk`` mean arrival of the top's core tree while the lanes
-       shift on a clock straight from the pin
-     - ``signoff-top-4``
-   * - Flat func-mode hold at the ring outputs
-     - -89.8 ps at SS and -71.7 ps at FF at ``ring_out_*``, whose budget counts
-       from a ``ring_clk`` mean arrival that includes the lanes' ring registers
-     - ``top-final-13``, ``flat_timing.py``
+     - -0.96 ps at FF at ``ring_out_valid``, on 1 of 5,677 output endpoints
+     - ``signoff-top-6``
+   * - Flat func-mode timing
+     - setup -0.3 ps at SS on the same endpoint, and hold -20.1 ps at SS and
+       -32.5 ps at FF at ``ring_out_valid``, whose budget counts from a
+       ``ring_clk`` mean arrival that includes the lanes' ring registers.
+       Shift mode passes.
+     - ``top-final-15``, ``flat_timing.py``
    * - Static IR drop
-     - 5.78% on VDD and 7.85% on VSS at the SRAMs, against 2.5%, with a
-       bump model of one VSS row over the 85 um strip
-     - ``signoff-top-4``
+     - 2.95% on VDD at SRAM 6 and 3.16% on VSS at a ``core_clk`` delay
+       buffer, against 2.5%
+     - ``signoff-top-6``
    * - Clock-pin slew at TT
-     - 73.5 ps against 60 ps on 4 register clock pins under
-       ``interp.sample_slot[1]``
-     - ``signoff-top-4``
-   * - Capacitance
-     - 3 mapper drivers of lane 7's cell counts over 23.04 fF, worst 29.1 fF
-     - ``signoff-top-4``
+     - 100.9 ps against 60 ps on 16 of 2,331 register clock pins of the ring
+       tree, worst at ``ring_node.entry_data[4]``
+     - ``signoff-top-6``
+   * - Slew at SS
+     - 89 pins over 320 ps, worst 398 ps at the INVx1 drivers of the lane-bus
+       far words into lanes 0 and 7
+     - ``signoff-top-6``
    * - Port buffers
-     - sign-off wants a buffer of the top's at each of the 5,691 switching
+     - sign-off wants a buffer of the top's at each of the 5,700 switching
        cell-word ports and does not credit the lane's port buffer behind the
-       abutted lane pin; the project's own port-buffer check stands in and
-       passes, with each of the 6,152 south ports on exactly one lane pin
-     - ``signoff-top-4``, ``check_port_buffers.py``
-   * - Parasitics
-     - the 6,152 cell-word and ``seg_clk`` nets join a top port to a lane pin
-       of the same shape and carry no wire, so they have no parasitics; the
-       pins overlap and LVS passes
-     - ``signoff-top-4``
+       stub. The project's own port-buffer check stands in and passes, with
+       each of the 6,152 south ports under exactly one lane pin of its bit.
+     - ``signoff-top-6``, ``check_port_buffers.py``
    * - Insertion delay
-     - latest top register 403.6 ps and latest lane ring register 417.1 ps
-       at SS, against 350 ps
-     - ``top-final-13``, ``check_clock_schedule.py``
-   * - Top region utilization
-     - 36.6% placed, 42.1% with growth, against 52%, because the band under
-       the SRAMs is set by the wires that pass them
-     - ``top-final-13``, ``check_floorplan.py``
-   * - Lanes within one cycle under drift
-     - neighbouring lanes differ by two or three cycles for a few samples
-       just ahead of a slip
-     - bench ``test=drift``
+     - latest top register 374.1 ps and latest lane ring register 353.1 ps
+       at SS, against 350 ps, and ``core_clk`` skew beyond the schedule
+       86.6 ps, against 80 ps
+     - ``top-final-15``, ``check_clock_schedule.py``
 
-DRC ran on 92 of the die's 459 windows (``signoff-top-5``) and found no rule
-beyond those that stock blocks break.
+DRC ran on 82 of the die's 408 windows (``signoff-top-6``) and found no rule
+beyond those that stock blocks break. The lane's DRC ran on 36 of its 49
+windows (``signoff-lane-7``).
