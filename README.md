@@ -62,7 +62,7 @@ SLVT").
 | Top shift mode, SS and FF, extracted | no negative slack | setup +518.7 ps; output hold +62.5 ps at SS, -0.96 ps at FF on 1 of 5,677 endpoints | `signoff-top-6` |
 | Top flat timing with every lane | no negative slack | see the open list | `top-final-15`, `flat_timing.py` |
 | Top clock latency, SS, extracted | within 25 ps of each target; 350 ps per domain, 600 ps to the lane FIFOs | top registers mean 319.7 ps, latest 374.1 ps; SRAM pins 227.8 ps; lane FIFO write registers mean 393.2 ps, latest 413.2 ps; top ring registers 199.5 ps; lane ring registers mean 340.3 ps, latest 353.1 ps | `top-final-15`, `check_clock_schedule.py` |
-| Top skew beyond the schedule | 80 ps per domain, 100 ps for `core_clk` across lanes | 86.6 ps, 39.8 ps across lanes; `ring_clk` 82.0 ps | `top-final-15`, `check_clock_schedule.py` |
+| Top skew beyond the schedule | 80 ps per domain, 100 ps for `core_clk` across lanes | 86.6 ps, 39.8 ps across lanes; `seg_clk` 20.4 ps; `ring_clk` 27.0 ps | `top-final-15`, `check_clock_schedule.py` |
 | Top clock-pin slew at TT | at most 60 ps | 100.9 ps on 16 of 2,331 pins | `signoff-top-6` |
 | Top hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 2.28%, 23.75% | `top-final-15`, `check_layout.py` |
 | Top region utilization | 52% | 48.25% (3,409.8 um2 of cells and 702.2 um2 of SRAMs in 8,521.7 um2) | `top-final-15`, `check_layout.py` |
@@ -91,7 +91,7 @@ What is open:
   output hold by 0.96 ps at `ring_out_valid` at FF (`signoff-top-6`).
 - The latest top register is at 374.1 ps and the latest lane ring register
   at 353.1 ps, against 350 ps, and skew beyond the schedule is 86.6 ps for
-  `core_clk` and 82.0 ps for `ring_clk`, against 80 ps.
+  `core_clk`, against 80 ps.
 - Clock-pin slew at TT is 100.9 ps on 16 ring-tree pins against 60 ps, and
   89 lane-bus pins reach 398 ps of slew at SS against 320 ps.
 - The top's static IR drop is 2.95% on VDD and 3.16% on VSS against 2.5%.
