@@ -689,7 +689,11 @@ Clock trees and skew schedule
 -----------------------------
 
 ``core_clk`` and ``ring_clk`` reach the lanes through trunks of their own
-along the band, with one tap for every four lanes, wired on M5 and above.
+along the band, with one tap for every four lanes. The global router is
+given M5 to M7 for clock nets above the leaves, but where the band's M6 is
+full it still lays parts of a trunk on M2 and M4, whose wire is slower. The
+``ring_clk`` mux stands beside its trunk's top buffer, under the port at the
+middle of the strip.
 The SRAM clock pins hang on a trunk under the SRAM row, and the registers
 that drive lane 0's ring inputs hang on the ring register tree through a
 buffer of their own. The tree builder makes the remaining trees, through the

@@ -139,10 +139,11 @@ own clock pins through each lane.
      - lane ring registers
      - +145 ps
      - 340 ps
-     - The ring trunk's own delay (20 ps after the top's ring registers at
-       the lanes' pins) plus the lane's 170 ps, less the trunk's shorter
-       wires on the routed layout. The links have 4.5 ns of budget on each
-       side of a 10 ns period, so the offset costs them nothing.
+     - The lanes' ``ring_clk`` pins are scheduled at the top's ring
+       registers' mean, as early as the trunk makes them, and the lane's own
+       tree adds about 140 ps behind a trunk buffer (170 ps behind the
+       slower input of its own sign-off). The links have 4.5 ns of budget
+       on each side of a 10 ns period, so the offset costs them nothing.
 
 The registers that drive lane 0's ring inputs hang on the ring register tree
 through a buffer of their own, so they launch with the top's ring registers,

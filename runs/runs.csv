@@ -62,3 +62,5 @@ lane-final-7,scpa_lane,gds,baba73a,7.5,0.0,7.1,0,0,1966.3,14747,built by make si
 top-final-18,scpa_top,gds,baba73a,11.0,0.0,3.0,0,0,3453.8,26109,built by make signoff from a clean checkout on lane-final-7; netlist and DEF equal to top-final-17; detailed routing clean after 5 rounds
 signoff-lane-8,scpa_lane,signoff,baba73a,7.5,0.0,7.1,0,0,1966.3,,SIGNOFF PASS in the make signoff run from a clean checkout
 signoff-top-7,scpa_top,signoff,baba73a,11.0,0.0,3.0,0,0,3453.8,26109,SIGNOFF OPEN in the same run: every check passes but the port-buffer item (tool: row); IR 1.77%/1.69%; DRC clean on 82 of 408 windows; 79.6 min for the whole make signoff
+top-final-18a,scpa_top,gds,00232b0,1.3,0.0,3.0,0,0,,,trial on the working tree after 00232b0; ring trunk's top buffer beside the root mux: mux 61.9 ps (was 72.3); lanes 0-3 ring pins 174-184 ps but the east leg grew to 146 um and lanes 4-7 reached 216.3 ps as before; schedule check not run
+top-final-18b,scpa_top,gds,00232b0,10.4,0.0,4.4,0,0,,,trial on the working tree after 00232b0; ring root mux moved beside the trunk's top buffer at the lanes' mean; mux 52.6 ps; lane ring pins 170-202 ps; lane ring registers mean 320.9 latest 340.1 ps; top ring 181.1 ps; core skew 69.6 ps; check_clock_schedule and flat timing pass

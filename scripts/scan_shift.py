@@ -453,7 +453,9 @@ def main():
     parser.add_argument("netlists", nargs="+",
                         help="top netlist or database first, then those of its hardened blocks")
     parser.add_argument("--work", help="build folder (default build/scan/<top module>_<netlist name>)")
-    parser.add_argument("--threads", type=int, default=3)
+    # Build serially by default. With three jobs, one build of the top stopped on a truncated
+    # header of the lane's hierarchical block and passed when run again unchanged.
+    parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     start = time.time()

@@ -22,6 +22,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 
 # Four lane pins a trunk buffer, which leaves two levels along the strip
 export CLOCK_TRUNK_LEAF_PINS = 4
+
+# Trunks whose root mux moves beside the trunk's top buffer
+export CLOCK_ROOT_AT_TRUNK = ring_clk
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 
 # Balancing buffers leave a branch of top registers that ends more than the late margin above
@@ -44,7 +47,8 @@ export SKEW_SCHEDULE_LEVEL = scpa_top_tree
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 export CTS_SNAPSHOTS = 1
 
-# Trunks above the leaves route on M5 to M7
+# Clock nets above the leaves get M5 to M7 at global route. Where the band's M6 is full, the
+# router still puts parts of a trunk on M2 and M4 (top-final-17).
 export MIN_CLK_ROUTING_LAYER = M5
 
 # Extra hold on the ring outputs for the flat view, in ps

@@ -80,6 +80,21 @@ dict for {key pins} $groups {
     set sram [[find_held_iterm [lindex $pins 0]] getInst]
     set y [expr {double([[$sram getBBox] yMin]) / $dbu - 2.16}]
   }
+
+  # Move the root mux of a trunk that is short of insertion delay to the trunk's top buffer,
+  # under the port at the strip's middle. The placer left the ring_clk mux 28 um west of it, and
+  # on that wire the mux took 53 ps into 79 ps of slew (top-final-17).
+  if {$kind in $::env(CLOCK_ROOT_AT_TRUNK)} {
+    set xs {}
+    foreach pin $pins {
+      set box [[find_held_iterm $pin] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    set mux [[$root getFirstOutput] getInst]
+    $mux setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [lindex [$mux getLocation] 1]
+    utl::info FLW 970 "Moved the root mux [$mux getName] of $net beside its trunk."
+  }
   build_trunk [pins_west_to_east $pins] $root $::env(CLOCK_TRUNK_CELL) $y trunk_$kind
   utl::info FLW 961 [format "Trunk for %d %s pins on %s at y %.2f." [llength $pins] $kind $net $y]
 }
