@@ -54,6 +54,7 @@ handoff: handoff-sources
 	  --csv $(HANDOFF_DIR)/scpa_top/scpa_top_pins.csv
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --lane-run "$(LANE_RUN)" --top-run "$(TOP_RUN)" \
 	  --source scpa_lane=$(LANE_RESULTS) --source scpa_top=$(TOP_RESULTS)
+	$(PYTHON) scripts/flat_timing.py --handoff $(HANDOFF_DIR) --logs $(HANDOFF_WORK)/flat_timing
 
 # Pin-order document from the routed layouts; name their runs with LANE_RUN and TOP_RUN
 pin-orders:

@@ -49,6 +49,9 @@ def layout_inputs(corner, args):
         if args.orfs:
             folder = os.path.join(PROJECT, "build/flow", name, "results/asap7", name, "base")
             return os.path.join(folder, "6_final.v"), os.path.join(folder, "6_final.spef")
+        if args.handoff:
+            folder = os.path.join(os.path.abspath(args.handoff), name)
+            return os.path.join(folder, f"{name}.v"), os.path.join(folder, f"{name}_{corner}.spef")
         folder = args.out.get(name, os.path.join(PROJECT, "build/signoff", name))
         return os.path.join(folder, "layout/final.v"), os.path.join(folder, f"parasitics/{SIGNOFF_CORNERS[corner]}.spef")
 
@@ -156,6 +159,7 @@ def main():
     parser.add_argument("--out", action="append", default=[], metavar="LEVEL=DIR",
                         help="sign-off output folder of a level (default build/signoff/LEVEL)")
     parser.add_argument("--orfs", action="store_true", help="read 6_final.v and 6_final.spef of the flow instead")
+    parser.add_argument("--handoff", metavar="DIR", help="read the netlists and SPEF of a hand-off folder instead")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"], choices=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=["slow", "fast"])
     parser.add_argument("--min-slack", type=float, default=0.0, help="least slack that passes, in ps")
