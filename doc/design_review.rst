@@ -233,7 +233,7 @@ plan and is fixed in the specification.
        the top's IR run, which fails if a lane has no load
        (specification, Power grid).
      - ``signoff`` IR check of the routed top with every lane loaded
-       (``signoff-top-7``: 1.77% on VDD and 1.69% on VSS against 2.5%,
+       (``signoff-top-8``: 1.77% on VDD and 1.69% on VSS against 2.5%,
        with M7 over the SRAMs and M7 pairs at the row ends).
 
 Reviews of later changes

@@ -9,12 +9,12 @@ clocked after its FIFO by that segment's own ``seg_clk[k]``. The ports, the
 register ring and the register map are given in the Saltator-SCPA interface
 guide, and the position of every pin in the Saltator-SCPA pin orders.
 
-The figures below come from the routed lane of run ``lane-final-7`` (signed
-off as ``signoff-lane-8``) and the routed top of run ``top-final-18``, built
-on that lane (signed off as ``signoff-top-7``, with DRC in the same run),
+The figures below come from the routed lane of run ``lane-final-8`` (signed
+off as ``signoff-lane-9``) and the routed top of run ``top-final-19``, built
+on that lane (signed off as ``signoff-top-8``, with DRC in the same run),
 unless a row names another run. Both were built by ``make signoff`` from a
-clean checkout of commit baba73a. The top is not signed off, by one item of
-the sign-off command and 4 ps of clock insertion, so read the last section
+clean checkout of commit b9e7fc2, which is release 1.0. The top is not
+signed off, by one item of the sign-off command, so read the last section
 before you rely on a figure of the top.
 
 Neighbours
@@ -78,8 +78,8 @@ Clocks
 Every register and clock gate acts on the rising edge, except the lane FIFO's
 synchronizer on the falling edge of ``seg_clk[k]``. The constraints assume a
 50% duty cycle on every clock, on which sign-off's pulse-width check passes
-with at least 372.5 ps of margin on the 892.857 ps clocks
-(``signoff-top-7``). Your source's jitter and its skew to the neighbour's
+with at least 372.9 ps of margin on the 892.857 ps clocks
+(``signoff-top-8``). Your source's jitter and its skew to the neighbour's
 registers must fit within the uncertainty of the table. ``seg_clk[k]`` has
 tighter limits on its duty cycle and jitter, given under Segment clock
 phase. Every clock must run
@@ -103,42 +103,42 @@ schedule). As seen from the clock pins, the mean latencies at SS are:
    * - ``core_clk``
      - top registers, the input registers among them
      - 0 (reference)
-     - 300.3 ps, latest 331.7 ps
-     - ``top-final-18``
+     - 296.9 ps, latest 329.9 ps
+     - ``top-final-19``
    * - ``core_clk``
      - SRAM clock pins
      - -80 ps
-     - 224.6 ps
-     - ``top-final-18``
+     - 219.3 ps
+     - ``top-final-19``
    * - ``core_clk``
      - lane FIFO write registers, every lane
      - +80 ps
-     - 359.6 ps, latest 371.6 ps
-     - ``top-final-18``
+     - 355.5 ps, latest 370.8 ps
+     - ``top-final-19``
    * - ``seg_clk[k]``
      - lane pipeline
      - 0 (reference)
      - 213.4 ps, latest 223.3 ps
-     - ``top-final-18``
+     - ``top-final-19``
    * - ``seg_clk[k]``
      - cell-word output registers
      - -35 ps
      - 181.7 ps, latest 186.9 ps
-     - ``top-final-18``
+     - ``top-final-19``
    * - ``ring_clk``
      - top ring registers
      - 0 (reference)
-     - 198.5 ps
-     - ``top-final-18``
+     - 181.1 ps, latest 190.4 ps
+     - ``top-final-19``
    * - ``ring_clk``
      - lane ring registers
      - +145 ps
-     - 337.9 ps, latest 354.0 ps
-     - ``top-final-18``
+     - 320.9 ps, latest 340.1 ps
+     - ``top-final-19``
 
 The top is timed flat through every lane, so the ``seg_clk[k]`` rows count
 from the top's port, across its stub to the lane's pin, and are the same in
-every lane. Timed alone from its own pin, ``lane-final-7`` gives 224.4 ps for
+every lane. Timed alone from its own pin, ``lane-final-8`` gives 224.4 ps for
 the pipeline and 192.8 ps for the cell-word registers, each within 25 ps of
 its target (220 ps and 185 ps).
 
@@ -186,8 +186,8 @@ can then read a sample at 19 cycles at SS. A longer high phase keeps the
 latency but shortens the spacing of slips after a reversal.
 
 With the drift, jitter and duty limits taken off the read window, every lane
-of ``top-final-18`` keeps at least 99.9 ps of margin at SS (upper edge) and
-61.8 ps at FF (lower edge), as measured by ``check_fifo_window.py``. The SS
+of ``top-final-19`` keeps at least 100.8 ps of margin at SS (upper edge) and
+56.3 ps at FF (lower edge), as measured by ``check_fifo_window.py``. The SS
 margin is all that a later change may add to ``core_clk`` at the FIFO write
 registers against ``seg_clk[k]`` at the lane's falling-edge synchronizer.
 
@@ -428,7 +428,7 @@ In shift mode ``test_mode`` and ``scan_en`` are high and every ``seg_clk[k]``
 is held still, because the lanes shift on ``scan_clk`` straight from the pin.
 
 The mean arrivals that the budgets count from, at the registers behind the
-ports (``signoff-top-7``):
+ports (``signoff-top-8``):
 
 .. list-table::
    :header-rows: 1
@@ -440,31 +440,31 @@ ports (``signoff-top-7``):
      - FF
    * - ``core_clk``
      - func
-     - 279.3 ps
-     - 222.6 ps
-     - 193.4 ps
+     - 276.3 ps
+     - 220.0 ps
+     - 190.9 ps
    * - ``ring_clk``
      - func
-     - 184.4 ps
-     - 137.8 ps
-     - 114.2 ps
+     - 167.8 ps
+     - 127.8 ps
+     - 107.3 ps
    * - ``scan_clk``
      - shift
-     - 451.3 ps
-     - 359.2 ps
-     - 311.7 ps
+     - 449.9 ps
+     - 357.7 ps
+     - 310.1 ps
 
 So a sample must settle within 360 ps after the ``core_clk`` edge reaches the
-input registers, which at SS is 639.3 ps after the edge at the pin, and must
+input registers, which at SS is 636.3 ps after the edge at the pin, and must
 not change before that edge reaches them.
 
 Lane k's cell words change between 153.0 ps (FF) and 310.9 ps (SS) after the
 rising edge of ``seg_clk[k]`` at the lane's pin, with 4 fF on each pin. These
 are the least and the most clock-to-output delay over the 704 switching bits
-in the lane's Liberty views of ``lane-final-7``, read at 4 fF. The budget
+in the lane's Liberty views of ``lane-final-8``, read at 4 fF. The budget
 gives segment k up to 450 ps of setup time before the next edge and no hold
 time after the launching edge, and sign-off leaves 80.2 ps of setup margin at
-SS at ``cell_word_0[558]`` (``signoff-top-7``). In practice the words hold
+SS at ``cell_word_0[558]`` (``signoff-top-8``). In practice the words hold
 for at least 153.0 ps after the edge. Each ``cell_word_k`` bit is driven by
 the lane's port buffer through the lane's pin and the top's stub, with no
 buffer of the top's, so the stub and the segment's wire are all the load
@@ -501,17 +501,17 @@ with every lane loaded. Your package and bumps come on top of that.
      - 5.98 mW
      - 8.5 mA
      - 0.36% (2.5 mV), 0.5%
-     - ``signoff-lane-8``
+     - ``signoff-lane-9``
    * - top with eight lanes and eight SRAMs
-     - 89.68 mW
+     - 89.67 mW
      - 128.1 mA
      - 1.77% on VDD, 1.69% on VSS, 2.5%
-     - ``signoff-top-7``
+     - ``signoff-top-8``
    * - of which the lanes and SRAMs
      - 84.97 mW
      - 121.4 mA
      -
-     - ``signoff-top-7``
+     - ``signoff-top-8``
 
 The power is the average over the workload bench (``test=workload``,
 24.6 us) at TT, without glitches, and the current is that power at 0.70 V.
@@ -569,8 +569,8 @@ that entered ``scan_in[n]`` one chain length earlier.
      - 329
      - inverted
 
-These are the chains of the final netlists of ``top-final-18`` and
-``lane-final-7``, traced and shifted through by ``scripts/scan_shift.py``.
+These are the chains of the final netlists of ``top-final-19`` and
+``lane-final-8``, traced and shifted through by ``scripts/scan_shift.py``.
 Only shift is a timed mode. Capture with ``scan_en`` low on ``scan_clk`` is
 not constrained, and no test patterns come with the block.
 
@@ -581,8 +581,8 @@ Views and hand-off
 into ``build/handoff/scpa_lane`` and ``build/handoff/scpa_top``. It reads the
 results that ``make signoff`` leaves and never starts the flow, and it stops
 with a plain message when a final result is missing. Name the runs as you
-hand off, for example ``make handoff LANE_RUN=lane-final-7
-TOP_RUN=top-final-18``.
+hand off, for example ``make handoff LANE_RUN=lane-final-8
+TOP_RUN=top-final-19``.
 
 .. list-table::
    :header-rows: 1
@@ -615,7 +615,7 @@ level hold the same extraction. The mode constraints take their port
 budgets from a register clock pin near the mean arrival at all three corners,
 so you can read them without the sign-off's own scripts.
 
-The hand-off ends with two checks. The pin orders are compared with the
+The hand-off ends with three checks. The pin orders are compared with the
 Saltator-SCPA pin orders, and the hand-off stops if a pin has moved or the
 bump model has changed. Regenerate that document with ``make pin-orders
 LANE_RUN=... TOP_RUN=...`` and commit it. Then
@@ -624,30 +624,40 @@ SHA-256, the commit and changed files of the checkout, the flow's stage keys,
 and the verdict of the sign-off report that judged the same database. It is
 written only when every view exists, is not empty, holds its own level and
 corner, shows clock-to-output rising from the fast to the slow view, and the
-lane views equal those that the top was built on.
+lane views equal those that the top was built on. Last,
+``scripts/flat_timing.py --handoff`` times the handed-off netlists and SPEF
+flat, in both modes at SS and FF.
 
-The current hand-off was written with ``make handoff LANE_RUN=lane-final-7
-TOP_RUN=top-final-18`` on the build of the release run, at commit baba73a
-with no changed file, in 3.7 minutes, and passed both checks (23 files).
-Its manifest gives the lane's sign-off verdict as PASS and the top's as
-OPEN, on the same databases, because of the open item in the next section.
+The current hand-off was written with ``make handoff LANE_RUN=lane-final-8
+TOP_RUN=top-final-19`` on the build of the release 1.0 run, at commit
+b9e7fc2 with no changed file, in 3.3 minutes, and passed the first two
+checks (23 files). That commit's hand-off did not yet run the flat timing,
+so ``scripts/flat_timing.py --handoff`` was run on the same folder from a
+later commit. It gave the release run's figures: func setup +10.3 ps, hold
++21.2 ps at SS and +4.4 ps at FF, shift hold +33.3 ps at SS and +10.7 ps at
+FF. The manifest gives the lane's sign-off verdict as PASS and the top's as
+OPEN, on the same databases, because of the open item in the last section.
 
 To time the chip, use the top's LEF and Liberty, which include the lanes
 through their views. To time the block flat, read both netlists, link
 ``scpa_top``, and read the top's SPEF and each lane's under its instance
-(``read_spef -path lane_slot[k].lane``). Flat timing finds hold misses at the
-ring outputs that the top's views do not show (next section). The SRAM
+(``read_spef -path lane_slot[k].lane``). Flat, the ring outputs' budget
+counts from the mean arrival over every ring register, the lanes' included,
+which lies later than that of the top's own ring registers. The top's tree
+stage therefore repairs their hold against a budget 120 ps later than their
+own, and flat timing passes in the release 1.0 run. The SRAM
 ``fakeram7_64x28`` has a typical view only, which the constraints derate by
 10% at every corner.
 
 What is not signed off
 ----------------------
 
-The lane passes sign-off in both modes (``signoff-lane-8``), with 7.5 ps of
-setup and 7.1 ps of hold slack. The top's sign-off (``signoff-top-7``)
-passes every check but one item, with 11.0 ps of setup slack at SS and
-3.0 ps of hold slack at FF, and ends SIGNOFF OPEN. Both come from one run of
-``make signoff`` from a clean checkout of commit baba73a.
+The lane passes sign-off in both modes (``signoff-lane-9``), with 7.5 ps of
+setup and 7.1 ps of hold slack. The top's sign-off (``signoff-top-8``)
+passes every check but one item, with 10.4 ps of setup slack at SS and
+4.4 ps of hold slack at FF, and ends SIGNOFF OPEN. Both come from the
+release 1.0 run of ``make signoff`` from a clean checkout of commit b9e7fc2,
+in which every check of the project's own passed.
 
 .. list-table::
    :header-rows: 1
@@ -656,16 +666,18 @@ passes every check but one item, with 11.0 ps of setup slack at SS and
      - Figure
      - Run
    * - Port buffers
-     - sign-off wants a buffer of the top's at each of the 5,701 switching
+     - sign-off wants a buffer of the top's at each of the 5,700 switching
        cell-word ports and does not credit the lane's port buffer behind the
        stub. The project's own port-buffer check stands in and passes, with
        each of the 6,152 south ports under exactly one lane pin of its bit.
-     - ``signoff-top-7``, ``check_port_buffers.py``
-   * - Insertion delay
-     - latest lane ring register 354.0 ps at SS, against 350 ps. The ring
-       trunk's west leaf puts lanes 0 to 3 14 ps behind lanes 4 to 7.
-     - ``top-final-18``, ``check_clock_schedule.py``
+     - ``signoff-top-8``, ``check_port_buffers.py``
 
-DRC ran on 82 of the die's 408 windows (``signoff-top-7``) and found no rule
+The latest lane ring register sits at 340.1 ps at SS, 9.9 ps inside the
+350 ps insertion limit. The router lays parts of the clock trunks on M2 and
+M4 where the band's M6 is full, so a change to the band can move the ring
+trunk's legs by 10 ps or more, and you should check the insertion again
+after any change there.
+
+DRC ran on 82 of the die's 408 windows (``signoff-top-8``) and found no rule
 beyond those that stock blocks break. The lane's DRC ran on 36 of its
-49 windows (``signoff-lane-8``).
+49 windows (``signoff-lane-9``).

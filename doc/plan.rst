@@ -342,8 +342,9 @@ extracted parasitics, at SS and FF. It takes each setup and hold from the
 Liberty at the path's slews, sets the late arrival of one clock against the
 early arrival of the other, and fails unless every lane lies inside the
 limits above. The figures below are from its run on the routed top of
-``top-final-15`` with the routed lane of ``lane-final-6``. Each gives the
-range or the worst value over the eight lanes and the four pointer bits.
+``top-final-19`` with the routed lane of ``lane-final-8``, in the release 1.0
+run. Each gives the range or the worst value over the eight lanes and the
+four pointer bits.
 
 .. list-table::
    :header-rows: 1
@@ -352,8 +353,8 @@ range or the worst value over the eight lanes and the four pointer bits.
      - SS
      - FF
    * - ``core_clk`` at the pointer registers, from the top's pin
-     - 323.1 to 412.9 ps
-     - 208.9 to 272.8 ps
+     - 293.9 to 370.5 ps
+     - 192.3 to 246.0 ps
    * - Clock to output and wire
      - 72.0 to 94.6 ps
      - 38.0 to 51.0 ps
@@ -364,17 +365,17 @@ range or the worst value over the eight lanes and the four pointer bits.
      - 203.4 to 238.8 ps
      - 124.8 to 146.5 ps
    * - Least rising D less hold
-     - 175.5 ps
-     - 102.1 ps
-   * - Most falling D plus setup
-     - 332.0 ps
-     - 214.9 ps
-   * - Margin at the lower edge
      - 146.3 ps
-     - 72.8 ps
+     - 85.6 ps
+   * - Most falling D plus setup
+     - 289.6 ps
+     - 188.1 ps
+   * - Margin at the lower edge
+     - 117.0 ps
+     - 56.3 ps
    * - Margin at the upper edge
-     - 58.4 ps
-     - 175.5 ps
+     - 100.8 ps
+     - 202.3 ps
 
 The lane's constraints hold the clock to output, the wire and the first
 stage's setup of every pointer bit to 130 ps, since OpenSTA checks a path
@@ -382,13 +383,15 @@ delay bound with the endpoint's setup inside. The bound starts from
 ``core_clk`` itself, because synthesis keeps the Gray code's top bit and the
 binary pointer's top bit in one register, ``write_side.write_pointer[3]``,
 which a bound naming the Gray registers missed (-42.2 ps on
-``top-final-13`` with ``lane-final-5``). The tightest point is the upper
-edge at SS, and the duty limit is set there. The margin at that edge is also
-all that later changes may add to ``core_clk`` at the pointer registers
-against ``seg_clk`` at the falling stages. The lower edge, once estimated at
-about 5 ps at FF from insertion delays scaled by 0.6, has 72.8 ps, because
-the lane's ``seg_clk`` tree reaches the synchronizers well before the 250 to
-400 ps that the estimate assumed.
+``top-final-13`` with ``lane-final-5``). The duty limit was set at the upper
+edge at SS, the tightest point on ``top-final-15`` (58.4 ps). The margin at
+that edge is also all that later changes may add to ``core_clk`` at the
+pointer registers against ``seg_clk`` at the falling stages. The lower edge,
+once estimated at about 5 ps at FF from insertion delays scaled by 0.6, has
+56.3 ps, because the lane's ``seg_clk`` tree reaches the synchronizers well
+before the 250 to 400 ps that the estimate assumed. It is the tightest point
+of ``top-final-19``, whose ``core_clk`` reaches the pointer registers 17 to
+27 ps earlier at FF than that of ``top-final-15``.
 
 A simulation without clock delays has D = 0, on the lower edge. Under drift
 towards earlier ``seg_clk`` edges it reads up to five entries at x = 2 ahead

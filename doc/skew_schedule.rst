@@ -161,9 +161,10 @@ Achieved
 --------
 
 The latencies below are the routed layouts' at SS with extracted
-parasitics, from ``check_clock_schedule.py`` on ``lane-final-7`` (the lane
-alone) and ``top-final-18`` (the top, timed flat through every lane), both
-built by ``make signoff`` from a clean checkout of commit baba73a.
+parasitics, from ``check_clock_schedule.py`` on ``lane-final-8`` (the lane
+alone) and ``top-final-19`` (the top, timed flat through every lane), both
+built by ``make signoff`` from a clean checkout of commit b9e7fc2, the
+release 1.0 run.
 
 .. list-table::
    :header-rows: 1
@@ -196,18 +197,18 @@ built by ``make signoff`` from a clean checkout of commit baba73a.
    * - top
      - ``core_clk`` top registers
      - 300 ps
-     - 300.3 ps
-     - 331.7 ps
+     - 296.9 ps
+     - 329.9 ps
    * - top
      - ``core_clk`` SRAM clock pins
      - 220 ps
-     - 224.6 ps
-     - 231.8 ps
+     - 219.3 ps
+     - 222.9 ps
    * - top
      - ``core_clk`` lane FIFO write registers
      - 380 ps
-     - 359.6 ps
-     - 371.6 ps
+     - 355.5 ps
+     - 370.8 ps
    * - top
      - ``seg_clk_k`` pipeline, every lane
      - 220 ps
@@ -221,16 +222,18 @@ built by ``make signoff`` from a clean checkout of commit baba73a.
    * - top
      - ``ring_clk`` top ring registers
      - 195 ps
-     - 198.5 ps
-     - 206.6 ps
+     - 181.1 ps
+     - 190.4 ps
    * - top
      - ``ring_clk`` lane ring registers
      - 340 ps
-     - 337.9 ps
-     - 354.0 ps
+     - 320.9 ps
+     - 340.1 ps
 
-Every group lies within 25 ps of its target, and ``core_clk`` spreads
-64.0 ps beyond the schedule against 80 ps. The latest lane ring register,
-at 354.0 ps, is over the 350 ps insertion limit. The ring trunk's west leaf
-puts lanes 0 to 3 14 ps behind lanes 4 to 7, and the item stays listed in
-``signoff/pending``.
+Every group lies within 25 ps of its target and every domain within its
+insertion limit. ``core_clk`` spreads 69.6 ps beyond the schedule against
+80 ps, and its FIFO write registers 30.4 ps across lanes against 100 ps.
+The ring groups sit 14 and 19 ps under their targets since the ``ring_clk``
+mux was moved beside its trunk (run record "Ring trunk"). The latest lane
+ring register keeps 9.9 ps to the limit, and the ring trunk's two legs still
+differ by 15.5 ps, because the router lays parts of them on M2 and M4.

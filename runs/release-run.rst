@@ -1,5 +1,5 @@
-Release run: make signoff from a clean checkout
-===============================================
+Release run of baba73a: make signoff from a clean checkout
+==========================================================
 
 ``make signoff`` ran in one piece from a clean clone of commit baba73a, with
 ``build/`` a link to an empty folder, on 8 threads. It took 79.6 minutes

@@ -64,3 +64,7 @@ signoff-lane-8,scpa_lane,signoff,baba73a,7.5,0.0,7.1,0,0,1966.3,,SIGNOFF PASS in
 signoff-top-7,scpa_top,signoff,baba73a,11.0,0.0,3.0,0,0,3453.8,26109,SIGNOFF OPEN in the same run: every check passes but the port-buffer item (tool: row); IR 1.77%/1.69%; DRC clean on 82 of 408 windows; 79.6 min for the whole make signoff
 top-final-18a,scpa_top,gds,00232b0,1.3,0.0,3.0,0,0,,,trial on the working tree after 00232b0; ring trunk's top buffer beside the root mux: mux 61.9 ps (was 72.3); lanes 0-3 ring pins 174-184 ps but the east leg grew to 146 um and lanes 4-7 reached 216.3 ps as before; schedule check not run
 top-final-18b,scpa_top,gds,00232b0,10.4,0.0,4.4,0,0,,,trial on the working tree after 00232b0; ring root mux moved beside the trunk's top buffer at the lanes' mean; mux 52.6 ps; lane ring pins 170-202 ps; lane ring registers mean 320.9 latest 340.1 ps; top ring 181.1 ps; core skew 69.6 ps; check_clock_schedule and flat timing pass
+lane-final-8,scpa_lane,gds,b9e7fc2,7.5,0.0,7.1,0,0,1966.3,14747,release 1.0: built by make signoff from a clean checkout; netlist and DEF equal to lane-final-7
+top-final-19,scpa_top,gds,b9e7fc2,10.4,0.0,4.4,0,0,3452.6,26092,release 1.0: built by make signoff from a clean checkout on lane-final-8; netlist and DEF equal to top-final-18b; ring mux beside its trunk; lane ring registers at most 340.1 ps; every project check passes
+signoff-lane-9,scpa_lane,signoff,b9e7fc2,7.5,0.0,7.1,0,0,1966.3,,release 1.0: SIGNOFF PASS
+signoff-top-8,scpa_top,signoff,b9e7fc2,10.4,0.0,4.4,0,0,3452.6,26092,release 1.0: SIGNOFF OPEN on the port-buffer item alone (tool: row); IR 1.77%/1.69%; clock-pin slew 41.6 ps at TT; DRC clean on 82 of 408 windows; 86.1 min for the whole make signoff

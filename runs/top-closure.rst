@@ -76,7 +76,8 @@ registers that feed lane 0's ring inputs, hung on the ring trunk's leaf of
 lanes 0 to 3, saw 101 ps of clock slew there. They now hang on the ring
 register tree through their own buffer. Lanes 0 to 3 still run 14 ps behind
 lanes 4 to 7 without them, so the west leaf of the ring trunk itself sets
-the latest lane ring register (354.0 ps in ``top-final-17``).
+the latest lane ring register (354.0 ps in ``top-final-17``). The run record
+"Ring trunk" follows that up.
 
 Ring outputs in flat timing
 ---------------------------

@@ -11,27 +11,73 @@ placed eight times along the south edge, and the top `scpa_top`.
 
 ![Routed top scpa_top: eight lanes along the south edge, the band with the SRAM pairs along the north edge](runs/scpa_top_final.png)
 
-The picture is the routed top of run `top-final-15`, drawn by
-`scripts/layout_picture.sh` with `ROUTED=1`. The routed lane's picture is
-`runs/scpa_lane_final.png` (run `lane-final-6`).
+The picture is the routed top of run `top-final-19`, drawn by
+`scripts/layout_picture.sh` with `ROUTED=1` and scaled to 711 pixels wide.
+The routed lane's picture is `runs/scpa_lane_final.png` (run
+`lane-final-6`, whose layout `lane-final-8` repeats).
 
-## Status
+## Release 1.0
 
-The design is not signed off, by 4 ps of clock insertion. `make signoff` ran
-in one piece from a clean checkout of commit baba73a, with `build/` a link
-to an empty folder, and built both levels to GDS (`lane-final-7`,
-`top-final-18`). The lane passes sign-off in full in both modes (SIGNOFF
-PASS, `signoff-lane-8`). The top's sign-off (`signoff-top-7`) passes every
-check but one item: its port-buffer item counts the 5,701 cell-word ports
-that the lane's own port buffer drives behind the lane pin, which
-`scripts/check_port_buffers.py` checks in its place (a `tool:` row in
-`signoff/pending`). The project's own checks pass but one: the latest lane
-ring register sits at 354.0 ps against the 350 ps insertion limit. In the
-run the scan shift also failed once, when Verilator's build of the top's
-simulation stopped on a truncated header of its own, and passed when run
-again on the same netlists. Figures
-name their runs, listed in `runs/runs.csv`, and `runs/release-run.rst`
-gives the run's summary lines.
+Release 1.0 is commit b9e7fc2. `make signoff` ran in one piece from a clean
+checkout of it, with `build/` a link to an empty folder, and built both
+levels to GDS (`lane-final-8`, `top-final-19`) in 86 minutes; `make
+handoff` then wrote the views of both levels, which time flat as the run
+did (`flat_timing.py --handoff`). The lane is signed off in both
+modes (SIGNOFF PASS, `signoff-lane-9`). The top is not: its sign-off
+(`signoff-top-8`) passes every check but one item and ends SIGNOFF OPEN.
+That item counts the 5,700 cell-word ports that the lane's own port buffer
+drives behind the lane pin, which sign-off does not credit, and
+`scripts/check_port_buffers.py` checks them in its place (a `tool:` row in
+`signoff/pending`). Every check of the project's own passed in the run.
+The design as a whole is therefore not signed off.
+Figures name their runs, listed in `runs/runs.csv`, and the run record
+"Release 1.0" gives the summary lines of both levels. Commits after
+b9e7fc2 change documents and the hand-off's checks only.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput | 2,000 samples per 1,000 core cycles | 2000 | bench `test=workload` |
+| Latency, sample pin to cell-word pin | at most 21 cycles, lanes within one | 17 in the workload run; 17 or 18 with lanes within one on every sample over 16 random `seg_clk` phase sets drifting up to 3.5 ps a cycle (30,075 samples, seeds in the run's summary line) | bench `test=workload`, `test=drift` |
+| Lane setup and hold, both modes, SS and FF, extracted | no negative slack | setup +7.5 ps, hold +7.1 ps (30 of 30 slack items) | `signoff-lane-9` |
+| Lane cells | planned 20,000, ceiling 40,000 | 13,309 synthesized, 14,747 routed with the tree, repair and hold buffers | `lane-final-8` |
+| Lane outline, utilization | at most 3,900 um2; 54% | 3,839.5 um2; 53.05% (1,966.3 um2 of cells in a 60.48 x 61.29 um core) | `lane-final-8`, `check_layout.py` |
+| Lane clock latency against the schedule | within 25 ps of each target at SS | `core_clk` 166.6 (170), `seg_clk` pipeline 224.4 (220), cell-word registers 192.8 (185), `ring_clk` 165.6 (170) ps | `lane-final-8`, `check_clock_schedule.py` |
+| Lane insertion delay, skew beyond the schedule | 350 ps, 80 ps | at most 234.4 ps; 5.5, 20.4, 16.1 ps | `lane-final-8`, `check_clock_schedule.py` |
+| Lane FIFO read window at SS and FF, every lane | inside the window less drift, jitter and duty error | least margin 56.3 ps (FF, lower edge), 100.8 ps at SS | `lane-final-8` in `top-final-19`, `check_fifo_window.py` |
+| Lane hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 4.44%, 20.32% | `lane-final-8`, `check_layout.py` |
+| Lane DRC, LVS, static IR drop, power | no error; drop at most 0.5% | clean, clean, 0.36%; 5.98 mW in the workload | `signoff-lane-9` |
+| Top cells | planned 16,000, ceiling 32,000 | 23,882 synthesized, 26,092 routed | `top-final-19` |
+| Top outline | at most 39,700 um2 | 39,526.3 um2 | `signoff-top-8` |
+| Top setup, func mode, SS, extracted | no negative slack | +10.4 ps; +175.4 ps at TT | `signoff-top-8` |
+| Top hold, func mode, SS, TT and FF, extracted | no negative slack | +25.9, +15.2, +4.4 ps | `signoff-top-8` |
+| Top shift mode, SS and FF, extracted | no negative slack | setup +508.1 ps; hold +4.4 ps at FF; output hold +24.6 ps at FF | `signoff-top-8` |
+| Top flat timing with every lane | no negative slack | func setup +10.3 ps, hold +21.2 ps at SS and +4.4 ps at FF; shift passes | `top-final-19`, `flat_timing.py` |
+| Top clock latency, SS, extracted | within 25 ps of each target; 350 ps per domain, 600 ps to the lane FIFOs | top registers mean 296.9 ps, latest 329.9 ps; SRAM pins 219.3 ps; lane FIFO write registers mean 355.5 ps, latest 370.8 ps; top ring registers 181.1 ps; lane ring registers mean 320.9 ps, latest 340.1 ps | `top-final-19`, `check_clock_schedule.py` |
+| Top skew beyond the schedule | 80 ps per domain, 100 ps for `core_clk` across lanes | 69.6 ps, 30.4 ps across lanes; `seg_clk` 20.4 ps; `ring_clk` 36.4 ps | `top-final-19`, `check_clock_schedule.py` |
+| Top clock-pin slew at TT | at most 60 ps | 41.6 ps | `signoff-top-8` |
+| Top hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 2.16%, 23.59% | `top-final-19`, `check_layout.py` |
+| Top region utilization | 52% | 48.76% (3,452.6 um2 of cells and 702.2 um2 of SRAMs in 8,521.7 um2) | `top-final-19`, `check_layout.py` |
+| Strip ratio, channels | at least 5:1 (5.5 planned), at most 10 um | 6.35, 1.080 um | `top-final-19`, `check_layout.py` |
+| Top routing, parasitics, DRC, LVS | clean; no class of error beyond a stock block's | 0 router violations, 200,275 um of wire; every net annotated; DRC clean on 82 of 408 windows; LVS clean | `signoff-top-8` |
+| Top static IR drop | at most 2.5% | 1.77% on VDD at SRAM 4, 1.69% on VSS at SRAM 3 | `signoff-top-8` |
+| Top power in the workload | | 89.67 mW, 84.97 mW of it in the lanes and SRAMs | `signoff-top-8` |
+| Scan shift through every chain of the final netlists | every chain | 36 of 36 chains, 20,963 scan flops | `top-final-19`, `scan_shift.py` |
+| Reset four-state check | no control net unknown after reset | 1,413 of 1,413 control signals known, 3 seeds | `reset_x_check.py` |
+| Port buffers at the lane pins | every cell-word and `seg_clk` port served by the lane's buffer | 6,152 of 6,152 | `top-final-19`, `check_port_buffers.py` |
+
+`ROTATION_STEP` is 1. The lane measured about two thirds of its planned size
+with its function complete, so the specification's size section gives the
+measured figures.
+
+The three exit criteria come from these runs:
+
+- Clock latencies within 25 ps of the schedule at SS:
+  `check_clock_schedule.py` on `lane-final-8` and `top-final-19`, every
+  group within it.
+- Hold buffers within budget at both levels: `check_layout.py` on the same
+  layouts, 4.44% and 2.16% of cell area against 8%.
+- Latency bound over 16 random `seg_clk` phases: the bench run
+  `test=drift`, 17 or 18 cycles with lanes within one on every sample.
 
 RTL freeze was declared at commit 47fe594. One RTL change followed, named by
 its failing test: the lane FIFO's read side now samples the write pointer on
@@ -41,59 +87,20 @@ top's 501.120 x 78.876 um (39,526.3 um2), strip ratio 6.35:1, channels
 1.080 um (run records "Top band with routing corridors", "Clock trees in
 SLVT" and "Top closure").
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput | 2,000 samples per 1,000 core cycles | 2000 | bench `test=workload` |
-| Latency, sample pin to cell-word pin | at most 21 cycles, lanes within one | 17 in the workload run; 17 or 18 with lanes within one on every sample over 16 random `seg_clk` phase sets drifting up to 3.5 ps a cycle (30,075 samples, seeds in the run's summary line) | bench `test=workload`, `test=drift` |
-| Lane setup and hold, both modes, SS and FF, extracted | no negative slack | setup +7.5 ps, hold +7.1 ps (30 of 30 slack items) | `signoff-lane-8` |
-| Lane cells | planned 20,000, ceiling 40,000 | 13,309 synthesized, 14,747 routed with the tree, repair and hold buffers | `lane-final-7` |
-| Lane outline, utilization | at most 3,900 um2; 54% | 3,839.5 um2; 53.05% (1,966.3 um2 of cells in a 60.48 x 61.29 um core) | `lane-final-7`, `check_layout.py` |
-| Lane clock latency against the schedule | within 25 ps of each target at SS | `core_clk` 166.6 (170), `seg_clk` pipeline 224.4 (220), cell-word registers 192.8 (185), `ring_clk` 165.6 (170) ps | `lane-final-7`, `check_clock_schedule.py` |
-| Lane insertion delay, skew beyond the schedule | 350 ps, 80 ps | at most 234.4 ps; 5.5, 20.4, 16.1 ps | `lane-final-7`, `check_clock_schedule.py` |
-| Lane FIFO read window at SS and FF, every lane | inside the window less drift, jitter and duty error | least margin 61.8 ps (FF, lower edge), 99.9 ps at SS | `lane-final-7` in `top-final-18`, `check_fifo_window.py` |
-| Lane hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 4.44%, 20.32% | `lane-final-7`, `check_layout.py` |
-| Lane DRC, LVS, static IR drop, power | no error; drop at most 0.5% | clean, clean, 0.36%; 5.98 mW in the workload | `signoff-lane-8` |
-| Top cells | planned 16,000, ceiling 32,000 | 23,882 synthesized, 26,109 routed | `top-final-18` |
-| Top outline | at most 39,700 um2 | 39,526.3 um2 | `signoff-top-7` |
-| Top setup, func mode, SS, extracted | no negative slack | +11.0 ps; +244.6 ps at TT | `signoff-top-7` |
-| Top hold, func mode, SS, TT and FF, extracted | no negative slack | +28.0, +14.1, +3.0 ps | `signoff-top-7` |
-| Top shift mode, SS and FF, extracted | no negative slack | setup +549.7 ps; hold +3.0 ps at FF; output hold +19.0 ps at FF | `signoff-top-7` |
-| Top flat timing with every lane | no negative slack | func setup +11.0 ps, hold +21.2 ps at SS and +3.0 ps at FF; shift passes | `top-final-18`, `flat_timing.py` |
-| Top clock latency, SS, extracted | within 25 ps of each target; 350 ps per domain, 600 ps to the lane FIFOs | top registers mean 300.3 ps, latest 331.7 ps; SRAM pins 224.6 ps; lane FIFO write registers mean 359.6 ps, latest 371.6 ps; top ring registers 198.5 ps; lane ring registers mean 337.9 ps, latest 354.0 ps | `top-final-18`, `check_clock_schedule.py` |
-| Top skew beyond the schedule | 80 ps per domain, 100 ps for `core_clk` across lanes | 64.0 ps, 23.9 ps across lanes; `seg_clk` 20.4 ps; `ring_clk` 30.0 ps | `top-final-18`, `check_clock_schedule.py` |
-| Top clock-pin slew at TT | at most 60 ps | 40.2 ps | `signoff-top-7` |
-| Top hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 2.22%, 23.51% | `top-final-18`, `check_layout.py` |
-| Top region utilization | 52% | 48.77% (3,453.8 um2 of cells and 702.2 um2 of SRAMs in 8,521.7 um2) | `top-final-18`, `check_layout.py` |
-| Strip ratio, channels | at least 5:1 (5.5 planned), at most 10 um | 6.35, 1.080 um | `top-final-18`, `check_layout.py` |
-| Top routing, parasitics, DRC, LVS | clean; no class of error beyond a stock block's | 0 router violations, 200,108 um of wire; every net annotated; DRC clean on 82 of 408 windows; LVS clean | `signoff-top-7` |
-| Top static IR drop | at most 2.5% | 1.77% on VDD at SRAM 4, 1.69% on VSS at SRAM 3 | `signoff-top-7` |
-| Top power in the workload | | 89.68 mW, 84.97 mW of it in the lanes and SRAMs | `signoff-top-7` |
-| Scan shift through every chain of the final netlists | every chain | 36 of 36 chains, 20,963 scan flops; the first build of the top's simulation failed in the run and passed when run again | `top-final-18`, `scan_shift.py` |
-| Reset four-state check | no control net unknown after reset | 1,413 of 1,413 control signals known, 3 seeds | `reset_x_check.py` |
-| Port buffers at the lane pins | every cell-word and `seg_clk` port served by the lane's buffer | 6,152 of 6,152 | `top-final-18`, `check_port_buffers.py` |
-
-`ROTATION_STEP` is 1. The lane measured about two thirds of its planned size
-with its function complete, so the specification's size section gives the
-measured figures.
-
-What is closed this round: `make signoff` in one piece from a clean
-checkout, setup and hold at both levels in both modes, flat timing, the top's
-static IR drop (3.16% to 1.77%), clock-pin slew (100.9 to 40.2 ps), slew on
-the lane-bus pins, the top's insertion delay (374.1 to 331.7 ps) and its
-skew beyond the schedule (86.6 to 64.0 ps). The run record "Top closure"
-gives the causes and fixes, and "Release run" the run itself.
+What is closed this round: the lane ring insertion (354.0 to 340.1 ps, run
+record "Ring trunk"), and with it every check of the project's own, and the
+scan shift's simulator build, which now runs with one job.
 
 What is open:
 
-- The latest lane ring register sits at 354.0 ps against 350 ps. The ring
-  trunk's west leaf puts lanes 0 to 3 14 ps behind lanes 4 to 7.
-- Sign-off's port-buffer item counts 5,701 top ports without a buffer of the
+- Sign-off's port-buffer item counts 5,700 top ports without a buffer of the
   top's. The lane's own port buffer drives each, which
   `scripts/check_port_buffers.py` checks (a `tool:` row in
   `signoff/pending`).
-- Release 1.0 waits for closure. `make handoff` wrote every view of
-  `lane-final-7` and `top-final-18` (23 files, manifest passing), and the pin
-  orders were regenerated from those layouts.
+- The global router lays parts of the clock trunks on M2 and M4 where the
+  band's M6 is full, although the flow gives clock nets M5 to M7. The ring
+  trunk's west leg is 15.5 ps slower than its east leg for that reason, and
+  the latest lane ring register keeps 9.9 ps of margin.
 - The flow has no ECO stage. A scripted ECO on the routed top did not route
   clean and was withdrawn, and the misses it was meant for were removed in
   the flow (run record "Top closure").
@@ -121,13 +128,13 @@ clone of commit 5b4729e with an empty home folder 952 s.
     make lane-abstract    # lane LEF and Liberty from the routed lane, one corner a session
     make top-final        # top: the same on the lane's views
     make signoff          # both levels to GDS, signoff at both levels, then the checks below
-    make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, with a manifest
+    make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, a manifest, flat timing of them
     make check-floorplan  # floorplan and scan targets of the placed levels
 
 Results go to `build/`, which may be a link to a folder outside the
 checkout. Run `make` without `-j`, since the flow's own make then runs its
-steps in parallel and breaks. A clean `make signoff` took 80 minutes on 8
-threads (run record "Release run"). Each stage is redone when the content of its inputs changes.
+steps in parallel and breaks. A clean `make signoff` took 86 minutes on 8
+threads (run record "Release 1.0"). Each stage is redone when the content of its inputs changes.
 `flow/README.rst` describes the stages.
 
 ## Checks of the project's own
