@@ -68,3 +68,4 @@ lane-final-8,scpa_lane,gds,b9e7fc2,7.5,0.0,7.1,0,0,1966.3,14747,release 1.0: bui
 top-final-19,scpa_top,gds,b9e7fc2,10.4,0.0,4.4,0,0,3452.6,26092,release 1.0: built by make signoff from a clean checkout on lane-final-8; netlist and DEF equal to top-final-18b; ring mux beside its trunk; lane ring registers at most 340.1 ps; every project check passes
 signoff-lane-9,scpa_lane,signoff,b9e7fc2,7.5,0.0,7.1,0,0,1966.3,,release 1.0: SIGNOFF PASS
 signoff-top-8,scpa_top,signoff,b9e7fc2,10.4,0.0,4.4,0,0,3452.6,26092,release 1.0: SIGNOFF OPEN on the port-buffer item alone (tool: row); IR 1.77%/1.69%; clock-pin slew 41.6 ps at TT; DRC clean on 82 of 408 windows; 86.1 min for the whole make signoff
+signoff-top-9,scpa_top,signoff,b9e7fc2,10.4,0.0,4.4,0,0,3452.6,26092,sign-off of top-final-19 run again with --record to write runs/signoff.csv; same figures as signoff-top-8; SIGNOFF OPEN on the port-buffer item alone; 12.4 min
