@@ -119,8 +119,8 @@ failure that is not listed. No run is listed as a miss now.
 Continuous integration (`bash .ci/run`) runs these tests, sign-off's lock,
 design, bench, mutant and coverage checks at both levels, the lane flow
 through placement, the top's synthesis, both levels' early checks and the
-floorplan check. The last landing's run took 930 s, and a run on a clean
-clone of commit 5b4729e with an empty home folder 952 s.
+floorplan check. The last landing's run took 1,010 s, and a run on a clean
+clone of commit 414b2f0 with an empty home folder 948 s.
 
 ## Build
 
