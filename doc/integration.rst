@@ -635,7 +635,9 @@ checks (23 files). That commit's hand-off did not yet run the flat timing,
 so ``scripts/flat_timing.py --handoff`` was run on the same folder from a
 later commit. It gave the release run's figures: func setup +10.3 ps, hold
 +21.2 ps at SS and +4.4 ps at FF, shift hold +33.3 ps at SS and +10.7 ps at
-FF. The manifest gives the lane's sign-off verdict as PASS and the top's as
+FF. ``make handoff`` of commit cf4e621, run into a separate folder on the
+same build, passed all three checks in 7.6 minutes. The manifest gives the
+lane's sign-off verdict as PASS and the top's as
 OPEN, on the same databases, because of the open item in the last section.
 
 To time the chip, use the top's LEF and Liberty, which include the lanes

@@ -144,6 +144,9 @@ That commit's hand-off did not yet time its views flat. ``flat_timing.py
 gave the run's own figures (func setup +10.3 ps, hold +21.2 ps at SS and
 +4.4 ps at FF; shift setup +594.0 ps, hold +33.3 ps at SS and +10.7 ps at
 FF), so the handed-off netlists and SPEF time as the signed-off databases
-did. The pin orders were then regenerated with the run names of this
+did. ``make handoff`` of commit cf4e621, which runs that timing as its
+last step, was run once more on the same build into a separate folder
+(``HANDOFF_DIR=build/handoff_check``). It passed all three checks with the
+same figures in 7.6 minutes. The pin orders were then regenerated with the run names of this
 release (``make pin-orders``), which changed only those names and the top
 database's checksum.
