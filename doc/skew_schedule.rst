@@ -235,5 +235,6 @@ insertion limit. ``core_clk`` spreads 69.6 ps beyond the schedule against
 80 ps, and its FIFO write registers 30.4 ps across lanes against 100 ps.
 The ring groups sit 14 and 19 ps under their targets since the ``ring_clk``
 mux was moved beside its trunk (run record "Ring trunk"). The latest lane
-ring register keeps 9.9 ps to the limit, and the ring trunk's two legs still
-differ by 15.5 ps, because the router lays parts of them on M2 and M4.
+ring register keeps 9.9 ps to the limit. The ring trunk's two legs still
+differ by 15.5 ps, and the router lays parts of both leaves' wires on M2
+where the band's M6 is full.

@@ -24,9 +24,9 @@ routed database and its SPEF at SS:
 
 Two things set the latest pin. The root mux, an AO21x2 left by the placer
 28 um west of the trunk's top buffer, drove three BUFx24 inputs and its
-wire from a 42 ps input slew and took 53 ps. The trunk's west leg was
-10.8 ps slower than its east leg over nearly the same length, because the
-global router had laid 48 um of it on M2 and 69 um on M4. The clock layers
+wire from a 42 ps input slew and took 53 ps. The trunk's west leg took
+10.8 ps more than its east leg over nearly the same length, and the global
+router had laid 48 um of it on M2 and 69 um on M4. The clock layers
 (M5 to M7) that the flow gives the router are not held where the band's M6
 is full, which it is along the row just north of the lanes, so the trunks'
 horizontal runs take whatever layer has room. On these resistive layers a
@@ -45,9 +45,11 @@ lanes' mean x, under the ``ring_clk`` port at the middle of the strip
 (``CLOCK_ROOT_AT_TRUNK`` in ``flow/top/cts.mk``). The legs keep their
 lengths, and the mux gives 52.6 ps. The tree stage's schedule of the lanes'
 ring pins was moved from 20 ps after the top's ring registers to their mean,
-because the faster trunk would otherwise have been delayed again by a
-delay cell (the stage estimated the pins 9 ps after the top's ring
-registers).
+so that a faster trunk never draws a delay cell. The stage estimated the
+pins 9.3 ps after the top's ring registers, so the old offset would have
+asked for 10.7 ps, just under the 12 ps at which the stage inserts a cell.
+The commit that made the change gave a delay cell as its reason, which
+this estimate does not bear out.
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +85,16 @@ registers).
 
 On ``top-final-18b`` ``check_clock_schedule.py scpa_top`` and
 ``flat_timing.py`` passed, with sign-off's timing, power and IR checks run
-alone. The west leg was still 15.5 ps slower than the east one there, so
-the router's choice of layer remains the main spread between lanes. Routing
-the trunks on M6 and M7 alone was not tried.
+alone. The west leg was still 15.5 ps slower than the east one there,
+although both are nearly all M6 now. The west leg jogs 4.4 um north on M5
+and runs 9 um on M2, and the east leaf runs 63 um on M2:
+
+.. code-block:: text
+
+   trunk_ring_clk_4_net  M6 231 um, M5 11 um, M2 9 um, M4 3 um
+   trunk_ring_clk_5_net  M6 188 um
+   trunk_ring_clk_6_net  M6 125 um, M2 63 um
+
+The 9 um of M2 and its via stacks do not account for the whole 15.5 ps, and
+the rest was not traced. Routing the trunks on M6 and M7 alone was not
+tried.

@@ -88,8 +88,8 @@ top's 501.120 x 78.876 um (39,526.3 um2), strip ratio 6.35:1, channels
 SLVT" and "Top closure").
 
 What is closed this round: the lane ring insertion (354.0 to 340.1 ps, run
-record "Ring trunk"), and with it every check of the project's own, and the
-scan shift's simulator build, which now runs with one job.
+record "Ring trunk"), which was the last failing check of the project's own,
+and the scan shift's simulator build, which now runs with one job.
 
 What is open:
 
@@ -99,8 +99,10 @@ What is open:
   `signoff/pending`).
 - The global router lays parts of the clock trunks on M2 and M4 where the
   band's M6 is full, although the flow gives clock nets M5 to M7. The ring
-  trunk's west leg is 15.5 ps slower than its east leg for that reason, and
-  the latest lane ring register keeps 9.9 ps of margin.
+  trunk's west leg, which jogs north and runs 9 um on M2, takes 15.5 ps more
+  than its east leg, whose leaf runs 63 um on M2. The cause of the whole
+  difference was not found. The latest lane ring register keeps 9.9 ps of
+  margin.
 - The flow has no ECO stage. A scripted ECO on the routed top did not route
   clean and was withdrawn, and the misses it was meant for were removed in
   the flow (run record "Top closure").
