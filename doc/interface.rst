@@ -343,6 +343,13 @@ Top registers (node 0)
      - 0
      - a table write was in flight when the core side entered reset, or
        arrived while it was in reset
+   * -
+     -
+     - 11 ``CLIPPED``
+     - read, write 1 to clear
+     - 0
+     - a sample with transmit-valid was saturated since the bit was last
+       cleared (release 1.1; reads 0 in release 1.0)
    * - 0x02
      - ``ID``
      - 31 to 0
@@ -368,6 +375,18 @@ never overrun.
 
 After any ``TABLE_LOST`` the table must be loaded again, because the ring
 holds no copy of it.
+
+``CLIPPED`` is set when the mapper removes cells from a sample, that is when
+\|nI\| + \|nQ\| exceeds 1,024 for a sample with transmit-valid. The flag is
+taken with the sample's lane words at edge E8, eight ``core_clk`` edges
+after the edge E0 that captures the sample at the input register, and
+reaches the bit through the clip link to ``ring_clk``. The bit is set at
+the third to fifth
+``ring_clk`` edge after E8, or at the latest at the tenth while an earlier
+clip report is still being acknowledged. A read frame sees the bit if its
+byte 1 passes the top after the bit was set. To follow clipping during a
+burst, read ``STATUS``, and clear the bit with a write of 1 to bit 11 once
+the gain has been backed off.
 
 Lane registers (node k + 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -460,6 +479,12 @@ Where requests meet
        Mask writes that follow each other end with a copy of the last mask.
    * - Write 1 to clear a sticky status bit in the cycle in which it is set
      - The bit stays set.
+   * - ``CLIPPED`` cleared while samples keep clipping
+     - The bit is set again by the first clipped sample whose E8 edge follows
+       the clear edge, within the latency above. Samples clipped up to ten
+       ``ring_clk`` edges before the clear edge may also set it again,
+       because their report can still be in flight. No sample clipped after
+       the clear edge is lost.
    * - Two frames in one cycle
      - Cannot happen: a node sees one byte per cycle.
    * - A frame at a node in reset
@@ -483,6 +508,11 @@ Where requests meet
    * - ``ring_rst_n`` while transmitting
      - ``TX_ENABLE`` and every mask return to 0. The core's copy follows, so
        later samples give zero counts, and every lane FIFO restarts.
+       ``CLIPPED`` returns to 0, and a clip of the last samples that leave
+       the pipeline during the reset is not reported.
+   * - ``core_rst_n`` while samples clip
+     - ``CLIPPED`` keeps its value, and every sample that was clipped at E8
+       before the reset acted is still reported.
    * - A ring read of ``STATUS`` during a reset of another domain
      - Returns the current ring-side view, ``CORE_IN_RESET`` included.
 

@@ -86,6 +86,12 @@ axis gives the rest. When A equals B, I counts as the larger axis. Signs are
 kept. Saturation never feeds back into the residue. Because each axis is at
 most 768, the smaller axis can always give floor(E / 2).
 
+A beat in which either sample has A + B > 1024 is a clipped beat. From
+release 1.1 the top registers a clip flag with the lane words at E8 and
+reports it to the ring's ``CLIPPED`` status, so that the DPD adaptation can
+back its gain off. A total of exactly 1,024 cells loses nothing and is not
+clipped. A sample without transmit-valid has zero counts, so it never clips.
+
 Lane split
 ~~~~~~~~~~
 
@@ -508,8 +514,8 @@ Crossings
    * - ``ring_clk`` to ``seg_clk`` and back, each lane
      - the same, for the repair mask
    * - ``seg_clk`` and ``core_clk`` events to ``ring_clk``
-     - toggle synchronizer for slips and overflows; two-stage synchronizer
-       for level status
+     - toggle synchronizer for slips, overflows and (release 1.1) clipped
+       beats; two-stage synchronizer for level status
    * - raw resets into each domain
      - two-stage reset synchronizer
 
@@ -563,7 +569,7 @@ through a synchronizer. A handshake whose sending end leaves reset sends
 its current word again, which is how the enable and the masks are copied
 again after a reset.
 
-The links that carry slip and overflow events to ``ring_clk`` are the
+The links that carry slip, overflow and clip events to ``ring_clk`` are the
 exception: both of their ends are reset by ``ring_rst_n`` alone. A core or
 segment reset reaches the two ends of a link at different times, and an end
 reset alone would turn its toggle into a false event at the other.
@@ -595,6 +601,72 @@ table write in flight is lost, and ``TABLE_LOST`` is cleared with the other
 ring status. Load the table again after a ring reset.
 
 The exact register behaviour is in the interface guide.
+
+Clip report
+-----------
+
+The clip report is added in release 1.1. The flag register at E8 is set
+for a clipped beat. Its event crosses to ``ring_clk`` through the same
+sender as a lane's slip event: a ``core_clk`` register keeps the event
+pending, a toggle handshake carries it, and the ``ring_clk`` end sets the
+sticky ``CLIPPED`` bit in the top's ``STATUS`` at the edge at which it sees
+the new request. Events that arrive while a request is outstanding are kept
+and sent as one request once the acknowledge has returned, so nothing is
+lost, only merged. The bit lives in ``ring_clk``, so a clear needs no
+crossing. Only the acknowledge returns to ``core_clk``.
+
+Latency is counted from the ``core_clk`` edge E8 of the clipped beat, in
+``ring_clk`` edges after it. The pending register takes the flag at the
+next ``core_clk`` edge and the request toggles at the one after that. The
+request passes a two-stage synchronizer and the bit is set at the following
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``CLIPPED`` is set at ``ring_clk`` edge
+   * - No request outstanding at E8
+     - third to fifth after E8
+   * - A request outstanding at E8
+     - at the latest the tenth after E8
+
+A ring read returns the bit from the edge at which byte 1 of the read frame
+passes the top, so a read whose byte 1 passes at the sixth edge after E8 or
+later sees a clip that found no request outstanding.
+
+A write of 1 to bit 11 clears the bit at the edge at which byte 5 passes
+the top (the clear edge). A request seen at that same edge sets the bit, so
+the set wins. Every clipped beat whose E8 edge follows the clear edge sets
+the bit again within the bounds above, whether or not a request was
+outstanding. A clipped beat whose E8 edge came at most ten ``ring_clk``
+edges before the clear edge may also set it again after the clear, because
+its request can still be in flight. Earlier beats never show after a clear.
+
+The link is an event link, so both of its ends are reset by ``ring_rst_n``
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect on ``CLIPPED``
+   * - ``core_rst_n``
+     - None. The bit keeps its value and the link keeps running, so every
+       beat that was clipped at E8 before the reset acted is still reported.
+       Beats that had not reached E8 are discarded with the pipeline and
+       cannot clip.
+   * - ``seg_rst_n``
+     - None.
+   * - ``ring_rst_n``
+     - Clears the bit and both ends of the link. A clip of the last beats
+       that leave the pipeline while the core's enable copy falls is not
+       reported. ``TX_ENABLE`` is then clear, and every beat clipped at an E8
+       edge after the core end has left reset (two ``core_clk`` edges after
+       its synchronizer releases) is reported.
+
+The minimum reset length of four ``ring_clk`` periods holds both ends of the
+link in reset together, so a ring reset never leaves a false event behind.
 
 Floorplan
 ---------

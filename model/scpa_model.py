@@ -111,6 +111,17 @@ def saturate(n_i, n_q):
     return (-a if n_i < 0 else a), (-b if n_q < 0 else b)
 
 
+def clipped(n_i, n_q):
+    """True when saturation removes cells from the sample"""
+    return abs(n_i) + abs(n_q) > CELL_LIMIT
+
+
+# Clip report latency in ring_clk edges after E8, with and without a request outstanding
+CLIP_EDGES_FIRST = 3
+CLIP_EDGES_LAST = 5
+CLIP_EDGES_OUTSTANDING = 10
+
+
 def lane_split(magnitude_i, magnitude_q):
     a, r = divmod(magnitude_i, 8)
     b, q = divmod(magnitude_q, 8)
@@ -145,6 +156,7 @@ class SamplePath:
     def __init__(self, table):
         self.table = table
         self.residue = [0, 0]
+        self.clipped = False
 
     def reset(self):
         self.residue = [0, 0]
@@ -152,6 +164,7 @@ class SamplePath:
     def cycle(self, tdata, tvalid=1, transmit=1):
         """Return the saturated counts of both samples and the eight lane words"""
         counts = []
+        self.clipped = False
         for sample in range(2):
             if tvalid:
                 field = (tdata >> (24 * sample)) & 0xFFFFFF
@@ -165,6 +178,7 @@ class SamplePath:
             v_i, v_q = predistort(self.table, x_i, x_q, sample)
             n_i, self.residue[0] = quantize(v_i, self.residue[0])
             n_q, self.residue[1] = quantize(v_q, self.residue[1])
+            self.clipped = self.clipped or clipped(n_i, n_q)
             counts.append(saturate(n_i, n_q))
         lanes0 = lane_fields(*counts[0])
         lanes1 = lane_fields(*counts[1])

@@ -170,6 +170,29 @@ def test_sample_without_transmit_clears_residue():
 
 # Saturation
 
+def test_clip_rule():
+    assert not m.clipped(768, 256)
+    assert not m.clipped(-512, 512)
+    assert m.clipped(768, 257)
+    assert m.clipped(-257, -768)
+    assert m.clipped(513, 512)
+    for n_i, n_q in [(768, 257), (700, 400), (513, 512), (768, 768)]:
+        assert m.saturate(n_i, n_q) != (n_i, n_q)
+    for n_i, n_q in [(768, 256), (512, 512), (0, 0), (-300, 700)]:
+        assert m.saturate(n_i, n_q) == (n_i, n_q)
+
+
+def test_clip_flag_of_a_beat():
+    path = m.SamplePath(m.Table(m.ramp_table()))
+    path.cycle(0, tvalid=0)
+    assert not path.clipped
+    full = 0x7FF | (0x7FF << 12)
+    path.cycle(full | (full << 24))
+    assert path.clipped
+    path.cycle(full | (full << 24), transmit=0)
+    assert not path.clipped
+
+
 def test_saturation_corners():
     assert m.saturate(768, 768) == (512, 512)
     assert m.saturate(-768, 768) == (-512, 512)
