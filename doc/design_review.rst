@@ -482,3 +482,81 @@ stays open.
      - The drift reverses every 160 cycles, and the test requires more
        than 50 reversals.
      - ``test_slips_stay_apart``, passing.
+
+Clip report (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change adds ``STATUS`` bit 11 ``CLIPPED`` and a ``core_clk`` to
+``ring_clk`` event link, built from the lane's slip sender. The review
+worked the link edge by edge in small Icarus benches of the project's
+synchronizer wrappers, with 104 to 244 ``ring_clk`` phases, crossing wire
+delays of 0 and 800 ps, and a synchronizer model that can resolve one edge
+late. It found one serious case, in the plan for the RTL, and five minor
+ones in the specification's wording. Each fix is in the specification's
+Clip report section and the interface guide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - C1
+     - The mapper's saturation select is ``A + B >= 1024``. At 512 and 512
+       cells (also 768 and 256) it is true while no cell is removed, so a
+       flag taken from it sets ``CLIPPED`` on a legal full-scale sample.
+     - serious
+     - The flag has its own comparison, A + B > 1024 per sample, ORed over
+       both samples and registered at E8.
+     - Model test ``test_clip_rule``; testbench clip runs with totals of
+       exactly 1,024 and 1,025 cells.
+   * - C2
+     - The bound of ten edges for a request that waits for an earlier
+       acknowledge does not follow from the RTL. The sweep gave seven, or
+       nine with every synchronizer one edge late, never ten, so a design
+       with an extra stage would pass.
+     - minor
+     - Nine edges, and nine in the clear window.
+     - Testbench clip latency and clear sweep runs, which count the edges.
+   * - C3
+     - Two clipped beats one cycle apart: no request is outstanding at the
+       second beat's E8, yet its own request sets the bit only at the
+       seventh to ninth edge. A checker per request would fail, one on the
+       bit would not.
+     - minor
+     - The bound is stated on the bit (set by the fifth edge after E8 in
+       every case), and the ninth edge applies to a beat whose sender is
+       still busy at E10.
+     - Testbench clip runs with back-to-back clipped beats.
+   * - C4
+     - The core end reset by the combined handshake reset: after an odd
+       number of reports and a clear, ``core_rst_n`` alone for 40 ns set
+       ``CLIPPED`` falsely in 11 of 11 phases.
+     - minor
+     - The core end takes the ring reset alone from its own ``core_clk``
+       synchronizer, as the lane's event links do. The specification says
+       which reset never to use.
+     - Testbench reset run: an odd report count, a clear, then
+       ``core_rst_n`` alone and ``seg_rst_n`` alone with ``CLIPPED``
+       staying 0.
+   * - C5
+     - Shift mode can leave the flag register or the link's pending event
+       set, which reports a clip that no sample made.
+     - minor
+     - After ``test_mode`` falls, all three resets are applied together,
+       which clears ``CLIPPED`` and the link (specification and integration
+       notes).
+     - Not simulated. The scan shift check does not follow shift with a
+       functional reset.
+   * - C6
+     - Wording: the ring reset row counted from the synchronizer's release,
+       the read did not say which value it returns at the set edge, the
+       clear window did not say whether the clear edge counts, edges were
+       not said to be counted at the clock pins, and a core reset did not
+       say whether the beat at the reset edge is reported.
+     - minor
+     - Each is stated in the Clip report section.
+     - None needed.

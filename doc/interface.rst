@@ -377,16 +377,16 @@ After any ``TABLE_LOST`` the table must be loaded again, because the ring
 holds no copy of it.
 
 ``CLIPPED`` is set when the mapper removes cells from a sample, that is when
-\|nI\| + \|nQ\| exceeds 1,024 for a sample with transmit-valid. The flag is
-taken with the sample's lane words at edge E8, eight ``core_clk`` edges
-after the edge E0 that captures the sample at the input register, and
-reaches the bit through the clip link to ``ring_clk``. The bit is set at
-the third to fifth
-``ring_clk`` edge after E8, or at the latest at the tenth while an earlier
-clip report is still being acknowledged. A read frame sees the bit if its
-byte 1 passes the top after the bit was set. To follow clipping during a
-burst, read ``STATUS``, and clear the bit with a write of 1 to bit 11 once
-the gain has been backed off.
+\|nI\| + \|nQ\| exceeds 1,024 for a sample with transmit-valid. A total of
+exactly 1,024 is not a clip. The flag is taken with the sample's lane words
+at edge E8, eight ``core_clk`` edges after the edge E0 that captures the
+sample at the input register, and reaches the bit through the clip link to
+``ring_clk``. The bit is set at the latest at the fifth ``ring_clk`` edge
+after E8, so a read frame whose byte 1 passes the top at the sixth edge or
+later sees it. After a clear, a sample clipped while an earlier report was
+still being acknowledged sets the bit again at the latest at the ninth edge.
+To follow clipping during a burst, read ``STATUS``, and clear the bit with a
+write of 1 to bit 11 once the gain has been backed off.
 
 Lane registers (node k + 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -481,10 +481,11 @@ Where requests meet
      - The bit stays set.
    * - ``CLIPPED`` cleared while samples keep clipping
      - The bit is set again by the first clipped sample whose E8 edge follows
-       the clear edge, within the latency above. Samples clipped up to ten
-       ``ring_clk`` edges before the clear edge may also set it again,
-       because their report can still be in flight. No sample clipped after
-       the clear edge is lost.
+       the clear edge, at the latest at the ninth ``ring_clk`` edge after
+       that E8. A sample clipped before the clear edge may also set it again
+       if the clear edge is at most the ninth edge after its E8, because its
+       report can still be in flight. No sample clipped after the clear edge
+       is lost.
    * - Two frames in one cycle
      - Cannot happen: a node sees one byte per cycle.
    * - A frame at a node in reset
@@ -511,8 +512,8 @@ Where requests meet
        ``CLIPPED`` returns to 0, and a clip of the last samples that leave
        the pipeline during the reset is not reported.
    * - ``core_rst_n`` while samples clip
-     - ``CLIPPED`` keeps its value, and every sample that was clipped at E8
-       before the reset acted is still reported.
+     - ``CLIPPED`` keeps its value, and every sample clipped at an E8 edge at
+       or before the edge at which the reset acted is still reported.
    * - A ring read of ``STATUS`` during a reset of another domain
      - Returns the current ring-side view, ``CORE_IN_RESET`` included.
 

@@ -606,45 +606,54 @@ Clip report
 -----------
 
 The clip report is added in release 1.1. The flag register at E8 is set
-for a clipped beat. Its event crosses to ``ring_clk`` through the same
-sender as a lane's slip event: a ``core_clk`` register keeps the event
-pending, a toggle handshake carries it, and the ``ring_clk`` end sets the
-sticky ``CLIPPED`` bit in the top's ``STATUS`` at the edge at which it sees
-the new request. Events that arrive while a request is outstanding are kept
-and sent as one request once the acknowledge has returned, so nothing is
-lost, only merged. The bit lives in ``ring_clk``, so a clear needs no
-crossing. Only the acknowledge returns to ``core_clk``.
+for a clipped beat. It has its own comparison, A + B > 1024 for either
+sample, because the mapper's saturation select is already true at exactly
+1,024 cells, where nothing is removed. The event crosses to ``ring_clk``
+through the same sender as a lane's slip event: a ``core_clk`` register
+keeps the event pending, a toggle handshake carries it, and the ``ring_clk``
+end sets the sticky ``CLIPPED`` bit in the top's ``STATUS`` at the edge at
+which it sees the new request. Events that arrive while a request is
+outstanding are kept and sent as one request once the acknowledge has
+returned, so nothing is lost, only merged. The bit lives in ``ring_clk``, so
+a clear needs no crossing. Only the acknowledge returns to ``core_clk``.
 
-Latency is counted from the ``core_clk`` edge E8 of the clipped beat, in
-``ring_clk`` edges after it. The pending register takes the flag at the
-next ``core_clk`` edge and the request toggles at the one after that. The
-request passes a two-stage synchronizer and the bit is set at the following
-edge.
+Latency is counted in ``ring_clk`` edges at the registers' clock pins after
+the ``core_clk`` edge E8 of the clipped beat. The pending register takes the
+flag at the next ``core_clk`` edge and the request toggles at the one after
+that, unless an earlier request still waits for its acknowledge. The request
+passes a two-stage synchronizer, and the bit is set at the following edge.
+The later figures below allow every synchronizer to resolve one edge late.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - ``CLIPPED`` is set at ``ring_clk`` edge
-   * - No request outstanding at E8
+   * - The beat's own request is sent at E10
      - third to fifth after E8
-   * - A request outstanding at E8
-     - at the latest the tenth after E8
+   * - The sender is still busy at E10 with an earlier request
+     - that request sets it by the fifth edge after E8; the beat's own
+       request sets it at the latest at the ninth
 
-A ring read returns the bit from the edge at which byte 1 of the read frame
-passes the top, so a read whose byte 1 passes at the sixth edge after E8 or
-later sees a clip that found no request outstanding.
+So the bit is set by the fifth edge after E8 in every case, through the
+beat's own request or an earlier one. The ninth edge matters only when a
+clear takes effect in between. A ring read returns the value that the bit
+held before the edge at which byte 1 of the read frame passes the top, so a
+read whose byte 1 passes at the sixth edge after E8 or later sees the clip.
 
 A write of 1 to bit 11 clears the bit at the edge at which byte 5 passes
 the top (the clear edge). A request seen at that same edge sets the bit, so
-the set wins. Every clipped beat whose E8 edge follows the clear edge sets
-the bit again within the bounds above, whether or not a request was
-outstanding. A clipped beat whose E8 edge came at most ten ``ring_clk``
-edges before the clear edge may also set it again after the clear, because
-its request can still be in flight. Earlier beats never show after a clear.
+the set wins. Every clipped beat whose E8 edge comes before the clear edge
+in time but whose request is seen at or after it shows again, which can
+happen only when the clear edge is at most the ninth ``ring_clk`` edge after
+that beat's E8. Every clipped beat whose E8 edge follows the clear edge sets
+the bit again by the ninth edge after its E8. No such beat is lost, because
+its request toggles after the clear.
 
 The link is an event link, so both of its ends are reset by ``ring_rst_n``
-alone.
+alone. The ``core_clk`` end takes the ring reset from its own synchronizer
+in ``core_clk``, never the combined reset of the configuration and table
+handshakes, which ``core_rst_n`` alone would assert at one end only.
 
 .. list-table::
    :header-rows: 1
@@ -653,20 +662,22 @@ alone.
      - Effect on ``CLIPPED``
    * - ``core_rst_n``
      - None. The bit keeps its value and the link keeps running, so every
-       beat that was clipped at E8 before the reset acted is still reported.
-       Beats that had not reached E8 are discarded with the pipeline and
-       cannot clip.
+       beat clipped at an E8 edge at or before the edge at which the reset
+       acted is still reported. Beats that had not reached E8 are discarded
+       with the pipeline and cannot clip.
    * - ``seg_rst_n``
      - None.
    * - ``ring_rst_n``
      - Clears the bit and both ends of the link. A clip of the last beats
        that leave the pipeline while the core's enable copy falls is not
-       reported. ``TX_ENABLE`` is then clear, and every beat clipped at an E8
-       edge after the core end has left reset (two ``core_clk`` edges after
-       its synchronizer releases) is reported.
+       reported. ``TX_ENABLE`` is clear after the reset, so no beat clips
+       again until the control hub sets it.
 
 The minimum reset length of four ``ring_clk`` periods holds both ends of the
 link in reset together, so a ring reset never leaves a false event behind.
+Shift mode can leave any value in the flag register and the link, so after
+``test_mode`` falls all three resets must be applied together, which clears
+``CLIPPED`` and the link.
 
 Floorplan
 ---------

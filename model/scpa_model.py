@@ -116,10 +116,11 @@ def clipped(n_i, n_q):
     return abs(n_i) + abs(n_q) > CELL_LIMIT
 
 
-# Clip report latency in ring_clk edges after E8, with and without a request outstanding
+# Clip report latency in ring_clk edges after E8: the bit is set by CLIP_EDGES_LAST through some
+# request, and a beat's own request sets it by CLIP_EDGES_OWN after a clear
 CLIP_EDGES_FIRST = 3
 CLIP_EDGES_LAST = 5
-CLIP_EDGES_OUTSTANDING = 10
+CLIP_EDGES_OWN = 9
 
 
 def lane_split(magnitude_i, magnitude_q):
