@@ -230,11 +230,89 @@ release 1.0 run.
      - 320.9 ps
      - 340.1 ps
 
-Every group lies within 25 ps of its target and every domain within its
-insertion limit. ``core_clk`` spreads 69.6 ps beyond the schedule against
-80 ps, and its FIFO write registers 30.4 ps across lanes against 100 ps.
+Every group lies within 25 ps of its target and every functional domain
+within its insertion limit (``scan_clk`` is given under Shift mode below).
+``core_clk`` spreads 69.6 ps beyond the schedule against 80 ps, and its
+FIFO write registers 30.4 ps across lanes against 100 ps.
 The ring groups sit 14 and 19 ps under their targets since the ``ring_clk``
 mux was moved beside its trunk (run record "Ring trunk"). The latest lane
 ring register keeps 9.9 ps to the limit. The ring trunk's two legs still
 differ by 15.5 ps, and the router lays parts of both leaves' wires on M2
 where the band's M6 is full.
+
+Shift mode
+----------
+
+In shift mode ``scan_clk`` runs down every functional tree from the clock
+muxes at the tree roots. It is a domain of its own, so its insertion delay
+is held to the specification's 350 ps on every tree. The 600 ps allowance
+for the lane FIFO write registers is given for ``core_clk`` alone and does
+not extend to ``scan_clk``, which reaches the same registers in shift mode.
+
+``check_clock_schedule.py`` times each level a second time with the shift
+constraints and groups the registers by the functional clock that reaches
+each of them in functional mode. The latencies below come from it on the
+layouts named under Achieved, with the netlists and SPEF of the sign-off
+runs ``signoff-lane-9`` and ``signoff-top-8`` of the release build. The
+right-hand column gives how much later ``scan_clk`` reaches the same
+registers than their functional clock, which is the same for every
+register of a tree because the two clocks share the whole tree below the
+mux.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Tree, registers
+     - Mean
+     - Latest
+     - After the functional clock
+   * - lane
+     - ``core_clk``, FIFO write side (291)
+     - 224.1 ps
+     - 226.9 ps
+     - 57.5 ps
+   * - lane
+     - ``seg_clk``, every register (1,709)
+     - 263.1 ps
+     - 284.9 ps
+     - 50.5 ps
+   * - lane
+     - ``ring_clk``, every register (329)
+     - 214.2 ps
+     - 223.3 ps
+     - 48.6 ps
+   * - top
+     - ``core_clk``, top registers (2,204)
+     - 483.3 ps
+     - 516.3 ps
+     - 186.4 ps
+   * - top
+     - ``core_clk``, lane FIFO write registers (2,328)
+     - 485.0 ps
+     - 496.6 ps
+     - 111.6 to 150.8 ps
+   * - top
+     - ``seg_clk``, lane registers (13,672)
+     - 523.7 ps
+     - 554.3 ps
+     - 307.9 to 331.0 ps
+   * - top
+     - ``ring_clk``, top ring registers (127)
+     - 467.0 ps
+     - 476.3 ps
+     - 285.9 ps
+   * - top
+     - ``ring_clk``, lane ring registers (2,632)
+     - 475.0 ps
+     - 493.0 ps
+     - 138.7 to 173.2 ps
+
+The lane meets the limit on every tree, with 65.1 ps to spare on the
+``seg_clk`` tree. The top misses it on every tree, by 166.3 ps at its own
+registers and by 204.3 ps at the lanes' ``seg_clk`` registers, so the top
+is open on this item. The cause and the planned fix are given in the run
+record "Scan clock insertion". Sign-off's own figures point the same way,
+with a mean arrival of ``scan_clk`` at the top's port registers of 449.9 ps
+at SS in shift mode against 276.3 ps for ``core_clk`` in functional mode
+(``signoff-top-8``).

@@ -12,12 +12,35 @@ import sys
 
 PROJECT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 COLUMNS = ["level", "clock", "group", "sinks", "offset_ps", "target_ps", "limit_ps"]
+GATE_CONDITION = 'when : "(ENA) + (!ENA * SE)";'
 LANE_PATH = re.compile(r"^(lane_slot\[(\d+)\]\.lane)/")
+TREES = ["core_clk", "seg_clk", "ring_clk"]
 
 misses = []
+listed = {}
 
 
-def report(name, value, passed, limit):
+def pending_keys():
+    """Keys of the project's own rows in signoff/pending, which have no colon"""
+    path = os.path.join(PROJECT, "signoff", "pending")
+    keys = set()
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words and not words[0].startswith("#") and ":" not in words[0]:
+                    keys.add(words[0])
+    return keys
+
+
+def report(name, value, passed, limit, key=None):
+    """Print one item; a miss under a key that signoff/pending lists is counted apart"""
+    if key and key in pending_keys():
+        listed.setdefault(key, [])
+        if not passed:
+            print(f"  MISS  {name:<52} {value:<24} {limit}, listed in signoff/pending as {key}")
+            listed[key].append(name)
+            return
     print(f"  {'PASS' if passed else 'MISS'}  {name:<52} {value:<24} {limit}")
     if not passed:
         misses.append(name)
@@ -29,11 +52,19 @@ def fail(message):
 
 
 def finish():
+    # A listed key under which nothing failed is out of date
+    for key, names in listed.items():
+        if not names:
+            misses.append(f"signoff/pending lists {key}, but every item under it passes: take the row off")
     if misses:
         print(f"FAIL: {len(misses)} misses")
         for miss in misses:
             print(f"  {miss}")
         sys.exit(1)
+    if any(listed.values()):
+        count = sum(len(names) for names in listed.values())
+        print(f"OPEN: {count} misses, each listed in signoff/pending ({', '.join(sorted(listed))})")
+        sys.exit(0)
     print("PASS")
     sys.exit(0)
 
@@ -83,7 +114,7 @@ def layout_inputs(level, args):
     """Netlists and slow-corner parasitics, with the instance path of each block copy."""
     def files(name):
         if args.orfs:
-            folder = os.path.join(PROJECT, "build/flow", name, "results/asap7", name, "base")
+            folder = os.path.join(args.flow, name, "results/asap7", name, "base")
             return os.path.join(folder, "6_final.v"), os.path.join(folder, "6_final.spef")
         folder = args.out.get(name, os.path.join(PROJECT, "build/signoff", name))
         return os.path.join(folder, "layout/final.v"), os.path.join(folder, "parasitics/SS.spef")
@@ -107,16 +138,57 @@ def layout_inputs(level, args):
     return netlists, spefs
 
 
+def gate_liberty(folder):
+    """Copies of the slow sequential Liberty whose clock gates pass the clock whatever SE holds."""
+    source = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
+    os.makedirs(folder, exist_ok=True)
+    for threshold in ("LVT", "RVT", "SLVT"):
+        name = f"asap7sc7p5t_SEQ_{threshold}_SS_nldm_220123.lib"
+        path = os.path.join(source, name)
+        if not os.path.exists(path):
+            fail(f"Liberty {path} is missing")
+            finish()
+        with open(path) as handle:
+            lines = handle.readlines()
+
+        # Take the condition off the clock-to-GCLK delay arcs alone
+        kept = []
+        group = kind = None
+        taken = 0
+        for line in lines:
+            opened = re.match(r"^\s*(\w+)\s*\(", line)
+            if opened:
+                group, kind = opened.group(1), None
+            typed = re.match(r"^\s*timing_type\s*:\s*(\w+)", line)
+            if typed:
+                kind = typed.group(1)
+            if line.strip() == GATE_CONDITION and group == "timing" and (kind or "").startswith("combinational"):
+                taken += 1
+                continue
+            kept.append(line)
+        if taken == 0:
+            fail(f"{name} holds no clock gate arc with the test-enable condition; check the gate's view")
+            finish()
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.writelines(kept)
+        print(f"  liberty {name}: test-enable condition taken off {taken} clock gate arcs")
+
+
 def tcl_list(items):
     return " ".join("{" + item + "}" for item in items)
 
 
-def run_latencies(level, args):
+def run_latencies(level, mode, log_path, args):
     tool = "openroad" if args.db else "sta"
     if not shutil.which(tool):
         fail(f"{tool} is not installed")
         finish()
-    environment = dict(os.environ, CHECK_LEVEL=level, CHECK_MODE="func", CHECK_CORNER="slow")
+    environment = dict(os.environ, CHECK_LEVEL=level, CHECK_MODE=mode, CHECK_CORNER="slow")
+    if mode == "shift":
+        environment["CHECK_GATE_LIBERTY"] = os.path.join(os.path.dirname(log_path), "liberty")
+        gate_liberty(environment["CHECK_GATE_LIBERTY"])
+    if mode == "shift" and level == "scpa_top" and not args.db:
+        environment["CHECK_EXTRA_SDC"] = os.path.join(PROJECT, "scripts/flat_shift.tcl")
     if args.db:
         if not os.path.exists(args.db):
             fail(f"database {args.db} is missing")
@@ -133,22 +205,22 @@ def run_latencies(level, args):
         print(f"{level}: {', '.join(os.path.relpath(path, PROJECT) for path in netlists)}")
 
     # Time the layout and keep the tool's output in the log
-    os.makedirs(os.path.dirname(args.log), exist_ok=True)
+    os.makedirs(os.path.dirname(log_path), exist_ok=True)
     command = [tool, "-no_init", "-no_splash", "-exit", "-threads", str(args.threads),
                os.path.join(PROJECT, "scripts/clock_latency.tcl")]
     lines = []
-    with open(args.log, "w") as log:
+    with open(log_path, "w") as log:
         process = subprocess.Popen(command, cwd=PROJECT, env=environment, stdout=subprocess.PIPE,
                                    stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
             log.write(line)
             lines.append(line.rstrip("\n"))
-            if re.match(r"^(session|constraints|parasitics):", line):
+            if re.match(r"^(session|constraints|parasitics|liberty):", line):
                 print(f"  {line.rstrip()}")
         process.wait()
-    print(f"  log {os.path.relpath(args.log, PROJECT)}")
+    print(f"  log {os.path.relpath(log_path, PROJECT)}")
     if process.returncode != 0 or "latency dump complete" not in lines:
-        fail(f"{tool} stopped (exit {process.returncode}); see the log")
+        fail(f"{tool} stopped in {mode} mode (exit {process.returncode}); see the log")
         finish()
     return lines
 
@@ -295,13 +367,95 @@ def check_domains(level, clocks, groups, args):
                    f"at most {args.skew:.0f} ps")
 
 
+def tree_of(clock):
+    """The functional tree that a clock names; the top's seg_clk_k feed the lanes' seg_clk trees."""
+    return re.sub(r"_\d+$", "", clock)
+
+
+def check_scan_clock(level, functional_sinks, args):
+    print("shift mode")
+    lines = run_latencies(level, "shift", args.shift_log, args)
+    clocks, sinks, unreached, annotation = parse_latencies(lines)
+
+    # Session sanity
+    print(f"clocks: {', '.join(sorted(clocks)) or 'none'}; {len(sinks)} sinks")
+    report("shift clocks propagated", f"{sum(clock['propagated'] for clock in clocks.values())} of {len(clocks)}",
+           bool(clocks) and all(clock["propagated"] for clock in clocks.values()), "every clock")
+    if not args.db:
+        if annotation is None:
+            fail("shift: no parasitic annotation report")
+        else:
+            report("shift unannotated loaded nets", annotation[0], annotation[0] == 0, "none")
+    report("shift register clock pins without a clock", len(unreached), not unreached, "none")
+    for name in unreached[:5]:
+        print(f"    {name}")
+    if "scan_clk" not in clocks:
+        fail("shift mode creates no scan_clk")
+        return
+    strangers = [sink for sink in sinks if sink["clock"] != "scan_clk"]
+    report("shift sinks of a clock other than scan_clk", len(strangers), not strangers, "none")
+
+    # Functional tree of each register clock pin, from the func session
+    trees = {}
+    for sink in functional_sinks:
+        if sink["kind"] == "register":
+            trees.setdefault((sink["instance"], sink["pin"]), set()).add(tree_of(sink["clock"]))
+    registers = [sink for sink in sinks if sink["clock"] == "scan_clk" and sink["kind"] == "register"]
+    reached = {(sink["instance"], sink["pin"]) for sink in registers}
+    missed = sorted(key for key in trees if key not in reached)
+    report("registers that scan_clk does not reach", len(missed), not missed, "none")
+    for instance, pin in missed[:5]:
+        print(f"    {instance}/{pin}")
+
+    # Group the scan_clk sinks by the tree that they share with a functional clock
+    by_tree = {}
+    unplaced = []
+    for sink in registers:
+        names = trees.get((sink["instance"], sink["pin"]), set())
+        if len(names) != 1:
+            unplaced.append(sink)
+            continue
+        by_tree.setdefault(next(iter(names)), []).append(sink)
+    report("scan_clk registers on no single functional tree", len(unplaced), not unplaced, "none")
+    for sink in unplaced[:5]:
+        print(f"    {sink['instance']}/{sink['pin']}")
+
+    # Insertion of each tree
+    # The specification's 600 ps allowance names core_clk alone, so scan_clk is held to 350 ps at
+    # the lane FIFO write registers too.
+    print("scan_clk at SS by functional tree, latest rising edge at each register (ps)")
+    for tree in sorted(by_tree, key=lambda name: (TREES.index(name) if name in TREES else len(TREES), name)):
+        members = by_tree[tree]
+        latencies = [sink["latency"] for sink in members]
+        print(f"  scan_clk {tree} tree: {len(latencies)} registers, mean {statistics.fmean(latencies):.1f}, "
+              f"least {min(latencies):.1f}, most {max(latencies):.1f}")
+        if level == "scpa_top":
+            for part, chosen in (("top registers", [sink for sink in members if sink["lane"] is None]),
+                                 ("lane registers", [sink for sink in members if sink["lane"] is not None])):
+                if chosen:
+                    values = [sink["latency"] for sink in chosen]
+                    print(f"    {part}: {len(values)}, mean {statistics.fmean(values):.1f}, most {max(values):.1f}")
+        report(f"scan_clk insertion, {tree} tree", f"{max(latencies):.1f} ps", max(latencies) <= args.insertion,
+               f"at most {args.insertion:.0f} ps", key=f"scan_clk_insertion_{level.split('_')[-1]}")
+    for tree in TREES:
+        if tree not in by_tree:
+            fail(f"scan_clk reaches no register of the {tree} tree")
+    macros = [sink["latency"] for sink in sinks if sink["clock"] == "scan_clk" and sink["kind"] == "macro"]
+    if macros:
+        print(f"  note: {len(macros)} macro clock pins on scan_clk are left out (mean {statistics.fmean(macros):.1f}, "
+              f"most {max(macros):.1f})")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Clock latency of each schedule group at SS in func mode")
+    parser = argparse.ArgumentParser(description="Clock latency of each schedule group at SS in func mode, and of "
+                                                 "scan_clk down each tree in shift mode")
     parser.add_argument("level", choices=["scpa_lane", "scpa_top"])
     parser.add_argument("--schedule", help="schedule table (default constraints/LEVEL_skew.csv)")
     parser.add_argument("--out", action="append", default=[], metavar="LEVEL=DIR",
                         help="sign-off output folder of a level (default build/signoff/LEVEL)")
     parser.add_argument("--orfs", action="store_true", help="read 6_final.v and 6_final.spef of the flow instead")
+    parser.add_argument("--flow", default=os.path.join(PROJECT, "build/flow"),
+                        help="flow work folder that holds LEVEL/results, for --orfs (default build/flow)")
     parser.add_argument("--db", help="time this database with parasitics estimated from placement (lane only)")
     parser.add_argument("--tolerance", type=float, default=25.0)
     parser.add_argument("--skew", type=float, default=80.0)
@@ -314,12 +468,14 @@ def main():
     args.out = dict(item.split("=", 1) for item in args.out)
     args.schedule = args.schedule or os.path.join(PROJECT, "constraints", f"{args.level}_skew.csv")
     args.log = args.log or os.path.join(PROJECT, "build/checks", args.level, "clock_latency.log")
+    stem, extension = os.path.splitext(args.log)
+    args.shift_log = f"{stem}_shift{extension}"
     if args.db and args.level == "scpa_top":
         parser.error("the top's database holds the lanes as abstracts; time the top from its netlists")
 
     rows = read_schedule(args.schedule, args.level)
     print(f"schedule: {len(rows)} rows for {args.level} in {os.path.relpath(args.schedule, PROJECT)}")
-    lines = run_latencies(args.level, args)
+    lines = run_latencies(args.level, "func", args.log, args)
     clocks, sinks, unreached, annotation = parse_latencies(lines)
 
     # Session sanity
@@ -348,6 +504,9 @@ def main():
             fail(f"schedule line {row['line']} names clock {row['clock']}, which the SDC does not create")
     check_groups(groups, args)
     check_domains(args.level, clocks, groups, args)
+
+    # scan_clk down every tree
+    check_scan_clock(args.level, sinks, args)
     finish()
 
 

@@ -1,5 +1,21 @@
 # Clock latency at every sink
 
+# Read the clock gates without their test-enable condition
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which leaves every gated
+# register without scan_clk in shift mode. The check writes copies of the sequential Liberty
+# with that condition taken off, as sign-off does, and the session reads those instead.
+if {[info exists ::env(CHECK_GATE_LIBERTY)]} {
+  rename read_liberty read_stock_liberty
+  proc read_liberty {args} {
+    set copy [file join $::env(CHECK_GATE_LIBERTY) [file tail [lindex $args end]]]
+    if {[file exists $copy]} {
+      puts "liberty: $copy"
+      lset args end $copy
+    }
+    read_stock_liberty {*}$args
+  }
+}
+
 source [file join [file dirname [info script]] timing_session.tcl]
 
 # Latest rise at a clock pin for each clock, in ps from the source edge that caused it
