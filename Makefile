@@ -203,3 +203,6 @@ signoff: signoff-lane lane-abstract top-final
 
 # Hand-off views of both levels
 include flow/handoff.mk
+
+# Functional ECO on the routed top
+include flow/eco.mk

@@ -531,6 +531,15 @@ root, and shift with ``scan_en`` high at up to 100 MHz (the 10 ns
 with 20,963 flops in all. The longest has 855 flops, so a full load takes
 855 shift cycles (8.55 us).
 
+Release 1.1 adds 11 registers for the clip report by an ECO on the routed
+top. They are plain flops and lie on no chain, so the chains and their
+lengths are those of release 1.0, and these registers are neither loaded
+nor observed by scan. The scan shift check counts them
+(``scan_shift.py --off-chain 11``). After ``test_mode`` falls, apply all
+three resets together, as after power-up. Shift can leave any value in the
+clip report's registers, and the ring reset clears ``CLIPPED`` and the
+link.
+
 Because the ASAP7 scan flop has only a QN output, the data is inverted from
 flop to flop. The last column gives what ``scan_out[n]`` shows of the bit
 that entered ``scan_in[n]`` one chain length earlier.

@@ -918,4 +918,5 @@ Scan chains stay inside one clock tree of one level. The lane has four
 (``scan_in[2:0]`` on ``core_clk`` and ``scan_in[3]`` on ``ring_clk``) and
 passes ``scan_in[4k+7:4k+4]`` to lane k, so N = 36. No chain ends on a
 synchronizer's first stage. The RTL declares the scan ports and ties the
-scan outputs low; the chains are stitched after placement.
+scan outputs low; the chains are stitched after placement. The 11
+registers that release 1.1 adds by ECO are plain flops on no chain.

@@ -457,6 +457,8 @@ def main():
     # header of the lane's hierarchical block and passed when run again unchanged.
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--off-chain", type=int, default=0,
+                        help="registers that are not scan flops, such as those that an ECO adds")
     arguments = parser.parse_args()
     start = time.time()
     try:
@@ -571,6 +573,15 @@ def check(arguments):
             missing = [instance for master, instance, _ in module.instances
                        if SCAN_FLOP.match(master) and instance not in cache["on_chain"][name]]
             raise Failure("%s: %d scan flops are on no chain, first %s" % (name, len(missing), missing[0]))
+    # Count the registers that are not scan flops, which no chain can reach
+    plain = [(name, instance) for name, module in modules.items() for master, instance, _ in module.instances
+             if REGISTER.match(master) and not SCAN_FLOP.match(master)]
+    print("  %d registers are not scan flops and lie on no chain, %d expected" % (len(plain), arguments.off_chain),
+          flush=True)
+    for name, instance in plain[:20]:
+        print("    %s %s" % (name, instance.lstrip("\\")), flush=True)
+    if len(plain) != arguments.off_chain:
+        raise Failure("%d registers are not scan flops, where %d are expected" % (len(plain), arguments.off_chain))
     total = count_flops(level, modules)
     if sum(length for length, _ in expected) != total:
         raise Failure("the chains hold %d flops, the design %d" % (sum(length for length, _ in expected), total))

@@ -1,0 +1,105 @@
+# Functional ECO of release 1.1 on the routed top of release 1.0
+
+ECO_WORK = build/eco
+ECO_SOURCE = $(ECO_WORK)/source
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_TOP_WORK = $(ECO_WORK)/flow/scpa_top
+ECO_RESULTS = $(ECO_TOP_WORK)/results/asap7/scpa_top/base
+ECO_THREADS ?= 8
+
+# The start is what make signoff builds: the routed top, its synthesized netlist and the lane
+ECO_START ?= $(TOP_RESULTS)
+ECO_LANE ?= $(LANE_RESULTS)
+ECO_LANE_PLACED ?= $(LANE_PLACED_VIEWS)
+
+ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(ECO_SOURCE)/flow/top/config.mk \
+           WORK_HOME=$(CURDIR)/$(ECO_TOP_WORK) PROJECT_DIR=$(CURDIR)/$(ECO_SOURCE) \
+           SDC_FILE=$(CURDIR)/$(ECO_SOURCE)/constraints/scpa_top.sdc \
+           FLOW_SDC=$(CURDIR)/$(ECO_SOURCE)/constraints/scpa_top.sdc NUM_CORES=$(ECO_THREADS)
+
+.PHONY: eco eco-source eco-synth eco-netlist eco-layout eco-final eco-signoff
+
+# Copy the committed tree and apply the patches to the copy
+eco-source:
+	$(STAGE) $(ECO_WORK) source --result $(ECO_SOURCE)/design.json \
+	  --inputs $(shell git ls-files) $(ECO_PATCHES) -- \
+	  sh -c 'rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && \
+	    git ls-files -z | xargs -0 cp --parents -t $(ECO_SOURCE) && \
+	    cd $(ECO_SOURCE) && git init -q && \
+	    for patch in $(abspath $(ECO_PATCHES)); do echo "apply $$patch"; git apply -v $$patch || exit 1; done'
+
+# Synthesize the patched top as the flow does, on the placed lane's views
+eco-synth: eco-source
+	$(STAGE) $(ECO_TOP_WORK) synth --after ../../source --result $(ECO_RESULTS)/1_2_yosys.v \
+	  --inputs $(addprefix $(ECO_LANE_PLACED)/,$(VIEW_FILES)) -- \
+	  $(ECO_ORFS) LANE_VIEWS=$(abspath $(ECO_LANE_PLACED)) do-yosys-canonicalize do-yosys do-1_synth
+
+# Patch the start's netlist with the patched cones
+ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef \
+           $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_DF*.lef \
+           $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef $(ECO_LANE)/scpa_lane.lef
+eco-netlist: eco-synth
+	$(STAGE) $(ECO_TOP_WORK) netlist --after synth --result $(ECO_TOP_WORK)/eco_edits.tcl \
+	  --inputs flow/eco/eco_netlist.py $(ECO_START)/6_final.v $(ECO_RESULTS)/1_2_yosys.v -- \
+	  $(PYTHON) flow/eco/eco_netlist.py --start $(ECO_START)/6_final.v --patched $(ECO_RESULTS)/1_2_yosys.v \
+	  --lef $(ECO_LEFS) --tcl $(ECO_TOP_WORK)/eco_edits.tcl --report $(ECO_TOP_WORK)/eco_netlist.rpt
+
+# Place and route the patch on a copy of the routed start
+eco-layout: eco-netlist
+	$(STAGE) $(ECO_TOP_WORK) layout --after netlist --result $(ECO_RESULTS)/6_1_fill.odb \
+	  --inputs flow/eco/eco_layout.tcl $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc -- \
+	  sh -c 'mkdir -p $(ECO_RESULTS) && cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_start.odb && \
+	    cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc && \
+	    $(ECO_ORFS) LANE_VIEWS=$(abspath $(ECO_LANE)) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco_layout.tcl \
+	    RUN_LOG_NAME_STEM=eco_layout ECO_EDITS=$(CURDIR)/$(ECO_TOP_WORK)/eco_edits.tcl'
+
+# Final report, parasitics, netlist and GDS of the patched top, with the lane's layout merged
+eco-final: eco-layout
+	$(STAGE) $(ECO_TOP_WORK) final --after layout --result $(ECO_RESULTS)/6_final.odb \
+	  --result $(ECO_RESULTS)/6_final.gds --inputs flow/top/final.mk flow/top/final_report.tcl \
+	  flow/top/gds_lane_cells.py -- \
+	  sh -c '$(ECO_ORFS) LANE_VIEWS=$(abspath $(ECO_LANE)) do-6_report do-gds && \
+	    $(KLAYOUT_PYTHON) flow/top/gds_lane_cells.py $(ECO_RESULTS)/6_final.gds $(ECO_LANE)/6_final.gds'
+
+# Lay out the sign-off's view of the patched copy: its build folder holds the ECO's top, the
+# release lane and the start database
+ECO_SIGNOFF_OUT = $(CURDIR)/build/signoff/scpa_top_eco
+eco-links: eco-source
+	mkdir -p $(ECO_SOURCE)/build/flow
+	ln -sfn $(abspath $(ECO_TOP_WORK)) $(ECO_SOURCE)/build/flow/scpa_top
+	ln -sfn $(abspath $(ECO_LANE)/../../../..) $(ECO_SOURCE)/build/flow/scpa_lane
+	ln -sfn $(abspath $(ECO_START)) $(ECO_SOURCE)/build/start
+	mkdir -p $(ECO_SOURCE)/build/signoff
+	ln -sfn $(abspath $(ECO_LANE_SIGNOFF)) $(ECO_SOURCE)/build/signoff/scpa_lane
+
+# Sign-off of the patched top and the project's own checks on the ECO layout, run in the patched
+# copy. The lock is compared from this checkout, because the copy has no locked files beside it,
+# and the patches leave the limits untouched. The registers that the patch adds are plain flops
+# off the scan chains. Every step runs, and the target fails if any of them failed.
+ECO_LANE_SIGNOFF ?= build/signoff/scpa_lane
+ECO_OFF_CHAIN ?= 11
+ECO_LANE_OUT = $(abspath $(ECO_LANE_SIGNOFF))
+ECO_CHECKS = \
+  "signoff run signoff/scpa_top_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_THREADS)" \
+  "$(PYTHON) scripts/check_clock_schedule.py scpa_top --out scpa_top=$(ECO_SIGNOFF_OUT) --out scpa_lane=$(ECO_LANE_OUT)" \
+  "$(PYTHON) scripts/flat_timing.py --out scpa_top=$(ECO_SIGNOFF_OUT) --out scpa_lane=$(ECO_LANE_OUT)" \
+  "$(PYTHON) scripts/check_layout.py" \
+  "$(PYTHON) scripts/check_port_buffers.py" \
+  "$(PYTHON) scripts/check_fifo_window.py" \
+  "$(PYTHON) scripts/scan_shift.py --off-chain $(ECO_OFF_CHAIN) build/flow/scpa_top/results/asap7/scpa_top/base/6_final.v build/flow/scpa_lane/results/asap7/scpa_lane/base/6_final.v" \
+  "$(PYTHON) scripts/reset_x_check.py"
+.PHONY: eco-checks
+eco-checks: eco-links
+	@failed=0; \
+	echo "=== signoff run signoff/scpa_top_eco.toml --only lock"; \
+	signoff run signoff/scpa_top_eco.toml --only lock --out $(CURDIR)/build/signoff/scpa_top_eco_lock || \
+	  { echo "FAILED: lock"; failed=1; }; \
+	for check in $(ECO_CHECKS); do \
+	  echo "=== $$check (in $(ECO_SOURCE))"; \
+	  (cd $(ECO_SOURCE) && sh -c "$$check") || { echo "FAILED: $$check"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# The ECO from the routed top that make signoff builds, its sign-off and the checks
+eco: eco-final
+	$(MAKE) --no-print-directory eco-checks

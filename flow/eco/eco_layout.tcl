@@ -1,0 +1,441 @@
+# Functional ECO on the routed top
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_start.odb eco_start.sdc
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+
+# Record the start's cells and connections
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $names]
+}
+set start_connections [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_connections [$net getName] [net_pins $net]
+  }
+}
+proc inst_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pins
+}
+set start_connections_by_inst [dict create]
+foreach inst [$block getInsts] {
+  dict set start_connections_by_inst [$inst getName] [inst_pins $inst]
+}
+
+# Edit commands that the netlist patch calls
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 980 "ECO: no instance $name"
+  }
+  return $inst
+}
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 981 "ECO: no net $name"
+  }
+  return $net
+}
+proc eco_disconnect {inst pin} {
+  [[find_inst $inst] findITerm $pin] disconnect
+}
+proc eco_remove {inst} {
+  global removed_cells
+  set cell [find_inst $inst]
+  lappend removed_cells [list $inst [[$cell getMaster] getName]]
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    $iterm disconnect
+    if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $cell
+}
+proc eco_net {name} {
+  if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+    utl::error FLW 982 "ECO: net $name exists already"
+  }
+  odb::dbNet_create [ord::get_db_block] $name
+}
+proc eco_cell {name master} {
+  global new_cells
+  set block [ord::get_db_block]
+  if {[$block findInst $name] ne "NULL"} {
+    utl::error FLW 983 "ECO: instance $name exists already"
+  }
+  set library_cell [[ord::get_db] findMaster $master]
+  if {$library_cell eq "NULL"} {
+    utl::error FLW 984 "ECO: no master $master"
+  }
+  lappend new_cells [odb::dbInst_create $block $library_cell $name]
+}
+proc eco_connect {inst pin net} {
+  set iterm [[find_inst $inst] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 985 "ECO: $inst has no pin $pin"
+  }
+  $iterm connect [find_net $net]
+}
+proc eco_clock {inst pin references} {
+  global clock_pins
+  lappend clock_pins [list $inst $pin $references]
+}
+
+# Apply the netlist patch
+# Global routing tracks every edit from here, so that only the changed nets are routed again.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set removed_cells {}
+set new_cells {}
+set repair_cells {}
+set clock_pins {}
+source $::env(ECO_EDITS)
+global_connect
+utl::info FLW 986 "ECO: [llength $new_cells] cells added, [llength $removed_cells] removed."
+
+# Start each new cell at the mean of the pins that it connects to
+# Nets of more than 16 pins, clocks, resets and supplies are left out, so that a high-fanout
+# net does not pull a cell across the band.
+proc net_center {net self} {
+  set x 0
+  set y 0
+  set count 0
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $self || [$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$found} {
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+      incr count
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+for {set round 0} {$round < 6} {incr round} {
+  foreach inst $new_cells {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set center [net_center $net $inst]
+      if {$center ne {}} {
+        lappend xs [lindex $center 0]
+        lappend ys [lindex $center 1]
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $new_cells {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    utl::error FLW 987 "ECO: [$inst getName] has no placed neighbour"
+  }
+}
+
+# Clock each new register from the leaf net of the nearest register on its clock
+foreach entry $clock_pins {
+  lassign $entry name pin references
+  set inst [find_inst $name]
+  set x [[$inst getBBox] xMin]
+  set y [[$inst getBBox] yMin]
+  set nearest ""
+  set best -1
+  foreach reference $references {
+    set other [find_inst $reference]
+    set distance [expr {abs([[$other getBBox] xMin] - $x) + abs([[$other getBBox] yMin] - $y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set nearest $other
+    }
+  }
+  set clock_net [[$nearest findITerm CLK] getNet]
+  [$inst findITerm $pin] connect $clock_net
+  utl::info FLW 988 "ECO: $name clocked by [$clock_net getName] of [$nearest getName],\
+    [format %.1f [expr {$best / 1000.0}]] um away."
+}
+
+# Legalize the new cells with every start cell locked, and stop if a start cell moved
+proc legalize_new_cells {} {
+  global start_cells
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement -max_displacement {40 10}
+  dict for {name record} $start_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus [lindex $record 2]
+    }
+  }
+  check_placement -verbose
+  set moved 0
+  dict for {name record} $start_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getLocation] ne [lindex $record 1]} {
+      utl::warn FLW 991 "ECO: start cell $name moved from [lindex $record 1] to [$inst getLocation]."
+      incr moved
+    }
+  }
+  if {$moved > 0} {
+    utl::error FLW 992 "ECO: legalization moved $moved start cells."
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+legalize_new_cells
+
+# Time the paths into the new and changed registers on placement estimates
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set patched_pins {}
+foreach inst $new_cells {
+  if {[[$inst getMaster] isSequential]} {
+    lappend patched_pins [$inst getName]/D
+  }
+}
+foreach name [dict keys $start_cells] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [dict get $start_connections_by_inst $name] ne [inst_pins $inst]} {
+    lappend patched_pins $name/D
+  }
+}
+set patched_pins [get_pins -quiet $patched_pins]
+report_checks -path_delay max -to $patched_pins -group_path_count 5 -format end -fields {slew cap}
+report_checks -path_delay min -to $patched_pins -group_path_count 5 -format end
+report_checks -path_delay max -to $patched_pins -fields {slew cap fanout}
+
+# Repair hold into the new and changed registers
+# The flow's repair cannot be held to the patch: with the start's cells held it stopped on a
+# start register's net (RSZ-3009). Each endpoint that misses the flow's hold margin on
+# placement estimates gets delay buffers ahead of its pin instead, one at a time.
+set margin $::env(HOLD_SLACK_MARGIN)
+set hold_buffers 0
+foreach pin $patched_pins {
+  for {set round 0} {$round < 6} {incr round} {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "INF" || $slack >= $margin} {
+      break
+    }
+    set owner [[sta::sta_to_db_pin $pin] getInst]
+    lassign [$owner getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    utl::info FLW 995 "ECO: hold slack [format %.1f $slack] ps at [get_full_name $pin],\
+      delay buffer [$buffer getName] added."
+    lappend new_cells $buffer
+    lappend repair_cells $buffer
+    incr hold_buffers
+    estimate_parasitics -placement
+  }
+}
+utl::info FLW 996 "ECO: $hold_buffers hold buffers added."
+
+# Legalize the hold buffers
+legalize_new_cells
+estimate_parasitics -placement
+report_checks -path_delay max -to $patched_pins -group_path_count 5 -format end
+report_checks -path_delay min -to $patched_pins -group_path_count 5 -format end
+
+# Find the nets whose pins changed
+set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $start_connections $name] || [dict get $start_connections $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+
+# Find the unchanged nets that run over a new cell on M1 to M3
+# Their wires cross the new cells' pins, so they are laid out again along their own guides from
+# the flow's global route. A first run that left them in place ended with 43 shorts. The new
+# cells are filed in bins of 2 um, so that each guide meets only the cells near it.
+set bin 2000
+set bins [dict create]
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - 200}]
+  set y0 [expr {[$box yMin] - 200}]
+  set x1 [expr {[$box xMax] + 200}]
+  set y1 [expr {[$box yMax] + 200}]
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      dict lappend bins $bx,$by [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+set crossing [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > 3} {
+      continue
+    }
+    set area [$guide getBox]
+    set ax0 [$area xMin]
+    set ay0 [$area yMin]
+    set ax1 [$area xMax]
+    set ay1 [$area yMax]
+    set hit 0
+    for {set bx [expr {$ax0 / $bin}]} {$bx <= $ax1 / $bin && !$hit} {incr bx} {
+      for {set by [expr {$ay0 / $bin}]} {$by <= $ay1 / $bin && !$hit} {incr by} {
+        if {![dict exists $bins $bx,$by]} {
+          continue
+        }
+        foreach box [dict get $bins $bx,$by] {
+          lassign $box x0 y0 x1 y1
+          if {$ax0 < $x1 && $ax1 > $x0 && $ay0 < $y1 && $ay1 > $y0} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      dict set crossing [$net getName] 1
+      break
+    }
+  }
+}
+utl::info FLW 989 "ECO: [dict size $touched] nets changed, [dict size $crossing] more run over new cells."
+
+# Take the wires off both sets
+foreach name [concat [dict keys $touched] [dict keys $crossing]] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# Route the changed nets globally, and clear the guides of every net that keeps its wires,
+# because the detailed router lays out again every net that has guides
+global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $touched $name] && ![dict exists $crossing $name]} {
+    $net clearGuides
+  }
+}
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $reports_dir/eco_route_drc.rpt \
+  -output_maze $results_dir/eco_maze.log -verbose 1 {*}$route_args
+if {![design_is_routed -verbose]} {
+  utl::error FLW 990 "ECO: nets left unrouted."
+}
+
+# Sort the router's violations
+# One between two shapes that the ECO did not touch was in the start already. The router also
+# reports spacing of the clock trees' non-default rule at untouched gate outputs, which it did
+# not report when the flow routed them.
+set report [open $reports_dir/eco_route_drc.rpt]
+set text [read $report]
+close $report
+set ours 0
+set theirs 0
+foreach entry [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+  set ours_here 0
+  foreach source [regexp -all -inline {(?:net|inst):\S+} $entry] {
+    lassign [split $source :] kind name
+    if {($kind eq "net" && ([dict exists $touched $name] || [dict exists $crossing $name])) ||
+        ($kind eq "inst" && ![dict exists $start_cells $name])} {
+      set ours_here 1
+    }
+  }
+  if {$ours_here} {
+    incr ours
+  } else {
+    incr theirs
+  }
+}
+utl::info FLW 993 "ECO: $ours router violations on rerouted nets or new cells, $theirs between untouched shapes."
+
+# Fill and connect supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# List what changed
+set listing [open $reports_dir/eco_changes.rpt w]
+foreach inst $new_cells {
+  puts $listing "added [$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+}
+foreach entry $removed_cells {
+  puts $listing "removed [join $entry]"
+}
+foreach name [dict keys $touched] {
+  puts $listing "rerouted changed $name"
+}
+foreach name [dict keys $crossing] {
+  puts $listing "rerouted crossing $name"
+}
+close $listing
+
+orfs_write_db $results_dir/6_1_fill.odb
+file copy -force $results_dir/eco_start.sdc $results_dir/6_1_fill.sdc
+if {$ours > 0} {
+  utl::error FLW 994 "ECO: $ours router violations on rerouted nets or new cells."
+}
