@@ -28,10 +28,14 @@ eco-source:
 	    cd $(ECO_SOURCE) && git init -q && \
 	    for patch in $(abspath $(ECO_PATCHES)); do echo "apply $$patch"; git apply -v $$patch || exit 1; done'
 
-# Synthesize the patched top as the flow does, on the placed lane's views
+# Synthesize the patched top as the flow does, on the placed lane's views. The stage is keyed on
+# the copy's synthesis inputs alone, so that a change elsewhere in the tree lays out nothing again.
+ECO_SYNTH_INPUTS = $(wildcard $(ECO_SOURCE)/rtl/common/*.sv $(ECO_SOURCE)/rtl/top/*.sv \
+                   $(ECO_SOURCE)/constraints/scpa_common.sdc $(ECO_SOURCE)/constraints/scpa_top*.sdc) \
+                   $(ECO_SOURCE)/flow/common.mk $(ECO_SOURCE)/flow/top/config.mk
 eco-synth: eco-source
-	$(STAGE) $(ECO_TOP_WORK) synth --after ../../source --result $(ECO_RESULTS)/1_2_yosys.v \
-	  --inputs $(addprefix $(ECO_LANE_PLACED)/,$(VIEW_FILES)) -- \
+	$(STAGE) $(ECO_TOP_WORK) synth --result $(ECO_RESULTS)/1_2_yosys.v \
+	  --inputs $(ECO_SYNTH_INPUTS) $(addprefix $(ECO_LANE_PLACED)/,$(VIEW_FILES)) -- \
 	  $(ECO_ORFS) LANE_VIEWS=$(abspath $(ECO_LANE_PLACED)) do-yosys-canonicalize do-yosys do-1_synth
 
 # Patch the start's netlist with the patched cones
@@ -47,7 +51,8 @@ eco-netlist: eco-synth
 # Place and route the patch on a copy of the routed start
 eco-layout: eco-netlist
 	$(STAGE) $(ECO_TOP_WORK) layout --after netlist --result $(ECO_RESULTS)/6_1_fill.odb \
-	  --inputs flow/eco/eco_layout.tcl $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc -- \
+	  --inputs flow/eco/eco_layout.tcl $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc \
+	  $(wildcard $(ECO_SOURCE)/flow/top/*.mk $(ECO_SOURCE)/flow/top/*.tcl) -- \
 	  sh -c 'mkdir -p $(ECO_RESULTS) && cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_start.odb && \
 	    cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc && \
 	    $(ECO_ORFS) LANE_VIEWS=$(abspath $(ECO_LANE)) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco_layout.tcl \
@@ -69,17 +74,17 @@ eco-links: eco-source
 	ln -sfn $(abspath $(ECO_TOP_WORK)) $(ECO_SOURCE)/build/flow/scpa_top
 	ln -sfn $(abspath $(ECO_LANE)/../../../..) $(ECO_SOURCE)/build/flow/scpa_lane
 	ln -sfn $(abspath $(ECO_START)) $(ECO_SOURCE)/build/start
-	mkdir -p $(ECO_SOURCE)/build/signoff
-	ln -sfn $(abspath $(ECO_LANE_SIGNOFF)) $(ECO_SOURCE)/build/signoff/scpa_lane
 
 # Sign-off of the patched top and the project's own checks on the ECO layout, run in the patched
 # copy. The lock is compared from this checkout, because the copy has no locked files beside it,
-# and the patches leave the limits untouched. The registers that the patch adds are plain flops
-# off the scan chains. Every step runs, and the target fails if any of them failed.
-ECO_LANE_SIGNOFF ?= build/signoff/scpa_lane
+# and the patches leave the limits untouched. Sign-off's levels check takes a block's pass only
+# on the RTL tree that it ran on, so the unchanged release lane is signed off again in the copy.
+# The registers that the patch adds are plain flops off the scan chains. Every step runs, and the
+# target fails if any of them failed.
 ECO_OFF_CHAIN ?= 11
-ECO_LANE_OUT = $(abspath $(ECO_LANE_SIGNOFF))
+ECO_LANE_OUT = $(abspath $(ECO_SOURCE))/build/signoff/scpa_lane
 ECO_CHECKS = \
+  "signoff run signoff/scpa_lane.toml --out $(ECO_LANE_OUT) -j $(SIGNOFF_THREADS)" \
   "signoff run signoff/scpa_top_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_THREADS)" \
   "$(PYTHON) scripts/check_clock_schedule.py scpa_top --out scpa_top=$(ECO_SIGNOFF_OUT) --out scpa_lane=$(ECO_LANE_OUT)" \
   "$(PYTHON) scripts/flat_timing.py --out scpa_top=$(ECO_SIGNOFF_OUT) --out scpa_lane=$(ECO_LANE_OUT)" \
@@ -103,3 +108,10 @@ eco-checks: eco-links
 # The ECO from the routed top that make signoff builds, its sign-off and the checks
 eco: eco-final
 	$(MAKE) --no-print-directory eco-checks
+
+# Hand-off views of release 1.1: the patched top and the release lane
+ECO_HANDOFF_DIR ?= $(ECO_WORK)/handoff
+.PHONY: eco-handoff
+eco-handoff:
+	$(MAKE) --no-print-directory handoff TOP_WORK=$(ECO_TOP_WORK) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	  LANE_RUN="$(LANE_RUN)" TOP_RUN="$(TOP_RUN)"

@@ -21,7 +21,19 @@ if {[info exists ::env(ROUTED)]} {
 }
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# Scale to about PIXELS across the die, 1,600 unless given
+# Highlight the instances whose names match a pattern of HIGHLIGHT
+if {[info exists ::env(HIGHLIGHT)]} {
+  foreach pattern $::env(HIGHLIGHT) {
+    select -type Inst -name $pattern -highlight 0
+  }
+}
+
+# Scale to about PIXELS across the die, or across AREA (x0 y0 x1 y1 in um), 1,600 unless given
 set pixels [expr {[info exists ::env(PIXELS)] ? $::env(PIXELS) : 1600}]
-set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
-save_image -resolution [expr {$width / double($pixels)}] $::env(PNG)
+if {[info exists ::env(AREA)]} {
+  lassign $::env(AREA) x0 y0 x1 y1
+  save_image -area [list $x0 $y0 $x1 $y1] -resolution [expr {($x1 - $x0) / double($pixels)}] $::env(PNG)
+} else {
+  set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
+  save_image -resolution [expr {$width / double($pixels)}] $::env(PNG)
+}

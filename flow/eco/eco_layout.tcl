@@ -147,8 +147,24 @@ proc net_center {net self} {
   }
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
+# Start each tap buffer at the register whose net it taps
+foreach inst $new_cells {
+  if {![string match eco_tap_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 for {set round 0} {$round < 6} {incr round} {
   foreach inst $new_cells {
+    if {[string match eco_tap_* [$inst getName]]} {
+      continue
+    }
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {

@@ -18,6 +18,7 @@ ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", r
 CONSTANT = re.compile(r"^1'[bh]([01])$")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 TIE_CELLS = {"0": ("TIELOx1_ASAP7_75t_L", "L"), "1": ("TIEHIx1_ASAP7_75t_L", "H")}
+TAP_CELL = "BUFx2_ASAP7_75t_R"
 
 messages = []
 
@@ -331,6 +332,16 @@ def main():
             fail(f"start register {matched[register]} has no pin {pin}")
         net_map[net] = start_net
 
+    # Tap each start register's net through a buffer of its own beside the register, so that the
+    # start's paths see one small load more and not the whole patched cone
+    taps = []
+    for net in sorted(net_map):
+        driver = patched.driver.get(net)
+        if driver and driver[0] in matched and not net_map[net].startswith("eco_"):
+            tap = f"eco_tap_{len(taps)}"
+            taps.append((tap, net_map[net], f"eco_tap_net_{len(taps)}"))
+            net_map[net] = taps[-1][2]
+
     def mapped(net, owner, pin):
         if net in ("0", "1"):
             tie = eco_name(f"tie_{owner}_{pin}")
@@ -381,12 +392,16 @@ def main():
             connections.append((matched[name], pin, mapped(net, matched[name], pin)))
     for tie, (master, pin), net in ties:
         connections.append((tie, pin, net))
+    for tap, start_net, tap_net in taps:
+        connections.append((tap, "A", start_net))
+        connections.append((tap, "Y", tap_net))
     new_nets = sorted(set(net_map[net] for net in net_map if net_map[net].startswith("eco_")) |
                       set(net for _, _, net in ties))
     lines += [f"eco_net {tcl_word(net)}" for net in new_nets]
     lines += ["", "# Add the new cells"]
     lines += [f"eco_cell {tcl_word(target)} {master}" for target, master, _ in cells]
     lines += [f"eco_cell {tcl_word(tie)} {master}" for tie, (master, _), _ in ties]
+    lines += [f"eco_cell {tcl_word(tap)} {TAP_CELL}" for tap, _, _ in taps]
     lines += ["", "# Connect them"]
     lines += [f"eco_connect {tcl_word(inst)} {pin} {tcl_word(net)}" for inst, pin, net in connections]
     lines += ["", "# Clock the new registers from the leaf net of a register on the same clock"]
@@ -408,12 +423,12 @@ def main():
         handle.write(f"registers matched {len(matched)}\n")
         handle.write(f"registers new {len(new)}: {' '.join(new)}\n")
         handle.write(f"registers changed {len(changed)}: {' '.join(matched[name] for name in changed)}\n")
-        handle.write(f"cells added {len(cells) + len(ties)} (combinational {len(cone_cells)}, "
-                     f"registers {len(new)}, ties {len(ties)})\n")
+        handle.write(f"cells added {len(cells) + len(ties) + len(taps)} (combinational {len(cone_cells)}, "
+                     f"registers {len(new)}, ties {len(ties)}, taps {len(taps)})\n")
         handle.write(f"cells removed {len(dead)}: {' '.join(sorted(dead))}\n")
         handle.write(f"nets added {len(new_nets)}\n")
         handle.write(f"connections {len(connections)}\n")
-    print(f"eco_netlist: {len(cells) + len(ties)} cells to add, {len(dead)} to remove, "
+    print(f"eco_netlist: {len(cells) + len(ties) + len(taps)} cells to add, {len(dead)} to remove, "
           f"{len(new_nets)} nets to add, edits in {arguments.tcl}")
 
 
