@@ -74,6 +74,8 @@ eco-links: eco-source
 	ln -sfn $(abspath $(ECO_TOP_WORK)) $(ECO_SOURCE)/build/flow/scpa_top
 	ln -sfn $(abspath $(ECO_LANE)/../../../..) $(ECO_SOURCE)/build/flow/scpa_lane
 	ln -sfn $(abspath $(ECO_START)) $(ECO_SOURCE)/build/start
+	mkdir -p $(ECO_SOURCE)/build/signoff $(ECO_WORK)/signoff
+	ln -sfn $(ECO_LANE_OUT) $(ECO_SOURCE)/build/signoff/scpa_lane
 
 # Sign-off of the patched top and the project's own checks on the ECO layout, run in the patched
 # copy. The lock is compared from this checkout, because the copy has no locked files beside it,
@@ -82,9 +84,18 @@ eco-links: eco-source
 # The registers that the patch adds are plain flops off the scan chains. Every step runs, and the
 # target fails if any of them failed.
 ECO_OFF_CHAIN ?= 11
-ECO_LANE_OUT = $(abspath $(ECO_SOURCE))/build/signoff/scpa_lane
+ECO_LANE_OUT = $(abspath $(ECO_WORK))/signoff/scpa_lane
+ECO_LANE_INPUTS = $(wildcard $(ECO_SOURCE)/rtl/common/*.sv $(ECO_SOURCE)/rtl/lane/*.sv $(ECO_SOURCE)/tb/scpa_lane*.sv \
+                  $(ECO_SOURCE)/tb/models/*.sv $(ECO_SOURCE)/constraints/scpa_lane*.sdc $(ECO_SOURCE)/signoff/scpa_lane*.toml \
+                  $(ECO_SOURCE)/designs/scpa_lane.json $(ECO_SOURCE)/signoff/pending $(ECO_SOURCE)/runs/signoff.csv) \
+                  $(addprefix $(ECO_LANE)/,6_final.odb 6_final.gds 1_2_yosys.v)
+
+# Sign the release lane off in the copy; the stage keeps the result while the lane's inputs stay
+eco-lane-signoff: eco-links
+	$(STAGE) $(ECO_WORK) lane-signoff --result $(ECO_LANE_OUT)/report.json --inputs $(ECO_LANE_INPUTS) -- \
+	  sh -c 'cd $(ECO_SOURCE) && signoff run signoff/scpa_lane.toml --out $(ECO_LANE_OUT) -j $(SIGNOFF_THREADS)'
+
 ECO_CHECKS = \
-  "signoff run signoff/scpa_lane.toml --out $(ECO_LANE_OUT) -j $(SIGNOFF_THREADS)" \
   "signoff run signoff/scpa_top_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_THREADS)" \
   "$(PYTHON) scripts/check_clock_schedule.py scpa_top --out scpa_top=$(ECO_SIGNOFF_OUT) --out scpa_lane=$(ECO_LANE_OUT)" \
   "$(PYTHON) scripts/flat_timing.py --out scpa_top=$(ECO_SIGNOFF_OUT) --out scpa_lane=$(ECO_LANE_OUT)" \
@@ -93,9 +104,11 @@ ECO_CHECKS = \
   "$(PYTHON) scripts/check_fifo_window.py" \
   "$(PYTHON) scripts/scan_shift.py --off-chain $(ECO_OFF_CHAIN) build/flow/scpa_top/results/asap7/scpa_top/base/6_final.v build/flow/scpa_lane/results/asap7/scpa_lane/base/6_final.v" \
   "$(PYTHON) scripts/reset_x_check.py"
-.PHONY: eco-checks
+.PHONY: eco-checks eco-lane-signoff
 eco-checks: eco-links
 	@failed=0; \
+	echo "=== lane sign-off in $(ECO_SOURCE)"; \
+	$(MAKE) --no-print-directory eco-lane-signoff || { echo "FAILED: lane sign-off"; failed=1; }; \
 	echo "=== signoff run signoff/scpa_top_eco.toml --only lock"; \
 	signoff run signoff/scpa_top_eco.toml --only lock --out $(CURDIR)/build/signoff/scpa_top_eco_lock || \
 	  { echo "FAILED: lock"; failed=1; }; \
