@@ -24,7 +24,7 @@ index 80df5af..ab49620 100644
  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
  
 diff --git a/design.json b/design.json
-index fca0343..2e52efe 100644
+index fca0343..af6041e 100644
 --- a/design.json
 +++ b/design.json
 @@ -18,7 +18,7 @@
@@ -36,6 +36,16 @@ index fca0343..2e52efe 100644
      "rtl/lane/scpa_lane.sv",
      "rtl/top/carry_save_product.sv",
      "rtl/top/bilinear_interp.sv",
+@@ -130,7 +130,8 @@
+       "+test=toggle +seed=7",
+       "+test=ramp +seed=8",
+       "+test=masks +seed=9",
+-      "+test=two_lanes +seed=10"
++      "+test=two_lanes +seed=10",
++      "+test=clip +seed=11"
+     ]
+   },
+   "spec": "doc/plan.rst",
 diff --git a/designs/scpa_lane.json b/designs/scpa_lane.json
 index 8857db8..e381765 100644
 --- a/designs/scpa_lane.json
