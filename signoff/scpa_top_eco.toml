@@ -10,7 +10,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "mapper.clipped*",
   "ring_node.clip_*",
-  "ring_node.reply?3?*",
+  "ring_node.reply[3]*",
   "eco_*",
   "_42562_",
   "wire10060",

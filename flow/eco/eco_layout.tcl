@@ -96,9 +96,9 @@ proc eco_connect {inst pin net} {
   }
   $iterm connect [find_net $net]
 }
-proc eco_clock {inst pin references} {
+proc eco_clock {inst pin references launching following} {
   global clock_pins
-  lappend clock_pins [list $inst $pin $references]
+  lappend clock_pins [list $inst $pin $references $launching $following]
 }
 
 # Apply the netlist patch
@@ -193,26 +193,65 @@ foreach inst $new_cells {
   }
 }
 
-# Clock each new register from the leaf net of the nearest register on its clock
-foreach entry $clock_pins {
-  lassign $entry name pin references
-  set inst [find_inst $name]
-  set x [[$inst getBBox] xMin]
-  set y [[$inst getBBox] yMin]
+# Clock each new register from a leaf net of its clock
+# A register takes the leaf net of a new register that launches its data, or else that of the
+# nearest start register within 20 um that launches it, so that the two see the same clock
+# arrival. Only a register with neither takes the nearest register on its clock. A first layout
+# that took the nearest register alone clocked the clip flag from a leaf 87 ps earlier than its
+# data's, which missed setup by 46 ps.
+proc nearest_inst {names x y} {
   set nearest ""
   set best -1
-  foreach reference $references {
-    set other [find_inst $reference]
+  foreach name $names {
+    set other [find_inst $name]
     set distance [expr {abs([[$other getBBox] xMin] - $x) + abs([[$other getBBox] yMin] - $y)}]
     if {$best < 0 || $distance < $best} {
       set best $distance
       set nearest $other
     }
   }
-  set clock_net [[$nearest findITerm CLK] getNet]
-  [$inst findITerm $pin] connect $clock_net
-  utl::info FLW 988 "ECO: $name clocked by [$clock_net getName] of [$nearest getName],\
-    [format %.1f [expr {$best / 1000.0}]] um away."
+  return [list $nearest $best]
+}
+set clocked [dict create]
+for {set round 0} {$round < 10 && [dict size $clocked] < [llength $clock_pins]} {incr round} {
+  foreach entry $clock_pins {
+    lassign $entry name pin references launching following
+    if {[dict exists $clocked $name]} {
+      continue
+    }
+    set inst [find_inst $name]
+    set x [[$inst getBBox] xMin]
+    set y [[$inst getBBox] yMin]
+    set clock_net ""
+    foreach other $following {
+      if {[dict exists $clocked $other]} {
+        set clock_net [dict get $clocked $other]
+        set how "as $other"
+        break
+      }
+    }
+    if {$clock_net eq "" && [llength $following] > 0 && $round < 9} {
+      continue
+    }
+    if {$clock_net eq "" && [llength $launching] > 0} {
+      lassign [nearest_inst $launching $x $y] nearest best
+      if {$best <= 20000} {
+        set clock_net [[$nearest findITerm CLK] getNet]
+        set how "of [$nearest getName], which launches it, [format %.1f [expr {$best / 1000.0}]] um away"
+      }
+    }
+    if {$clock_net eq ""} {
+      lassign [nearest_inst $references $x $y] nearest best
+      set clock_net [[$nearest findITerm CLK] getNet]
+      set how "of [$nearest getName], [format %.1f [expr {$best / 1000.0}]] um away"
+    }
+    [$inst findITerm $pin] connect $clock_net
+    dict set clocked $name $clock_net
+    utl::info FLW 988 "ECO: $name clocked by [$clock_net getName] $how."
+  }
+}
+if {[dict size $clocked] < [llength $clock_pins]} {
+  utl::error FLW 997 "ECO: [expr {[llength $clock_pins] - [dict size $clocked]}] new registers left unclocked."
 }
 
 # Legalize the new cells with every start cell locked, and stop if a start cell moved

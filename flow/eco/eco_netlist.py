@@ -404,17 +404,24 @@ def main():
     lines += [f"eco_cell {tcl_word(tap)} {TAP_CELL}" for tap, _, _ in taps]
     lines += ["", "# Connect them"]
     lines += [f"eco_connect {tcl_word(inst)} {pin} {tcl_word(net)}" for inst, pin, net in connections]
+    # Name each new register's clock references: every start register on its clock net, those of
+    # them that launch its data, and the new registers on that net that launch its data
     lines += ["", "# Clock the new registers from the leaf net of a register on the same clock"]
+    target_of = {name: (name if not ANONYMOUS.match(base_name(name)) else eco_name(name)) for name in new}
     for name in new:
-        target = name if not ANONYMOUS.match(base_name(name)) else eco_name(name)
         for pin, net in patched.cells[name][1].items():
             if pin not in CLOCK_PINS:
                 continue
-            references = sorted(matched[load] for load, load_pin in patched.loads.get(net, [])
-                                if load_pin in CLOCK_PINS and load in matched)
+            sharing = {load for load, load_pin in patched.loads.get(net, []) if load_pin in CLOCK_PINS}
+            references = sorted(matched[load] for load in sharing if load in matched)
             if not references:
                 fail(f"no start register shares the clock net {net} of {name}")
-            lines.append(f"eco_clock {tcl_word(target)} {pin} {{{' '.join(tcl_word(r) for r in references)}}}")
+            sources = patched.fanin_registers(name) & sharing
+            launching = sorted(matched[source] for source in sources if source in matched)
+            following = sorted(target_of[source] for source in sources if source in new_set and source != name)
+            words = lambda names: "{" + " ".join(tcl_word(item) for item in names) + "}"
+            lines.append(f"eco_clock {tcl_word(target_of[name])} {pin} {words(references)} {words(launching)} "
+                         f"{words(following)}")
     with open(arguments.tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
