@@ -88,8 +88,7 @@ ECO_LANE_OUT = $(abspath $(ECO_WORK))/signoff/scpa_lane
 # Sign-off records every RTL and bench file of the tree with the lane's run, the top's too
 ECO_LANE_INPUTS = $(wildcard $(ECO_SOURCE)/rtl/*/*.sv $(ECO_SOURCE)/tb/*.sv $(ECO_SOURCE)/tb/models/*.sv \
                   $(ECO_SOURCE)/constraints/scpa_lane*.sdc $(ECO_SOURCE)/signoff/scpa_lane*.toml \
-                  $(ECO_SOURCE)/designs/scpa_lane.json $(ECO_SOURCE)/design.json $(ECO_SOURCE)/signoff/pending \
-                  $(ECO_SOURCE)/runs/signoff.csv) \
+                  $(ECO_SOURCE)/designs/scpa_lane.json $(ECO_SOURCE)/design.json) \
                   $(addprefix $(ECO_LANE)/,6_final.odb 6_final.gds 1_2_yosys.v)
 
 # Sign the release lane off in the copy; the stage keeps the result while the lane's inputs stay
