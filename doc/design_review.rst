@@ -493,7 +493,9 @@ synchronizer wrappers, with 104 to 244 ``ring_clk`` phases, crossing wire
 delays of 0 and 800 ps, and a synchronizer model that can resolve one edge
 late. It found one serious case, in the plan for the RTL, and five minor
 ones in the specification's wording. Each fix is in the specification's
-Clip report section and the interface guide.
+Clip report section and the interface guide. The run ``test=clip`` belongs
+to the testbench of release 1.1, which ``eco/clip_report_bench.patch``
+makes from the released one.
 
 .. list-table::
    :header-rows: 1
@@ -511,8 +513,9 @@ Clip report section and the interface guide.
      - serious
      - The flag has its own comparison, A + B > 1024 per sample, ORed over
        both samples and registered at E8.
-     - Model test ``test_clip_rule``; testbench clip runs with totals of
-       exactly 1,024 and 1,025 cells.
+     - Model test ``test_clip_rule``; ``test=clip``, whose first part drives
+       totals of exactly 1,024 cells on each sample slot (no clip) and of
+       1,025 (a clip), passing.
    * - C2
      - The bound of ten edges for a request that waits for an earlier
        acknowledge does not follow from the RTL. The sweep gave seven, or
@@ -520,7 +523,9 @@ Clip report section and the interface guide.
        with an extra stage would pass.
      - minor
      - Nine edges, and nine in the clear window.
-     - Testbench clip latency and clear sweep runs, which count the edges.
+     - ``test=clip``: single clipped beats read at each ring edge from 0 to
+       11 after E8 at random ring phases, and a clear swept over every edge
+       around a clipped beat's E8, passing.
    * - C3
      - Two clipped beats one cycle apart: no request is outstanding at the
        second beat's E8, yet its own request sets the bit only at the
@@ -530,7 +535,8 @@ Clip report section and the interface guide.
      - The bound is stated on the bit (set by the fifth edge after E8 in
        every case), and the ninth edge applies to a beat whose sender is
        still busy at E10.
-     - Testbench clip runs with back-to-back clipped beats.
+     - ``test=clip``: beats clipped in two consecutive cycles, and every
+       ``STATUS`` read of every run held to the rule on the bit, passing.
    * - C4
      - The core end reset by the combined handshake reset: after an odd
        number of reports and a clear, ``core_rst_n`` alone for 40 ns set
@@ -539,9 +545,9 @@ Clip report section and the interface guide.
      - The core end takes the ring reset alone from its own ``core_clk``
        synchronizer, as the lane's event links do. The specification says
        which reset never to use.
-     - Testbench reset run: an odd report count, a clear, then
+     - ``test=clip``: after one report and after two, each cleared,
        ``core_rst_n`` alone and ``seg_rst_n`` alone with ``CLIPPED``
-       staying 0.
+       staying 0, read during the reset and right after it, passing.
    * - C5
      - Shift mode can leave the flag register or the link's pending event
        set, which reports a clip that no sample made.

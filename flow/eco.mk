@@ -61,9 +61,10 @@ eco-layout: eco-netlist
 # Final report, parasitics, netlist and GDS of the patched top, with the lane's layout merged
 eco-final: eco-layout
 	$(STAGE) $(ECO_TOP_WORK) final --after layout --result $(ECO_RESULTS)/6_final.odb \
-	  --result $(ECO_RESULTS)/6_final.gds --inputs flow/top/final.mk flow/top/final_report.tcl \
+	  --result $(ECO_RESULTS)/6_final.gds --result $(ECO_RESULTS)/6_final.sdc --inputs flow/top/final.mk flow/top/final_report.tcl \
 	  flow/top/gds_lane_cells.py -- \
 	  sh -c '$(ECO_ORFS) LANE_VIEWS=$(abspath $(ECO_LANE)) do-6_report do-gds && \
+	    cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	    $(KLAYOUT_PYTHON) flow/top/gds_lane_cells.py $(ECO_RESULTS)/6_final.gds $(ECO_LANE)/6_final.gds'
 
 # Lay out the sign-off's view of the patched copy: its build folder holds the ECO's top, the

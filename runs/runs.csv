@@ -69,3 +69,7 @@ top-final-19,scpa_top,gds,b9e7fc2,10.4,0.0,4.4,0,0,3452.6,26092,release 1.0: bui
 signoff-lane-9,scpa_lane,signoff,b9e7fc2,7.5,0.0,7.1,0,0,1966.3,,release 1.0: SIGNOFF PASS
 signoff-top-8,scpa_top,signoff,b9e7fc2,10.4,0.0,4.4,0,0,3452.6,26092,release 1.0: SIGNOFF OPEN on the port-buffer item alone (tool: row); IR 1.77%/1.69%; clock-pin slew 41.6 ps at TT; DRC clean on 82 of 408 windows; 86.1 min for the whole make signoff
 signoff-top-9,scpa_top,signoff,b9e7fc2,10.4,0.0,4.4,0,0,3452.6,26092,sign-off of top-final-19 run again with --record to write runs/signoff.csv; same figures as signoff-top-8; SIGNOFF OPEN on the port-buffer item alone; 12.4 min
+top-eco-0,scpa_top,eco route,293ae63,,,,,294,,,clip report ECO on the routed release top: 294 cells; only the 368 changed nets routed again; router stopped with 43 shorts and 7 end-of-line faults on new nets and cells (and 244 clock-rule spacing faults between untouched shapes that the start alone shows); failed
+top-eco-1,scpa_top,eco gds,293ae63,-47.8,,5.2,,0,3481.2,,changed nets and 1443 nets over new cells routed again: 0 router faults on them; 3 hold buffers; sign-off setup -47.8 ps at SS on 27 mapper paths loaded by the copied cone; failed
+top-eco-2,scpa_top,eco gds,10917d1,-46.2,,-12.3,,0,,,56 tap buffers on the start registers' nets; mapper paths recovered; the clip flag on a leaf 87 ps earlier than its data's (setup -46.2 ps) and the pending register on another leaf (hold -12.3 ps at FF); failed
+top-eco-3,scpa_top,eco gds,8ce55d6,3.7,0.0,5.9,,0,3485.2,26441,release 1.1: new registers clocked from the leaf of a register that launches them; 352 cells added (2 hold buffers) and 3 removed; 1891 nets routed again with 0 router faults on them; built by make eco after make signoff in a clean checkout

@@ -1,0 +1,149 @@
+Clip report ECO
+===============
+
+Release 1.1 adds the clip report (``STATUS`` bit 11 ``CLIPPED``) to the
+routed top of release 1.0 by a functional ECO. ``eco/clip_report_rtl.patch``
+changes the RTL and ``eco/clip_report_bench.patch`` the testbench, and
+``make eco`` lays the change into the top's ``6_final.odb`` as ``make
+signoff`` builds it (run ``top-final-19``). This record covers the layouts
+that decided the method and the run that release 1.1 comes from.
+
+Netlist patch
+-------------
+
+The patched RTL was synthesized with the flow's own settings. ABC maps the
+whole flat netlist again, so the patched netlist has 23,820 cells against
+the release's 23,882, and most of it differs in structure from the routed
+top. Only the cones that the change needs are therefore copied: those of
+the 11 new registers, and that of ``ring_node.entry_data[3]``, the one
+start register whose cone now reaches a new register (the reply of bit
+11). One new register has no name in the netlist (``_42933_``, the reply
+register of bit 11), and was matched by the named registers around it.
+Sign-off's equivalence check then compares the patched layout with the
+patched netlist, register by register.
+
+.. code-block:: text
+
+   registers matched 2385
+   registers new 11
+   registers changed 1: ring_node.entry_data\[3\]$_SDFF_PP0_
+   cells added 350 (combinational 283, registers 11, ties 0, taps 56)
+   cells removed 3: _42562_ wire10060 wire10061
+
+The clip flag's cone holds 227 of the 283 combinational cells, because ABC
+built it from nodes that the mapper's saturation logic shares.
+
+First layouts
+-------------
+
+The first layout routed only the 368 nets whose pins had changed. The
+router stopped after its eight rounds with 294 violations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 294.
+   violation type: Short
+     srcs: net:lookup.sram_slot\[0\].sram.write_data\[21\] inst:ring_node.reply\[3\]$_SDFFCE_PN0P_
+
+Of these, 43 shorts and 7 end-of-line faults lay on a new net or a new
+cell. The new cells had been placed on sites that the fill had held, under
+wires of unchanged nets on M1 and M2, which the router may not move. The
+other 244 were spacing faults of the clock trees' non-default rule at clock
+gate outputs, between shapes that the ECO did not touch. A router run on
+the start alone, with one net to route, reported the same 244
+(``Metal Spacing``, 62 on M1 and 182 on M2). The flow's own routing had
+ended at 0, and sign-off's routing and DRC checks pass the start, so these
+come from the router's reading of a routed database and not from the
+layout. The ECO script counts them apart and fails only on faults that
+touch a rerouted net or a new cell.
+
+The fix was to route again the unchanged nets whose global-route guides
+cross a new cell on M1 to M3, along their own guides. With them (1,443
+nets) the next layout ended with no fault on a rerouted net or new cell:
+
+.. code-block:: text
+
+   [INFO FLW-0989] ECO: 371 nets changed, 1443 more run over new cells.
+   [INFO FLW-0993] ECO: 0 router violations on rerouted nets or new cells, 198 between untouched shapes.
+
+The flow's timing repair could not be held to the patch. With every start
+cell and unchanged net held, ``repair_timing -hold`` stopped on a start
+register's net (``RSZ-3009 insert_buffer failed on drvr_pin
+'quantizer.magnitude\[30\]$_SDFF_PP0_/QN'``). The script now adds delay
+buffers itself, one at a time, at each new endpoint below the flow's 10 ps
+hold margin on placement estimates. The only one was the first
+synchronizer stage of the acknowledge in ``core_clk``, on the shift path
+that ``scan_clk`` times across the two trees.
+
+That layout missed setup by 47.8 ps in sign-off (27 endpoints at SS, all
+from the quantizer's magnitude registers to the mapper's lane words). The
+copied cone loaded the magnitude registers directly, and one output net
+rose to 13.7 fF with 178 ps of slew. Each start register's net now feeds
+the new cone through a buffer of its own beside the register (56 taps), so
+the start's paths see one small load more.
+
+The next layout clocked the clip flag from a leaf net 87 ps earlier than
+that of the magnitude registers that launch its data, because each new
+register had taken the leaf of the nearest register on its clock net, and
+missed setup by 46.2 ps there. The pending register sat on another leaf
+than the flag and missed hold by 12.3 ps at FF. Each new register now takes
+the leaf net of a new register that launches its data, or else that of the
+nearest start register within 20 um that launches it.
+
+Release 1.1 layout
+------------------
+
+Run ``top-eco-3`` was built by ``make eco`` after ``make signoff`` in a
+clean checkout. Its layout stage took 35.9 minutes on 8 threads, 33.8 of
+them in detailed routing, and the final report and GDS 1.5 minutes. Its sign-off in both modes (``signoff-top-eco-3``,
+the layout, timing, logic and deck groups) gave:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  equiv        6 of 6 items passed
+   OPEN  electrical   (port_buffers, the tool: row of release 1.0)
+   figures: cells_added=352 cells_removed=3 cells_resized=0 cells_moved=0 nets_rerouted=1891
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (``signoff-top-8``)
+     - Release 1.1 (``signoff-top-eco-3``)
+   * - Setup, func, SS / TT / FF
+     - +10.4 / +175.4 / +228.2 ps
+     - +3.7 / +175.4 / +228.2 ps
+   * - Setup, shift, SS / TT / FF
+     - +508.1 / +511.2 / +510.0 ps
+     - +516.1 / +519.4 / +517.2 ps
+   * - Hold, func, SS / TT / FF
+     - +25.9 / +15.2 / +4.4 ps
+     - +25.7 / +15.0 / +5.9 ps
+   * - Hold, shift, SS / TT / FF
+     - +25.9 / +15.2 / +4.4 ps
+     - +25.7 / +15.0 / +5.9 ps
+   * - Cells placed, cell area
+     - 26,092; 3,452.6 um2
+     - 26,441; 3,485.2 um2
+   * - Wire, vias
+     - 200,275 um; 261,272
+     - 203,881 um; 267,544
+   * - Router faults, DRC
+     - 0, clean
+     - 0, clean
+   * - Static IR drop, clock-pin slew at TT
+     - 1.77%; 41.6 ps
+     - 1.75%; 41.6 ps
+
+The worst setup path of release 1.1 runs from ``quantizer.magnitude[28]``
+to a mapper lane word (+3.7 ps), one of the paths whose start register now
+also drives a tap buffer. The clip flag's own path keeps more margin.
+
+.. image:: eco_clip_region.png
+
+The picture shows the band from x = 180 to 330 um, release 1.0 above and
+release 1.1 below, with the new cells highlighted. It is drawn by
+``scripts/layout_picture.sh`` with ``AREA`` and ``HIGHLIGHT`` from the
+placement of both databases.

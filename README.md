@@ -16,6 +16,54 @@ The picture is the routed top of run `top-final-19`, drawn by
 The routed lane's picture is `runs/scpa_lane_final.png` (run
 `lane-final-6`, whose layout `lane-final-8` repeats).
 
+## Release 1.1
+
+Release 1.1 adds the clip report that the DPD adaptation needs to back its
+gain off: `STATUS` bit 11 `CLIPPED` of the top's register node, set when the
+mapper saturates a sample with transmit-valid and cleared by a write of 1
+(interface guide, "Top registers"; specification, "Clip report"). The change
+was made as an ECO on the routed top of release 1.0. The released RTL,
+scripts and `make signoff` are unchanged and still build release 1.0. The
+change lives in `eco/` as patches, and `make eco`, run after `make signoff`,
+lays it into the top's `6_final.odb` (run record "Clip report ECO"). The
+lane is unchanged.
+
+The figures below come from commit 8ce55d6 and run `top-eco-3`, built by
+`make eco` after `make signoff` in a clean checkout, and from its sign-off.
+
+| Figure | Release 1.0 (`top-final-19`) | Release 1.1 (`top-eco-3`) |
+|---|---|---|
+| Cells added, removed, resized, moved | | 352 (283 of the patched cones, 11 registers, 56 taps, 2 hold buffers), 3, 0, 0 |
+| Nets routed again | | 1,891, with no router fault on them |
+| Setup at SS, func and shift | +10.4 ps, +508.1 ps | +3.7 ps, +516.1 ps |
+| Hold at SS, TT and FF | +25.9, +15.2, +4.4 ps | +25.7, +15.0, +5.9 ps |
+| Wire, cell area | 200,275 um, 3,452.6 um2 | 203,881 um, 3,485.2 um2 |
+| Static IR drop | 1.77% | 1.75% |
+
+The 11 new registers are plain flops and lie on no scan chain. The chains
+are those of release 1.0, and `scan_shift.py` counts the 11.
+
+What is closed: the clip report, specified, reviewed (review rows C1 to C6),
+tested in the top testbench (run `test=clip`) and laid out by ECO; the
+`scan_clk` insertion is now measured at both levels.
+
+What is open:
+
+- Sign-off's port-buffer item, as in release 1.0 (`tool:` rows for
+  `scpa_top` and `scpa_top_eco` in `signoff/pending`).
+- `scan_clk` reaches the top's registers at up to 516.3 ps and the lanes'
+  registers at the top at up to 554.3 ps at SS, against 350 ps per domain
+  (listed in `signoff/pending` as `scan_clk_insertion_top`). The lane alone
+  passes at 284.9 ps. The ECO cannot move the tree. The cause, read stage by
+  stage, and the fix planned for the next layout are in the run record "Scan
+  clock insertion".
+- The router reports clock-rule spacing faults between shapes that the ECO
+  does not touch (202 in `top-eco-3`, 244 in the release top alone).
+  Sign-off's routing and DRC checks pass both layouts.
+
+Release 1.0 is still built by `make signoff` from the same checkout, and
+release 1.1 by `make eco` after it.
+
 ## Release 1.0
 
 Release 1.0 is commit b9e7fc2. `make signoff` ran in one piece from a clean
@@ -32,7 +80,9 @@ drives behind the lane pin, which sign-off does not credit, and
 The design as a whole is therefore not signed off.
 Figures name their runs, listed in `runs/runs.csv`, and the run record
 "Release 1.0" gives the summary lines of both levels. Commits after
-b9e7fc2 change documents and the hand-off's checks only.
+b9e7fc2 leave the RTL, both levels' flows and the build of `make signoff`
+as they were; they add the ECO of release 1.1 and change checks and
+documents.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -103,9 +153,10 @@ What is open:
   than its east leg, whose leaf runs 63 um on M2. The cause of the whole
   difference was not found. The latest lane ring register keeps 9.9 ps of
   margin.
-- The flow has no ECO stage. A scripted ECO on the routed top did not route
-  clean and was withdrawn, and the misses it was meant for were removed in
-  the flow (run record "Top closure").
+- The flow of release 1.0 had no ECO stage. A scripted ECO on the routed top
+  did not route clean and was withdrawn, and the misses it was meant for
+  were removed in the flow (run record "Top closure"). Release 1.1 adds
+  `make eco`.
 
 ## Tests
 
@@ -132,6 +183,8 @@ clone of commit 414b2f0 with an empty home folder 948 s.
     make signoff          # both levels to GDS, signoff at both levels, then the checks below
     make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, a manifest, flat timing of them
     make check-floorplan  # floorplan and scan targets of the placed levels
+    make eco              # after make signoff: the patches of eco/ laid into the routed top, its sign-off and checks
+    make eco-handoff      # the hand-off views of release 1.1
 
 Results go to `build/`, which may be a link to a folder outside the
 checkout. Run `make` without `-j`, since the flow's own make then runs its
@@ -149,13 +202,18 @@ checks: `runs/scan-and-reset-checks.rst`).
 
 | Script | What it measures |
 |---|---|
-| `scripts/check_clock_schedule.py LEVEL` | each schedule group's latency at SS against its target (25 ps), insertion (350 ps, 600 ps to the lane FIFOs), skew beyond the schedule (80 ps, 100 ps across lanes); the top is timed flat |
+| `scripts/check_clock_schedule.py LEVEL` | each schedule group's latency at SS against its target (25 ps), insertion (350 ps, 600 ps to the lane FIFOs), skew beyond the schedule (80 ps, 100 ps across lanes); the top is timed flat; then `scan_clk` in shift mode down each tree against 350 ps |
 | `scripts/flat_timing.py` | setup and hold of the top with every lane, flat in `sta`, each lane's SPEF read under its instance, both modes |
 | `scripts/check_layout.py` | lane and top-region utilization, channels, strip ratio, hold-buffer share, SLVT share, die and core size |
-| `scripts/scan_shift.py` | a pattern flushed through every chain of the final netlists |
+| `scripts/scan_shift.py` | a pattern flushed through every chain of the final netlists, and the count of registers that no chain reaches (`--off-chain`, 0 in release 1.0, 11 in release 1.1) |
 | `scripts/reset_x_check.py` | a four-state Icarus run of the RTL: no control net of any module unknown after reset |
 | `scripts/check_port_buffers.py` | each top port at a lane pin lies under exactly one lane pin of its bit, which the lane buffers, ties or roots its clock tree at |
 | `scripts/check_fifo_window.py` | each lane FIFO's read window at SS and FF, from the flat layout with parasitics |
+
+A miss of `check_clock_schedule.py` under a key that `signoff/pending` lists
+is printed as a listed miss, and the check then ends with OPEN and exit 0,
+as sign-off does with its own pending rows. Any other miss still fails it,
+and a listed key under which every item passes fails it too.
 
 The timing checks read each level's sign-off output (`layout/final.v`,
 `parasitics/SS.spef` and the other corners under `build/signoff/NAME/`), or the flow's
@@ -164,8 +222,8 @@ The timing checks read each level's sign-off output (`layout/final.v`,
 ## Required tools
 
 - `signoff`, the installed sign-off command, configured by
-  `signoff/scpa_lane.toml` and `signoff/scpa_top.toml`. Only its SIGNOFF PASS
-  counts as signed off.
+  `signoff/scpa_lane.toml`, `signoff/scpa_top.toml` and, for release 1.1,
+  `signoff/scpa_top_eco.toml`. Only its SIGNOFF PASS counts as signed off.
 - OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD and
   `sta`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
   Python 3 with pytest and NumPy.
