@@ -660,6 +660,23 @@ own, and flat timing passes in the release 1.0 run. The SRAM
 ``fakeram7_64x28`` has a typical view only, which the constraints derate by
 10% at every corner.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the clip report (``STATUS`` bit 11 ``CLIPPED``, interface
+guide, "Top registers") by an ECO on the routed top of release 1.0 (run
+``top-eco-3``). The ports, the pins and their order, the outline, the clock
+tree apart from 11 new sinks, and every placed cell of release 1.0 are
+unchanged, and the lane is the release lane. Build it with ``make eco``
+after ``make signoff``, and write its views with ``make eco-handoff
+LANE_RUN=lane-final-8 TOP_RUN=top-eco-3``, which writes the same files as
+``make handoff`` into ``build/eco/handoff``. That hand-off of the
+``top-eco-3`` build passed its three checks in 9.0 minutes (23 files, pin
+orders unchanged), and its views timed flat at func setup +3.7 ps, hold
++21.2 ps at SS and +5.9 ps at FF, shift hold +33.3 ps at SS and +10.7 ps at
+FF. Take the top's Liberty and netlist from this hand-off for release 1.1,
+because the top's timing changed.
+
 What is not signed off
 ----------------------
 
@@ -682,6 +699,14 @@ in which every check of the project's own passed.
        stub. The project's own port-buffer check stands in and passes, with
        each of the 6,152 south ports under exactly one lane pin of its bit.
      - ``signoff-top-8``, ``check_port_buffers.py``
+   * - ``scan_clk`` insertion
+     - ``scan_clk`` reaches the top's registers at up to 516.3 ps and the
+       lanes' registers at the top at up to 554.3 ps at SS, against 350 ps
+       per domain. The lane alone passes (284.9 ps). Shift at 100 MHz is
+       not at risk, since shift setup keeps over 500 ps, but the limit is
+       missed until the tree is rebuilt (run record "Scan clock
+       insertion").
+     - ``check_clock_schedule.py`` on ``top-final-19``
 
 The latest lane ring register sits at 340.1 ps at SS, 9.9 ps inside the
 350 ps insertion limit. The router lays parts of the clock trunks on M2 and

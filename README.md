@@ -39,6 +39,7 @@ The figures below come from commit 8ce55d6 and run `top-eco-3`, built by
 | Hold at SS, TT and FF | +25.9, +15.2, +4.4 ps | +25.7, +15.0, +5.9 ps |
 | Wire, cell area | 200,275 um, 3,452.6 um2 | 203,881 um, 3,485.2 um2 |
 | Static IR drop | 1.77% | 1.75% |
+| Power in the workload | 89.67 mW | 89.80 mW |
 
 The 11 new registers are plain flops and lie on no scan chain. The chains
 are those of release 1.0, and `scan_shift.py` counts the 11.
