@@ -147,3 +147,65 @@ The picture shows the band from x = 180 to 330 um, release 1.0 above and
 release 1.1 below, with the new cells highlighted. It is drawn by
 ``scripts/layout_picture.sh`` with ``AREA`` and ``HIGHLIGHT`` from the
 placement of both databases.
+
+Sign-off of the patched copy
+----------------------------
+
+Sign-off's levels check takes a block's pass only on the tree of RTL and
+benches that the block's own run read, and the lane's run reads the top's
+files too. The lane's release pass therefore did not count for the patched
+copy (``changed since: rtl/top/core_reset_control.sv`` and three more), and
+``make eco`` signs the unchanged release lane off again in the copy
+(SIGNOFF PASS, with the release figures, 17.3 minutes). The lock is compared
+from the checkout, since the copy has no locked files beside it.
+
+The figures of ``runs/signoff.csv`` for ``scpa_top_eco`` were written by
+``signoff --record`` on ``top-eco-3``. The first full recording ran before
+the lane's run in the copy had ended, so the lanes counted no power
+(42.04 mW), and the power figure was recorded again with the lane's run in
+place (89.80 mW, against 89.67 mW in release 1.0).
+
+The whole ``make eco`` at commit 4bc167a, in the clean checkout in which
+``make signoff`` had built release 1.0, took 39.2 minutes with its stages
+up to date but the final report, and ended as follows
+(``signoff-top-eco-6``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN scpa_top_eco (not signed off): 29 passed; open: electrical; not applicable: lock, antenna, rebuilt, faults
+   OPEN: 3 misses, each listed in signoff/pending (scan_clk_insertion_top)
+   (flat timing, layout, port buffers, FIFO window, reset four-state check) PASS
+   error: scpa_top eco_42933 (DFFHQNx1_ASAP7_75t_L) is not a scan flop
+   SCAN SHIFT FAIL
+
+The scan shift check still refused any register that is not a scan flop,
+ahead of the count that ``--off-chain`` was added for. With that refusal
+taken out, the check was run again alone on the same layout and passed: 36
+chains, 20,963 scan flops, and 11 registers off the chains, 11 expected.
+With ``--off-chain 0`` it fails (``11 registers are not scan flops, where 0
+are expected``). The clock schedule check of the ECO layout gives the
+functional trees as in release 1.0 (latest lane ring register 341.7 ps,
+core skew 66.4 ps) and ``scan_clk`` at up to 518.0 ps on the core tree and
+554.7 ps on the lanes' ``seg_clk`` trees, the listed miss.
+
+Hand-off
+--------
+
+``make eco-handoff LANE_RUN=lane-final-8 TOP_RUN=top-eco-3`` wrote the 23
+files of both levels in 9.0 minutes. The pin orders matched the
+Saltator-SCPA pin orders, the manifest passed, and the views timed flat at
+func setup +3.7 ps, hold +21.2 ps at SS and +5.9 ps at FF, and shift hold
++33.3 ps at SS and +10.7 ps at FF.
+
+Not checked
+-----------
+
+- The 11 new registers are plain flops on no scan chain, so scan neither
+  loads nor observes them. The scan shift check counts them.
+- Leaving shift mode without the three resets can report a clip that no
+  sample made (review row C5). No simulation covers it.
+- The router's clock-rule spacing reports between untouched shapes (202 in
+  ``top-eco-3``) were not traced one by one. Sign-off's routing and DRC
+  checks pass the layout.
+- The clip flag's cone is as ABC built it inside the mapper's logic (227
+  cells). A cone synthesized on its own would be smaller. It was not tried.

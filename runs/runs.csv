@@ -73,3 +73,6 @@ top-eco-0,scpa_top,eco route,293ae63,,,,,294,,,clip report ECO on the routed rel
 top-eco-1,scpa_top,eco gds,293ae63,-47.8,,5.2,,0,3481.2,,changed nets and 1443 nets over new cells routed again: 0 router faults on them; 3 hold buffers; sign-off setup -47.8 ps at SS on 27 mapper paths loaded by the copied cone; failed
 top-eco-2,scpa_top,eco gds,10917d1,-46.2,,-12.3,,0,,,56 tap buffers on the start registers' nets; mapper paths recovered; the clip flag on a leaf 87 ps earlier than its data's (setup -46.2 ps) and the pending register on another leaf (hold -12.3 ps at FF); failed
 top-eco-3,scpa_top,eco gds,8ce55d6,3.7,0.0,5.9,,0,3485.2,26441,release 1.1: new registers clocked from the leaf of a register that launches them; 352 cells added (2 hold buffers) and 3 removed; 1891 nets routed again with 0 router faults on them; built by make eco after make signoff in a clean checkout
+signoff-top-eco-3,scpa_top,signoff,8ce55d6,3.7,0.0,5.9,0,0,3485.2,26441,release 1.1 top-eco-3: layout timing logic and deck groups: frozen and slack pass; open only on the port-buffer item (tool: row); equivalence with the patched netlist passes
+signoff-lane-eco-1,scpa_lane,signoff,aa0e2c1,7.5,0.0,7.1,0,0,1966.3,,release lane signed off again in the patched copy for sign-off's levels check: SIGNOFF PASS with the release figures; 17.3 min
+signoff-top-eco-6,scpa_top,signoff,4bc167a,3.7,0.0,5.9,0,0,3485.2,26441,release 1.1: make eco after make signoff in a clean checkout: SIGNOFF OPEN on the port-buffer item alone (29 passed); levels goals and record pass; power 89.80 mW

@@ -540,11 +540,6 @@ def check(arguments):
     print("  %d masters: %d from Liberty, %d own models, %d written here" %
           (len(masters), len(masters) - own - len(stubs), own, len(stubs)), flush=True)
 
-    # Refuse registers that cannot shift
-    for name, module in modules.items():
-        for master, instance, _ in module.instances:
-            if REGISTER.match(master) and not SCAN_FLOP.match(master):
-                raise Failure("%s %s (%s) is not a scan flop" % (name, instance, master))
 
     # Trace every chain through the netlist
     print("trace %d chains" % chains, flush=True)
