@@ -44,6 +44,18 @@ The figures below come from commit 8ce55d6 and run `top-eco-3`, built by
 The 11 new registers are plain flops and lie on no scan chain. The chains
 are those of release 1.0, and `scan_shift.py` counts the 11.
 
+`make eco` of commit 4bc167a, run after `make signoff` in a clean checkout,
+ended with the ECO's sign-off SIGNOFF OPEN on the `tool:` port-buffer row
+alone (`signoff-top-eco-6`, 29 checks passed, frozen, equivalence, slack
+in both modes at every corner, levels, goals and record among them). The
+clock schedule check ended OPEN on its listed `scan_clk` items, and flat
+timing, layout, port buffers, FIFO window and the four-state reset check
+passed. The scan shift check failed there on a refusal of plain flops that
+came ahead of its count. After the fix it passed alone on the same layout
+(36 chains, 11 registers off them). `make eco-handoff` wrote the 23 views
+with the pin orders unchanged in 9.0 minutes (integration notes, "Release
+1.1").
+
 What is closed: the clip report, specified, reviewed (review rows C1 to C6),
 tested in the top testbench (run `test=clip`) and laid out by ECO; the
 `scan_clk` insertion is now measured at both levels.
@@ -171,10 +183,11 @@ passed runs, listed misses and other failures. It exits non-zero on any
 failure that is not listed. No run is listed as a miss now.
 
 Continuous integration (`bash .ci/run`) runs these tests, sign-off's lock,
-design, bench, mutant and coverage checks at both levels, the lane flow
-through placement, the top's synthesis, both levels' early checks and the
-floorplan check. The last landing's run took 1,010 s, and a run on a clean
-clone of commit 414b2f0 with an empty home folder 948 s.
+design, bench, mutant and coverage checks at both levels and on the patched
+copy of release 1.1, the lane flow through placement, the top's synthesis,
+both levels' early checks and the floorplan check. A run on a clean clone of
+commit 65971fc with an empty home folder passed in 1,423 s, with `make eco`
+running beside it on the same machine.
 
 ## Build
 
