@@ -197,6 +197,19 @@ Saltator-SCPA pin orders, the manifest passed, and the views timed flat at
 func setup +3.7 ps, hold +21.2 ps at SS and +5.9 ps at FF, and shift hold
 +33.3 ps at SS and +10.7 ps at FF.
 
+Testbench
+---------
+
+The patched testbench adds one run, ``test=clip``, and holds every
+``STATUS`` read of every run to the clip rule. Its parts were first run as
+four runs of their own, and ten hand-made breaks of the new RTL were each
+caught by at least one of them: the comparison at 1,024 cells, a clear that
+wins over a set, the flag kept by a ring reset or cleared by a core reset,
+either end of the link on the core reset, no pending register, the request
+taken without its synchronizer, one sample's flag alone, and bit 11 read as
+0. The combined run of the patch was not broken by hand again. Sign-off's
+own mutant and coverage checks pass on the patched copy.
+
 Not checked
 -----------
 
