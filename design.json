@@ -18,7 +18,7 @@
     "rtl/lane/pool_rotator.sv",
     "rtl/lane/lane_rotation.sv",
     "rtl/lane/pool_decoder.sv",
-    "rtl/lane/status_event_send.sv",
+    "rtl/common/status_event_send.sv",
     "rtl/lane/scpa_lane.sv",
     "rtl/top/carry_save_product.sv",
     "rtl/top/bilinear_interp.sv",
@@ -130,7 +130,8 @@
       "+test=toggle +seed=7",
       "+test=ramp +seed=8",
       "+test=masks +seed=9",
-      "+test=two_lanes +seed=10"
+      "+test=two_lanes +seed=10",
+      "+test=clip +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -17,7 +17,7 @@
     "rtl/lane/pool_rotator.sv",
     "rtl/lane/lane_rotation.sv",
     "rtl/lane/pool_decoder.sv",
-    "rtl/lane/status_event_send.sv",
+    "rtl/common/status_event_send.sv",
     "rtl/lane/scpa_lane.sv"
   ],
   "inc": [],

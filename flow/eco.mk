@@ -1,4 +1,4 @@
-# Functional ECO of release 1.1 on the routed top of release 1.0
+# Functional ECO on the routed top that make signoff builds
 
 ECO_WORK = build/eco
 ECO_SOURCE = $(ECO_WORK)/source
@@ -19,8 +19,14 @@ ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(ECO_SOURCE)/flow/top/config.mk \
 
 .PHONY: eco eco-source eco-synth eco-netlist eco-layout eco-final eco-signoff
 
-# Copy the committed tree and apply the patches to the copy
+# Copy the committed tree and apply the patches to the copy. Release 1.1's clip report is folded
+# into the source, so eco/ holds a patch only while a late change waits for its ECO.
 eco-source:
+ifeq ($(ECO_PATCHES),)
+	@echo "eco: no patch waits in eco/. Write the change as eco/NAME.patch and its sign-off" \
+	  "configuration as signoff/scpa_top_eco.toml, as release 1.1 did (commit 0f9d736)." >&2
+	@exit 1
+endif
 	$(STAGE) $(ECO_WORK) source --result $(ECO_SOURCE)/design.json \
 	  --inputs $(shell git ls-files) $(ECO_PATCHES) -- \
 	  sh -c 'rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && \
@@ -82,9 +88,9 @@ eco-links: eco-source
 # copy. The lock is compared from this checkout, because the copy has no locked files beside it,
 # and the patches leave the limits untouched. Sign-off's levels check takes a block's pass only
 # on the RTL tree that it ran on, so the unchanged release lane is signed off again in the copy.
-# The registers that the patch adds are plain flops off the scan chains. Every step runs, and the
-# target fails if any of them failed.
-ECO_OFF_CHAIN ?= 11
+# The registers that a patch adds are plain flops off the scan chains: pass their count as
+# ECO_OFF_CHAIN. Every step runs, and the target fails if any of them failed.
+ECO_OFF_CHAIN ?= 0
 ECO_LANE_OUT = $(abspath $(ECO_WORK))/signoff/scpa_lane
 # Sign-off records every RTL and bench file of the tree with the lane's run, the top's too
 ECO_LANE_INPUTS = $(wildcard $(ECO_SOURCE)/rtl/*/*.sv $(ECO_SOURCE)/tb/*.sv $(ECO_SOURCE)/tb/models/*.sv \

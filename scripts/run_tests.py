@@ -28,6 +28,7 @@ TOP_RUNS = [
     "+test=ramp +seed=8",
     "+test=masks +seed=9",
     "+test=two_lanes +seed=10",
+    "+test=clip +seed=11",
 ]
 
 LANE_RUNS = ["+seed=1"]

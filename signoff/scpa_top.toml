@@ -60,6 +60,12 @@ scheme = "qualified"
 from = ["ring_node.config_send.data_held", "ring_node.table_send.data_held"]
 reason = "transmit enable, table node and word held by the ring end until the synchronized request selects them"
 
+# Clip report link
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_node.clip_send.event_handshake.req_toggle", "ring_node.clip_receive.ack_toggle"]
+reason = "toggle request and acknowledge of the clip report, each through a two-stage synchronizer"
+
 # Raw resets
 [[crossing]]
 scheme = "other"

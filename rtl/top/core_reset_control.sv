@@ -7,6 +7,7 @@ module core_reset_control (
   input  logic seg_rst_n,
   output logic core_reset_n,
   output logic handshake_reset_n,
+  output logic event_reset_n,
   output logic lane_enable
 );
 
@@ -35,6 +36,9 @@ module core_reset_control (
 
   // Hold the core end of each ring handshake with the ring end
   assign handshake_reset_n = core_reset_n && ring_reset_n;
+
+  // Reset the core end of the clip link with the ring reset alone
+  assign event_reset_n = ring_reset_n;
 
   // Count 128 cycles after the last reset is released
   always_ff @(posedge clk) begin

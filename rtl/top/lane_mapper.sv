@@ -8,11 +8,13 @@ module lane_mapper (
   input  logic [1:0][1:0]        negative,
   input  logic                   count_live,
   output logic [7:0][31:0]       lane_word,
-  output logic                   lane_word_live
+  output logic                   lane_word_live,
+  output logic                   clipped
 );
 
   logic [7:0]           lane_word_clk;
   logic [7:0][31:0]     next_lane_word;
+  logic [1:0]           over_limit;
 
   for (genvar s = 0; s < 2; s++) begin : sample_slot
     logic        [9:0]  size_i;
@@ -46,6 +48,9 @@ module lane_mapper (
     assign smaller_q = 10'((11'd1025 + 11'(size_q) - 11'(size_i)) >> 1);
     assign held_i    = !saturate ? size_i : i_larger ? larger_i : smaller_i;
     assign held_q    = !saturate ? size_q : i_larger ? smaller_q : larger_q;
+
+    // A total of exactly 1,024 cells loses nothing, so it is not a clip
+    assign over_limit[s] = 11'(size_i) + 11'(size_q) > 11'd1024;
 
     // Hand the I remainder out from lane 0 and the Q remainder from lane 7
     assign whole_i      = held_i[9:3];
@@ -81,6 +86,11 @@ module lane_mapper (
     end else begin
       lane_word_live <= count_live;
     end
+  end
+
+  // Flag a clipped beat with its lane words
+  always_ff @(posedge clk) begin
+    clipped <= |over_limit;
   end
 
   // Load while a live beat enters or leaves, with one gate per lane word

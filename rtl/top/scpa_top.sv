@@ -35,6 +35,7 @@ module scpa_top (
 
   logic                       core_reset_n;
   logic                       core_handshake_rst_n;
+  logic                       core_event_rst_n;
   logic                       lane_enable;
 
   logic                       core_tx_enable;
@@ -61,6 +62,7 @@ module scpa_top (
   logic                       count_live;
   logic [7:0][31:0]           lane_word;
   logic                       lane_word_live;
+  logic                       clipped;
   logic [7:0][31:0]           lane_data;
   logic [7:0]                 lane_valid;
 
@@ -91,6 +93,7 @@ module scpa_top (
     .seg_rst_n         (seg_rst_n),
     .core_reset_n      (core_reset_n),
     .handshake_reset_n (core_handshake_rst_n),
+    .event_reset_n     (core_event_rst_n),
     .lane_enable       (lane_enable)
   );
 
@@ -101,6 +104,7 @@ module scpa_top (
     .ring_rst_n           (ring_rst_n),
     .core_rst_n           (core_rst_n),
     .core_handshake_rst_n (core_handshake_rst_n),
+    .core_event_rst_n     (core_event_rst_n),
     .scan_en              (scan_en),
     .ring_in_data         (ring_in_data),
     .ring_in_valid        (ring_in_valid),
@@ -111,6 +115,7 @@ module scpa_top (
     .ring_out_data        (ring_out_data),
     .ring_out_valid       (ring_out_valid),
     .sample_tx_valid      (sample_tx_valid),
+    .clipped              (clipped),
     .core_tx_enable       (core_tx_enable),
     .table_write          (table_write),
     .table_node           (table_node),
@@ -192,7 +197,8 @@ module scpa_top (
     .negative       (negative),
     .count_live     (count_live),
     .lane_word      (lane_word),
-    .lane_word_live (lane_word_live)
+    .lane_word_live (lane_word_live),
+    .clipped        (clipped)
   );
 
   lane_bus bus (

@@ -6,6 +6,7 @@ module top_ring_node (
   input  logic        ring_rst_n,
   input  logic        core_rst_n,
   input  logic        core_handshake_rst_n,
+  input  logic        core_event_rst_n,
   input  logic        scan_en,
   input  logic [7:0]  ring_in_data,
   input  logic        ring_in_valid,
@@ -16,6 +17,7 @@ module top_ring_node (
   output logic [7:0]  ring_out_data,
   output logic        ring_out_valid,
   input  logic        sample_tx_valid,
+  input  logic        clipped,
   output logic        core_tx_enable,
   output logic        table_write,
   output logic [7:0]  table_node,
@@ -35,6 +37,7 @@ module top_ring_node (
   logic        write_dropped;
   logic        table_overrun;
   logic        table_lost;
+  logic        clip_flag;
 
   logic        frame_clk;
   logic [2:0]  entry_position;
@@ -70,6 +73,10 @@ module top_ring_node (
   logic        table_pending;
   logic        table_slot;
 
+  logic        clip_request;
+  logic        clip_acknowledge;
+  logic        clip_event;
+
   // Synchronize both raw resets into ring_clk
   reset_sync ring_reset_sync (
     .clk       (ring_clk),
@@ -101,7 +108,7 @@ module top_ring_node (
   always_comb begin
     case (ring_in_data)
       8'h00:   read_value = {31'b0, tx_enable};
-      8'h01:   read_value = {21'b0, table_lost, table_overrun, write_dropped, 5'b0,
+      8'h01:   read_value = {20'b0, clip_flag, table_lost, table_overrun, write_dropped, 5'b0,
                              core_in_reset, table_busy, tx_active};
       8'h02:   read_value = BLOCK_ID;
       default: read_value = '0;
@@ -207,6 +214,7 @@ module top_ring_node (
       write_dropped <= 1'b0;
       table_overrun <= 1'b0;
       table_lost    <= 1'b0;
+      clip_flag     <= 1'b0;
     end else begin
       write_dropped <= (table_arrival && tx_enable)
                     || (write_dropped && !(status_write && frame_data[8]));
@@ -214,8 +222,28 @@ module top_ring_node (
                     || (table_overrun && !(status_write && frame_data[9]));
       table_lost    <= (core_in_reset && (table_arrival || table_busy))
                     || (table_lost && !(status_write && frame_data[10]));
+      clip_flag     <= clip_event
+                    || (clip_flag && !(status_write && frame_data[11]));
     end
   end
+
+  // Report clipped beats to ring_clk; both ends follow the ring reset alone
+  status_event_send clip_send (
+    .clk                (core_clk),
+    .rst_n              (core_event_rst_n),
+    .event_pulse        (clipped),
+    .acknowledge_toggle (clip_acknowledge),
+    .request_toggle     (clip_request)
+  );
+
+  handshake_receive clip_receive (
+    .clk        (ring_clk),
+    .rst_n      (ring_reset_n),
+    .req_toggle (clip_request),
+    .done       (1'b1),
+    .pending    (clip_event),
+    .ack_toggle (clip_acknowledge)
+  );
 
   // Track the table write in flight.
   // The handshake's busy flag can rise for a cycle while the core end resets, so it only ends a write.
