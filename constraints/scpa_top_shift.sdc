@@ -21,6 +21,10 @@ set_case_analysis 1 [get_ports scan_en]
 # The segment clocks go straight to the lanes, whose own muxes select scan_clk. The lane's
 # timing view can't show that select, so hold the segment clocks still instead.
 set_case_analysis 0 [get_ports {seg_clk[*]}]
+# For the same reason, stop scan_clk at the lanes' core_clk and ring_clk pins. It reaches them
+# through the top's own muxes, but each lane's muxes pass its scan_clk pin instead.
+set_sense -type clock -stop_propagation -clocks [get_clocks scan_clk] \
+  [get_pins {lane_slot*.lane/core_clk lane_slot*.lane/ring_clk}]
 
 # Constant cell-word bits
 # The I-pool cells (0 to 31) only take the states off, +I and -I, so bit 2 of their states is

@@ -566,3 +566,197 @@ makes from the released one.
      - minor
      - Each is stated in the Clip report section.
      - None needed.
+
+Scan clock distribution (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change rebuilds each clock mux as one ``AO22x2_ASAP7_75t_SL``
+(``scan_clk`` and ``test_mode`` on ``A1`` and ``A2``, the functional clock
+and the inverted ``test_mode`` on ``B1`` and ``B2``). It holds the muxes'
+``scan_clk`` inputs and the lanes' ``scan_clk`` pins off the tree builder,
+hangs the lane pins on a trunk of their own, and counts the shift delay
+cells from the arrivals of ``scan_clk``. The review read the test layouts
+``scantrunk`` (the top after its tree stage from release 1.0's placement,
+and the lane) in OpenROAD with 2 threads. Wires were estimated from
+placement, clock wires with M5's resistance, and the clock gates read
+copies of the sequential Liberty without the test-enable condition, as the
+``scan_clk`` check does. The top was timed by the lane view of release 1.0,
+which the test build also read. Both release 1.0 layouts after their tree
+stage were read the same way for comparison. No routed layout, SPEF or
+sign-off run was made, and the flat view was not timed.
+
+On the test layouts the muxes are connected as planned at both levels, the
+shared ``AND2`` gates are gone, four delay cells stand ahead of the top's
+``ring_clk`` mux and none ahead of the lanes. The functional trees moved by
+1.5 ps or less at the top. In the lane, ``core_clk`` moved +1.3 ps,
+``ring_clk`` -4.6 ps and ``seg_clk`` +6.4 ps. Shift-mode hold at the top
+met at SS and FF on every path between the top and the lanes, the least
+being +39.8 ps at FF (``lane_data`` into lane 2), with +83.2 ps into lane 0's
+ring inputs, +98.5 ps from lane to lane on the ring, +90.1 ps at the
+cell-word outputs and +55.9 ps at ``scan_out[3]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - S1
+     - The lanes' registers still miss the 350 ps ``scan_clk`` insertion by
+       more than the plan allows. On the test layout ``scan_clk`` reaches
+       the lane pins at 162.6 to 167.5 ps (SS, wires from placement),
+       against 120 to 150 ps in the plan. The rebuilt lane's latest
+       ``seg_clk`` register sits 257.7 ps after its pin in shift mode, and
+       6.4 ps later than release 1.0's on the same estimate, so the lanes'
+       ``seg_clk`` registers come to about 400 to 425 ps, a miss of 50 to
+       75 ps where the plan expects at most about 35 ps. The lanes'
+       ``core_clk`` and ``ring_clk`` registers reach about 347 to 357 ps,
+       at or over the limit, where the plan expects 300 to 335 ps.
+     - serious
+     - Keep the ``scan_clk_insertion_top`` row pending with the measured
+       figures, and state in the plan that the lane items miss by up to
+       about 75 ps. Meeting the limit needs either a ``scan_clk`` allowance
+       for the lanes in the specification, like the 600 ps of ``core_clk``
+       to the lane FIFOs, or about 60 ps less in the lane's own
+       ``seg_clk`` tree, which the cell-word schedule does not allow.
+     - ``check_clock_schedule.py scpa_top`` and ``scpa_lane`` on the
+       release build's sign-off netlists and SS SPEF, not run yet.
+   * - S2
+     - The test layout does not show the change under review. Its tree
+       stage ran before the last edit of ``flow/top/cts_trunks.tcl`` and
+       ``flow/top/cts.mk``, and its ``scan_clk`` trunk has three buffer
+       levels with two lane pins on each leaf buffer
+       (``trunk_scan_clk_7`` to ``_13``), while the ``core_clk`` and
+       ``ring_clk`` trunks of the same run have two levels with four. The
+       lane pin figures above, and the count of 0 delay cells for the
+       lanes, are therefore those of the variant that the plan rejects.
+     - minor
+     - Rebuild the top's tree stage from the committed flow and read the
+       arrivals at the lane pins again before the release build relies on
+       them.
+     - The release build's tree stage (message FLW 961 and FLW 969 in its
+       log), not run yet.
+   * - S3
+     - At the top's own registers ``scan_clk`` lags the functional clock by
+       more than the plan says. On the test layout the latest ``core_clk``
+       register is reached at 345.6 ps in shift mode and 328.8 ps in
+       functional mode, 16.8 ps apart against the plan's 5 ps, which leaves
+       4.4 ps to the limit before routing.
+     - serious
+     - No change to the flow. The top's ``scan_clk`` item must be read on
+       the routed release layout before the pending row is taken off.
+     - ``check_clock_schedule.py scpa_top`` on the release build, not run
+       yet.
+   * - S4
+     - The flat view counts the shift-mode port budgets from the mean over
+       every register, the lanes' included, and the lanes now sit about
+       80 ps (SS) after the top's registers where in release 1.0 they sat
+       about 30 ps after. The lanes hold about 8 registers in 9, so the
+       reference moves by about 70 ps at SS and 50 ps at FF. The top's
+       ring chain output ``scan_out[3]`` arrives at 245.1 ps at FF, which
+       keeps +55.9 ps of hold against the top's own reference, and by this
+       estimate misses hold by up to about 10 ps in the flat view at FF.
+       The ring outputs would keep about 40 ps.
+     - serious
+     - Count the flat view's shift-mode port budgets from the top's
+       registers, as the top's own constraints do: in
+       ``scripts/flat_shift.tcl``, set the input and output delays of the
+       scan ports, the ring ports, the sample ports and the cell-word ports
+       again with a reference pin taken from the top's registers alone
+       (``at_mean_arrival`` with the ``lane_slot*`` registers left out).
+     - ``flat_timing.py --modes shift`` on the release build at SS and FF,
+       not run yet.
+   * - S5
+     - The top's shift timing checks the lanes' ring and FIFO inputs
+       against the lanes' ``ring_clk`` and ``core_clk`` pins as well as
+       their ``scan_clk`` pins. In shift mode those pins carry ``scan_clk``
+       through the top's muxes (the ring one behind its four delay cells),
+       but each lane's own mux ignores them. The worst ring input check
+       (+83.2 ps at FF into lane 0) is taken against the ring pin at
+       206.9 ps, while the lane's ``scan_clk`` pin is reached at 105.2 ps.
+       Such a check can ask for hold buffers that no register needs.
+     - minor
+     - In ``constraints/scpa_top_shift.sdc``, stop ``scan_clk`` at the
+       lanes' functional clock pins:
+       ``set_sense -stop_propagation -clocks [get_clocks scan_clk]
+       [get_pins {lane_slot*.lane/core_clk lane_slot*.lane/ring_clk}]``.
+     - Sign-off's hold in shift mode at every corner on the release build,
+       not run yet.
+   * - S6
+     - The top was timed with release 1.0's lane view, whose ``scan_clk``
+       arcs include the removed gate and its tree, about 43 to 52 ps at SS.
+       With the rebuilt lane's view the lanes' outputs launch that much
+       earlier, so the cell-word outputs (+90.1 ps at FF) and the lanes'
+       chain outputs (``scan_out[22]``, +94.2 ps at FF) lose about 30 ps at
+       FF. Paths into the lanes gain the same.
+     - minor
+     - None in the flow. Sign-off must read the lane views of the release
+       build's lane.
+     - Sign-off's hold in shift mode at every corner on the release build,
+       not run yet.
+   * - S7
+     - The rebuild script does not check what it reads. It takes as
+       ``test_mode`` whichever scan gate input is not the ``scan_clk``
+       port net, so if ``scan_clk`` reached the gate through a buffer it
+       would keep the last input and could tie ``A2`` to ``scan_clk``. It
+       takes as inverted ``test_mode`` whichever ``AO21`` ``A`` input is not
+       the port net, without checking that an inverter of ``test_mode``
+       drives it, and it rebuilds any ``AO21`` on a functional clock port.
+       On the test layouts every pick was right. At the top ``A2`` and the
+       inverter read two different buffered copies of ``test_mode``
+       (``load_slew8716`` and ``load_slew8718``), so a check by net
+       identity would fail on a correct mux.
+     - minor
+     - In ``flow/scripts/cts_roots.tcl``, stop with FLW 971 unless the
+       gate is an ``AND2``, exactly one of its inputs is the ``scan_clk``
+       port net, and both the other input and the input of the inverter
+       that drives the ``AO21``'s other ``A`` pin trace back through
+       buffers to the ``test_mode`` port.
+     - A tree stage on a copy of the placed lane whose scan gate has its
+       inputs swapped, and one whose ``scan_clk`` net is buffered, each
+       ending in FLW 971, not run yet.
+   * - S8
+     - The shift delay count assumes 30 ps a cell, while the
+       ``BUFx2_ASAP7_75t_R`` chain takes about 25 ps a cell at SS (four
+       cells 100.4 ps in release 1.0). With four cells the top's ring
+       registers sit about 30 ps before its ``core_clk`` registers in shift
+       mode (mean 281.2 ps against 311.4 ps on the test layout). Hold met
+       at the ring ports with +108.4 ps at FF, so nothing fails.
+     - minor
+     - Divide by the delay of one ``CLOCK_DELAY_CELL`` measured on the
+       layout, or insert the cells and measure again.
+     - Sign-off's hold in shift mode at every corner on the release build,
+       not run yet.
+   * - S9
+     - The muxes are right in both modes. With ``test_mode`` at 0 the
+       ``A1`` and ``A2`` term is 0 and ``Y`` follows the functional clock,
+       whether ``scan_clk`` is held low or not. With ``test_mode`` at 1
+       ``Y`` follows ``scan_clk``. The select is static, so the mux adds no
+       glitch that the ``AND2`` and ``AO21`` pair did not have. The project
+       runs no equivalence check. The synthesized ``(scan_clk & test_mode)
+       | (clock & ~test_mode)`` and the final AO22 are the same function,
+       and only the removed gate has no match. The scan shift simulation
+       drives the muxes with ``test_mode`` high only.
+     - minor
+     - None needed. Note in the run record that the muxes' functional
+       select is checked by no gate-level run.
+     - Scan shift simulation (``scan_shift.py``) of the release netlists,
+       not run yet.
+   * - S10
+     - The lane's ``seg_clk`` tree comes 6.4 ps later than in release 1.0
+       on the same estimate (pipeline mean 249.5 ps against 243.3 ps,
+       cell-word registers 216.3 ps against 209.8 ps). On release 1.0's
+       sign-off figures this puts the cell-word group at about 199 ps
+       against its 185 ps target and cuts the 450 ps cell-word output budget
+       by the same 6.4 ps. The lanes' ring registers come about 6 ps
+       earlier, which widens the 9.9 ps left to the insertion limit in
+       release 1.0.
+     - minor
+     - None needed if the schedule check passes. The ``AO22`` mux takes
+       the ``seg_clk`` input on ``B1``, which is a few ps slower than the
+       ``AO21``'s ``A1``.
+     - ``check_clock_schedule.py scpa_lane`` and ``scpa_top`` on the
+       release build, not run yet.

@@ -1,5 +1,16 @@
 # Skew schedule and repair after the clock tree
 
+# Connect the clock muxes' scan_clk inputs, held off while the tree was built
+set block [ord::get_db_block]
+set scan_net [[$block findBTerm scan_clk] getNet]
+$scan_net setSigType CLOCK
+foreach pin $::held_scan_mux_pins {
+  set split [string last "/" $pin]
+  set mux [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  [$mux findITerm [string range $pin [expr {$split + 1}] end]] connect $scan_net
+}
+utl::info FLW 974 "Connected [llength $::held_scan_mux_pins] clock mux scan_clk inputs."
+
 # Time the built tree with the port budgets at the registers' mean arrival
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)

@@ -20,7 +20,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
                   -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
                   -macro_clustering_size 4 -macro_clustering_max_diameter 50
 
-# Four lane pins a trunk buffer, which leaves two levels along the strip
+# Four lane pins a trunk buffer, which leaves two levels along the strip. The scan_clk trunk
+# reached the lane pins 13 to 17 ps later with two pins a buffer and a third level, and 22 to
+# 40 ps later with one, in estimates from placement at SS (scan-trunk-1).
 export CLOCK_TRUNK_LEAF_PINS = 4
 
 # Trunks whose root mux moves beside the trunk's top buffer

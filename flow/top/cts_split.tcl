@@ -8,12 +8,14 @@ set_wire_rc -clock -layer M5
 
 # Take the SRAM and lane clock pins off their root nets, so that the tree builder balances the
 # top's registers alone. The trunks of POST_CTS_TCL clock them afterwards. Each seg_clk pin goes
-# back on its port unbuffered, since the 450 ps cell-word budget counts from that port.
+# back on its port unbuffered, since the 450 ps cell-word budget counts from that port. Left on
+# the port's net, the lanes' scan_clk pins drew a tree across the strip that reached the scan
+# gate beside the port at 122 ps (top-final-19).
 set block [ord::get_db_block]
 set ::held_clock_pins {}
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
-    scpa_lane { set pins {core_clk ring_clk seg_clk} }
+    scpa_lane { set pins {core_clk ring_clk seg_clk scan_clk} }
     fakeram7_64x28 { set pins {clk} }
     default { continue }
   }

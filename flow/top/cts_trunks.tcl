@@ -3,6 +3,16 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Connect the clock muxes' scan_clk inputs, held off while the tree was built
+set scan_net [[$block findBTerm scan_clk] getNet]
+$scan_net setSigType CLOCK
+foreach pin $::held_scan_mux_pins {
+  set split [string last "/" $pin]
+  set mux [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  [$mux findITerm [string range $pin [expr {$split + 1}] end]] connect $scan_net
+}
+utl::info FLW 974 "Connected [llength $::held_scan_mux_pins] clock mux scan_clk inputs."
+
 # Database pin of a held pin name
 proc find_held_iterm {name} {
   set split [string last "/" $name]
@@ -235,17 +245,9 @@ set trimmed [trim_balance_buffers core_clk top_registers $schedule_rows \
 utl::info FLW 967 "Took $trimmed balancing buffers out of late top register branches."
 apply_clock_schedule $::env(SKEW_SCHEDULE_LEVEL) $::env(SKEW_SCHEDULE) $::env(CLOCK_DELAY_CELL) 20 2
 
-# Measure the mean arrival at the top's core and ring registers
-proc mean_latency {clock} {
-  set total 0.0
-  set pins [clock_sink_pins $clock {}]
-  foreach pin $pins {
-    set total [expr {$total + [pin_latency $pin]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-set core_mean [mean_latency core_clk]
-set ring_mean [mean_latency ring_clk]
+# Find the top's core and ring registers while the functional clocks select
+set core_pins [clock_sink_pins core_clk {}]
+set ring_pins [clock_sink_pins ring_clk {}]
 unset_case_analysis [get_ports test_mode]
 detailed_placement
 
@@ -281,14 +283,43 @@ proc delay_pin {iterm count cell} {
   }
 }
 
-# Delay scan_clk into the ring tree and into the lanes, which only shift mode uses. Shift-mode
-# port budgets count from the mean arrival of scan_clk at the top's registers, which the core
-# tree sets, while the ring tree and the lanes' cell-word registers sit 100 to 180 ps earlier,
-# so their outputs missed hold at every port (signoff-top-4). One delay cell gives about 30 ps.
+# Delay scan_clk into the ring tree and into the lanes where they lead the top's core registers.
+# Shift-mode port budgets count from the mean arrival of scan_clk at the top's registers, which
+# the core tree sets, and outputs whose registers sat 100 to 180 ps earlier missed hold at every
+# port (signoff-top-4). The counts come from scan_clk's own arrivals with test_mode high, and a
+# branch already later than the core tree gets none. One delay cell gives about 30 ps.
+proc mean_latency {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_latency $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "scpa_lane"} {
+    lappend lanes $inst
+  }
+}
+set lane_pins [lmap inst $lanes {string map {\\ {}} "[$inst getName]/scan_clk"}]
+estimate_parasitics -placement
+set_case_analysis 1 [get_ports test_mode]
+set core_scan [mean_latency $core_pins]
+set ring_scan [mean_latency $ring_pins]
+set lane_scan [mean_latency $lane_pins]
+unset_case_analysis [get_ports test_mode]
+
+set lane_rows [schedule_rows $::env(PROJECT_DIR)/constraints/scpa_lane_skew.csv scpa_lane]
+foreach row $lane_rows {
+  if {[dict get $row group] eq "cell_word_registers"} {
+    set lane_word [dict get $row target_ps]
+  }
+}
+set ring_cells [expr {max(0, round(($core_scan - $ring_scan) / 30.0))}]
+set lane_cells [expr {max(0, round(($core_scan - $lane_scan - $lane_word) / 30.0))}]
+
 set ::shift_delay_count 0
-set scan_net [[$block findBTerm scan_clk] getNet]
 set ring_net [[$block findBTerm ring_clk] getNet]
-set ring_cells [expr {max(0, round(($core_mean - $ring_mean) / 30.0))}]
 foreach iterm [$ring_net getITerms] {
   foreach input [[$iterm getInst] getITerms] {
     if {[$input getIoType] eq "INPUT" && [$input getId] != [$iterm getId] \
@@ -297,20 +328,11 @@ foreach iterm [$ring_net getITerms] {
     }
   }
 }
-set lane_rows [schedule_rows $::env(PROJECT_DIR)/constraints/scpa_lane_skew.csv scpa_lane]
-foreach row $lane_rows {
-  if {[dict get $row group] eq "cell_word_registers"} {
-    set lane_word [dict get $row target_ps]
-  }
+foreach inst $lanes {
+  delay_pin [$inst findITerm scan_clk] $lane_cells $::env(CLOCK_DELAY_CELL)
 }
-set lane_cells [expr {max(0, round(($core_mean - $lane_word) / 30.0))}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "scpa_lane"} {
-    delay_pin [$inst findITerm scan_clk] $lane_cells $::env(CLOCK_DELAY_CELL)
-  }
-}
-utl::info FLW 969 [format "Shift delay: core %.1f ps, ring %.1f ps, %d cells into the ring tree and %d into each lane." \
-  $core_mean $ring_mean $ring_cells $lane_cells]
+utl::info FLW 969 [format "Shift delay: scan_clk at the core registers %.1f ps, ring registers %.1f ps, lane pins %.1f ps; %d cells into the ring tree and %d into each lane." \
+  $core_scan $ring_scan $lane_scan $ring_cells $lane_cells]
 detailed_placement
 
 # Hold the ring outputs to a later budget than their own. Flat, their budget counts from the
