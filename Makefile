@@ -41,7 +41,7 @@ lane-synth:
 lane-floorplan: lane-synth
 	$(STAGE) $(LANE_WORK) floorplan --after synth --result $(LANE_RESULTS)/2_floorplan.odb \
 	  --inputs flow/lane/floorplan.mk flow/lane/floorplan.tcl flow/lane/pins.tcl flow/lane/pdn.tcl \
-	  flow/scripts/scan_replace.tcl -- \
+	  flow/scripts/scan_replace.tcl flow/scripts/spare_cells.tcl -- \
 	  $(LANE_ORFS) do-floorplan
 
 lane-place: lane-floorplan
@@ -110,7 +110,7 @@ top-floorplan: top-synth lane-abstract
 	$(STAGE) $(TOP_WORK) floorplan --after synth --after ../scpa_lane/abstract \
 	  --result $(TOP_RESULTS)/2_floorplan.odb \
 	  --inputs flow/top/floorplan.mk flow/top/floorplan.tcl flow/top/pins.tcl flow/top/macros.tcl \
-	  flow/top/pdn.tcl flow/scripts/scan_replace.tcl -- \
+	  flow/top/pdn.tcl flow/scripts/scan_replace.tcl flow/scripts/spare_cells.tcl -- \
 	  $(TOP_ORFS) do-floorplan
 
 top-place: top-floorplan

@@ -229,6 +229,7 @@ def parse_latencies(lines):
     clocks = {}
     sinks = []
     unreached = []
+    spares = []
     annotation = None
     for line in lines:
         fields = line.split()
@@ -257,12 +258,16 @@ def parse_latencies(lines):
                           "lane": int(lane.group(2)) if lane else None})
         elif fields[0] == "unreached":
             unreached.append(fields[-1])
+        elif fields[0] == "spare":
+            spares.append(fields[-1])
         elif fields[0] == "annotation":
             match = re.match(r"^annotation unannotated (\d+) idle (\d+) partial (\d+)$", line)
             if not match:
                 fail(f"can't parse: {line}")
                 continue
             annotation = [int(group) for group in match.groups()]
+    if spares:
+        print(f"  {len(spares)} unused spare flops with their clock pins tied low, not counted", flush=True)
     return clocks, sinks, unreached, annotation
 
 

@@ -136,7 +136,9 @@ def chain_sinks(net):
 
 
 def check_chains(block, chains):
-    scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(("SDFH", "SDFL"))]
+    # Unused spare flops, whose outputs are open, stay off the chains
+    scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(("SDFH", "SDFL"))
+                  and not (inst.getName().startswith("spare_") and inst.findITerm("QN").getNet() is None)]
     cache = {}
     stitched = 0
     for bit, clock in sorted(chains.items()):

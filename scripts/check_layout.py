@@ -28,6 +28,19 @@ PLANNED_STRIP_RATIO = 5.5
 HOLD_BUFFER = re.compile(r"^hold\d+$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
+# Spare groups: the cells of one group by role, and each level's groups and regions (columns by rows)
+SPARE = re.compile(r"^spare_(r\d+c\d+)_(\w+)$")
+SPARE_GROUP = {
+    "inv0": "INVx1_ASAP7_75t_R", "inv1": "INVx1_ASAP7_75t_R", "buf": "BUFx2_ASAP7_75t_R",
+    "nand2": "NAND2x1_ASAP7_75t_R", "nor2": "NOR2x1_ASAP7_75t_R", "tie": "TIELOx1_ASAP7_75t_R",
+    "aoi21": "AOI21x1_ASAP7_75t_R", "oai21": "OAI21x1_ASAP7_75t_R", "aoi22": "AOI22x1_ASAP7_75t_R",
+    "mux": "AO22x1_ASAP7_75t_R", "flop": "SDFHx1_ASAP7_75t_R",
+}
+SPARE_PLAN = {
+    "scpa_lane": {"groups": 16, "regions": (2, 2), "names": ["south-west", "south-east", "north-west", "north-east"]},
+    "scpa_top": {"groups": 28, "regions": (7, 1), "names": [f"band {k}" for k in range(7)]},
+}
+
 misses = []
 
 
@@ -97,6 +110,94 @@ def cell_mix(block, cells, level):
            bool(cells) and share <= LIMITS["slvt_share"], f"at most {100 * LIMITS['slvt_share']:.0f}%")
 
 
+def spare_used(inst):
+    """An output drives a net, other than a tie net that only its own group reads."""
+    group = inst.getName().rsplit("_", 1)[0] + "_"
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if not iterm.isOutputSignal() or net is None:
+            continue
+        if net.getName() != group + "low" or net.getBTerms():
+            return True
+        if any(not load.getInst().getName().startswith(group) for load in net.getITerms()):
+            return True
+    return False
+
+
+def check_spares(block, level, cells):
+    plan = SPARE_PLAN[level]
+    columns, rows = plan["regions"]
+    boxes = [row.getBBox() for row in block.getRows()]
+    if not boxes:
+        report(f"{level} spare groups", "no rows", False, f"{plan['groups']} groups")
+        return
+    xlo, ylo = min(box.xMin() for box in boxes), min(box.yMin() for box in boxes)
+    xhi, yhi = max(box.xMax() for box in boxes), max(box.yMax() for box in boxes)
+
+    # Gather the spares by group
+    groups = {}
+    for inst in block.getInsts():
+        match = SPARE.match(inst.getName())
+        if match:
+            groups.setdefault(match.group(1), {})[match.group(2)] = inst
+    spares = [inst for group in groups.values() for inst in group.values()]
+    area = sum(cell_area(block, inst) for inst in spares)
+    total = sum(cell_area(block, inst) for inst in cells)
+    print(f"  spares: {len(spares)} cells in {len(groups)} groups, {area:.1f} um2 "
+          f"({100 * area / total if total else 0:.2f}% of the cell area)")
+
+    # Place each group in a region by its centre
+    counts = {}
+    complete = [0] * (columns * rows)
+    incomplete = []
+    for name, group in sorted(groups.items()):
+        x = sum((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 for inst in group.values()) / len(group)
+        y = sum((inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 for inst in group.values()) / len(group)
+        column = min(columns - 1, max(0, int((x - xlo) * columns / (xhi - xlo))))
+        row = min(rows - 1, max(0, int((y - ylo) * rows / (yhi - ylo))))
+        region = row * columns + column
+        for inst in group.values():
+            key = (inst.getMaster().getName(), region)
+            counts[key] = counts.get(key, 0) + 1
+        wrong = [role for role, master in SPARE_GROUP.items()
+                 if role not in group or group[role].getMaster().getName() != master]
+        if wrong:
+            incomplete.append(f"{name} ({', '.join(wrong)})")
+        else:
+            complete[region] += 1
+
+    # Count by master and region
+    names = plan["names"]
+    width = max(len(name) for name in names)
+    print("  " + f"{'master':<22}" + "".join(f"{name:>{width + 1}}" for name in names) + f"{'total':>7}")
+    for master in sorted(set(SPARE_GROUP.values()) | {key[0] for key in counts}):
+        row_counts = [counts.get((master, region), 0) for region in range(len(names))]
+        print("  " + f"{master:<22}" + "".join(f"{count:>{width + 1}}" for count in row_counts)
+              + f"{sum(row_counts):>7}")
+    print("  " + f"{'complete groups':<22}" + "".join(f"{count:>{width + 1}}" for count in complete)
+          + f"{sum(complete):>7}")
+
+    share = plan["groups"] // len(names)
+    report(f"{level} spare groups", f"{sum(complete)} complete of {len(groups)}",
+           sum(complete) >= plan["groups"] and not incomplete, f"{plan['groups']}, each of {len(SPARE_GROUP)} cells")
+    for name in incomplete:
+        print(f"    incomplete {name}")
+    short = [f"{names[region]} {complete[region]}" for region in range(len(names)) if complete[region] < share]
+    report(f"{level} spare groups by region", ", ".join(short) or f"{min(complete)} or more",
+           not short, f"{share} in each of {len(names)}")
+
+    # Keep the unused ones fixed and do-not-touch, and list those an ECO has used
+    used = sorted(inst.getName() for inst in spares if spare_used(inst))
+    unused = [inst for inst in spares if inst.getName() not in used]
+    loose = [inst.getName() for inst in unused
+             if not inst.isDoNotTouch() or inst.getPlacementStatus() not in ("FIRM", "LOCKED")]
+    report(f"{level} spares fixed and do-not-touch", f"{len(unused) - len(loose)} of {len(unused)} unused",
+           not loose, "every unused spare")
+    for name in loose[:8]:
+        print(f"    loose {name}")
+    print(f"  spares in use: {len(used)}" + (f" ({', '.join(used[:8])})" if used else ""))
+
+
 def check_lane(block):
     die, core = outline(block)
     cells = logic_cells(block)
@@ -106,6 +207,7 @@ def check_lane(block):
            bool(cells) and utilization <= LIMITS["lane_utilization"],
            f"at most {100 * LIMITS['lane_utilization']:.0f}%")
     cell_mix(block, cells, "scpa_lane")
+    check_spares(block, "scpa_lane", cells)
 
 
 def check_top(block):
@@ -149,10 +251,11 @@ def check_top(block):
            bool(cells) and utilization <= LIMITS["top_utilization"],
            f"at most {100 * LIMITS['top_utilization']:.0f}% of {region:.1f} um2")
     cell_mix(block, cells, "scpa_top")
+    check_spares(block, "scpa_top", cells)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Utilization, channels, strip, hold buffers and SLVT share")
+    parser = argparse.ArgumentParser(description="Utilization, channels, strip, hold buffers, SLVT share and spare cells")
     parser.add_argument("levels", nargs="*", help="scpa_lane, scpa_top or both (default)")
     parser.add_argument("--stage", default="6_final", help="database of the flow to read (default 6_final)")
     parser.add_argument("--db", action="append", default=[], metavar="LEVEL=PATH", help="read this database instead")

@@ -42,7 +42,12 @@ proc report_sink {kind pin} {
   set name [get_full_name $pin]
   set latencies [rise_latencies $pin]
   if {![dict size $latencies]} {
-    puts "unreached $kind $name"
+    # Unused spare flops have their clock pins tied low
+    if {$kind eq "register" && [regexp {(^|/)spare_[^/]*/[^/]+$} $name]} {
+      puts "spare $kind $name"
+    } else {
+      puts "unreached $kind $name"
+    }
   }
   dict for {clock figures} $latencies {
     lassign $figures latency edge

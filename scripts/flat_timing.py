@@ -102,7 +102,7 @@ def run_session(mode, corner, args):
 
 def judge(mode, corner, lines, args):
     results = {}
-    unannotated = idle = partial = registers = unclocked = None
+    unannotated = idle = partial = registers = unclocked = spares = None
     for line in lines:
         if re.match(r"^(Error|\[ERROR)", line):
             fail(f"{mode} {corner}: tool error: {line}")
@@ -112,9 +112,9 @@ def judge(mode, corner, lines, args):
         match = re.match(r"^annotation unannotated (\d+) idle (\d+) partial (\d+)$", line)
         if match:
             unannotated, idle, partial = (int(group) for group in match.groups())
-        match = re.match(r"^registers (\d+) unclocked (\d+)$", line)
+        match = re.match(r"^registers (\d+) unclocked (\d+) spares (\d+)$", line)
         if match:
-            registers, unclocked = int(match.group(1)), int(match.group(2))
+            registers, unclocked, spares = (int(group) for group in match.groups())
         if line.startswith("result "):
             fields = line.split()
             if len(fields) == 3 and fields[2] == "none":
@@ -139,6 +139,7 @@ def judge(mode, corner, lines, args):
         fail(f"{label}: no register count")
     else:
         report(f"{label} unclocked registers", f"{unclocked} of {registers}", registers > 0 and unclocked == 0, "none")
+        print(f"        {spares} unused spare flops with their clock pins tied low, not counted")
     for check in CHECKS[corner]:
         if check not in results:
             fail(f"{label} {check}: no result in the log")

@@ -12,8 +12,22 @@ foreach clock [all_clocks] {
     dict set clocked [get_full_name $pin] 1
   }
 }
-set registers [all_registers -clock_pins]
-puts [format "registers %d unclocked %d" [llength $registers] [expr {[llength $registers] - [dict size $clocked]}]]
+# Unused spare flops have their clock pins tied low, so they are counted apart
+set registers 0
+set unclocked 0
+set spares 0
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {[dict exists $clocked $name]} {
+    incr registers
+  } elseif {[regexp {(^|/)spare_[^/]*/[^/]+$} $name]} {
+    incr spares
+  } else {
+    incr registers
+    incr unclocked
+  }
+}
+puts [format "registers %d unclocked %d spares %d" $registers $unclocked $spares]
 
 proc name_of {object} {
   return [expr {$object eq "NULL" || $object eq "" ? "none" : [get_full_name $object]}]

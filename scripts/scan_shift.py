@@ -28,6 +28,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]\w*_ASAP7_75t_\w+$")
 REGISTER = re.compile(r"^(DFF|DHL|DLL|SDF)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
+SPARE = re.compile(r"^\\?spare_r\d+c\d+_")
 THRESHOLD = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 
 
@@ -540,6 +541,15 @@ def check(arguments):
     print("  %d masters: %d from Liberty, %d own models, %d written here" %
           (len(masters), len(masters) - own - len(stubs), own, len(stubs)), flush=True)
 
+    # Set aside the spare flops that no ECO has connected, since they stay off the chains
+    for name, module in modules.items():
+        spares = [instance for master, instance, pins in module.instances
+                  if SPARE.match(instance) and REGISTER.match(master)
+                  and not any(pins.get(pin) for pin, direction in cell_ports.get(master, {}).items()
+                              if direction == "output")]
+        if spares:
+            module.instances = [entry for entry in module.instances if entry[1] not in spares]
+            print("  %s: %d unused spare flops set aside" % (name, len(spares)), flush=True)
 
     # Trace every chain through the netlist
     print("trace %d chains" % chains, flush=True)

@@ -14,6 +14,10 @@ export PRE_FLOORPLAN_TCL = $(LANE_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(LANE_DIR)/pins.tcl
 export PDN_TCL = $(LANE_DIR)/pdn.tcl
 
+# Spare cell groups, columns by rows over the core
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
+export SPARE_GRID = 4 4
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -3,6 +3,11 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Leave spare flops off the chains, because their clock pins stay tied low until an ECO uses them
+proc chain_flop {inst} {
+  return [expr {[regexp {^SDF[HL]} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
+}
+
 # Collect each chain's scan flops by the functional clock that reaches them.
 # The SDC holds test_mode at 0, so every register sees exactly one functional clock.
 set chain_clock {}
@@ -14,7 +19,7 @@ set domain {}
 dict for {clock bits} $chain_clock {
   foreach cell [all_registers -cells -clock [get_clocks $clock]] {
     set inst [sta::sta_to_db_inst $cell]
-    if {![regexp {^SDF[HL]} [[$inst getMaster] getName]]} {
+    if {![chain_flop $inst]} {
       continue
     }
     if {[dict exists $domain $inst]} {
@@ -24,7 +29,7 @@ dict for {clock bits} $chain_clock {
   }
 }
 foreach inst [$block getInsts] {
-  if {[regexp {^SDF[HL]} [[$inst getMaster] getName]] && ![dict exists $domain $inst]} {
+  if {[chain_flop $inst] && ![dict exists $domain $inst]} {
     utl::error FLW 921 "Scan flop [$inst getName] is on no chain clock."
   }
 }

@@ -20,6 +20,10 @@ export FOOTPRINT_TCL = $(TOP_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 
+# Spare cell groups, columns by rows over the band
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
+export SPARE_GRID = 14 2
+
 # SRAM pairs: each pair faces its pins into an island, two pairs either side of the centre
 export SRAM_ISLAND = 14.0
 
