@@ -44,6 +44,11 @@ The rebuild changes the following:
        ``scan_clk`` input is held off the port's net while the tree is
        built and connected to it afterwards, so no tree is built ahead
        of it.
+   * - Lane's ``scan_clk`` port
+     - one ``AND2x2``, the shared gate
+     - one ``BUFx16f_ASAP7_75t_SL`` at the port, driving the three muxes.
+       Sign-off wants a clock port to meet a single cell or a buffer, and
+       the port alone would meet three muxes.
    * - Lanes' ``scan_clk`` pins at the top
      - on the port's net during tree building
      - held off like the lanes' other clock pins, then hung on a trunk of
@@ -138,4 +143,9 @@ release 1.0 (``scan-trunk-lane-1``, estimates from placement at SS): the
 latest ``seg_clk`` register came 1.1 ps earlier with ``scan_clk`` than with
 ``seg_clk``, the ``core_clk`` registers 11.2 ps later and the ``ring_clk``
 registers 5.3 ps later, where release 1.0's gate put them 47 to 61 ps
-later.
+later. The lane's sign-off of a first build (``lane-r12-1``) then failed
+its port-buffer item on ``scan_clk``, whose port met the three muxes. With
+the port buffer in place (``scan-trunk-lane-2``), the three trees came 9.0,
+21.1 and 15.4 ps after the functional clocks (``seg_clk``, ``core_clk``,
+``ring_clk``, latest registers and means), so the buffer costs about 10 ps
+on each.

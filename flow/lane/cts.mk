@@ -15,5 +15,8 @@ export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t
                       BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_SNAPSHOTS = 1
 
+# Clock buffer between the scan_clk port and the three clock muxes
+export CLOCK_SCAN_PORT_CELL = BUFx16f_ASAP7_75t_SL
+
 # Trunks above the leaves route on M5 and M6
 export MIN_CLK_ROUTING_LAYER = M5

@@ -1,15 +1,29 @@
 # Skew schedule and repair after the clock tree
 
-# Connect the clock muxes' scan_clk inputs, held off while the tree was built
+# Connect the clock muxes' scan_clk inputs, held off while the tree was built, through one clock
+# buffer at the port. Sign-off wants a clock port to meet a single cell or a buffer, and the
+# port's net would otherwise meet three muxes.
 set block [ord::get_db_block]
-set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_port [$block findBTerm scan_clk]
+set scan_net [$scan_port getNet]
 $scan_net setSigType CLOCK
+set port_box [$scan_port getBBox]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_SCAN_PORT_CELL)] scan_clk_port_buffer]
+$buffer setLocation [expr {max([$core xMin], min([$core xMax], ([$port_box xMin] + [$port_box xMax]) / 2))}] \
+  [expr {max([$core yMin], min([$core yMax] - $row_height, [$port_box yMin]))}]
+$buffer setPlacementStatus PLACED
+[$buffer findITerm A] connect $scan_net
+set mux_net [odb::dbNet_create $block scan_clk_muxes]
+$mux_net setSigType CLOCK
+[$buffer findITerm Y] connect $mux_net
 foreach pin $::held_scan_mux_pins {
   set split [string last "/" $pin]
   set mux [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-  [$mux findITerm [string range $pin [expr {$split + 1}] end]] connect $scan_net
+  [$mux findITerm [string range $pin [expr {$split + 1}] end]] connect $mux_net
 }
-utl::info FLW 974 "Connected [llength $::held_scan_mux_pins] clock mux scan_clk inputs."
+utl::info FLW 974 "Connected [llength $::held_scan_mux_pins] clock mux scan_clk inputs through scan_clk_port_buffer."
 
 # Time the built tree with the port budgets at the registers' mean arrival
 set ::clock_tree_built 1
