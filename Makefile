@@ -140,7 +140,8 @@ top-cts: top-place
 
 top-route: top-cts
 	$(STAGE) $(TOP_WORK) route --after cts --result $(TOP_RESULTS)/5_route.odb \
-	  --inputs flow/top/route.mk flow/top/route_margin.tcl $(wildcard flow/scripts/route_*.tcl) -- \
+	  --inputs flow/top/route.mk flow/top/route_margin.tcl flow/top/clock_guides.tcl \
+	  $(wildcard flow/scripts/route_*.tcl) -- \
 	  $(TOP_ORFS) do-route
 
 top-final: top-route

@@ -34,8 +34,11 @@ export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_TRIM_LATE = 10
 export CLOCK_TRIM_EARLY = 25
 
-# Buffer between the ring register tree and the registers that feed lane 0's ring inputs
-export CLOCK_RING_SOURCE_CELL = BUFx4_ASAP7_75t_SL
+# Buffer between the ring register tree and the registers that feed lane 0's ring inputs. The
+# placer spread those nine registers over 73 um beside lane 0, 104 um from the nearest leaf, and
+# a BUFx4 there took 61 ps from an 87 ps input slew (top-final-20); a BUFx16f brings them 17 ps
+# earlier in the estimate from placement.
+export CLOCK_RING_SOURCE_CELL = BUFx16f_ASAP7_75t_SL
 
 # Registers farther than this from their leaf buffer get a buffer of their own
 export CLOCK_LEAF_REACH = 40
@@ -49,8 +52,8 @@ export SKEW_SCHEDULE_LEVEL = scpa_top_tree
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 export CTS_SNAPSHOTS = 1
 
-# Clock nets above the leaves get M5 to M7 at global route. Where the band's M6 is full, the
-# router still puts parts of a trunk on M2 and M4 (top-final-17).
+# Clock nets above the leaves get M5 to M7 at global route. The router counts a net that reaches
+# a lane or SRAM clock pin as a leaf, so the trunks' guides are laid by route.mk's hook.
 export MIN_CLK_ROUTING_LAYER = M5
 
 # Extra hold on the ring outputs for the flat view, in ps

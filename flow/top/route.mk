@@ -10,3 +10,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 
 # Setup margin for the repair after global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_margin.tcl
+
+# Lay the clock trunks' guides on M6 along their buffer rows with M5 drops, after global
+# route. The global router routes the trunks' leaf nets as signals, since the lanes' and
+# SRAMs' clock pins are register clocks in Liberty, and its overflow rounds move the top
+# trunk nets off M5 to M7 onto M2 and M4 (top-clock-routing).
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/clock_guides.tcl
+export CLOCK_TRUNK_LAYER = M6
+export CLOCK_DROP_LAYER = M5
