@@ -31,8 +31,10 @@ export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 
 # Balancing buffers leave a branch of top registers that ends more than the late margin above
 # the group's mean, where every sink stays above the mean less the early margin without them
+# On the placement of top-final-20 an early margin of 45 ps took 10 buffers out, where 25 took
+# 6, and brought the top registers' mean from 313 to 294 ps in the estimate from placement.
 export CLOCK_TRIM_LATE = 10
-export CLOCK_TRIM_EARLY = 25
+export CLOCK_TRIM_EARLY = 45
 
 # Buffer between the ring register tree and the registers that feed lane 0's ring inputs. The
 # placer spread those nine registers over 73 um beside lane 0, 104 um from the nearest leaf, and
@@ -40,9 +42,11 @@ export CLOCK_TRIM_EARLY = 25
 # earlier in the estimate from placement.
 export CLOCK_RING_SOURCE_CELL = BUFx16f_ASAP7_75t_SL
 
-# Registers farther than this from their leaf buffer get a buffer of their own
+# Registers farther than this from their leaf buffer get a buffer of their own, halfway between
+# the leaf buffer and them. At the registers' mean, its input wire from the net above took 40 ps
+# at 122 ps of slew, and those registers were the latest of the top (top-final-20).
 export CLOCK_LEAF_REACH = 40
-export CLOCK_LEAF_CELL = BUFx8_ASAP7_75t_SL
+export CLOCK_LEAF_CELL = BUFx16f_ASAP7_75t_SL
 
 # Timing repair after the tree waits for the skew schedule
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -178,7 +178,8 @@ foreach iterm $hung_iterms {
 utl::info FLW 966 "Hung [llength $hung_iterms] ring source registers on [$leaf getName] through $name."
 
 # Give the registers far from their leaf buffer a buffer of their own, one on each side of it,
-# driven from the net above that leaf buffer, so that they still pass one buffer there. The
+# halfway to them and driven from the net above that leaf buffer, so that they still pass one
+# buffer there. The
 # builder left leaves that reach registers 90 um away, whose clock pins then saw up to 95 ps
 # of slew at TT against 60 ps (top-final-16). Lanes and SRAMs keep their trunks.
 set reach [expr {round($::env(CLOCK_LEAF_REACH) * $dbu)}]
@@ -214,8 +215,8 @@ foreach net [$block getNets] {
     set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
     set name clock_leaf_[incr split]
     set buffer [odb::dbInst_create $block $leaf_master $name]
-    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $buffer setLocation [expr {round(($driver_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2)}] \
+      [expr {round(($driver_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $above
     set leaf_net [odb::dbNet_create $block ${name}_net]
