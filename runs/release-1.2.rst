@@ -149,3 +149,170 @@ the port buffer in place (``scan-trunk-lane-2``), the three trees came 9.0,
 21.1 and 15.4 ps after the functional clocks (``seg_clk``, ``core_clk``,
 ``ring_clk``, latest registers and means), so the buffer costs about 10 ps
 on each.
+
+First release build
+-------------------
+
+``make signoff`` ran in one piece from a clean checkout of commit bafb2e2,
+with ``build/`` a link to an empty folder, in 5,376 s on 8 threads. It built
+``lane-final-9`` and ``top-final-20`` and signed off the lane
+(``signoff-lane-10``, SIGNOFF PASS, 27 checks passed). The top's sign-off
+(``signoff-top-9``) failed, and so did two of the project's checks:
+
+.. code-block:: text
+
+   FAIL  slack        33 of 36 items passed
+         fail setup/func/SS: -0.010717 ns, lookup.gate_slot[1].held_parity[0]$_DFF_P_/QN to swap.corner_step[104]$_DFF_P_/D
+         fail hold/func/FF: -0.003852 ns, interp.sample_slot[0].axis_slot[0].result[5]$_DFF_P_/QN to swap.gate_slot[0].held_frac_x[6]$_DFF_P_/SI
+   MISS  core_clk top_registers most latency                  386.6 ps                 at most 350 ps
+   MISS  ring_clk top_ring_registers mean against target      220.7 ps                 195 +/- 25 ps
+   MISS  core_clk skew beyond schedule, top and each lane     108.7 ps (targets)       at most 80 ps
+   MISS  ring_clk skew beyond schedule                        120.1 ps (targets)       at most 80 ps
+
+Every other check of the project's own passed: the lane's clock schedule
+with its ``scan_clk`` items, layout, port buffers, FIFO window, scan shift
+(36 chains, 20,974 scan flops, none off the chains, the 11 clip registers
+among them) and the four-state reset check. Sign-off's ``record`` item also
+failed, since the figures moved from those recorded for release 1.0.
+
+The release build thus broke the functional ``core_clk`` and ``ring_clk``
+trees of the top, which release 1.0 had within their limits (latest top
+register 329.9 ps, top ring registers 181.1 ps). Two groups of registers
+make the tail:
+
+* The nine ring source registers, which launch lane 0's ring inputs, came
+  at 286 to 291 ps against 240 ps for every other top ring register. The
+  placer spread them over 73 um beside lane 0 (24 to 97 um in x), 104 um
+  from the nearest leaf of the ring register tree, where release 1.0 had
+  them within 30 um at 139 to 169 um. Their ``BUFx4`` took 60.6 ps from an
+  86.5 ps input slew.
+* The latest ``core_clk`` registers sit under the clock gates of the parity
+  swap (``swap.gate_slot[0].corner_gate``, 132 registers over 212 um) and
+  the interpolator. Their path takes a 35 ps wire at 107 ps of slew into
+  the leaf above the gate, three buffer levels below it, and a 40 ps wire
+  at 122 ps of slew into the far-register leaf buffer that
+  ``cts_trunks.tcl`` adds. These wires run on M2 and M4, where the clock
+  estimate assumes M5.
+
+Both setup and hold misses end at those late registers.
+
+To find what moved the tree, the top's clock tree stage was run again on
+the placement of ``top-final-20`` with one change at a time, and the
+latest registers were timed at SS with wires estimated from placement. The
+tail is there with the release's own ``AND2``/``AO21`` muxes, without the
+spare cells, and with every clustering and buffer setting tried, so none
+of the release 1.2 changes causes it. It comes with the placement of the
+new netlist, whose clip report adds about 350 cells to the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change on the placement of ``top-final-20``
+     - Top ``core_clk`` registers, mean and latest
+     - Top ``ring_clk`` registers, mean and latest
+   * - ``top-final-20`` tree stage
+     - none
+     - 314.0, 362.9 ps
+     - 213.8, 296.5 ps
+   * - ``top-cts-oldroots``
+     - release 1.0's ``AND2`` and ``AO21`` muxes
+     - 313.7, 362.5 ps
+     - 215.4, 298.1 ps
+   * - ``top-cts-nospare``
+     - no spare cells (floorplan and placement run again)
+     - 318.6, 363.4 ps
+     - 201.7, 332.5 ps
+   * - ``top-cts-v1``
+     - ``BUFx16f`` for the ring source and far-register buffers
+     - 314.5, 364.5 ps
+     - 212.7, 279.8 ps
+   * - ``top-cts-v2``
+     - as v1, far registers from 25 um
+     - 316.7, 365.4 ps
+     - 209.1, 304.7 ps
+   * - ``top-cts-v3``
+     - a buffer every 60 um of tree wire
+     - 307.9, 361.0 ps
+     - 213.5, 299.8 ps
+   * - ``top-cts-v6``
+     - balancing buffers trimmed from 45 ps early
+     - 299.0, 362.0 ps
+     - 213.8, 296.5 ps
+   * - ``top-cts-icg``
+     - every clock gate moved to the centre of its registers
+     - 312.7, 361.9 ps
+     - 212.8, 279.8 ps
+   * - ``top-cts-sib``
+     - far registers moved to a sibling leaf within 40 um first
+     - 315.1, 361.8 ps
+     - 212.8, 279.8 ps
+   * - ``top-cts-v5``
+     - no far-register buffers
+     - 311.2, 347.6 ps, with 22 clock pins over 60 ps of slew at SS (worst 137.5 ps)
+     - 212.9, 279.8 ps
+   * - ``top-cts-mid``
+     - far-register buffers halfway between the leaf buffer and the registers
+     - 312.9, 352.5 ps, worst clock-pin slew 68.5 ps at SS
+     - not read
+   * - ``top-cts-mid16``
+     - as mid, with ``BUFx16f``
+     - 313.2, 352.6 ps, worst clock-pin slew 61.9 ps at SS
+     - not read
+   * - ``top-cts-mid16t``
+     - as mid16, balancing buffers trimmed from 45 ps early
+     - 293.7, 338.7 ps, worst clock-pin slew 61.9 ps at SS
+     - 212.5, 279.8 ps
+
+The far-register buffers that ``cts_trunks.tcl`` adds were the main part
+of the tail. At the registers' mean they sat at the end of a long wire from
+the net above, which the router laid on M2 and M4. Halfway between the leaf
+buffer and the registers, and a ``BUFx16f``, they keep the clock-pin slew
+that they were added for and take 10 ps off the tail. The remaining tail is
+a branch that the tree builder padded with three balancing buffers, which a
+trim from 45 ps early takes out. The second release build carries both
+changes (commit 7ecfb13), with the ring source registers' buffer a
+``BUFx16f`` and the trunks' route guides of the run record "Top clock
+routing".
+
+The same estimate gave 328.8 ps for the latest register on release 1.0's
+placement. The routed figure of ``top-final-20`` (386.6 ps) is 24 ps above
+its estimate, because the long tree wires were routed on M2 and M4.
+
+``scan_clk`` in ``top-final-20``
+--------------------------------
+
+The trunk reached the lane pins at 137.1 to 159.0 ps at SS (flow SPEF),
+against the 96 ps that the lane's latest ``seg_clk`` register leaves
+(253.9 ps after the lane pin, ``lane-final-9``). Its top leg took a 39.3 ps
+wire at 121.5 ps of slew, on the same M2 and M4 runs as the other trunks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree, registers
+     - Release 1.1 (``top-final-19``)
+     - ``top-final-20``
+   * - ``core_clk``, top
+     - 516.3 ps
+     - 404.0 ps
+   * - ``core_clk``, lanes
+     - 496.6 ps
+     - 325.8 ps
+   * - ``seg_clk``, lanes
+     - 554.3 ps
+     - 386.2 ps
+   * - ``ring_clk``, top
+     - 476.3 ps
+     - 391.9 ps
+   * - ``ring_clk``, lanes
+     - 493.0 ps
+     - 323.0 ps
+   * - Lane alone, latest of the three trees
+     - 284.9 ps
+     - 253.9 ps
+
+The lanes' ``core_clk`` and ``ring_clk`` registers now meet 350 ps. The
+top's own registers follow their functional trees (386.6 and 290.7 ps),
+which the release build broke, and the lanes' ``seg_clk`` registers miss
+by 36 ps, as the plan expected.

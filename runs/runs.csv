@@ -76,3 +76,15 @@ top-eco-3,scpa_top,eco gds,8ce55d6,3.7,0.0,5.9,,0,3485.2,26441,release 1.1: new 
 signoff-top-eco-3,scpa_top,signoff,8ce55d6,3.7,0.0,5.9,0,0,3485.2,26441,release 1.1 top-eco-3: layout timing logic and deck groups: frozen and slack pass; open only on the port-buffer item (tool: row); equivalence with the patched netlist passes
 signoff-lane-eco-1,scpa_lane,signoff,aa0e2c1,7.5,0.0,7.1,0,0,1966.3,,release lane signed off again in the patched copy for sign-off's levels check: SIGNOFF PASS with the release figures; 17.3 min
 signoff-top-eco-6,scpa_top,signoff,4bc167a,3.7,0.0,5.9,0,0,3485.2,26441,release 1.1: make eco after make signoff in a clean checkout: SIGNOFF OPEN on the port-buffer item alone (29 passed); levels goals and record pass; power 89.80 mW
+scan-trunk-1,scpa_top,cts,a60bbb7,,,,,,,,scan_clk trunk variants on a copy of top-final-19's placement: four lane pins a buffer reached the lane pins at 136-151 ps at SS (estimate on M5); two pins a buffer 165-167 ps; one pin a buffer 188-190 ps
+scan-trunk-lane-1,scpa_lane,cts,a60bbb7,,,,,,,,AO22 clock muxes on a copy of lane-final-8's placement: scan_clk within -1 to +11 ps of the functional clocks at the lane's registers (estimate at SS); release gate +47 to +61 ps
+lane-r12-1,scpa_lane,signoff,cf810a4,,,,,,,,first lane with spares and AO22 muxes: sign-off failed grid and ir (spare supply pins open since global_connect skips do-not-touch cells) and electrical (scan_clk port met three muxes); fixed in bafb2e2
+scan-trunk-lane-2,scpa_lane,cts,bafb2e2,,,,,,,,lane with one BUFx16f between the scan_clk port and its muxes: scan_clk 9.0 to 21.1 ps after the functional clocks (estimate at SS)
+lane-final-9,scpa_lane,gds,bafb2e2,3.5,0.0,3.9,0,0,1991.6,15005,release 1.2 first build from a clean checkout: AO22 clock muxes and scan_clk port buffer; 16 spare groups; utilization 53.73%
+signoff-lane-10,scpa_lane,signoff,bafb2e2,3.5,0.0,3.9,0,0,1991.6,15005,SIGNOFF PASS (27 passed); scan_clk insertion at the lane 193.6/253.9/190.8 ps (core/seg/ring)
+top-final-20,scpa_top,gds,bafb2e2,-10.7,-28.4,-3.9,0,0,3488.3,26489,release 1.2 first build: clip report folded and scanned; scan_clk trunk to the lanes (137.1-159.0 ps at SS); 28 spare groups; core_clk tree tail to 386.6 ps and nine ring source registers at 291 ps
+signoff-top-9,scpa_top,signoff,bafb2e2,-10.7,-28.4,-3.9,0,0,3488.3,26489,SIGNOFF FAIL on slack (setup SS func and hold FF) and record; electrical open on the tool: row; 89.65 mW; IR 1.77%
+top-cts-oldroots,scpa_top,cts,bafb2e2,,,,,,,,top-final-20 placement with release 1.0's AND2/AO21 muxes: core_clk latest 362.5 ps (estimate) as with AO22
+top-cts-nospare,scpa_top,cts,bafb2e2,,,,,,,,top-final-20 netlist without spares (floorplan and placement again): core_clk latest 363.4 ps (estimate)
+top-cts-v5,scpa_top,cts,bafb2e2,,,,,,,,no far-register leaf buffers: core_clk latest 347.6 ps but 22 clock pins over 60 ps of slew at SS
+top-cts-mid16t,scpa_top,cts,7ecfb13,,,,,,,,far-register buffers halfway and BUFx16f with balancing buffers trimmed from 45 ps early: core_clk mean 293.7 and latest 338.7 ps (estimate); worst clock-pin slew 61.9 ps at SS

@@ -306,11 +306,43 @@ the 16 gates as in use and still passed.
 Checks outside the spare work
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two of the project's checks count every scan flop or register and do not
-yet know the spares. ``scripts/check_floorplan.py`` (``make
-check-floorplan``) gave ``MISS scan flops on chains 2329 of 2345`` on the
-placed lane. ``scripts/flat_timing.tcl`` counts every register clock pin
-that no clock reaches, and the spare flops' pins are such pins, so its
-unclocked-register item is expected to miss on the 156 spare flops of the
-flat top (16 in each lane and 28 at the top). That was read from the
-script and not run.
+Four of the project's checks counted every scan flop or register and did
+not know the spares: ``scripts/check_floorplan.py`` gave ``MISS scan flops
+on chains 2329 of 2345`` on the placed lane, and ``flat_timing.tcl``,
+``clock_latency.tcl`` and so ``check_clock_schedule.py`` would count the
+spare flops' tied clock pins as registers without a clock. Each now sets an
+unused spare flop aside (open outputs, or no clock and a ``spare_`` name)
+and prints how many it set aside.
+
+The first lane built with the spares (``lane-r12-1``) failed two items of
+sign-off, because ``global_connect`` skips do-not-touch cells and left the
+spares' supply pins open: ``grid`` (352 supply pins on no net) and ``ir``
+(176 cells whose current could not be counted). The hook now joins each
+spare's ``VDD`` and ``VSS`` itself. In the release build (``lane-final-9``,
+``signoff-lane-10``) both items pass, and sign-off's equivalence, structure,
+LVS and electrical checks pass with the spares in place. ``check_layout.py``
+on the release build:
+
+.. code-block:: text
+
+   PASS  lane core utilization                    53.73% (1991.6 um2)      at most 54%
+   spares: 176 cells in 16 groups, 20.1 um2 (1.01% of the cell area)
+   PASS  scpa_lane spare groups                   16 complete of 16        16, each of 11 cells
+   PASS  scpa_lane spare groups by region         4 or more                4 in each of 4
+   PASS  scpa_lane spares fixed and do-not-touch  176 of 176 unused        every unused spare
+   PASS  top region utilization                   49.18% (3488.3 + 702.2 um2) at most 52% of 8521.7 um2
+   spares: 308 cells in 28 groups, 35.1 um2 (1.01% of the cell area)
+   PASS  scpa_top spare groups                    28 complete of 28        28, each of 11 cells
+   PASS  scpa_top spare groups by region          4 or more                4 in each of 7
+   PASS  scpa_top spares fixed and do-not-touch   308 of 308 unused        every unused spare
+
+The lane's utilization rose from 53.05% in release 1.0 to 53.73%, of which
+the spares are 0.54 points, within the 54% limit, and the lane's die is
+unchanged (3,839.5 um2 against its 3,900 um2 goal).
+
+An ECO that uses a spare must clear the do-not-touch mark on the cell and
+on its group's tie net before it can rewire them, and must stitch a spare
+flop that it puts to use into a chain, or ``scan_shift.py`` fails on it.
+``make eco`` does not yet use spares. The group's contents and counts are
+written in ``check_layout.py`` as well as in ``spare_cells.tcl``, so a
+change to ``SPARE_GRID`` must change both.
