@@ -531,8 +531,8 @@ root, and shift with ``scan_en`` high at up to 100 MHz (the 10 ns
 with 20,963 flops in all. The longest has 855 flops, so a full load takes
 855 shift cycles (8.55 us).
 
-Release 1.1 adds 11 registers for the clip report by an ECO on the routed
-top. They are plain flops and lie on no chain, so the chains and their
+In release 1.1 the clip report's 11 registers came by an ECO on the routed
+top. There they are plain flops and lie on no chain, so the chains and their
 lengths are those of release 1.0, and these registers are neither loaded
 nor observed by scan. The scan shift check counts them
 (``scan_shift.py --off-chain 11``). After ``test_mode`` falls, apply all
@@ -676,6 +676,86 @@ orders unchanged), and its views timed flat at func setup +3.7 ps, hold
 +21.2 ps at SS and +5.9 ps at FF, shift hold +33.3 ps at SS and +10.7 ps at
 FF. Take the top's Liberty and netlist from this hand-off for release 1.1,
 because the top's timing changed.
+
+Release 1.2 (in progress)
+-------------------------
+
+Release 1.2 rebuilds both levels with the clip report in the source. Its
+ports, pins, pin order and outline are those of release 1.0. It is not
+released yet, because the top's first builds missed timing (README,
+"Release 1.2"). The figures below come from the release build
+@RUN@ and the lane ``lane-final-9``.
+
+Every register is a scan flop again, the clip report's 11 registers among
+them. The top's three ``core_clk`` chains hold @CHAINS@ flops and
+its ``ring_clk`` chain @RINGCHAIN@, the lanes' chains are unchanged, and the
+36 chains hold @FLOPS@ flops.
+
+Each clock root has one ``AO22`` mux that passes ``scan_clk`` straight from
+the port when ``test_mode`` is high. At the top the ``scan_clk`` port drives
+the two root muxes and a trunk of three ``BUFx24`` along the band to the
+eight lanes' ``scan_clk`` pins, with no delay cells ahead of the lanes. In
+each lane the port drives one ``BUFx16f`` that drives the lane's three
+muxes. ``scan_clk`` then reaches the registers at SS as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Latency at SS
+   * - Lanes' ``scan_clk`` pins
+     - @PINS@
+   * - Top's ``core_clk`` and ``ring_clk`` registers, latest
+     - @TOPREGS@
+   * - Lanes' ``core_clk``, ``seg_clk`` and ``ring_clk`` registers, latest
+     - @LANEREGS@
+   * - The lane alone, from its own pin
+     - 193.6, 253.9 and 190.8 ps
+
+The lanes' ``seg_clk`` registers stay above the 350 ps limit by the
+trunk's 137 to 159 ps, since the lane's ``seg_clk`` tree itself takes
+253.9 ps (``signoff/pending``, ``scan_clk_insertion_top``). Shift at
+100 MHz is not at risk: shift setup keeps over 500 ps.
+
+Spare cells
+~~~~~~~~~~~
+
+Each lane holds 16 spare groups on a 4 by 4 grid and the top's band 28 on a
+14 by 2 grid, 1.01% of each level's cell area. A group holds these RVT
+cells, in one row, every input on the group's tie cell and every output
+open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Master
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``, driving the net ``spare_<group>_low``
+   * - ``inv0``, ``inv1``
+     - ``INVx1_ASAP7_75t_R``
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+   * - ``aoi21``, ``oai21``, ``aoi22``
+     - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``, ``AOI22x1_ASAP7_75t_R``
+   * - ``mux``
+     - ``AO22x1_ASAP7_75t_R``, a 2:1 mux with ``inv0`` or ``inv1`` on the select
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``, clock, scan enable and scan input tied low
+
+The cells are named ``spare_r<row>c<column>_<role>``, with row 0 to the
+south and column 0 to the west, so ``spare_*`` finds them all. They are
+FIRM and do-not-touch in the databases, which every repair of the flow
+respects. ``scripts/find_spare.py MASTER --at X Y`` (or ``--near
+INSTANCE``, ``--level scpa_top``) names the nearest spare whose outputs are
+still open. To use one, clear the do-not-touch mark on the cell and on its
+group's tie net, rewire it in metal, and stitch a spare flop that you put
+to use into its tree's chain, because the scan shift check fails on a scan
+flop that no chain reaches. Sign-off's equivalence, LVS and power checks
+pass with the spares in place. The cell counts and utilization figures of
+this document include them.
 
 What is not signed off
 ----------------------

@@ -16,17 +16,47 @@ The picture is the routed top of run `top-final-19`, drawn by
 The routed lane's picture is `runs/scpa_lane_final.png` (run
 `lane-final-6`, whose layout `lane-final-8` repeats).
 
+## Release 1.2 (in progress)
+
+Release 1.2 rebuilds both levels from the source: the clip report of
+release 1.1 is folded into the RTL, the bench and the constraints, the clip
+registers are ordinary scan flops on the chains, `scan_clk` has a clock mux
+of its own at every root and a trunk of its own to the lanes, both levels
+carry spare cells for metal-only changes, and the top's clock trunks route
+on M6 (run records "Release 1.2: respin of both levels", "Spare cells" and
+"Top clock routing"). The top's ports, outline and pin orders are those of
+release 1.0.
+
+It is not released. The first `make signoff` of the respin, from a clean
+checkout of commit bafb2e2, signed off the lane (`signoff-lane-10`, SIGNOFF
+PASS) and failed the top: the new netlist's placement left a tail in the
+top's functional `core_clk` tree (latest register 386.6 ps against 350 ps,
+where release 1.0 had 329.9 ps) and nine late ring registers, and with them
+setup (-10.7 ps at SS) and hold (-3.9 ps at FF) miss (`signoff-top-9`). The
+run record gives the cause and the tree-stage trials that did not remove it.
+
+| Figure | Release 1.1 (`top-eco-3`) | Release 1.2 build (`lane-final-9`, `top-final-20`) |
+|---|---|---|
+| Lane sign-off | PASS (`signoff-lane-9`) | PASS (`signoff-lane-10`), setup +3.5 ps, hold +3.9 ps |
+| Top setup and hold, func, SS and FF | +3.7 ps, +5.9 ps | -10.7 ps, -3.9 ps |
+| Top `core_clk` registers, latest | 329.9 ps | 386.6 ps |
+| `scan_clk` to the lanes' registers (core, seg, ring) | 496.6, 554.3, 493.0 ps | 325.8, 386.2, 323.0 ps |
+| `scan_clk` to the top's registers (core, ring) | 516.3, 476.3 ps | 404.0, 391.9 ps |
+| Scan chains, flops off the chains | 36, 11 | 36, 0 |
+| Spare cells, lane and top | none | 176 in 16 groups, 308 in 28 groups (1.01% of cell area each) |
+| Lane utilization | 53.05% | 53.73% |
+| Top cell area, power in the workload, IR drop | 3,485.2 um2, 89.80 mW, 1.75% | 3,488.3 um2, 89.65 mW, 1.77% |
+
 ## Release 1.1
 
 Release 1.1 adds the clip report that the DPD adaptation needs to back its
 gain off: `STATUS` bit 11 `CLIPPED` of the top's register node, set when the
 mapper saturates a sample with transmit-valid and cleared by a write of 1
 (interface guide, "Top registers"; specification, "Clip report"). The change
-was made as an ECO on the routed top of release 1.0. The released RTL,
-scripts and `make signoff` are unchanged and still build release 1.0. The
-change lives in `eco/` as patches, and `make eco`, run after `make signoff`,
-lays it into the top's `6_final.odb` (run record "Clip report ECO"). The
-lane is unchanged.
+was made as an ECO on the routed top of release 1.0, with the change kept
+in `eco/` as patches that `make eco`, run after `make signoff`, laid into
+the top's `6_final.odb` (run record "Clip report ECO"). The lane is
+unchanged. The patches are now folded into the source for release 1.2.
 
 The figures below come from commit 8ce55d6 and run `top-eco-3`, built by
 `make eco` after `make signoff` in a clean checkout, and from its sign-off.
@@ -74,8 +104,18 @@ What is open:
   does not touch (202 in `top-eco-3`, 244 in the release top alone).
   Sign-off's routing and DRC checks pass both layouts.
 
-Release 1.0 is still built by `make signoff` from the same checkout, and
-release 1.1 by `make eco` after it.
+Each earlier release is built from a clean checkout of its own commit,
+with `build/` a link to an empty folder:
+
+| Release | Commit | Commands |
+|---|---|---|
+| 1.0 | b9e7fc2 | `make signoff`, then `make handoff` |
+| 1.1 | 0f9d736 | `make signoff`, then `make eco` and `make eco-handoff` |
+
+The routing-rule faults above are traced in the run record "Top clock
+routing": they are the tree builder's double-spacing rule read at pins and
+rails, where the rule cannot hold, and sign-off's routing and DRC checks are
+the bar.
 
 ## Release 1.0
 
@@ -183,10 +223,10 @@ passed runs, listed misses and other failures. It exits non-zero on any
 failure that is not listed. No run is listed as a miss now.
 
 Continuous integration (`bash .ci/run`) runs these tests, sign-off's lock,
-design, bench, mutant and coverage checks at both levels and on the patched
-copy of release 1.1, the lane flow through placement, the top's synthesis,
-both levels' early checks and the floorplan check. A run on a clean clone of
-commit 65971fc with an empty home folder passed in 1,423 s, with `make eco`
+design, bench, mutant and coverage checks at both levels, the lane flow
+through placement, the top's synthesis, both levels' early checks and the
+floorplan check. A run on a clean clone of commit 5917358 with an empty home
+folder passed in 2,500 s, with a `make signoff` and tree-stage trials
 running beside it on the same machine.
 
 ## Build
@@ -198,12 +238,16 @@ running beside it on the same machine.
     make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, a manifest, flat timing of them
     make check-floorplan  # floorplan and scan targets of the placed levels
     make eco              # after make signoff: the patches of eco/ laid into the routed top, its sign-off and checks
-    make eco-handoff      # the hand-off views of release 1.1
+    make eco-handoff      # the hand-off views of the ECO's top
+    scripts/find_spare.py MASTER --at X Y   # the nearest unused spare of a master, for the next ECO
 
 Results go to `build/`, which may be a link to a folder outside the
 checkout. Run `make` without `-j`, since the flow's own make then runs its
-steps in parallel and breaks. A clean `make signoff` took 86 minutes on 8
-threads (run record "Release 1.0"). Each stage is redone when the content of its inputs changes.
+steps in parallel and breaks. A clean `make signoff` took 90 minutes on 8
+threads (run record "Release 1.2: respin of both levels"). Each stage is
+redone when the content of its inputs or its command line changes, so keep
+`NUM_CORES` the same from run to run. `make eco` stops with a message while
+`eco/` holds no patch.
 `flow/README.rst` describes the stages.
 
 ## Checks of the project's own
@@ -218,8 +262,8 @@ checks: `runs/scan-and-reset-checks.rst`).
 |---|---|
 | `scripts/check_clock_schedule.py LEVEL` | each schedule group's latency at SS against its target (25 ps), insertion (350 ps, 600 ps to the lane FIFOs), skew beyond the schedule (80 ps, 100 ps across lanes); the top is timed flat; then `scan_clk` in shift mode down each tree against 350 ps |
 | `scripts/flat_timing.py` | setup and hold of the top with every lane, flat in `sta`, each lane's SPEF read under its instance, both modes |
-| `scripts/check_layout.py` | lane and top-region utilization, channels, strip ratio, hold-buffer share, SLVT share, die and core size |
-| `scripts/scan_shift.py` | a pattern flushed through every chain of the final netlists, and the count of registers that no chain reaches (`--off-chain`, 0 in release 1.0, 11 in release 1.1) |
+| `scripts/check_layout.py` | lane and top-region utilization, channels, strip ratio, hold-buffer share, SLVT share, die and core size, and the spare cells by master and region |
+| `scripts/scan_shift.py` | a pattern flushed through every chain of the final netlists, and the count of registers that no chain reaches (`--off-chain`, 0 since release 1.2; unused spare flops are set aside) |
 | `scripts/reset_x_check.py` | a four-state Icarus run of the RTL: no control net of any module unknown after reset |
 | `scripts/check_port_buffers.py` | each top port at a lane pin lies under exactly one lane pin of its bit, which the lane buffers, ties or roots its clock tree at |
 | `scripts/check_fifo_window.py` | each lane FIFO's read window at SS and FF, from the flat layout with parasitics |
@@ -236,8 +280,9 @@ The timing checks read each level's sign-off output (`layout/final.v`,
 ## Required tools
 
 - `signoff`, the installed sign-off command, configured by
-  `signoff/scpa_lane.toml`, `signoff/scpa_top.toml` and, for release 1.1,
-  `signoff/scpa_top_eco.toml`. Only its SIGNOFF PASS counts as signed off.
+  `signoff/scpa_lane.toml` and `signoff/scpa_top.toml`, and by an ECO's own
+  `signoff/scpa_top_eco.toml` while one waits in `eco/`. Only its SIGNOFF
+  PASS counts as signed off.
 - OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD and
   `sta`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
   Python 3 with pytest and NumPy.
