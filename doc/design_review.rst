@@ -622,8 +622,11 @@ cell-word outputs and +55.9 ps at ``scan_out[3]``.
        for the lanes in the specification, like the 600 ps of ``core_clk``
        to the lane FIFOs, or about 60 ps less in the lane's own
        ``seg_clk`` tree, which the cell-word schedule does not allow.
-     - ``check_clock_schedule.py scpa_top`` and ``scpa_lane`` on the
-       release build's sign-off netlists and SS SPEF, not run yet.
+     - ``check_clock_schedule.py`` on the first release build: the lane
+       alone 193.6, 253.9 and 190.8 ps (``lane-final-9``); at the top the
+       lanes' ``core_clk``, ``seg_clk`` and ``ring_clk`` registers at 325.8,
+       386.2 and 323.0 ps (``top-final-20``), the lane pins at 137.1 to
+       159.0 ps. The row stays in ``signoff/pending``.
    * - S2
      - The test layout does not show the change under review. Its tree
        stage ran before the last edit of ``flow/top/cts_trunks.tcl`` and
@@ -637,8 +640,9 @@ cell-word outputs and +55.9 ps at ``scan_out[3]``.
      - Rebuild the top's tree stage from the committed flow and read the
        arrivals at the lane pins again before the release build relies on
        them.
-     - The release build's tree stage (message FLW 961 and FLW 969 in its
-       log), not run yet.
+     - The tree stage of ``top-final-20`` built the committed trunk (four
+       lane pins a buffer) and asked for 3 delay cells ahead of the ring
+       mux and none ahead of the lanes (FLW 969).
    * - S3
      - At the top's own registers ``scan_clk`` lags the functional clock by
        more than the plan says. On the test layout the latest ``core_clk``
@@ -648,8 +652,10 @@ cell-word outputs and +55.9 ps at ``scan_out[3]``.
      - serious
      - No change to the flow. The top's ``scan_clk`` item must be read on
        the routed release layout before the pending row is taken off.
-     - ``check_clock_schedule.py scpa_top`` on the release build, not run
-       yet.
+     - ``check_clock_schedule.py scpa_top`` on ``top-final-20``: the
+       latest top register at 404.0 ps in shift mode and 386.6 ps in
+       functional mode, 17.4 ps apart. The functional tree itself missed
+       in that build (run record "Release 1.2: respin of both levels").
    * - S4
      - The flat view counts the shift-mode port budgets from the mean over
        every register, the lanes' included, and the lanes now sit about
@@ -667,8 +673,8 @@ cell-word outputs and +55.9 ps at ``scan_out[3]``.
        scan ports, the ring ports, the sample ports and the cell-word ports
        again with a reference pin taken from the top's registers alone
        (``at_mean_arrival`` with the ``lane_slot*`` registers left out).
-     - ``flat_timing.py --modes shift`` on the release build at SS and FF,
-       not run yet.
+     - ``flat_timing.py`` on ``top-final-20``: shift hold +28.7 ps at SS
+       and +7.7 ps at FF, so the fix was not made.
    * - S5
      - The top's shift timing checks the lanes' ring and FIFO inputs
        against the lanes' ``ring_clk`` and ``core_clk`` pins as well as
@@ -683,8 +689,12 @@ cell-word outputs and +55.9 ps at ``scan_out[3]``.
        lanes' functional clock pins:
        ``set_sense -stop_propagation -clocks [get_clocks scan_clk]
        [get_pins {lane_slot*.lane/core_clk lane_slot*.lane/ring_clk}]``.
-     - Sign-off's hold in shift mode at every corner on the release build,
-       not run yet.
+     - Done in ``constraints/scpa_top_shift.sdc`` and in the flow's
+       ``constraints/scpa_top.sdc`` with ``set_sense -type clock``, which
+       OpenSTA needs to stop a clock. In the first top built without it, the
+       repair after global route added 197 hold buffers at the lanes' ring
+       inputs and global routing then overflowed. In ``signoff-top-9`` the
+       only shift-mode hold miss lies inside the top.
    * - S6
      - The top was timed with release 1.0's lane view, whose ``scan_clk``
        arcs include the removed gate and its tree, about 43 to 52 ps at SS.
@@ -695,8 +705,8 @@ cell-word outputs and +55.9 ps at ``scan_out[3]``.
      - minor
      - None in the flow. Sign-off must read the lane views of the release
        build's lane.
-     - Sign-off's hold in shift mode at every corner on the release build,
-       not run yet.
+     - ``signoff-top-9`` read the views of ``lane-final-9``. Its only
+       shift-mode hold miss lies inside the top.
    * - S7
      - The rebuild script does not check what it reads. It takes as
        ``test_mode`` whichever scan gate input is not the ``scan_clk``
@@ -715,9 +725,9 @@ cell-word outputs and +55.9 ps at ``scan_out[3]``.
        port net, and both the other input and the input of the inverter
        that drives the ``AO21``'s other ``A`` pin trace back through
        buffers to the ``test_mode`` port.
-     - A tree stage on a copy of the placed lane whose scan gate has its
-       inputs swapped, and one whose ``scan_clk`` net is buffered, each
-       ending in FLW 971, not run yet.
+     - Done as proposed. The hook stopped with FLW 971 on a copy of
+       release 1.0's placed lane whose scan gate was swapped for an
+       ``OR2``. A buffered ``scan_clk`` net was not tried.
    * - S8
      - The shift delay count assumes 30 ps a cell, while the
        ``BUFx2_ASAP7_75t_R`` chain takes about 25 ps a cell at SS (four
@@ -728,23 +738,24 @@ cell-word outputs and +55.9 ps at ``scan_out[3]``.
      - minor
      - Divide by the delay of one ``CLOCK_DELAY_CELL`` measured on the
        layout, or insert the cells and measure again.
-     - Sign-off's hold in shift mode at every corner on the release build,
-       not run yet.
+     - Not changed. ``signoff-top-9`` meets shift-mode hold at the ring
+       outputs, with 3 delay cells.
    * - S9
      - The muxes are right in both modes. With ``test_mode`` at 0 the
        ``A1`` and ``A2`` term is 0 and ``Y`` follows the functional clock,
        whether ``scan_clk`` is held low or not. With ``test_mode`` at 1
        ``Y`` follows ``scan_clk``. The select is static, so the mux adds no
        glitch that the ``AND2`` and ``AO21`` pair did not have. The project
-       runs no equivalence check. The synthesized ``(scan_clk & test_mode)
-       | (clock & ~test_mode)`` and the final AO22 are the same function,
-       and only the removed gate has no match. The scan shift simulation
+       runs no equivalence check of its own. The synthesized
+       ``(scan_clk & test_mode) | (clock & ~test_mode)`` and the final AO22
+       are the same function, and only the removed gate has no match. The scan shift simulation
        drives the muxes with ``test_mode`` high only.
      - minor
      - None needed. Note in the run record that the muxes' functional
        select is checked by no gate-level run.
-     - Scan shift simulation (``scan_shift.py``) of the release netlists,
-       not run yet.
+     - Sign-off's equivalence passes at both levels of the first release
+       build (``signoff-lane-10``, ``signoff-top-9``), and the scan shift
+       simulation of its netlists passes through all 36 chains.
    * - S10
      - The lane's ``seg_clk`` tree comes 6.4 ps later than in release 1.0
        on the same estimate (pipeline mean 249.5 ps against 243.3 ps,
@@ -758,5 +769,10 @@ cell-word outputs and +55.9 ps at ``scan_out[3]``.
      - None needed if the schedule check passes. The ``AO22`` mux takes
        the ``seg_clk`` input on ``B1``, which is a few ps slower than the
        ``AO21``'s ``A1``.
-     - ``check_clock_schedule.py scpa_lane`` and ``scpa_top`` on the
-       release build, not run yet.
+     - ``check_clock_schedule.py`` on the first release build: the lane's
+       pipeline at 229.3 ps and cell-word registers at 197.9 ps against
+       220 and 185 ps, ring 163.5 ps (``lane-final-9``); at the top the
+       cell-word registers at 184.9 ps and the lanes' ring registers at
+       340.4 ps, latest. The top's own ``core_clk`` and ``ring_clk`` trees
+       missed in that build for another cause (run record "Release 1.2:
+       respin of both levels").
