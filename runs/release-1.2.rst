@@ -316,3 +316,93 @@ The lanes' ``core_clk`` and ``ring_clk`` registers now meet 350 ps. The
 top's own registers follow their functional trees (386.6 and 290.7 ps),
 which the release build broke, and the lanes' ``seg_clk`` registers miss
 by 36 ps, as the plan expected.
+
+Second release build
+--------------------
+
+``make signoff`` ran again in the same clean checkout at commit 7ecfb13,
+which brought the far-register buffers halfway to their registers as
+``BUFx16f``, the balancing-buffer trim from 45 ps early, a ``BUFx16f`` for
+the ring source registers and the trunks' route guides. The lane's stages
+were up to date, and its sign-off passed again (``signoff-lane-11``). The
+top was rebuilt from its tree stage (``top-final-21``), and its detailed
+route ended at 0 violations after 11 rounds. On the flow's SPEF at SS:
+
+.. code-block:: text
+
+   PASS  core_clk top_registers mean against target           299.7 ps                 300 +/- 25 ps
+   PASS  core_clk top_registers most latency                  340.2 ps                 at most 350 ps
+   MISS  ring_clk top_ring_registers mean against target      221.6 ps                 195 +/- 25 ps
+   MISS  ring_clk lane_ring_registers most latency            356.2 ps                 at most 350 ps
+   PASS  core_clk skew beyond schedule, top and each lane     70.3 ps (targets)        at most 80 ps
+
+Sign-off (``signoff-top-10``) passes every slack item in both modes at every
+corner, and fails its clock-pin slew item:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   FAIL  clocks       11 of 13 items passed
+         fail slew/func/TT: 87.871 ps (at most 60), ring_node.table_send.data_held[6]$_SDFFE_PN0P_/CLK; 6 of 2342 pins over
+
+The ``core_clk`` tail is gone (386.6 to 340.2 ps) and with it the setup
+and hold misses. The ring tree is not closed. The ``BUFx16f`` of the ring
+source registers hangs on the same leaf as six ``table_send`` registers,
+and its input load took their clock pins to 87.9 ps of slew at TT, while
+the nine ring source registers still come at about 300 ps, 80 ps after the
+rest of the top's ring registers. The trunk guides made the ring trunk's
+east leg slower, as the run record "Top clock routing" had found, and the
+latest lane ring register moved from 340.4 to 356.2 ps. Neither was tried
+again in this round. The ring source registers want a schedule group of
+their own, since they launch into lane 0's ring registers about 140 ps
+later and their offset is not the top ring registers', and the lanes' ring
+pins want the 11 ps of schedule delay that the tree stage put ahead of
+them taken back.
+
+The ``scan_clk`` trunk on its M6 guides reached the lane pins at 137.0 to
+161.8 ps, no earlier than without them. Its top leg took a 38.3 ps wire at
+119.5 ps of slew into the west buffer, and its capacitance rose from 53.9
+to 64.6 fF. ``scan_clk`` reached the registers as follows (flow SPEF, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree, registers
+     - Budget
+     - ``top-final-20``
+     - ``top-final-21``
+   * - Lanes' ``scan_clk`` pins
+     - 96 ps
+     - 137.1 to 159.0 ps
+     - 137.0 to 161.8 ps
+   * - ``core_clk``, top
+     - 350 ps
+     - 404.0 ps
+     - 357.8 ps
+   * - ``core_clk``, lanes
+     - 350 ps
+     - 325.8 ps
+     - 326.9 ps
+   * - ``seg_clk``, lanes
+     - 350 ps
+     - 386.2 ps
+     - 387.2 ps
+   * - ``ring_clk``, top
+     - 350 ps
+     - 391.9 ps
+     - 401.0 ps
+   * - ``ring_clk``, lanes
+     - 350 ps
+     - 323.0 ps
+     - 324.0 ps
+
+The budget at the lane pins is the lane's 350 ps less its latest ``seg_clk``
+register, 253.9 ps after the pin. Three layouts now miss the
+``scan_clk`` limit at the lanes' ``seg_clk`` registers: release 1.0's (554.3
+ps), and the two builds above (386.2 and 387.2 ps), each with a different
+distribution. What limits it is the lane's own ``seg_clk`` tree (253.9 ps,
+of which the schedule's pipeline target is 220 ps) plus a trunk of two
+``BUFx24`` stages across 220 um, each 35 to 53 ps at SS. The top's own
+``scan_clk`` items follow its functional trees, 17.6 ps later at the
+``core_clk`` registers, and stay over the limit until the ring tree is
+closed.

@@ -88,3 +88,6 @@ top-cts-oldroots,scpa_top,cts,bafb2e2,,,,,,,,top-final-20 placement with release
 top-cts-nospare,scpa_top,cts,bafb2e2,,,,,,,,top-final-20 netlist without spares (floorplan and placement again): core_clk latest 363.4 ps (estimate)
 top-cts-v5,scpa_top,cts,bafb2e2,,,,,,,,no far-register leaf buffers: core_clk latest 347.6 ps but 22 clock pins over 60 ps of slew at SS
 top-cts-mid16t,scpa_top,cts,7ecfb13,,,,,,,,far-register buffers halfway and BUFx16f with balancing buffers trimmed from 45 ps early: core_clk mean 293.7 and latest 338.7 ps (estimate); worst clock-pin slew 61.9 ps at SS
+signoff-lane-11,scpa_lane,signoff,7ecfb13,3.5,0.0,3.9,0,0,1991.6,15005,the lane of lane-final-9 signed off again in the second make signoff: SIGNOFF PASS
+top-final-21,scpa_top,gds,7ecfb13,2.1,0.0,1.7,0,0,3483.2,26384,second release 1.2 build from top-final-20's placement: far-register buffers halfway; balancing trim from 45 ps; ring source BUFx16f; trunk route guides on M6; core_clk latest 340.2 ps; lane ring registers 356.2 ps; ring source registers about 300 ps
+signoff-top-10,scpa_top,signoff,7ecfb13,2.1,0.0,1.7,0,0,3483.2,26384,SIGNOFF FAIL on clocks (clock-pin slew 87.9 ps at TT on 6 pins of the ring source leaf) and record (exception counts; recorded again); slack 36 of 36; 89.67 mW; IR 1.77%

@@ -28,6 +28,13 @@ if {[info exists ::env(HIGHLIGHT)]} {
   }
 }
 
+# Highlight the nets whose names match a pattern of HIGHLIGHT_NETS
+if {[info exists ::env(HIGHLIGHT_NETS)]} {
+  foreach pattern $::env(HIGHLIGHT_NETS) {
+    select -type Net -name $pattern -highlight 1
+  }
+}
+
 # Scale to about PIXELS across the die, or across AREA (x0 y0 x1 y1 in um), 1,600 unless given
 set pixels [expr {[info exists ::env(PIXELS)] ? $::env(PIXELS) : 1600}]
 if {[info exists ::env(AREA)]} {

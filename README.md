@@ -27,25 +27,52 @@ on M6 (run records "Release 1.2: respin of both levels", "Spare cells" and
 "Top clock routing"). The top's ports, outline and pin orders are those of
 release 1.0.
 
-It is not released. The first `make signoff` of the respin, from a clean
-checkout of commit bafb2e2, signed off the lane (`signoff-lane-10`, SIGNOFF
-PASS) and failed the top: the new netlist's placement left a tail in the
-top's functional `core_clk` tree (latest register 386.6 ps against 350 ps,
-where release 1.0 had 329.9 ps) and nine late ring registers, and with them
-setup (-10.7 ps at SS) and hold (-3.9 ps at FF) miss (`signoff-top-9`). The
-run record gives the cause and the tree-stage trials that did not remove it.
+It is not released. Two runs of `make signoff` in a clean checkout built
+it. Both signed off the lane (SIGNOFF PASS). The first, of commit bafb2e2
+(`top-final-20`, 5,376 s), showed that the new netlist's placement had
+left a tail in the top's functional `core_clk` tree (latest register
+386.6 ps against 350 ps), with setup and hold misses at the late registers.
+The second, of commit 7ecfb13, rebuilt the top from its tree stage
+(`top-final-21`): the tail is gone and every slack item passes, but the
+top's `ring_clk` tree is not closed. Its nine ring source registers come
+80 ps after the other top ring registers, the buffer that drives them
+takes six clock pins of its leaf to 87.9 ps of slew at TT against 60 ps,
+and the latest lane ring register sits at 356.2 ps against 350 ps. The run
+record "Release 1.2: respin of both levels" gives the causes, the
+tree-stage trials and what is planned next.
 
-| Figure | Release 1.1 (`top-eco-3`) | Release 1.2 build (`lane-final-9`, `top-final-20`) |
-|---|---|---|
-| Lane sign-off | PASS (`signoff-lane-9`) | PASS (`signoff-lane-10`), setup +3.5 ps, hold +3.9 ps |
-| Top setup and hold, func, SS and FF | +3.7 ps, +5.9 ps | -10.7 ps, -3.9 ps |
-| Top `core_clk` registers, latest | 329.9 ps | 386.6 ps |
-| `scan_clk` to the lanes' registers (core, seg, ring) | 496.6, 554.3, 493.0 ps | 325.8, 386.2, 323.0 ps |
-| `scan_clk` to the top's registers (core, ring) | 516.3, 476.3 ps | 404.0, 391.9 ps |
-| Scan chains, flops off the chains | 36, 11 | 36, 0 |
-| Spare cells, lane and top | none | 176 in 16 groups, 308 in 28 groups (1.01% of cell area each) |
-| Lane utilization | 53.05% | 53.73% |
-| Top cell area, power in the workload, IR drop | 3,485.2 um2, 89.80 mW, 1.75% | 3,488.3 um2, 89.65 mW, 1.77% |
+| Figure | Release 1.1 (`top-eco-3`) | `top-final-20` | `top-final-21` |
+|---|---|---|---|
+| Lane sign-off | PASS (`signoff-lane-9`) | PASS (`signoff-lane-10`, `lane-final-9`), setup +3.5 ps, hold +3.9 ps | PASS (`signoff-lane-11`, the same lane) |
+| Top sign-off | OPEN on the `tool:` row | FAIL: slack, record | FAIL: clocks (slew), record (exception counts, recorded since) |
+| Top setup and hold, worst of both modes and every corner | +3.7 ps, +5.9 ps | -10.7 ps, -3.9 ps | +2.1 ps, +1.7 ps |
+| Top `core_clk` registers, mean and latest | 296.9, 329.9 ps | 320.1, 386.6 ps | 299.7, 340.2 ps |
+| Top ring registers mean, lane ring registers latest | 181.1, 340.1 ps | 220.7, 340.4 ps | 221.6, 356.2 ps |
+| `scan_clk` to the lanes' pins | 262.4 to 286.3 ps | 137.1 to 159.0 ps | 137.0 to 161.8 ps |
+| `scan_clk` to the lanes' registers (core, seg, ring) | 496.6, 554.3, 493.0 ps | 325.8, 386.2, 323.0 ps | 326.9, 387.2, 324.0 ps |
+| `scan_clk` to the top's registers (core, ring) | 516.3, 476.3 ps | 404.0, 391.9 ps | 357.8, 401.0 ps |
+| Scan chains, flops, flops off the chains | 36, 20,963, 11 | 36, 20,974, 0 | 36, 20,974, 0 |
+| Spare cells, lane and top | none | 176 in 16 groups, 308 in 28 groups | the same |
+| Lane utilization, top region utilization | 53.05%, 49.14% | 53.73%, 49.18% | 53.73%, 49.11% |
+| Top cell area, power in the workload, IR drop | 3,485.2 um2, 89.80 mW, 1.75% | 3,488.3 um2, 89.65 mW, 1.77% | 3,483.2 um2, 89.67 mW, 1.77% |
+
+What is closed: the clip report is in the source and its registers are on
+the chains; `scan_clk` reaches the lanes' `core_clk` and `ring_clk`
+registers within 350 ps; both levels carry spare cells, counted by the
+layout check; the clock trunks route on M6 (run record "Top clock
+routing"), which also explains release 1.0's slow `ring_clk` west leg and
+the router's clock-rule faults.
+
+What is open:
+
+- The top's `ring_clk` tree (`scpa_top:clocks` in `signoff/pending`,
+  and the ring items of `check_clock_schedule.py scpa_top`).
+- `scan_clk` at the lanes' `seg_clk` registers (`scan_clk_insertion_top`):
+  the lane's own tree takes 253.9 ps from its pin, so the trunk would have
+  to reach the lanes within 96 ps, and it takes 137 to 162 ps.
+- Sign-off's port-buffer item (`tool:` row), as in release 1.0.
+- Release 1.2 is to be built again in one piece from a clean checkout,
+  handed off and recorded once the top closes.
 
 ## Release 1.1
 
