@@ -320,7 +320,7 @@ by 36 ps, as the plan expected.
 Second release build
 --------------------
 
-``make signoff`` ran again in the same clean checkout at commit 7ecfb13,
+``make signoff`` ran again in the same clean checkout at commit 7ecfb13 (4,144 s),
 which brought the far-register buffers halfway to their registers as
 ``BUFx16f``, the balancing-buffer trim from 45 ps early, a ``BUFx16f`` for
 the ring source registers and the trunks' route guides. The lane's stages
@@ -406,3 +406,28 @@ of which the schedule's pipeline target is 220 ps) plus a trunk of two
 ``scan_clk`` items follow its functional trees, 17.6 ps later at the
 ``core_clk`` registers, and stay over the limit until the ring tree is
 closed.
+
+The project's checks on the second build: flat timing passes (func setup
++2.0 ps at SS, hold +1.7 ps at FF; shift hold +7.7 ps at FF), and so do
+the layout check (top region 49.11%, hold buffers 2.18% of cell area, SLVT
+16.56% of cells), port buffers, the FIFO window and the scan shift. The
+clock schedule check fails on the four ring items above and lists the
+three ``scan_clk`` items. ``make handoff`` was not run on either build,
+since neither is a release.
+
+Not run or not checked
+----------------------
+
+* Neither build ran ``make signoff`` from a clean checkout in one piece
+  with every check passing, so release 1.2 is not built, handed off or
+  recorded. The second build resumed the first one's stages in the same
+  checkout.
+* Sign-off's lock item was not applicable in the clean checkout, which has
+  no locked files beside it. The lock was compared from the working
+  checkout, where nothing differs.
+* The ring tree's planned fixes (a schedule group of their own for the ring
+  source registers, the lane ring pins' schedule delay) were not tried.
+* The muxes' functional select is checked by sign-off's equivalence, and by
+  no gate-level run with ``test_mode`` low.
+* The tree-stage trials read wires estimated from placement on M5, which
+  put the first build's latest register 24 ps early.
