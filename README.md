@@ -53,7 +53,7 @@ tree-stage trials and what is planned next.
 | `scan_clk` to the top's registers (core, ring) | 516.3, 476.3 ps | 404.0, 391.9 ps | 357.8, 401.0 ps |
 | Scan chains, flops, flops off the chains | 36, 20,963, 11 | 36, 20,974, 0 | 36, 20,974, 0 |
 | Spare cells, lane and top | none | 176 in 16 groups, 308 in 28 groups | the same |
-| Lane utilization, top region utilization | 53.05%, 49.14% | 53.73%, 49.18% | 53.73%, 49.11% |
+| Lane utilization, top region utilization | 53.05%, not recorded | 53.73%, 49.18% | 53.73%, 49.11% |
 | Top cell area, power in the workload, IR drop | 3,485.2 um2, 89.80 mW, 1.75% | 3,488.3 um2, 89.65 mW, 1.77% | 3,483.2 um2, 89.67 mW, 1.77% |
 
 What is closed: the clip report is in the source and its registers are on
@@ -159,10 +159,8 @@ drives behind the lane pin, which sign-off does not credit, and
 `signoff/pending`). Every check of the project's own passed in the run.
 The design as a whole is therefore not signed off.
 Figures name their runs, listed in `runs/runs.csv`, and the run record
-"Release 1.0" gives the summary lines of both levels. Commits after
-b9e7fc2 leave the RTL, both levels' flows and the build of `make signoff`
-as they were; they add the ECO of release 1.1 and change checks and
-documents.
+"Release 1.0" gives the summary lines of both levels. Release 1.0 is built from a clean checkout of b9e7fc2; later commits
+change the RTL and both levels' flows for releases 1.1 and 1.2.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
