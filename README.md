@@ -250,9 +250,10 @@ failure that is not listed. No run is listed as a miss now.
 Continuous integration (`bash .ci/run`) runs these tests, sign-off's lock,
 design, bench, mutant and coverage checks at both levels, the lane flow
 through placement, the top's synthesis, both levels' early checks and the
-floorplan check. A run on a clean clone of commit 5917358 with an empty home
-folder passed in 2,500 s, with a `make signoff` and tree-stage trials
-running beside it on the same machine.
+floorplan check. A run on a clean clone of commit 92b4432 with an empty home
+folder passed in 2,511 s, 26 minutes of it in the model tests and
+testbench runs, whose Verilator build of the top testbench takes most of
+that time, against 1,423 s for release 1.1's CI.
 
 ## Build
 
