@@ -136,19 +136,31 @@ own clock pins through each lane.
      - 195 ps
      -
    * - ``ring_clk``
+     - ring source registers (``ring_node.entry_data``, ``entry_valid``)
+     - +45 ps
+     - 240 ps
+     - The nine registers that drive lane 0's ring inputs sit beside lane 0,
+       about 110 um west of the ring register tree, and reach it through a
+       repeater and a buffer of their own. Lane 0's ring registers capture
+       their data about 80 ps after them, which the link's 4.5 ns of budget
+       covers, and their data nets need fewer hold buffers than at the top's
+       mean.
+   * - ``ring_clk``
      - lane ring registers
-     - +145 ps
-     - 340 ps
-     - The lanes' ``ring_clk`` pins are scheduled at the top's ring
-       registers' mean, as early as the trunk makes them, and the lane's own
-       tree adds about 140 ps behind a trunk buffer (170 ps behind the
-       slower input of its own sign-off). The links have 4.5 ns of budget
-       on each side of a 10 ns period, so the offset costs them nothing.
+     - +125 ps
+     - 320 ps
+     - The lanes' ``ring_clk`` pins are scheduled 15 ps before the top's
+       ring registers' mean, as early as their own root mux and trunk make
+       them, and the lane's own tree adds about 135 ps behind a trunk buffer
+       (170 ps behind the slower input of its own sign-off). The links have
+       4.5 ns of budget on each side of a 10 ns period, so the offset costs
+       them nothing. At +145 ps the latest lane ring register reached
+       356.2 ps, over the 350 ps limit (``top-final-21``).
 
 The registers that drive lane 0's ring inputs hang on the ring register tree
-through a buffer of their own, so they launch with the top's ring registers,
-about 140 ps before lane 0's ring registers capture. Their nine data nets
-carry hold buffers for it.
+through a repeater beside the nearest leaf buffer, fed from the net above
+that leaf, and a buffer at their centre. The repeater's net drives that buffer
+alone, so the global router gives it the clock layers.
 
 In shift mode every tree carries ``scan_clk``. The port budgets then count
 from the mean arrival at the top's registers, which the core tree sets. The

@@ -25,8 +25,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 # 40 ps later with one, in estimates from placement at SS (scan-trunk-1).
 export CLOCK_TRUNK_LEAF_PINS = 4
 
-# Trunks whose root mux moves beside the trunk's top buffer
-export CLOCK_ROOT_AT_TRUNK = ring_clk
+# Trunks that get a root mux of their own, a copy of the root mux beside the trunk's top buffer
+export CLOCK_TRUNK_OWN_MUX = ring_clk
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 
 # Balancing buffers leave a branch of top registers that ends more than the late margin above
@@ -36,10 +36,11 @@ export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_TRIM_LATE = 10
 export CLOCK_TRIM_EARLY = 45
 
-# Buffer between the ring register tree and the registers that feed lane 0's ring inputs. The
-# placer spread those nine registers over 73 um beside lane 0, 104 um from the nearest leaf, and
-# a BUFx4 there took 61 ps from an 87 ps input slew (top-final-20); a BUFx16f brings them 17 ps
-# earlier in the estimate from placement.
+# Repeater and buffer between the ring register tree and the registers that feed lane 0's ring
+# inputs. The placer spread those nine registers over 73 um beside lane 0, 104 um from the
+# nearest leaf. A BUFx4 among them took 61 ps from an 87 ps input slew (top-final-20); a BUFx16f
+# there loaded the leaf's long wire and six registers on that leaf saw 87.9 ps of slew at TT
+# (top-final-21). The repeater beside the leaf now drives that wire.
 export CLOCK_RING_SOURCE_CELL = BUFx16f_ASAP7_75t_SL
 
 # Registers farther than this from their leaf buffer get a buffer of their own, halfway between

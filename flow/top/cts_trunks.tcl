@@ -91,28 +91,49 @@ dict for {key pins} $groups {
     set y [expr {double([[$sram getBBox] yMin]) / $dbu - 2.16}]
   }
 
-  # Move the root mux of a trunk that is short of insertion delay to the trunk's top buffer,
-  # under the port at the strip's middle. The placer left the ring_clk mux 28 um west of it, and
-  # on that wire the mux took 53 ps into 79 ps of slew (top-final-17).
-  if {$kind in $::env(CLOCK_ROOT_AT_TRUNK)} {
+  # Give a trunk that is short of insertion delay a root mux of its own, a copy of the root mux
+  # with the same inputs, beside the trunk's top buffer under the port at the strip's middle.
+  # The placer left the ring_clk mux 28 um west of it, and on that wire the mux took 53 ps into
+  # 79 ps of slew (top-final-17). Moved there, the one mux still drove the register tree's root
+  # buffers 36 and 58 um west and took 56.9 ps into 92 ps of slew, and the lanes' ring registers
+  # reached 356.2 ps at SS (top-final-21). The register tree keeps the mux it was built on.
+  if {$kind in $::env(CLOCK_TRUNK_OWN_MUX)} {
     set xs {}
     foreach pin $pins {
       set box [[find_held_iterm $pin] getBBox]
       lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
     }
     set mux [[$root getFirstOutput] getInst]
-    $mux setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    set copy [odb::dbInst_create $block [$mux getMaster] ${kind}_trunk_mux]
+    $copy setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
       [lindex [$mux getLocation] 1]
-    utl::info FLW 970 "Moved the root mux [$mux getName] of $net beside its trunk."
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block ${kind}_trunk_mux_net]
+    $copy_net setSigType CLOCK
+    foreach iterm [$mux getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        [$copy findITerm $name] connect $copy_net
+      } elseif {[$iterm getNet] ne "NULL"} {
+        [$copy findITerm $name] connect [$iterm getNet]
+      }
+    }
+    utl::info FLW 970 "Gave the trunk of $net a root mux of its own, [$copy getName], beside its top buffer."
+    set root $copy_net
   }
   build_trunk [pins_west_to_east $pins] $root $::env(CLOCK_TRUNK_CELL) $y trunk_$kind
   utl::info FLW 961 [format "Trunk for %d %s pins on %s at y %.2f." [llength $pins] $kind $net $y]
 }
 
-# Hang the held ring source registers on the ring register tree, through a buffer of their own
-# beside them, from the leaf whose buffer stands nearest. Straight on the ring trunk's leaf they
-# saw 101 ps of clock slew at TT (signoff-top-6). They launch about 140 ps before lane 0's
-# ring registers capture, which the hold repair below pays on their nine data nets.
+# Hang the held ring source registers on the ring register tree through two buffers of their
+# own: a repeater beside the leaf buffer that stands nearest them, fed from the net above that
+# leaf, and a buffer at the registers' centre. Straight on the ring trunk's leaf they saw 101 ps
+# of clock slew at TT (signoff-top-6). Behind one buffer fed from the nearest leaf, that leaf's
+# 104 um wire west to the buffer ran on the signal layers, took 56.3 ps into 170 ps of slew at
+# SS, and left six registers on the leaf at 87.9 ps of slew at TT (top-final-21). The repeater's
+# net drives a buffer alone, so the router gives it the clock layers. They launch lane 0's ring
+# inputs, whose registers capture about 140 ps after the top's ring registers, and the skew
+# schedule gives them a group of their own.
 proc ungated_from {net root} {
   for {set depth 0} {$depth < 12} {incr depth} {
     if {[$net getId] == [$root getId]} {
@@ -164,18 +185,28 @@ foreach net [$block getNets] {
 if {$leaf eq "NULL"} {
   error "no buffered net of the ring register tree for the ring source registers"
 }
-set name ring_source_buffer
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_RING_SOURCE_CELL)] $name]
+set leaf_buffer [[$leaf getFirstOutput] getInst]
+set above [[$leaf_buffer findITerm A] getNet]
+set source_master [[ord::get_db] findMaster $::env(CLOCK_RING_SOURCE_CELL)]
+set repeater [odb::dbInst_create $block $source_master ring_source_repeater]
+$repeater setLocation {*}[$leaf_buffer getLocation]
+$repeater setPlacementStatus PLACED
+[$repeater findITerm A] connect $above
+set repeater_net [odb::dbNet_create $block ring_source_repeater_net]
+$repeater_net setSigType CLOCK
+[$repeater findITerm Y] connect $repeater_net
+set buffer [odb::dbInst_create $block $source_master ring_source_buffer]
 $buffer setLocation $centre_x $centre_y
 $buffer setPlacementStatus PLACED
-[$buffer findITerm A] connect $leaf
-set net [odb::dbNet_create $block ${name}_net]
+[$buffer findITerm A] connect $repeater_net
+set net [odb::dbNet_create $block ring_source_buffer_net]
 $net setSigType CLOCK
 [$buffer findITerm Y] connect $net
 foreach iterm $hung_iterms {
   $iterm connect $net
 }
-utl::info FLW 966 "Hung [llength $hung_iterms] ring source registers on [$leaf getName] through $name."
+utl::info FLW 966 [format "Hung %d ring source registers on %s through ring_source_repeater and ring_source_buffer, %.1f um apart." \
+  [llength $hung_iterms] [$above getName] [expr {double($nearest) / $dbu}]]
 
 # Give the registers far from their leaf buffer a buffer of their own, one on each side of it,
 # halfway to them and driven from the net above that leaf buffer, so that they still pass one
@@ -305,9 +336,33 @@ foreach inst [$block getInsts] {
 set lane_pins [lmap inst $lanes {string map {\\ {}} "[$inst getName]/scan_clk"}]
 estimate_parasitics -placement
 set_case_analysis 1 [get_ports test_mode]
-set core_scan [mean_latency $core_pins]
 set ring_scan [mean_latency $ring_pins]
+
+# Time the core tree and the lanes' pins without the ring mux's scan_clk input, which stands
+# 36 um west of the port and loads the port's net until its delay chain's first cell moves under
+# the port below. With it, the core registers read 12 ps late and the ring tree drew a cell too
+# many (top-cts-22c).
+set ring_mux_inputs {}
+foreach iterm [[[$block findBTerm ring_clk] getNet] getITerms] {
+  set input [[$iterm getInst] findITerm A1]
+  if {![string match *_trunk_mux [[$iterm getInst] getName]] && $input ne "NULL" \
+        && [$input getNet] ne "NULL" && [[$input getNet] getId] == [$scan_net getId]} {
+    lappend ring_mux_inputs $input
+  }
+}
+if {[llength $ring_mux_inputs] != 1} {
+  utl::error FLW 976 "Found [llength $ring_mux_inputs] ring_clk muxes on scan_clk, where one was expected."
+}
+foreach iterm $ring_mux_inputs {
+  $iterm disconnect
+}
+estimate_parasitics -placement
+set core_scan [mean_latency $core_pins]
 set lane_scan [mean_latency $lane_pins]
+foreach iterm $ring_mux_inputs {
+  $iterm connect $scan_net
+}
+estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 
 set lane_rows [schedule_rows $::env(PROJECT_DIR)/constraints/scpa_lane_skew.csv scpa_lane]
@@ -322,6 +377,11 @@ set lane_cells [expr {max(0, round(($core_scan - $lane_scan - $lane_word) / 30.0
 set ::shift_delay_count 0
 set ring_net [[$block findBTerm ring_clk] getNet]
 foreach iterm [$ring_net getITerms] {
+  # The trunk's own mux passes scan_clk only to the lanes' ring_clk pins, where the constraints
+  # stop it
+  if {[string match *_trunk_mux [[$iterm getInst] getName]]} {
+    continue
+  }
   foreach input [[$iterm getInst] getITerms] {
     if {[$input getIoType] eq "INPUT" && [$input getId] != [$iterm getId] \
           && [traces_to_net [$input getNet] $scan_net 0]} {
@@ -331,6 +391,19 @@ foreach iterm [$ring_net getITerms] {
 }
 foreach inst $lanes {
   delay_pin [$inst findITerm scan_clk] $lane_cells $::env(CLOCK_DELAY_CELL)
+}
+
+# Move the first cell of each chain on the port's net under the scan_clk port. The ring_clk mux
+# stays where the tree was built on it, 36 um west of the port, and a chain placed beside it ran
+# the port's net there: scan_clk then reached the core registers and the lanes' pins 15 ps later
+# (top-cts-22a).
+set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+foreach iterm [$scan_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match shift_delay_* [$inst getName]]} {
+    $inst setLocation $port_x [lindex [$inst getLocation] 1]
+  }
 }
 utl::info FLW 969 [format "Shift delay: scan_clk at the core registers %.1f ps, ring registers %.1f ps, lane pins %.1f ps; %d cells into the ring tree and %d into each lane." \
   $core_scan $ring_scan $lane_scan $ring_cells $lane_cells]
