@@ -415,6 +415,117 @@ clock schedule check fails on the four ring items above and lists the
 three ``scan_clk`` items. ``make handoff`` was not run on either build,
 since neither is a release.
 
+The ring trunk's own mux and the ring source group
+--------------------------------------------------
+
+The second build's ring misses came from two places. The one ``ring_clk``
+mux, moved beside the trunk's top buffer after the tree was built, drove the
+trunk and the register tree's two root buffers 36 and 58 um west, and took
+56.9 ps into 92 ps of slew at SS, so the lanes' ring pins came at 198.8 to
+222.7 ps (flow SPEF). The tree stage had put no delay ahead of them: it
+asked for 9.5 ps, under the 12 ps at which it inserts a cell, so the
+"11 ps of schedule delay" named above was not there. And the ring source
+registers hung on a ``BUFx16f`` among them, fed from the nearest leaf
+through 104 um of wire on the signal layers, which took 56.3 ps into
+170 ps of slew at SS and loaded the leaf.
+
+``flow/top/cts_trunks.tcl`` now gives the ring trunk a root mux of its own,
+a copy of the root mux with the same inputs beside the trunk's top buffer
+(``CLOCK_TRUNK_OWN_MUX``), and leaves the register tree on the mux it was
+built on. The ring source registers hang on the tree through a repeater
+beside the nearest leaf buffer, fed from the net above that leaf, whose net
+drives one buffer at the registers' centre and so routes on the clock
+layers. The skew schedule gives them a group of their own at +45 ps and
+puts the lanes' ring pins 15 ps before the top's ring registers (lane ring
+registers +125 ps, target 320 ps), where each sits with the trunk as it is.
+The copy's ``scan_clk`` input reaches only the lanes' ``ring_clk`` pins,
+where the constraints stop ``scan_clk``. With the ring mux left 36 um west
+of the port, the shift delay chain ahead of its ``scan_clk`` input first
+ran the port's net there; its first cell now stands under the port, and the
+chain's length is counted with that input off the port's net.
+
+The tree stage was run on copies of the placed top of the second build and
+timed at SS with wires estimated from placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Lane ring pins
+     - Top ring registers, sources
+     - ``scan_clk`` at the core registers, lane pins
+   * - ``top-cts-mid16t``
+     - second build's tree
+     - mean 203.0 ps
+     - mean 212.5 ps with the sources, 279.8 ps latest
+     - 310.5 ps, 133.8 to 152.2 ps
+   * - ``top-cts-22a``
+     - own trunk mux, repeater, source row +60 ps, lane pins at 0
+     - mean 175.5 ps, then 205.1 ps behind a delay cell
+     - 190.0 ps, 269.4 ps behind a delay cell
+     - 325.0 ps, 149.4 to 167.8 ps
+   * - ``top-cts-22b``
+     - source row +45 ps, lane pins -15 ps
+     - 162.2 to 186.0 ps, no delay cell
+     - 190.0 ps, 234.1 ps
+     - 325.0 ps, 149.4 to 167.8 ps
+   * - ``top-cts-22c``
+     - the chain's first cell under the port
+     - the same
+     - the same
+     - 312.9 ps, 135.8 to 154.2 ps, four ring delay cells
+   * - ``top-cts-22d``
+     - chain counted without the ring mux's input
+     - the same
+     - the same
+     - 312.9 ps, 135.8 to 154.2 ps, three ring delay cells
+
+Third release build
+-------------------
+
+``make signoff`` ran in a new clean checkout of commit 10c9bbb, which
+rebuilt both levels from the start (the flow's stage key holds the
+checkout's path). The lane came out as before and signed off
+(``lane-final-9`` again, SIGNOFF PASS). On the top (``top-final-22``) the
+ring tree closed, on the flow's SPEF at SS:
+
+.. code-block:: text
+
+   PASS  ring_clk top_ring_registers mean against target      203.2 ps                 195 +/- 25 ps
+   PASS  ring_clk ring_source_registers mean against target   246.3 ps                 240 +/- 25 ps
+   PASS  ring_clk lane_ring_registers mean against target     320.6 ps                 320 +/- 25 ps
+   PASS  ring_clk lane_ring_registers most latency            334.5 ps                 at most 350 ps
+   PASS  ring_clk skew beyond schedule                        39.2 ps (targets)        at most 80 ps
+   MISS  core_clk top_registers most latency                  354.3 ps                 at most 350 ps
+   MISS  core_clk skew beyond schedule, top and each lane     86.0 ps (targets)        at most 80 ps
+
+Sign-off (``signoff-top-11``) passed every slack item (setup +1.1 ps, hold
++4.1 ps) and the clock-pin slew, and failed its clock item only because the
+``scpa_top:clocks`` row no longer had anything under it. The ``core_clk``
+tail came back: the eight ``swap.gate_slot[0].held_frac_y`` registers,
+behind their clock gate, three buffer levels and a far-register buffer,
+reached 354.3 ps where the second build had 340.2 ps on the same tree
+stage, since the routed wires into and out of their far-register buffer
+came out longer (21.3 and 19.1 ps at 62 to 68 ps of slew).
+
+The port-buffer item counted 5,704 ports, four more than before. Reading
+the ports' nets showed why the item had never been only about the lane
+pins: ``flow/top/port_buffers.tcl`` passed ``remove_buffers`` a list of
+instances that it could not match, and it then removed every buffer of the
+design (9,087), the buffers of the top's own ports among them. The ring,
+sample and control inputs and the ring outputs met their logic with no
+buffer, ``s_axis_tvalid`` fed 48 gates straight from the port, and the
+repairs later buffered some of them again. Since commit d01574d the script
+removes the lane-pin buffers by name and checks the count (FLW 977, which
+fires on the old call: 5,768 removed for 5,696), and an input that feeds
+lane pins and the top's own logic (``core_rst_n``, ``scan_en`` and three
+more) keeps its buffer for that logic with the lane pins ahead of it. The
+project's checks of this build were stopped part way when a second
+``make signoff`` was started in the same checkout by mistake; flat timing
+had passed its slow-corner items (setup +1.1 ps, hold +26.7 ps) and its
+fast-corner hold (+4.1 ps), and the layout and port-buffer checks passed.
+
 Not run or not checked
 ----------------------
 

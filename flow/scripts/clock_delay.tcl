@@ -289,3 +289,83 @@ proc trim_balance_buffers {clock group rows late early rounds} {
   }
   return $removed
 }
+
+# Move the input of each late small branch one buffer up the tree. A buffer whose sinks, at
+# most max_sinks, are all registers of the group and whose latest sink ends more than late above
+# the group's mean takes its input from the net above its driver, where that driver is a buffer
+# too, so that no branch crosses a clock gate. Far-register buffers and the builder's wire
+# buffers hung under a deep gated subtree come out so; one register placed 160 um from its
+# gate's other registers sat at 377.2 ps against a mean of 287.0 ps (top-cts-23a).
+proc advance_late_branches {clock group rows late rounds max_sinks} {
+  set block [ord::get_db_block]
+  set advanced 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set groups [group_of_pins $clock $rows [clock_sink_pins $clock $rows]]
+    set latency {}
+    set total 0.0
+    foreach {pin sink_group} $groups {
+      if {$sink_group eq $group} {
+        dict set latency $pin [pin_latency $pin]
+        set total [expr {$total + [dict get $latency $pin]}]
+      }
+    }
+    set mean [expr {$total / [dict size $latency]}]
+
+    set candidates {}
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [clock_out_pin $inst]
+      set input [$inst findITerm A]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set sinks [net_sink_pins [$output getNet]]
+      if {$sinks eq {} || [llength $sinks] > $max_sinks
+          || [lsearch -exact -not [lmap pin $sinks {dict exists $latency $pin}] 1] >= 0} {
+        continue
+      }
+      set most [tcl::mathfunc::max {*}[lmap pin $sinks {dict get $latency $pin}]]
+      if {$most <= $mean + $late} {
+        continue
+      }
+      set driver [[$input getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set above [[[$driver getInst] findITerm A] getNet]
+      if {$above eq "NULL"} {
+        continue
+      }
+      lappend candidates [list $most $inst $sinks $above]
+    }
+
+    # The latest branches first, one move a branch each round
+    set taken {}
+    set count 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+      lassign $candidate most inst sinks above
+      if {[lsearch -exact -not [lmap pin $sinks {dict exists $taken $pin}] 0] >= 0} {
+        continue
+      }
+      foreach pin $sinks {
+        dict set taken $pin 1
+      }
+      set input [$inst findITerm A]
+      puts [format "late branch round %d: %s, %d sinks, latest %.1f ps, from %s to %s" \
+        $round [$inst getName] [llength $sinks] $most [[$input getNet] getName] [$above getName]]
+      $input disconnect
+      $input connect $above
+      incr count
+    }
+    puts [format "late branch round %d: %s %s mean %.1f ps, %d branches moved up" \
+      $round $clock $group $mean $count]
+    incr advanced $count
+    if {$count == 0} {
+      break
+    }
+  }
+  return $advanced
+}

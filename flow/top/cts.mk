@@ -36,6 +36,15 @@ export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_TRIM_LATE = 10
 export CLOCK_TRIM_EARLY = 45
 
+# A branch of at most CLOCK_ADVANCE_SINKS registers that ends more than CLOCK_ADVANCE_LATE above
+# the top registers' mean takes its input one buffer further up, up to three times. With the
+# port buffers back in place, the placer left one register of the swap stage's first clock gate
+# 160 um from the others, and the estimate from placement put it at 377.2 ps and its
+# neighbours on far-register and wire buffers at 333 to 340 ps, against a mean of 287.0 ps
+# (top-cts-23a); the build before routed such a tail 15 ps later than its estimate.
+export CLOCK_ADVANCE_LATE = 35
+export CLOCK_ADVANCE_SINKS = 16
+
 # Repeater and buffer between the ring register tree and the registers that feed lane 0's ring
 # inputs. The placer spread those nine registers over 73 um beside lane 0, 104 um from the
 # nearest leaf. A BUFx4 among them took 61 ps from an 87 ps input slew (top-final-20); a BUFx16f

@@ -275,6 +275,9 @@ set schedule_rows [schedule_rows $::env(SKEW_SCHEDULE) $::env(SKEW_SCHEDULE_LEVE
 set trimmed [trim_balance_buffers core_clk top_registers $schedule_rows \
   $::env(CLOCK_TRIM_LATE) $::env(CLOCK_TRIM_EARLY) 4]
 utl::info FLW 967 "Took $trimmed balancing buffers out of late top register branches."
+set advanced [advance_late_branches core_clk top_registers $schedule_rows \
+  $::env(CLOCK_ADVANCE_LATE) 3 $::env(CLOCK_ADVANCE_SINKS)]
+utl::info FLW 978 "Moved late top register branches $advanced times one buffer up the tree."
 apply_clock_schedule $::env(SKEW_SCHEDULE_LEVEL) $::env(SKEW_SCHEDULE) $::env(CLOCK_DELAY_CELL) 20 2
 
 # Find the top's core and ring registers while the functional clocks select
