@@ -776,3 +776,19 @@ cell-word outputs and +55.9 ps at ``scan_out[3]``.
        340.4 ps, latest. The top's own ``core_clk`` and ``ring_clk`` trees
        missed in that build for another cause (run record "Release 1.2:
        respin of both levels").
+   * - S11
+     - The lanes' ring trunk gets a copy of the ``ring_clk`` root mux
+       (``ring_clk_trunk_mux``) beside its top buffer, with the same inputs
+       as the mux of the ring register tree. In shift mode the copy passes
+       ``scan_clk`` to the lanes' ``ring_clk`` pins, where no lane register
+       takes it, and a second mux on the ``scan_clk`` port's net adds load
+       there. Both copies must select alike in both modes.
+     - minor
+     - Stop ``scan_clk`` at the lanes' ``ring_clk`` pins (row S5) and give
+       the copy no shift delay cells. Count the chain ahead of the ring mux
+       with that mux's ``scan_clk`` input off the port's net, and move the
+       chain's first cell under the port.
+     - Sign-off's equivalence on the release build compares the netlist with
+       the copy against the RTL; the estimates from placement
+       (``top-cts-22a`` to ``22d``) put the lanes' ``scan_clk`` pins at
+       135.8 to 154.2 ps, 2 ps after the build before.

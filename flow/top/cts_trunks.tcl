@@ -216,6 +216,7 @@ utl::info FLW 966 [format "Hung %d ring source registers on %s through ring_sour
 set reach [expr {round($::env(CLOCK_LEAF_REACH) * $dbu)}]
 set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_CELL)]
 set split 0
+set among 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -242,24 +243,54 @@ foreach net [$block getNets] {
     }
   }
   dict for {side iterms} $far {
-    set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
-    set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
-    set name clock_leaf_[incr split]
-    set buffer [odb::dbInst_create $block $leaf_master $name]
-    $buffer setLocation [expr {round(($driver_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2)}] \
-      [expr {round(($driver_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $above
-    set leaf_net [odb::dbNet_create $block ${name}_net]
-    $leaf_net setSigType CLOCK
-    [$buffer findITerm Y] connect $leaf_net
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $leaf_net
+    # Split each side's far registers into clusters no wider than the reach. One group that
+    # took a register 2 um from its buffer and three 80 um away left those three at 71.6 ps of
+    # clock-pin slew at TT (top-final-23).
+    set clusters {}
+    set cluster {}
+    set first_x 0
+    foreach iterm [lsort -command {apply {{a b} {
+        expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $iterms] {
+      set x [lindex [[$iterm getInst] getLocation] 0]
+      if {$cluster ne {} && $x - $first_x > $reach} {
+        lappend clusters $cluster
+        set cluster {}
+      }
+      if {$cluster eq {}} {
+        set first_x $x
+      }
+      lappend cluster $iterm
+    }
+    lappend clusters $cluster
+    foreach cluster $clusters {
+      set xs [lmap iterm $cluster {lindex [[$iterm getInst] getLocation] 0}]
+      set ys [lmap iterm $cluster {lindex [[$iterm getInst] getLocation] 1}]
+      set centre_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set centre_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      set name clock_leaf_[incr split]
+      set buffer [odb::dbInst_create $block $leaf_master $name]
+      $buffer setPlacementStatus PLACED
+      if {abs($centre_x - $driver_x) + abs($centre_y - $driver_y) > 2 * $reach} {
+        # A cluster more than twice the reach away gets its buffer among its registers. Its
+        # input net drives buffers alone, so the router gives that long wire the clock layers.
+        $buffer setLocation $centre_x $centre_y
+        incr among
+      } else {
+        $buffer setLocation [expr {round(($driver_x + $centre_x) / 2.0)}] \
+          [expr {round(($driver_y + $centre_y) / 2.0)}]
+      }
+      [$buffer findITerm A] connect $above
+      set leaf_net [odb::dbNet_create $block ${name}_net]
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm Y] connect $leaf_net
+      foreach iterm $cluster {
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
     }
   }
 }
-utl::info FLW 962 "Gave $split groups of far registers a leaf buffer of their own."
+utl::info FLW 962 "Gave $split groups of far registers a leaf buffer of their own, $among of them among their registers."
 detailed_placement
 
 # Time the built tree with the port budgets at the registers' mean arrival

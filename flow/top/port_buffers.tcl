@@ -22,7 +22,7 @@ proc count_buffers {block} {
 remove_buffers
 buffer_ports
 set lane_buffers {}
-set moved_pins 0
+set kept 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
@@ -49,14 +49,11 @@ foreach bterm [$block getBTerms] {
       if {$lane_pins eq {}} {
         continue
       }
-      # An input that also feeds the top's own logic keeps its buffer for that logic, and its
-      # lane pins go back on the port's net
-      if {$others > 0 && [$bterm getIoType] eq "INPUT"} {
-        foreach far $lane_pins {
-          $far disconnect
-          $far connect $net
-          incr moved_pins
-        }
+      # A port that also meets the top's own logic keeps its buffer, its lane pins behind it.
+      # With those lane pins put back on the port's net, scan_en's net ran the strip's length
+      # and reached 374 ps of slew at SS against 320 ps (top-final-23).
+      if {$others > 0} {
+        incr kept
       } else {
         lappend lane_buffers [$inst getName]
       }
@@ -75,4 +72,4 @@ set removed [expr {$before - [count_buffers $block]}]
 if {$removed != [llength $lane_buffers]} {
   utl::error FLW 977 "Removed $removed buffers for [llength $lane_buffers] lane-pin port buffers."
 }
-utl::info FLW 960 "Port buffers removed at [llength $lane_buffers] lane pins, $moved_pins lane pins moved ahead of a buffer that the top's logic keeps; [expr {$before - $removed}] buffers stay."
+utl::info FLW 960 "Port buffers removed at [llength $lane_buffers] lane pins, kept at $kept ports that meet the top's logic too; [expr {$before - $removed}] buffers stay."
