@@ -693,7 +693,9 @@ its ``ring_clk`` chain 133, the lanes' chains are unchanged, and the
 
 Each clock root has one ``AO22`` mux that passes ``scan_clk`` straight from
 the port when ``test_mode`` is high. At the top the ``scan_clk`` port drives
-the two root muxes and a trunk of three ``BUFx24`` along the band to the
+the ``core_clk`` root mux, a copy of the ``ring_clk`` root mux that drives
+the lanes' ring trunk alone, a chain of three delay cells ahead of the ring
+register tree's mux, and a trunk of three ``BUFx24`` along the band to the
 eight lanes' ``scan_clk`` pins, with no delay cells ahead of the lanes. In
 each lane the port drives one ``BUFx16f`` that drives the lane's three
 muxes. ``scan_clk`` then reaches the registers at SS as follows:

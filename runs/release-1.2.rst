@@ -526,6 +526,62 @@ project's checks of this build were stopped part way when a second
 had passed its slow-corner items (setup +1.1 ps, hold +26.7 ps) and its
 fast-corner hold (+4.1 ps), and the layout and port-buffer checks passed.
 
+Fourth release build
+--------------------
+
+With the port buffers in place (commit d01574d) the top placed differently,
+and its tree stage (``top-cts-23a``) put one register of the swap stage's
+first clock gate, ``swap.gate_slot[0].held_frac_y[6]``, at 377.2 ps in the
+estimate from placement: the placer left it 160 um east of the gate's other
+registers, behind the gate, four buffer levels and a far-register buffer.
+Commit 77cad9c lets a small branch of top registers (16 at most) that ends
+more than 35 ps after the top registers' mean take its input one buffer
+further up, up to three times and never across a clock gate
+(``CLOCK_ADVANCE_LATE``, ``CLOCK_ADVANCE_SINKS``). In the estimate
+(``top-cts-23b``) the latest top register came to 324.0 ps.
+
+``make signoff`` of commit 77cad9c in the same clean checkout rebuilt the
+lane from its tree stage, since the lane's tree stage reads the same
+schedule script, and the lane came out as before (SIGNOFF PASS, the same
+figures). The top (``top-final-23``) routed with 0 violations, and on the
+flow's SPEF at SS the latest top register came at 324.8 ps, the top ring
+registers' latest at 237.1 ps and the lanes' ring pins at 165.9 to
+191.9 ps. Sign-off (``signoff-top-12``) failed on three items:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.000661 ns (at least 0), quantizer.magnitude[18]$_SDFF_PP0_/QN to mapper.g_lane_word[1].word[11]$_DFF_P_/D; 2 of 5358 endpoints miss, by 0.001074 ns in all
+   FAIL  clocks       11 of 13 items passed
+         fail slew/func/TT: 71.589 ps (at most 60), swap.gate_slot[0].held_frac_y[5]$_DFF_P_/CLK; 3 of 2342 pins over
+   OPEN  electrical   10 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst load_slew10326/A 0.3745 ns (at most 0.32), scan_en 0.3739 ns (at most 0.32)
+
+The electrical slew miss was shown as open only because the ``tool:`` row
+was keyed to the whole electrical check; the row is now keyed to the
+port-buffer item alone (``scpa_top:electrical:port_buffers``). Its cause
+was the port-buffer change itself: ``scan_en`` feeds the eight lanes and
+the top's logic, and with the lane pins moved onto the port's net that net
+ran the strip's length. The clock-pin slew came from one far-register
+group that took a register 2 um from its buffer and three 80 um away. The
+setup miss is on the mapper's lane-word paths, the top's known critical
+paths, which extraction reads 12.6 ps slower than global routing.
+``make handoff`` on this build wrote every view and matched the pin
+orders, and its flat timing of the views missed func setup at SS by the
+same 0.7 ps.
+
+Commit 829cc7a keeps the buffer of a port that meets lane pins and the
+top's own logic, with the lane pins behind it, splits each side's far
+registers into clusters no wider than ``CLOCK_LEAF_REACH``, and puts the
+buffer of a cluster more than twice that from its leaf buffer at the
+cluster's centre, whose input net drives buffers alone and so takes the
+clock layers. A repeater beside the leaf buffer (``top-cts-23c``) gave the
+same slew but needed a change to the schedule script that the lane's tree
+stage reads. In the estimate (``top-cts-23d``) the worst clock-pin slew
+came from 58.1 to 41.4 ps at SS and the latest top register to 336.0 ps,
+with 27 branch moves; the setup repair after the tree ended at -1.90 ps
+against -1.86 ps.
+
 Not run or not checked
 ----------------------
 

@@ -91,3 +91,15 @@ top-cts-mid16t,scpa_top,cts,7ecfb13,,,,,,,,far-register buffers halfway and BUFx
 signoff-lane-11,scpa_lane,signoff,7ecfb13,3.5,0.0,3.9,0,0,1991.6,15005,the lane of lane-final-9 signed off again in the second make signoff: SIGNOFF PASS
 top-final-21,scpa_top,gds,7ecfb13,2.1,0.0,1.7,0,0,3483.2,26384,second release 1.2 build from top-final-20's placement: far-register buffers halfway; balancing trim from 45 ps; ring source BUFx16f; trunk route guides on M6; core_clk latest 340.2 ps; lane ring registers 356.2 ps; ring source registers about 300 ps
 signoff-top-10,scpa_top,signoff,7ecfb13,2.1,0.0,1.7,0,0,3483.2,26384,SIGNOFF FAIL on clocks (clock-pin slew 87.9 ps at TT on 6 pins of the ring source leaf) and record (exception counts; recorded again); slack 36 of 36; 89.67 mW; IR 1.77%
+top-cts-22a,scpa_top,cts,10c9bbb,,,,,,,,ring trunk with its own root mux; ring source registers through a repeater and a buffer; lane ring pins 175.5 ps mean before a delay cell took them to 205.1 ps (estimate on top-final-21's placement)
+top-cts-22b,scpa_top,cts,10c9bbb,,,,,,,,source group +45 ps and lane ring pins -15 ps in the tree schedule: no delay cell; lane ring pins 162.2 to 186.0 ps; top ring registers 190.0 ps; sources 234.1 ps (estimate)
+top-cts-22c,scpa_top,cts,10c9bbb,,,,,,,,first shift delay cell under the scan_clk port: core registers 312.9 ps in shift mode; lane scan_clk pins 135.8 to 154.2 ps; four ring delay cells (estimate)
+top-cts-22d,scpa_top,cts,10c9bbb,,,,,,,,shift delay counted without the ring mux's scan_clk input: three ring delay cells (estimate)
+top-final-22,scpa_top,gds,10c9bbb,1.1,0.0,4.1,0,0,3479.2,26330,third release 1.2 build from a new clean checkout: ring tree closed (lane ring registers 334.5 ps; skew 39.2 ps); core_clk latest 354.3 ps at swap.gate_slot[0].held_frac_y
+signoff-top-11,scpa_top,signoff,10c9bbb,1.1,0.0,4.1,0,0,3479.2,26330,SIGNOFF FAIL on clocks only for the scpa_top:clocks row that nothing failed under; clock-pin slew passed; port-buffer item 5704 ports
+top-cts-23a,scpa_top,cts,d01574d,,,,,,,,top placed with its port buffers kept: one swap register 160 um from its gate's others at 377.2 ps (estimate)
+top-cts-23b,scpa_top,cts,77cad9c,,,,,,,,late small branches moved up to three buffers up: latest top register 324.0 ps; worst clock-pin slew 58.1 ps at SS (estimate)
+top-final-23,scpa_top,gds,77cad9c,-0.7,-1.1,5.5,0,0,3448.8,,fourth release 1.2 build: latest top register 324.8 ps on the flow's SPEF; ring sources 237.1 ps
+signoff-top-12,scpa_top,signoff,77cad9c,-0.7,-1.1,5.5,0,0,3448.8,,SIGNOFF FAIL on slack (setup -0.66 ps at SS on two mapper lane-word endpoints) and clocks (clock-pin slew 71.6 ps at TT on 3 far registers); scan_en slew 374 ps at SS under the tool: row's whole-check key
+top-cts-23c,scpa_top,cts,77cad9c,,,,,,,,far clusters behind a repeater: worst clock-pin slew 41.4 ps at SS; latest top register 332.7 ps (estimate); needs a schedule-script change that the lane reads
+top-cts-23d,scpa_top,cts,829cc7a,,,,,,,,far clusters with their buffer at the cluster centre: worst clock-pin slew 41.4 ps at SS; latest top register 336.0 ps; 27 branch moves (estimate)

@@ -1,19 +1,19 @@
 name,figure,value
 scpa_lane,bench_latency_cycles,17
 scpa_lane,bench_samples_per_kcycle,2000
-scpa_lane,cell_area_um2,1966.32
+scpa_lane,cell_area_um2,1991.56
 scpa_lane,core_area_um2,3706.82
 scpa_lane,die_area_um2,3839.5
 scpa_lane,excepted_endpoints,470
 scpa_lane,exceptions,25
-scpa_lane,hold_slack_ns,0.007081
+scpa_lane,hold_slack_ns,0.003919
 scpa_lane,max_delays_ns,0.93
 scpa_lane,period_ns,0.892857
-scpa_lane,power_mw,5.97696
-scpa_lane,setup_slack_ns,0.007453
+scpa_lane,power_mw,5.94897
+scpa_lane,setup_slack_ns,0.003537
 scpa_lane,synth_cells,13309
 scpa_lane,timed_endpoints,10780
-scpa_lane,wire_length_um,56862
+scpa_lane,wire_length_um,57032.8
 scpa_top,bench_latency_cycles,17
 scpa_top,bench_samples_per_kcycle,2000
 scpa_top,cell_area_um2,3452.56
