@@ -682,9 +682,10 @@ Release 1.2 (in progress)
 
 Release 1.2 rebuilds both levels with the clip report in the source. Its
 ports, pins, pin order and outline are those of release 1.0. It is not
-released yet, because the top's first builds missed timing (README,
-"Release 1.2"). The figures below come from the second release build, ``top-final-21``,
-which is not signed off, and the lane ``lane-final-9``, which is.
+released yet: its fifth build misses one item of the clock schedule check
+(README, "Release 1.2"). The figures below come from that build,
+``top-final-24``, whose sign-off is open on the port-buffer ``tool:`` row
+alone, and the lane ``lane-final-9``, which is signed off.
 
 Every register is a scan flop again, the clip report's 11 registers among
 them. The top's three ``core_clk`` chains hold 736, 737 and 736 flops and
@@ -706,16 +707,16 @@ muxes. ``scan_clk`` then reaches the registers at SS as follows:
    * - Point
      - Latency at SS
    * - Lanes' ``scan_clk`` pins
-     - 137.0 to 161.8 ps
+     - 135.9 to 154.3 ps in the tree stage's estimate from placement
    * - Top's ``core_clk`` and ``ring_clk`` registers, latest
-     - 357.8 and 401.0 ps
+     - 356.5 and 376.4 ps
    * - Lanes' ``core_clk``, ``seg_clk`` and ``ring_clk`` registers, latest
-     - 326.9, 387.2 and 324.0 ps
+     - 320.4, 380.8 and 317.6 ps
    * - The lane alone, from its own pin
      - 193.6, 253.9 and 190.8 ps
 
 The lanes' ``seg_clk`` registers stay above the 350 ps limit by the
-trunk's 137 to 162 ps, since the lane's ``seg_clk`` tree itself takes
+trunk's 136 to 162 ps, since the lane's ``seg_clk`` tree itself takes
 253.9 ps (``signoff/pending``, ``scan_clk_insertion_top``). Shift at
 100 MHz is not at risk: shift setup keeps over 500 ps.
 

@@ -582,6 +582,60 @@ came from 58.1 to 41.4 ps at SS and the latest top register to 336.0 ps,
 with 27 branch moves; the setup repair after the tree ended at -1.90 ps
 against -1.86 ps.
 
+Fifth release build
+-------------------
+
+``make signoff`` of commit 829cc7a in the same clean checkout rebuilt the
+top from its placement; the lane's stages were up to date and its
+sign-off passed again. The placement hook removed the buffers at 5,696 lane
+pins and kept them at five ports that meet the top's logic too. The tree
+stage gave 24 far-register groups a buffer, five of them at their
+cluster's centre, moved late branches 15 times and put three delay cells
+ahead of the ring mux's ``scan_clk`` input; its setup repair ended at
++0.03 ps. In the estimate from placement the latest top register came at
+328.0 ps and the worst clock-pin slew at 41.8 ps at SS. Detailed routing
+ended at 0 violations (``top-final-24``).
+
+Sign-off (``signoff-top-13``) ended SIGNOFF OPEN with 28 checks passed and
+the port-buffer item open under its ``tool:`` row (5,697 ports, each at a
+lane pin; read on the layout, no other port meets logic without a buffer
+but ``core_clk``, ``ring_clk`` and ``scan_clk`` at their root muxes). Setup
+is +7.2 ps at SS and hold +3.1 ps at FF, both in both modes; the
+clock-pin slew, the electrical slew and the record items pass. The clock
+schedule check, on sign-off's SPEF at SS:
+
+.. code-block:: text
+
+   PASS  core_clk top_registers mean against target           293.6 ps                 300 +/- 25 ps
+   PASS  core_clk top_registers most latency                  336.9 ps                 at most 350 ps
+   PASS  ring_clk top_ring_registers mean against target      201.7 ps                 195 +/- 25 ps
+   PASS  ring_clk ring_source_registers mean against target   251.4 ps                 240 +/- 25 ps
+   PASS  ring_clk lane_ring_registers mean against target     312.8 ps                 320 +/- 25 ps
+   PASS  ring_clk lane_ring_registers most latency            333.6 ps                 at most 350 ps
+   MISS  core_clk skew beyond schedule, top and each lane     82.4 ps (targets)        at most 80 ps
+   PASS  ring_clk skew beyond schedule                        49.5 ps (targets)        at most 80 ps
+
+The skew miss lies inside the top: 28 registers of the interpolator
+(``interp.sample_slot[0].axis_slot[1].result``) sit at 254.4 ps, and the
+swap stage's latest at 336.9 ps. The branch moves brought the late end in;
+the early end wants the same treatment, a delay cell ahead of a small
+branch that ends well before the mean, which the schedule's own delay
+phase does only for whole groups. Not tried.
+
+``scan_clk`` reached the lanes' ``core_clk``, ``seg_clk`` and ``ring_clk``
+registers at up to 320.4, 380.8 and 317.6 ps, and the top's ``core_clk``
+and ``ring_clk`` registers at up to 356.5 and 376.4 ps; the lanes'
+``seg_clk`` row stays listed after four layouts. Flat timing passed (func
+setup +7.2 ps at SS, hold +3.1 ps at FF; shift hold +7.7 ps at FF), and so
+did the layout check (top region 48.85%, 871 hold buffers or 1.83% of the
+cell area, SLVT 16.74% of cells, every spare group in place).
+``make handoff`` with ``LANE_RUN=lane-final-9 TOP_RUN=top-final-24`` wrote
+every view, matched the pin orders and passed its flat timing of the views
+(func setup +7.2 ps at SS, hold +3.1 ps at FF).
+
+``runs/signoff.csv`` holds the lane's figures from ``signoff --record`` on
+``lane-final-9`` (``signoff-lane-12``) and @@TOPREC@@
+
 Not run or not checked
 ----------------------
 

@@ -22,57 +22,81 @@ Release 1.2 rebuilds both levels from the source: the clip report of
 release 1.1 is folded into the RTL, the bench and the constraints, the clip
 registers are ordinary scan flops on the chains, `scan_clk` has a clock mux
 of its own at every root and a trunk of its own to the lanes, both levels
-carry spare cells for metal-only changes, and the top's clock trunks route
-on M6 (run records "Release 1.2: respin of both levels", "Spare cells" and
-"Top clock routing"). The top's ports, outline and pin orders are those of
-release 1.0.
+carry spare cells for metal-only changes, the top's clock trunks route on
+M6, and the top's own ports have their buffers again (run records "Release
+1.2: respin of both levels", "Spare cells" and "Top clock routing"). The
+top's ports, outline and pin orders are those of release 1.0.
 
-It is not released. Two runs of `make signoff` in a clean checkout built
-it. Both signed off the lane (SIGNOFF PASS). The first, of commit bafb2e2
-(`top-final-20`, 5,376 s), showed that the new netlist's placement had
-left a tail in the top's functional `core_clk` tree (latest register
-386.6 ps against 350 ps), with setup and hold misses at the late registers.
-The second, of commit 7ecfb13, rebuilt the top from its tree stage
-(`top-final-21`): the tail is gone and every slack item passes, but the
-top's `ring_clk` tree is not closed. Its nine ring source registers come
-80 ps after the other top ring registers, the buffer that drives them
-takes six clock pins of its leaf to 87.9 ps of slew at TT against 60 ps,
-and the latest lane ring register sits at 356.2 ps against 350 ps. The run
-record "Release 1.2: respin of both levels" gives the causes, the
-tree-stage trials and what is planned next.
+It is not released. The fifth build, `make signoff` of commit 829cc7a in a
+clean checkout (`lane-final-9`, `top-final-24`), signs the lane off
+(SIGNOFF PASS) and leaves the top's sign-off OPEN on the `tool:`
+port-buffer row alone (`signoff-top-13`: slack in both modes at every
+corner, clocks, record and 25 more checks pass). `make handoff` wrote every
+view, matched the pin orders and timed the views flat (func setup +7.2 ps
+at SS, hold +3.1 ps at FF). One project check misses: the clock schedule
+check reads the top's `core_clk` registers 82.4 ps apart beyond the
+schedule, against 80 ps, between 28 early registers of the interpolator
+(254.4 ps) and the swap stage (336.9 ps). @@CHECKS@@
 
-| Figure | Release 1.1 (`top-eco-3`) | `top-final-20` | `top-final-21` |
-|---|---|---|---|
-| Lane sign-off | PASS (`signoff-lane-9`) | PASS (`signoff-lane-10`, `lane-final-9`), setup +3.5 ps, hold +3.9 ps | PASS (`signoff-lane-11`, the same lane) |
-| Top sign-off | OPEN on the `tool:` row | FAIL: slack, record | FAIL: clocks (slew), record (exception counts, recorded since) |
-| Top setup and hold, worst of both modes and every corner | +3.7 ps, +5.9 ps | -10.7 ps, -3.9 ps | +2.1 ps, +1.7 ps |
-| Top `core_clk` registers, mean and latest | 296.9, 329.9 ps | 320.1, 386.6 ps | 299.7, 340.2 ps |
-| Top ring registers mean, lane ring registers latest | 181.1, 340.1 ps | 220.7, 340.4 ps | 221.6, 356.2 ps |
-| `scan_clk` to the lanes' pins | 262.4 to 286.3 ps | 137.1 to 159.0 ps | 137.0 to 161.8 ps |
-| `scan_clk` to the lanes' registers (core, seg, ring) | 496.6, 554.3, 493.0 ps | 325.8, 386.2, 323.0 ps | 326.9, 387.2, 324.0 ps |
-| `scan_clk` to the top's registers (core, ring) | 516.3, 476.3 ps | 404.0, 391.9 ps | 357.8, 401.0 ps |
-| Scan chains, flops, flops off the chains | 36, 20,963, 11 | 36, 20,974, 0 | 36, 20,974, 0 |
-| Spare cells, lane and top | none | 176 in 16 groups, 308 in 28 groups | the same |
-| Lane utilization, top region utilization | 53.05%, not recorded | 53.73%, 49.18% | 53.73%, 49.11% |
-| Top cell area, power in the workload, IR drop | 3,485.2 um2, 89.80 mW, 1.75% | 3,488.3 um2, 89.65 mW, 1.77% | 3,483.2 um2, 89.67 mW, 1.77% |
+| Figure | Release 1.1 (`top-eco-3`) | Release 1.2 build (`top-final-24`) |
+|---|---|---|
+| Top sign-off | OPEN on the `tool:` row | OPEN on the `tool:` row (`signoff-top-13`) |
+| Top setup at SS, TT, FF, func | +3.7 ps at SS | +7.2, +170.6, +224.2 ps |
+| Top setup at SS, TT, FF, shift | +516.1 ps at SS | +554.9, +574.9, +585.5 ps |
+| Top hold at SS, TT, FF, func | +25.7, +15.0, +5.9 ps | +31.5, +15.7, +3.1 ps |
+| Top hold at SS, TT, FF, shift | not recorded | +30.0, +15.7, +3.1 ps |
+| Top `core_clk` registers, mean and latest | 296.9, 329.9 ps | 293.6, 336.9 ps |
+| Top ring registers mean; ring source registers; lane ring registers latest | 181.1 ps; (with the rest); 340.1 ps | 201.7 ps; 251.4 ps (group at +45 ps); 333.6 ps |
+| `core_clk` and `ring_clk` skew beyond the schedule | 69.6 ps, not recorded | 82.4 ps (miss), 49.5 ps |
+| `scan_clk` to the lanes' registers (core, seg, ring) | 496.6, 554.3, 493.0 ps | 320.4, 380.8, 317.6 ps |
+| `scan_clk` to the top's registers (core, ring) | 516.3, 476.3 ps | 356.5, 376.4 ps |
+| Scan chains, flops, flops off the chains | 36, 20,963, 11 | 36, 20,974, 0 |
+| Spare cells, lane and top | none | 176 in 16 groups, 308 in 28 groups |
+| Top cells, cell area | 3,485.2 um2 | 26,239, 3,460.4 um2 |
+| Top wire, power in the workload, IR drop | 203,881 um, 89.80 mW, 1.75% | 200,802 um, 89.67 mW, 1.77% |
+| Lane utilization; top region utilization | 53.05%; not recorded | 53.73%; 48.85% |
+| Top hold buffers, SLVT cells | not recorded | 871 cells (1.83% of cell area), 16.74% |
+
+The pictures are `runs/scpa_top_release12.png` (the routed top of
+`top-final-24`) and `runs/scpa_top_release12_scan_spares.png` (its
+`scan_clk` nets, the ring trunk's own mux net and the ring source repeater
+net, with the spare cells marked, over the placement density), both drawn
+by `scripts/layout_picture.sh`, and `runs/scpa_lane_release12_spares.png`
+(the lane's spare cells, `lane-final-9`).
+
+The earlier builds of this release and what each one changed are in the
+run record "Release 1.2: respin of both levels": `top-final-20` (a
+`core_clk` tail), `top-final-21` (the ring tree), `top-final-22` (ring tree
+closed; a `core_clk` tail of 354.3 ps), `top-final-23` (the top's own port
+buffers back; setup -0.66 ps and two slew misses) and `top-final-24`.
 
 What is closed: the clip report is in the source and its registers are on
-the chains; `scan_clk` reaches the lanes' `core_clk` and `ring_clk`
-registers within 350 ps; both levels carry spare cells, counted by the
-layout check; the clock trunks route on M6 (run record "Top clock
-routing"), which also explains release 1.0's slow `ring_clk` west leg and
-the router's clock-rule faults.
+the chains; the ring tree meets its schedule and insertion limit; every
+slack item passes in both modes; the top's own ports have buffers again;
+`scan_clk` reaches the lanes' `core_clk` and `ring_clk` registers within
+350 ps; both levels carry spare cells, counted by the layout check; the
+clock trunks route on M6 (run record "Top clock routing"), which also
+explains release 1.0's slow `ring_clk` west leg and the router's clock-rule
+faults.
 
 What is open:
 
-- The top's `ring_clk` tree (`scpa_top:clocks` in `signoff/pending`,
-  and the ring items of `check_clock_schedule.py scpa_top`).
-- `scan_clk` at the lanes' `seg_clk` registers (`scan_clk_insertion_top`):
-  the lane's own tree takes 253.9 ps from its pin, so the trunk would have
-  to reach the lanes within 96 ps, and it takes 137 to 162 ps.
-- Sign-off's port-buffer item (`tool:` row), as in release 1.0.
-- Release 1.2 is to be built again in one piece from a clean checkout,
-  handed off and recorded once the top closes.
+- The top's `core_clk` skew beyond the schedule, 82.4 ps against 80 ps
+  (`check_clock_schedule.py scpa_top`). The early interpolator branch
+  wants a delay cell, or the swap stage's branches one more move up.
+- `scan_clk` at the lanes' `seg_clk` registers and at the top's own
+  registers (`scan_clk_insertion_top`, four layouts missed): the lane's own
+  tree takes 253.9 ps from its pin, so the trunk would have to reach the
+  lanes within 96 ps, and it takes 136 to 162 ps.
+- Sign-off's port-buffer item (`tool:` row), which now counts only the
+  ports at lane pins.
+- Release 1.2 is to be recorded and handed off from a build in which every
+  check passes.
+
+The flow of releases 1.0 and 1.1 made the same port-buffer call that
+stripped the top's own ports of their buffers in this release's first
+builds, and their sign-off counted the same 5,700 ports under the `tool:`
+row; their layouts were not read again for it.
 
 ## Release 1.1
 
