@@ -629,7 +629,9 @@ and ``ring_clk`` registers at up to 356.5 and 376.4 ps; the lanes'
 setup +7.2 ps at SS, hold +3.1 ps at FF; shift hold +7.7 ps at FF), and so
 did the layout check (top region 48.85%, 871 hold buffers or 1.83% of the
 cell area, SLVT 16.74% of cells, every spare group in place).
-``make handoff`` with ``LANE_RUN=lane-final-9 TOP_RUN=top-final-24`` wrote
+The FIFO window, port buffers, scan shift and four-state reset checks
+passed, and ``make signoff`` ended with exit 1 on the clock schedule check
+alone. ``make handoff`` with ``LANE_RUN=lane-final-9 TOP_RUN=top-final-24`` wrote
 every view, matched the pin orders and passed its flat timing of the views
 (func setup +7.2 ps at SS, hold +3.1 ps at FF).
 
@@ -639,16 +641,20 @@ every view, matched the pin orders and passed its flat timing of the views
 Not run or not checked
 ----------------------
 
-* Neither build ran ``make signoff`` from a clean checkout in one piece
-  with every check passing, so release 1.2 is not built, handed off or
-  recorded. The second build resumed the first one's stages in the same
-  checkout.
+* No build ran ``make signoff`` with every check passing: the fifth misses
+  the ``core_clk`` skew beyond the schedule by 2.4 ps, so release 1.2 is not
+  released. Its ``make handoff`` passed, but a release hand-off waits for a
+  build that passes. The third to fifth builds ran in one clean checkout of
+  their commits, each resuming the stages whose inputs had not changed.
+* The project checks of the third build were stopped part way (see above).
 * Sign-off's lock item was not applicable in the clean checkout, which has
   no locked files beside it. The lock was compared from the working
   checkout, where nothing differs.
-* The ring tree's planned fixes (a schedule group of their own for the ring
-  source registers, the lane ring pins' schedule delay) were not tried.
-* The muxes' functional select is checked by sign-off's equivalence, and by
-  no gate-level run with ``test_mode`` low.
-* The tree-stage trials read wires estimated from placement on M5, which
-  put the first build's latest register 24 ps early.
+* The muxes' functional select, the ring trunk's mux copy among them, is
+  checked by sign-off's equivalence, and by no gate-level run with
+  ``test_mode`` low.
+* The tree-stage trials read wires estimated from placement on M5. The
+  routed latest top register came 15 ps after its estimate in the third
+  build and within 1 ps in the fourth and fifth.
+* The skew schedule guide's "Achieved" table still gives release 1.0's
+  figures; this record gives release 1.2's builds.

@@ -103,3 +103,7 @@ top-final-23,scpa_top,gds,77cad9c,-0.7,-1.1,5.5,0,0,3448.8,,fourth release 1.2 b
 signoff-top-12,scpa_top,signoff,77cad9c,-0.7,-1.1,5.5,0,0,3448.8,,SIGNOFF FAIL on slack (setup -0.66 ps at SS on two mapper lane-word endpoints) and clocks (clock-pin slew 71.6 ps at TT on 3 far registers); scan_en slew 374 ps at SS under the tool: row's whole-check key
 top-cts-23c,scpa_top,cts,77cad9c,,,,,,,,far clusters behind a repeater: worst clock-pin slew 41.4 ps at SS; latest top register 332.7 ps (estimate); needs a schedule-script change that the lane reads
 top-cts-23d,scpa_top,cts,829cc7a,,,,,,,,far clusters with their buffer at the cluster centre: worst clock-pin slew 41.4 ps at SS; latest top register 336.0 ps; 27 branch moves (estimate)
+signoff-lane-12,scpa_lane,signoff,829cc7a,3.5,0.0,3.9,0,0,1991.6,15005,signoff --record on lane-final-9: SIGNOFF PASS; lane figures of runs/signoff.csv written again
+top-cts-24,scpa_top,cts,829cc7a,0.0,,10.0,,,,,tree stage of the fifth build: 24 far groups (5 at their centre); 15 branch moves; latest top register 328.0 ps and worst clock-pin slew 41.8 ps at SS (estimate)
+top-final-24,scpa_top,gds,829cc7a,7.2,0.0,3.1,0,0,3460.4,26239,fifth release 1.2 build: top port buffers kept; latest top register 336.9 ps; ring tree closed; core_clk skew beyond schedule 82.4 ps (miss); handoff passes
+signoff-top-13,scpa_top,signoff,829cc7a,7.2,0.0,3.1,0,0,3460.4,26239,SIGNOFF OPEN on the tool: port-buffer row alone (5697 ports at lane pins); 28 checks pass; 89.67 mW; IR 1.77%

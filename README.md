@@ -36,7 +36,10 @@ view, matched the pin orders and timed the views flat (func setup +7.2 ps
 at SS, hold +3.1 ps at FF). One project check misses: the clock schedule
 check reads the top's `core_clk` registers 82.4 ps apart beyond the
 schedule, against 80 ps, between 28 early registers of the interpolator
-(254.4 ps) and the swap stage (336.9 ps). @@CHECKS@@
+(254.4 ps) and the swap stage (336.9 ps). Every other project check of `make signoff`
+passes: the lane's clock schedule, flat timing, layout, port buffers, FIFO
+window, scan shift and the four-state reset check; `make signoff` therefore
+ends with exit 1 on that one check.
 
 | Figure | Release 1.1 (`top-eco-3`) | Release 1.2 build (`top-final-24`) |
 |---|---|---|
