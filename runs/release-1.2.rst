@@ -636,7 +636,9 @@ every view, matched the pin orders and passed its flat timing of the views
 (func setup +7.2 ps at SS, hold +3.1 ps at FF).
 
 ``runs/signoff.csv`` holds the lane's figures from ``signoff --record`` on
-``lane-final-9`` (``signoff-lane-12``) and @@TOPREC@@
+``lane-final-9`` (``signoff-lane-12``) and the top's from ``signoff --record``
+on ``top-final-24`` (``signoff-top-14``, SIGNOFF OPEN on the ``tool:`` row
+alone, as ``signoff-top-13``).
 
 Not run or not checked
 ----------------------

@@ -107,3 +107,4 @@ signoff-lane-12,scpa_lane,signoff,829cc7a,3.5,0.0,3.9,0,0,1991.6,15005,signoff -
 top-cts-24,scpa_top,cts,829cc7a,0.0,,10.0,,,,,tree stage of the fifth build: 24 far groups (5 at their centre); 15 branch moves; latest top register 328.0 ps and worst clock-pin slew 41.8 ps at SS (estimate)
 top-final-24,scpa_top,gds,829cc7a,7.2,0.0,3.1,0,0,3460.4,26239,fifth release 1.2 build: top port buffers kept; latest top register 336.9 ps; ring tree closed; core_clk skew beyond schedule 82.4 ps (miss); handoff passes
 signoff-top-13,scpa_top,signoff,829cc7a,7.2,0.0,3.1,0,0,3460.4,26239,SIGNOFF OPEN on the tool: port-buffer row alone (5697 ports at lane pins); 28 checks pass; 89.67 mW; IR 1.77%
+signoff-top-14,scpa_top,signoff,829cc7a,7.2,0.0,3.1,0,0,3460.4,26239,signoff --record on top-final-24: SIGNOFF OPEN on the tool: port-buffer row alone; top figures of runs/signoff.csv written again
