@@ -788,7 +788,7 @@ cell-word outputs and +55.9 ps at ``scan_out[3]``.
        the copy no shift delay cells. Count the chain ahead of the ring mux
        with that mux's ``scan_clk`` input off the port's net, and move the
        chain's first cell under the port.
-     - Sign-off's equivalence on the release build compares the netlist with
-       the copy against the RTL; the estimates from placement
+     - Sign-off's equivalence passes on ``top-final-24`` with the copy in
+       the netlist (``signoff-top-13``); the estimates from placement
        (``top-cts-22a`` to ``22d``) put the lanes' ``scan_clk`` pins at
        135.8 to 154.2 ps, 2 ps after the build before.

@@ -142,7 +142,7 @@ own clock pins through each lane.
      - The nine registers that drive lane 0's ring inputs sit beside lane 0,
        about 110 um west of the ring register tree, and reach it through a
        repeater and a buffer of their own. Lane 0's ring registers capture
-       their data about 80 ps after them, which the link's 4.5 ns of budget
+       their data about 60 ps after them (``top-final-24``), which the link's 4.5 ns of budget
        covers, and their data nets need fewer hold buffers than at the top's
        mean.
    * - ``ring_clk``
