@@ -45,6 +45,13 @@ export CLOCK_TRIM_EARLY = 45
 export CLOCK_ADVANCE_LATE = 35
 export CLOCK_ADVANCE_SINKS = 16
 
+# A branch of at most CLOCK_DELAY_EARLY_SINKS registers whose latest register ends more than
+# CLOCK_DELAY_EARLY below the top registers' mean gets one delay cell ahead of it. The routed
+# top-final-24 had 28 interpolator registers 39 ps below the mean of 293.6 ps and the next
+# branch 28 ps below it.
+export CLOCK_DELAY_EARLY = 30
+export CLOCK_DELAY_EARLY_SINKS = 64
+
 # Repeater and buffer between the ring register tree and the registers that feed lane 0's ring
 # inputs. The placer spread those nine registers over 73 um beside lane 0, 104 um from the
 # nearest leaf. A BUFx4 among them took 61 ps from an 87 ps input slew (top-final-20); a BUFx16f

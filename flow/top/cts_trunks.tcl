@@ -309,6 +309,71 @@ utl::info FLW 967 "Took $trimmed balancing buffers out of late top register bran
 set advanced [advance_late_branches core_clk top_registers $schedule_rows \
   $::env(CLOCK_ADVANCE_LATE) 3 $::env(CLOCK_ADVANCE_SINKS)]
 utl::info FLW 978 "Moved late top register branches $advanced times one buffer up the tree."
+
+# Put one delay cell ahead of each small branch that ends well before the top registers' mean.
+# The placer set interp.sample_slot[0]'s y_sum clock gate beside a balancing buffer, with no leaf
+# buffer ahead of it, and its 28 result registers routed at 254.4 ps against a latest top
+# register of 336.9 ps, 2.4 ps beyond the 80 ps the schedule allows (top-final-24). A branch is
+# a clock gate or buffer whose sinks, at most max_sinks, are all registers of the group; the
+# largest early branch takes the cell, the highest cell of equal branches first, and none below
+# it. One cell gives 25 to 30 ps, so a branch ending more than early below the mean stays below
+# it.
+proc delay_early_branches {clock group rows early cell max_sinks} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set groups [group_of_pins $clock $rows [clock_sink_pins $clock $rows]]
+  set latency {}
+  set total 0.0
+  foreach {pin sink_group} $groups {
+    if {$sink_group eq $group} {
+      dict set latency $pin [pin_latency $pin]
+      set total [expr {$total + [dict get $latency $pin]}]
+    }
+  }
+  set mean [expr {$total / [dict size $latency]}]
+
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set input [clock_through_pin $inst]
+    set output [clock_out_pin $inst]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set sinks [net_sink_pins [$output getNet]]
+    if {$sinks eq {} || [llength $sinks] > $max_sinks
+        || [lsearch -exact -not [lmap pin $sinks {dict exists $latency $pin}] 1] >= 0} {
+      continue
+    }
+    set most [tcl::mathfunc::max {*}[lmap pin $sinks {dict get $latency $pin}]]
+    if {$most >= $mean - $early} {
+      continue
+    }
+    set input_pin [string map {\\ {}} "[$inst getName]/[[$input getMTerm] getName]"]
+    lappend candidates [list [llength $sinks] [pin_latency $input_pin] $input_pin $sinks $most \
+      [[$input getNet] getName]]
+  }
+
+  set taken {}
+  set count 0
+  foreach candidate [lsort -integer -decreasing -index 0 [lsort -real -increasing -index 1 $candidates]] {
+    lassign $candidate size arrival input_pin sinks most net
+    if {[lsearch -exact -not [lmap pin $sinks {dict exists $taken $pin}] 0] >= 0} {
+      continue
+    }
+    foreach pin $sinks {
+      dict set taken $pin 1
+    }
+    incr count
+    puts [format "early branch: %s, %d sinks, latest %.1f ps against a mean of %.1f ps" \
+      $input_pin $size $most $mean]
+    insert_buffer -net $net -load_pins [get_pins $input_pin] \
+      -buffer_cell $cell -buffer_name early_delay_$count -net_name early_delay_net_$count
+  }
+  return $count
+}
+set delayed [delay_early_branches core_clk top_registers $schedule_rows \
+  $::env(CLOCK_DELAY_EARLY) $::env(CLOCK_DELAY_CELL) $::env(CLOCK_DELAY_EARLY_SINKS)]
+utl::info FLW 979 "Put a delay cell ahead of $delayed early top register branches."
 apply_clock_schedule $::env(SKEW_SCHEDULE_LEVEL) $::env(SKEW_SCHEDULE) $::env(CLOCK_DELAY_CELL) 20 2
 
 # Find the top's core and ring registers while the functional clocks select
