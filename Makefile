@@ -147,7 +147,7 @@ top-route: top-cts
 top-final: top-route
 	$(STAGE) $(TOP_WORK) final --after route --result $(TOP_RESULTS)/6_final.odb \
 	  --result $(TOP_RESULTS)/6_final.gds --inputs flow/top/final.mk flow/top/final_report.tcl \
-	  flow/top/gds_lane_cells.py -- \
+	  flow/top/eco_swap.tcl flow/top/gds_lane_cells.py -- \
 	  sh -c '$(TOP_ORFS) do-finish do-gds && \
 	  $(KLAYOUT_PYTHON) flow/top/gds_lane_cells.py $(TOP_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds'
 
