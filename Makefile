@@ -148,7 +148,9 @@ top-final: top-route
 	$(STAGE) $(TOP_WORK) final --after route --result $(TOP_RESULTS)/6_final.odb \
 	  --result $(TOP_RESULTS)/6_final.gds --inputs flow/top/final.mk flow/top/final_report.tcl \
 	  flow/top/eco_swap.tcl flow/top/gds_lane_cells.py -- \
-	  sh -c '$(TOP_ORFS) do-finish do-gds && \
+	  sh -c '$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco && \
+	  $(TOP_ORFS) do-6_final.sdc do-6_report elapsed do-gds && \
 	  $(KLAYOUT_PYTHON) flow/top/gds_lane_cells.py $(TOP_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds'
 
 # Floorplan and scan targets on the placed levels; pass SETTING=VALUE to try a setting
