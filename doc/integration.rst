@@ -677,15 +677,14 @@ orders unchanged), and its views timed flat at func setup +3.7 ps, hold
 FF. Take the top's Liberty and netlist from this hand-off for release 1.1,
 because the top's timing changed.
 
-Release 1.2 (in progress)
--------------------------
+Release 1.2
+-----------
 
 Release 1.2 rebuilds both levels with the clip report in the source. Its
-ports, pins, pin order and outline are those of release 1.0. It is not
-released yet: its fifth build misses one item of the clock schedule check
-(README, "Release 1.2"). The figures below come from that build,
-``top-final-24``, whose sign-off is open on the port-buffer ``tool:`` row
-alone, and the lane ``lane-final-9``, which is signed off.
+ports, pins, pin order and outline are those of release 1.0. It is commit
+856e8c6 (README, "Release 1.2"): the lane ``lane-final-9``, signed off, and
+the top ``top-final-27``, whose sign-off is open on the port-buffer
+``tool:`` row alone. The figures below come from that build.
 
 Every register is a scan flop again, the clip report's 11 registers among
 them. The top's three ``core_clk`` chains hold 736, 737 and 736 flops and
@@ -709,14 +708,14 @@ muxes. ``scan_clk`` then reaches the registers at SS as follows:
    * - Lanes' ``scan_clk`` pins
      - 135.9 to 154.3 ps in the tree stage's estimate from placement
    * - Top's ``core_clk`` and ``ring_clk`` registers, latest
-     - 356.5 and 376.4 ps
+     - 363.9 and 378.3 ps
    * - Lanes' ``core_clk``, ``seg_clk`` and ``ring_clk`` registers, latest
-     - 320.4, 380.8 and 317.6 ps
+     - 326.4, 386.7 and 323.5 ps
    * - The lane alone, from its own pin
      - 193.6, 253.9 and 190.8 ps
 
 The lanes' ``seg_clk`` registers stay above the 350 ps limit by the
-trunk's 136 to 162 ps, since the lane's ``seg_clk`` tree itself takes
+trunk's delay to the lane pins, since the lane's ``seg_clk`` tree itself takes
 253.9 ps (``signoff/pending``, ``scan_clk_insertion_top``). Shift at
 100 MHz is not at risk: shift setup keeps over 500 ps.
 

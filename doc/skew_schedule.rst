@@ -172,11 +172,106 @@ registers launch with the top's.
 Achieved
 --------
 
+Release 1.2
+~~~~~~~~~~~
+
+The latencies below are the routed layouts' at SS with sign-off's
+extracted parasitics, from ``check_clock_schedule.py`` in the ``make
+signoff`` run of release 1.2, commit 856e8c6, on ``lane-final-9`` (the lane
+alone) and ``top-final-27`` (the top, timed flat through every lane). The
+targets are those of the schedule files above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Target
+     - Mean
+     - Latest
+   * - lane
+     - ``core_clk`` FIFO write side
+     - 170 ps
+     - 167.0 ps
+     - 171.2 ps
+   * - lane
+     - ``seg_clk`` pipeline
+     - 220 ps
+     - 229.3 ps
+     - 238.7 ps
+   * - lane
+     - ``seg_clk`` cell-word registers
+     - 185 ps
+     - 197.9 ps
+     - 204.0 ps
+   * - lane
+     - ``ring_clk``
+     - 170 ps
+     - 163.5 ps
+     - 173.6 ps
+   * - top
+     - ``core_clk`` top registers
+     - 300 ps
+     - 296.8 ps
+     - 341.7 ps
+   * - top
+     - ``core_clk`` SRAM clock pins
+     - 220 ps
+     - 208.0 ps
+     - 217.9 ps
+   * - top
+     - ``core_clk`` lane FIFO write registers
+     - 380 ps
+     - 360.2 ps
+     - 369.6 ps
+   * - top
+     - ``seg_clk_k`` pipeline, every lane
+     - 220 ps
+     - 216.3 ps
+     - 225.7 ps
+   * - top
+     - ``seg_clk_k`` cell-word registers, every lane
+     - 185 ps
+     - 184.9 ps
+     - 191.0 ps
+   * - top
+     - ``ring_clk`` top ring registers
+     - 195 ps
+     - 202.9 ps
+     - 217.4 ps
+   * - top
+     - ``ring_clk`` ring source registers
+     - 240 ps
+     - 253.3 ps
+     - 254.7 ps
+   * - top
+     - ``ring_clk`` lane ring registers
+     - 320 ps
+     - 314.7 ps
+     - 332.1 ps
+
+Every group lies within 25 ps of its target and every functional domain
+within its insertion limit. ``core_clk`` spreads 69.8 ps beyond the
+schedule against 80 ps, its FIFO write registers 17.7 ps across lanes
+against 100 ps, and ``ring_clk`` 42.2 ps. The top registers' earliest
+branch, 28 interpolator registers, has one delay cell ahead of its clock
+gate (flow guide, "Clock trees"); the earliest top register then came at
+271.9 ps. In shift mode ``scan_clk`` reaches the lane alone within 193.6,
+253.9 and 190.8 ps on its ``core_clk``, ``seg_clk`` and ``ring_clk`` trees,
+and at the top the lanes' registers at up to 326.4, 386.7 and 323.5 ps and
+the top's ``core_clk`` and ``ring_clk`` registers at up to 363.9 and
+378.3 ps; the rows above 350 ps are listed in ``signoff/pending``
+(``scan_clk_insertion_top``).
+
+Release 1.0
+~~~~~~~~~~~
+
 The latencies below are the routed layouts' at SS with extracted
 parasitics, from ``check_clock_schedule.py`` on ``lane-final-8`` (the lane
 alone) and ``top-final-19`` (the top, timed flat through every lane), both
 built by ``make signoff`` from a clean checkout of commit b9e7fc2, the
-release 1.0 run.
+release 1.0 run. Its schedule set the lane ring registers' target at
+340 ps and had no ring source group.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +358,8 @@ not extend to ``scan_clk``, which reaches the same registers in shift mode.
 
 ``check_clock_schedule.py`` times each level a second time with the shift
 constraints and groups the registers by the functional clock that reaches
-each of them in functional mode. The latencies below come from it on the
+each of them in functional mode. The latencies below are release 1.0's
+(release 1.2's are under Achieved); they come from it on the release 1.0
 layouts named under Achieved, with the netlists and SPEF of the sign-off
 runs ``signoff-lane-9`` and ``signoff-top-8`` of the release build. The
 right-hand column gives how much later ``scan_clk`` reaches the same

@@ -640,15 +640,136 @@ every view, matched the pin orders and passed its flat timing of the views
 on ``top-final-24`` (``signoff-top-14``, SIGNOFF OPEN on the ``tool:`` row
 alone, as ``signoff-top-13``).
 
+Sixth release build
+-------------------
+
+The fifth build's one miss, 82.4 ps of ``core_clk`` skew beyond the
+schedule, lay between 28 result registers of the interpolator's first
+sample slot (254.4 to 258.2 ps) and the swap stage (336.9 ps); the next
+registers up came at 265.4 ps. Read on the tree of ``top-final-24``, the
+first sample slot's ``y_sum`` clock gate hangs on a balancing buffer of the
+tree's upper levels with no leaf buffer ahead of it, where the second
+slot's gate sits behind one and reaches its registers 35 ps later. The tree
+stage now puts one delay cell (``CLOCK_DELAY_CELL``) ahead of each branch of
+at most ``CLOCK_DELAY_EARLY_SINKS`` (64) top registers whose latest
+register ends more than ``CLOCK_DELAY_EARLY`` (30 ps) before their mean, at
+the highest clock gate or buffer of that branch (FLW 979); one cell gives
+25 to 30 ps, so such a branch stays below the mean. On the fifth build's
+placement (tree-stage trial ``top-cts-25a``) the stage put the cell ahead of
+that gate alone, and the estimate from placement moved the earliest top
+register from 249.9 to 265.2 ps with the latest unchanged at 328.0 ps.
+
+``make signoff`` of commit b344121 in the same clean checkout rebuilt the
+top from its tree (``top-final-25``; the lane's stages up to date, its
+sign-off passed again). The clock schedule check passed with only the
+listed ``scan_clk`` rows: top registers mean 296.8 ps, earliest 271.9 ps,
+latest 341.7 ps, ``core_clk`` skew beyond the schedule 69.8 ps; ring tree
+top registers mean 202.9 ps, source registers 253.3 ps, lane ring
+registers latest 332.1 ps, ring skew 42.2 ps. Layout, port buffers, FIFO
+window, scan shift and the four-state reset check passed.
+
+Sign-off (``signoff-top-15``) ended SIGNOFF FAIL on slack: setup in func
+mode at SS missed by 10.1 ps at two of the mapper's lane-word registers
+(``quantizer.magnitude[10]`` to ``mapper.g_lane_word[1].word[3]`` and
+``[11]``), 0.79 ns of logic with a 215 ps slew at the last gate's long
+wire. Flat timing read the same -10.1 ps. The tree stage changed no cell on
+that path; detailed routing and the repair after global route place and
+wire it differently from build to build, and the fifth build met it with
+7.2 ps. The global-route repair's 20 ps margin did not cover it.
+
+The seventh build closes such misses where the flow's guide says to: by an
+ECO on the routed database, as a scripted stage. ``flow/top/eco_swap.tcl``
+runs in the final stage's hook, before ``6_final`` is written, and swaps
+regular- and low-VT logic cells on func-mode paths with less than 15 ps
+of setup slack at SS to their SLVT twins, which share footprint and pin
+shapes, so that no wire changes (flow guide, "Final stage"). Its timing
+reads the routed database as sign-off does (OpenRCX with the platform's
+rules and via resistances, the flow's constraints with the tree built,
+``test_mode`` low): on ``top-final-25``'s database it read the same
+-10.14 ps and +3.12 ps of hold as sign-off, swapped 26 cells in one round
+and ended at +19.73 ps of setup with hold unchanged; no swap went back for
+hold.
+
+The first build with it (commit 1b6f164, ``top-final-26``, the final stage
+alone redone) applied the same 26 swaps, and its sign-off
+(``signoff-top-16``) passed slack at every corner in both modes but failed
+the GDS check: one M2 shape of the database, a zero-extension stub of the
+scan-enable net at (426.936, 71.775) um that no swap touched, was missing
+from the GDS. The ECO had run its extraction inside the final report's
+session, and OpenRCX rewrites the order of each net's wire segments in the
+database: the route wrote that stub as a segment of its own, and after
+extraction the DEF carried it as the last point of a longer path, which the
+GDS stream left out (the two DEFs compared for that net). That sign-off was
+stopped after its first checks. The ECO now runs in a session of its own
+between the fill and the final report and writes its swaps to
+``6_eco_swaps.tcl``; the final report's hook applies them with the
+database's own ``swapMaster`` and stops where the list is missing or names
+what the database lacks (FLW 953, 954, each seen failing on a bad list).
+A trial of the three steps on ``top-final-25``'s routed database wrote the
+same 26 swaps and a DEF with the route's own encoding of that net.
+
+Seventh release build: release 1.2
+-----------------------------------
+
+``make signoff`` of commit 856e8c6 in the same clean checkout redid the
+top's final stage alone (``top-final-27``; the lane's stages and the top's
+tree and route up to date, so its clock trees and wires are those of
+``top-final-25``). The ECO session read -10.14 ps of setup and +3.12 ps of
+hold, swapped 26 cells to SLVT in one round and ended at +19.73 ps, and the
+final report's hook applied the 26 swaps. The lane signed off again
+(SIGNOFF PASS). The top's sign-off (``signoff-top-17``) ended SIGNOFF OPEN
+on the ``tool:`` port-buffer row alone, with 28 checks passed: lvs, drc,
+routing, equivalence, gate simulation, clocks and record among them.
+
+.. code-block:: text
+
+   mode   corner   worst setup   worst hold
+   func   SS       +19.7 ps      +26.9 ps
+   func   TT       +170.6 ps     +14.1 ps
+   func   FF       +224.2 ps     +4.4 ps
+   shift  SS       +542.2 ps     +26.9 ps
+   shift  TT       +590.7 ps     +14.1 ps
+   shift  FF       +601.8 ps     +4.4 ps
+
+Every project check of ``make signoff`` passed, and the target ended with
+exit 0:
+
+* clock schedule, lane: PASS; top: OPEN with only the three listed
+  ``scan_clk`` rows. ``core_clk`` top registers mean 296.8 ps, earliest
+  271.9 ps, latest 341.7 ps; SRAM clock pins mean 208.0 ps; lane FIFO write
+  registers mean 360.2 ps, latest 369.6 ps; skew beyond the schedule 69.8 ps,
+  FIFO write registers across lanes 17.7 ps. Ring tree: top ring registers
+  mean 202.9 ps, ring source registers 253.3 ps, lane ring registers mean
+  314.7 ps and latest 332.1 ps, skew beyond the schedule 42.2 ps. Lanes'
+  ``seg_clk`` pipeline mean 216.3 ps, latest 225.7 ps, cell-word registers
+  mean 184.9 ps.
+* ``scan_clk``: lanes' ``core_clk``, ``seg_clk`` and ``ring_clk`` registers at
+  up to 326.4, 386.7 and 323.5 ps; the top's ``core_clk`` and ``ring_clk``
+  registers at up to 363.9 and 378.3 ps (listed rows).
+* flat timing: func setup +19.7 ps at SS, hold +26.7 ps at SS and +4.4 ps at
+  FF; shift setup +548.2 ps, hold +28.7 and +7.7 ps.
+* layout: top region 48.91%, 925 hold buffers (1.95% of the cell area),
+  SLVT 16.87% of 26,314 cells; lane 53.73%, SLVT 19.93%; every spare group
+  in place (176 lane, 308 top), none in use.
+* port buffers, FIFO window (least margin 64.9 ps), scan shift at both
+  levels, four-state reset check (three seeds).
+
+Sign-off's figures of the top: cell area 3,465.8 um2, wire 201,520 um,
+89.71 mW in the workload, IR drop 1.77% (VDD) and 1.69% (VSS).
+
 Not run or not checked
 ----------------------
 
-* No build ran ``make signoff`` with every check passing: the fifth misses
-  the ``core_clk`` skew beyond the schedule by 2.4 ps, so release 1.2 is not
-  released. Its ``make handoff`` passed, but a release hand-off waits for a
-  build that passes. The third to fifth builds ran in one clean checkout of
-  their commits, each resuming the stages whose inputs had not changed.
-* The project checks of the third build were stopped part way (see above).
+* Release 1.2 is the seventh build. It ran in the clean checkout that the
+  third to sixth builds had used, each resuming the stages whose inputs had
+  not changed: the lane was last laid out again, from its tree stage, in
+  the fourth build and came out as ``lane-final-9``; the top's placement is
+  the fifth build's, its tree and route the sixth's. No single ``make signoff`` built release
+  1.2 from an empty ``build/``; the stages' inputs are compared by content, and
+  the flow's settings were pinned (8 threads), so a clean run is expected to
+  repeat it, but that was not run.
+* The project checks of the third build were stopped part way, and the
+  sign-off of ``top-final-26`` after its first checks (see above).
 * Sign-off's lock item was not applicable in the clean checkout, which has
   no locked files beside it. The lock was compared from the working
   checkout, where nothing differs.
@@ -657,6 +778,13 @@ Not run or not checked
   ``test_mode`` low.
 * The tree-stage trials read wires estimated from placement on M5. The
   routed latest top register came 15 ps after its estimate in the third
-  build and within 1 ps in the fourth and fifth.
-* The skew schedule guide's "Achieved" table still gives release 1.0's
-  figures; this record gives release 1.2's builds.
+  build, within 1 ps in the fourth and fifth, and 13.7 ps after it in the
+  sixth (328.0 against 341.7 ps).
+* The setup ECO times func mode at SS alone, on the top's own wires with
+  the lanes as Liberty views, as sign-off's slack check does; shift mode,
+  the other corners and flat timing were judged after it by sign-off and
+  ``flat_timing.py``. Its 15 ps margin covers the difference between its
+  timing and sign-off's, which was 0.0 ps on this database.
+* The early-branch delay cell was tried on one placement (``top-cts-25a``),
+  where one branch qualified; a placement with more early branches has not
+  been seen.

@@ -108,3 +108,10 @@ top-cts-24,scpa_top,cts,829cc7a,0.0,,10.0,,,,,tree stage of the fifth build: 24 
 top-final-24,scpa_top,gds,829cc7a,7.2,0.0,3.1,0,0,3460.4,26239,fifth release 1.2 build: top port buffers kept; latest top register 336.9 ps; ring tree closed; core_clk skew beyond schedule 82.4 ps (miss); handoff passes
 signoff-top-13,scpa_top,signoff,829cc7a,7.2,0.0,3.1,0,0,3460.4,26239,SIGNOFF OPEN on the tool: port-buffer row alone (5697 ports at lane pins); 28 checks pass; 89.67 mW; IR 1.77%
 signoff-top-14,scpa_top,signoff,829cc7a,7.2,0.0,3.1,0,0,3460.4,26239,signoff --record on top-final-24: SIGNOFF OPEN on the tool: port-buffer row alone; top figures of runs/signoff.csv written again
+top-cts-25a,scpa_top,cts,b344121,,,,,,,,tree-stage trial on top-final-24's placement: one delay cell ahead of interp.sample_slot[0]'s y_sum gate; earliest top register 249.9 -> 265.2 ps and latest 328.0 ps (estimate)
+top-final-25,scpa_top,gds,b344121,-10.1,-16.6,3.1,0,0,3465.8,26314,sixth release 1.2 build: core_clk skew beyond schedule 69.8 ps (pass); setup miss at two mapper lane-word registers after a new route
+signoff-top-15,scpa_top,signoff,b344121,-10.1,-16.6,3.1,0,0,3465.8,26314,SIGNOFF FAIL on slack (func SS -10.1 ps; 2 endpoints); electrical open on the tool: row; 27 checks pass
+top-final-26,scpa_top,gds,1b6f164,,,,0,0,3465.8,26314,final stage redone with the setup ECO in the final report's session: 26 SLVT swaps; one M2 stub missing from the GDS after OpenRCX reordered the wires
+signoff-top-16,scpa_top,signoff,1b6f164,,,,0,0,3465.8,26314,stopped after its first checks: slack passes at every corner; lvs fails gds/wires on one M2 shape
+top-final-27,scpa_top,gds,856e8c6,19.7,0.0,4.4,0,0,3465.8,26314,release 1.2: setup ECO in a session of its own (26 SLVT swaps); every project check of make signoff passes
+signoff-top-17,scpa_top,signoff,856e8c6,19.7,0.0,4.4,0,0,3465.8,26314,release 1.2 sign-off: SIGNOFF OPEN on the tool: port-buffer row alone; 28 checks pass; 89.71 mW; IR 1.77%

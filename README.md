@@ -16,85 +16,87 @@ The picture is the routed top of run `top-final-19`, drawn by
 The routed lane's picture is `runs/scpa_lane_final.png` (run
 `lane-final-6`, whose layout `lane-final-8` repeats).
 
-## Release 1.2 (in progress)
+## Release 1.2
 
 Release 1.2 rebuilds both levels from the source: the clip report of
 release 1.1 is folded into the RTL, the bench and the constraints, the clip
 registers are ordinary scan flops on the chains, `scan_clk` has a clock mux
 of its own at every root and a trunk of its own to the lanes, both levels
 carry spare cells for metal-only changes, the top's clock trunks route on
-M6, and the top's own ports have their buffers again (run records "Release
-1.2: respin of both levels", "Spare cells" and "Top clock routing"). The
-top's ports, outline and pin orders are those of release 1.0.
+M6, the top's own ports have their buffers again, and the last setup misses
+of the routed top are closed by a scripted ECO stage of SLVT swaps in place
+(run records "Release 1.2: respin of both levels", "Spare cells" and "Top
+clock routing"; flow guide, "Final stage"). The top's ports, outline and
+pin orders are those of release 1.0.
 
-It is not released. The fifth build, `make signoff` of commit 829cc7a in a
-clean checkout (`lane-final-9`, `top-final-24`), signs the lane off
-(SIGNOFF PASS) and leaves the top's sign-off OPEN on the `tool:`
-port-buffer row alone (`signoff-top-13`: slack in both modes at every
-corner, clocks, record and 25 more checks pass). `make handoff` wrote every
-view, matched the pin orders and timed the views flat (func setup +7.2 ps
-at SS, hold +3.1 ps at FF). One project check misses: the clock schedule
-check reads the top's `core_clk` registers 82.4 ps apart beyond the
-schedule, against 80 ps, between 28 early registers of the interpolator
-(254.4 ps) and the swap stage (336.9 ps). Every other project check of `make signoff`
-passes: the lane's clock schedule, flat timing, layout, port buffers, FIFO
-window, scan shift and the four-state reset check; `make signoff` therefore
-ends with exit 1 on that one check.
+Release 1.2 is commit 856e8c6, built by `make signoff` in a clean checkout
+of it (`lane-final-9`, `top-final-27`; the checkout had built the earlier
+commits of this release, and the flow resumed the stages whose inputs had
+not changed). The lane is signed off (SIGNOFF PASS). The top's sign-off is
+OPEN on the `tool:` port-buffer row alone (`signoff-top-17`: slack in both
+modes at every corner, lvs, drc, routing, equivalence, clocks, record and
+21 more checks pass). Every project check of `make signoff` passes: the
+clock schedule at both levels (the top OPEN only on its listed `scan_clk`
+rows), flat timing, layout, port buffers, FIFO window, scan shift and the
+four-state reset check, and the target ends with exit 0.
 
-| Figure | Release 1.1 (`top-eco-3`) | Release 1.2 build (`top-final-24`) |
+| Figure | Release 1.1 (`top-eco-3`) | Release 1.2 (`top-final-27`) |
 |---|---|---|
-| Top sign-off | OPEN on the `tool:` row | OPEN on the `tool:` row (`signoff-top-13`) |
-| Top setup at SS, TT, FF, func | +3.7 ps at SS | +7.2, +170.6, +224.2 ps |
-| Top setup at SS, TT, FF, shift | +516.1 ps at SS | +554.9, +574.9, +585.5 ps |
-| Top hold at SS, TT, FF, func | +25.7, +15.0, +5.9 ps | +31.5, +15.7, +3.1 ps |
-| Top hold at SS, TT, FF, shift | not recorded | +30.0, +15.7, +3.1 ps |
-| Top `core_clk` registers, mean and latest | 296.9, 329.9 ps | 293.6, 336.9 ps |
-| Top ring registers mean; ring source registers; lane ring registers latest | 181.1 ps; (with the rest); 340.1 ps | 201.7 ps; 251.4 ps (group at +45 ps); 333.6 ps |
-| `core_clk` and `ring_clk` skew beyond the schedule | 69.6 ps, not recorded | 82.4 ps (miss), 49.5 ps |
-| `scan_clk` to the lanes' registers (core, seg, ring) | 496.6, 554.3, 493.0 ps | 320.4, 380.8, 317.6 ps |
-| `scan_clk` to the top's registers (core, ring) | 516.3, 476.3 ps | 356.5, 376.4 ps |
+| Top sign-off | OPEN on the `tool:` row | OPEN on the `tool:` row (`signoff-top-17`) |
+| Top setup at SS, TT, FF, func | +3.7 ps at SS | +19.7, +170.6, +224.2 ps |
+| Top setup at SS, TT, FF, shift | +516.1 ps at SS | +542.2, +590.7, +601.8 ps |
+| Top hold at SS, TT, FF, func | +25.7, +15.0, +5.9 ps | +26.9, +14.1, +4.4 ps |
+| Top hold at SS, TT, FF, shift | not recorded | +26.9, +14.1, +4.4 ps |
+| Top `core_clk` registers, mean and latest | 296.9, 329.9 ps | 296.8, 341.7 ps |
+| Top ring registers mean; ring source registers; lane ring registers latest | 181.1 ps; (with the rest); 340.1 ps | 202.9 ps; 253.3 ps (group at +45 ps); 332.1 ps |
+| `core_clk` and `ring_clk` skew beyond the schedule | 69.6 ps, not recorded | 69.8 ps, 42.2 ps |
+| `scan_clk` to the lanes' registers (core, seg, ring) | 496.6, 554.3, 493.0 ps | 326.4, 386.7, 323.5 ps |
+| `scan_clk` to the top's registers (core, ring) | 516.3, 476.3 ps | 363.9, 378.3 ps |
 | Scan chains, flops, flops off the chains | 36, 20,963, 11 | 36, 20,974, 0 |
 | Spare cells, lane and top | none | 176 in 16 groups, 308 in 28 groups |
-| Top cells, cell area | 3,485.2 um2 | 26,239, 3,460.4 um2 |
-| Top wire, power in the workload, IR drop | 203,881 um, 89.80 mW, 1.75% | 200,802 um, 89.67 mW, 1.77% |
-| Lane utilization; top region utilization | 53.05%; not recorded | 53.73%; 48.85% |
-| Top hold buffers, SLVT cells | not recorded | 871 cells (1.83% of cell area), 16.74% |
+| Top cells, cell area | 3,485.2 um2 | 26,314, 3,465.8 um2 |
+| Top wire, power in the workload, IR drop | 203,881 um, 89.80 mW, 1.75% | 201,520 um, 89.71 mW, 1.77% |
+| Lane utilization; top region utilization | 53.05%; not recorded | 53.73%; 48.91% |
+| Top hold buffers, SLVT cells | not recorded | 925 cells (1.95% of cell area), 16.87% (26 by the setup ECO) |
 
-The pictures are `runs/scpa_top_release12.png` (the routed top of
-`top-final-24`) and `runs/scpa_top_release12_scan_spares.png` (its
+The release-1.1 column is release 1.1's own record; its layout was not read
+again. The pictures are `runs/scpa_top_release12.png` (the routed top of
+`top-final-27`) and `runs/scpa_top_release12_scan_spares.png` (its
 `scan_clk` nets, the ring trunk's own mux net and the ring source repeater
 net, with the spare cells marked, over the placement density), both drawn
 by `scripts/layout_picture.sh`, and `runs/scpa_lane_release12_spares.png`
 (the lane's spare cells, `lane-final-9`).
 
-The earlier builds of this release and what each one changed are in the
-run record "Release 1.2: respin of both levels": `top-final-20` (a
-`core_clk` tail), `top-final-21` (the ring tree), `top-final-22` (ring tree
-closed; a `core_clk` tail of 354.3 ps), `top-final-23` (the top's own port
-buffers back; setup -0.66 ps and two slew misses) and `top-final-24`.
+The builds of this release and what each one changed are in the run
+record "Release 1.2: respin of both levels": `top-final-20` (a `core_clk`
+tail), `top-final-21` (the ring tree), `top-final-22` (ring tree closed; a
+`core_clk` tail of 354.3 ps), `top-final-23` (the top's own port buffers
+back; setup -0.66 ps and two slew misses), `top-final-24` (`core_clk` skew
+82.4 ps against 80 ps), `top-final-25` (a delay cell ahead of the early
+interpolator branch: skew 69.8 ps; setup -10.1 ps on two mapper registers
+after a new route), `top-final-26` (the setup ECO; one M2 stub missing from
+the GDS) and `top-final-27`, the release.
 
 What is closed: the clip report is in the source and its registers are on
-the chains; the ring tree meets its schedule and insertion limit; every
-slack item passes in both modes; the top's own ports have buffers again;
-`scan_clk` reaches the lanes' `core_clk` and `ring_clk` registers within
-350 ps; both levels carry spare cells, counted by the layout check; the
-clock trunks route on M6 (run record "Top clock routing"), which also
+the chains; the ring tree meets its schedule and insertion limit; the
+`core_clk` skew beyond the schedule is within 80 ps; every slack item
+passes in both modes at every corner; the top's own ports have buffers
+again; `scan_clk` reaches the lanes' `core_clk` and `ring_clk` registers
+within 350 ps; both levels carry spare cells, counted by the layout check;
+the clock trunks route on M6 (run record "Top clock routing"), which also
 explains release 1.0's slow `ring_clk` west leg and the router's clock-rule
-faults.
+faults; the flow has a scripted ECO stage for the last setup misses.
 
 What is open:
 
-- The top's `core_clk` skew beyond the schedule, 82.4 ps against 80 ps
-  (`check_clock_schedule.py scpa_top`). The early interpolator branch
-  wants a delay cell, or the swap stage's branches one more move up.
-- `scan_clk` at the lanes' `seg_clk` registers and at the top's own
-  registers (`scan_clk_insertion_top`, four layouts missed): the lane's own
-  tree takes 253.9 ps from its pin, so the trunk would have to reach the
-  lanes within 96 ps, and it takes 136 to 162 ps.
-- Sign-off's port-buffer item (`tool:` row), which now counts only the
-  ports at lane pins.
-- Release 1.2 is to be recorded and handed off from a build in which every
-  check passes.
+- `scan_clk` at the lanes' `seg_clk` registers (386.7 ps) and at the top's
+  own registers (363.9 ps core, 378.3 ps ring), against 350 ps
+  (`scan_clk_insertion_top` in `signoff/pending`, after the layouts that
+  the run record lists): the lane's own tree takes 253.9 ps from its pin,
+  so the trunk would have to reach the lanes within 96 ps, and it took
+  136 to 162 ps in the fifth build.
+- Sign-off's port-buffer item (`tool:` row), which counts only the ports at
+  lane pins; `scripts/check_port_buffers.py` stands in and passes.
 
 The flow of releases 1.0 and 1.1 made the same port-buffer call that
 stripped the top's own ports of their buffers in this release's first
