@@ -757,6 +757,15 @@ exit 0:
 Sign-off's figures of the top: cell area 3,465.8 um2, wire 201,520 um,
 89.71 mW in the workload, IR drop 1.77% (VDD) and 1.69% (VSS).
 
+``make handoff`` with ``LANE_RUN=lane-final-9 TOP_RUN=top-final-27`` wrote
+the 23 views of both levels in about 9 minutes, matched
+``doc/pin_orders.rst`` against both layouts (836 lane pins, 6,299 top pins)
+and timed the views flat: func setup +19.7 ps at SS, hold +26.7 ps at SS
+and +4.4 ps at FF; shift hold +28.7 and +7.7 ps. ``runs/signoff.csv`` holds
+the figures of ``signoff --record`` on both levels of this build:
+``signoff-top-18`` on ``top-final-27`` (SIGNOFF OPEN on the ``tool:`` row
+alone, as ``signoff-top-17``) and ``signoff-lane-13`` on ``lane-final-9``.
+
 Not run or not checked
 ----------------------
 

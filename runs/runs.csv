@@ -115,3 +115,5 @@ top-final-26,scpa_top,gds,1b6f164,,,,0,0,3465.8,26314,final stage redone with th
 signoff-top-16,scpa_top,signoff,1b6f164,,,,0,0,3465.8,26314,stopped after its first checks: slack passes at every corner; lvs fails gds/wires on one M2 shape
 top-final-27,scpa_top,gds,856e8c6,19.7,0.0,4.4,0,0,3465.8,26314,release 1.2: setup ECO in a session of its own (26 SLVT swaps); every project check of make signoff passes
 signoff-top-17,scpa_top,signoff,856e8c6,19.7,0.0,4.4,0,0,3465.8,26314,release 1.2 sign-off: SIGNOFF OPEN on the tool: port-buffer row alone; 28 checks pass; 89.71 mW; IR 1.77%
+signoff-top-18,scpa_top,signoff,856e8c6,19.7,0.0,4.4,0,0,3465.8,26314,signoff --record on top-final-27: SIGNOFF OPEN on the tool: port-buffer row alone; top figures of runs/signoff.csv written again
+signoff-lane-13,scpa_lane,signoff,856e8c6,3.5,0.0,3.9,0,0,1991.6,15005,signoff --record on lane-final-9 in the release 1.2 build: SIGNOFF PASS; lane figures of runs/signoff.csv written again (unchanged)

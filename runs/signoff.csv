@@ -16,19 +16,19 @@ scpa_lane,timed_endpoints,10780
 scpa_lane,wire_length_um,57032.8
 scpa_top,bench_latency_cycles,17
 scpa_top,bench_samples_per_kcycle,2000
-scpa_top,cell_area_um2,3460.45
+scpa_top,cell_area_um2,3465.78
 scpa_top,core_area_um2,39237.7
 scpa_top,die_area_um2,39526.3
 scpa_top,excepted_endpoints,762
 scpa_top,exceptions,20
-scpa_top,hold_slack_ns,0.003143
+scpa_top,hold_slack_ns,0.004396
 scpa_top,max_delays_ns,0.8
 scpa_top,period_ns,0.892857
-scpa_top,power_mw,89.6694
-scpa_top,setup_slack_ns,0.007159
+scpa_top,power_mw,89.711
+scpa_top,setup_slack_ns,0.019731
 scpa_top,synth_cells,23820
 scpa_top,timed_endpoints,22106
-scpa_top,wire_length_um,200802
+scpa_top,wire_length_um,201522
 scpa_top_eco,bench_latency_cycles,17
 scpa_top_eco,bench_samples_per_kcycle,2000
 scpa_top_eco,cell_area_um2,3485.23

@@ -38,7 +38,12 @@ modes at every corner, lvs, drc, routing, equivalence, clocks, record and
 21 more checks pass). Every project check of `make signoff` passes: the
 clock schedule at both levels (the top OPEN only on its listed `scan_clk`
 rows), flat timing, layout, port buffers, FIFO window, scan shift and the
-four-state reset check, and the target ends with exit 0.
+four-state reset check, and the target ends with exit 0. `make handoff
+LANE_RUN=lane-final-9 TOP_RUN=top-final-27` wrote every view of both
+levels, matched the pin orders and timed the views flat (func setup
++19.7 ps at SS, hold +4.4 ps at FF), and `runs/signoff.csv` holds the
+figures of `signoff --record` on both levels of this build
+(`signoff-lane-13`, `signoff-top-18`).
 
 | Figure | Release 1.1 (`top-eco-3`) | Release 1.2 (`top-final-27`) |
 |---|---|---|
