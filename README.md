@@ -32,7 +32,8 @@ pin orders are those of release 1.0.
 Release 1.2 is commit 856e8c6, built by `make signoff` in a clean checkout
 of it (`lane-final-9`, `top-final-27`; the checkout had built the earlier
 commits of this release, and the flow resumed the stages whose inputs had
-not changed). The lane is signed off (SIGNOFF PASS). The top's sign-off is
+not changed; no `make signoff` has built this commit from an empty
+`build/` folder). The lane is signed off (SIGNOFF PASS). The top's sign-off is
 OPEN on the `tool:` port-buffer row alone (`signoff-top-17`: slack in both
 modes at every corner, lvs, drc, routing, equivalence, clocks, record and
 21 more checks pass). Every project check of `make signoff` passes: the
