@@ -754,6 +754,13 @@ exit 0:
 * port buffers, FIFO window (least margin 64.9 ps), scan shift at both
   levels, four-state reset check (three seeds).
 
+``make check-floorplan`` on both placed levels of the same checkout, run
+after it, ended with 0 misses (every scan flop on a chain, chains within
+one clock, no chain ending on a synchronizer's first stage). The bench
+runs, the drift bench and the latency and throughput figures are sign-off's
+bench item (25 of 25, 2,000 samples per 1,000 cycles, latency 17 cycles)
+and the test command's, which CI runs.
+
 Sign-off's figures of the top: cell area 3,465.8 um2, wire 201,520 um,
 89.71 mW in the workload, IR drop 1.77% (VDD) and 1.69% (VSS).
 
