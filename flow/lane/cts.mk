@@ -20,3 +20,13 @@ export CLOCK_SCAN_PORT_CELL = BUFx16f_ASAP7_75t_SL
 
 # Trunks above the leaves route on M5 and M6
 export MIN_CLK_ROUTING_LAYER = M5
+
+# seg_clk gates in SLVT at four times the drive, lifted to the first buffer below the mux, each
+# driving its own subtree. The core_clk and ring_clk gates stay, since the top's lane FIFO write
+# and lane ring groups are scheduled on those trees' latencies.
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
+export CLOCK_GATE_CLOCKS = seg_clk
+export CLOCK_GATE_LIFT = seg_clk
+export CLOCK_GATE_BYPASS_LOADS = 4
+export CLOCK_TRIM_LATE = 10
+export CLOCK_TRIM_EARLY = 25

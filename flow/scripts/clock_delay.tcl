@@ -369,3 +369,83 @@ proc advance_late_branches {clock group rows late rounds max_sinks} {
   }
   return $advanced
 }
+
+# Net at the top of a clock tree, above its buffers
+proc clock_root_net {net} {
+  while {true} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Lift the clock gates below a root mux onto the net of the tree's first buffer, and let each
+# gate drive its subtree where the tree builder put a lone buffer with at most most_loads loads
+# below it. The builder treats a gate as a sink two buffer levels down and starts a new tree
+# below it, so the lane's gated seg_clk registers sat six cells below the mux, 254 ps after the
+# lane's scan_clk pin (lane-final-9). A gate that took over eight buffers slowed its branch by
+# 13 ps (lane13b).
+proc lift_clock_gates {mux_net most_loads} {
+  set block [ord::get_db_block]
+  set lifted 0
+  set bypassed 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || [[clock_root_net $net] getId] != [$mux_net getId]} {
+      continue
+    }
+
+    # Climb while the buffer above is fed by another buffer
+    while {true} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set above [[[$driver getInst] findITerm A] getNet]
+      set above_driver [$above getFirstOutput]
+      if {$above_driver eq "NULL" || ![string match BUF* [[[$above_driver getInst] getMaster] getName]]} {
+        break
+      }
+      $clock_pin disconnect
+      $clock_pin connect $above
+      set net $above
+      incr lifted
+    }
+
+    # Take out a lone buffer below the gate
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set buffer_net [[$buffer findITerm Y] getNet]
+    if {[llength [$buffer_net getITerms]] > $most_loads + 1} {
+      continue
+    }
+    foreach iterm [$buffer_net getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $gated_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+    incr bypassed
+  }
+  utl::info FLW 903 "Lifted clock gates by $lifted buffer levels below [$mux_net getName] and took out $bypassed buffers below gates."
+}

@@ -100,3 +100,30 @@ if {$::held_scan_mux_pins eq {}} {
   utl::error FLW 972 "No clock mux found on the functional clock ports."
 }
 utl::info FLW 973 "Held [llength $::held_scan_mux_pins] clock mux scan_clk inputs off the tree."
+
+# Swap the clock gates for CLOCK_GATE_CELL, on the roots of CLOCK_GATE_CLOCKS where that is set.
+# The x1 RVT gate of the RTL wrapper took 42 to 58 ps at SS and needed two or three buffer levels
+# below it, which set the top's depth.
+if {[info exists ::env(CLOCK_GATE_CELL)]} {
+  set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+  set gate_roots {}
+  if {[info exists ::env(CLOCK_GATE_CLOCKS)]} {
+    foreach clock $::env(CLOCK_GATE_CLOCKS) {
+      foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+        lappend gate_roots [[[[$iterm getInst] findITerm Y] getNet] getId]
+      }
+    }
+  }
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
+      continue
+    }
+    if {$gate_roots ne {} && [[[$inst findITerm CLK] getNet] getId] ni $gate_roots} {
+      continue
+    }
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+  utl::info FLW 964 "Swapped $swapped clock gates to $::env(CLOCK_GATE_CELL)."
+}

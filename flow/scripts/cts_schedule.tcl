@@ -32,8 +32,25 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_SCRIPTS)/clock_schedule.tcl
 source $::env(FLOW_SCRIPTS)/clock_delay.tcl
 
-# Delay each register group toward its offset, with the functional clocks alone
+# Shorten the listed clocks' gated branches, then take out the balancing buffers that leave
+# their other branches late
 set_case_analysis 0 [get_ports test_mode]
+set schedule_rows [schedule_rows $::env(SKEW_SCHEDULE) $::env(SKEW_SCHEDULE_LEVEL)]
+foreach clock $::env(CLOCK_GATE_LIFT) {
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    if {[string match AO22* [[[$iterm getInst] getMaster] getName]]} {
+      lift_clock_gates [[[$iterm getInst] findITerm Y] getNet] $::env(CLOCK_GATE_BYPASS_LOADS)
+    }
+  }
+  foreach row $schedule_rows {
+    if {[dict get $row clock] eq $clock && [dict get $row offset_ps] == 0} {
+      trim_balance_buffers $clock [dict get $row group] $schedule_rows $::env(CLOCK_TRIM_LATE) \
+        $::env(CLOCK_TRIM_EARLY) 4
+    }
+  }
+}
+
+# Delay each register group toward its offset, with the functional clocks alone
 apply_clock_schedule $::env(SKEW_SCHEDULE_LEVEL) $::env(SKEW_SCHEDULE) $::env(CLOCK_DELAY_CELL) 12
 unset_case_analysis [get_ports test_mode]
 detailed_placement

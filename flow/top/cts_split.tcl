@@ -70,14 +70,3 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 965 "Held [llength $::held_ring_sources] ring source register clock pins off the tree."
 
-# Swap the top's clock gates for CLOCK_GATE_CELL. The x1 RVT gate of the RTL wrapper took
-# 42 to 58 ps at SS and needed two or three buffer levels below it, which set the top's depth.
-set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
-set swapped 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
-    $inst swapMaster $gate_master
-    incr swapped
-  }
-}
-utl::info FLW 964 "Swapped $swapped clock gates to $::env(CLOCK_GATE_CELL)."

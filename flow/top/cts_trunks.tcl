@@ -414,11 +414,9 @@ proc delay_pin {iterm count cell} {
   }
 }
 
-# Delay scan_clk into the ring tree and into the lanes where they lead the top's core registers.
-# Shift-mode port budgets count from the mean arrival of scan_clk at the top's registers, which
-# the core tree sets, and outputs whose registers sat 100 to 180 ps earlier missed hold at every
-# port (signoff-top-4). The counts come from scan_clk's own arrivals with test_mode high, and a
-# branch already later than the core tree gets none. One delay cell gives about 30 ps.
+# Delay scan_clk into the ring tree and into the lanes where they lead the top's core registers
+# by more than the shift schedule allows. The counts come from scan_clk's own arrivals with
+# test_mode high, and one delay cell gives about 30 ps.
 proc mean_latency {pins} {
   set total 0.0
   foreach pin $pins {
@@ -464,14 +462,15 @@ foreach iterm $ring_mux_inputs {
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 
-set lane_rows [schedule_rows $::env(PROJECT_DIR)/constraints/scpa_lane_skew.csv scpa_lane]
-foreach row $lane_rows {
-  if {[dict get $row group] eq "cell_word_registers"} {
-    set lane_word [dict get $row target_ps]
-  }
+# Read the shift-mode offsets of the ring registers and the lanes' scan_clk pins from the core
+# registers. The ring tree keeps one cell, under the port, so that the ring mux's wire stays off
+# the port's net.
+set shift_offsets {}
+foreach row [schedule_rows $::env(SKEW_SCHEDULE) scpa_top_shift] {
+  dict set shift_offsets [dict get $row group] [dict get $row offset_ps]
 }
-set ring_cells [expr {max(0, round(($core_scan - $ring_scan) / 30.0))}]
-set lane_cells [expr {max(0, round(($core_scan - $lane_scan - $lane_word) / 30.0))}]
+set ring_cells [expr {max(1, round(($core_scan + [dict get $shift_offsets ring_registers] - $ring_scan) / 30.0))}]
+set lane_cells [expr {max(0, round(($core_scan + [dict get $shift_offsets lane_scan_pins] - $lane_scan) / 30.0))}]
 
 set ::shift_delay_count 0
 set ring_net [[$block findBTerm ring_clk] getNet]
@@ -514,6 +513,11 @@ detailed_placement
 # (flat_timing.py on the clustered tree). A 10 ns ring leaves the setup side untouched.
 set_output_delay {*}[at_mean_arrival ring_clk] -min -$::env(RING_OUTPUT_HOLD) \
   [get_ports {ring_out_data[*] ring_out_valid}]
+
+# Hold the ring outputs to the shift budget as well. The ring registers lead the core registers
+# by about 100 ps in shift mode, and the test controller samples the ring outputs against
+# scan_clk's mean arrival.
+set_output_delay {*}[at_mean_arrival scan_clk] -min 0 -add_delay [get_ports {ring_out_data[*] ring_out_valid}]
 
 # Repair setup and hold at both corners on the scheduled tree
 estimate_parasitics -placement
