@@ -463,8 +463,8 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 
 # Read the shift-mode offsets of the ring registers and the lanes' scan_clk pins from the core
-# registers. The ring tree keeps one cell, under the port, so that the ring mux's wire stays off
-# the port's net.
+# registers. The ring tree keeps at least one cell, under the port, so that the ring mux's 36 um
+# input wire stays off the port's net.
 set shift_offsets {}
 foreach row [schedule_rows $::env(SKEW_SCHEDULE) scpa_top_shift] {
   dict set shift_offsets [dict get $row group] [dict get $row offset_ps]
