@@ -387,7 +387,7 @@ proc clock_root_net {net} {
 # below it, so the lane's gated seg_clk registers sat six cells below the mux, 254 ps after the
 # lane's scan_clk pin (lane-final-9). A gate that took over eight buffers slowed its branch by
 # 13 ps (lane13b).
-proc lift_clock_gates {mux_net most_loads} {
+proc lift_clock_gates {mux_net most_loads {lift 1}} {
   set block [ord::get_db_block]
   set lifted 0
   set bypassed 0
@@ -402,7 +402,7 @@ proc lift_clock_gates {mux_net most_loads} {
     }
 
     # Climb while the buffer above is fed by another buffer
-    while {true} {
+    while {$lift} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         break

@@ -29,6 +29,9 @@ export CLOCK_TRUNK_LEAF_PINS = 4
 export CLOCK_TRUNK_OWN_MUX = ring_clk
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 
+# A clock gate takes over the loads of a lone buffer below it that drives at most this many
+export CLOCK_GATE_BYPASS_LOADS = 4
+
 # Balancing buffers leave a branch of top registers that ends more than the late margin above
 # the group's mean, where every sink stays above the mean less the early margin without them
 # On the placement of top-final-20 an early margin of 45 ps took 10 buffers out, where 25 took

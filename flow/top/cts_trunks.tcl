@@ -303,6 +303,15 @@ source $::env(FLOW_SCRIPTS)/clock_delay.tcl
 # Delay each group toward its offset, with the functional clocks alone
 set_case_analysis 0 [get_ports test_mode]
 set schedule_rows [schedule_rows $::env(SKEW_SCHEDULE) $::env(SKEW_SCHEDULE_LEVEL)]
+
+# Let each core_clk gate drive its subtree where the tree builder left a lone buffer below it.
+# The latest top register, which sets scan_clk's insertion too, came 8.5 ps earlier in the
+# estimate from placement (top13-r2).
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  if {[string match AO22* [[[$iterm getInst] getMaster] getName]]} {
+    lift_clock_gates [[[$iterm getInst] findITerm Y] getNet] $::env(CLOCK_GATE_BYPASS_LOADS) 0
+  }
+}
 set trimmed [trim_balance_buffers core_clk top_registers $schedule_rows \
   $::env(CLOCK_TRIM_LATE) $::env(CLOCK_TRIM_EARLY) 4]
 utl::info FLW 967 "Took $trimmed balancing buffers out of late top register branches."
