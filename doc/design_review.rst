@@ -792,3 +792,81 @@ cell-word outputs and +55.9 ps at ``scan_out[3]``.
        the netlist (``signoff-top-13``); the estimates from placement
        (``top-cts-22a`` to ``22d``) put the lanes' ``scan_clk`` pins at
        135.8 to 154.2 ps, 2 ps after the build before.
+
+Scan clock insertion (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change shortens the lane's ``seg_clk`` tree (``seg_clk`` gates as
+``ICGx4`` SLVT, lifted onto the root buffer's net, a lone buffer below a
+gate taken out), gives both ``seg_clk`` groups offset 0, and replaces the
+three shift delay cells of the top's ring tree by shift-mode offsets read
+from the schedule (run record "Release 1.3: scan_clk insertion"). The
+review read the requirements, the specification, the skew schedule guide
+and the plan, and recomputed its budgets from the release 1.2 figures
+that the plan gives. It ran no tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - R1
+     - The plan leaves the top's ``core_clk`` registers over the limit in
+       shift mode: 20.9 ps on the ``scan_clk`` port's net and the
+       functional tree's latest register at 341.7 ps gave 363.9 ps, and
+       nothing on that path changes.
+     - serious
+     - The lone buffers below the top's clock gates are taken out (34 in
+       ``top13-r2``, 8.5 ps off the latest register). Moving the
+       ``core_clk`` mux toward the ``scan_clk`` port had no effect, and
+       moving the trunk's top buffer under the port delayed the lanes
+       (run record, "Tree-stage trials").
+     - ``check_clock_schedule.py scpa_top`` in the release build,
+       ``scan_clk`` on the ``core_clk`` tree.
+   * - R2
+     - A ``seg_clk`` target of 170 ps fails the insertion limit within the
+       group tolerance: with the lane pin at 157.2 ps and 3.8 ps between
+       the two clocks flat, a group mean 25 ps over a 170 ps target puts
+       the lanes' latest register over 350 ps.
+     - serious
+     - Both ``seg_clk`` groups take 165 ps.
+     - ``check_clock_schedule.py`` at both levels in the release build.
+   * - R3
+     - The ring registers' shift offset of -130 ps was a bound, not an
+       expected latency. The tree stage kept one cell on it only through
+       its lower limit, and no group would be checked against it.
+     - serious
+     - The row gives -55 ps, the offset that one cell under the port
+       gives (``top13-r1``: 255.8 ps against 308.9 ps). The one cell stays
+       as a fixed part of the ring tree's input for its wire's sake.
+     - Tree-stage log (FLW 969) and ``check_clock_schedule.py scpa_top``
+       in the release build.
+   * - R4
+     - With the ring registers about 55 ps ahead of the core registers in
+       shift mode, ``scan_out[3]`` (the end of the top's ring chain) and
+       the ring outputs launch before the mean arrival of ``scan_clk`` from
+       which their shift budget counts.
+     - minor
+     - ``scan_out`` is repaired against its shift budget in the flow as
+       before, and the ring outputs now get the shift budget in the tree
+       stage as well.
+     - Sign-off's shift-mode hold at SS and FF and ``flat_timing.py`` in
+       the release build.
+   * - R5
+     - The plan kept the specification's ``seg_clk`` reference of about
+       250 ps with the cell words 100 ps ahead, which contradicts its own
+       targets.
+     - minor
+     - The specification's figure is the first schedule's. The skew
+       schedule guide gives the derived targets.
+     - None needed.
+   * - R6
+     - The schedule files hold the new figures while the skew schedule
+       guide and the specification still give 220 and -35 ps.
+     - minor
+     - Both documents follow the release.
+     - None needed.

@@ -792,9 +792,9 @@ stays late, the tree stage takes those buffers out again, as long as no
 register below falls more than 25 ps under the group's mean. Every clock buffer,
 trunk buffer, root gate and top clock gate is SLVT at both levels, which
 keeps the top's registers within the 350 ps limit. In shift mode the ring
-tree and the lanes receive ``scan_clk`` through delay cells, so that their
-port registers launch at about the mean arrival at the top's registers,
-from which the shift-mode port budgets count. The skew schedule gives each register
+tree receives ``scan_clk`` through one delay cell under the port, and the
+lanes through none, with offsets from the top's core registers that the
+skew schedule gives for shift mode. The skew schedule gives each register
 group and macro its offset from its domain's reference and its target
 latency at SS, with the reasons, and is kept in the skew schedule guide. Its
 main offsets are:
@@ -819,7 +819,7 @@ main offsets are:
      - 0
    * - ``seg_clk``
      - cell-word output registers
-     - -35 ps
+     - 0
 
 Insertion delay is at most 350 ps per domain and 600 ps for ``core_clk`` to
 the lane FIFOs. Skew beyond the schedule is at most 80 ps per domain and

@@ -71,17 +71,22 @@ Latencies count from the lane's own clock pins.
      - pipeline: FIFO read side with both synchronizers, pool decoder,
        rotators, repair mask (reference)
      - 0
-     - 220 ps
-     - The read window of the FIFO counts from the synchronizers' clock,
-       so this latency enters the window's budget (specification, FIFO
-       crossing).
+     - 165 ps
+     - The shortest tree that the stage builds: ``ICGx4`` SLVT gates on
+       the root buffer's net, each driving its subtree. In shift mode the
+       lanes' ``seg_clk`` registers take ``scan_clk`` after the top's trunk
+       (136 to 157 ps to the lane pins), and 350 ps less the trunk leaves
+       them about 190 ps. The read window of the FIFO counts from the
+       synchronizers' clock and keeps its margin at both edges
+       (specification, FIFO crossing).
    * - ``seg_clk``
      - cell-word output registers (``encoder.cell_word``)
-     - -35 ps
-     - 185 ps
-     - The 450 ps output budget counts from the ``seg_clk`` pin, and these
-       registers' latency is paid from it. Their clock gate sits on the root
-       net, which is as early as the 640-register branch can be.
+     - 0
+     - 165 ps
+     - The 450 ps output budget counts from the ``seg_clk`` pin and keeps
+       over 100 ps at the pipeline's latency, so these registers need not
+       lead it. An earlier offset put their gate on the mux's own net,
+       where it delayed the pipeline by 15 ps.
    * - ``ring_clk``
      - every register (reference)
      - 0
@@ -126,8 +131,8 @@ own clock pins through each lane.
        cells, because the band has no room for them.
    * - ``seg_clk_0`` to ``seg_clk_7``
      - lane pipeline and cell-word registers
-     - 0 and -35 ps
-     - 220 ps and 185 ps
+     - 0 and 0
+     - 165 ps and 165 ps
      - As in the lane, because each ``seg_clk[k]`` port meets lane k's pin
        through a stub without a buffer.
    * - ``ring_clk``
@@ -162,12 +167,39 @@ through a repeater beside the nearest leaf buffer, fed from the net above
 that leaf, and a buffer at their centre. The repeater's net drives that buffer
 alone, so the global router gives it the clock layers.
 
-In shift mode every tree carries ``scan_clk``. The port budgets then count
-from the mean arrival at the top's registers, which the core tree sets. The
-top's tree stage therefore puts delay cells between the ``scan_clk`` gate and
-the ring tree's mux, and ahead of each lane's ``scan_clk`` pin, one for every
-30 ps that those trees are shorter than the core tree, so that their port
-registers launch with the top's.
+In shift mode every tree carries ``scan_clk``, and no chain crosses between
+trees. The shift-mode port budgets count from the mean arrival of
+``scan_clk`` at the registers, which the core registers set at the top. The
+top's tree stage reads the offsets of the other trees from the core
+registers in shift mode (level ``scpa_top_shift`` of
+``constraints/scpa_top_tree_skew.csv``) and puts one ``BUFx2_ASAP7_75t_R``
+for every 30 ps that a tree leads its offset ahead of that tree's
+``scan_clk`` input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift-mode group
+     - Offset from the top's core registers
+     - Reason
+   * - Top ``core_clk`` registers
+     - 0 (reference)
+     -
+   * - Top ``ring_clk`` registers
+     - -55 ps
+     - No shift path needs the ring tree later. Its chain ends at
+       ``scan_out[3]``, and its outputs and that port take their shift
+       hold in the data path. One cell stands under the port ahead of the
+       ring mux, whose 36 um input wire on the port's net put the core
+       registers 12 ps later (``top-cts-22c``, ``top13-ring0``). Three cells
+       to the core registers' latency took the ring registers to 378.3 ps
+       in release 1.2.
+   * - Lanes' ``scan_clk`` pins
+     - -165 ps
+     - The lanes' cell-word registers, 165 ps behind the pin, then meet the
+       core registers, since the cell words' shift budget counts from the
+       same mean. The trunk reaches the pins later than that, so no cell
+       is put ahead of them.
 
 Achieved
 --------
