@@ -42,6 +42,12 @@ LANE_BENCHES = [
     ("lane_ports", "scpa_lane_tb", "scpa_lane_tb.sv"),
 ]
 
+# Verilator inlines the bench's tasks into the process that calls them, so the top bench has one process of 44 MB
+# of C++, which g++ takes 25 minutes or more to optimise and under 2 minutes to compile without optimisation.
+# A process longer than this many characters goes to a file of its own, compiled as Verilator's slow code.
+LONG_PROCESS = 4000000
+FUNCTION = re.compile(r"^(\w[^\n]*\)) \{\n.*?^\}\n", re.M | re.S)
+
 # Runs that fail on the current design; each stays in and is reported until it passes
 MISSES_FILE = os.path.join(ROOT, "tests", "listed_misses.txt")
 MISS_LINE = re.compile(r'^(\S+)\s+"([^"]+)"\s+(\S.*)$')
@@ -87,21 +93,62 @@ def rtl_files(source, levels):
     return files
 
 
+def set_aside(objects, prefix):
+    aside = []
+    for path in sorted(glob.glob(os.path.join(objects, prefix + "_*.cpp"))):
+        if path.endswith("__Slow.cpp"):
+            continue
+        with open(path, errors="surrogateescape") as handle:
+            text = handle.read()
+        processes = [match for match in FUNCTION.finditer(text)
+                     if match[1].startswith("VlCoroutine ") and len(match[0]) > LONG_PROCESS]
+        if not processes:
+            continue
+
+        # Declarations of the file's functions head each new file
+        declarations = FUNCTION.sub(r"\1;\n", text)
+        kept = []
+        start = 0
+        for match in processes:
+            stem = "%s_long%d" % (os.path.basename(path)[:-4], len(aside))
+            with open(os.path.join(objects, stem + ".cpp"), "w", errors="surrogateescape") as handle:
+                handle.write(declarations + match[0])
+            kept += [text[start:match.start()], match[1] + ";\n"]
+            start = match.end()
+            aside.append(stem)
+        with open(path, "w", errors="surrogateescape") as handle:
+            handle.write("".join(kept) + text[start:])
+
+    # Slow code, each file compiled by itself
+    if aside:
+        with open(os.path.join(objects, prefix + "_classes.mk"), "a") as handle:
+            handle.write("\nVM_PARALLEL_BUILDS = 1\nVM_CLASSES_SLOW += %s\n" % " ".join(aside))
+    return len(aside)
+
+
 def build(name, top, bench, threads, files):
     folder = os.path.join(BUILD, name)
+    objects = os.path.join(folder, "obj")
     os.makedirs(folder, exist_ok=True)
 
     # Start from an empty object folder, because stale precompiled headers break the C++ build
-    shutil.rmtree(os.path.join(folder, "obj"), ignore_errors=True)
+    shutil.rmtree(objects, ignore_errors=True)
     log = os.path.join(folder, "build.log")
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--timescale", "1ns/1ps", "-O2", "-j", str(threads), "--top-module", top,
-               "-Mdir", os.path.join(folder, "obj"), "-o", top] + files + [bench]
+
+    # Verilator's --binary without --build, so that long processes are set aside before the C++ compile
+    verilate = ["verilator", "--cc", "--exe", "--main", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                "--timescale", "1ns/1ps", "-O2", "-j", str(threads), "--top-module", top,
+                "-Mdir", objects, "-o", top] + files + [bench]
+    make = ["make", "-C", objects, "-f", "V%s.mk" % top, "-j", str(threads)]
     print("build %s" % name, flush=True)
     start = time.time()
     with open(log, "w") as handle:
-        result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
-    binary = os.path.join(folder, "obj", top)
+        result = subprocess.run(verilate, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+        if result.returncode == 0:
+            aside = set_aside(objects, "V" + top)
+            print("  verilated in %.0f s, long processes set aside: %d" % (time.time() - start, aside), flush=True)
+            result = subprocess.run(make, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+    binary = os.path.join(objects, top)
     if result.returncode != 0 or not os.path.exists(binary):
         print("  build failed, see %s" % os.path.relpath(log, ROOT), flush=True)
         return None
