@@ -121,6 +121,10 @@ own clock pins through each lane.
      - The read (218 ps, 240 ps derated), its wire and the parity swap fill
        the stage into the interpolator's first register, so the read starts
        early. The SRAM inputs' 50 ps hold is then met with fewer buffers.
+       The tree stage aims the pins 55 ps before the top registers, because
+       their trunk routes about 25 ps faster than its estimate from
+       placement (234.4 to 208.0 ps in release 1.2, 199.6 to 174.1 ps in
+       the first builds of release 1.3).
    * - ``core_clk``
      - lane FIFO write registers, every lane
      - +80 ps

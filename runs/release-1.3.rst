@@ -266,3 +266,46 @@ lane pin, which the lanes cannot spare, so it was dropped. The ``core_clk``
 mux stayed where the placer had put it after it was moved between the ports
 (``top13-r4`` equals ``top13-r2``), and that change was dropped too. The
 release carries ``top13-r2``'s tree stage (commit fa8e9d0).
+
+First builds
+------------
+
+``make signoff`` ran in two clean checkouts, each with ``build/`` a link to
+an empty folder: commit 2b1c40f (``lane-final-10``, ``top-final-28``,
+stopped during the top's sign-off once the second build had passed it) and
+commit fa8e9d0 (``lane-final-11``, ``top-final-29``), which adds the
+lone-buffer removal below the top's gates. The lane was the same in both
+and passed its sign-off (setup +3.6 ps, hold +5.7 ps at FF). Its tree came
+out as planned, and ``scan_clk`` reached the lanes' ``seg_clk`` registers
+at 327.5 ps flat:
+
+.. code-block:: text
+
+   seg_clk pipeline: 1069 sinks, mean 171.9, least 141.0, most 181.3, offset +0
+   seg_clk cell_word_registers: 640 sinks, mean 178.8, least 172.0, most 184.0, offset +0
+   scan_clk seg_clk tree: 13672 registers, mean 311.9, least 272.3, most 327.5
+   PASS  scan_clk insertion, seg_clk tree                     327.5 ps                 at most 350 ps
+
+On ``top-final-29`` the top's sign-off ended OPEN on the ``tool:``
+port-buffer row alone (setup +15.8 ps at SS, hold +2.1 ps at FF, clock-pin
+slew 53.3 ps at TT), and flat timing, layout, port buffers, the FIFO window,
+scan shift and the reset check passed. Every ``scan_clk`` tree met 350 ps
+(``core_clk`` 335.8 ps, ``ring_clk`` 319.3 ps), and the clock schedule
+check failed on one functional group:
+
+.. code-block:: text
+
+   core_clk sram_clock_pins: 8 sinks, mean 174.1, least 168.2, most 180.1, offset -80
+   MISS  core_clk sram_clock_pins mean against target         174.1 ps                 220 +/- 25 ps
+
+The tree stage had read the SRAM pins 9.1 ps early for their offset, under
+its 12 ps threshold, and put no delay cell ahead of their trunk. Routed,
+that trunk came 25.5 ps faster than its estimate from placement, as it had
+in release 1.2 (234.4 ps estimated, 208.0 ps routed), where a delay cell
+had hidden it. The tree stage now aims the SRAM pins at -55 ps from the top
+registers (commit d2ea748). On ``top-final-28`` the same group had read
+176.1 ps. Both builds also showed the tree stage's repair ending 20 to 35 ps
+short on one path, ``scan_en`` into lane 7's pin, whose setup against the
+falling ``scan_clk`` edge in the lane's view grew by 61 ps with the earlier
+``seg_clk`` tree. The repair at global route closed it (+18.5 ps against its
+20 ps margin).
