@@ -528,17 +528,13 @@ Every register is a scan flop, and each chain stays inside one clock tree of
 one level. Hold ``test_mode`` high, which selects ``scan_clk`` at every clock
 root, and shift with ``scan_en`` high at up to 100 MHz (the 10 ns
 ``scan_clk``). There are 36 chains, from ``scan_in[n]`` to ``scan_out[n]``,
-with 20,963 flops in all. The longest has 855 flops, so a full load takes
-855 shift cycles (8.55 us).
+with 20,974 flops in all. The longest has 855 flops, so a full load takes
+855 shift cycles (8.55 us). After ``test_mode`` falls, apply all three
+resets together, as after power-up.
 
 In release 1.1 the clip report's 11 registers came by an ECO on the routed
-top. There they are plain flops and lie on no chain, so the chains and their
-lengths are those of release 1.0, and these registers are neither loaded
-nor observed by scan. The scan shift check counts them
-(``scan_shift.py --off-chain 11``). After ``test_mode`` falls, apply all
-three resets together, as after power-up. Shift can leave any value in the
-clip report's registers, and the ring reset clears ``CLIPPED`` and the
-link.
+top. There they were plain flops on no chain, and the chains were those of
+release 1.0. Since release 1.2 they are scan flops on the top's chains.
 
 Because the ASAP7 scan flop has only a QN output, the data is inverted from
 flop to flop. The last column gives what ``scan_out[n]`` shows of the bit
@@ -555,12 +551,12 @@ that entered ``scan_in[n]`` one chain length earlier.
    * - 0, 1, 2
      - top
      - ``core_clk``
-     - 735, 734, 735
-     - inverted, direct, inverted
+     - 736, 737, 736
+     - direct, inverted, direct
    * - 3
      - top
      - ``ring_clk``
-     - 127
+     - 133
      - inverted
    * - 4k + 4, 4k + 5
      - lane k
@@ -578,8 +574,9 @@ that entered ``scan_in[n]`` one chain length earlier.
      - 329
      - inverted
 
-These are the chains of the final netlists of ``top-final-19`` and
-``lane-final-8``, traced and shifted through by ``scripts/scan_shift.py``.
+These are the chains of the final netlists of ``top-final-31`` and
+``lane-final-13`` (release 1.3), traced and shifted through by
+``scripts/scan_shift.py``.
 Only shift is a timed mode. Capture with ``scan_en`` low on ``scan_clk`` is
 not constrained, and no test patterns come with the block.
 

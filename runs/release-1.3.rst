@@ -309,3 +309,25 @@ short on one path, ``scan_en`` into lane 7's pin, whose setup against the
 falling ``scan_clk`` edge in the lane's view grew by 61 ps with the earlier
 ``seg_clk`` tree. The repair at global route closed it (+18.5 ps against its
 20 ps margin).
+
+Third build
+-----------
+
+``make signoff`` of commit d2ea748 in a new clean checkout (``lane-final-12``,
+``top-final-30``) put the SRAM clock pins at 207.0 ps, within 13 ps of their
+target, and the clock schedule check passed at both levels with every
+``scan_clk`` tree under 350 ps (335.4, 325.4 and 317.2 ps). Flat timing,
+layout, the FIFO window and the other checks passed too. The top's sign-off
+(``signoff-top-20``) failed one more electrical item:
+
+.. code-block:: text
+
+   FAIL  electrical   6 of 13 items passed, 70 s
+         fail capacitance/func/SS: 1 pins over; worst _42901_/Y 23.34 fF (at most 23.04)
+
+The pin drives ``mapper.sample_slot[0].lane_slot[1].cells_i[6]``, and the
+driver is already the largest ``AOI21`` of the library, so no swap in
+place could mend it. The flow's repair had last seen the net at global
+route, under its estimate. The repair at global route now keeps every net
+15% under its driver's limit (commit 30a3488), and the release was built
+again from an empty folder.
