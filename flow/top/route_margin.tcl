@@ -8,7 +8,3 @@ set ::env(SETUP_SLACK_MARGIN) 20
 # came out of detailed routing at up to 347 ps against 320 ps, where the estimate had them
 # under the 20% margin that the earlier stages use (top-final-16 with the clustered tree).
 set ::env(SLEW_MARGIN) 35
-
-# Repair capacitance at global route to 15% under the limit. One AOI21x1 on a mapper lane-word
-# net came out of extraction at 23.34 fF against its 23.04 fF (signoff-top-20).
-set ::env(CAP_MARGIN) 15
