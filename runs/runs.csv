@@ -117,3 +117,30 @@ top-final-27,scpa_top,gds,856e8c6,19.7,0.0,4.4,0,0,3465.8,26314,release 1.2: set
 signoff-top-17,scpa_top,signoff,856e8c6,19.7,0.0,4.4,0,0,3465.8,26314,release 1.2 sign-off: SIGNOFF OPEN on the tool: port-buffer row alone; 28 checks pass; 89.71 mW; IR 1.77%
 signoff-top-18,scpa_top,signoff,856e8c6,19.7,0.0,4.4,0,0,3465.8,26314,signoff --record on top-final-27: SIGNOFF OPEN on the tool: port-buffer row alone; top figures of runs/signoff.csv written again
 signoff-lane-13,scpa_lane,signoff,856e8c6,3.5,0.0,3.9,0,0,1991.6,15005,signoff --record on lane-final-9 in the release 1.2 build: SIGNOFF PASS; lane figures of runs/signoff.csv written again (unchanged)
+lane13a,scpa_lane,cts,,,,,,,,,tree-stage trial on lane-final-9's placement: every clock gate ICGx4 SLVT; seg_clk gates lifted and lone buffers below them out; cell-word offset -35 ps; seg_clk latest 224.4 ps estimated (265.1 before)
+lane13b,scpa_lane,cts,,,,,,,,,as lane13a with the cell-word offset 0: seg_clk latest 211.1 ps estimated; mask_receive gate over eight BUFx24 slowed its branch 13 ps
+lane13c,scpa_lane,cts,,,,,,,,,as lane13b keeping a lone buffer of more than four loads: seg_clk latest 209.0 ps estimated; core_clk 23 ps earlier with every gate swapped
+lane13d,scpa_lane,cts,6288cfb,2.5,,10.0,,,,,as lane13c with only the five seg_clk gates swapped: seg_clk latest 209.0 ps estimated; core_clk and ring_clk as in release 1.2; 929 hold buffers
+top13-ring0,scpa_top,cts,,,,,,,,,tree-stage trial on top-final-27's placement without the ring shift cell: ring mux wire on the scan_clk port net; core registers with scan_clk 358.5 ps estimated
+top13-r1,scpa_top,cts,6288cfb,,,,,,,,one ring shift cell under the port: core registers with scan_clk 346.7 ps and top ring registers 300.8 ps estimated
+top13-r2,scpa_top,cts,fa8e9d0,,,,,,,,lone buffers below 34 core_clk gates out: latest top register 319.5 ps and with scan_clk 338.2 ps estimated
+top13-r3,scpa_top,cts,,,,,,,,,as top13-r2 with the core_clk mux between the ports and the scan trunk's top buffer under the port: core 334.5 ps with scan_clk but lane pins 6 ps later; dropped
+top13-r4,scpa_top,cts,,,,,,,,,as top13-r2 with the core_clk mux moved between the ports: mux left where the placer put it; no change; dropped
+lane-final-10,scpa_lane,gds,2b1c40f,,,,0,0,1966.0,14675,first build of release 1.3: seg_clk gates lifted; seg_clk pipeline 171.9 ps and cell words 178.8 ps (lane alone)
+signoff-lane-14,scpa_lane,signoff,2b1c40f,3.6,0.0,5.7,0,0,1966.0,14675,SIGNOFF PASS on lane-final-10
+top-final-28,scpa_top,gds,2b1c40f,15.1,,5.6,0,0,,,first build of release 1.3; SRAM clock pins 176.1 ps against 220 +/- 25 ps (flow SPEF); sign-off stopped once top-final-29 had passed it
+lane-final-11,scpa_lane,gds,fa8e9d0,,,,0,0,1966.0,14675,second build of release 1.3; same lane as lane-final-10
+signoff-lane-15,scpa_lane,signoff,fa8e9d0,3.6,0.0,5.7,0,0,1966.0,14675,SIGNOFF PASS on lane-final-11
+top-final-29,scpa_top,gds,fa8e9d0,15.8,0.0,2.1,0,0,3455.5,26241,second build of release 1.3: every scan_clk tree under 350 ps (335.8/327.5/319.3 ps); SRAM clock pins 174.1 ps miss their target
+signoff-top-19,scpa_top,signoff,fa8e9d0,15.8,0.0,2.1,0,0,3455.5,26241,SIGNOFF OPEN on the tool: port-buffer row alone; 28 checks pass
+lane-final-12,scpa_lane,gds,d2ea748,,,,0,0,1966.0,14675,third build of release 1.3; same lane
+signoff-lane-16,scpa_lane,signoff,d2ea748,3.6,0.0,5.7,0,0,1966.0,14675,SIGNOFF PASS on lane-final-12
+signoff-lane-17,scpa_lane,signoff,d2ea748,3.6,0.0,5.7,0,0,1966.0,14675,signoff --record on lane-final-12; its runs/signoff.csv was not kept
+top-final-30,scpa_top,gds,d2ea748,15.3,0.0,2.8,0,0,3456.1,26271,third build of release 1.3: SRAM clock pins 207.0 ps; every project check passes; scan_clk trees 335.4/325.4/317.2 ps
+signoff-top-20,scpa_top,signoff,d2ea748,15.3,0.0,2.8,0,0,3456.1,26271,SIGNOFF FAIL: electrical capacitance on one AOI21x1 driving a mapper lane-word net (23.34 fF against 23.04 fF) beside the tool: row
+lane-final-13,scpa_lane,gds,30a3488,,,,0,0,1966.0,14675,release 1.3: same netlist as lane-final-10 to -12; seg_clk pipeline 171.9 ps and cell words 178.8 ps alone; scan_clk 199.7 ps on the seg_clk tree alone
+signoff-lane-18,scpa_lane,signoff,30a3488,3.6,0.0,5.7,0,0,1966.0,14675,release 1.3 lane sign-off: SIGNOFF PASS
+signoff-lane-19,scpa_lane,signoff,30a3488,3.6,0.0,5.7,0,0,1966.0,14675,signoff --record on lane-final-13: SIGNOFF PASS; lane figures of runs/signoff.csv written again
+top-final-31,scpa_top,gds,30a3488,15.3,0.0,2.8,0,0,3456.1,26271,release 1.3: same DEF and netlist as top-final-30; every project check passes; scan_clk trees 335.4/325.4/317.2 ps; 44 SLVT swaps by the setup ECO
+signoff-top-21,scpa_top,signoff,30a3488,15.3,0.0,2.8,0,0,3456.1,26271,release 1.3 top sign-off: SIGNOFF FAIL on the tool: port-buffer row and one capacitance pin (_42901_/Y 23.34 fF against 23.04 fF)
+signoff-top-22,scpa_top,signoff,30a3488,15.3,0.0,2.8,0,0,3456.1,26271,signoff --record on top-final-31 with the capacitance miss listed: SIGNOFF OPEN on the two listed rows; top figures of runs/signoff.csv written again

@@ -1,34 +1,34 @@
 name,figure,value
 scpa_lane,bench_latency_cycles,17
 scpa_lane,bench_samples_per_kcycle,2000
-scpa_lane,cell_area_um2,1991.56
+scpa_lane,cell_area_um2,1966
 scpa_lane,core_area_um2,3706.82
 scpa_lane,die_area_um2,3839.5
 scpa_lane,excepted_endpoints,470
 scpa_lane,exceptions,25
-scpa_lane,hold_slack_ns,0.003919
+scpa_lane,hold_slack_ns,0.005665
 scpa_lane,max_delays_ns,0.93
 scpa_lane,period_ns,0.892857
-scpa_lane,power_mw,5.94897
-scpa_lane,setup_slack_ns,0.003537
+scpa_lane,power_mw,5.87302
+scpa_lane,setup_slack_ns,0.003602
 scpa_lane,synth_cells,13309
 scpa_lane,timed_endpoints,10780
-scpa_lane,wire_length_um,57032.8
+scpa_lane,wire_length_um,56860.1
 scpa_top,bench_latency_cycles,17
 scpa_top,bench_samples_per_kcycle,2000
-scpa_top,cell_area_um2,3465.78
+scpa_top,cell_area_um2,3456.15
 scpa_top,core_area_um2,39237.7
 scpa_top,die_area_um2,39526.3
 scpa_top,excepted_endpoints,762
 scpa_top,exceptions,20
-scpa_top,hold_slack_ns,0.004396
+scpa_top,hold_slack_ns,0.002762
 scpa_top,max_delays_ns,0.8
 scpa_top,period_ns,0.892857
-scpa_top,power_mw,89.711
-scpa_top,setup_slack_ns,0.019731
+scpa_top,power_mw,88.9305
+scpa_top,setup_slack_ns,0.015276
 scpa_top,synth_cells,23820
 scpa_top,timed_endpoints,22106
-scpa_top,wire_length_um,201522
+scpa_top,wire_length_um,198037
 scpa_top_eco,bench_latency_cycles,17
 scpa_top_eco,bench_samples_per_kcycle,2000
 scpa_top_eco,cell_area_um2,3485.23
