@@ -814,7 +814,7 @@ that the plan gives. It ran no tool.
      - Severity
      - Fix
      - Covering test or run
-   * - R1
+   * - T1
      - The plan leaves the top's ``core_clk`` registers over the limit in
        shift mode: 20.9 ps on the ``scan_clk`` port's net and the
        functional tree's latest register at 341.7 ps gave 363.9 ps, and
@@ -827,7 +827,7 @@ that the plan gives. It ran no tool.
        (run record, "Tree-stage trials").
      - ``check_clock_schedule.py scpa_top`` in the release build,
        ``scan_clk`` on the ``core_clk`` tree.
-   * - R2
+   * - T2
      - A ``seg_clk`` target of 170 ps fails the insertion limit within the
        group tolerance: with the lane pin at 157.2 ps and 3.8 ps between
        the two clocks flat, a group mean 25 ps over a 170 ps target puts
@@ -835,7 +835,7 @@ that the plan gives. It ran no tool.
      - serious
      - Both ``seg_clk`` groups take 165 ps.
      - ``check_clock_schedule.py`` at both levels in the release build.
-   * - R3
+   * - T3
      - The ring registers' shift offset of -130 ps was a bound, not an
        expected latency. The tree stage kept one cell on it only through
        its lower limit, and no group would be checked against it.
@@ -845,7 +845,7 @@ that the plan gives. It ran no tool.
        as a fixed part of the ring tree's input for its wire's sake.
      - Tree-stage log (FLW 969) and ``check_clock_schedule.py scpa_top``
        in the release build.
-   * - R4
+   * - T4
      - With the ring registers about 55 ps ahead of the core registers in
        shift mode, ``scan_out[3]`` (the end of the top's ring chain) and
        the ring outputs launch before the mean arrival of ``scan_clk`` from
@@ -856,7 +856,7 @@ that the plan gives. It ran no tool.
        stage as well.
      - Sign-off's shift-mode hold at SS and FF and ``flat_timing.py`` in
        the release build.
-   * - R5
+   * - T5
      - The plan kept the specification's ``seg_clk`` reference of about
        250 ps with the cell words 100 ps ahead, which contradicts its own
        targets.
@@ -864,7 +864,7 @@ that the plan gives. It ran no tool.
      - The specification's figure is the first schedule's. The skew
        schedule guide gives the derived targets.
      - None needed.
-   * - R6
+   * - T6
      - The schedule files hold the new figures while the skew schedule
        guide and the specification still give 220 and -35 ps.
      - minor

@@ -159,11 +159,11 @@ Review of the plan
 ------------------
 
 One review pass read the requirements, the specification, the skew
-schedule guide and this plan before the first full build. Its rows are R1
-to R6 of the design review table. Two of them changed the plan before the
-build: the ``seg_clk`` target went from 170 to 165 ps (R2), and the ring
+schedule guide and this plan before the first full build. Its rows are T1
+to T6 of the design review table. Two of them changed the plan before the
+build: the ``seg_clk`` target went from 170 to 165 ps (T2), and the ring
 registers' shift offset from a bound of -130 ps to the expected -55 ps
-(R3). The top's core registers were left over the limit by the plan (R1),
+(T3). The top's core registers were left over the limit by the plan (T1),
 and the lone buffers below the top's clock gates were taken out after it.
 
 Tree-stage trials
