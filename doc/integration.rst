@@ -90,7 +90,7 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The block clocks some groups early or late on purpose (Saltator-SCPA skew
-schedule). As seen from the clock pins, the mean latencies at SS are:
+schedule). As seen from the clock pins, the latencies at SS are:
 
 .. list-table::
    :header-rows: 1
@@ -103,44 +103,50 @@ schedule). As seen from the clock pins, the mean latencies at SS are:
    * - ``core_clk``
      - top registers, the input registers among them
      - 0 (reference)
-     - 296.9 ps, latest 329.9 ps
-     - ``top-final-19``
+     - 286.9 ps, latest 318.7 ps
+     - ``top-final-31``
    * - ``core_clk``
      - SRAM clock pins
      - -80 ps
-     - 219.3 ps
-     - ``top-final-19``
+     - 207.0 ps
+     - ``top-final-31``
    * - ``core_clk``
      - lane FIFO write registers, every lane
      - +80 ps
-     - 355.5 ps, latest 370.8 ps
-     - ``top-final-19``
+     - 358.8 ps, latest 367.1 ps
+     - ``top-final-31``
    * - ``seg_clk[k]``
      - lane pipeline
      - 0 (reference)
-     - 213.4 ps, latest 223.3 ps
-     - ``top-final-19``
+     - 159.4 ps, latest 168.8 ps
+     - ``top-final-31``
    * - ``seg_clk[k]``
      - cell-word output registers
-     - -35 ps
-     - 181.7 ps, latest 186.9 ps
-     - ``top-final-19``
+     - 0
+     - 166.3 ps, latest 171.4 ps
+     - ``top-final-31``
    * - ``ring_clk``
      - top ring registers
      - 0 (reference)
-     - 181.1 ps, latest 190.4 ps
-     - ``top-final-19``
+     - 185.4 ps, latest 198.2 ps
+     - ``top-final-31``
+   * - ``ring_clk``
+     - ring source registers
+     - +45 ps
+     - 235.1 ps, latest 238.8 ps
+     - ``top-final-31``
    * - ``ring_clk``
      - lane ring registers
-     - +145 ps
-     - 320.9 ps, latest 340.1 ps
-     - ``top-final-19``
+     - +125 ps
+     - 310.3 ps, latest 323.3 ps
+     - ``top-final-31``
 
 The top is timed flat through every lane, so the ``seg_clk[k]`` rows count
 from the top's port, across its stub to the lane's pin, and are the same in
-every lane. Timed alone from its own pin, ``lane-final-8`` gives 224.4 ps for
-the pipeline and 192.8 ps for the cell-word registers, each within 25 ps of
-its target (220 ps and 185 ps).
+every lane. Timed alone from its own pin, ``lane-final-13`` gives 171.9 ps for
+the pipeline and 178.8 ps for the cell-word registers, each within 25 ps of
+their target of 165 ps. In shift mode ``scan_clk`` reaches every register
+within 350 ps (Release 1.3 below).
 
 Segment clock phase
 ~~~~~~~~~~~~~~~~~~~
@@ -756,14 +762,58 @@ flop that no chain reaches. Sign-off's equivalence, LVS and power checks
 pass with the spares in place. The cell counts and utilization figures of
 this document include them.
 
+Release 1.3
+-----------
+
+Release 1.3 rebuilds both levels from the release 1.2 source, with the
+lane's ``seg_clk`` tree shortened and a shift-mode schedule at the top. It
+is commit 30a3488 (README, "Release 1.3"): the lane ``lane-final-13``, signed
+off, and the top ``top-final-31``, whose sign-off fails on the port-buffer
+``tool:`` row and one net over its capacitance limit (What is not signed
+off). Its ports, pins, pin order and outline are those of
+release 1.0, and the spare cells are in place and unused.
+
+The lane's ``seg_clk`` registers now take their clock about 60 ps earlier
+than in release 1.2 (pipeline 159.4 ps, cell-word registers 166.3 ps
+flat, from the top's ``seg_clk[k]`` port). The cell-word outputs keep their
+450 ps budget with more margin. The lane's FIFO synchronizers sample
+earlier too, so the read window's upper edge at SS keeps 44.4 ps of
+margin, and its lower edge at FF 104.4 ps. The limits on
+``seg_clk[k]`` under Segment clock phase are unchanged.
+
+In shift mode the ``scan_clk`` port drives the ``core_clk`` root mux, the
+lanes' ring trunk mux, one delay cell under the port ahead of the ring
+register tree's mux, and the trunk of three ``BUFx24`` to the eight lanes'
+``scan_clk`` pins. ``scan_clk`` then reaches the registers at SS as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Latency at SS
+   * - Lanes' ``scan_clk`` pins
+     - 134.1 to 154.2 ps (flow SPEF)
+   * - Top's ``core_clk`` and ``ring_clk`` registers, latest
+     - 335.4 and 304.4 ps
+   * - Lanes' ``core_clk``, ``seg_clk`` and ``ring_clk`` registers, latest
+     - 319.0, 325.4 and 317.2 ps
+   * - The lane alone, from its own pin
+     - 193.3, 199.7 and 191.5 ps
+
+Every register takes ``scan_clk`` within the 350 ps limit. The top's ring
+registers take it about 50 ps before the core registers, and the ring
+outputs and ``scan_out[3]`` keep their shift-mode hold in the data path.
+
 What is not signed off
 ----------------------
 
-The lane passes sign-off in both modes (``signoff-lane-9``), with 7.5 ps of
-setup and 7.1 ps of hold slack. The top's sign-off (``signoff-top-8``)
-passes every check but one item, with 10.4 ps of setup slack at SS and
-4.4 ps of hold slack at FF, and ends SIGNOFF OPEN. Both come from the
-release 1.0 run of ``make signoff`` from a clean checkout of commit b9e7fc2,
+The lane passes sign-off in both modes (``signoff-lane-18``), with 3.6 ps of
+setup and 5.7 ps of hold slack. The top's sign-off (``signoff-top-21``)
+passes every check but the electrical one, with 15.3 ps of setup slack
+at SS and 2.8 ps of hold slack at FF, and ends SIGNOFF FAIL on the two
+items below. With the second one listed in ``signoff/pending``, sign-off of
+the same layout ends OPEN (``signoff-top-22``). Both levels come from the
+release 1.3 run of ``make signoff`` from a clean checkout of commit 30a3488,
 in which every check of the project's own passed.
 
 .. list-table::
@@ -773,26 +823,27 @@ in which every check of the project's own passed.
      - Figure
      - Run
    * - Port buffers
-     - sign-off wants a buffer of the top's at each of the 5,700 switching
-       cell-word ports and does not credit the lane's port buffer behind the
-       stub. The project's own port-buffer check stands in and passes, with
-       each of the 6,152 south ports under exactly one lane pin of its bit.
-     - ``signoff-top-8``, ``check_port_buffers.py``
-   * - ``scan_clk`` insertion
-     - ``scan_clk`` reaches the top's registers at up to 516.3 ps and the
-       lanes' registers at the top at up to 554.3 ps at SS, against 350 ps
-       per domain. The lane alone passes (284.9 ps). Shift at 100 MHz is
-       not at risk, since shift setup keeps over 500 ps, but the limit is
-       missed until the tree is rebuilt (run record "Scan clock
-       insertion").
-     - ``check_clock_schedule.py`` on ``top-final-19``
+     - sign-off wants a buffer of the top's at each of the 5,697
+       switching cell-word ports and does not credit the lane's port buffer
+       behind the stub. The project's own port-buffer check stands in and
+       passes, with each of the 6,152 south ports under exactly one lane pin
+       of its bit.
+     - ``signoff-top-21``, ``check_port_buffers.py``
+   * - Capacitance
+     - one net, ``mapper.sample_slot[0].lane_slot[1].cells_i[6]``, carries
+       23.34 fF at SS (23.45 fF at FF) against the 23.04 fF limit of its
+       driver ``_42901_`` (``AOI21x1_ASAP7_75t_SL``), whose only load is the
+       D pin of ``mapper.g_lane_word[1].word[6]``. A buffer on the routed
+       net, by an ECO with incremental routing, would mend it.
+     - ``signoff-top-21``
 
-The latest lane ring register sits at 340.1 ps at SS, 9.9 ps inside the
+The latest lane ring register sits at 323.3 ps at SS, inside the
 350 ps insertion limit. The router lays parts of the clock trunks on M2 and
 M4 where the band's M6 is full, so a change to the band can move the ring
 trunk's legs by 10 ps or more, and you should check the insertion again
-after any change there.
+after any change there. The same holds for ``scan_clk``, whose latest
+register sits at 335.4 ps (the specification's limit is 350 ps).
 
-DRC ran on 82 of the die's 408 windows (``signoff-top-8``) and found no rule
+DRC ran on 82 of the die's 408 windows (``signoff-top-21``) and found no rule
 beyond those that stock blocks break. The lane's DRC ran on 36 of its
-49 windows (``signoff-lane-9``).
+49 windows (``signoff-lane-18``).

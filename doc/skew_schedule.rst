@@ -208,6 +208,92 @@ for every 30 ps that a tree leads its offset ahead of that tree's
 Achieved
 --------
 
+Release 1.3
+~~~~~~~~~~~
+
+The latencies below are the routed layouts' at SS with sign-off's
+extracted parasitics, from ``check_clock_schedule.py`` in the ``make
+signoff`` run of release 1.3, commit 30a3488, on ``lane-final-13`` (the lane
+alone) and ``top-final-31`` (the top, timed flat through every lane).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Target
+     - Mean
+     - Latest
+   * - lane
+     - ``core_clk`` FIFO write side
+     - 170 ps
+     - 167.0 ps
+     - 171.1 ps
+   * - lane
+     - ``seg_clk`` pipeline
+     - 165 ps
+     - 171.9 ps
+     - 181.3 ps
+   * - lane
+     - ``seg_clk`` cell-word registers
+     - 165 ps
+     - 178.8 ps
+     - 184.0 ps
+   * - lane
+     - ``ring_clk``
+     - 170 ps
+     - 164.0 ps
+     - 174.2 ps
+   * - top
+     - ``core_clk`` top registers
+     - 300 ps
+     - 286.9 ps
+     - 318.7 ps
+   * - top
+     - ``core_clk`` SRAM clock pins
+     - 220 ps
+     - 207.0 ps
+     - 213.4 ps
+   * - top
+     - ``core_clk`` lane FIFO write registers
+     - 380 ps
+     - 358.8 ps
+     - 367.1 ps
+   * - top
+     - ``seg_clk_k`` pipeline, every lane
+     - 165 ps
+     - 159.4 ps
+     - 168.8 ps
+   * - top
+     - ``seg_clk_k`` cell-word registers, every lane
+     - 165 ps
+     - 166.3 ps
+     - 171.4 ps
+   * - top
+     - ``ring_clk`` top ring registers
+     - 195 ps
+     - 185.4 ps
+     - 198.2 ps
+   * - top
+     - ``ring_clk`` ring source registers
+     - 240 ps
+     - 235.1 ps
+     - 238.8 ps
+   * - top
+     - ``ring_clk`` lane ring registers
+     - 320 ps
+     - 310.3 ps
+     - 323.3 ps
+
+Every group lies within 25 ps of its target and every domain within its
+insertion limit, ``scan_clk`` included. ``core_clk`` spreads 68.6 ps beyond the schedule against 80 ps, its FIFO
+write registers 15.5 ps across lanes against 100 ps, ``seg_clk_k`` 43.0 ps
+and ``ring_clk`` 24.8 ps. In shift mode ``scan_clk`` reaches the lane alone
+within 193.3, 199.7 and 191.5 ps on its ``core_clk``, ``seg_clk`` and
+``ring_clk`` trees, and at the top the lanes' registers at up to 319.0, 325.4
+and 317.2 ps and the top's ``core_clk`` and ``ring_clk`` registers at up to
+335.4 and 304.4 ps.
+
 Release 1.2
 ~~~~~~~~~~~
 

@@ -331,3 +331,195 @@ place could mend it. The flow's repair had last seen the net at global
 route, under its estimate. The repair at global route now keeps every net
 15% under its driver's limit (commit 30a3488), and the release was built
 again from an empty folder.
+
+Release build
+-------------
+
+Release 1.3 is commit 30a3488. One ``make signoff`` built it from a clean
+checkout with ``build/`` a link to an empty folder, in 6,131 s on 8
+threads (``lane-final-13``, ``top-final-31``). Commit 30a3488 had set the
+capacitance margin of the repair at global route to 15%, to mend the third
+build's capacitance miss, but the top's placement settings already gave
+that repair 30%, so the new value lowered it. The layout came out the same
+as ``top-final-30`` (the same DEF and netlist), and main sets the margin
+back to 30%. The lane's sign-off passed (``signoff-lane-18``). The top's
+sign-off (``signoff-top-21``) failed on the ``tool:`` port-buffer row and the
+same capacitance item as in the third build:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 88 s
+   FAIL  electrical   6 of 13 items passed, 85 s
+           fail capacitance/func/SS: 1 pins over; worst _42901_/Y 23.34 fF (at most 23.04)
+           fail capacitance/func/TT: 1 pins over; worst _42901_/Y 23.38 fF (at most 23.04)
+           fail capacitance/func/FF: 1 pins over; worst _42901_/Y 23.45 fF (at most 23.04)
+            (the same three in shift mode, then the port-buffer row)
+   SIGNOFF FAIL scpa_top (not signed off): 28 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The net is ``mapper.sample_slot[0].lane_slot[1].cells_i[6]``. Its driver
+``_42901_`` (``AOI21x1_ASAP7_75t_SL``) and its only load, the D pin of
+``mapper.g_lane_word[1].word[6]``, stand far apart, and the repair at
+global route read the net under 70% of the limit. No ``AOI21`` is stronger
+than x1, so a swap in place cannot mend it; a buffer on the routed net, by
+an ECO with incremental routing, would. That ECO was not made, and the item
+is listed in ``signoff/pending`` with its figure. ``signoff --record`` of the
+same layout with that row (``signoff-top-22``) ends OPEN on the two listed
+rows.
+
+Every project check passed in the run: the clock schedule at both levels,
+flat timing, layout, port buffers, the FIFO window, scan shift and the
+four-state reset check. ``make signoff`` ended with exit status 2 on the top's
+sign-off alone. ``make handoff`` then wrote the 23 views, matched the pin
+orders and timed the views flat, and ``signoff --record`` on both levels
+(``signoff-lane-19``, ``signoff-top-22``) wrote ``runs/signoff.csv``. The
+setup ECO of the final stage swapped 44 cells to SLVT (worst setup +6.6
+to +15.3 ps with the top's wires extracted).
+
+Release 1.2 against release 1.3
+-------------------------------
+
+Latencies at SS from ``check_clock_schedule.py`` on the release builds,
+flat at the top, sign-off's extracted parasitics; mean and latest register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree, registers
+     - Mode
+     - Release 1.2 (``top-final-27``)
+     - Release 1.3 (``top-final-31``)
+   * - ``core_clk``, top registers
+     - func
+     - 296.8, 341.7 ps
+     - 286.9, 318.7 ps
+   * - ``core_clk``, SRAM clock pins
+     - func
+     - 208.0, 217.9 ps
+     - 207.0, 213.4 ps
+   * - ``core_clk``, lane FIFO write registers
+     - func
+     - 360.2, 369.6 ps
+     - 358.8, 367.1 ps
+   * - ``seg_clk[k]``, lane pipeline
+     - func
+     - 216.3, 225.7 ps
+     - 159.4, 168.8 ps
+   * - ``seg_clk[k]``, cell-word registers
+     - func
+     - 184.9, 191.0 ps
+     - 166.3, 171.4 ps
+   * - ``ring_clk``, top ring registers
+     - func
+     - 202.9, 217.4 ps
+     - 185.4, 198.2 ps
+   * - ``ring_clk``, ring source registers
+     - func
+     - 253.3, 254.7 ps
+     - 235.1, 238.8 ps
+   * - ``ring_clk``, lane ring registers
+     - func
+     - 314.7, 332.1 ps
+     - 310.3, 323.3 ps
+   * - ``core_clk`` tree, top registers
+     - shift
+     - 319.0, 363.9 ps
+     - 303.6, 335.4 ps
+   * - ``core_clk`` tree, lane registers
+     - shift
+     - 317.2, 326.4 ps
+     - 312.2, 319.0 ps
+   * - ``seg_clk`` trees, lane registers
+     - shift
+     - 360.6, 386.7 ps
+     - 313.2, 325.4 ps
+   * - ``ring_clk`` tree, top registers
+     - shift
+     - 329.9, 378.3 ps
+     - 254.4, 304.4 ps
+   * - ``ring_clk`` tree, lane registers
+     - shift
+     - 308.4, 323.5 ps
+     - 304.3, 317.2 ps
+
+Budget against the build
+------------------------
+
+The stage delays of the release layouts were read as for the budget
+(``report_checks`` on the flow's extracted parasitics, falling edges).
+
+.. list-table:: Lanes' ``seg_clk`` registers in shift mode
+   :header-rows: 1
+
+   * - Stage
+     - Plan
+     - Release 1.3
+   * - Lane pins from the ``scan_clk`` port
+     - 136 to 157 ps
+     - 134.1 to 154.2 ps (flow SPEF)
+   * - Lane's port wire and ``scan_clk`` port buffer
+     - 27 ps
+     - 4.9 and 21.9 ps
+   * - ``seg_clk`` mux
+     - about 45 ps
+     - 40.8 ps
+   * - Root buffer to the gates
+     - about 33 ps
+     - 31.6 ps
+   * - Pipeline clock gate (``ICGx4``, SLVT)
+     - about 25 ps
+     - 26.3 ps
+   * - Below the gate to the latest register
+     - about 75 ps
+     - 85.0 ps, three levels below the ``mask_receive`` gate, whose
+       buffer of eight loads stays
+   * - Latest register after the lane's pin, lane alone (the check)
+     - about 205 ps
+     - 199.7 ps
+   * - Flat, latest register after the top's port
+     - about 330 ps
+     - 325.4 ps
+
+.. list-table:: Top's own registers in shift mode
+   :header-rows: 1
+
+   * - Stage
+     - Plan
+     - Release 1.3
+   * - ``scan_clk`` port net at the ``core_clk`` mux
+     - 21 ps
+     - 15.6 ps
+   * - Latest ``core_clk`` register with ``scan_clk``
+     - about 345 ps
+     - 335.4 ps
+   * - Shift cell ahead of the ``ring_clk`` mux
+     - about 45 ps
+     - 57.6 ps, a ``BUFx2`` driving the mux's 36 um input wire
+   * - Latest top ``ring_clk`` register with ``scan_clk``
+     - about 295 ps
+     - 304.4 ps
+
+The placer of this release put the ``core_clk`` mux 8.6 um east of the
+``scan_clk`` port instead of 14.5 um, and with one cell fewer under the
+port the port's net fell from 10.6 to 7.7 fF, which the plan had not
+counted on.
+
+Pictures
+--------
+
+``runs/scpa_lane_release13_seg_tree.png`` shows the lane's ``seg_clk`` tree
+(every net below the ``seg_clk`` mux, 122 nets) over the placement density
+of ``lane-final-13``. ``runs/scpa_top_release13_scan.png`` shows the top's
+``scan_clk`` nets (the port's net, the trunk to the lanes and the shift
+cell's net) over the placement density of ``top-final-31``, and
+``runs/scpa_top_release13.png`` the routed top. All three were drawn by
+``scripts/layout_picture.sh``.
+
+Not run
+-------
+
+The tree-stage trials were read with wires estimated from placement and
+were not routed. The ``top13-r4`` move of the ``core_clk`` mux was not
+traced further. The duplicated buffer-removal lines in
+``flow/scripts/clock_delay.tcl`` (``trim_balance_buffers`` and
+``lift_clock_gates``) were left for the next respin, since merging them
+changes both levels' tree-stage input.

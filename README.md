@@ -9,162 +9,121 @@ shaping and drives the state of 1,024 unit cells, split over eight lanes of
 OpenROAD-flow-scripts as two levels: the lane `scpa_lane`, hardened once and
 placed eight times along the south edge, and the top `scpa_top`.
 
-![Routed top scpa_top: eight lanes along the south edge, the band with the SRAM pairs along the north edge](runs/scpa_top_final.png)
+![Routed top scpa_top of release 1.3: eight lanes along the south edge, the band with the SRAM pairs along the north edge](runs/scpa_top_release13.png)
 
-The picture is the routed top of run `top-final-19`, drawn by
-`scripts/layout_picture.sh` with `ROUTED=1` and scaled to 711 pixels wide.
-The routed lane's picture is `runs/scpa_lane_final.png` (run
-`lane-final-6`, whose layout `lane-final-8` repeats).
+The picture is the routed top of release 1.3 (`top-final-31`), drawn by
+`scripts/layout_picture.sh` with `ROUTED=1`.
 
-## Release 1.2
+## Targets and results
 
-Release 1.2 rebuilds both levels from the source: the clip report of
-release 1.1 is folded into the RTL, the bench and the constraints, the clip
-registers are ordinary scan flops on the chains, `scan_clk` has a clock mux
-of its own at every root and a trunk of its own to the lanes, both levels
-carry spare cells for metal-only changes, the top's clock trunks route on
-M6, the top's own ports have their buffers again, and the last setup misses
-of the routed top are closed by a scripted ECO stage of SLVT swaps in place
-(run records "Release 1.2: respin of both levels", "Spare cells" and "Top
-clock routing"; flow guide, "Final stage"). The top's ports, outline and
-pin orders are those of release 1.0.
+The current release is 1.3, commit 30a3488. One `make signoff` built it
+from a clean checkout with `build/` a link to an empty folder, both levels
+to GDS (`lane-final-13`, `top-final-31`), in 6,131 s on 8 threads. The
+lane is signed off (SIGNOFF PASS, `signoff-lane-18`). The top is not: its
+sign-off in that run (`signoff-top-21`) failed the port-buffer item, which
+does not credit the lane's own port buffer behind a lane pin (a `tool:` row
+in `signoff/pending`), and one capacitance item: a single `AOI21x1` output
+carries 23.34 fF at SS against its Liberty limit of 23.04 fF, in both modes at
+every corner. The capacitance miss is now listed in `signoff/pending` too,
+and `signoff --record` of the same layout ends SIGNOFF OPEN on the two
+listed rows (`signoff-top-22`); the design as a whole is not signed off.
+`make signoff` ended with an error (exit status 2) on that sign-off alone:
+every check of the
+project's own passed in the run. `make handoff LANE_RUN=lane-final-13
+TOP_RUN=top-final-31` then wrote the views of both levels and timed them
+flat, and `runs/signoff.csv` holds `signoff --record` of both levels
+(`signoff-lane-19`, `signoff-top-22`).
+Every figure below comes from that build; `runs/runs.csv` lists the runs.
 
-Release 1.2 is commit 856e8c6, built by `make signoff` in a clean checkout
-of it (`lane-final-9`, `top-final-27`; the checkout had built the earlier
-commits of this release, and the flow resumed the stages whose inputs had
-not changed; no `make signoff` has built this commit from an empty
-`build/` folder). The lane is signed off (SIGNOFF PASS). The top's sign-off is
-OPEN on the `tool:` port-buffer row alone (`signoff-top-17`: slack in both
-modes at every corner, lvs, drc, routing, equivalence, clocks, record and
-21 more checks pass). Every project check of `make signoff` passes: the
-clock schedule at both levels (the top OPEN only on its listed `scan_clk`
-rows), flat timing, layout, port buffers, FIFO window, scan shift and the
-four-state reset check, and the target ends with exit 0. `make handoff
-LANE_RUN=lane-final-9 TOP_RUN=top-final-27` wrote every view of both
-levels, matched the pin orders and timed the views flat (func setup
-+19.7 ps at SS, hold +4.4 ps at FF), and `runs/signoff.csv` holds the
-figures of `signoff --record` on both levels of this build
-(`signoff-lane-13`, `signoff-top-18`).
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput | 2,000 samples per 1,000 core cycles | 2000 | bench `test=workload` |
+| Latency, sample pin to cell-word pin | at most 21 cycles, lanes within one | 17 in the workload run; 17 or 18 with lanes within one on every sample over 16 random `seg_clk` phase sets drifting up to 3.5 ps a cycle (30,075 samples) | bench `test=workload`, `test=drift` |
+| Lane setup and hold, both modes, SS, TT and FF, extracted | no negative slack | setup +3.6, +41.4, +63.1 ps func, +615.4 ps shift at SS; hold +18.4, +11.2, +5.7 ps func, +6.6 ps shift at FF | `signoff-lane-18` |
+| Lane cells | planned 20,000, ceiling 40,000 | 13,309 synthesized, 14,675 placed with the tree, repair, hold buffers and 176 spares | `lane-final-13` |
+| Lane outline, utilization | at most 3,900 um2; 54% | 3,839.5 um2; 53.04% (1,966.0 um2 of cells in a 60.48 x 61.29 um core) | `lane-final-13`, `check_layout.py` |
+| Lane clock latency against the schedule, SS | within 25 ps of each target | `core_clk` 167.0 (170), `seg_clk` pipeline 171.9 (165), cell-word registers 178.8 (165), `ring_clk` 164.0 (170) ps | `lane-final-13`, `check_clock_schedule.py` |
+| Lane insertion delay, skew beyond the schedule | 350 ps, 80 ps per domain | at most 184.0 ps (`seg_clk`), and with `scan_clk` 193.3, 199.7 and 191.5 ps on the `core_clk`, `seg_clk` and `ring_clk` trees; skew 7.1, 43.0, 17.2 ps | `lane-final-13`, `check_clock_schedule.py` |
+| Lane hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 3.61% (973 cells), 20.37% | `lane-final-13`, `check_layout.py` |
+| Lane DRC, LVS, static IR drop, power | no error; drop at most 0.5% | clean, clean, 0.45%; 5.87 mW in the workload | `signoff-lane-18` |
+| Top cells | planned 16,000, ceiling 32,000 | 23,820 synthesized, 26,271 placed | `top-final-31` |
+| Top outline | at most 39,700 um2 | 39,526.3 um2 (501.120 x 78.876 um, strip ratio 6.35, channels 1.080 um) | `signoff-top-21`, `check_layout.py` |
+| Top setup, SS, TT and FF, extracted | no negative slack | func +15.3, +179.5, +228.6 ps at SS, TT, FF; shift +515.9, +550.7, +568.5 ps | `signoff-top-21` |
+| Top hold, SS, TT and FF, extracted | no negative slack | func +25.1, +12.4, +2.8 ps at SS, TT, FF; shift +25.1, +12.4, +2.8 ps | `signoff-top-21` |
+| Top flat timing with every lane | no negative slack | func setup +15.3 ps, hold +18.4 ps at SS and +2.8 ps at FF; shift setup +554.9 ps, hold +28.9 and +8.1 ps | `top-final-31`, `flat_timing.py` |
+| Top clock latency against the schedule, SS | within 25 ps of each target | top registers 286.9 (300), SRAM clock pins 207.0 (220), lane FIFO write registers 358.8 (380), `seg_clk[k]` pipeline 159.4 and cell-word registers 166.3 (165), top ring registers 185.4 (195), ring source registers 235.1 (240), lane ring registers 310.3 (320) ps | `top-final-31`, `check_clock_schedule.py` |
+| Insertion delay, SS, per domain | 350 ps; 600 ps for `core_clk` to the lane FIFOs | `core_clk` 318.7 ps at the top's registers and 367.1 ps at the lane FIFO write registers; `seg_clk[k]` 171.4 ps; `ring_clk` 323.3 ps | `top-final-31`, `check_clock_schedule.py` |
+| `scan_clk` insertion, SS, every register | 350 ps | 335.4 ps on the `core_clk` tree, 325.4 ps on the `seg_clk` trees, 317.2 ps on the `ring_clk` tree | `top-final-31`, `check_clock_schedule.py` |
+| Skew beyond the schedule | 80 ps per domain, 100 ps for `core_clk` across lanes | `core_clk` 68.6 ps, 15.5 ps across lanes; `seg_clk[k]` 43.0 ps; `ring_clk` 24.8 ps | `top-final-31`, `check_clock_schedule.py` |
+| Top clock-pin slew at TT | at most 60 ps | 52.6 ps | `signoff-top-21` |
+| Top hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 1.96% (931 cells), 16.88% | `top-final-31`, `check_layout.py` |
+| Top region utilization | 52% | 48.80% (3,456.1 um2 of cells and 702.2 um2 of SRAMs in 8,521.7 um2) | `top-final-31`, `check_layout.py` |
+| Top routing, DRC, LVS | clean; no class of error beyond a stock block's | 0 router violations, 198,037 um of wire; DRC and LVS clean | `signoff-top-21` |
+| Top static IR drop | 2.5% | 1.77% | `signoff-top-21` |
+| Top power in the workload | | 88.93 mW, 84.13 mW of it in the lanes and SRAMs | `signoff-top-21` |
+| FIFO read window, every lane, SS and FF | inside the window less drift, jitter and duty error | least margin 44.4 ps (SS, upper edge, lanes 0 to 3); 104.4 ps at the lower edge at FF | `top-final-31`, `check_fifo_window.py` |
+| Scan shift through every chain of the final netlists | every chain | 36 of 36 chains, 20,974 scan flops, none off the chains | `top-final-31`, `scan_shift.py` |
+| Reset four-state check | no control net unknown after reset | 1,424 of 1,424 control signals known, 3 seeds | `reset_x_check.py` |
+| Port buffers at the lane pins | every cell-word and `seg_clk` port served by the lane's buffer | 6,152 of 6,152 | `top-final-31`, `check_port_buffers.py` |
+| Spare cells | every group in place and unused | 176 in the lane, 308 in the top | `check_layout.py` |
 
-| Figure | Release 1.1 (`top-eco-3`) | Release 1.2 (`top-final-27`) |
+`ROTATION_STEP` is 1. The three exit criteria come from the same runs:
+every clock group lies within 25 ps of its schedule at SS
+(`check_clock_schedule.py`), the hold buffers take 3.61% and 1.96% of
+the cell area against 8% (`check_layout.py`), and the bench run
+`test=drift` keeps the latency at 17 or 18 cycles with the lanes within one
+on every sample over 16 random `seg_clk` phase sets.
+
+## Release 1.3
+
+Release 1.3 brings `scan_clk` within 350 ps at every register. In release
+1.2 it reached the lanes' `seg_clk` registers at 386.7 ps and the top's own
+`core_clk` and `ring_clk` registers at 363.9 and 378.3 ps. Two earlier
+attempts had changed only the top's `scan_clk` distribution. This one
+works on the lane's `seg_clk` tree and the shift-mode schedule (run record
+"Release 1.3: scan_clk insertion"):
+
+- The lane's `seg_clk` clock gates are `ICGx4` SLVT, lifted onto the net of
+  the tree's first buffer, and each drives its subtree where the tree
+  builder had left a lone buffer below it. The pipeline and the cell-word
+  registers share one target of 165 ps (220 and 185 ps before), derived
+  from the output budget, the FIFO read window and the insertion limit
+  (run record; skew schedule guide for the reasons).
+- Shift mode has offsets of its own in the skew schedule. The top's ring
+  tree takes `scan_clk` through one cell under the port instead of three,
+  and the ring outputs take their shift hold in the data path.
+- The top's `core_clk` gates drive their subtrees where a lone buffer stood
+  below them, and the tree stage aims the SRAM clock pins 25 ps later to
+  allow for their trunk's routed delay.
+
+| Tree, `scan_clk` at SS, latest register | Release 1.2 (`top-final-27`) | Release 1.3 (`top-final-31`) |
 |---|---|---|
-| Top sign-off | OPEN on the `tool:` row | OPEN on the `tool:` row (`signoff-top-17`) |
-| Top setup at SS, TT, FF, func | +3.7 ps at SS | +19.7, +170.6, +224.2 ps |
-| Top setup at SS, TT, FF, shift | +516.1 ps at SS | +542.2, +590.7, +601.8 ps |
-| Top hold at SS, TT, FF, func | +25.7, +15.0, +5.9 ps | +26.9, +14.1, +4.4 ps |
-| Top hold at SS, TT, FF, shift | not recorded | +26.9, +14.1, +4.4 ps |
-| Top `core_clk` registers, mean and latest | 296.9, 329.9 ps | 296.8, 341.7 ps |
-| Top ring registers mean; ring source registers; lane ring registers latest | 181.1 ps; (with the rest); 340.1 ps | 202.9 ps; 253.3 ps (group at +45 ps); 332.1 ps |
-| `core_clk` and `ring_clk` skew beyond the schedule | 69.6 ps, not recorded | 69.8 ps, 42.2 ps |
-| `scan_clk` to the lanes' registers (core, seg, ring) | 496.6, 554.3, 493.0 ps | 326.4, 386.7, 323.5 ps |
-| `scan_clk` to the top's registers (core, ring) | 516.3, 476.3 ps | 363.9, 378.3 ps |
-| Scan chains, flops, flops off the chains | 36, 20,963, 11 | 36, 20,974, 0 |
-| Spare cells, lane and top | none | 176 in 16 groups, 308 in 28 groups |
-| Top cells, cell area | 3,485.2 um2 | 26,314, 3,465.8 um2 |
-| Top wire, power in the workload, IR drop | 203,881 um, 89.80 mW, 1.75% | 201,520 um, 89.71 mW, 1.77% |
-| Lane utilization; top region utilization | 53.05%; not recorded | 53.73%; 48.91% |
-| Top hold buffers, SLVT cells | not recorded | 925 cells (1.95% of cell area), 16.87% (26 by the setup ECO) |
-
-The release-1.1 column is release 1.1's own record; its layout was not read
-again. The pictures are `runs/scpa_top_release12.png` (the routed top of
-`top-final-27`) and `runs/scpa_top_release12_scan_spares.png` (its
-`scan_clk` nets, the ring trunk's own mux net and the ring source repeater
-net, with the spare cells marked, over the placement density), both drawn
-by `scripts/layout_picture.sh`, and `runs/scpa_lane_release12_spares.png`
-(the lane's spare cells, `lane-final-9`).
-
-The builds of this release and what each one changed are in the run
-record "Release 1.2: respin of both levels": `top-final-20` (a `core_clk`
-tail), `top-final-21` (the ring tree), `top-final-22` (ring tree closed; a
-`core_clk` tail of 354.3 ps), `top-final-23` (the top's own port buffers
-back; setup -0.66 ps and two slew misses), `top-final-24` (`core_clk` skew
-82.4 ps against 80 ps), `top-final-25` (a delay cell ahead of the early
-interpolator branch: skew 69.8 ps; setup -10.1 ps on two mapper registers
-after a new route), `top-final-26` (the setup ECO; one M2 stub missing from
-the GDS) and `top-final-27`, the release.
-
-What is closed: the clip report is in the source and its registers are on
-the chains; the ring tree meets its schedule and insertion limit; the
-`core_clk` skew beyond the schedule is within 80 ps; every slack item
-passes in both modes at every corner; the top's own ports have buffers
-again; `scan_clk` reaches the lanes' `core_clk` and `ring_clk` registers
-within 350 ps; both levels carry spare cells, counted by the layout check;
-the clock trunks route on M6 (run record "Top clock routing"), which also
-explains release 1.0's slow `ring_clk` west leg and the router's clock-rule
-faults; the flow has a scripted ECO stage for the last setup misses.
+| Lanes' `seg_clk` registers | 386.7 ps | 325.4 ps |
+| Lanes' `core_clk` and `ring_clk` registers | 326.4, 323.5 ps | 319.0, 317.2 ps |
+| Top's `core_clk` registers | 363.9 ps | 335.4 ps |
+| Top's `ring_clk` registers | 378.3 ps | 304.4 ps |
+| Lane alone (`core_clk`, `seg_clk`, `ring_clk` trees) | 193.6, 253.9, 190.8 ps | 193.3, 199.7, 191.5 ps |
 
 What is open:
 
-- `scan_clk` at the lanes' `seg_clk` registers (386.7 ps) and at the top's
-  own registers (363.9 ps core, 378.3 ps ring), against 350 ps
-  (`scan_clk_insertion_top` in `signoff/pending`, after the layouts that
-  the run record lists): the lane's own tree takes 253.9 ps from its pin,
-  so the trunk would have to reach the lanes within 96 ps, and it took
-  136 to 162 ps in the fifth build.
+- One net is 0.3 fF over its driver's capacitance limit after extraction
+  (`_42901_/Y`, an `AOI21x1_ASAP7_75t_SL` whose only load is the D pin of
+  `mapper.g_lane_word[1].word[6]`, 23.34 fF at SS against 23.04 fF). The flow's
+  repair at global route keeps every net 30% under its limit, and this net
+  read under that there. The `AOI21` cannot be sized up in place, so the
+  fix is a buffer on the routed net by an ECO with incremental routing,
+  which was not made (`signoff/pending`, run record "Release 1.3:
+  scan_clk insertion").
 - Sign-off's port-buffer item (`tool:` row), which counts only the ports at
   lane pins; `scripts/check_port_buffers.py` stands in and passes.
+- The FIFO read window's upper edge at SS keeps 44.4 ps of margin
+  (99.8 ps in release 1.2), because the lane's synchronizers now take
+  `seg_clk` about 60 ps earlier. The lower edge at FF went from 64.9 to
+  104.4 ps.
 
-The flow of releases 1.0 and 1.1 made the same port-buffer call that
-stripped the top's own ports of their buffers in this release's first
-builds, and their sign-off counted the same 5,700 ports under the `tool:`
-row; their layouts were not read again for it.
+Continuous integration now takes 1,092 s (section Tests).
 
-## Release 1.1
-
-Release 1.1 adds the clip report that the DPD adaptation needs to back its
-gain off: `STATUS` bit 11 `CLIPPED` of the top's register node, set when the
-mapper saturates a sample with transmit-valid and cleared by a write of 1
-(interface guide, "Top registers"; specification, "Clip report"). The change
-was made as an ECO on the routed top of release 1.0, with the change kept
-in `eco/` as patches that `make eco`, run after `make signoff`, laid into
-the top's `6_final.odb` (run record "Clip report ECO"). The lane is
-unchanged. The patches are now folded into the source for release 1.2.
-
-The figures below come from commit 8ce55d6 and run `top-eco-3`, built by
-`make eco` after `make signoff` in a clean checkout, and from its sign-off.
-
-| Figure | Release 1.0 (`top-final-19`) | Release 1.1 (`top-eco-3`) |
-|---|---|---|
-| Cells added, removed, resized, moved | | 352 (283 of the patched cones, 11 registers, 56 taps, 2 hold buffers), 3, 0, 0 |
-| Nets routed again | | 1,891, with no router fault on them |
-| Setup at SS, func and shift | +10.4 ps, +508.1 ps | +3.7 ps, +516.1 ps |
-| Hold at SS, TT and FF | +25.9, +15.2, +4.4 ps | +25.7, +15.0, +5.9 ps |
-| Wire, cell area | 200,275 um, 3,452.6 um2 | 203,881 um, 3,485.2 um2 |
-| Static IR drop | 1.77% | 1.75% |
-| Power in the workload | 89.67 mW | 89.80 mW |
-
-The 11 new registers are plain flops and lie on no scan chain. The chains
-are those of release 1.0, and `scan_shift.py` counts the 11.
-
-`make eco` of commit 4bc167a, run after `make signoff` in a clean checkout,
-ended with the ECO's sign-off SIGNOFF OPEN on the `tool:` port-buffer row
-alone (`signoff-top-eco-6`, 29 checks passed, frozen, equivalence, slack
-in both modes at every corner, levels, goals and record among them). The
-clock schedule check ended OPEN on its listed `scan_clk` items, and flat
-timing, layout, port buffers, FIFO window and the four-state reset check
-passed. The scan shift check failed there on a refusal of plain flops that
-came ahead of its count. After the fix it passed alone on the same layout
-(36 chains, 11 registers off them). `make eco-handoff` wrote the 23 views
-with the pin orders unchanged in 9.0 minutes (integration notes, "Release
-1.1").
-
-What is closed: the clip report, specified, reviewed (review rows C1 to C6),
-tested in the top testbench (run `test=clip`) and laid out by ECO; the
-`scan_clk` insertion is now measured at both levels.
-
-What is open:
-
-- Sign-off's port-buffer item, as in release 1.0 (`tool:` rows for
-  `scpa_top` and `scpa_top_eco` in `signoff/pending`).
-- `scan_clk` reaches the top's registers at up to 516.3 ps and the lanes'
-  registers at the top at up to 554.3 ps at SS, against 350 ps per domain
-  (listed in `signoff/pending` as `scan_clk_insertion_top`). The lane alone
-  passes at 284.9 ps. The ECO cannot move the tree. The cause, read stage by
-  stage, and the fix planned for the next layout are in the run record "Scan
-  clock insertion".
-- The router reports clock-rule spacing faults between shapes that the ECO
-  does not touch (202 in `top-eco-3`, 244 in the release top alone).
-  Sign-off's routing and DRC checks pass both layouts.
+## Earlier releases
 
 Each earlier release is built from a clean checkout of its own commit,
 with `build/` a link to an empty folder:
@@ -173,103 +132,43 @@ with `build/` a link to an empty folder:
 |---|---|---|
 | 1.0 | b9e7fc2 | `make signoff`, then `make handoff` |
 | 1.1 | 0f9d736 | `make signoff`, then `make eco` and `make eco-handoff` |
+| 1.2 | 856e8c6 | `make signoff`, then `make handoff` |
 
-The routing-rule faults above are traced in the run record "Top clock
-routing": they are the tree builder's double-spacing rule read at pins and
-rails, where the rule cannot hold, and sign-off's routing and DRC checks are
-the bar.
+### Release 1.2
 
-## Release 1.0
+Release 1.2 rebuilt both levels with the clip report of release 1.1
+folded into the source, its registers on the scan chains, a clock mux of
+`scan_clk` at every root and a `scan_clk` trunk to the lanes, spare cells at
+both levels, the clock trunks on M6, the top's own port buffers back and a
+scripted setup ECO of SLVT swaps in the final stage (run record "Release
+1.2: respin of both levels"). Its `make signoff` ran in a checkout that had
+built the earlier commits, with the unchanged stages resumed, not from an
+empty folder. The lane was signed off, and the top's sign-off was OPEN on
+the `tool:` port-buffer row alone (`signoff-top-17`: setup +19.7 ps at SS,
+hold +4.4 ps at FF). `scan_clk` missed 350 ps at three groups of
+registers, listed then in `signoff/pending`.
 
-Release 1.0 is commit b9e7fc2. `make signoff` ran in one piece from a clean
-checkout of it, with `build/` a link to an empty folder, and built both
-levels to GDS (`lane-final-8`, `top-final-19`) in 86 minutes; `make
-handoff` then wrote the views of both levels, which time flat as the run
-did (`flat_timing.py --handoff`). The lane is signed off in both
-modes (SIGNOFF PASS, `signoff-lane-9`). The top is not: its sign-off
-(`signoff-top-8`) passes every check but one item and ends SIGNOFF OPEN.
-That item counts the 5,700 cell-word ports that the lane's own port buffer
-drives behind the lane pin, which sign-off does not credit, and
-`scripts/check_port_buffers.py` checks them in its place (a `tool:` row in
-`signoff/pending`). Every check of the project's own passed in the run.
-The design as a whole is therefore not signed off.
-Figures name their runs, listed in `runs/runs.csv`, and the run record
-"Release 1.0" gives the summary lines of both levels. Release 1.0 is built from a clean checkout of b9e7fc2; later commits
-change the RTL and both levels' flows for releases 1.1 and 1.2.
+### Release 1.1
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput | 2,000 samples per 1,000 core cycles | 2000 | bench `test=workload` |
-| Latency, sample pin to cell-word pin | at most 21 cycles, lanes within one | 17 in the workload run; 17 or 18 with lanes within one on every sample over 16 random `seg_clk` phase sets drifting up to 3.5 ps a cycle (30,075 samples, seeds in the run's summary line) | bench `test=workload`, `test=drift` |
-| Lane setup and hold, both modes, SS and FF, extracted | no negative slack | setup +7.5 ps, hold +7.1 ps (30 of 30 slack items) | `signoff-lane-9` |
-| Lane cells | planned 20,000, ceiling 40,000 | 13,309 synthesized, 14,747 routed with the tree, repair and hold buffers | `lane-final-8` |
-| Lane outline, utilization | at most 3,900 um2; 54% | 3,839.5 um2; 53.05% (1,966.3 um2 of cells in a 60.48 x 61.29 um core) | `lane-final-8`, `check_layout.py` |
-| Lane clock latency against the schedule | within 25 ps of each target at SS | `core_clk` 166.6 (170), `seg_clk` pipeline 224.4 (220), cell-word registers 192.8 (185), `ring_clk` 165.6 (170) ps | `lane-final-8`, `check_clock_schedule.py` |
-| Lane insertion delay, skew beyond the schedule | 350 ps, 80 ps | at most 234.4 ps; 5.5, 20.4, 16.1 ps | `lane-final-8`, `check_clock_schedule.py` |
-| Lane FIFO read window at SS and FF, every lane | inside the window less drift, jitter and duty error | least margin 56.3 ps (FF, lower edge), 100.8 ps at SS | `lane-final-8` in `top-final-19`, `check_fifo_window.py` |
-| Lane hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 4.44%, 20.32% | `lane-final-8`, `check_layout.py` |
-| Lane DRC, LVS, static IR drop, power | no error; drop at most 0.5% | clean, clean, 0.36%; 5.98 mW in the workload | `signoff-lane-9` |
-| Top cells | planned 16,000, ceiling 32,000 | 23,882 synthesized, 26,092 routed | `top-final-19` |
-| Top outline | at most 39,700 um2 | 39,526.3 um2 | `signoff-top-8` |
-| Top setup, func mode, SS, extracted | no negative slack | +10.4 ps; +175.4 ps at TT | `signoff-top-8` |
-| Top hold, func mode, SS, TT and FF, extracted | no negative slack | +25.9, +15.2, +4.4 ps | `signoff-top-8` |
-| Top shift mode, SS and FF, extracted | no negative slack | setup +508.1 ps; hold +4.4 ps at FF; output hold +24.6 ps at FF | `signoff-top-8` |
-| Top flat timing with every lane | no negative slack | func setup +10.3 ps, hold +21.2 ps at SS and +4.4 ps at FF; shift passes | `top-final-19`, `flat_timing.py` |
-| Top clock latency, SS, extracted | within 25 ps of each target; 350 ps per domain, 600 ps to the lane FIFOs | top registers mean 296.9 ps, latest 329.9 ps; SRAM pins 219.3 ps; lane FIFO write registers mean 355.5 ps, latest 370.8 ps; top ring registers 181.1 ps; lane ring registers mean 320.9 ps, latest 340.1 ps | `top-final-19`, `check_clock_schedule.py` |
-| Top skew beyond the schedule | 80 ps per domain, 100 ps for `core_clk` across lanes | 69.6 ps, 30.4 ps across lanes; `seg_clk` 20.4 ps; `ring_clk` 36.4 ps | `top-final-19`, `check_clock_schedule.py` |
-| Top clock-pin slew at TT | at most 60 ps | 41.6 ps | `signoff-top-8` |
-| Top hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 2.16%, 23.59% | `top-final-19`, `check_layout.py` |
-| Top region utilization | 52% | 48.76% (3,452.6 um2 of cells and 702.2 um2 of SRAMs in 8,521.7 um2) | `top-final-19`, `check_layout.py` |
-| Strip ratio, channels | at least 5:1 (5.5 planned), at most 10 um | 6.35, 1.080 um | `top-final-19`, `check_layout.py` |
-| Top routing, parasitics, DRC, LVS | clean; no class of error beyond a stock block's | 0 router violations, 200,275 um of wire; every net annotated; DRC clean on 82 of 408 windows; LVS clean | `signoff-top-8` |
-| Top static IR drop | at most 2.5% | 1.77% on VDD at SRAM 4, 1.69% on VSS at SRAM 3 | `signoff-top-8` |
-| Top power in the workload | | 89.67 mW, 84.97 mW of it in the lanes and SRAMs | `signoff-top-8` |
-| Scan shift through every chain of the final netlists | every chain | 36 of 36 chains, 20,963 scan flops | `top-final-19`, `scan_shift.py` |
-| Reset four-state check | no control net unknown after reset | 1,413 of 1,413 control signals known, 3 seeds | `reset_x_check.py` |
-| Port buffers at the lane pins | every cell-word and `seg_clk` port served by the lane's buffer | 6,152 of 6,152 | `top-final-19`, `check_port_buffers.py` |
+Release 1.1 added the clip report that the DPD adaptation needs to back its
+gain off: `STATUS` bit 11 `CLIPPED` of the top's register node, set when the
+mapper saturates a sample with transmit-valid and cleared by a write of 1
+(interface guide, "Top registers"; specification, "Clip report"). It was an
+ECO on the routed top of release 1.0, kept in `eco/` as patches that `make
+eco` laid into the top's `6_final.odb` (run record "Clip report ECO"), with
+its own sign-off configuration (SIGNOFF OPEN on the `tool:` rows,
+`signoff-top-eco-6`, setup +3.7 ps at SS). Release 1.2 folded the patches
+into the source.
 
-`ROTATION_STEP` is 1. The lane measured about two thirds of its planned size
-with its function complete, so the specification's size section gives the
-measured figures.
+### Release 1.0
 
-The three exit criteria come from these runs:
-
-- Clock latencies within 25 ps of the schedule at SS:
-  `check_clock_schedule.py` on `lane-final-8` and `top-final-19`, every
-  group within it.
-- Hold buffers within budget at both levels: `check_layout.py` on the same
-  layouts, 4.44% and 2.16% of cell area against 8%.
-- Latency bound over 16 random `seg_clk` phases: the bench run
-  `test=drift`, 17 or 18 cycles with lanes within one on every sample.
-
-RTL freeze was declared at commit 47fe594. One RTL change followed, named by
-its failing test: the lane FIFO's read side now samples the write pointer on
-both `seg_clk` edges (`test=drift` had lanes two or three cycles apart under
-drift). The lane's outline is die 61.560 x 62.370 um (3,839.5 um2) and the
-top's 501.120 x 78.876 um (39,526.3 um2), strip ratio 6.35:1, channels
-1.080 um (run records "Top band with routing corridors", "Clock trees in
-SLVT" and "Top closure").
-
-What is closed this round: the lane ring insertion (354.0 to 340.1 ps, run
-record "Ring trunk"), which was the last failing check of the project's own,
-and the scan shift's simulator build, which now runs with one job.
-
-What is open:
-
-- Sign-off's port-buffer item counts 5,700 top ports without a buffer of the
-  top's. The lane's own port buffer drives each, which
-  `scripts/check_port_buffers.py` checks (a `tool:` row in
-  `signoff/pending`).
-- The global router lays parts of the clock trunks on M2 and M4 where the
-  band's M6 is full, although the flow gives clock nets M5 to M7. The ring
-  trunk's west leg, which jogs north and runs 9 um on M2, takes 15.5 ps more
-  than its east leg, whose leaf runs 63 um on M2. The cause of the whole
-  difference was not found. The latest lane ring register keeps 9.9 ps of
-  margin.
-- The flow of release 1.0 had no ECO stage. A scripted ECO on the routed top
-  did not route clean and was withdrawn, and the misses it was meant for
-  were removed in the flow (run record "Top closure"). Release 1.1 adds
-  `make eco`.
+Release 1.0 was the first full build: `make signoff` from a clean checkout
+in 86 minutes (`lane-final-8`, `top-final-19`), the lane signed off
+(`signoff-lane-9`) and the top OPEN on the port-buffer item (`signoff-top-8`:
+setup +10.4 ps, hold +4.4 ps at FF), with every project check passing and
+`make handoff` writing the views (run record "Release 1.0"). RTL freeze
+was declared at commit 47fe594. `scan_clk` was first measured after it and
+reached the registers at up to 554.3 ps.
 
 ## Tests
 
@@ -285,10 +184,12 @@ failure that is not listed. No run is listed as a miss now.
 Continuous integration (`bash .ci/run`) runs these tests, sign-off's lock,
 design, bench, mutant and coverage checks at both levels, the lane flow
 through placement, the top's synthesis, both levels' early checks and the
-floorplan check. A run on a clean clone of commit 92b4432 with an empty home
-folder passed in 2,511 s, 26 minutes of it in the model tests and
-testbench runs, whose Verilator build of the top testbench takes most of
-that time, against 1,423 s for release 1.1's CI.
+floorplan check. A run on a clean clone of commit 174fdd8 with an empty
+home folder and nothing else running passed in 1,092 s, 185 s of
+it in the test command. The test command compiles the top testbench's one
+long test process, which holds the bench's inlined tasks, without
+optimisation in a file of its own, which took that build from 2,131 s to
+154 s in that run; release 1.2's CI took 2,511 s on commit 92b4432.
 
 ## Build
 
@@ -304,8 +205,8 @@ that time, against 1,423 s for release 1.1's CI.
 
 Results go to `build/`, which may be a link to a folder outside the
 checkout. Run `make` without `-j`, since the flow's own make then runs its
-steps in parallel and breaks. A clean `make signoff` took 90 minutes on 8
-threads (run record "Release 1.2: respin of both levels"). Each stage is
+steps in parallel and breaks. A clean `make signoff` took 6,131 s on 8
+threads (run record "Release 1.3: scan_clk insertion"). Each stage is
 redone when the content of its inputs or its command line changes, so keep
 `NUM_CORES` the same from run to run. `make eco` stops with a message while
 `eco/` holds no patch.
