@@ -498,10 +498,11 @@ The stage delays of the release layouts were read as for the budget
      - about 295 ps
      - 304.4 ps
 
-The placer of this release put the ``core_clk`` mux 8.6 um east of the
-``scan_clk`` port instead of 14.5 um, and with one cell fewer under the
-port the port's net fell from 10.6 to 7.7 fF, which the plan had not
-counted on.
+The placer of this release put the ``core_clk`` mux 5.9 um east of the
+``scan_clk`` port instead of 14.5 um, and the port's net fell from 10.6 to
+7.7 fF with the same four loads, which the plan had not counted on. The
+stage figures of both tables come from ``top-final-30``, whose DEF and
+netlist ``top-final-31`` repeats.
 
 Pictures
 --------
