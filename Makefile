@@ -147,8 +147,12 @@ top-route: top-cts
 top-final: top-route
 	$(STAGE) $(TOP_WORK) final --after route --result $(TOP_RESULTS)/6_final.odb \
 	  --result $(TOP_RESULTS)/6_final.gds --inputs flow/top/final.mk flow/top/final_report.tcl \
+	  flow/top/drive_find.tcl flow/top/drive_eco.tcl flow/top/routed_checks.tcl \
 	  flow/top/eco_swap.tcl flow/top/gds_lane_cells.py -- \
-	  sh -c '$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc && \
+	  sh -c '$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/drive_find.tcl RUN_LOG_NAME_STEM=6_drive_find DRIVE_STAGE=5_route && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/drive_eco.tcl RUN_LOG_NAME_STEM=6_drive_eco && \
+	  $(TOP_ORFS) do-6_1_fill.sdc && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/drive_find.tcl RUN_LOG_NAME_STEM=6_drive_check DRIVE_STAGE=6_1_fill && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco && \
 	  $(TOP_ORFS) do-6_final.sdc do-6_report elapsed do-gds && \
 	  $(KLAYOUT_PYTHON) flow/top/gds_lane_cells.py $(TOP_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds'

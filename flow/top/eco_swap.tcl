@@ -62,14 +62,8 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 
-# Via resistances of the platform (kilohms in its setRC.tcl), which the extraction reads
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco.spef
-read_spef $::env(RESULTS_DIR)/6_eco.spef
+source [file dirname [info script]]/routed_checks.tcl
+extract_routed $::env(RESULTS_DIR)/6_eco.spef
 
 set setup_before [eco_worst max]
 set hold_before [eco_worst min]
