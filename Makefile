@@ -147,7 +147,7 @@ top-route: top-cts
 top-final: top-route
 	$(STAGE) $(TOP_WORK) final --after route --result $(TOP_RESULTS)/6_final.odb \
 	  --result $(TOP_RESULTS)/6_final.gds --inputs flow/top/final.mk flow/top/final_report.tcl \
-	  flow/top/drive_find.tcl flow/top/drive_eco.tcl flow/top/routed_checks.tcl \
+	  flow/top/drive_find.tcl flow/top/drive_eco.tcl flow/top/routed_checks.tcl flow/scripts/eco_route.tcl \
 	  flow/top/eco_swap.tcl flow/top/gds_lane_cells.py -- \
 	  sh -c '$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/drive_find.tcl RUN_LOG_NAME_STEM=6_drive_find DRIVE_STAGE=5_route && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/drive_eco.tcl RUN_LOG_NAME_STEM=6_drive_eco && \

@@ -57,7 +57,7 @@ eco-netlist: eco-synth
 # Place and route the patch on a copy of the routed start
 eco-layout: eco-netlist
 	$(STAGE) $(ECO_TOP_WORK) layout --after netlist --result $(ECO_RESULTS)/6_1_fill.odb \
-	  --inputs flow/eco/eco_layout.tcl $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc \
+	  --inputs flow/eco/eco_layout.tcl flow/scripts/eco_route.tcl $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc \
 	  $(wildcard $(ECO_SOURCE)/flow/top/*.mk $(ECO_SOURCE)/flow/top/*.tcl) -- \
 	  sh -c 'mkdir -p $(ECO_RESULTS) && cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_start.odb && \
 	    cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc && \
@@ -68,8 +68,9 @@ eco-layout: eco-netlist
 eco-final: eco-layout
 	$(STAGE) $(ECO_TOP_WORK) final --after layout --result $(ECO_RESULTS)/6_final.odb \
 	  --result $(ECO_RESULTS)/6_final.gds --result $(ECO_RESULTS)/6_final.sdc --inputs flow/top/final.mk flow/top/final_report.tcl \
-	  flow/top/gds_lane_cells.py -- \
-	  sh -c '$(ECO_ORFS) LANE_VIEWS=$(abspath $(ECO_LANE)) do-6_report do-gds && \
+	  flow/top/eco_swap.tcl flow/top/routed_checks.tcl flow/top/gds_lane_cells.py -- \
+	  sh -c '$(ECO_ORFS) LANE_VIEWS=$(abspath $(ECO_LANE)) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco && \
+	    $(ECO_ORFS) LANE_VIEWS=$(abspath $(ECO_LANE)) do-6_report do-gds && \
 	    cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	    $(KLAYOUT_PYTHON) flow/top/gds_lane_cells.py $(ECO_RESULTS)/6_final.gds $(ECO_LANE)/6_final.gds'
 

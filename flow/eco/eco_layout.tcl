@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
+source [file dirname [info script]]/../scripts/eco_route.tcl
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -357,116 +358,10 @@ foreach net [$block getNets] {
   }
 }
 
-# Find the unchanged nets that run over a new cell on M1 to M3
-# Their wires cross the new cells' pins, so they are laid out again along their own guides from
-# the flow's global route. A first run that left them in place ended with 43 shorts. The new
-# cells are filed in bins of 2 um, so that each guide meets only the cells near it.
-set bin 2000
-set bins [dict create]
-foreach inst $new_cells {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - 200}]
-  set y0 [expr {[$box yMin] - 200}]
-  set x1 [expr {[$box xMax] + 200}]
-  set y1 [expr {[$box yMax] + 200}]
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      dict lappend bins $bx,$by [list $x0 $y0 $x1 $y1]
-    }
-  }
-}
-set crossing [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
-    continue
-  }
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getRoutingLevel] > 3} {
-      continue
-    }
-    set area [$guide getBox]
-    set ax0 [$area xMin]
-    set ay0 [$area yMin]
-    set ax1 [$area xMax]
-    set ay1 [$area yMax]
-    set hit 0
-    for {set bx [expr {$ax0 / $bin}]} {$bx <= $ax1 / $bin && !$hit} {incr bx} {
-      for {set by [expr {$ay0 / $bin}]} {$by <= $ay1 / $bin && !$hit} {incr by} {
-        if {![dict exists $bins $bx,$by]} {
-          continue
-        }
-        foreach box [dict get $bins $bx,$by] {
-          lassign $box x0 y0 x1 y1
-          if {$ax0 < $x1 && $ax1 > $x0 && $ay0 < $y1 && $ay1 > $y0} {
-            set hit 1
-            break
-          }
-        }
-      }
-    }
-    if {$hit} {
-      dict set crossing [$net getName] 1
-      break
-    }
-  }
-}
+# Route the changed nets again, and the unchanged nets that run over a new cell on M1 to M3
+set crossing [eco_crossing_nets $new_cells $touched]
 utl::info FLW 989 "ECO: [dict size $touched] nets changed, [dict size $crossing] more run over new cells."
-
-# Take the wires off both sets
-foreach name [concat [dict keys $touched] [dict keys $crossing]] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
-# Route the changed nets globally, and clear the guides of every net that keeps its wires,
-# because the detailed router lays out again every net that has guides
-global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $touched $name] && ![dict exists $crossing $name]} {
-    $net clearGuides
-  }
-}
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $reports_dir/eco_route_drc.rpt \
-  -output_maze $results_dir/eco_maze.log -verbose 1 {*}$route_args
-if {![design_is_routed -verbose]} {
-  utl::error FLW 990 "ECO: nets left unrouted."
-}
-
-# Sort the router's violations
-# One between two shapes that the ECO did not touch was in the start already. The router also
-# reports spacing of the clock trees' non-default rule at untouched gate outputs, which it did
-# not report when the flow routed them.
-set report [open $reports_dir/eco_route_drc.rpt]
-set text [read $report]
-close $report
-set ours 0
-set theirs 0
-foreach entry [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
-  set ours_here 0
-  foreach source [regexp -all -inline {(?:net|inst):\S+} $entry] {
-    lassign [split $source :] kind name
-    if {($kind eq "net" && ([dict exists $touched $name] || [dict exists $crossing $name])) ||
-        ($kind eq "inst" && ![dict exists $start_cells $name])} {
-      set ours_here 1
-    }
-  }
-  if {$ours_here} {
-    incr ours
-  } else {
-    incr theirs
-  }
-}
-utl::info FLW 993 "ECO: $ours router violations on rerouted nets or new cells, $theirs between untouched shapes."
+lassign [eco_reroute $touched $crossing $start_cells eco_route] ours theirs
 
 # Fill and connect supplies
 filler_placement $::env(FILL_CELLS)

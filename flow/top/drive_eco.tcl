@@ -10,6 +10,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+source [file dirname [info script]]/../scripts/eco_route.tcl
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 set results_dir $::env(RESULTS_DIR)
@@ -126,94 +127,10 @@ foreach inst $new_cells {
   utl::info FLW 928 "Drive ECO: [$inst getName] placed at [$inst getLocation]."
 }
 
-# Nets whose guides run over a new cell on M1 to M3 cross its pins, so they are routed again
-set crossing [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
-    continue
-  }
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getRoutingLevel] > 3} {
-      continue
-    }
-    set area [$guide getBox]
-    foreach inst $new_cells {
-      set box [$inst getBBox]
-      if {[$area xMin] < [$box xMax] + 200 && [$area xMax] > [$box xMin] - 200 &&
-          [$area yMin] < [$box yMax] + 200 && [$area yMax] > [$box yMin] - 200} {
-        dict set crossing [$net getName] 1
-      }
-    }
-  }
-}
+# Route the changed nets again, and the nets whose guides run over a new cell on M1 to M3
+set crossing [eco_crossing_nets $new_cells $touched]
 utl::info FLW 917 "Drive ECO: [dict size $touched] nets changed, [dict size $crossing] more run over the new cells."
-foreach name [concat [dict keys $touched] [dict keys $crossing]] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
-# Route the changed nets globally, then in detail; the detailed router lays out again every
-# net that has guides, so the nets that keep their wires lose theirs
-global_route -end_incremental -congestion_report_file $reports_dir/drive_eco_congestion.rpt
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $touched $name] && ![dict exists $crossing $name]} {
-    $net clearGuides
-  }
-}
-# Hold the non-default rules of the nets that keep their wires for the router's session. The
-# clock trees' double spacing cannot hold at the cells' pins and rails, so the router read
-# some 160 spacing faults on untouched clock wires, ripped up their neighbours, and stopped on
-# a pin it had no access for (DRT-1231); with the rules held it ended with none. The wires
-# stay as they are, and the rules are set again before the database is written.
-set held_rules {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && ![dict exists $touched [$net getName]] && ![dict exists $crossing [$net getName]]} {
-    lappend held_rules [list $net $rule]
-    $net setNonDefaultRule NULL
-  }
-}
-utl::info FLW 937 "Drive ECO: non-default rules of [llength $held_rules] untouched nets held for the router."
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $reports_dir/drive_eco_drc.rpt -verbose 1 {*}$route_args
-foreach entry $held_rules {
-  [lindex $entry 0] setNonDefaultRule [lindex $entry 1]
-}
-if {![design_is_routed -verbose]} {
-  utl::error FLW 918 "Drive ECO: nets left unrouted."
-}
-
-# Count the router's violations on the rerouted nets and the new cells
-set report [open $reports_dir/drive_eco_drc.rpt]
-set text [read $report]
-close $report
-set ours 0
-set others 0
-foreach entry [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
-  set here 0
-  foreach source [regexp -all -inline {(?:net|inst):\S+} $entry] {
-    lassign [split $source :] kind name
-    if {($kind eq "net" && ([dict exists $touched $name] || [dict exists $crossing $name])) ||
-        ($kind eq "inst" && ![dict exists $start_cells $name])} {
-      set here 1
-    }
-  }
-  if {$here} {
-    incr ours
-  } else {
-    incr others
-  }
-}
-utl::info FLW 919 "Drive ECO: $ours router violations on rerouted nets or new cells, $others between untouched shapes."
+lassign [eco_reroute $touched $crossing $start_cells drive_eco] ours others
 if {$ours > 0} {
   utl::error FLW 929 "Drive ECO: $ours router violations on rerouted nets or new cells."
 }
