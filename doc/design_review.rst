@@ -826,8 +826,8 @@ that the plan gives. It ran no tool.
        moving the trunk's top buffer under the port delayed the lanes
        (run record, "Tree-stage trials").
      - ``check_clock_schedule.py scpa_top`` in the release build
-       (``top-final-31``): ``scan_clk`` reaches the top's ``core_clk``
-       registers at 335.4 ps.
+       (``top-final-32``): ``scan_clk`` reaches the top's ``core_clk``
+       registers at 336.4 ps.
    * - T2
      - A ``seg_clk`` target of 170 ps fails the insertion limit within the
        group tolerance: with the lane pin at 157.2 ps and 3.8 ps between
@@ -836,9 +836,9 @@ that the plan gives. It ran no tool.
      - serious
      - Both ``seg_clk`` groups take 165 ps.
      - ``check_clock_schedule.py`` at both levels in the release build:
-       the lane alone 171.9 and 178.8 ps (``lane-final-13``), flat
-       159.4 and 166.3 (``top-final-31``), and ``scan_clk`` at the
-       lanes' ``seg_clk`` registers at 325.4 ps.
+       the lane alone 171.9 and 178.8 ps (``lane-final-14``), flat
+       159.4 and 166.3 (``top-final-32``), and ``scan_clk`` at the
+       lanes' ``seg_clk`` registers at 325.3 ps.
    * - T3
      - The ring registers' shift offset of -130 ps was a bound, not an
        expected latency. The tree stage kept one cell on it only through
@@ -849,7 +849,7 @@ that the plan gives. It ran no tool.
        as a fixed part of the ring tree's input for its wire's sake.
      - Tree-stage log (FLW 969: one cell) and ``check_clock_schedule.py
        scpa_top`` in the release build: the top's ring registers at
-       304.4 ps with ``scan_clk``.
+       304.6 ps with ``scan_clk``.
    * - T4
      - With the ring registers about 55 ps ahead of the core registers in
        shift mode, ``scan_out[3]`` (the end of the top's ring chain) and
@@ -859,8 +859,8 @@ that the plan gives. It ran no tool.
      - ``scan_out`` is repaired against its shift budget in the flow as
        before, and the ring outputs now get the shift budget in the tree
        stage as well.
-     - Sign-off's shift-mode hold at SS and FF (``signoff-top-21``:
-       +25.1, +12.4, +2.8 ps) and ``flat_timing.py`` in the release build (shift hold
+     - Sign-off's shift-mode hold at SS, TT and FF (``signoff-top-24``:
+       +24.8, +12.2, +1.9 ps) and ``flat_timing.py`` in the release build (shift hold
        +28.9 ps at SS and +8.1 ps at FF).
    * - T5
      - The plan kept the specification's ``seg_clk`` reference of about

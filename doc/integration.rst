@@ -103,47 +103,47 @@ schedule). As seen from the clock pins, the latencies at SS are:
    * - ``core_clk``
      - top registers, the input registers among them
      - 0 (reference)
-     - 286.9 ps, latest 318.7 ps
-     - ``top-final-31``
+     - 287.3 ps, latest 319.8 ps
+     - ``top-final-32``
    * - ``core_clk``
      - SRAM clock pins
      - -80 ps
-     - 207.0 ps
-     - ``top-final-31``
+     - 207.1 ps
+     - ``top-final-32``
    * - ``core_clk``
      - lane FIFO write registers, every lane
      - +80 ps
-     - 358.8 ps, latest 367.1 ps
-     - ``top-final-31``
+     - 358.6 ps, latest 367.0 ps
+     - ``top-final-32``
    * - ``seg_clk[k]``
      - lane pipeline
      - 0 (reference)
      - 159.4 ps, latest 168.8 ps
-     - ``top-final-31``
+     - ``top-final-32``
    * - ``seg_clk[k]``
      - cell-word output registers
      - 0
      - 166.3 ps, latest 171.4 ps
-     - ``top-final-31``
+     - ``top-final-32``
    * - ``ring_clk``
      - top ring registers
      - 0 (reference)
-     - 185.4 ps, latest 198.2 ps
-     - ``top-final-31``
+     - 185.5 ps, latest 198.3 ps
+     - ``top-final-32``
    * - ``ring_clk``
      - ring source registers
      - +45 ps
-     - 235.1 ps, latest 238.8 ps
-     - ``top-final-31``
+     - 235.2 ps, latest 238.9 ps
+     - ``top-final-32``
    * - ``ring_clk``
      - lane ring registers
      - +125 ps
-     - 310.3 ps, latest 323.3 ps
-     - ``top-final-31``
+     - 304.9 ps, latest 316.7 ps
+     - ``top-final-32``
 
 The top is timed flat through every lane, so the ``seg_clk[k]`` rows count
 from the top's port, across its stub to the lane's pin, and are the same in
-every lane. Timed alone from its own pin, ``lane-final-13`` gives 171.9 ps for
+every lane. Timed alone from its own pin, ``lane-final-14`` gives 171.9 ps for
 the pipeline and 178.8 ps for the cell-word registers, each within 25 ps of
 their target of 165 ps. In shift mode ``scan_clk`` reaches every register
 within 350 ps (Release 1.3 below).
@@ -580,8 +580,8 @@ that entered ``scan_in[n]`` one chain length earlier.
      - 329
      - inverted
 
-These are the chains of the final netlists of ``top-final-31`` and
-``lane-final-13`` (release 1.3), traced and shifted through by
+These are the chains of the final netlists of ``top-final-32`` and
+``lane-final-14`` (release 1.3), traced and shifted through by
 ``scripts/scan_shift.py``.
 Only shift is a timed mode. Capture with ``scan_en`` low on ``scan_clk`` is
 not constrained, and no test patterns come with the block.
@@ -767,17 +767,20 @@ Release 1.3
 
 Release 1.3 rebuilds both levels from the release 1.2 source, with the
 lane's ``seg_clk`` tree shortened and a shift-mode schedule at the top. It
-is commit 30a3488 (README, "Release 1.3"): the lane ``lane-final-13``, signed
-off, and the top ``top-final-31``, whose sign-off fails on the port-buffer
-``tool:`` row and one net over its capacitance limit (What is not signed
-off). Its ports, pins, pin order and outline are those of
-release 1.0, and the spare cells are in place and unused.
+is commit 1bf64c5 (README, "Release 1.3"): the lane ``lane-final-14``, signed
+off, and the top ``top-final-32``, whose sign-off is open on the port-buffer
+``tool:`` row (What is not signed off). Its ports, pins, pin order and
+outline are those of release 1.0, and the spare cells are in place and
+unused. The top's final stage put a ``BUFx4f`` beside the driver of
+five nets that came out of routing within 10% of a capacitance or
+slew limit (the drive ECO, in the flow guide); the first build of the
+release, commit 30a3488, had left one of them over its capacitance limit.
 
 The lane's ``seg_clk`` registers now take their clock about 60 ps earlier
 than in release 1.2 (pipeline 159.4 ps, cell-word registers 166.3 ps
 flat, from the top's ``seg_clk[k]`` port). The cell-word outputs keep their
 450 ps budget with more margin. The lane's FIFO synchronizers sample
-earlier too, so the read window's upper edge at SS keeps 44.4 ps of
+earlier too, so the read window's upper edge at SS keeps 44.5 ps of
 margin, and its lower edge at FF 104.4 ps. The limits on
 ``seg_clk[k]`` under Segment clock phase are unchanged.
 
@@ -792,11 +795,11 @@ register tree's mux, and the trunk of three ``BUFx24`` to the eight lanes'
    * - Point
      - Latency at SS
    * - Lanes' ``scan_clk`` pins
-     - 134.1 to 154.2 ps (flow SPEF)
+     - 134.1 to 154.2 ps (flow SPEF of ``top-final-30``, whose route the release repeats ahead of its drive ECO)
    * - Top's ``core_clk`` and ``ring_clk`` registers, latest
-     - 335.4 and 304.4 ps
+     - 336.4 and 304.6 ps
    * - Lanes' ``core_clk``, ``seg_clk`` and ``ring_clk`` registers, latest
-     - 319.0, 325.4 and 317.2 ps
+     - 318.9, 325.3 and 317.1 ps
    * - The lane alone, from its own pin
      - 193.3, 199.7 and 191.5 ps
 
@@ -807,13 +810,12 @@ outputs and ``scan_out[3]`` keep their shift-mode hold in the data path.
 What is not signed off
 ----------------------
 
-The lane passes sign-off in both modes (``signoff-lane-18``), with 3.6 ps of
-setup and 5.7 ps of hold slack. The top's sign-off (``signoff-top-21``)
-passes every check but the electrical one, with 15.3 ps of setup slack
-at SS and 2.8 ps of hold slack at FF, and ends SIGNOFF FAIL on the two
-items below. With the second one listed in ``signoff/pending``, sign-off of
-the same layout ends OPEN (``signoff-top-22``). Both levels come from the
-release 1.3 run of ``make signoff`` from a clean checkout of commit 30a3488,
+The lane passes sign-off in both modes (``signoff-lane-20``), with 3.6 ps of
+setup and 5.7 ps of hold slack. The top's sign-off (``signoff-top-24``)
+passes every check but the electrical one, with 15.2 ps of setup slack
+at SS and 1.9 ps of hold slack at FF, and ends SIGNOFF OPEN on the
+one item below, listed in ``signoff/pending``. Both levels come from the
+release 1.3 run of ``make signoff`` from a clean checkout of commit 1bf64c5,
 in which every check of the project's own passed.
 
 .. list-table::
@@ -828,22 +830,15 @@ in which every check of the project's own passed.
        behind the stub. The project's own port-buffer check stands in and
        passes, with each of the 6,152 south ports under exactly one lane pin
        of its bit.
-     - ``signoff-top-21``, ``check_port_buffers.py``
-   * - Capacitance
-     - one net, ``mapper.sample_slot[0].lane_slot[1].cells_i[6]``, carries
-       23.34 fF at SS (23.45 fF at FF) against the 23.04 fF limit of its
-       driver ``_42901_`` (``AOI21x1_ASAP7_75t_SL``), whose only load is the
-       D pin of ``mapper.g_lane_word[1].word[6]``. A buffer on the routed
-       net, by an ECO with incremental routing, would mend it.
-     - ``signoff-top-21``
+     - ``signoff-top-24``, ``check_port_buffers.py``
 
-The latest lane ring register sits at 323.3 ps at SS, inside the
+The latest lane ring register sits at 316.7 ps at SS, inside the
 350 ps insertion limit. The router lays parts of the clock trunks on M2 and
 M4 where the band's M6 is full, so a change to the band can move the ring
 trunk's legs by 10 ps or more, and you should check the insertion again
 after any change there. The same holds for ``scan_clk``, whose latest
-register sits at 335.4 ps (the specification's limit is 350 ps).
+register sits at 336.4 ps (the specification's limit is 350 ps).
 
-DRC ran on 82 of the die's 408 windows (``signoff-top-21``) and found no rule
+DRC ran on 82 of the die's 408 windows (``signoff-top-24``) and found no rule
 beyond those that stock blocks break. The lane's DRC ran on 36 of its
-49 windows (``signoff-lane-18``).
+49 windows (``signoff-lane-20``).

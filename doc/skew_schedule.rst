@@ -213,8 +213,8 @@ Release 1.3
 
 The latencies below are the routed layouts' at SS with sign-off's
 extracted parasitics, from ``check_clock_schedule.py`` in the ``make
-signoff`` run of release 1.3, commit 30a3488, on ``lane-final-13`` (the lane
-alone) and ``top-final-31`` (the top, timed flat through every lane).
+signoff`` run of release 1.3, commit 1bf64c5, on ``lane-final-14`` (the lane
+alone) and ``top-final-32`` (the top, timed flat through every lane).
 
 .. list-table::
    :header-rows: 1
@@ -247,18 +247,18 @@ alone) and ``top-final-31`` (the top, timed flat through every lane).
    * - top
      - ``core_clk`` top registers
      - 300 ps
-     - 286.9 ps
-     - 318.7 ps
+     - 287.3 ps
+     - 319.8 ps
    * - top
      - ``core_clk`` SRAM clock pins
      - 220 ps
-     - 207.0 ps
-     - 213.4 ps
+     - 207.1 ps
+     - 213.5 ps
    * - top
      - ``core_clk`` lane FIFO write registers
      - 380 ps
-     - 358.8 ps
-     - 367.1 ps
+     - 358.6 ps
+     - 367.0 ps
    * - top
      - ``seg_clk_k`` pipeline, every lane
      - 165 ps
@@ -272,27 +272,27 @@ alone) and ``top-final-31`` (the top, timed flat through every lane).
    * - top
      - ``ring_clk`` top ring registers
      - 195 ps
-     - 185.4 ps
-     - 198.2 ps
+     - 185.5 ps
+     - 198.3 ps
    * - top
      - ``ring_clk`` ring source registers
      - 240 ps
-     - 235.1 ps
-     - 238.8 ps
+     - 235.2 ps
+     - 238.9 ps
    * - top
      - ``ring_clk`` lane ring registers
      - 320 ps
-     - 310.3 ps
-     - 323.3 ps
+     - 304.9 ps
+     - 316.7 ps
 
 Every group lies within 25 ps of its target and every domain within its
-insertion limit, ``scan_clk`` included. ``core_clk`` spreads 68.6 ps beyond the schedule against 80 ps, its FIFO
-write registers 15.5 ps across lanes against 100 ps, ``seg_clk_k`` 43.0 ps
-and ``ring_clk`` 24.8 ps. In shift mode ``scan_clk`` reaches the lane alone
+insertion limit, ``scan_clk`` included. ``core_clk`` spreads 69.6 ps beyond the schedule against 80 ps, its FIFO
+write registers 15.7 ps across lanes against 100 ps, ``seg_clk_k`` 43.0 ps
+and ``ring_clk`` 27.1 ps. In shift mode ``scan_clk`` reaches the lane alone
 within 193.3, 199.7 and 191.5 ps on its ``core_clk``, ``seg_clk`` and
-``ring_clk`` trees, and at the top the lanes' registers at up to 319.0, 325.4
-and 317.2 ps and the top's ``core_clk`` and ``ring_clk`` registers at up to
-335.4 and 304.4 ps.
+``ring_clk`` trees, and at the top the lanes' registers at up to 318.9, 325.3
+and 317.1 ps and the top's ``core_clk`` and ``ring_clk`` registers at up to
+336.4 and 304.6 ps.
 
 Release 1.2
 ~~~~~~~~~~~

@@ -332,10 +332,10 @@ route, under its estimate. The repair at global route now keeps every net
 15% under its driver's limit (commit 30a3488), and the release was built
 again from an empty folder.
 
-Release build
--------------
+First release build
+-------------------
 
-Release 1.3 is commit 30a3488. One ``make signoff`` built it from a clean
+Release 1.3 was first built at commit 30a3488. One ``make signoff`` built it from a clean
 checkout with ``build/`` a link to an empty folder, in 6,131 s on 8
 threads (``lane-final-13``, ``top-final-31``). Commit 30a3488 had set the
 capacitance margin of the repair at global route to 15%, to mend the third
@@ -375,6 +375,154 @@ orders and timed the views flat, and ``signoff --record`` on both levels
 setup ECO of the final stage swapped 44 cells to SLVT (worst setup +6.6
 to +15.3 ps with the top's wires extracted).
 
+Drive ECO
+---------
+
+The capacitance miss is a matter of placement that no repair ahead of
+routing could see. ``_42901_`` stands beside its three inputs, 81 um east of
+its only load, and the estimate from placement gave the net 14.7 fF (14.2 fF
+of wire) where OpenRCX extracts 23.34 fF (22.8 fF of wire, 0.28 fF/um
+against the estimate's 0.175). A repair margin of 37% would have been
+needed at placement. The final stage now starts with a drive ECO on the
+routed database (flow guide, "Final stage"): one session lists the nets
+near a capacitance or slew limit after extraction, one buffers them and
+routes the changed nets again, and one checks the result.
+
+Read on ``top-final-31``'s route with margins of 10%, the first session
+listed five nets, each of two pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Figure at SS
+     - Setup slack at SS
+   * - ``mapper.sample_slot[0].lane_slot[1].cells_i[6]``
+     - ``_42901_``, ``AOI21x1_ASAP7_75t_SL``
+     - 23.34 fF, 101.3% of 23.04 fF
+     - 32.8 ps
+   * - ``mapper.sample_slot[0].lane_slot[1].cells_i[4]``
+     - ``_32153_``, ``AOI21x1_ASAP7_75t_SL``
+     - 21.98 fF, 95.4%
+     - 35.8 ps
+   * - ``bus.g_lane[0].far_word[30]``
+     - ``_31394_``, ``INVx1_ASAP7_75t_R``
+     - 312.6 ps of slew, 97.7% of 320 ps
+     - 446.5 ps
+   * - ``bus.g_lane[7].far_word[28]``
+     - ``_31582_``, ``INVx1_ASAP7_75t_R``
+     - 306.6 ps, 95.8%
+     - 477.4 ps
+   * - ``bus.g_lane[7].far_word[29]``
+     - ``_31581_``, ``INVx1_ASAP7_75t_R``
+     - 298.8 ps, 93.4%
+     - 473.6 ps
+
+The three lane-bus nets are hops of 68 to 73 um to a lane pin. The trials
+ran on a copy of ``top-final-31``'s ``5_route.odb`` with 8 threads (7 for
+``top-drive-2`` and ``-5``). In each, the five ``BUFx4f`` buffers were
+legalized within 0.6 um of their drivers with every other cell locked, and
+10 changed and 93 crossing nets were rerouted; the guides of every other
+net were cleared unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Router
+     - Result
+   * - ``top-drive-1``
+     - as the functional ECO routes
+     - 754 violations after the first pass and 174 after the second; the
+       third stopped on DRT-1231 at the D pin of
+       ``interp.sample_slot[0].axis_slot[0].carry_y[11]``, 28 um from the
+       nearest buffer, on a net that the ECO had not touched
+   * - ``top-drive-2``
+     - two passes only
+     - 174 violations: 16 on rerouted nets (among them a short on M3
+       between a crossing mapper net and an SRAM read-data net), 158 between
+       untouched shapes, 156 of those metal spacing at clock wires, where
+       the trees' double spacing meets rails and neighbours
+   * - ``top-drive-3``
+     - every net keeps its guides
+     - 465 and 172 violations, then the same DRT-1231
+   * - ``top-drive-4``
+     - the non-default rules of the 60 untouched nets that have one held
+       for the router
+     - 596, 6, 11, 1, 1 and 0 violations in six passes, 5.7 min of
+       detailed routing; the check then found no pin inside the margins
+   * - ``top-drive-5``
+     - rules held, every net keeps its guides
+     - 0 violations after six passes, 6.3 min
+   * - ``top-drive-6``
+     - rules held, the routing moved to ``scripts/eco_route.tcl``
+     - 0 violations, 5.4 min (the flow's version)
+
+The rest of the final stage then ran on ``top-drive-4``: the setup ECO
+swapped the same 44 cells (worst setup +6.8 to +15.2 ps with the top's wires
+extracted, hold +1.2 ps, against +6.6 to +15.3 ps and +2.1 ps without the
+drive ECO), the final report and the GDS. ``signoff-top-23`` judged it in a
+scratch checkout whose ``build/`` held that top and release 1.3's lane: the
+electrical item was OPEN on the ``tool:`` port-buffer row alone, and slack
+(setup +15.2 ps at SS, hold +1.9 ps at FF), routing, DRC and LVS passed.
+Its levels and record items failed because that checkout held no sign-off
+run of the lane, which also left the lanes' power out of the total
+(41.9 mW against 88.93 mW).
+
+Each reader of the drive ECO was seen to stop on a bad input once: a limit
+report with an unknown line (FLW 905) and one that ends inside an entry
+(FLW 933), a list line that does not parse (FLW 912) and one that names a
+net the database lacks (FLW 934); the check session stopped on
+``top-final-31``'s own ``6_1_fill.odb`` with two pin checks over the limit
+(FLW 932). With an empty list the ECO session wrote the routed database
+unchanged (FLW 913).
+
+Release build
+-------------
+
+Release 1.3 is commit 1bf64c5, which adds the drive ECO to commit 30a3488
+(and sets the global-route capacitance margin back, which left the layout as
+it was). One ``make signoff`` built it from a clean checkout with ``build/``
+a link to an empty folder, in 5,265 s on 8 threads (``lane-final-14``,
+``top-final-32``). The lane's netlist and DEF, its timing views and the top's
+placement, tree and route came out byte for byte as in ``lane-final-13`` and
+``top-final-31``. The drive ECO listed and buffered the same five nets as
+``top-drive-4``, rerouted 103 nets with no router violation (596, 6, 11, 1,
+1 and 0 violations in six passes), and its check found no pin inside the
+margins; the setup ECO then swapped 44 cells (worst setup +6.8 to +15.2 ps,
+hold +1.2 ps with the top's wires extracted).
+
+The lane's sign-off passed (``signoff-lane-20``). The top's sign-off
+(``signoff-top-24``) ended OPEN on the ``tool:`` port-buffer row alone,
+which it tried again and read as before:
+
+.. code-block:: text
+
+   OPEN  electrical   12 of 13 items passed
+           fail port_buffers: 5697 ports meet logic with no buffer or pad between: ...
+   PASS  slack        36 of 36 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF OPEN scpa_top (not signed off): 28 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Setup is +15.2, +179.5 and +228.6 ps at SS, TT and FF in func mode, hold
++24.8, +12.2 and +1.9 ps (+25.1, +12.4 and +2.8 ps in ``top-final-31``).
+Every project check passed: the clock schedule at both levels, flat timing
+(func setup +15.2 ps, hold +1.9 ps at FF), layout, port buffers, the FIFO
+window (least margin 44.5 ps), scan shift and the four-state reset check.
+``make signoff`` ended with exit status 0. ``make handoff LANE_RUN=lane-final-14
+TOP_RUN=top-final-32`` then wrote the 23 views, matched the pin orders and
+timed the views flat (392 s), and ``signoff --record`` on both levels
+(«REC_LANE», «REC_TOP») wrote ``runs/signoff.csv``.
+
+The rerouted nets moved some clock wires' coupling: against ``top-final-31``
+the lane ring registers come 5.4 ps earlier (mean 304.9 ps, latest 316.7
+ps), the top registers 0.4 ps later (latest 319.8 ps), and ``scan_clk``
+reaches the top's ``core_clk`` registers at 336.4 ps (335.4 ps). The
+buffers of the two mapper nets stand beside their drivers
+(``runs/scpa_top_release13_drive_eco.png``).
+
 Release 1.2 against release 1.3
 -------------------------------
 
@@ -387,19 +535,19 @@ flat at the top, sign-off's extracted parasitics; mean and latest register.
    * - Tree, registers
      - Mode
      - Release 1.2 (``top-final-27``)
-     - Release 1.3 (``top-final-31``)
+     - Release 1.3 (``top-final-32``)
    * - ``core_clk``, top registers
      - func
      - 296.8, 341.7 ps
-     - 286.9, 318.7 ps
+     - 287.3, 319.8 ps
    * - ``core_clk``, SRAM clock pins
      - func
      - 208.0, 217.9 ps
-     - 207.0, 213.4 ps
+     - 207.1, 213.5 ps
    * - ``core_clk``, lane FIFO write registers
      - func
      - 360.2, 369.6 ps
-     - 358.8, 367.1 ps
+     - 358.6, 367.0 ps
    * - ``seg_clk[k]``, lane pipeline
      - func
      - 216.3, 225.7 ps
@@ -411,35 +559,35 @@ flat at the top, sign-off's extracted parasitics; mean and latest register.
    * - ``ring_clk``, top ring registers
      - func
      - 202.9, 217.4 ps
-     - 185.4, 198.2 ps
+     - 185.5, 198.3 ps
    * - ``ring_clk``, ring source registers
      - func
      - 253.3, 254.7 ps
-     - 235.1, 238.8 ps
+     - 235.2, 238.9 ps
    * - ``ring_clk``, lane ring registers
      - func
      - 314.7, 332.1 ps
-     - 310.3, 323.3 ps
+     - 304.9, 316.7 ps
    * - ``core_clk`` tree, top registers
      - shift
      - 319.0, 363.9 ps
-     - 303.6, 335.4 ps
+     - 304.0, 336.4 ps
    * - ``core_clk`` tree, lane registers
      - shift
      - 317.2, 326.4 ps
-     - 312.2, 319.0 ps
+     - 312.2, 318.9 ps
    * - ``seg_clk`` trees, lane registers
      - shift
      - 360.6, 386.7 ps
-     - 313.2, 325.4 ps
+     - 313.2, 325.3 ps
    * - ``ring_clk`` tree, top registers
      - shift
      - 329.9, 378.3 ps
-     - 254.4, 304.4 ps
+     - 254.5, 304.6 ps
    * - ``ring_clk`` tree, lane registers
      - shift
      - 308.4, 323.5 ps
-     - 304.3, 317.2 ps
+     - 304.3, 317.1 ps
 
 Budget against the build
 ------------------------
@@ -502,7 +650,10 @@ The placer of this release put the ``core_clk`` mux 5.9 um east of the
 ``scan_clk`` port instead of 14.5 um, and the port's net fell from 10.6 to
 7.7 fF with the same four loads, which the plan had not counted on. The
 stage figures of both tables come from ``top-final-30``, whose DEF and
-netlist ``top-final-31`` repeats.
+netlist ``top-final-31`` repeats, and whose route ``top-final-32`` repeats
+ahead of its drive ECO. The ECO rerouted 103 nets and was not read stage by
+stage; the latest registers of the release build are those of the table
+above (the top's ``core_clk`` registers 336.4 ps with ``scan_clk``).
 
 Pictures
 --------
@@ -512,8 +663,11 @@ Pictures
 of ``lane-final-13``. ``runs/scpa_top_release13_scan.png`` shows the top's
 ``scan_clk`` nets (the port's net, the trunk to the lanes and the shift
 cell's net) over the placement density of ``top-final-31``, and
-``runs/scpa_top_release13.png`` the routed top. All three were drawn by
-``scripts/layout_picture.sh``.
+``runs/scpa_top_release13.png`` the routed top of ``top-final-32``.
+``runs/scpa_top_release13_drive_eco.png`` shows the two mapper nets of the
+drive ECO on ``top-final-32`` (highlighted, with their drivers and the
+``BUFx4f`` beside each, 81 um east of the loads) over the area from the
+loads to the drivers. All four were drawn by ``scripts/layout_picture.sh``.
 
 Not run
 -------

@@ -144,3 +144,14 @@ signoff-lane-19,scpa_lane,signoff,30a3488,3.6,0.0,5.7,0,0,1966.0,14675,signoff -
 top-final-31,scpa_top,gds,30a3488,15.3,0.0,2.8,0,0,3456.1,26271,release 1.3: same DEF and netlist as top-final-30; every project check passes; scan_clk trees 335.4/325.4/317.2 ps; 44 SLVT swaps by the setup ECO
 signoff-top-21,scpa_top,signoff,30a3488,15.3,0.0,2.8,0,0,3456.1,26271,release 1.3 top sign-off: SIGNOFF FAIL on the tool: port-buffer row and one capacitance pin (_42901_/Y 23.34 fF against 23.04 fF)
 signoff-top-22,scpa_top,signoff,30a3488,15.3,0.0,2.8,0,0,3456.1,26271,signoff --record on top-final-31 with the capacitance miss listed: SIGNOFF OPEN on the two listed rows; top figures of runs/signoff.csv written again
+top-drive-1,scpa_top,route,,,,,,,,,drive ECO trial on top-final-31's route: five BUFx4f beside the drivers of five nets within 10% of a limit; 103 nets rerouted; router stopped on DRT-1231 at an untouched pin in its third pass
+top-drive-2,scpa_top,route,,,,,,174,,,as top-drive-1 with two router passes: 16 violations on rerouted nets; 156 of the 158 others spacing at clock wires with the trees' double spacing
+top-drive-3,scpa_top,route,,,,,,,,,as top-drive-1 with every net keeping its guides: the same DRT-1231 in the third pass
+top-drive-4,scpa_top,route,,15.2,0.0,1.2,,0,,,as top-drive-1 with the untouched nets' non-default rules held for the router: 0 violations; no pin left inside the margins; setup ECO +6.8 to +15.2 ps
+top-drive-5,scpa_top,route,,,,,,0,,,as top-drive-4 with every net keeping its guides: 0 violations
+top-drive-6,scpa_top,route,1bf64c5,,,,,0,,,as top-drive-4 with the routing in scripts/eco_route.tcl: 0 violations
+signoff-top-23,scpa_top,signoff,1bf64c5,15.2,0.0,1.9,0,0,3456.7,,sign-off of top-drive-4's final stage in a scratch checkout with release 1.3's lane: electrical OPEN on the tool: row alone; routing DRC LVS slack pass; levels and record fail for the missing lane run
+lane-final-14,scpa_lane,gds,1bf64c5,,,,0,0,1966.0,14675,release 1.3 build: netlist DEF and timing views byte for byte as lane-final-13
+signoff-lane-20,scpa_lane,signoff,1bf64c5,3.6,0.0,5.7,0,0,1966.0,14675,release 1.3 lane sign-off: SIGNOFF PASS
+top-final-32,scpa_top,gds,1bf64c5,15.2,0.0,1.9,0,0,3456.7,26276,release 1.3 build: placement tree and route byte for byte as top-final-31; drive ECO buffered five nets (103 rerouted; 0 router violations); 44 SLVT swaps; every project check passes; scan_clk trees 336.4/325.3/317.1 ps
+signoff-top-24,scpa_top,signoff,1bf64c5,15.2,0.0,1.9,0,0,3456.7,26276,release 1.3 top sign-off: SIGNOFF OPEN on the tool: port-buffer row alone (5697 ports; tried again)

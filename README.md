@@ -11,60 +11,57 @@ placed eight times along the south edge, and the top `scpa_top`.
 
 ![Routed top scpa_top of release 1.3: eight lanes along the south edge, the band with the SRAM pairs along the north edge](runs/scpa_top_release13.png)
 
-The picture is the routed top of release 1.3 (`top-final-31`), drawn by
+The picture is the routed top of release 1.3 (`top-final-32`), drawn by
 `scripts/layout_picture.sh` with `ROUTED=1`.
 
 ## Targets and results
 
-The current release is 1.3, commit 30a3488. One `make signoff` built it
+The current release is 1.3, commit 1bf64c5. One `make signoff` built it
 from a clean checkout with `build/` a link to an empty folder, both levels
-to GDS (`lane-final-13`, `top-final-31`), in 6,131 s on 8 threads. The
-lane is signed off (SIGNOFF PASS, `signoff-lane-18`). The top is not: its
-sign-off in that run (`signoff-top-21`) failed the port-buffer item, which
-does not credit the lane's own port buffer behind a lane pin (a `tool:` row
-in `signoff/pending`), and one capacitance item: a single `AOI21x1` output
-carries 23.34 fF at SS against its Liberty limit of 23.04 fF, in both modes at
-every corner. The capacitance miss is now listed in `signoff/pending` too,
-and `signoff --record` of the same layout ends SIGNOFF OPEN on the two
-listed rows (`signoff-top-22`); the design as a whole is not signed off.
-`make signoff` ended with an error (exit status 2) on that sign-off alone:
-every check of the
-project's own passed in the run. `make handoff LANE_RUN=lane-final-13
-TOP_RUN=top-final-31` then wrote the views of both levels and timed them
-flat, and `runs/signoff.csv` holds `signoff --record` of both levels
-(`signoff-lane-19`, `signoff-top-22`).
+to GDS (`lane-final-14`, `top-final-32`), in 5,265 s on 8 threads. The
+lane is signed off (SIGNOFF PASS, `signoff-lane-20`). The top is not: its
+sign-off in that run (`signoff-top-24`) ends SIGNOFF OPEN on one listed row
+of `signoff/pending`, the port-buffer item, which does not credit the
+lane's own port buffer behind a lane pin (a `tool:` row), so the design as a
+whole is not signed off. Every check of the project's own passed in the
+run, and `make signoff` ended with exit status 0. `make handoff
+LANE_RUN=lane-final-14 TOP_RUN=top-final-32` then wrote the views of both
+levels and timed them flat, and `runs/signoff.csv` holds `signoff --record`
+of both levels (`signoff-lane-21`, `signoff-top-25`). Commit 30a3488, built
+the same way before it, had left one net over its capacitance limit at the
+top (section Release 1.3).
 Every figure below comes from that build; `runs/runs.csv` lists the runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 2,000 samples per 1,000 core cycles | 2000 | bench `test=workload` |
 | Latency, sample pin to cell-word pin | at most 21 cycles, lanes within one | 17 in the workload run; 17 or 18 with lanes within one on every sample over 16 random `seg_clk` phase sets drifting up to 3.5 ps a cycle (30,075 samples) | bench `test=workload`, `test=drift` |
-| Lane setup and hold, both modes, SS, TT and FF, extracted | no negative slack | setup +3.6, +41.4, +63.1 ps func, +615.4 ps shift at SS; hold +18.4, +11.2, +5.7 ps func, +6.6 ps shift at FF | `signoff-lane-18` |
-| Lane cells | planned 20,000, ceiling 40,000 | 13,309 synthesized, 14,675 placed with the tree, repair, hold buffers and 176 spares | `lane-final-13` |
-| Lane outline, utilization | at most 3,900 um2; 54% | 3,839.5 um2; 53.04% (1,966.0 um2 of cells in a 60.48 x 61.29 um core) | `lane-final-13`, `check_layout.py` |
-| Lane clock latency against the schedule, SS | within 25 ps of each target | `core_clk` 167.0 (170), `seg_clk` pipeline 171.9 (165), cell-word registers 178.8 (165), `ring_clk` 164.0 (170) ps | `lane-final-13`, `check_clock_schedule.py` |
-| Lane insertion delay, skew beyond the schedule | 350 ps, 80 ps per domain | at most 184.0 ps (`seg_clk`), and with `scan_clk` 193.3, 199.7 and 191.5 ps on the `core_clk`, `seg_clk` and `ring_clk` trees; skew 7.1, 43.0, 17.2 ps | `lane-final-13`, `check_clock_schedule.py` |
-| Lane hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 3.61% (973 cells), 20.37% | `lane-final-13`, `check_layout.py` |
-| Lane DRC, LVS, static IR drop, power | no error; drop at most 0.5% | clean, clean, 0.45%; 5.87 mW in the workload | `signoff-lane-18` |
-| Top cells | planned 16,000, ceiling 32,000 | 23,820 synthesized, 26,271 placed | `top-final-31` |
-| Top outline | at most 39,700 um2 | 39,526.3 um2 (501.120 x 78.876 um, strip ratio 6.35, channels 1.080 um) | `signoff-top-21`, `check_layout.py` |
-| Top setup, SS, TT and FF, extracted | no negative slack | func +15.3, +179.5, +228.6 ps at SS, TT, FF; shift +515.9, +550.7, +568.5 ps | `signoff-top-21` |
-| Top hold, SS, TT and FF, extracted | no negative slack | func +25.1, +12.4, +2.8 ps at SS, TT, FF; shift +25.1, +12.4, +2.8 ps | `signoff-top-21` |
-| Top flat timing with every lane | no negative slack | func setup +15.3 ps, hold +18.4 ps at SS and +2.8 ps at FF; shift setup +554.9 ps, hold +28.9 and +8.1 ps | `top-final-31`, `flat_timing.py` |
-| Top clock latency against the schedule, SS | within 25 ps of each target | top registers 286.9 (300), SRAM clock pins 207.0 (220), lane FIFO write registers 358.8 (380), `seg_clk[k]` pipeline 159.4 and cell-word registers 166.3 (165), top ring registers 185.4 (195), ring source registers 235.1 (240), lane ring registers 310.3 (320) ps | `top-final-31`, `check_clock_schedule.py` |
-| Insertion delay, SS, per domain | 350 ps; 600 ps for `core_clk` to the lane FIFOs | `core_clk` 318.7 ps at the top's registers and 367.1 ps at the lane FIFO write registers; `seg_clk[k]` 171.4 ps; `ring_clk` 323.3 ps | `top-final-31`, `check_clock_schedule.py` |
-| `scan_clk` insertion, SS, every register | 350 ps | 335.4 ps on the `core_clk` tree, 325.4 ps on the `seg_clk` trees, 317.2 ps on the `ring_clk` tree | `top-final-31`, `check_clock_schedule.py` |
-| Skew beyond the schedule | 80 ps per domain, 100 ps for `core_clk` across lanes | `core_clk` 68.6 ps, 15.5 ps across lanes; `seg_clk[k]` 43.0 ps; `ring_clk` 24.8 ps | `top-final-31`, `check_clock_schedule.py` |
-| Top clock-pin slew at TT | at most 60 ps | 52.6 ps | `signoff-top-21` |
-| Top hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 1.96% (931 cells), 16.88% | `top-final-31`, `check_layout.py` |
-| Top region utilization | 52% | 48.80% (3,456.1 um2 of cells and 702.2 um2 of SRAMs in 8,521.7 um2) | `top-final-31`, `check_layout.py` |
-| Top routing, DRC, LVS | clean; no class of error beyond a stock block's | 0 router violations, 198,037 um of wire; DRC and LVS clean | `signoff-top-21` |
-| Top static IR drop | 2.5% | 1.77% | `signoff-top-21` |
-| Top power in the workload | | 88.93 mW, 84.13 mW of it in the lanes and SRAMs | `signoff-top-21` |
-| FIFO read window, every lane, SS and FF | inside the window less drift, jitter and duty error | least margin 44.4 ps (SS, upper edge, lanes 0 to 3); 104.4 ps at the lower edge at FF | `top-final-31`, `check_fifo_window.py` |
-| Scan shift through every chain of the final netlists | every chain | 36 of 36 chains, 20,974 scan flops, none off the chains | `top-final-31`, `scan_shift.py` |
+| Lane setup and hold, both modes, SS, TT and FF, extracted | no negative slack | setup +3.6, +41.4, +63.1 ps func, +615.4 ps shift at SS; hold +18.4, +11.2, +5.7 ps func, +6.6 ps shift at FF | `signoff-lane-20` |
+| Lane cells | planned 20,000, ceiling 40,000 | 13,309 synthesized, 14,675 placed with the tree, repair, hold buffers and 176 spares | `lane-final-14` |
+| Lane outline, utilization | at most 3,900 um2; 54% | 3,839.5 um2; 53.04% (1,966.0 um2 of cells in a 60.48 x 61.29 um core) | `lane-final-14`, `check_layout.py` |
+| Lane clock latency against the schedule, SS | within 25 ps of each target | `core_clk` 167.0 (170), `seg_clk` pipeline 171.9 (165), cell-word registers 178.8 (165), `ring_clk` 164.0 (170) ps | `lane-final-14`, `check_clock_schedule.py` |
+| Lane insertion delay, skew beyond the schedule | 350 ps, 80 ps per domain | at most 184.0 ps (`seg_clk`), and with `scan_clk` 193.3, 199.7 and 191.5 ps on the `core_clk`, `seg_clk` and `ring_clk` trees; skew 7.1, 43.0, 17.2 ps | `lane-final-14`, `check_clock_schedule.py` |
+| Lane hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 3.61% (973 cells), 20.37% | `lane-final-14`, `check_layout.py` |
+| Lane DRC, LVS, static IR drop, power | no error; drop at most 0.5% | clean, clean, 0.45%; 5.87 mW in the workload | `signoff-lane-20` |
+| Top cells | planned 16,000, ceiling 32,000 | 23,820 synthesized, 26,276 placed | `top-final-32` |
+| Top outline | at most 39,700 um2 | 39,526.3 um2 (501.120 x 78.876 um, strip ratio 6.35, channels 1.080 um) | `signoff-top-24`, `check_layout.py` |
+| Top setup, SS, TT and FF, extracted | no negative slack | func +15.2, +179.5, +228.6 ps at SS, TT, FF; shift +514.7, +549.9, +567.7 ps | `signoff-top-24` |
+| Top hold, SS, TT and FF, extracted | no negative slack | func +24.8, +12.2, +1.9 ps at SS, TT, FF; shift +24.8, +12.2, +1.9 ps | `signoff-top-24` |
+| Top flat timing with every lane | no negative slack | func setup +15.2 ps, hold +18.4 ps at SS and +1.9 ps at FF; shift setup +555.0 ps, hold +28.9 and +8.1 ps | `top-final-32`, `flat_timing.py` |
+| Top clock latency against the schedule, SS | within 25 ps of each target | top registers 287.3 (300), SRAM clock pins 207.1 (220), lane FIFO write registers 358.6 (380), `seg_clk[k]` pipeline 159.4 and cell-word registers 166.3 (165), top ring registers 185.5 (195), ring source registers 235.2 (240), lane ring registers 304.9 (320) ps | `top-final-32`, `check_clock_schedule.py` |
+| Insertion delay, SS, per domain | 350 ps; 600 ps for `core_clk` to the lane FIFOs | `core_clk` 319.8 ps at the top's registers and 367.0 ps at the lane FIFO write registers; `seg_clk[k]` 171.4 ps; `ring_clk` 316.7 ps | `top-final-32`, `check_clock_schedule.py` |
+| `scan_clk` insertion, SS, every register | 350 ps | 336.4 ps on the `core_clk` tree, 325.3 ps on the `seg_clk` trees, 317.1 ps on the `ring_clk` tree | `top-final-32`, `check_clock_schedule.py` |
+| Skew beyond the schedule | 80 ps per domain, 100 ps for `core_clk` across lanes | `core_clk` 69.6 ps, 15.7 ps across lanes; `seg_clk[k]` 43.0 ps; `ring_clk` 27.1 ps | `top-final-32`, `check_clock_schedule.py` |
+| Top clock-pin slew at TT | at most 60 ps | 52.6 ps | `signoff-top-24` |
+| Top hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 1.96% (931 cells), 16.87% | `top-final-32`, `check_layout.py` |
+| Top region utilization | 52% | 48.80% (3,456.7 um2 of cells and 702.2 um2 of SRAMs in 8,521.7 um2) | `top-final-32`, `check_layout.py` |
+| Top routing, DRC, LVS | clean; no class of error beyond a stock block's | 0 router violations, 198,071 um of wire; DRC and LVS clean | `signoff-top-24` |
+| Top static IR drop | 2.5% | 1.77% | `signoff-top-24` |
+| Top power in the workload | | 88.93 mW, 84.13 mW of it in the lanes and SRAMs | `signoff-top-24` |
+| FIFO read window, every lane, SS and FF | inside the window less drift, jitter and duty error | least margin 44.5 ps (SS, upper edge, lanes 0 to 3); 104.4 ps at the lower edge at FF | `top-final-32`, `check_fifo_window.py` |
+| Scan shift through every chain of the final netlists | every chain | 36 of 36 chains, 20,974 scan flops, none off the chains | `top-final-32`, `scan_shift.py` |
 | Reset four-state check | no control net unknown after reset | 1,424 of 1,424 control signals known, 3 seeds | `reset_x_check.py` |
-| Port buffers at the lane pins | every cell-word and `seg_clk` port served by the lane's buffer | 6,152 of 6,152 | `top-final-31`, `check_port_buffers.py` |
+| Port buffers at the lane pins | every cell-word and `seg_clk` port served by the lane's buffer | 6,152 of 6,152 | `top-final-32`, `check_port_buffers.py` |
 | Spare cells | every group in place and unused | 176 in the lane, 308 in the top | `check_layout.py` |
 
 `ROTATION_STEP` is 1. The three exit criteria come from the same runs:
@@ -76,7 +73,7 @@ on every sample over 16 random `seg_clk` phase sets.
 
 ## Release 1.3
 
-Release 1.3 brings `scan_clk` within 350 ps at every register. In release
+Release 1.3, commit 1bf64c5, brings `scan_clk` within 350 ps at every register. In release
 1.2 it reached the lanes' `seg_clk` registers at 386.7 ps and the top's own
 `core_clk` and `ring_clk` registers at 363.9 and 378.3 ps. Two earlier
 attempts had changed only the top's `scan_clk` distribution. This one
@@ -95,31 +92,36 @@ works on the lane's `seg_clk` tree and the shift-mode schedule (run record
 - The top's `core_clk` gates drive their subtrees where a lone buffer stood
   below them, and the tree stage aims the SRAM clock pins 25 ps later to
   allow for their trunk's routed delay.
+- The top's final stage starts with a drive ECO on the routed database
+  (flow guide, "Final stage"): each net within 10% of its driver's
+  capacitance limit or of a pin's slew limit after extraction gets a
+  `BUFx4f` beside its driver, and the changed nets are routed again. The
+  first build of this release, commit 30a3488 (`top-final-31`), had left
+  one net at 23.34 fF against the 23.04 fF limit of its `AOI21x1` driver,
+  whose only load stands 81 um away; the estimate before routing had given
+  the net 14.7 fF. In the release build the ECO buffered five nets,
+  that one among them, and rerouted 103 nets with no router
+  violation.
 
-| Tree, `scan_clk` at SS, latest register | Release 1.2 (`top-final-27`) | Release 1.3 (`top-final-31`) |
+| Tree, `scan_clk` at SS, latest register | Release 1.2 (`top-final-27`) | Release 1.3 (`top-final-32`) |
 |---|---|---|
-| Lanes' `seg_clk` registers | 386.7 ps | 325.4 ps |
-| Lanes' `core_clk` and `ring_clk` registers | 326.4, 323.5 ps | 319.0, 317.2 ps |
-| Top's `core_clk` registers | 363.9 ps | 335.4 ps |
-| Top's `ring_clk` registers | 378.3 ps | 304.4 ps |
+| Lanes' `seg_clk` registers | 386.7 ps | 325.3 ps |
+| Lanes' `core_clk` and `ring_clk` registers | 326.4, 323.5 ps | 318.9, 317.1 ps |
+| Top's `core_clk` registers | 363.9 ps | 336.4 ps |
+| Top's `ring_clk` registers | 378.3 ps | 304.6 ps |
 | Lane alone (`core_clk`, `seg_clk`, `ring_clk` trees) | 193.6, 253.9, 190.8 ps | 193.3, 199.7, 191.5 ps |
 
 What is open:
 
-- One net is 0.3 fF over its driver's capacitance limit after extraction
-  (`_42901_/Y`, an `AOI21x1_ASAP7_75t_SL` whose only load is the D pin of
-  `mapper.g_lane_word[1].word[6]`, 23.34 fF at SS against 23.04 fF). The flow's
-  repair at global route keeps every net 30% under its limit, and this net
-  read under that there. The `AOI21` cannot be sized up in place, so the
-  fix is a buffer on the routed net by an ECO with incremental routing,
-  which was not made (`signoff/pending`, run record "Release 1.3:
-  scan_clk insertion").
 - Sign-off's port-buffer item (`tool:` row), which counts only the ports at
-  lane pins; `scripts/check_port_buffers.py` stands in and passes.
-- The FIFO read window's upper edge at SS keeps 44.4 ps of margin
+  lane pins; `scripts/check_port_buffers.py` stands in and passes. It was
+  tried again in the release build (`signoff-top-24`, 5,697 ports).
+- The FIFO read window's upper edge at SS keeps 44.5 ps of margin
   (99.8 ps in release 1.2), because the lane's synchronizers now take
   `seg_clk` about 60 ps earlier. The lower edge at FF went from 64.9 to
   104.4 ps.
+- The top's hold slack at FF is +1.9 ps (+2.8 ps in `top-final-31`), after
+  the drive ECO rerouted 103 nets.
 
 Continuous integration now takes 1,092 s (section Tests).
 
@@ -205,7 +207,7 @@ optimisation in a file of its own, which took that build from 2,131 s to
 
 Results go to `build/`, which may be a link to a folder outside the
 checkout. Run `make` without `-j`, since the flow's own make then runs its
-steps in parallel and breaks. A clean `make signoff` took 6,131 s on 8
+steps in parallel and breaks. A clean `make signoff` took 5,265 s on 8
 threads (run record "Release 1.3: scan_clk insertion"). Each stage is
 redone when the content of its inputs or its command line changes, so keep
 `NUM_CORES` the same from run to run. `make eco` stops with a message while
