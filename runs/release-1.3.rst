@@ -514,7 +514,8 @@ window (least margin 44.5 ps), scan shift and the four-state reset check.
 ``make signoff`` ended with exit status 0. ``make handoff LANE_RUN=lane-final-14
 TOP_RUN=top-final-32`` then wrote the 23 views, matched the pin orders and
 timed the views flat (392 s), and ``signoff --record`` on both levels
-(«REC_LANE», «REC_TOP») wrote ``runs/signoff.csv``.
+(``signoff-lane-21``: PASS; ``signoff-top-25``: OPEN on the same row) wrote
+``runs/signoff.csv``.
 
 The rerouted nets moved some clock wires' coupling: against ``top-final-31``
 the lane ring registers come 5.4 ps earlier (mean 304.9 ps, latest 316.7

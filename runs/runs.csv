@@ -155,3 +155,5 @@ lane-final-14,scpa_lane,gds,1bf64c5,,,,0,0,1966.0,14675,release 1.3 build: netli
 signoff-lane-20,scpa_lane,signoff,1bf64c5,3.6,0.0,5.7,0,0,1966.0,14675,release 1.3 lane sign-off: SIGNOFF PASS
 top-final-32,scpa_top,gds,1bf64c5,15.2,0.0,1.9,0,0,3456.7,26276,release 1.3 build: placement tree and route byte for byte as top-final-31; drive ECO buffered five nets (103 rerouted; 0 router violations); 44 SLVT swaps; every project check passes; scan_clk trees 336.4/325.3/317.1 ps
 signoff-top-24,scpa_top,signoff,1bf64c5,15.2,0.0,1.9,0,0,3456.7,26276,release 1.3 top sign-off: SIGNOFF OPEN on the tool: port-buffer row alone (5697 ports; tried again)
+signoff-lane-21,scpa_lane,signoff,1bf64c5,3.6,0.0,5.7,0,0,1966.0,14675,signoff --record on lane-final-14: SIGNOFF PASS; lane figures of runs/signoff.csv written again
+signoff-top-25,scpa_top,signoff,1bf64c5,15.2,0.0,1.9,0,0,3456.7,26276,signoff --record on top-final-32: SIGNOFF OPEN on the tool: port-buffer row alone; top figures of runs/signoff.csv written again

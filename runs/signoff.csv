@@ -16,19 +16,19 @@ scpa_lane,timed_endpoints,10780
 scpa_lane,wire_length_um,56860.1
 scpa_top,bench_latency_cycles,17
 scpa_top,bench_samples_per_kcycle,2000
-scpa_top,cell_area_um2,3456.15
+scpa_top,cell_area_um2,3456.73
 scpa_top,core_area_um2,39237.7
 scpa_top,die_area_um2,39526.3
 scpa_top,excepted_endpoints,762
 scpa_top,exceptions,20
-scpa_top,hold_slack_ns,0.002762
+scpa_top,hold_slack_ns,0.001918
 scpa_top,max_delays_ns,0.8
 scpa_top,period_ns,0.892857
-scpa_top,power_mw,88.9305
-scpa_top,setup_slack_ns,0.015276
+scpa_top,power_mw,88.9281
+scpa_top,setup_slack_ns,0.015221
 scpa_top,synth_cells,23820
 scpa_top,timed_endpoints,22106
-scpa_top,wire_length_um,198037
+scpa_top,wire_length_um,198071
 scpa_top_eco,bench_latency_cycles,17
 scpa_top_eco,bench_samples_per_kcycle,2000
 scpa_top_eco,cell_area_um2,3485.23
