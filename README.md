@@ -123,7 +123,7 @@ What is open:
 - The top's hold slack at FF is +1.9 ps (+2.8 ps in `top-final-31`), after
   the drive ECO rerouted 103 nets.
 
-Continuous integration now takes 1,092 s (section Tests).
+Continuous integration now takes 944 s (section Tests).
 
 ## Earlier releases
 
@@ -186,12 +186,13 @@ failure that is not listed. No run is listed as a miss now.
 Continuous integration (`bash .ci/run`) runs these tests, sign-off's lock,
 design, bench, mutant and coverage checks at both levels, the lane flow
 through placement, the top's synthesis, both levels' early checks and the
-floorplan check. A run on a clean clone of commit 174fdd8 with an empty
-home folder and nothing else running passed in 1,092 s, 185 s of
-it in the test command. The test command compiles the top testbench's one
-long test process, which holds the bench's inlined tasks, without
-optimisation in a file of its own, which took that build from 2,131 s to
-154 s in that run; release 1.2's CI took 2,511 s on commit 92b4432.
+floorplan check. A run on a clean clone of commit df24aef with an empty
+home folder and nothing else running passed in 944 s, 138 s of it in the
+test command (the top testbench built in 111 s). The test command compiles
+the top testbench's one long test process, which holds the bench's inlined
+tasks, without optimisation in a file of its own, which took that build
+from 2,131 s to 154 s on commit 174fdd8 (CI 1,092 s); release 1.2's CI took
+2,511 s on commit 92b4432.
 
 ## Build
 
