@@ -517,10 +517,12 @@ timed the views flat (392 s), and ``signoff --record`` on both levels
 (``signoff-lane-21``: PASS; ``signoff-top-25``: OPEN on the same row) wrote
 ``runs/signoff.csv``.
 
-The rerouted nets moved some clock wires' coupling: against ``top-final-31``
-the lane ring registers come 5.4 ps earlier (mean 304.9 ps, latest 316.7
-ps), the top registers 0.4 ps later (latest 319.8 ps), and ``scan_clk``
-reaches the top's ``core_clk`` registers at 336.4 ps (335.4 ps). The
+The route is ``top-final-31``'s but for the 103 rerouted nets, one of them
+with a non-default rule. Against ``top-final-31`` the lane ring
+registers come 5.4 ps earlier (mean 304.9 ps, latest 316.7 ps), the top
+registers 0.4 ps later (latest 319.8 ps), and ``scan_clk`` reaches the
+top's ``core_clk`` registers at 336.4 ps (335.4 ps); which rerouted net
+moved the ring registers was not traced. The
 buffers of the two mapper nets stand beside their drivers
 (``runs/scpa_top_release13_drive_eco.png``).
 
