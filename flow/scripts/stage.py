@@ -4,13 +4,19 @@
 import argparse
 import hashlib
 import os
+import re
 import subprocess
 import sys
 import time
 
 
-def digest_file(hasher, path):
-    hasher.update(path.encode())
+def checkout_relative(text, root):
+    """The text with the checkout's own path taken out, so that another checkout gets the same key"""
+    return re.sub(re.escape(root) + r"(?![\w.-])", ".", text)
+
+
+def digest_file(hasher, path, root):
+    hasher.update(checkout_relative(os.path.abspath(path), root).encode())
     with open(path, "rb") as handle:
         for block in iter(lambda: handle.read(1 << 20), b""):
             hasher.update(block)
@@ -36,9 +42,11 @@ def main():
     os.makedirs(stamps, exist_ok=True)
     stamp = os.path.join(stamps, args.stage)
 
-    # Key the stage on its command, its inputs and the keys of the stages before it
+    # Key the stage on its command, its inputs and the keys of the stages before it, each path
+    # taken relative to the checkout
+    root = os.path.abspath(os.getcwd())
     hasher = hashlib.sha256()
-    hasher.update(" ".join(command).encode())
+    hasher.update(checkout_relative(" ".join(command), root).encode())
     for earlier in args.after:
         folder, _, name = earlier.rpartition("/")
         path = os.path.join(args.work, folder, "stamps", name)
@@ -49,7 +57,7 @@ def main():
     for path in sorted(set(args.inputs)):
         if not os.path.isfile(path):
             sys.exit(f"stage {args.stage}: missing input {path}")
-        digest_file(hasher, path)
+        digest_file(hasher, path, root)
     key = hasher.hexdigest()
 
     # Skip a stage whose key and results are unchanged
