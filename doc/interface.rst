@@ -350,12 +350,27 @@ Top registers (node 0)
      - 0
      - a sample with transmit-valid was saturated since the bit was last
        cleared (release 1.1; reads 0 in release 1.0)
+   * -
+     -
+     - 12 ``TABLE_DONE``
+     - read, write 1 to clear
+     - 0
+     - an accepted table write has been applied by the core since the bit
+       was last cleared (release 1.4; reads 0 in earlier releases)
    * - 0x02
      - ``ID``
      - 31 to 0
      - read
      - 0x53435041
      - block identifier
+   * - 0x03
+     - ``REVISION``
+     - 31 to 0
+     - read
+     - 0x00000104
+     - layout release, major in bits 15 to 8 and minor in bits 7 to 0, other
+       bits zero (release 1.4; reads 0 in earlier releases, as an address
+       with no register)
 
 A write of 0 to ``TX_ENABLE`` takes effect as the frame enters the top. A
 write of 1 takes effect as the frame returns to the top's return stage,
@@ -375,6 +390,20 @@ never overrun.
 
 After any ``TABLE_LOST`` the table must be loaded again, because the ring
 holds no copy of it.
+
+``TABLE_DONE`` is set at the ``ring_clk`` edge at which ``TABLE_BUSY`` falls
+for a write that the core has applied, so a read never sees both bits clear
+for a write that is still to complete. A write that ends lost to a core
+reset (``TABLE_LOST``) does not set it, and neither does a dropped write.
+To end a table load on one flag, clear ``TABLE_DONE`` with a write of 1 to
+bit 12 before the last table write, and read ``STATUS`` until
+``TABLE_DONE`` or ``TABLE_LOST`` is set. Frames sent back to back leave
+each earlier write complete before the clearing frame's byte 5 passes the
+top, because a write completes within three ``ring_clk`` cycles while the
+core is idle.
+
+``REVISION`` tells the layouts apart. Release 1.4 reads 0x00000104, and
+every earlier release reads zero there.
 
 ``CLIPPED`` is set when the mapper removes cells from a sample, that is when
 \|nI\| + \|nQ\| exceeds 1,024 for a sample with transmit-valid. A total of
@@ -478,7 +507,11 @@ Where requests meet
      - Each is applied in order. Table writes complete within three cycles.
        Mask writes that follow each other end with a copy of the last mask.
    * - Write 1 to clear a sticky status bit in the cycle in which it is set
-     - The bit stays set.
+     - The bit stays set. For ``TABLE_DONE`` this is a write completing at
+       the edge at which the clearing frame's byte 5 passes the top.
+   * - Table write accepted while ``TABLE_DONE`` is set
+     - The bit stays set, and ``TABLE_BUSY`` rises. Clear the bit first to
+       follow that write.
    * - ``CLIPPED`` cleared while samples keep clipping
      - The bit is set again by the first clipped sample whose E8 edge follows
        the clear edge, at the latest at the ninth ``ring_clk`` edge after
@@ -496,7 +529,8 @@ Where requests meet
      - Ignored: the byte counts restart.
    * - ``core_rst_n`` during table loading
      - The write in flight and every table write that arrives during the
-       reset are lost and set ``TABLE_LOST``. Load the table again.
+       reset are lost and set ``TABLE_LOST``. None of them sets
+       ``TABLE_DONE``, which keeps its value. Load the table again.
    * - ``core_rst_n`` while transmitting
      - The core's enable copy is cleared and then copied again from
        ``TX_ENABLE`` after release. Every lane restarts at the same beat.
@@ -504,8 +538,8 @@ Where requests meet
      - Every lane holds its cells off, clears its pointers and mask in use,
        and restarts with the mask copied again from its registers.
    * - ``ring_rst_n`` during table loading
-     - The write in flight is lost, and ``TABLE_LOST`` is cleared with the
-       rest of the ring status. Load the table again.
+     - The write in flight is lost, and ``TABLE_LOST`` and ``TABLE_DONE``
+       are cleared with the rest of the ring status. Load the table again.
    * - ``ring_rst_n`` while transmitting
      - ``TX_ENABLE`` and every mask return to 0. The core's copy follows, so
        later samples give zero counts, and every lane FIFO restarts.
@@ -516,6 +550,9 @@ Where requests meet
        or before the edge at which the reset acted is still reported.
    * - A ring read of ``STATUS`` during a reset of another domain
      - Returns the current ring-side view, ``CORE_IN_RESET`` included.
+       ``TABLE_DONE`` keeps its value through a core or segment reset.
+   * - A ring read of ``REVISION`` during any reset but the ring's
+     - Returns 0x00000104. The value is a constant of the top ring node.
 
 Restarts
 --------

@@ -679,6 +679,44 @@ Shift mode can leave any value in the flag register and the link, so after
 ``test_mode`` falls all three resets must be applied together, which clears
 ``CLIPPED`` and the link.
 
+Revision and table completion
+-----------------------------
+
+Release 1.4 adds two registers to the top's ring node, laid into the routed
+top of release 1.3 in the metal layers alone (run record "Release 1.4").
+``REVISION`` at address 0x03 reads the constant 0x00000104, the major
+release in bits 15 to 8 and the minor in bits 7 to 0. Earlier releases
+read zero at that address, since an address with no register reads zero,
+so the control hub can tell the layouts apart.
+
+``TABLE_DONE`` is bit 12 of ``STATUS``, a sticky bit in ``ring_clk`` beside
+``TABLE_LOST``. A table write that the top accepted keeps ``TABLE_BUSY``
+set until the core's acknowledge returns through the table handshake. The
+bit is set at the edge at which ``TABLE_BUSY`` falls, provided the core side
+is not in reset in that cycle. A core reset holds the ring end of the
+handshake in reset, which ends the write as lost (``TABLE_LOST``), so the
+two flags never report one write twice. A write 1 to bit 12 clears the bit,
+and a completion at the clearing edge wins, as for the other sticky bits.
+A ring reset clears it. A core or segment reset leaves it alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``TABLE_BUSY`` and ``TABLE_DONE``
+   * - Write accepted
+     - ``TABLE_BUSY`` rises at the edge at which byte 5 passes the top
+   * - Write applied by the core
+     - ``TABLE_BUSY`` falls and ``TABLE_DONE`` rises at the same edge,
+       within three ``ring_clk`` cycles while the core is idle
+   * - Write in flight at a core reset
+     - ``TABLE_BUSY`` falls and ``TABLE_LOST`` rises, and ``TABLE_DONE`` keeps
+       its value
+   * - Write dropped (``WRITE_DROPPED``, ``TABLE_OVERRUN``, ``TABLE_LOST``)
+     - neither changes
+   * - Ring reset
+     - both clear
+
 Floorplan
 ---------
 
@@ -919,4 +957,7 @@ Scan chains stay inside one clock tree of one level. The lane has four
 passes ``scan_in[4k+7:4k+4]`` to lane k, so N = 36. No chain ends on a
 synchronizer's first stage. The RTL declares the scan ports and ties the
 scan outputs low; the chains are stitched after placement. The 11
-registers that release 1.1 adds by ECO are plain flops on no chain.
+clip registers that release 1.1 added by ECO are scan flops on the top's
+``ring_clk`` and ``core_clk`` chains since release 1.2. The ``TABLE_DONE``
+register of release 1.4 is a spare scan flop joined to the top's
+``ring_clk`` chain by metal.
