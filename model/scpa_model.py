@@ -123,6 +123,40 @@ CLIP_EDGES_LAST = 5
 CLIP_EDGES_OWN = 9
 
 
+# Top ring registers
+BLOCK_ID = 0x53435041
+REVISION = 0x00000104
+REGISTER_CTRL, REGISTER_STATUS, REGISTER_ID, REGISTER_REVISION = 0x00, 0x01, 0x02, 0x03
+TX_ACTIVE, TABLE_BUSY, CORE_IN_RESET = 0, 1, 2
+WRITE_DROPPED, TABLE_OVERRUN, TABLE_LOST, CLIPPED, TABLE_DONE = 8, 9, 10, 11, 12
+STICKY_BITS = (WRITE_DROPPED, TABLE_OVERRUN, TABLE_LOST, CLIPPED, TABLE_DONE)
+
+
+def revision_fields(value):
+    """Major and minor release of a REVISION read, None where other bits are set"""
+    if value & ~0xFFFF:
+        return None
+    return (value >> 8) & 0xFF, value & 0xFF
+
+
+def sticky_edge(status, set_bits=(), clear_word=0, ring_reset=False):
+    """STATUS after one ring_clk edge: a set wins over a write 1 to clear"""
+    if ring_reset:
+        return 0
+    for bit in STICKY_BITS:
+        if (clear_word >> bit) & 1:
+            status &= ~(1 << bit)
+    for bit in set_bits:
+        status |= 1 << bit
+    return status
+
+
+def table_write_end(status, applied, ring_reset=False):
+    """STATUS after the edge at which a table write in flight ends, applied or lost to a core reset"""
+    events = (TABLE_DONE,) if applied else (TABLE_LOST,)
+    return sticky_edge(status & ~(1 << TABLE_BUSY), events, ring_reset=ring_reset)
+
+
 def lane_split(magnitude_i, magnitude_q):
     a, r = divmod(magnitude_i, 8)
     b, q = divmod(magnitude_q, 8)

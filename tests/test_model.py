@@ -193,6 +193,29 @@ def test_clip_flag_of_a_beat():
     assert not path.clipped
 
 
+# Top ring registers
+
+def test_revision_reads_release_fields():
+    assert m.revision_fields(m.REVISION) == (1, 4)
+    assert m.revision_fields(0) == (0, 0)
+    assert m.revision_fields(m.BLOCK_ID) is None
+
+
+def test_table_done_on_applied_write_only():
+    busy = 1 << m.TABLE_BUSY
+    assert m.table_write_end(busy, applied=True) == 1 << m.TABLE_DONE
+    assert m.table_write_end(busy, applied=False) == 1 << m.TABLE_LOST
+    assert m.table_write_end(busy, applied=True, ring_reset=True) == 0
+
+
+def test_sticky_set_beats_clear():
+    done = 1 << m.TABLE_DONE
+    assert m.sticky_edge(done, clear_word=done) == 0
+    assert m.sticky_edge(done, set_bits=(m.TABLE_DONE,), clear_word=done) == done
+    assert m.sticky_edge(done | 1 << m.CLIPPED, clear_word=done) == 1 << m.CLIPPED
+    assert m.sticky_edge(done, clear_word=1 << m.TABLE_BUSY) == done
+
+
 def test_saturation_corners():
     assert m.saturate(768, 768) == (512, 512)
     assert m.saturate(-768, 768) == (-512, 512)
