@@ -54,22 +54,46 @@ eco-netlist: eco-synth
 	  $(PYTHON) flow/eco/eco_netlist.py --start $(ECO_START)/6_final.v --patched $(ECO_RESULTS)/1_2_yosys.v \
 	  --lef $(ECO_LEFS) --tcl $(ECO_TOP_WORK)/eco_edits.tcl --report $(ECO_TOP_WORK)/eco_netlist.rpt
 
+# A patch comes with eco/NAME_spares.tcl when it is laid into spare cells in the metal layers
+# alone; without one, new cells are placed beside the start's (release 1.1)
+ECO_SPARE_RECIPES = $(sort $(wildcard eco/*_spares.tcl))
+ECO_TOP_ROUTING_LAYER ?= M5
+ECO_START_COPY = mkdir -p $(ECO_RESULTS) && cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_start.odb && \
+                 cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+
+ifneq ($(ECO_SPARE_RECIPES),)
+# Rewire the spares and route the changed nets up to ECO_TOP_ROUTING_LAYER on a copy of the start.
+# Every cell keeps its master, so the final stage takes no threshold-voltage swap.
+ECO_LAYOUT_INPUTS = flow/eco/spare_layout.tcl $(ECO_SPARE_RECIPES)
+ECO_SWAP_STEP = printf '\043 Metal-only ECO: no threshold-voltage swap\n' > $(ECO_RESULTS)/6_eco_swaps.tcl
+eco-layout: eco-synth
+	$(STAGE) $(ECO_TOP_WORK) layout --after synth --result $(ECO_RESULTS)/6_1_fill.odb \
+	  --inputs $(ECO_LAYOUT_INPUTS) flow/scripts/eco_route.tcl $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc \
+	  $(wildcard $(ECO_SOURCE)/flow/top/*.mk $(ECO_SOURCE)/flow/top/*.tcl) -- \
+	  sh -c '$(ECO_START_COPY) && cat $(abspath $(ECO_SPARE_RECIPES)) > $(ECO_TOP_WORK)/eco_spares.tcl && \
+	    $(ECO_ORFS) LANE_VIEWS=$(abspath $(ECO_LANE)) run RUN_SCRIPT=$(CURDIR)/flow/eco/spare_layout.tcl \
+	    RUN_LOG_NAME_STEM=eco_layout ECO_EDITS=$(CURDIR)/$(ECO_TOP_WORK)/eco_spares.tcl \
+	    ECO_TOP_ROUTING_LAYER=$(ECO_TOP_ROUTING_LAYER)'
+else
 # Place and route the patch on a copy of the routed start
+ECO_LAYOUT_INPUTS = flow/eco/eco_layout.tcl
+ECO_SWAP_STEP = $(ECO_ORFS) LANE_VIEWS=$(abspath $(ECO_LANE)) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_swap.tcl \
+                RUN_LOG_NAME_STEM=6_eco
 eco-layout: eco-netlist
 	$(STAGE) $(ECO_TOP_WORK) layout --after netlist --result $(ECO_RESULTS)/6_1_fill.odb \
-	  --inputs flow/eco/eco_layout.tcl flow/scripts/eco_route.tcl $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc \
+	  --inputs $(ECO_LAYOUT_INPUTS) flow/scripts/eco_route.tcl $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc \
 	  $(wildcard $(ECO_SOURCE)/flow/top/*.mk $(ECO_SOURCE)/flow/top/*.tcl) -- \
-	  sh -c 'mkdir -p $(ECO_RESULTS) && cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_start.odb && \
-	    cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc && \
+	  sh -c '$(ECO_START_COPY) && \
 	    $(ECO_ORFS) LANE_VIEWS=$(abspath $(ECO_LANE)) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco_layout.tcl \
 	    RUN_LOG_NAME_STEM=eco_layout ECO_EDITS=$(CURDIR)/$(ECO_TOP_WORK)/eco_edits.tcl'
+endif
 
 # Final report, parasitics, netlist and GDS of the patched top, with the lane's layout merged
 eco-final: eco-layout
 	$(STAGE) $(ECO_TOP_WORK) final --after layout --result $(ECO_RESULTS)/6_final.odb \
 	  --result $(ECO_RESULTS)/6_final.gds --result $(ECO_RESULTS)/6_final.sdc --inputs flow/top/final.mk flow/top/final_report.tcl \
 	  flow/top/eco_swap.tcl flow/top/routed_checks.tcl flow/top/gds_lane_cells.py -- \
-	  sh -c '$(ECO_ORFS) LANE_VIEWS=$(abspath $(ECO_LANE)) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco && \
+	  sh -c '$(ECO_SWAP_STEP) && \
 	    $(ECO_ORFS) LANE_VIEWS=$(abspath $(ECO_LANE)) do-6_report do-gds && \
 	    cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	    $(KLAYOUT_PYTHON) flow/top/gds_lane_cells.py $(ECO_RESULTS)/6_final.gds $(ECO_LANE)/6_final.gds'

@@ -1,0 +1,220 @@
+# Metal-only ECO on the spare cells of the routed top
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_start.odb eco_start.sdc
+source [file dirname [info script]]/../scripts/eco_route.tcl
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+set top_layer $::env(ECO_TOP_ROUTING_LAYER)
+
+# Record the start's cells and connections
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $names]
+}
+set start_connections [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_connections [$net getName] [net_pins $net]
+  }
+}
+
+# Edit commands that the recipe calls
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1001 "Spare ECO: no instance $name."
+  }
+  return $inst
+}
+
+proc find_pin {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 1002 "Spare ECO: [$inst getName] ([[$inst getMaster] getName]) has no pin $pin."
+  }
+  return $iterm
+}
+
+# A net of the start, or a new one, whose name must then begin with eco_
+proc target_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    if {[$net isSpecial]} {
+      utl::error FLW 1003 "Spare ECO: $name is a supply net."
+    }
+    return $net
+  }
+  if {![string match eco_* $name]} {
+    utl::error FLW 1004 "Spare ECO: no net $name in the start, and a new net must be named eco_*."
+  }
+  return [odb::dbNet_create $block $name]
+}
+
+# A spare is unused while its outputs drive nothing but its own group's tie net
+proc spare_unused {inst} {
+  set group [regsub {_[a-z0-9]+$} [$inst getName] ""]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getName] ne "${group}_low"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Connect the named pins of a spare; the pins left out stay on the group's tie net
+proc spare_gate {name pins} {
+  global used_spares
+  if {![regexp {^spare_r\d+c\d+_[a-z0-9]+$} $name]} {
+    utl::error FLW 1005 "Spare ECO: $name is not a spare cell."
+  }
+  set inst [find_inst $name]
+  if {[dict exists $used_spares $name] || ![spare_unused $inst]} {
+    utl::error FLW 1006 "Spare ECO: spare $name is in use already."
+  }
+  set tie [[ord::get_db_block] findNet [regsub {_[a-z0-9]+$} $name ""]_low]
+  $inst setDoNotTouch 0
+  $tie setDoNotTouch 0
+  foreach {pin net_name} $pins {
+    set iterm [find_pin $inst $pin]
+    $iterm disconnect
+    $iterm connect [target_net $net_name]
+  }
+  $inst setDoNotTouch 1
+  $tie setDoNotTouch 1
+  dict set used_spares $name $pins
+}
+
+# Move an input pin of a start cell to another net
+proc eco_rewire {name pin net_name} {
+  global rewired_pins
+  if {[string match spare_* $name]} {
+    utl::error FLW 1007 "Spare ECO: $name is a spare; connect it with spare_gate."
+  }
+  set iterm [find_pin [find_inst $name] $pin]
+  if {![$iterm isInputSignal]} {
+    utl::error FLW 1008 "Spare ECO: $name/$pin is not a signal input."
+  }
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [target_net $net_name]
+  lappend rewired_pins [list $name $pin [expr {$old eq "NULL" ? "" : [$old getName]}] $net_name]
+}
+
+# Keep the changed nets below the layers that the ECO must leave unchanged. The lanes' pins are
+# on M6, so the global router keeps the flow's layers and gets no capacity above the top layer.
+set tech [ord::get_db_tech]
+set above [[$tech findRoutingLayer [expr {[[$tech findLayer $top_layer] getRoutingLevel] + 1}]] getName]
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top_layer 0.25
+set_global_routing_layer_adjustment $above-$::env(MAX_ROUTING_LAYER) 1.0
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Apply the recipe; global routing tracks every edit from here
+global_route -start_incremental
+set used_spares [dict create]
+set rewired_pins {}
+source $::env(ECO_EDITS)
+utl::info FLW 1009 "Spare ECO: [dict size $used_spares] spares used, [llength $rewired_pins] start pins moved."
+if {[dict size $used_spares] == 0} {
+  utl::error FLW 1010 "Spare ECO: the recipe $::env(ECO_EDITS) uses no spare."
+}
+
+# Hold every cell to its start master and place
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name] ||
+      [dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    incr changed
+  }
+}
+if {$changed > 0 || [llength [$block getInsts]] != [dict size $start_cells]} {
+  utl::error FLW 1011 "Spare ECO: $changed cells differ from the start in master or place."
+}
+
+# Time the new paths before routing
+estimate_parasitics -placement
+set patched_pins {}
+foreach entry $rewired_pins {
+  lappend patched_pins [get_pins [lindex $entry 0]/[lindex $entry 1]]
+}
+foreach name [dict keys $used_spares] {
+  if {[string match *_flop $name]} {
+    lappend patched_pins [get_pins $name/D] [get_pins $name/SI]
+  }
+}
+report_checks -path_delay max -to $patched_pins -group_path_count 5 -format end
+report_checks -path_delay min -to $patched_pins -group_path_count 5 -format end
+
+# Route the nets whose pins changed
+set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $start_connections $name] || [dict get $start_connections $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+utl::info FLW 1012 "Spare ECO: [dict size $touched] nets changed, routed on $::env(MIN_ROUTING_LAYER) to $top_layer."
+lassign [eco_reroute $touched {} $start_cells spare_route $top_layer] ours theirs
+
+orfs_write_db $results_dir/6_1_fill.odb
+file copy -force $results_dir/eco_start.sdc $results_dir/6_1_fill.sdc
+
+# Length and layers of a net's wire, from its path points
+proc wire_extent {net} {
+  set layers {}
+  set length 0
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return [list 0 {}]
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set last {}
+      dict set layers [[$decoder getLayer] getName] 1
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [$decoder getPoint]
+      if {$last ne {}} {
+        set length [expr {$length + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    }
+  }
+  return [list [expr {double($length) / [[ord::get_db_block] getDbUnitsPerMicron]}] [lsort [dict keys $layers]]]
+}
+
+# List what changed, with each net's length and layers
+set listing [open $reports_dir/eco_changes.rpt w]
+dict for {name pins} $used_spares {
+  puts $listing "spare $name [[[find_inst $name] getMaster] getName] [[find_inst $name] getLocation] $pins"
+}
+foreach entry $rewired_pins {
+  puts $listing "moved [join $entry]"
+}
+foreach name [lsort [dict keys $touched]] {
+  lassign [wire_extent [$block findNet $name]] length layers
+  puts $listing [format "rerouted %s %.2f um %s" $name $length $layers]
+}
+close $listing
+
+if {$ours > 0} {
+  utl::error FLW 1013 "Spare ECO: $ours router violations on rerouted nets."
+}
