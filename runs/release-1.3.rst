@@ -603,7 +603,7 @@ The stage delays of the release layouts were read as for the budget
 
    * - Stage
      - Plan
-     - Release 1.3
+     - Release 1.3, read on ``lane-final-13`` in ``top-final-30``
    * - Lane pins from the ``scan_clk`` port
      - 136 to 157 ps
      - 134.1 to 154.2 ps (flow SPEF)
@@ -635,7 +635,7 @@ The stage delays of the release layouts were read as for the budget
 
    * - Stage
      - Plan
-     - Release 1.3
+     - Release 1.3, read on ``top-final-30``
    * - ``scan_clk`` port net at the ``core_clk`` mux
      - 21 ps
      - 15.6 ps
@@ -652,11 +652,13 @@ The stage delays of the release layouts were read as for the budget
 The placer of this release put the ``core_clk`` mux 5.9 um east of the
 ``scan_clk`` port instead of 14.5 um, and the port's net fell from 10.6 to
 7.7 fF with the same four loads, which the plan had not counted on. The
-stage figures of both tables come from ``top-final-30``, whose DEF and
-netlist ``top-final-31`` repeats, and whose route ``top-final-32`` repeats
-ahead of its drive ECO. The ECO rerouted 103 nets and was not read stage by
-stage; the latest registers of the release build are those of the table
-above (the top's ``core_clk`` registers 336.4 ps with ``scan_clk``).
+stage figures of both tables come from ``top-final-30`` (with
+``lane-final-13``, which ``lane-final-14`` repeats byte for byte), as their
+headings say. ``top-final-31`` repeats its DEF and netlist, and
+``top-final-32`` its route ahead of the drive ECO. The drive ECO rerouted
+103 nets, and the stages were not read again on ``top-final-32``. The
+latest registers of the release build are those of the table above (the
+top's ``core_clk`` registers 336.4 ps with ``scan_clk``).
 
 Pictures
 --------

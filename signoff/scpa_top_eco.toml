@@ -7,8 +7,8 @@ include = ["signoff/scpa_top.toml"]
 start = "build/start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
-except = ["spare_*_flop"]
-reason = "a metal-only change: spare cells take the new logic, and the spare flop that holds TABLE_DONE joins a ring_clk leaf net of the tree"
+except = ["spare_r1c5_flop"]
+reason = "a metal-only change: spare cells take the new logic, and the spare flop spare_r1c5_flop, which holds TABLE_DONE, joins a ring_clk leaf net of the tree as a new sink"
 
 # Targets of the patch: every cell of release 1.3 stays, with its master, where it is
 [[goal]]
