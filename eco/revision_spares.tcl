@@ -37,7 +37,7 @@ eco_rewire {ring_node.table_send.ack_sync.data_out$_SDFF_PN0_} SI eco_table_done
 spare_gate spare_r1c5_inv1 {A eco_table_done_n Y eco_table_done}
 spare_gate spare_r1c5_inv0 {A ring_node.core_in_reset Y eco_core_running}
 spare_gate spare_r1c5_nor2 {A _08169_ B _00115_ Y eco_table_acknowledged}
-spare_gate spare_r1c4_nand2 {A _16689_ B _08253_ Y eco_table_done_kept}
+spare_gate spare_r1c5_nand2 {A _16689_ B _08253_ Y eco_table_done_kept}
 spare_gate spare_r1c5_aoi22 {A1 eco_table_done A2 eco_table_done_kept B1 eco_table_acknowledged B2 eco_core_running \
   Y eco_table_done_next_n}
 spare_gate spare_r1c5_aoi21 {A1 eco_table_done_next_n A2 eco_table_done_next_n B net9199 Y eco_table_done_next}

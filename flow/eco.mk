@@ -65,7 +65,8 @@ ifneq ($(ECO_SPARE_RECIPES),)
 # Rewire the spares and route the changed nets up to ECO_TOP_ROUTING_LAYER on a copy of the start.
 # Every cell keeps its master, so the final stage takes no threshold-voltage swap.
 ECO_LAYOUT_INPUTS = flow/eco/spare_layout.tcl $(ECO_SPARE_RECIPES)
-ECO_SWAP_STEP = printf '\043 Metal-only ECO: no threshold-voltage swap\n' > $(ECO_RESULTS)/6_eco_swaps.tcl
+HASH := \#
+ECO_SWAP_STEP = echo "$(HASH) Metal-only ECO: no threshold-voltage swap" > $(ECO_RESULTS)/6_eco_swaps.tcl
 eco-layout: eco-synth
 	$(STAGE) $(ECO_TOP_WORK) layout --after synth --result $(ECO_RESULTS)/6_1_fill.odb \
 	  --inputs $(ECO_LAYOUT_INPUTS) flow/scripts/eco_route.tcl $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc \

@@ -170,7 +170,88 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 1012 "Spare ECO: [dict size $touched] nets changed, routed on $::env(MIN_ROUTING_LAYER) to $top_layer."
-lassign [eco_reroute $touched {} $start_cells spare_route $top_layer] ours theirs
+
+# Wire shapes of a net, and the same with the layer rules that its segments carry
+proc wire_shapes {wire with_rules} {
+  set shapes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_RULE} {
+      if {$with_rules} {
+        lappend shapes rule
+      }
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lappend shapes [$decoder getPoint]
+    } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      lappend shapes [[$decoder getLayer] getName]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      lappend shapes [[$decoder getTechVia] getName]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      lappend shapes [[$decoder getVia] getName]
+    }
+  }
+  return $shapes
+}
+
+# Keep a copy of the wires of the untouched nets with non-default rules. The router's session
+# holds their rules, and on the first release 1.4 layout one such clock net far from the change
+# came back with the same shapes but without its segments' rules, which sign-off's frozen check
+# read as new M6 wire.
+# The copies live in a child block, which the router does not see.
+set store [odb::dbBlock_create $block eco_wire_copies]
+set backups {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
+    set copy [odb::dbNet_create $store copy_[llength $backups]]
+    [odb::dbWire_create $copy] append [$net getWire]
+    lappend backups [list $net $copy]
+  }
+}
+
+# Give the detailed router the same top layer
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock $::env(MIN_ROUTING_LAYER)-$top_layer
+lassign [eco_reroute $touched {} $start_cells spare_route] ours theirs
+
+# Put back the copies of untouched wires whose shapes stayed and whose rules did not
+set restored 0
+set moved {}
+foreach entry $backups {
+  lassign $entry net copy
+  set wire [$net getWire]
+  set kept [$copy getWire]
+  if {$wire ne "NULL" && [wire_shapes $wire 0] eq [wire_shapes $kept 0]} {
+    if {[wire_shapes $wire 1] ne [wire_shapes $kept 1]} {
+      odb::dbWire_destroy $wire
+      [odb::dbWire_create $net] append $kept
+      incr restored
+    }
+  } else {
+    lappend moved [$net getName]
+  }
+}
+odb::dbBlock_destroy $store
+utl::info FLW 1014 "Spare ECO: $restored untouched wires given their rules back, [llength $moved] moved by the router\
+  ([join [lrange $moved 0 9] {, }])."
+
+# Stop where a changed net reaches above the top layer
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach shape [wire_shapes $wire 0] {
+    set layer [$tech findLayer $shape]
+    set via [$tech findVia $shape]
+    if {$layer eq "NULL" && $via ne "NULL"} {
+      set layer [$via getTopLayer]
+    }
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+      utl::error FLW 1015 "Spare ECO: $name is routed on [$layer getName], above $top_layer."
+    }
+  }
+}
 
 orfs_write_db $results_dir/6_1_fill.odb
 file copy -force $results_dir/eco_start.sdc $results_dir/6_1_fill.sdc

@@ -63,7 +63,7 @@ proc eco_crossing_nets {new_cells touched} {
 # return the router's violations as {on rerouted nets or new cells} {between untouched shapes}.
 # start_cells is a dict keyed by the names of the cells that stood before the ECO; name is the
 # stem of the reports.
-proc eco_reroute {touched crossing start_cells name {top_layer ""}} {
+proc eco_reroute {touched crossing start_cells name} {
   set block [ord::get_db_block]
   set reports_dir $::env(REPORTS_DIR)
   set rerouted [dict merge $touched $crossing]
@@ -80,18 +80,6 @@ proc eco_reroute {touched crossing start_cells name {top_layer ""}} {
   foreach net [$block getNets] {
     if {![dict exists $rerouted [$net getName]]} {
       $net clearGuides
-    }
-  }
-
-  # Stop where a rerouted net's guide reaches above the top layer that the caller allows
-  if {$top_layer ne ""} {
-    set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
-    foreach net_name [dict keys $rerouted] {
-      foreach guide [[$block findNet $net_name] getGuides] {
-        if {[[$guide getLayer] getRoutingLevel] > $top_level} {
-          utl::error FLW 938 "ECO routing: the global route of $net_name uses [[$guide getLayer] getName], above $top_layer."
-        }
-      }
     }
   }
 
@@ -117,9 +105,6 @@ proc eco_reroute {touched crossing start_cells name {top_layer ""}} {
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  if {$top_layer ne ""} {
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock $::env(MIN_ROUTING_LAYER)-$top_layer
-  }
   detailed_route -output_drc $reports_dir/${name}_drc.rpt -verbose 1 {*}$route_args
   foreach entry $held_rules {
     [lindex $entry 0] setNonDefaultRule [lindex $entry 1]
