@@ -355,8 +355,9 @@ Top registers (node 0)
      - 12 ``TABLE_DONE``
      - read, write 1 to clear
      - 0
-     - an accepted table write has been applied by the core since the bit
-       was last cleared (release 1.4; reads 0 in earlier releases)
+     - the core's acknowledge of an accepted table write has reached the
+       ring outside a core reset since the bit was last cleared (release
+       1.4; reads 0 in earlier releases)
    * - 0x02
      - ``ID``
      - 31 to 0
@@ -392,18 +393,32 @@ After any ``TABLE_LOST`` the table must be loaded again, because the ring
 holds no copy of it.
 
 ``TABLE_DONE`` is set at the ``ring_clk`` edge at which ``TABLE_BUSY`` falls
-for a write that the core has applied, so a read never sees both bits clear
-for a write that is still to complete. A write that ends lost to a core
-reset (``TABLE_LOST``) does not set it, and neither does a dropped write.
-To end a table load on one flag, clear ``TABLE_DONE`` with a write of 1 to
-bit 12 before the last table write, and read ``STATUS`` until
-``TABLE_DONE`` or ``TABLE_LOST`` is set. Frames sent back to back leave
-each earlier write complete before the clearing frame's byte 5 passes the
-top, because a write completes within three ``ring_clk`` cycles while the
-core is idle.
+for a write whose acknowledge returned outside a core reset, so a read never
+sees both bits clear for a write that is still to complete. A write that
+ends lost to a core reset (``TABLE_LOST``) does not set it, and neither does
+a dropped write. Note that a write reported lost may still have reached the
+SRAMs, when the core reset came after the core applied it and before its
+acknowledge reached the ring.
 
-``REVISION`` tells the layouts apart. Release 1.4 reads 0x00000104, and
-every earlier release reads zero there.
+To end a table load on the status bits:
+
+1. Before the first table write, write 0x00001700 to ``STATUS``, which
+   clears ``WRITE_DROPPED``, ``TABLE_OVERRUN``, ``TABLE_LOST`` and
+   ``TABLE_DONE``.
+2. Send the table writes, and write 1 to bit 12 of ``STATUS`` immediately
+   before the last one, with no table write between the two.
+3. Read ``STATUS`` until ``TABLE_BUSY`` is clear. The load succeeded when
+   ``TABLE_DONE`` is set and ``WRITE_DROPPED``, ``TABLE_OVERRUN`` and
+   ``TABLE_LOST`` are all clear. Otherwise load the table again.
+
+Frames sent back to back leave each earlier write complete before the
+clearing frame's byte 5 passes the top, because a write completes within
+three ``ring_clk`` cycles while the core is idle. A ring reset during the
+load clears every flag, so the end condition fails and the table is loaded
+again.
+
+``REVISION`` tells release 1.4 and later from earlier releases, which read
+zero there. Release 1.4 reads 0x00000104.
 
 ``CLIPPED`` is set when the mapper removes cells from a sample, that is when
 \|nI\| + \|nQ\| exceeds 1,024 for a sample with transmit-valid. A total of

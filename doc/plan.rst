@@ -687,13 +687,15 @@ top of release 1.3 in the metal layers alone (run record "Release 1.4").
 ``REVISION`` at address 0x03 reads the constant 0x00000104, the major
 release in bits 15 to 8 and the minor in bits 7 to 0. Earlier releases
 read zero at that address, since an address with no register reads zero,
-so the control hub can tell the layouts apart.
+so the control hub can tell release 1.4 and later from the earlier ones.
 
 ``TABLE_DONE`` is bit 12 of ``STATUS``, a sticky bit in ``ring_clk`` beside
 ``TABLE_LOST``. A table write that the top accepted keeps ``TABLE_BUSY``
 set until the core's acknowledge returns through the table handshake. The
 bit is set at the edge at which ``TABLE_BUSY`` falls, provided the core side
-is not in reset in that cycle. A core reset holds the ring end of the
+is not in reset in that cycle, that is when the acknowledge reached the ring
+outside a core reset. The interface guide gives the load procedure that
+ends on these bits. A core reset holds the ring end of the
 handshake in reset, which ends the write as lost (``TABLE_LOST``), so the
 two flags never report one write twice. A write 1 to bit 12 clears the bit,
 and a completion at the clearing edge wins, as for the other sticky bits.
