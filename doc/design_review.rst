@@ -876,3 +876,76 @@ that the plan gives. It ran no tool.
      - minor
      - Both documents follow the release.
      - None needed.
+
+Revision register and table-done flag (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change adds ``REVISION`` and ``STATUS`` bit 12 ``TABLE_DONE`` to the
+top's ring node by a metal-only ECO on the spare cells of release 1.3 (run
+record "Release 1.4"). The review read the requirements, the interface
+guide, the specification's section on the change, the RTL patch and the
+plan with its spare recipe. Trial layouts on the release 1.3 build had run
+by then, and the review read none of them. It worked every gate of the
+recipe against the patched RTL and found them equal, and it ran no tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - V1
+     - The guide's load procedure polled until ``TABLE_DONE`` or
+       ``TABLE_LOST`` was set, which never happens when the last write is
+       dropped (``TX_ENABLE`` set) or a ring reset clears every flag.
+     - serious
+     - The procedure ends when ``TABLE_BUSY`` is clear, and the load has
+       succeeded only with ``TABLE_DONE`` set and the three other table
+       flags clear.
+     - The guide's procedure (interface guide, "Top registers").
+   * - V2
+     - A ``TABLE_LOST`` left from an earlier load made every later load
+       read as lost, since the procedure cleared bit 12 alone.
+     - serious
+     - The first step writes 0x00001700 to ``STATUS``.
+     - The guide's procedure.
+   * - V3
+     - With the clear sent before the last write but one, that write's
+       completion stood in for the last one, which a core reset could
+       then lose while a read still showed ``TABLE_DONE``.
+     - minor
+     - The clear goes immediately before the last write, with no table
+       write between.
+     - The guide's procedure.
+   * - V4
+     - The register table said "applied by the core", while a core reset
+       between the SRAM write and the acknowledge's arrival reports the
+       write lost.
+     - minor
+     - The bit is defined by the acknowledge reaching the ring outside a
+       core reset, and the guide says that a lost write may still have
+       been applied.
+     - The interface guide's register table.
+   * - V5
+     - The plan named a testbench patch that did not exist yet, and the
+       release 1.3 bench reads 0 at address 0x03 and no bit 12.
+     - serious
+     - ``eco/revision_bench.patch`` predicts both on every read and adds
+       the run of the new cases.
+     - The patched copy's bench in CI and in ``make eco``.
+   * - V6
+     - The integration notes give the top's ``ring_clk`` chain as 133
+       flops, inverted, which the new flop makes 134, not inverted.
+     - minor
+     - The integration notes follow the release.
+     - ``scan_shift.py`` in ``make eco``.
+   * - V7
+     - "``REVISION`` tells the layouts apart" overclaims: releases 1.0 to
+       1.3 all read zero.
+     - minor
+     - Both documents say that it tells release 1.4 and later from the
+       earlier ones.
+     - None needed.
