@@ -26,3 +26,17 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Breaks of the new logic that the bench's table_done run must catch; each patch applies to the
+# patched copy's ring node
+[[fault]]
+patch = "tests/faults/table_done_on_lost_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revision_release_1_3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/table_done_clear_wins.patch"
+fails = "bench"
