@@ -108,3 +108,51 @@ The changed nets are routed on M2 to M5, so that M6 to M9 and V5 to V8
 keep the clock trunks' guides and the grid's straps as they are. The
 global router gets no capacity above M5 and stops the run if a changed net's
 guide reaches M6 (FLW 938), and the detailed router's top layer is M5.
+
+The timing of each new path, from sign-off's extracted parasitics on the
+release layout, is in the table under "Release build".
+
+Trial layouts
+-------------
+
+The recipe was first laid into the routed top of release 1.3's build
+(commit 1bf64c5, ``top-final-32``) in a scratch checkout.
+
+``top-eco-4``
+   The global router could not start with M5 as its top layer::
+
+      [ERROR GRT-0029] Pin lane_slot\[0\].lane/ring_in_data[0] does not have
+      geometries below the max routing layer (M5).
+
+   The lanes' pins are on M6, so the router keeps the flow's layers and gets
+   no capacity above M5 instead, and its guides are checked for M6. The
+   detailed router then took ``set_routing_layers`` with M5 on top
+   (``-top_routing_layer`` is deprecated, DRT-0510). It routed the 35
+   changed nets on M2 to M5 with 0 violations (388 after its first pass).
+   Sign-off on the trial (``signoff-top-eco-7``) passed ``equiv`` against
+   the patched synthesis and ``rtl`` against the patched RTL, and slack at
+   every corner in both modes. Its power and drop checks could not run,
+   because the release 1.3 bench's workload read ``STATUS`` as 0x1000 on
+   the patched netlist where it expects 0 (the bench patch came later). It
+   failed ``frozen`` on one item::
+
+      fail layer/M6: 1 changes: bus.g_lane[7].far_gate.gated_clk (wire new at 412.188 64.336)
+
+   That clock net lies 180 um from the change and has the same shapes as in
+   the start. Its 32 segment rules (the tree's non-default rule) were gone,
+   so the DEF marked its segments ``TAPER``. The router's session holds the
+   untouched nets' rules (flow guide, "Final stage"), and one net came back
+   written without them.
+
+``top-eco-5``
+   The spare layout keeps a copy of every untouched wire that has a
+   non-default rule, in a child block that the router does not see, and
+   puts the copy back where the shapes stayed and the rules did not. The
+   shared ECO routing (``flow/scripts/eco_route.tcl``) is an input of the
+   top's final stage and stays as release 1.3 built it. The run gave one
+   wire its rules back and found no untouched wire moved, and
+   ``signoff-top-eco-8`` passed ``frozen`` (16 of 16 items) with the
+   electrical check open on the port-buffer ``tool:`` row alone.
+
+Between the trials the ``STATUS`` clear's ``NAND2`` moved from ``r1c4`` to
+``r1c5``, which took the write strobe's net from 114.8 to 46.6 um.
