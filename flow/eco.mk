@@ -112,7 +112,8 @@ eco-links: eco-source
 
 # Sign-off of the patched top and the project's own checks on the ECO layout, run in the patched
 # copy. The lock is compared from this checkout, because the copy has no locked files beside it,
-# and the patches leave the limits untouched. Sign-off's levels check takes a block's pass only
+# and the patches leave the limits untouched. The design check runs with it, because a run that
+# judges nothing fails, as the lock check alone does in a checkout with no locked files. Sign-off's levels check takes a block's pass only
 # on the RTL tree that it ran on, so the unchanged release lane is signed off again in the copy.
 # The registers that a patch adds are plain flops off the scan chains: pass their count as
 # ECO_OFF_CHAIN. Every step runs, and the target fails if any of them failed.
@@ -143,8 +144,8 @@ eco-checks: eco-links
 	@failed=0; \
 	echo "=== lane sign-off in $(ECO_SOURCE)"; \
 	$(MAKE) --no-print-directory eco-lane-signoff || { echo "FAILED: lane sign-off"; failed=1; }; \
-	echo "=== signoff run signoff/scpa_top_eco.toml --only lock"; \
-	signoff run signoff/scpa_top_eco.toml --only lock --out $(CURDIR)/build/signoff/scpa_top_eco_lock || \
+	echo "=== signoff run signoff/scpa_top_eco.toml --only lock,design"; \
+	signoff run signoff/scpa_top_eco.toml --only lock,design --out $(CURDIR)/build/signoff/scpa_top_eco_lock || \
 	  { echo "FAILED: lock"; failed=1; }; \
 	for check in $(ECO_CHECKS); do \
 	  echo "=== $$check (in $(ECO_SOURCE))"; \
