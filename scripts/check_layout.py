@@ -195,7 +195,10 @@ def check_spares(block, level, cells):
            not loose, "every unused spare")
     for name in loose[:8]:
         print(f"    loose {name}")
-    print(f"  spares in use: {len(used)}" + (f" ({', '.join(used[:8])})" if used else ""))
+    print(f"  spares in use: {len(used)}")
+    for name in used:
+        master = block.findInst(name).getMaster().getName()
+        print(f"    used {name} {master}")
 
 
 def check_lane(block):
