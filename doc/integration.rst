@@ -534,7 +534,7 @@ Every register is a scan flop, and each chain stays inside one clock tree of
 one level. Hold ``test_mode`` high, which selects ``scan_clk`` at every clock
 root, and shift with ``scan_en`` high at up to 100 MHz (the 10 ns
 ``scan_clk``). There are 36 chains, from ``scan_in[n]`` to ``scan_out[n]``,
-with 20,974 flops in all. The longest has 855 flops, so a full load takes
+with 20,975 flops in all. The longest has 855 flops, so a full load takes
 855 shift cycles (8.55 us). After ``test_mode`` falls, apply all three
 resets together, as after power-up.
 
@@ -562,8 +562,8 @@ that entered ``scan_in[n]`` one chain length earlier.
    * - 3
      - top
      - ``ring_clk``
-     - 133
-     - inverted
+     - 134
+     - direct
    * - 4k + 4, 4k + 5
      - lane k
      - ``seg_clk[k]``
@@ -580,9 +580,11 @@ that entered ``scan_in[n]`` one chain length earlier.
      - 329
      - inverted
 
-These are the chains of the final netlists of ``top-final-32`` and
-``lane-final-14`` (release 1.3), traced and shifted through by
-``scripts/scan_shift.py``.
+These are the chains of the final netlists of ``top-eco-6`` and
+``lane-final-15`` (release 1.4), traced and shifted through by
+``scripts/scan_shift.py``. Release 1.4's ``TABLE_DONE`` flop, a spare joined
+by metal, made the top's ``ring_clk`` chain one flop longer, so it no
+longer inverts (133 flops and inverted in release 1.3).
 Only shift is a timed mode. Capture with ``scan_en`` low on ``scan_clk`` is
 not constrained, and no test patterns come with the block.
 
@@ -807,16 +809,41 @@ Every register takes ``scan_clk`` within the 350 ps limit. The top's ring
 registers take it about 50 ps before the core registers, and the ring
 outputs and ``scan_out[3]`` keep their shift-mode hold in the data path.
 
+Release 1.4
+-----------
+
+Release 1.4 adds ``REVISION`` (top address 0x03, 0x00000104) and ``STATUS``
+bit 12 ``TABLE_DONE`` (interface guide, "Top registers") by a metal-only ECO
+on the routed top of release 1.3 (README, "Release 1.4"). Take the top's
+GDS, LEF, Liberty, netlist, SPEF and SDC from release 1.4's hand-off
+(``make eco-handoff``); the lane's views are release 1.3's. Every cell of
+release 1.3 stands where it stood with its master, and the ports, pins, pin
+order and outline are unchanged, so the top's LEF equals release 1.3's and
+a floorplan built for release 1.3 takes release 1.4 as it is. M6 to M9 and
+V5 to V8 are unchanged too, so the grid's straps and the clock trunks
+above M5 are release 1.3's. Fifteen of the top's 308 spare cells are in
+use (README, Targets and results), and the others stay for a later change.
+
+The change moves no timing figure of this guide by more than 0.5 ps (run
+record "Release 1.4"). The top ring registers take ``ring_clk`` at 185.6 ps
+on average at SS, and the top's ``ring_clk`` scan chain has 134 flops (Scan
+above). A control hub that loads the table should follow the guide's load
+procedure, which ends on ``TABLE_BUSY``, ``TABLE_DONE`` and the three
+other table flags, and can read ``REVISION`` first to find out whether the
+flag exists.
+
 What is not signed off
 ----------------------
 
-The lane passes sign-off in both modes (``signoff-lane-20``), with 3.6 ps of
-setup and 5.7 ps of hold slack. The top's sign-off (``signoff-top-24``)
-passes every check but the electrical one, with 15.2 ps of setup slack
-at SS and 1.9 ps of hold slack at FF, and ends SIGNOFF OPEN on the
-one item below, listed in ``signoff/pending``. Both levels come from the
-release 1.3 run of ``make signoff`` from a clean checkout of commit 1bf64c5,
-in which every check of the project's own passed.
+The lane passes sign-off in both modes (``signoff-lane-22``), with 3.6 ps of
+setup and 5.7 ps of hold slack. The ECO top's sign-off
+(``signoff-top-eco-9``) passes every check but the electrical one and the
+record of its figures, with 15.3 ps of setup slack at SS and 1.9 ps of
+hold slack at FF. Its record was written by ``signoff --record``
+(``signoff-top-eco-10``), which leaves the one item below, listed in
+``signoff/pending``. Both levels come from release 1.4's build from a clean
+checkout, ``make signoff`` at commit d01cce0 and ``make eco`` at commit
+1c95ebc, in which every check of the project's own passed.
 
 .. list-table::
    :header-rows: 1
@@ -830,7 +857,7 @@ in which every check of the project's own passed.
        behind the stub. The project's own port-buffer check stands in and
        passes, with each of the 6,152 south ports under exactly one lane pin
        of its bit.
-     - ``signoff-top-24``, ``check_port_buffers.py``
+     - ``signoff-top-eco-9``, ``check_port_buffers.py``
 
 The latest lane ring register sits at 316.7 ps at SS, inside the
 350 ps insertion limit. The router lays parts of the clock trunks on M2 and
@@ -839,6 +866,7 @@ trunk's legs by 10 ps or more, and you should check the insertion again
 after any change there. The same holds for ``scan_clk``, whose latest
 register sits at 336.4 ps (the specification's limit is 350 ps).
 
-DRC ran on 82 of the die's 408 windows (``signoff-top-24``) and found no rule
-beyond those that stock blocks break. The lane's DRC ran on 36 of its
-49 windows (``signoff-lane-20``).
+DRC ran on 82 of the die's 408 windows (``signoff-top-eco-9``), among them
+clips that hold the band's upper rows from x 148 to 251 um, over the
+change, and found no rule beyond those that stock blocks break. The lane's
+DRC ran on 36 of its 49 windows (``signoff-lane-22``).

@@ -157,3 +157,14 @@ top-final-32,scpa_top,gds,1bf64c5,15.2,0.0,1.9,0,0,3456.7,26276,release 1.3 buil
 signoff-top-24,scpa_top,signoff,1bf64c5,15.2,0.0,1.9,0,0,3456.7,26276,release 1.3 top sign-off: SIGNOFF OPEN on the tool: port-buffer row alone (5697 ports; tried again)
 signoff-lane-21,scpa_lane,signoff,1bf64c5,3.6,0.0,5.7,0,0,1966.0,14675,signoff --record on lane-final-14: SIGNOFF PASS; lane figures of runs/signoff.csv written again
 signoff-top-25,scpa_top,signoff,1bf64c5,15.2,0.0,1.9,0,0,3456.7,26276,signoff --record on top-final-32: SIGNOFF OPEN on the tool: port-buffer row alone; top figures of runs/signoff.csv written again
+top-eco-4,scpa_top,eco gds,,15.3,0.0,1.9,,0,3456.7,26276,release 1.4 trial on top-final-32 in a scratch checkout: 15 spares rewired and 35 nets routed on M2 to M5 with 0 router violations; frozen failed on one clock net whose segment rules the router's session dropped (TAPER on M6)
+signoff-top-eco-7,scpa_top,signoff,,15.3,0.0,1.9,0,,3456.7,26276,sign-off of top-eco-4 without the function group: equiv and rtl pass; slack passes; frozen fails on layer M6 (1 change); power and IR could not run on the release 1.3 bench
+top-eco-5,scpa_top,eco gds,8a8e7f8,15.3,0.0,1.9,,0,3456.7,26276,as top-eco-4 with untouched rule-bearing wires copied to a child block and put back where only the rules went (1 wire); clear NAND2 moved to r1c5
+signoff-top-eco-8,scpa_top,signoff,5d09fa8,15.3,0.0,1.9,0,,3456.7,26276,logic timing and layout groups of top-eco-5: frozen passes 16 of 16; electrical open on the tool: row alone
+lane-final-15,scpa_lane,gds,d01cce0,,,,0,0,1966.0,14675,release 1.4 build (make signoff from a clean checkout): database netlist LEF and Liberty byte for byte as lane-final-14; GDS equal but for its dates
+top-final-33,scpa_top,gds,d01cce0,15.2,0.0,1.9,0,0,3456.7,26276,release 1.4 build: database DEF and netlist byte for byte as top-final-32; every project check passes; 5267 s for make signoff
+signoff-lane-22,scpa_lane,signoff,d01cce0,3.6,0.0,5.7,0,0,1966.0,14675,release 1.4 build lane sign-off: SIGNOFF PASS
+signoff-top-26,scpa_top,signoff,d01cce0,15.2,0.0,1.9,0,0,3456.7,26276,release 1.4 build top sign-off of top-final-33: SIGNOFF OPEN on the tool: port-buffer row alone (5697 ports)
+top-eco-6,scpa_top,eco gds,1c95ebc,15.3,0.0,1.9,,0,3456.7,26276,release 1.4: make eco on top-final-33: 15 spares (14 gates and one flop) and 35 nets on M2 to M5; 0 cells added removed moved or resized; every project check passes; 1937 s
+signoff-lane-eco-2,scpa_lane,signoff,1c95ebc,3.6,0.0,5.7,0,0,1966.0,14675,release lane signed off again in the patched copy for the levels check: SIGNOFF PASS
+signoff-top-eco-9,scpa_top,signoff,1c95ebc,15.3,0.0,1.9,0,0,3456.7,26276,release 1.4 ECO sign-off: SIGNOFF OPEN on the tool: port-buffer row and the record row (release 1.1's figures); frozen equiv rtl faults mutants coverage pass; 88.93 mW; IR 1.77%

@@ -9,60 +9,68 @@ shaping and drives the state of 1,024 unit cells, split over eight lanes of
 OpenROAD-flow-scripts as two levels: the lane `scpa_lane`, hardened once and
 placed eight times along the south edge, and the top `scpa_top`.
 
-![Routed top scpa_top of release 1.3: eight lanes along the south edge, the band with the SRAM pairs along the north edge](runs/scpa_top_release13.png)
+![Routed top scpa_top of release 1.4: eight lanes along the south edge, the band with the SRAM pairs along the north edge](runs/scpa_top_release14.png)
 
-The picture is the routed top of release 1.3 (`top-final-32`), drawn by
-`scripts/layout_picture.sh` with `ROUTED=1`.
+The picture is the routed top of release 1.4 (`top-eco-6`), drawn by
+`scripts/layout_picture.sh` with `ROUTED=1`. Its base layers are those of
+release 1.3.
 
 ## Targets and results
 
-The current release is 1.3, commit 1bf64c5. One `make signoff` built it
-from a clean checkout with `build/` a link to an empty folder, both levels
-to GDS (`lane-final-14`, `top-final-32`), in 5,265 s on 8 threads. The
-lane is signed off (SIGNOFF PASS, `signoff-lane-20`). The top is not: its
-sign-off in that run (`signoff-top-24`) ends SIGNOFF OPEN on one listed row
-of `signoff/pending`, the port-buffer item, which does not credit the
-lane's own port buffer behind a lane pin (a `tool:` row), so the design as a
-whole is not signed off. Every check of the project's own passed in the
-run, and `make signoff` ended with exit status 0. `make handoff
-LANE_RUN=lane-final-14 TOP_RUN=top-final-32` then wrote the views of both
-levels and timed them flat, and `runs/signoff.csv` holds `signoff --record`
-of both levels (`signoff-lane-21`, `signoff-top-25`). Commit 30a3488, built
-the same way before it, had left one net over its capacitance limit at the
-top (section Release 1.3).
-Every figure below comes from that build; `runs/runs.csv` lists the runs.
+The current release is 1.4: release 1.3's layouts with a revision
+register and a table-done flag laid into the routed top's spare cells in
+the metal layers alone (section Release 1.4). Its build ran from a clean
+checkout with `build/` a link to an empty folder. `make signoff` built both
+levels to GDS at commit d01cce0 (`lane-final-15`, `top-final-33`) in 5,267 s
+on 8 threads, with exit status 0. The checkout then moved to commit
+1c95ebc, whose changes from d01cce0 leave every stage input of both levels
+as it was, and `make eco` (1,937 s, exit status 0) laid the change into
+`top-final-33` (`top-eco-6`). `make eco-handoff` and `signoff --record` of
+the ECO's configuration followed at commit 76b178c. The lane is signed off
+(SIGNOFF PASS, `signoff-lane-22`, and again in the patched copy,
+`signoff-lane-eco-2`). The top is not: the ECO's sign-off
+(`signoff-top-eco-9`) ends SIGNOFF OPEN on the port-buffer item, which does
+not credit the lane's own port buffer behind a lane pin (a `tool:` row of
+`signoff/pending`), and on the record of its figures, which
+`runs/signoff.csv` held from release 1.1 until `signoff --record`
+(`signoff-top-eco-10`) wrote them. So the design as a whole is not signed
+off. Every check of the project's own passed in both `make signoff` and
+`make eco`. The top's figures below come from the ECO's sign-off and
+checks, the lane's from the same build; `runs/runs.csv` lists the runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 2,000 samples per 1,000 core cycles | 2000 | bench `test=workload` |
+| Throughput | 2,000 samples per 1,000 core cycles | 2000 | bench `test=workload` (`signoff-top-eco-9`) |
 | Latency, sample pin to cell-word pin | at most 21 cycles, lanes within one | 17 in the workload run; 17 or 18 with lanes within one on every sample over 16 random `seg_clk` phase sets drifting up to 3.5 ps a cycle (30,075 samples) | bench `test=workload`, `test=drift` |
-| Lane setup and hold, both modes, SS, TT and FF, extracted | no negative slack | setup +3.6, +41.4, +63.1 ps func, +615.4 ps shift at SS; hold +18.4, +11.2, +5.7 ps func, +6.6 ps shift at FF | `signoff-lane-20` |
-| Lane cells | planned 20,000, ceiling 40,000 | 13,309 synthesized, 14,675 placed with the tree, repair, hold buffers and 176 spares | `lane-final-14` |
-| Lane outline, utilization | at most 3,900 um2; 54% | 3,839.5 um2; 53.04% (1,966.0 um2 of cells in a 60.48 x 61.29 um core) | `lane-final-14`, `check_layout.py` |
-| Lane clock latency against the schedule, SS | within 25 ps of each target | `core_clk` 167.0 (170), `seg_clk` pipeline 171.9 (165), cell-word registers 178.8 (165), `ring_clk` 164.0 (170) ps | `lane-final-14`, `check_clock_schedule.py` |
-| Lane insertion delay, skew beyond the schedule | 350 ps, 80 ps per domain | at most 184.0 ps (`seg_clk`), and with `scan_clk` 193.3, 199.7 and 191.5 ps on the `core_clk`, `seg_clk` and `ring_clk` trees; skew 7.1, 43.0, 17.2 ps | `lane-final-14`, `check_clock_schedule.py` |
-| Lane hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 3.61% (973 cells), 20.37% | `lane-final-14`, `check_layout.py` |
-| Lane DRC, LVS, static IR drop, power | no error; drop at most 0.5% | clean, clean, 0.45%; 5.87 mW in the workload | `signoff-lane-20` |
-| Top cells | planned 16,000, ceiling 32,000 | 23,820 synthesized, 26,276 placed | `top-final-32` |
-| Top outline | at most 39,700 um2 | 39,526.3 um2 (501.120 x 78.876 um, strip ratio 6.35, channels 1.080 um) | `signoff-top-24`, `check_layout.py` |
-| Top setup, SS, TT and FF, extracted | no negative slack | func +15.2, +179.5, +228.6 ps at SS, TT, FF; shift +514.7, +549.9, +567.7 ps | `signoff-top-24` |
-| Top hold, SS, TT and FF, extracted | no negative slack | func +24.8, +12.2, +1.9 ps at SS, TT, FF; shift +24.8, +12.2, +1.9 ps | `signoff-top-24` |
-| Top flat timing with every lane | no negative slack | func setup +15.2 ps, hold +18.4 ps at SS and +1.9 ps at FF; shift setup +555.0 ps, hold +28.9 and +8.1 ps | `top-final-32`, `flat_timing.py` |
-| Top clock latency against the schedule, SS | within 25 ps of each target | top registers 287.3 (300), SRAM clock pins 207.1 (220), lane FIFO write registers 358.6 (380), `seg_clk[k]` pipeline 159.4 and cell-word registers 166.3 (165), top ring registers 185.5 (195), ring source registers 235.2 (240), lane ring registers 304.9 (320) ps | `top-final-32`, `check_clock_schedule.py` |
-| Insertion delay, SS, per domain | 350 ps; 600 ps for `core_clk` to the lane FIFOs | `core_clk` 319.8 ps at the top's registers and 367.0 ps at the lane FIFO write registers; `seg_clk[k]` 171.4 ps; `ring_clk` 316.7 ps | `top-final-32`, `check_clock_schedule.py` |
-| `scan_clk` insertion, SS, every register | 350 ps | 336.4 ps on the `core_clk` tree, 325.3 ps on the `seg_clk` trees, 317.1 ps on the `ring_clk` tree | `top-final-32`, `check_clock_schedule.py` |
-| Skew beyond the schedule | 80 ps per domain, 100 ps for `core_clk` across lanes | `core_clk` 69.6 ps, 15.7 ps across lanes; `seg_clk[k]` 43.0 ps; `ring_clk` 27.1 ps | `top-final-32`, `check_clock_schedule.py` |
-| Top clock-pin slew at TT | at most 60 ps | 52.6 ps | `signoff-top-24` |
-| Top hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 1.96% (931 cells), 16.87% | `top-final-32`, `check_layout.py` |
-| Top region utilization | 52% | 48.80% (3,456.7 um2 of cells and 702.2 um2 of SRAMs in 8,521.7 um2) | `top-final-32`, `check_layout.py` |
-| Top routing, DRC, LVS | clean; no class of error beyond a stock block's | 0 router violations, 198,071 um of wire; DRC and LVS clean | `signoff-top-24` |
-| Top static IR drop | 2.5% | 1.77% | `signoff-top-24` |
-| Top power in the workload | | 88.93 mW, 84.13 mW of it in the lanes and SRAMs | `signoff-top-24` |
-| FIFO read window, every lane, SS and FF | inside the window less drift, jitter and duty error | least margin 44.5 ps (SS, upper edge, lanes 0 to 3); 104.4 ps at the lower edge at FF | `top-final-32`, `check_fifo_window.py` |
-| Scan shift through every chain of the final netlists | every chain | 36 of 36 chains, 20,974 scan flops, none off the chains | `top-final-32`, `scan_shift.py` |
-| Reset four-state check | no control net unknown after reset | 1,424 of 1,424 control signals known, 3 seeds | `reset_x_check.py` |
-| Port buffers at the lane pins | every cell-word and `seg_clk` port served by the lane's buffer | 6,152 of 6,152 | `top-final-32`, `check_port_buffers.py` |
-| Spare cells | every group in place and unused | 176 in the lane, 308 in the top | `check_layout.py` |
+| Lane setup and hold, both modes, SS, TT and FF, extracted | no negative slack | setup +3.6, +41.4, +63.1 ps func, +615.4 ps shift at SS; hold +18.4, +11.2, +5.7 ps func, +6.6 ps shift at FF | `signoff-lane-22` |
+| Lane cells | planned 20,000, ceiling 40,000 | 13,309 synthesized, 14,675 placed with the tree, repair, hold buffers and 176 spares | `lane-final-15` |
+| Lane outline, utilization | at most 3,900 um2; 54% | 3,839.5 um2; 53.04% (1,966.0 um2 of cells in a 60.48 x 61.29 um core) | `lane-final-15`, `check_layout.py` |
+| Lane clock latency against the schedule, SS | within 25 ps of each target | `core_clk` 167.0 (170), `seg_clk` pipeline 171.9 (165), cell-word registers 178.8 (165), `ring_clk` 164.0 (170) ps | `lane-final-15`, `check_clock_schedule.py` |
+| Lane insertion delay, skew beyond the schedule | 350 ps, 80 ps per domain | at most 184.0 ps (`seg_clk`), and with `scan_clk` 193.3, 199.7 and 191.5 ps on the `core_clk`, `seg_clk` and `ring_clk` trees; skew 7.1, 43.0, 17.2 ps | `lane-final-15`, `check_clock_schedule.py` |
+| Lane hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 3.61% (973 cells), 20.37% | `lane-final-15`, `check_layout.py` |
+| Lane DRC, LVS, static IR drop, power | no error; drop at most 0.5% | clean, clean, 0.45%; 5.87 mW in the workload | `signoff-lane-22` |
+| Top cells | planned 16,000, ceiling 32,000 | 23,820 synthesized (23,628 from the patched RTL), 26,276 placed; the ECO added, removed, moved and resized none | `top-eco-6`, `signoff-top-eco-9` |
+| Top outline | at most 39,700 um2 | 39,526.3 um2 (501.120 x 78.876 um, strip ratio 6.35, channels 1.080 um) | `signoff-top-eco-9`, `check_layout.py` |
+| Top setup, SS, TT and FF, extracted | no negative slack | func +15.3, +179.5, +228.6 ps at SS, TT, FF; shift +515.1, +549.9, +567.7 ps | `signoff-top-eco-9` |
+| Top hold, SS, TT and FF, extracted | no negative slack | func +24.8, +12.2, +1.9 ps at SS, TT, FF; shift +24.8, +12.2, +1.9 ps | `signoff-top-eco-9` |
+| Top flat timing with every lane | no negative slack | func setup +15.3 ps, hold +18.4 ps at SS and +1.9 ps at FF; shift setup +555.0 ps, hold +28.9 and +8.1 ps | `top-eco-6`, `flat_timing.py` |
+| Top clock latency against the schedule, SS | within 25 ps of each target | top registers 287.3 (300), SRAM clock pins 207.1 (220), lane FIFO write registers 358.6 (380), `seg_clk[k]` pipeline 159.4 and cell-word registers 166.3 (165), top ring registers 185.6 (195), ring source registers 235.5 (240), lane ring registers 304.9 (320) ps | `top-eco-6`, `check_clock_schedule.py` |
+| Insertion delay, SS, per domain | 350 ps; 600 ps for `core_clk` to the lane FIFOs | `core_clk` 319.8 ps at the top's registers and 367.1 ps at the lane FIFO write registers; `seg_clk[k]` 171.4 ps; `ring_clk` 316.7 ps | `top-eco-6`, `check_clock_schedule.py` |
+| `scan_clk` insertion, SS, every register | 350 ps | 336.4 ps on the `core_clk` tree, 325.4 ps on the `seg_clk` trees, 317.2 ps on the `ring_clk` tree | `top-eco-6`, `check_clock_schedule.py` |
+| Skew beyond the schedule | 80 ps per domain, 100 ps for `core_clk` across lanes | `core_clk` 69.6 ps, 15.7 ps across lanes; `seg_clk[k]` 43.0 ps; `ring_clk` 27.2 ps | `top-eco-6`, `check_clock_schedule.py` |
+| Top clock-pin slew at TT | at most 60 ps | 52.6 ps | `signoff-top-eco-9` |
+| Top hold buffers, SLVT | under 8% of cell area, at most 35% of cells | 1.96% (931 cells), 16.87% | `top-eco-6`, `check_layout.py` |
+| Top region utilization | 52% | 48.80% (3,456.7 um2 of cells and 702.2 um2 of SRAMs in 8,521.7 um2) | `top-eco-6`, `check_layout.py` |
+| Top routing, DRC, LVS | clean; no class of error beyond a stock block's | 0 router violations, 198,631.7 um of wire (560.2 um more than release 1.3, on M2 to M5); DRC and LVS clean | `signoff-top-eco-9` |
+| Metal-only change | base layers, placement, ports, pins, pin order, outline and clock tree kept; M6 to M9 and V5 to V8 unchanged | `frozen` passes, 16 of 16 items, the new flop the one clock-tree change; 35 nets rerouted | `signoff-top-eco-9` |
+| Equivalence with the patched RTL's synthesis | every register | `equiv` and `rtl` pass | `signoff-top-eco-9` |
+| Top static IR drop | 2.5% | 1.77% | `signoff-top-eco-9` |
+| Top power in the workload | | 88.93 mW, 84.13 mW of it in the lanes and SRAMs | `signoff-top-eco-9` |
+| FIFO read window, every lane, SS and FF | inside the window less drift, jitter and duty error | least margin 44.5 ps (SS, upper edge, lanes 0 to 3); 104.4 ps at the lower edge at FF | `top-eco-6`, `check_fifo_window.py` |
+| Scan shift through every chain of the final netlists | every chain | 36 of 36 chains, 20,975 scan flops, none off the chains; the top's `ring_clk` chain 134 flops | `top-eco-6`, `scan_shift.py` |
+| Reset four-state check | no control net unknown after reset | 1,425 of 1,425 control signals known on the patched RTL, 3 seeds | `make eco`, `reset_x_check.py` |
+| Port buffers at the lane pins | every cell-word and `seg_clk` port served by the lane's buffer | 6,152 of 6,152 | `top-eco-6`, `check_port_buffers.py` |
+| Spare cells | every group in place; unused ones fixed and do-not-touch | 176 in the lane, none used; 308 in the top, 15 used (14 gates and one flop) | `check_layout.py` |
 
 `ROTATION_STEP` is 1. The three exit criteria come from the same runs:
 every clock group lies within 25 ps of its schedule at SS
@@ -71,59 +79,80 @@ the cell area against 8% (`check_layout.py`), and the bench run
 `test=drift` keeps the latency at 17 or 18 cycles with the lanes within one
 on every sample over 16 random `seg_clk` phase sets.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3, commit 1bf64c5, brings `scan_clk` within 350 ps at every register. In release
-1.2 it reached the lanes' `seg_clk` registers at 386.7 ps and the top's own
-`core_clk` and `ring_clk` registers at 363.9 and 378.3 ps. Two earlier
-attempts had changed only the top's `scan_clk` distribution. This one
-works on the lane's `seg_clk` tree and the shift-mode schedule (run record
-"Release 1.3: scan_clk insertion"):
+Release 1.4 adds two registers to the top's ring node, so that the control
+hub can tell the layouts apart and end a table load on one flag
+(interface guide, "Top registers"; specification, "Revision and table
+completion"):
 
-- The lane's `seg_clk` clock gates are `ICGx4` SLVT, lifted onto the net of
-  the tree's first buffer, and each drives its subtree where the tree
-  builder had left a lone buffer below it. The pipeline and the cell-word
-  registers share one target of 165 ps (220 and 185 ps before), derived
-  from the output budget, the FIFO read window and the insertion limit
-  (run record; skew schedule guide for the reasons).
-- Shift mode has offsets of its own in the skew schedule. The top's ring
-  tree takes `scan_clk` through one cell under the port instead of three,
-  and the ring outputs take their shift hold in the data path.
-- The top's `core_clk` gates drive their subtrees where a lone buffer stood
-  below them, and the tree stage aims the SRAM clock pins 25 ps later to
-  allow for their trunk's routed delay.
-- The top's final stage starts with a drive ECO on the routed database
-  (flow guide, "Final stage"): each net within 10% of its driver's
-  capacitance limit or of a pin's slew limit after extraction gets a
-  `BUFx4f` beside its driver, and the changed nets are routed again. The
-  first build of this release, commit 30a3488 (`top-final-31`), had left
-  one net at 23.34 fF against the 23.04 fF limit of its `AOI21x1` driver,
-  whose only load stands 81 um away; the estimate before routing had given
-  the net 14.7 fF. In the release build the ECO buffered five nets,
-  that one among them, and rerouted 103 nets with no router
-  violation.
+- `REVISION` at address 0x03 reads 0x00000104, the major release in bits
+  15 to 8 and the minor in bits 7 to 0. Earlier releases read zero there.
+- `STATUS` bit 12 `TABLE_DONE` is set at the `ring_clk` edge at which
+  `TABLE_BUSY` falls for a table write whose acknowledge returned outside a
+  core reset. A write lost to a core reset or dropped does not set it. It
+  is cleared by a write of 1 and by the ring reset, and a completion wins
+  over a clear in the same cycle.
 
-| Tree, `scan_clk` at SS, latest register | Release 1.2 (`top-final-27`) | Release 1.3 (`top-final-32`) |
+The change is an ECO on the routed top of release 1.3, in the metal layers
+alone (run record "Release 1.4"). The RTL change is `eco/revision_rtl.patch`
+against the release 1.3 source, the testbench change
+`eco/revision_bench.patch`, and the layout change the recipe
+`eco/revision_spares.tcl`, which `flow/eco/spare_layout.tcl` applies:
+
+- The new logic is the difference from the release 1.3 cones, ORed into the
+  old next state of the read-data registers `reply[2]`, `reply[8]` and
+  `reply[12]`, on 14 spare gates of three groups beside the ring node. The
+  flag is the spare flop `spare_r1c5_flop`, clocked from the `ring_clk`
+  leaf of the table handshake's synchronizer beside it and joined by metal
+  to the top's `ring_clk` chain between `table_busy` and that
+  synchronizer. Sign-off's `equiv` check compares the result with the
+  patched RTL's synthesis, register by register.
+- The 35 changed nets are routed on M2 to M5. M6 to M9 and V5 to V8, the
+  clock trunks' guides and the grid's straps, are unchanged, and so are
+  every cell, its master and its place (`frozen` in `signoff-top-eco-9`).
+- The testbench's new run, `test=table_done`, runs inside the `loads` run,
+  since sign-off allows 12 runs. It covers the revision read, a set on
+  completion, no set on a lost or dropped write, a clear swept across the
+  completion edge, each reset, back-to-back writes and the guide's load
+  procedure, and every `STATUS` check of the bench predicts the flag. The
+  ECO's configuration plants three breaks of the new logic (sign-off
+  `faults`), which the bench catches.
+
+| Figure | Release 1.3 (`signoff-top-24`) | Release 1.4 (`signoff-top-eco-9`) |
 |---|---|---|
-| Lanes' `seg_clk` registers | 386.7 ps | 325.3 ps |
-| Lanes' `core_clk` and `ring_clk` registers | 326.4, 323.5 ps | 318.9, 317.1 ps |
-| Top's `core_clk` registers | 363.9 ps | 336.4 ps |
-| Top's `ring_clk` registers | 378.3 ps | 304.6 ps |
-| Lane alone (`core_clk`, `seg_clk`, `ring_clk` trees) | 193.6, 253.9, 190.8 ps | 193.3, 199.7, 191.5 ps |
+| Setup at SS, func | +15.2 ps | +15.3 ps |
+| Hold at FF, func and shift | +1.9 ps (+1.918) | +1.9 ps (+1.923) |
+| Wire | 198,071.5 um | 198,631.7 um (M6 and M7 unchanged) |
+| Top ring registers, mean latency at SS | 185.5 ps | 185.6 ps |
+| `ring_clk` skew beyond the schedule | 27.1 ps | 27.2 ps |
+| Top's `ring_clk` chain | 133 flops | 134 flops |
+| Power in the workload | 88.93 mW | 88.93 mW |
 
 What is open:
 
-- Sign-off's port-buffer item (`tool:` row), which counts only the ports at
-  lane pins; `scripts/check_port_buffers.py` stands in and passes. It was
-  tried again in the release build (`signoff-top-24`, 5,697 ports).
-- The FIFO read window's upper edge at SS keeps 44.5 ps of margin
-  (99.8 ps in release 1.2), because the lane's synchronizers now take
-  `seg_clk` about 60 ps earlier. The lower edge at FF went from 64.9 to
-  104.4 ps.
-- The top's hold slack at FF is +1.9 ps (+2.8 ps in `top-final-31`), after
-  the drive ECO rerouted 103 nets.
+- Sign-off's port-buffer item (`tool:` row, tried again on the ECO layout:
+  5,697 ports); `scripts/check_port_buffers.py` stands in and passes.
+- The top's hold slack at FF stays +1.9 ps, and the FIFO read window's
+  upper edge at SS keeps 44.5 ps; the ECO did not touch either path.
+- The lane's GDS is release 1.3's apart from the time stamps of its
+  library and structure records. Its LEF, Liberty, DEF and netlist are byte
+  for byte release 1.3's.
 
-Continuous integration now takes 944 s (section Tests).
+## Release 1.3
+
+Release 1.3, commit 1bf64c5 (`lane-final-14`, `top-final-32`), brought
+`scan_clk` within 350 ps at every register: the lane's `seg_clk` gates as
+`ICGx4` SLVT on the tree's first buffer, shift-mode offsets in the skew
+schedule, the top's ring tree through one cell under the `scan_clk` port,
+and a drive ECO at the start of the top's final stage (run record
+"Release 1.3: scan_clk insertion"). `scan_clk` reached the lanes' `seg_clk`
+registers at 325.3 ps (386.7 ps in release 1.2) and the top's `core_clk`
+and `ring_clk` registers at 336.4 and 304.6 ps. The lane was signed off,
+and the top's sign-off was OPEN on the `tool:` port-buffer row alone
+(`signoff-top-24`: setup +15.2 ps at SS, hold +1.9 ps at FF). Release 1.4's
+`make signoff` rebuilds the same layouts, byte for byte but for the GDS time
+stamps.
 
 ## Earlier releases
 
@@ -135,6 +164,7 @@ with `build/` a link to an empty folder:
 | 1.0 | b9e7fc2 | `make signoff`, then `make handoff` |
 | 1.1 | 0f9d736 | `make signoff`, then `make eco` and `make eco-handoff` |
 | 1.2 | 856e8c6 | `make signoff`, then `make handoff` |
+| 1.3 | 1bf64c5 | `make signoff`, then `make handoff` |
 
 ### Release 1.2
 
@@ -202,15 +232,17 @@ from 2,131 s to 154 s on commit 174fdd8 (CI 1,092 s); release 1.2's CI took
     make signoff          # both levels to GDS, signoff at both levels, then the checks below
     make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, a manifest, flat timing of them
     make check-floorplan  # floorplan and scan targets of the placed levels
-    make eco              # after make signoff: the patches of eco/ laid into the routed top, its sign-off and checks
+    make eco              # after make signoff: the patches of eco/ laid into the routed top's spares, its sign-off and checks
     make eco-handoff      # the hand-off views of the ECO's top
     scripts/find_spare.py MASTER --at X Y   # the nearest unused spare of a master, for the next ECO
 
 Results go to `build/`, which may be a link to a folder outside the
 checkout. Run `make` without `-j`, since the flow's own make then runs its
-steps in parallel and breaks. A clean `make signoff` took 5,265 s on 8
-threads (run record "Release 1.3: scan_clk insertion"). Each stage is
-redone when the content of its inputs or its command line changes, so keep
+steps in parallel and breaks. A clean `make signoff` took 5,267 s on 8
+threads, and `make eco` after it 1,937 s (run record "Release 1.4"). Each
+stage is redone when the content of its inputs or its command line
+changes, with the checkout's own path left out, so a second checkout that
+shares the build folder finds the unchanged stages up to date. Keep
 `NUM_CORES` the same from run to run. `make eco` stops with a message while
 `eco/` holds no patch.
 `flow/README.rst` describes the stages.
@@ -245,9 +277,8 @@ The timing checks read each level's sign-off output (`layout/final.v`,
 ## Required tools
 
 - `signoff`, the installed sign-off command, configured by
-  `signoff/scpa_lane.toml` and `signoff/scpa_top.toml`, and by an ECO's own
-  `signoff/scpa_top_eco.toml` while one waits in `eco/`. Only its SIGNOFF
-  PASS counts as signed off.
+  `signoff/scpa_lane.toml` and `signoff/scpa_top.toml`, and by the ECO's own
+  `signoff/scpa_top_eco.toml`. Only its SIGNOFF PASS counts as signed off.
 - OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD and
   `sta`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
   Python 3 with pytest and NumPy.
