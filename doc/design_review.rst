@@ -905,13 +905,15 @@ recipe against the patched RTL and found them equal, and it ran no tool.
      - The procedure ends when ``TABLE_BUSY`` is clear, and the load has
        succeeded only with ``TABLE_DONE`` set and the three other table
        flags clear.
-     - The guide's procedure (interface guide, "Top registers").
+     - Bench run ``test=table_done`` (in ``+test=loads,table_done``), whose
+       17-write load follows the guide's procedure, on the patched RTL and
+       netlists in ``signoff-top-eco-9``.
    * - V2
      - A ``TABLE_LOST`` left from an earlier load made every later load
        read as lost, since the procedure cleared bit 12 alone.
      - serious
      - The first step writes 0x00001700 to ``STATUS``.
-     - The guide's procedure.
+     - Bench run ``test=table_done``, as for V1.
    * - V3
      - With the clear sent before the last write but one, that write's
        completion stood in for the last one, which a core reset could
@@ -919,7 +921,9 @@ recipe against the patched RTL and found them equal, and it ran no tool.
      - minor
      - The clear goes immediately before the last write, with no table
        write between.
-     - The guide's procedure.
+     - Bench run ``test=table_done``, as for V1; its eight clear, write and
+       read triples also check that a read sees exactly one of
+       ``TABLE_BUSY`` and ``TABLE_DONE``.
    * - V4
      - The register table said "applied by the core", while a core reset
        between the SRAM write and the acknowledge's arrival reports the
@@ -928,20 +932,25 @@ recipe against the patched RTL and found them equal, and it ran no tool.
      - The bit is defined by the acknowledge reaching the ring outside a
        core reset, and the guide says that a lost write may still have
        been applied.
-     - The interface guide's register table.
+     - Bench run ``test=reset_transfer``, whose 16 core-reset offsets end
+       with exactly one of ``TABLE_LOST`` and ``TABLE_DONE`` set (13 lost,
+       3 done).
    * - V5
      - The plan named a testbench patch that did not exist yet, and the
        release 1.3 bench reads 0 at address 0x03 and no bit 12.
      - serious
      - ``eco/revision_bench.patch`` predicts both on every read and adds
        the run of the new cases.
-     - The patched copy's bench in CI and in ``make eco``.
+     - Sign-off's bench, gate simulation, coverage, mutants and the three
+       planted faults in ``signoff-top-eco-9``; the patched copy's function
+       checks in CI.
    * - V6
      - The integration notes give the top's ``ring_clk`` chain as 133
        flops, inverted, which the new flop makes 134, not inverted.
      - minor
      - The integration notes follow the release.
-     - ``scan_shift.py`` in ``make eco``.
+     - ``scan_shift.py`` in ``make eco`` (``top-eco-6``): 134 flops, not
+       inverted.
    * - V7
      - "``REVISION`` tells the layouts apart" overclaims: releases 1.0 to
        1.3 all read zero.
