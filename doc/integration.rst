@@ -642,7 +642,15 @@ lane views equal those that the top was built on. Last,
 ``scripts/flat_timing.py --handoff`` times the handed-off netlists and SPEF
 flat, in both modes at SS and FF.
 
-The current hand-off was written with ``make handoff LANE_RUN=lane-final-8
+Release 1.4's hand-off was written with ``make eco-handoff
+LANE_RUN=lane-final-15 TOP_RUN=top-eco-6`` on its build, at commit 76b178c
+with no changed file, in 397 s, and passed all three checks (23 files).
+Timed flat, it gave func setup +15.3 ps, hold +18.4 ps at SS and +1.9 ps
+at FF, and shift hold +28.9 ps at SS and +8.1 ps at FF. Its lane views
+equal release 1.3's hand-off but for the dates in the GDS and SPEF
+headers.
+
+The first hand-off was written with ``make handoff LANE_RUN=lane-final-8
 TOP_RUN=top-final-19`` on the build of the release 1.0 run, at commit
 b9e7fc2 with no changed file, in 3.3 minutes, and passed the first two
 checks (23 files). That commit's hand-off did not yet run the flat timing,
