@@ -168,3 +168,4 @@ signoff-top-26,scpa_top,signoff,d01cce0,15.2,0.0,1.9,0,0,3456.7,26276,release 1.
 top-eco-6,scpa_top,eco gds,1c95ebc,15.3,0.0,1.9,,0,3456.7,26276,release 1.4: make eco on top-final-33: 15 spares (14 gates and one flop) and 35 nets on M2 to M5; 0 cells added removed moved or resized; every project check passes; 1937 s
 signoff-lane-eco-2,scpa_lane,signoff,1c95ebc,3.6,0.0,5.7,0,0,1966.0,14675,release lane signed off again in the patched copy for the levels check: SIGNOFF PASS
 signoff-top-eco-9,scpa_top,signoff,1c95ebc,15.3,0.0,1.9,0,0,3456.7,26276,release 1.4 ECO sign-off: SIGNOFF OPEN on the tool: port-buffer row and the record row (release 1.1's figures); frozen equiv rtl faults mutants coverage pass; 88.93 mW; IR 1.77%
+signoff-top-eco-10,scpa_top,signoff,76b178c,15.3,0.0,1.9,0,0,3456.7,26276,signoff --record of the ECO configuration on top-eco-6 in the patched copy: SIGNOFF OPEN on the tool: port-buffer row alone; runs/signoff.csv's scpa_top_eco rows (release 1.1's) written again; same figures as signoff-top-eco-9; 1497 s

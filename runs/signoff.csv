@@ -31,16 +31,16 @@ scpa_top,timed_endpoints,22106
 scpa_top,wire_length_um,198071
 scpa_top_eco,bench_latency_cycles,17
 scpa_top_eco,bench_samples_per_kcycle,2000
-scpa_top_eco,cell_area_um2,3485.23
+scpa_top_eco,cell_area_um2,3456.73
 scpa_top_eco,core_area_um2,39237.7
 scpa_top_eco,die_area_um2,39526.3
 scpa_top_eco,excepted_endpoints,762
-scpa_top_eco,exceptions,19
-scpa_top_eco,hold_slack_ns,0.005862
+scpa_top_eco,exceptions,20
+scpa_top_eco,hold_slack_ns,0.001923
 scpa_top_eco,max_delays_ns,0.8
 scpa_top_eco,period_ns,0.892857
-scpa_top_eco,power_mw,89.7997
-scpa_top_eco,setup_slack_ns,0.003711
-scpa_top_eco,synth_cells,23820
-scpa_top_eco,timed_endpoints,22084
-scpa_top_eco,wire_length_um,203881
+scpa_top_eco,power_mw,88.9293
+scpa_top_eco,setup_slack_ns,0.015254
+scpa_top_eco,synth_cells,23628
+scpa_top_eco,timed_endpoints,22110
+scpa_top_eco,wire_length_um,198632
