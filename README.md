@@ -214,15 +214,18 @@ passed runs, listed misses and other failures. It exits non-zero on any
 failure that is not listed. No run is listed as a miss now.
 
 Continuous integration (`bash .ci/run`) runs these tests, sign-off's lock,
-design, bench, mutant and coverage checks at both levels, the lane flow
-through placement, the top's synthesis, both levels' early checks and the
-floorplan check. A run on a clean clone of commit df24aef with an empty
-home folder and nothing else running passed in 944 s, 138 s of it in the
-test command (the top testbench built in 111 s). The test command compiles
-the top testbench's one long test process, which holds the bench's inlined
-tasks, without optimisation in a file of its own, which took that build
-from 2,131 s to 154 s on commit 174fdd8 (CI 1,092 s); release 1.2's CI took
-2,511 s on commit 92b4432.
+design, bench, mutant and coverage checks at both levels, the same checks
+on release 1.4's patched copy (in the background, on six threads of their
+own), the lane flow through placement, the top's synthesis, both levels'
+early checks and the floorplan check. A run on a clean clone of commit
+2527ecd with an empty home folder and nothing else running passed in
+986 s, 140 s of it in the test command; the patched copy's checks took
+about 10.5 minutes beside the other steps. Release 1.3's CI took 944 s on
+commit df24aef. The test command compiles the top testbench's one long
+test process, which holds the bench's inlined tasks, without optimisation
+in a file of its own, which took that build from 2,131 s to 154 s on
+commit 174fdd8 (CI 1,092 s); release 1.2's CI took 2,511 s on commit
+92b4432.
 
 ## Build
 
