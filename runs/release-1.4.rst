@@ -172,8 +172,12 @@ row alone (``signoff-top-26``, 5,697 ports), with every check of the
 project's own passing.
 
 The checkout then moved to commit 1c95ebc. Its changes from d01cce0 are the
-ECO's files, the documents, the model and its tests, CI and
-``signoff/pending``, and leave every stage input of both levels as it was.
+ECO's files and its sign-off faults, the documents and run records, the
+model and its tests, CI and ``signoff/pending``, and leave every stage input
+of both levels as it was. ``make eco-handoff`` and ``signoff --record`` ran
+at commit 76b178c, which adds the flow guide's ECO section, the full list
+of used spares in ``check_layout.py`` and the pending list without the
+record row.
 A second checkout of commit 5d09fa8 at another path, with ``build/`` linked
 to the same folder, found every stage of both levels up to date::
 
