@@ -921,7 +921,7 @@ recipe against the patched RTL and found them equal, and it ran no tool.
      - minor
      - The clear goes immediately before the last write, with no table
        write between.
-     - Bench run ``test=table_done``, as for V1; its eight clear, write and
+     - Bench run ``test=table_done``, as for V1. Its eight clear, write and
        read triples also check that a read sees exactly one of
        ``TABLE_BUSY`` and ``TABLE_DONE``.
    * - V4
@@ -942,8 +942,8 @@ recipe against the patched RTL and found them equal, and it ran no tool.
      - ``eco/revision_bench.patch`` predicts both on every read and adds
        the run of the new cases.
      - Sign-off's bench, gate simulation, coverage, mutants and the three
-       planted faults in ``signoff-top-eco-9``; the patched copy's function
-       checks in CI.
+       planted faults in ``signoff-top-eco-9``, and the patched copy's
+       function checks in CI.
    * - V6
      - The integration notes give the top's ``ring_clk`` chain as 133
        flops, inverted, which the new flop makes 134, not inverted.

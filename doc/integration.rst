@@ -824,7 +824,7 @@ Release 1.4 adds ``REVISION`` (top address 0x03, 0x00000104) and ``STATUS``
 bit 12 ``TABLE_DONE`` (interface guide, "Top registers") by a metal-only ECO
 on the routed top of release 1.3 (README, "Release 1.4"). Take the top's
 GDS, LEF, Liberty, netlist, SPEF and SDC from release 1.4's hand-off
-(``make eco-handoff``); the lane's views are release 1.3's. Every cell of
+(``make eco-handoff``). The lane's views are release 1.3's. Every cell of
 release 1.3 stands where it stood with its master, and the ports, pins, pin
 order and outline are unchanged, so the top's LEF equals release 1.3's and
 a floorplan built for release 1.3 takes release 1.4 as it is. M6 to M9 and

@@ -315,7 +315,7 @@ message before any routing. A first try of the last case moved a spare,
 which OpenDB refused for a FIRM instance (ODB-0359). The checks of a
 changed net above the top layer (FLW 1015) and of router violations on the
 changed nets (FLW 1013) were not seen failing, since no run gave them such
-a net; sign-off's ``frozen`` check on M6 to M9 and V5 to V8 and its routing
+a net. Sign-off's ``frozen`` check on M6 to M9 and V5 to V8 and its routing
 check judge the same layouts. ``check_layout.py`` now lists every spare in
 use with its master (it listed the first eight before), and was run again
 on the release layout in the patched copy.

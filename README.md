@@ -36,7 +36,7 @@ not credit the lane's own port buffer behind a lane pin (a `tool:` row of
 (`signoff-top-eco-10`) wrote them. So the design as a whole is not signed
 off. Every check of the project's own passed in both `make signoff` and
 `make eco`. The top's figures below come from the ECO's sign-off and
-checks, the lane's from the same build; `runs/runs.csv` lists the runs.
+checks, and the lane's from the same build. `runs/runs.csv` lists the runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -83,7 +83,7 @@ on every sample over 16 random `seg_clk` phase sets.
 
 Release 1.4 adds two registers to the top's ring node, so that the control
 hub can tell the layouts apart and end a table load on one flag
-(interface guide, "Top registers"; specification, "Revision and table
+(interface guide, "Top registers", and specification, "Revision and table
 completion"):
 
 - `REVISION` at address 0x03 reads 0x00000104, the major release in bits
@@ -132,9 +132,9 @@ against the release 1.3 source, the testbench change
 What is open:
 
 - Sign-off's port-buffer item (`tool:` row, tried again on the ECO layout:
-  5,697 ports); `scripts/check_port_buffers.py` stands in and passes.
+  5,697 ports). `scripts/check_port_buffers.py` stands in and passes.
 - The top's hold slack at FF stays +1.9 ps, and the FIFO read window's
-  upper edge at SS keeps 44.5 ps; the ECO did not touch either path.
+  upper edge at SS keeps 44.5 ps. The ECO did not touch either path.
 - The lane's GDS is release 1.3's apart from the time stamps of its
   library and structure records. Its LEF, Liberty, DEF and netlist are byte
   for byte release 1.3's.
@@ -219,7 +219,7 @@ on release 1.4's patched copy (in the background, on six threads of their
 own), the lane flow through placement, the top's synthesis, both levels'
 early checks and the floorplan check. A run on a clean clone of commit
 2527ecd with an empty home folder and nothing else running passed in
-986 s, 140 s of it in the test command; the patched copy's checks took
+986 s, 140 s of it in the test command. The patched copy's checks took
 about 10.5 minutes beside the other steps. Release 1.3's CI took 944 s on
 commit df24aef. The test command compiles the top testbench's one long
 test process, which holds the bench's inlined tasks, without optimisation
