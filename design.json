@@ -126,7 +126,7 @@
       "+test=reset_all +seed=3",
       "+test=reset_transfer +seed=4",
       "+test=ring_restart +seed=5",
-      "+test=loads +seed=6",
+      "+test=loads,table_done +seed=6",
       "+test=toggle +seed=7",
       "+test=ramp +seed=8",
       "+test=masks +seed=9",

@@ -19,12 +19,13 @@ ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(ECO_SOURCE)/flow/top/config.mk \
 
 .PHONY: eco eco-source eco-synth eco-netlist eco-layout eco-final eco-signoff
 
-# Copy the committed tree and apply the patches to the copy. Release 1.1's clip report is folded
-# into the source, so eco/ holds a patch only while a late change waits for its ECO.
+# Copy the committed tree and apply the patches to the copy. Releases 1.1 and 1.4 are folded into
+# the source, so eco/ holds a patch only while a late change waits for its ECO.
 eco-source:
 ifeq ($(ECO_PATCHES),)
-	@echo "eco: no patch waits in eco/. Write the change as eco/NAME.patch and its sign-off" \
-	  "configuration as signoff/scpa_top_eco.toml, as release 1.1 did (commit 0f9d736)." >&2
+	@echo "eco: no patch waits in eco/. Write the change as eco/NAME.patch, with eco/NAME_spares.tcl" \
+	  "for a metal-only change, and its sign-off configuration as signoff/scpa_top_eco.toml, as" \
+	  "release 1.4 did (commit e0754d4)." >&2
 	@exit 1
 endif
 	$(STAGE) $(ECO_WORK) source --result $(ECO_SOURCE)/design.json \

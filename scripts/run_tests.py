@@ -23,7 +23,7 @@ TOP_RUNS = [
     "+test=reset_all +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
     "+test=reset_transfer +seed=4",
     "+test=ring_restart +seed=5",
-    "+test=loads +seed=6",
+    "+test=loads,table_done +seed=6",
     "+test=toggle +seed=7",
     "+test=ramp +seed=8",
     "+test=masks +seed=9",

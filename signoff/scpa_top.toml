@@ -77,3 +77,16 @@ reason = "each lane brings the raw resets into its domains through its own reset
 scheme = "reset"
 from = ["core_rst_n", "seg_rst_n", "ring_rst_n"]
 reason = "raw resets, asynchronous at the pins, into a two-stage reset synchronizer in each domain of the top"
+
+# Breaks of the ring node's REVISION and TABLE_DONE that the bench's table_done run must catch
+[[fault]]
+patch = "tests/faults/table_done_on_lost_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revision_release_1_4.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/table_done_clear_wins.patch"
+fails = "bench"

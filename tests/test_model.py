@@ -196,7 +196,8 @@ def test_clip_flag_of_a_beat():
 # Top ring registers
 
 def test_revision_reads_release_fields():
-    assert m.revision_fields(m.REVISION) == (1, 4)
+    assert m.revision_fields(m.REVISION) == (1, 5)
+    assert m.revision_fields(0x00000104) == (1, 4)
     assert m.revision_fields(0) == (0, 0)
     assert m.revision_fields(m.BLOCK_ID) is None
 

@@ -23,7 +23,7 @@ foreach pin $::held_scan_mux_pins {
   set mux [$block findInst [string range $pin 0 [expr {$split - 1}]]]
   [$mux findITerm [string range $pin [expr {$split + 1}] end]] connect $mux_net
 }
-utl::info FLW 974 "Connected [llength $::held_scan_mux_pins] clock mux scan_clk inputs through scan_clk_port_buffer."
+utl::info FLW 944 "Connected [llength $::held_scan_mux_pins] clock mux scan_clk inputs through scan_clk_port_buffer."
 
 # Time the built tree with the port budgets at the registers' mean arrival
 set ::clock_tree_built 1

@@ -72,4 +72,4 @@ set removed [expr {$before - [count_buffers $block]}]
 if {$removed != [llength $lane_buffers]} {
   utl::error FLW 977 "Removed $removed buffers for [llength $lane_buffers] lane-pin port buffers."
 }
-utl::info FLW 960 "Port buffers removed at [llength $lane_buffers] lane pins, kept at $kept ports that meet the top's logic too; [expr {$before - $removed}] buffers stay."
+utl::info FLW 943 "Port buffers removed at [llength $lane_buffers] lane pins, kept at $kept ports that meet the top's logic too; [expr {$before - $removed}] buffers stay."
