@@ -5,15 +5,23 @@ NUM_CORES ?= 8
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+# Speed grade: base (1.12 GHz) or 1g2 (1.2 GHz). Its file in constraints/ holds the core period,
+# which the constraints, the flow and the checks read from there.
+SPEED_GRADE ?= base
+export SPEED_GRADE
+
 LANE_SDC ?= constraints/scpa_lane.sdc
 TOP_SDC ?= constraints/scpa_top.sdc
-LANE_SDC_FILES = $(LANE_SDC) $(wildcard constraints/scpa_common.sdc constraints/scpa_lane_*.sdc)
-TOP_SDC_FILES = $(TOP_SDC) $(wildcard constraints/scpa_common.sdc constraints/scpa_top_*.sdc)
+LANE_SDC_FILES = $(LANE_SDC) $(wildcard constraints/scpa_common.sdc constraints/scpa_lane_*.sdc) \
+                 constraints/grade_$(SPEED_GRADE).sdc
+TOP_SDC_FILES = $(TOP_SDC) $(wildcard constraints/scpa_common.sdc constraints/scpa_top_*.sdc) \
+                constraints/grade_$(SPEED_GRADE).sdc
 
 # Flops without a scan twin are barred here, because the platform overwrites DONT_USE_CELLS
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) \
+       SPEED_GRADE=$(SPEED_GRADE) \
        DONT_USE_CELLS="$(DONT_USE)"
 STAGE = $(PYTHON) flow/scripts/stage.py
 REPORT = run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=place_timing \

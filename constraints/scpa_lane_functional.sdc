@@ -1,11 +1,24 @@
 # Lane functional clocks, budgets and crossings
 
+# Take the speed grade's core period
+# A grade's sign-off configuration sources its grade file first. The flow names the grade in
+# SPEED_GRADE, and the base grade applies otherwise.
+if {![info exists core_period]} {
+  set grade base
+  if {[info exists ::env(SPEED_GRADE)]} {
+    set grade $::env(SPEED_GRADE)
+  }
+  source [file join $constraints_dir grade_$grade.sdc]
+}
+# Setup uncertainty is 3% of the core period, rounded up to the picosecond.
+set core_setup_uncertainty [expr {int(ceil(0.03 * $core_period - 0.001))}]
+
 # Create the functional clocks
-create_clock -name core_clk -period 892.857 [get_ports core_clk]
-create_clock -name seg_clk -period 892.857 [get_ports seg_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name seg_clk -period $core_period [get_ports seg_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
-set_clock_uncertainty -setup 27 [get_clocks {core_clk seg_clk}]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks {core_clk seg_clk}]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk seg_clk ring_clk}]
 

@@ -12,7 +12,9 @@ export CORNER = WC
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export SYNTH_HDL_FRONTEND = slang
-export ABC_CLOCK_PERIOD_IN_PS = 892
+export SPEED_GRADE ?= base
+CORE_PERIOD := $(shell sed -n 's/^set core_period //p' $(PROJECT_DIR)/constraints/grade_$(SPEED_GRADE).sdc)
+export ABC_CLOCK_PERIOD_IN_PS = $(firstword $(subst ., ,$(CORE_PERIOD)))
 
 # Corners for repair and reports
 export CORNERS = slow fast

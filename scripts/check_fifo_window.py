@@ -9,8 +9,9 @@ import subprocess
 import sys
 
 PROJECT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-PERIOD_PS = 892.857
 LAG_CYCLES = 5.5
+DRIFT_PPM = 3920
+DUTY_ERROR = 0.03
 STAGES = ("rise", "fall")
 BITS = 4
 NUMBERS = ("core_min", "core_max", "data_rise_min", "data_rise_max", "data_fall_min", "data_fall_max",
@@ -124,6 +125,19 @@ def parse(corner, lines):
     return session
 
 
+def grade_period(grade):
+    path = os.path.join(PROJECT, "constraints", f"grade_{grade}.sdc")
+    if not os.path.exists(path):
+        fail(f"speed grade file {path} is missing")
+        finish()
+    with open(path) as handle:
+        found = re.findall(r"^set core_period ([0-9.]+)$", handle.read(), re.M)
+    if len(found) != 1:
+        fail(f"{path} sets core_period {len(found)} times, expected once")
+        finish()
+    return float(found[0])
+
+
 def judge(corner, session, args):
     drift = LAG_CYCLES * args.drift
     lower_limit = args.lower + drift + args.jitter
@@ -136,8 +150,8 @@ def judge(corner, session, args):
         fail(f"{corner}: no parasitic annotation report")
     elif session["unannotated"]:
         fail(f"{corner}: {session['unannotated']} loaded nets without parasitics")
-    if session["period"] is None or abs(session["period"] - PERIOD_PS) > 0.01:
-        fail(f"{corner}: core_clk period {session['period']}, expected {PERIOD_PS}")
+    if session["period"] is None or abs(session["period"] - args.period) > 0.01:
+        fail(f"{corner}: core_clk period {session['period']}, expected {args.period}")
     if session["lanes"] != 8:
         fail(f"{corner}: {session['lanes']} lanes in the session, expected 8")
 
@@ -232,17 +246,31 @@ def main():
     parser.add_argument("--top-spef", help="the top's parasitics, instead of 6_final.spef")
     parser.add_argument("--lane-spef", help="the lane's parasitics, instead of 6_final.spef")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=["slow", "fast"])
+    parser.add_argument("--grade", default=os.environ.get("SPEED_GRADE", "base"),
+                        help="speed grade, whose file in constraints/ gives the core period")
     parser.add_argument("--lower", type=float, default=0.0, help="lower edge of the window, in ps")
-    parser.add_argument("--upper", type=float, default=PERIOD_PS / 2, help="upper edge of the window, in ps")
-    parser.add_argument("--drift", type=float, default=3.5, help="drift in ps per core cycle")
+    parser.add_argument("--upper", type=float, help="upper edge of the window, in ps; half the core period")
+    parser.add_argument("--drift", type=float, help=f"drift in ps per core cycle; {DRIFT_PPM} ppm of the period")
     parser.add_argument("--jitter", type=float, default=10.0, help="jitter of seg_clk against core_clk, in ps")
-    parser.add_argument("--duty-error", type=float, default=26.8,
-                        help="shortfall of the high phase at the lane pin, in ps")
+    parser.add_argument("--duty-error", type=float,
+                        help=f"shortfall of the high phase at the lane pin, in ps; {DUTY_ERROR:.0%} of the period")
     parser.add_argument("--bound", type=float, default=130.0,
                         help="bound on clock to output, wire and setup that the lane's constraints hold, in ps")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--logs", default=os.path.join(PROJECT, "build/checks/fifo_window"))
     args = parser.parse_args()
+
+    # Derive the window from the grade's period
+    args.period = grade_period(args.grade)
+    os.environ["SPEED_GRADE"] = args.grade
+    if args.upper is None:
+        args.upper = args.period / 2
+    if args.drift is None:
+        args.drift = DRIFT_PPM * 1e-6 * args.period
+    if args.duty_error is None:
+        args.duty_error = DUTY_ERROR * args.period
+    print(f"speed grade {args.grade}: core period {args.period:.3f} ps")
+
     if not shutil.which("sta"):
         fail("sta is not installed")
         finish()

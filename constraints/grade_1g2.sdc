@@ -1,0 +1,3 @@
+# Speed grade 1.2 GHz
+
+set core_period 833.3
