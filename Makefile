@@ -146,6 +146,14 @@ top-cts: top-place
 	  flow/scripts/clock_schedule.tcl flow/scripts/clock_delay.tcl flow/scripts/cts_roots.tcl -- \
 	  $(TOP_ORFS) do-cts
 
+# Global route with its repair after the tree, to judge a trial before detailed routing
+.PHONY: top-grt
+top-grt: top-cts
+	$(STAGE) $(TOP_WORK) grt --after cts --result $(TOP_RESULTS)/5_1_grt.odb \
+	  --inputs flow/top/route.mk flow/top/route_margin.tcl flow/top/clock_guides.tcl \
+	  $(wildcard flow/scripts/route_*.tcl) -- \
+	  $(TOP_ORFS) do-5_1_grt
+
 top-route: top-cts
 	$(STAGE) $(TOP_WORK) route --after cts --result $(TOP_RESULTS)/5_route.odb \
 	  --inputs flow/top/route.mk flow/top/route_margin.tcl flow/top/clock_guides.tcl \
