@@ -154,6 +154,17 @@ top-grt: top-cts
 	  $(wildcard flow/scripts/route_*.tcl) -- \
 	  $(TOP_ORFS) do-5_1_grt
 
+# Timing of the global-routed top: figures, the worst path to each endpoint at SS and FF as JSON,
+# and the top's netlist and estimated SPEF, which the timing checks can read as a trial's
+GRT_REPORT_DIR ?= $(TOP_WORK)/grt_report
+GRT_REPORT_PATHS ?= 3000
+.PHONY: top-grt-report
+top-grt-report: top-grt
+	$(STAGE) $(TOP_WORK) grt-report --after grt --result $(GRT_REPORT_DIR)/figures.txt \
+	  --inputs flow/scripts/grt_report.tcl -- \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/grt_report.tcl RUN_LOG_NAME_STEM=grt_report \
+	  GRT_REPORT_DIR=$(abspath $(GRT_REPORT_DIR)) GRT_REPORT_PATHS=$(GRT_REPORT_PATHS)
+
 top-route: top-cts
 	$(STAGE) $(TOP_WORK) route --after cts --result $(TOP_RESULTS)/5_route.odb \
 	  --inputs flow/top/route.mk flow/top/route_margin.tcl flow/top/clock_guides.tcl \

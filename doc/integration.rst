@@ -56,13 +56,13 @@ Clocks
      - Relation
    * - ``core_clk``
      - north
-     - 892.857 ps
-     - 27 ps, 8 ps
+     - 892.857 ps, 833.3 ps at 1.2 GHz
+     - 27 ps, 8 ps (25 ps, 8 ps at 1.2 GHz)
      - reference of the samples
    * - ``seg_clk[k]``
      - south, lane k
-     - 892.857 ps
-     - 27 ps, 8 ps
+     - 892.857 ps, 833.3 ps at 1.2 GHz
+     - 27 ps, 8 ps (25 ps, 8 ps at 1.2 GHz)
      - any phase against ``core_clk`` and the other segments, drifting
    * - ``ring_clk``
      - north
@@ -79,12 +79,25 @@ Every register and clock gate acts on the rising edge, except the lane FIFO's
 synchronizer on the falling edge of ``seg_clk[k]``. The constraints assume a
 50% duty cycle on every clock, on which sign-off's pulse-width check passes
 with at least 372.9 ps of margin on the 892.857 ps clocks
-(``signoff-top-8``). Your source's jitter and its skew to the neighbour's
-registers must fit within the uncertainty of the table. ``seg_clk[k]`` has
+(``signoff-top-8``). The half period is 29.8 ps shorter at 1.2 GHz. Your
+source's jitter and its skew to the neighbour's registers must fit within
+the uncertainty of the table. ``seg_clk[k]`` has
 tighter limits on its duty cycle and jitter, given under Segment clock
 phase. Every clock must run
 while a reset is asserted, because each domain's reset acts on that domain's
 own clock edges.
+
+The block has two speed grades: the base grade of 1.12 GHz (2.24 GS/s) and
+1.2 GHz (833.3 ps, 2.4 GS/s), which differ only in the period of
+``core_clk`` and every ``seg_clk[k]`` and in their setup uncertainty, 3% of
+the period rounded up to the picosecond (Saltator-SCPA specification,
+Speed grade 1.2 GHz). The 1.2 GHz grade is the next release, 1.5, and is not
+built yet. Release 1.4 is signed off at 1.12 GHz only, so clock it at
+892.857 ps. The 1.2 GHz figures of this guide are limits and figures derived
+from the period, apart from the FIFO read window of release 1.4's layouts
+read with the 1.2 GHz limits (Segment clock phase). On a given layout every
+setup margin within ``core_clk`` or within one ``seg_clk[k]`` is 57.6 ps
+smaller at 1.2 GHz.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -163,26 +176,29 @@ specification (FIFO crossing).
    * - Item
      - Value
    * - Drift of ``seg_clk[k]`` against ``core_clk``
-     - at most 3.5 ps of phase per core cycle (3,920 ppm)
+     - at most 3,920 ppm of phase per core cycle, 3.5 ps (3.27 ps at
+       1.2 GHz)
    * - Jitter of ``seg_clk[k]`` against ``core_clk`` over six cycles,
        beyond the drift
      - within 10 ps either way
    * - Duty cycle of ``seg_clk[k]`` at the lane's pin
-     - 47% to 53% (high phase within 26.8 ps of 446.4 ps)
+     - 47% to 53% (high phase within 26.8 ps of 446.4 ps, or 25.0 ps of
+       416.7 ps at 1.2 GHz)
    * - Drift between two slips in the same direction
-     - about one core cycle (892.857 ps)
+     - about one core cycle (892.857 ps, or 833.3 ps at 1.2 GHz)
    * - Drift before the first slip after a reversal
-     - at least about 360 ps
+     - at least about 360 ps (about 335 ps at 1.2 GHz)
 
 A lane therefore slips once for every core cycle that its phase moves. A
-steady offset of 1 ppm gives one slip about every 893 us.
+steady offset of 1 ppm gives one slip about every 893 us (about every
+833 us at 1.2 GHz).
 
 The jitter limit applies to the phase of ``seg_clk[k]`` against
 ``core_clk`` between a sample of the FIFO's write pointer and the launch of
-the cell word 5.5 cycles later. It is separate from the 27 ps setup
-uncertainty in the clock table, which covers one cycle of jitter and your
-skew on the synchronous ports, and a source that meets only the
-uncertainty can move a lane's latency outside 17 and 18.
+the cell word 5.5 cycles later. It is separate from the setup uncertainty
+in the clock table (27 ps, or 25 ps at 1.2 GHz), which covers one cycle of
+jitter and your skew on the synchronous ports, and a source that meets only
+the uncertainty can move a lane's latency outside 17 and 18.
 
 The read window is placed by two samples of the write pointer, one on the
 rising and one on the falling edge of ``seg_clk[k]``, and the falling
@@ -196,6 +212,10 @@ of ``top-final-19`` keeps at least 100.8 ps of margin at SS (upper edge) and
 56.3 ps at FF (lower edge), as measured by ``check_fifo_window.py``. The SS
 margin is all that a later change may add to ``core_clk`` at the FIFO write
 registers against ``seg_clk[k]`` at the lane's falling-edge synchronizer.
+Read with the 1.2 GHz limits, release 1.4's layouts (``lane-final-15``,
+``top-final-33``) keep 17.8 ps at SS (upper edge, lanes 0 to 3) and
+105.6 ps at FF (lower edge, lanes 4 to 7), against 44.5 ps and 104.4 ps
+with the base grade's.
 
 Latency and phase drift
 -----------------------
@@ -215,20 +235,23 @@ cell of the segment is off for one cycle. If it falls behind, the lane
 drops one FIFO entry, so the segment misses two samples. Either slip sets
 ``SLIP`` in the lane's ``STATUS``, and the other lanes are unaffected.
 
-A lane slips once for every core cycle (892.857 ps) that its phase drifts.
-After a restart the lane sits anywhere in the lower part of its window, so
-drift with ``seg_clk[k]`` gaining causes the first stall after up to one
-cycle, and drift the other way the first drop after half a cycle to one and
-a half (446.4 to 1,339.3 ps). After a slip the next one in the same
-direction follows after about one more cycle, and one in the other
-direction after at least about 360 ps. These figures hold for a drift of at
-most 3.5 ps per cycle and a duty cycle of 47% to 53% (Segment clock phase).
+A lane slips once for every core cycle (892.857 ps, or 833.3 ps at
+1.2 GHz) that its phase drifts. After a restart the lane sits anywhere in
+the lower part of its window, so drift with ``seg_clk[k]`` gaining causes
+the first stall after up to one cycle, and drift the other way the first
+drop after half a cycle to one and a half (446.4 to 1,339.3 ps, or 416.7 to
+1,250.0 ps at 1.2 GHz). After a
+slip the next one in the same direction follows after about one more cycle,
+and one in the other direction after at least about 360 ps (about 335 ps at
+1.2 GHz). These figures hold for a drift of at most 3,920 ppm of the period
+per cycle (3.5 ps, or 3.27 ps at 1.2 GHz) and a duty cycle of 47% to 53%
+(Segment clock phase).
 
 A steady frequency offset of 1 ppm between ``seg_clk[k]`` and
 ``core_clk`` accumulates one cycle of drift every 10^6 cycles, about one
-slip every 893 us. You can read and clear ``SLIP`` over the ring to count
-slips per lane. ``OVERFLOW`` is set only when ``seg_clk[k]`` stops while
-``core_clk`` runs.
+slip every 893 us, or every 833 us at 1.2 GHz. You can read and clear
+``SLIP`` over the ring to count slips per lane. ``OVERFLOW`` is set only
+when ``seg_clk[k]`` stops while ``core_clk`` runs.
 
 Resets and restart
 ------------------
@@ -241,13 +264,13 @@ others. The resets have no order. At power-up, start every clock, assert all
 three resets together, hold them for 40 ns and release them in any order.
 
 After any reset the top holds the lanes idle for 128 ``core_clk`` cycles
-(114 ns) after it sees all three resets released, and every lane then
-restarts at 17 or 18 cycles with its cells off until its first sample and its
-repair mask have arrived, which ``RUNNING`` in the lane's ``STATUS`` shows.
-Wait three ``ring_clk`` cycles after ``ring_rst_n`` rises before the first
-ring frame. The first sample after a core reset is taken two ``core_clk``
-edges after ``core_rst_n`` rises, but reaches the cells only after the
-restart.
+(114 ns, or 107 ns at 1.2 GHz) after it sees all three resets released, and
+every lane then restarts at 17 or 18 cycles with its cells off until its
+first sample and its repair mask have arrived, which ``RUNNING`` in the
+lane's ``STATUS`` shows. Wait three ``ring_clk`` cycles after ``ring_rst_n``
+rises before the first ring frame. The first sample after a core reset is
+taken two ``core_clk`` edges after ``core_rst_n`` rises, but reaches the
+cells only after the restart.
 
 .. list-table::
    :header-rows: 1
@@ -525,7 +548,10 @@ The top's drop is taken with each lane drawing its own workload power and
 each SRAM 1.5 mW. The worst nodes are SRAM 4 on VDD (12.4 mV) and SRAM 3 on
 VSS (11.8 mV). No peak or dynamic
 current has been analysed, and ASAP7 gives no current-density limits, so
-electromigration is not checked.
+electromigration is not checked. These figures are the base grade's. No
+power or drop has been measured at 1.2 GHz, where the switching power of
+the ``core_clk`` and ``seg_clk[k]`` domains rises with the clock rate, and
+the drop limits stay 0.5% and 2.5%.
 
 Scan
 ----

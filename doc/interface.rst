@@ -368,10 +368,10 @@ Top registers (node 0)
      - ``REVISION``
      - 31 to 0
      - read
-     - 0x00000104
+     - release number
      - layout release, major in bits 15 to 8 and minor in bits 7 to 0, other
-       bits zero (release 1.4; reads 0 in earlier releases, as an address
-       with no register)
+       bits zero (0x00000104 in release 1.4, 0x00000105 in release 1.5;
+       reads 0 in earlier releases, as an address with no register)
 
 A write of 0 to ``TX_ENABLE`` takes effect as the frame enters the top. A
 write of 1 takes effect as the frame returns to the top's return stage,
@@ -417,8 +417,11 @@ three ``ring_clk`` cycles while the core is idle. A ring reset during the
 load clears every flag, so the end condition fails and the table is loaded
 again.
 
-``REVISION`` tells release 1.4 and later from earlier releases, which read
-zero there. Release 1.4 reads 0x00000104.
+Each release's layout carries its own number in ``REVISION``. The ECO top
+of release 1.4 reads 0x00000104. The source reads 0x00000105, the number of
+release 1.5, which is the next layout built from it. Releases before 1.4
+read zero there, so the register also tells release 1.4 and later from the
+earlier ones.
 
 ``CLIPPED`` is set when the mapper removes cells from a sample, that is when
 \|nI\| + \|nQ\| exceeds 1,024 for a sample with transmit-valid. A total of
@@ -567,7 +570,9 @@ Where requests meet
      - Returns the current ring-side view, ``CORE_IN_RESET`` included.
        ``TABLE_DONE`` keeps its value through a core or segment reset.
    * - A ring read of ``REVISION`` during any reset but the ring's
-     - Returns 0x00000104. The value is a constant of the top ring node.
+     - Returns the release's own number (0x00000104 in release 1.4,
+       0x00000105 in release 1.5). The value is a constant of the top ring
+       node.
 
 Restarts
 --------

@@ -287,12 +287,12 @@ Latency window
 
 The latency of an entry read at S is 14 + x, where x is ceil(v + D / T) for
 a core period T at a steady phase. An entry read inside the window has x of
-3 or 4 exactly when D lies between 0 and T / 2 (446.4 ps), so the latency
-is 17 or 18 in every lane with three cycles of margin to the bound of 21.
-The rising synchronizer's D must stay above 0 and the falling
-synchronizer's D below T / 2, and that half cycle is the whole margin for
-the skew between the two sides, the first stages' setup and hold, the drift
-and jitter during the read side's lag and the duty cycle of ``seg_clk``.
+3 or 4 exactly when D lies between 0 and T / 2, so the latency is 17 or 18
+in every lane with three cycles of margin to the bound of 21. The rising
+synchronizer's D must stay above 0 and the falling synchronizer's D below
+T / 2, and that half cycle is the whole margin for the skew between the two
+sides, the first stages' setup and hold, the drift and jitter during the
+read side's lag and the duty cycle of ``seg_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -300,21 +300,63 @@ and jitter during the read side's lag and the duty cycle of ``seg_clk``.
    * - Term
      - Lower edge (rising D)
      - Upper edge (falling D)
+   * - Window
+     - 0
+     - T / 2
    * - First stage's sampling window
      - D less its hold
      - D plus its setup
-   * - Drift during the lag of 5.5 cycles, at 3.5 ps per cycle
-     - 19.3 ps
-     - 19.3 ps
+   * - Drift during the lag of 5.5 cycles, at 3,920 ppm of T per cycle
+     - 0.02156 T
+     - 0.02156 T
    * - Jitter of ``seg_clk[k]`` against ``core_clk`` over the lag
      - 10 ps
      - 10 ps
    * - Duty cycle of ``seg_clk[k]`` at the lane's pin, 47% to 53%
      -
-     - 26.8 ps
+     - 0.03 T
    * - D with hold or setup must lie
-     - at or above 29.3 ps
-     - at or below 390.4 ps
+     - at or above 0.02156 T + 10 ps
+     - at or below 0.44844 T - 10 ps
+
+Each speed grade (Speed grade 1.2 GHz) has its own limits. A layout that
+serves both grades must meet the base grade's lower edge and the 1.2 GHz
+upper edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base grade, T = 892.857 ps
+     - 1.2 GHz, T = 833.3 ps
+   * - Window, T / 2
+     - 446.4 ps
+     - 416.7 ps
+   * - Drift per core cycle
+     - 3.5 ps
+     - 3.27 ps
+   * - Drift during the lag
+     - 19.3 ps
+     - 18.0 ps
+   * - Jitter
+     - 10 ps
+     - 10 ps
+   * - Duty error at the upper edge, 3% of T
+     - 26.8 ps
+     - 25.0 ps
+   * - Lower edge, rising D less hold at or above
+     - 29.3 ps
+     - 28.0 ps
+   * - Upper edge, falling D plus setup at or below
+     - 390.4 ps
+     - 363.7 ps
+   * - Room between the edges
+     - 361.1 ps
+     - 335.7 ps
+
+At 1.2 GHz the lower edge moves down by 1.3 ps and the upper edge by
+26.7 ps, so nearly all of the 29.8 ps that the half period loses comes off
+the upper edge.
 
 A first stage samples somewhere between its setup time before the edge and
 its hold time after it, so a pointer change inside that interval may be seen
@@ -324,11 +366,12 @@ counted as a fixed aperture.
 The jitter term is how far the phase of ``seg_clk[k]`` moves against
 ``core_clk``, beyond the drift, between a sample and the launch 5.5 cycles
 later. It is a requirement on both sources (Saltator-SCPA integration
-notes, Segment clock phase) and is separate from the 27 ps setup
-uncertainty of the constraints. That uncertainty covers one cycle of jitter
-and the skew to the neighbours' registers on the synchronous ports. A
-source that spent all of it on jitter would not fit the window, which
-compares a sample with edges of the same two clocks 5.5 cycles later.
+notes, Segment clock phase) and is separate from the setup uncertainty of
+the constraints (27 ps at the base grade, 25 ps at 1.2 GHz). That
+uncertainty covers one cycle of jitter and the skew to the neighbours'
+registers on the synchronous ports. A source that spent all of it on jitter
+would not fit the window, which compares a sample with edges of the same two
+clocks 5.5 cycles later.
 
 The falling sample sets the drop threshold. A high phase that is d short of
 half the period moves the falling edge d earlier, so the highest read lies
@@ -347,10 +390,15 @@ synchronizers of every lane, flat on the routed top and lanes with their
 extracted parasitics, at SS and FF. It takes each setup and hold from the
 Liberty at the path's slews, sets the late arrival of one clock against the
 early arrival of the other, and fails unless every lane lies inside the
-limits above. The figures below are from its run on the routed top of
-``top-final-19`` with the routed lane of ``lane-final-8``, in the release 1.0
-run. Each gives the range or the worst value over the eight lanes and the
-four pointer bits.
+limits above. The figures below are from its runs on the routed top of
+``top-final-33`` with the routed lane of ``lane-final-15``, the layouts of
+release 1.4. Release 1.4's metal-only change (``top-eco-6``) changed only
+the ring node's logic on spare cells, so they hold for the release 1.4 top
+as well. The
+layouts were read once with the base grade's constraints and once with the
+1.2 GHz constraints. D, its setup and its hold come from the layout and are
+the same in both runs, and only the limits differ. Each figure gives the
+range or the worst value over the eight lanes and the four pointer bits.
 
 .. list-table::
    :header-rows: 1
@@ -359,29 +407,49 @@ four pointer bits.
      - SS
      - FF
    * - ``core_clk`` at the pointer registers, from the top's pin
-     - 293.9 to 370.5 ps
-     - 192.3 to 246.0 ps
+     - 306.5 to 366.9 ps
+     - 199.0 to 237.4 ps
    * - Clock to output and wire
-     - 72.0 to 94.6 ps
-     - 38.0 to 51.0 ps
-   * - ``seg_clk`` at the rising first stages, from the lane's pin
-     - 186.2 to 219.6 ps
-     - 122.1 to 142.9 ps
+     - 73.4 to 93.3 ps
+     - 38.7 to 49.7 ps
+   * - ``seg_clk`` at the rising first stages, from the top's pin
+     - 135.0 to 159.2 ps
+     - 88.1 to 102.9 ps
    * - ``seg_clk`` at the falling first stages, from the falling edge
-     - 203.4 to 238.8 ps
-     - 124.8 to 146.5 ps
+     - 144.7 to 171.0 ps
+     - 89.0 to 105.3 ps
    * - Least rising D less hold
-     - 146.3 ps
-     - 85.6 ps
+     - 221.4 ps (lanes 4 to 7)
+     - 133.6 ps (lanes 4 to 7)
    * - Most falling D plus setup
-     - 289.6 ps
-     - 188.1 ps
-   * - Margin at the lower edge
-     - 117.0 ps
-     - 56.3 ps
-   * - Margin at the upper edge
-     - 100.8 ps
-     - 202.3 ps
+     - 345.9 ps (lanes 0 to 3)
+     - 215.0 ps (lanes 0 to 3)
+   * - Margin at the lower edge, base grade (29.3 ps)
+     - 192.2 ps
+     - 104.4 ps
+   * - Margin at the upper edge, base grade (390.4 ps)
+     - 44.5 ps
+     - 175.4 ps
+   * - Margin at the lower edge, 1.2 GHz (28.0 ps)
+     - 193.5 ps
+     - 105.6 ps
+   * - Margin at the upper edge, 1.2 GHz (363.7 ps)
+     - 17.8 ps
+     - 148.7 ps
+
+Every lane passes at both grades. Lanes 0 to 3 hang on the west leg of the
+``core_clk`` trunk and take ``core_clk`` about 8 ps later than lanes 4 to 7
+on the east leg, so they hold the least margin at the upper edge and lanes
+4 to 7 the least at the lower edge.
+
+At 1.2 GHz the upper edge at SS keeps 17.8 ps, against 44.5 ps at the base
+grade, because it moves down by 26.7 ps while D stays as it is. That margin
+is all that release 1.5 may add to ``core_clk`` at the pointer registers
+against ``seg_clk`` at the falling stages. A release 1.5 layout whose
+``core_clk`` tree to the lane FIFOs comes out later than release 1.4's must
+win the difference back, with a faster tree or a shorter ``core_clk`` path
+to the pointer registers, and its own window must be measured again at both
+grades.
 
 The lane's constraints hold the clock to output, the wire and the first
 stage's setup of every pointer bit to 130 ps, since OpenSTA checks a path
@@ -390,14 +458,14 @@ delay bound with the endpoint's setup inside. The bound starts from
 binary pointer's top bit in one register, ``write_side.write_pointer[3]``,
 which a bound naming the Gray registers missed (-42.2 ps on
 ``top-final-13`` with ``lane-final-5``). The duty limit was set at the upper
-edge at SS, the tightest point on ``top-final-15`` (58.4 ps). The margin at
-that edge is also all that later changes may add to ``core_clk`` at the
-pointer registers against ``seg_clk`` at the falling stages. The lower edge,
-once estimated at about 5 ps at FF from insertion delays scaled by 0.6, has
-56.3 ps, because the lane's ``seg_clk`` tree reaches the synchronizers well
-before the 250 to 400 ps that the estimate assumed. It is the tightest point
-of ``top-final-19``, whose ``core_clk`` reaches the pointer registers 17 to
-27 ps earlier at FF than that of ``top-final-15``.
+edge at SS, the tightest point on ``top-final-15`` (58.4 ps). The lower
+edge, once estimated at about 5 ps at FF from insertion delays scaled by
+0.6, had 56.3 ps on ``top-final-19`` of release 1.0 and was then the
+tightest point, because the lane's ``seg_clk`` tree reaches the
+synchronizers well before the 250 to 400 ps that the estimate assumed.
+Since release 1.3 the lane's shorter ``seg_clk`` tree samples earlier,
+which raises D, so the lower edge at FF has 104.4 ps and the upper edge at
+SS is the tightest point again.
 
 A simulation without clock delays has D = 0, on the lower edge. Under drift
 towards earlier ``seg_clk`` edges it reads up to five entries at x = 2 ahead
@@ -412,22 +480,25 @@ While the phase drifts, the samples are taken 2 and 2.5 ``seg_clk`` cycles
 before S and the cell word is launched 3 cycles after it. A drift of d ps
 per core cycle therefore moves the true position up to 5.5 d from the
 sampled one. The design allows a drift between ``seg_clk[k]`` and
-``core_clk`` of at most 3.5 ps of phase per core cycle (3,920 ppm), which
-takes 19.3 ps of the margin on each side.
+``core_clk`` of at most 3,920 ppm of phase per core cycle. That is 3.5 ps
+per cycle at the base grade and 3.27 ps at 1.2 GHz, and it takes 19.3 ps
+and 18.0 ps of the margin on each side.
 
 A slip moves the lane's position back into the window by one cycle. The
 next slip in the same direction follows after about one more core cycle
-(892.857 ps) of sampled phase, so a lane slips once for every core cycle
-that its phase moves. Counted at the pins, the spacing differs from one
-cycle by the jitter of the two samples, by the drift of one edge (at most
-3.5 ps) and by 5.5 times any change of drift rate between the two slips.
-After a drift reversal the first slip in the new direction needs half a
-core cycle of sampled phase. At the pins that is at least about 407 ps:
-446.4 ps less 20 ps for the jitter of the two samples and 19.3 ps for the
-drift during the lag. A high phase longer than half the period shortens it
-by the excess, and so does a falling synchronizer's D below the rising
-one's, by up to 19.2 ps on ``lane-final-5``. With both, the spacing is at
-least about 360 ps.
+T (892.857 ps, or 833.3 ps at 1.2 GHz) of sampled phase, so a lane slips
+once for every core cycle that its phase moves. Counted at the pins, the
+spacing differs from one cycle by the jitter of the two samples, by the
+drift of one edge (at most 3,920 ppm of T) and by 5.5 times any change of
+drift rate between the two slips. After a drift reversal the first slip in
+the new direction needs half a core cycle of sampled phase. At the pins
+that is at least T / 2 less 20 ps for the jitter of the two samples and the
+drift during the lag, about 407 ps at the base grade (446.4 ps less 20 ps
+and 19.3 ps) and about 379 ps at 1.2 GHz (416.7 ps less 20 ps and 18.0 ps).
+A high phase longer than half the period shortens it by the excess, and so
+does a falling synchronizer's D below the rising one's, by up to 19.2 ps on
+``lane-final-5``. With both, the spacing is at least about 360 ps at the
+base grade and about 335 ps at 1.2 GHz.
 
 Slips, start and the read pointer
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -447,7 +518,8 @@ The read side starts after a restart at the first edge at which the fill is
 1 or more. The fill rises by one entry per edge while the FIFO fills, so the
 first read has fill 1 and v above 2 and at most 3. Its x is 4 when
 v + D / T exceeds 3, which happens for a share D / T of the ``seg_clk``
-phases (230 of 893 at D = 230 ps). A lane therefore starts at a latency of
+phases (at D = 230 ps, 230 of 893 at the base grade and 230 of 833 at
+1.2 GHz). A lane therefore starts at a latency of
 17 or 18 cycles, and lanes can start one cycle apart. Until the first
 entry has reached the output register and the lane's repair mask has been
 copied into ``seg_clk``, every cell of the lane is off. A stall before the
@@ -469,12 +541,11 @@ Clocks
      - Reaches
    * - ``core_clk``
      - TX PLL divider, north edge
-     - 892.857 ps
+     - T, 892.857 ps at the base grade and 833.3 ps at 1.2 GHz
      - top registers, SRAMs, lane FIFO write side
    * - ``seg_clk[k]``
      - array segment k, south edge of lane k
-     - 892.857 ps, any phase, drifting; duty cycle 47% to 53% at the
-       lane's pin
+     - T, any phase, drifting; duty cycle 47% to 53% at the lane's pin
      - lane k after its FIFO
    * - ``ring_clk``
      - control hub, north edge
@@ -485,8 +556,10 @@ Clocks
      - 10 ns, ``shift`` mode only
      - every register, through a clock mux at each tree root
 
-The four clocks are asynchronous to each other. The modes are ``func`` and
-``shift``. In ``shift`` mode ``test_mode`` is high, every clock mux selects
+The core period T is that of the speed grade (Speed grade 1.2 GHz below),
+and the constraints take it from the grade. The four clocks are
+asynchronous to each other. The modes are ``func`` and ``shift``. In
+``shift`` mode ``test_mode`` is high, every clock mux selects
 ``scan_clk`` and ``scan_en`` shifts the chains. Every register is a scan
 flop and no flop has an asynchronous reset.
 
@@ -556,11 +629,12 @@ pulse shorter than that may act in some domains and not in others.
 A lane FIFO is reset as a whole. Each of the three resets is synchronized
 into both of its sides, and each side stays in reset while any of them is
 asserted, so neither side runs alone. After any reset the top holds
-``lane_valid`` low for 128 ``core_clk`` cycles (114 ns) after its own view of
-all three resets has been released. That is longer than the slowest
-handshake that a reset restarts: the mask copy after a segment or ring
-reset waits up to three ``ring_clk`` cycles for the ring end to leave reset
-and then up to four ``seg_clk`` cycles, about 45 ns in all. Every lane then starts writing at the same
+``lane_valid`` low for 128 ``core_clk`` cycles (114 ns at the base grade,
+107 ns at 1.2 GHz) after its own view of all three resets has been
+released. That is longer than the slowest handshake that a reset restarts:
+the mask copy after a segment or ring reset waits up to three ``ring_clk``
+cycles for the ring end to leave reset and then up to four ``seg_clk``
+cycles, about 45 ns in all. Every lane then starts writing at the same
 first beat, and starts reading at x = 3 or 4 as described above.
 
 The two ends of every toggle handshake are reset together: each end is held
@@ -684,10 +758,13 @@ Revision and table completion
 
 Release 1.4 adds two registers to the top's ring node, laid into the routed
 top of release 1.3 in the metal layers alone (run record "Release 1.4").
-``REVISION`` at address 0x03 reads the constant 0x00000104, the major
-release in bits 15 to 8 and the minor in bits 7 to 0. Earlier releases
-read zero at that address, since an address with no register reads zero,
-so the control hub can tell release 1.4 and later from the earlier ones.
+``REVISION`` at address 0x03 reads a constant, the major release in bits 15
+to 8 and the minor in bits 7 to 0. Each release's layout carries its own
+number. The ECO top of release 1.4 reads 0x00000104. The source reads
+0x00000105, the number of release 1.5, which is the next layout built from
+it. Releases before 1.4 read zero at that address, since an address with no
+register reads zero, so the control hub can tell release 1.4 and later from
+the earlier ones.
 
 ``TABLE_DONE`` is bit 12 of ``STATUS``, a sticky bit in ``ring_clk`` beside
 ``TABLE_LOST``. A table write that the top accepted keeps ``TABLE_BUSY``
@@ -878,7 +955,9 @@ Setup is checked at SS (0.63 V, 100 C) with 5% OCV on cells and nets and
    * - Item
      - Value
    * - Setup uncertainty
-     - 27 ps on the 892.857 ps clocks, 300 ps on the 10 ns clocks
+     - 3% of T on ``core_clk`` and ``seg_clk[k]``, rounded up to the
+       picosecond (27 ps at the base grade, 25 ps at 1.2 GHz), and 300 ps on
+       the 10 ns clocks
    * - Hold uncertainty
      - 8 ps
    * - Sample inputs
@@ -890,11 +969,118 @@ Setup is checked at SS (0.63 V, 100 C) with 5% OCV on cells and nets and
    * - Port driver and load
      - ``BUFx4_ASAP7_75t_R``, 4 fF
 
-A core stage at SS leaves about 685 ps for logic once clock-to-output
-(about 103 ps derated), setup (30 ps), uncertainty (27 ps) and the clock's
-OCV (12 ps) are taken. The SRAM read path uses about 380 ps of it: a 240 ps
-derated read, the wire, the parity swap and setup. The two one-cycle loops,
-the residue and each pool pointer, are narrow adds.
+A core stage at SS leaves about 685 ps for logic at the base grade and
+about 630 ps at 1.2 GHz, once clock-to-output (about 103 ps derated), setup
+(30 ps), uncertainty (27 or 25 ps) and the clock's OCV (12 ps) are taken
+and the 5% derate on the logic is allowed for. The SRAM read path uses
+about 380 ps of it: a 240 ps derated read, the wire, the parity swap and
+setup. The two one-cycle loops, the residue and each pool pointer, are
+narrow adds.
+
+Speed grade 1.2 GHz
+-------------------
+
+Release 1.5 adds a faster speed grade. ``core_clk`` and every
+``seg_clk[k]`` run at 1.2 GHz (833.3 ps), so the block takes 2.4 GS/s
+against 2.24 GS/s at the base grade of 1.12 GHz (892.857 ps). ``ring_clk``
+and ``scan_clk`` stay at 10 ns. The ports, the outline, the lane pitch and
+the pin orders are those of release 1.4. One layout of each level is meant
+to sign off at both grades, so it must meet the 1.2 GHz targets below and
+the base grade's, which stay exactly as they are. Release 1.4 and earlier
+releases are built and signed off at the base grade only.
+
+The constraints take the core period T from the grade and set the setup
+uncertainty of ``core_clk`` and ``seg_clk[k]`` to 3% of T, rounded up to the
+picosecond. Every other target keeps its absolute figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Base grade
+     - 1.2 GHz
+   * - ``core_clk`` and ``seg_clk[k]`` period T
+     - 892.857 ps (1.12 GHz)
+     - 833.3 ps (1.2 GHz)
+   * - Sample rate, two samples per core cycle
+     - 2.24 GS/s
+     - 2.4 GS/s
+   * - ``ring_clk`` and ``scan_clk`` period
+     - 10 ns
+     - 10 ns
+   * - Setup uncertainty, ``core_clk`` and ``seg_clk[k]``
+     - 27 ps
+     - 25 ps
+   * - Setup uncertainty, ``ring_clk`` and ``scan_clk``
+     - 300 ps
+     - 300 ps
+   * - Hold uncertainty
+     - 8 ps
+     - 8 ps
+   * - Sample inputs, from the mean clock arrival at the registers
+     - 360 ps
+     - 360 ps
+   * - Cell words, against ``seg_clk`` at the lane's pin
+     - 450 ps
+     - 450 ps
+   * - Ring inputs and outputs
+     - 4.5 ns
+     - 4.5 ns
+   * - Insertion delay, SS
+     - 350 ps per domain, 600 ps for ``core_clk`` to the lane FIFOs
+     - 350 ps per domain, 600 ps for ``core_clk`` to the lane FIFOs
+   * - Skew beyond the schedule
+     - 80 ps per domain, 100 ps for ``core_clk`` across lanes
+     - 80 ps per domain, 100 ps for ``core_clk`` across lanes
+   * - Clock latency against the skew schedule, SS
+     - within 25 ps
+     - within 25 ps
+   * - ``scan_clk`` insertion, every register
+     - 350 ps
+     - 350 ps
+   * - Hold buffers
+     - under 8% of cell area
+     - under 8% of cell area
+   * - SLVT cells
+     - at most 35% of cells
+     - at most 35% of cells
+   * - Cells, sign-off ceiling
+     - 40,000 per lane, 32,000 in the top
+     - 40,000 per lane, 32,000 in the top
+   * - Utilization, in release 1.4's outlines
+     - 54% of each lane's core, 52% of the top region
+     - 54% of each lane's core, 52% of the top region
+   * - Channels between lanes
+     - at most 10 um
+     - at most 10 um
+   * - Static IR drop, with 1.5 mW per SRAM
+     - 0.5% in a lane, 2.5% at the top
+     - 0.5% in a lane, 2.5% at the top
+   * - Throughput
+     - two samples every core cycle
+     - two samples every core cycle
+   * - Latency
+     - at most 21 core cycles (18.75 ns), lanes within one
+     - at most 21 core cycles (17.5 ns), lanes within one
+   * - Drift of ``seg_clk[k]`` against ``core_clk``
+     - 3,920 ppm, 3.5 ps per core cycle
+     - 3,920 ppm, 3.27 ps per core cycle
+   * - Jitter of ``seg_clk[k]`` over the FIFO's lag, duty cycle at the
+       lane's pin
+     - 10 ps, 47% to 53%
+     - 10 ps, 47% to 53%
+   * - FIFO read window, rising D less hold to falling D plus setup
+     - 29.3 to 390.4 ps
+     - 28.0 to 363.7 ps
+
+Every path within ``core_clk`` or within one ``seg_clk[k]`` loses 57.6 ps
+of setup slack at 1.2 GHz, the 59.6 ps of the shorter period less the 2 ps
+of smaller uncertainty. The port budgets keep their absolute figures, so
+they take a larger share of the shorter cycle. The FIFO read window loses
+26.7 ps at its upper edge, and its lower edge is 1.3 ps tighter at the base
+grade (FIFO crossing, Latency window). On release 1.4's layouts the window
+keeps 17.8 ps at its upper edge at 1.2 GHz (FIFO crossing, Measured
+window).
 
 Sizes
 -----
@@ -932,7 +1118,7 @@ nearest the planned size. The lane's function is complete at that size, so
 the difference from the estimate is not padded.
 
 The outline follows from the measured areas by the rules of the floorplan
-table above.
+table above. The 1.2 GHz grade keeps this outline and the lane pitch.
 
 .. list-table::
    :header-rows: 1

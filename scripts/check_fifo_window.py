@@ -253,7 +253,7 @@ def main():
     parser.add_argument("--drift", type=float, help=f"drift in ps per core cycle; {DRIFT_PPM} ppm of the period")
     parser.add_argument("--jitter", type=float, default=10.0, help="jitter of seg_clk against core_clk, in ps")
     parser.add_argument("--duty-error", type=float,
-                        help=f"shortfall of the high phase at the lane pin, in ps; {DUTY_ERROR:.0%} of the period")
+                        help=f"shortfall of the high phase at the lane pin, in ps; {DUTY_ERROR * 100:.0f}%% of the period")
     parser.add_argument("--bound", type=float, default=130.0,
                         help="bound on clock to output, wire and setup that the lane's constraints hold, in ps")
     parser.add_argument("--threads", type=int, default=3)

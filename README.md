@@ -19,7 +19,15 @@ release 1.3.
 
 The current release is 1.4: release 1.3's layouts with a revision
 register and a table-done flag laid into the routed top's spare cells in
-the metal layers alone (section Release 1.4). Its build ran from a clean
+the metal layers alone (section Release 1.4). Release 1.4 is built from its
+own commit, e0754d4, with `make signoff`, `make eco` and `make eco-handoff`
+(section Earlier releases). Main's source is ahead of it and not yet
+released: it holds release 1.4's change folded into the RTL and testbench,
+with `REVISION` reading 0x00000105 for the next release, and the core
+period as one variable with the 1.2 GHz grade's configurations (section
+Next release). The figures below are release 1.4's.
+
+Release 1.4's build ran from a clean
 checkout with `build/` a link to an empty folder. `make signoff` built both
 levels to GDS at commit d01cce0 (`lane-final-15`, `top-final-33`) in 5,267 s
 on 8 threads, with exit status 0. The checkout then moved to commit
@@ -95,10 +103,12 @@ completion"):
   over a clear in the same cycle.
 
 The change is an ECO on the routed top of release 1.3, in the metal layers
-alone (run record "Release 1.4"). The RTL change is `eco/revision_rtl.patch`
-against the release 1.3 source, the testbench change
-`eco/revision_bench.patch`, and the layout change the recipe
-`eco/revision_spares.tcl`, which `flow/eco/spare_layout.tcl` applies:
+alone (run record "Release 1.4"). At commit e0754d4 the RTL change is
+`eco/revision_rtl.patch` against the release 1.3 source, the testbench
+change `eco/revision_bench.patch`, and the layout change the recipe
+`eco/revision_spares.tcl`, which `flow/eco/spare_layout.tcl` applies. Main
+has since folded the patches into `rtl/` and `tb/` and no longer holds the
+recipe or the ECO's sign-off configuration:
 
 - The new logic is the difference from the release 1.3 cones, ORed into the
   old next state of the read-data registers `reply[2]`, `reply[8]` and
@@ -165,6 +175,7 @@ with `build/` a link to an empty folder:
 | 1.1 | 0f9d736 | `make signoff`, then `make eco` and `make eco-handoff` |
 | 1.2 | 856e8c6 | `make signoff`, then `make handoff` |
 | 1.3 | 1bf64c5 | `make signoff`, then `make handoff` |
+| 1.4 | e0754d4 | `make signoff`, then `make eco` and `make eco-handoff` |
 
 ### Release 1.2
 
@@ -280,8 +291,10 @@ The timing checks read each level's sign-off output (`layout/final.v`,
 ## Required tools
 
 - `signoff`, the installed sign-off command, configured by
-  `signoff/scpa_lane.toml` and `signoff/scpa_top.toml`, and by the ECO's own
-  `signoff/scpa_top_eco.toml`. Only its SIGNOFF PASS counts as signed off.
+  `signoff/scpa_lane.toml` and `signoff/scpa_top.toml` at 1.12 GHz and by
+  `signoff/scpa_lane_1g2.toml` and `signoff/scpa_top_1g2.toml` at 1.2 GHz.
+  A functional ECO adds its own `signoff/scpa_top_eco.toml`, as release 1.4
+  did. Only its SIGNOFF PASS counts as signed off.
 - OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD and
   `sta`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
   Python 3 with pytest and NumPy.
