@@ -13,8 +13,23 @@ from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 BUILD = os.path.join(ROOT, "build", "tests")
-PERIOD = "+period_ns=0.892857"
 RUN_SECONDS = 120
+
+
+# Take the core and seg_clk periods of the speed grades from their constraint files, base grade first
+def grade_periods():
+    periods = []
+    for grade in ("base", "1g2"):
+        with open(os.path.join(ROOT, "constraints", "grade_%s.sdc" % grade)) as handle:
+            found = re.findall(r"^set core_period ([0-9.]+)$", handle.read(), re.M)
+        if len(found) != 1:
+            sys.exit("constraints/grade_%s.sdc sets core_period %d times, expected once" % (grade, len(found)))
+        periods.append("%.6g" % (float(found[0]) / 1000))
+    return periods
+
+
+# Every bench run is made at each grade's period
+PERIODS = grade_periods()
 
 TOP_RUNS = [
     "+test=workload",
@@ -53,6 +68,10 @@ MISSES_FILE = os.path.join(ROOT, "tests", "listed_misses.txt")
 MISS_LINE = re.compile(r'^(\S+)\s+"([^"]+)"\s+(\S.*)$')
 
 
+def period_label(period):
+    return "period_ns=" + period
+
+
 def listed_misses():
     misses = {}
     with open(MISSES_FILE) as handle:
@@ -70,6 +89,14 @@ def listed_misses():
             except re.error as error:
                 raise SystemExit("%s line %d: %s" % (os.path.relpath(MISSES_FILE, ROOT), number, error))
     return misses
+
+
+# An entry names a run at one period, or at every period when its label has none
+def listed_entry(misses, label, period):
+    for name in ("%s,%s" % (label, period_label(period)), label):
+        if name in misses:
+            return name
+    return None
 
 
 # A listed run counts as its listed miss only when it ran to its end and every mismatch it printed is of
@@ -156,12 +183,13 @@ def build(name, top, bench, threads, files):
     return binary
 
 
-def run(name, binary, plusargs):
+def run(name, binary, plusargs, period):
     label = plusargs.replace("+", "").replace(" ", ",")
-    log = os.path.join(BUILD, name, label.replace("=", "_").replace(",", "_") + ".log")
+    log = os.path.join(BUILD, name, "%s_%s.log" % (label.replace("=", "_").replace(",", "_"),
+                                                  period_label(period).replace("=", "_")))
     if binary is None:
         return label, False, 0.0, "not built", {"code": None, "lines": []}
-    command = [binary] + plusargs.split() + [PERIOD]
+    command = [binary] + plusargs.split() + ["+" + period_label(period)]
     start = time.time()
     try:
         with open(log, "w") as handle:
@@ -196,6 +224,8 @@ def main():
     parser.add_argument("--only", help="run only top runs whose plusargs contain this text")
     parser.add_argument("--rtl", default=ROOT, help="folder that holds rtl/ and tb/models/ (default: this checkout)")
     parser.add_argument("--build", default=BUILD, help="folder for the benches and logs (default: build/tests)")
+    parser.add_argument("--periods", nargs="+", default=PERIODS, metavar="NS",
+                        help="core and seg_clk periods in ns to run every bench at (default: %s)" % " ".join(PERIODS))
     arguments = parser.parse_args()
     BUILD = os.path.abspath(arguments.build)
     passed = 0
@@ -224,27 +254,29 @@ def main():
         lane_binaries.append((name, build(name, top, os.path.join(ROOT, "tb", bench), arguments.threads,
                                           rtl_files(source, ("lane",)))))
 
-    # Run the benches
-    jobs = [("top", top_binary, plusargs) for plusargs in TOP_RUNS
+    # Run the benches at every period, the period a plusarg of the same binary
+    jobs = [("top", top_binary, plusargs, period) for plusargs in TOP_RUNS for period in arguments.periods
             if not arguments.only or arguments.only in plusargs]
-    jobs += [(name, binary, plusargs) for name, binary in lane_binaries for plusargs in LANE_RUNS
-             if not arguments.only]
+    jobs += [(name, binary, plusargs, period) for name, binary in lane_binaries for plusargs in LANE_RUNS
+             for period in arguments.periods if not arguments.only]
     total = 0.0
     ran = set()
     with ThreadPoolExecutor(max_workers=arguments.threads) as pool:
-        for (name, _, _), outcome in zip(jobs, pool.map(lambda job: run(*job), jobs)):
+        for (name, _, _, period), outcome in zip(jobs, pool.map(lambda job: run(*job), jobs)):
             label, ok, seconds, detail, result = outcome
             total += seconds if name == "top" else 0.0
-            listed = name == "top" and label in misses
+            entry = listed_entry(misses, label, period) if name == "top" else None
+            listed = entry is not None
             if name == "top":
                 ran.add(label)
+                ran.add("%s,%s" % (label, period_label(period)))
 
             # A listed run that passes counts against the run until its entry is taken off
             if ok and listed:
                 verdict = "PASS, but listed as a miss: take it off %s" % os.path.relpath(MISSES_FILE, ROOT)
                 stale += 1
             elif listed:
-                pattern, reason = misses[label]
+                pattern, reason = misses[entry]
                 expected, why = listed_failure(result, pattern)
                 if expected:
                     verdict = "FAIL, listed miss: %s" % reason
@@ -259,11 +291,15 @@ def main():
                     passed += 1
                 else:
                     failed += 1
-            print("%-10s %-28s %6.1f s  %s  %s" % (name, label, seconds, verdict, detail), flush=True)
+            print("%-10s %-28s %-11s %6.1f s  %s  %s" % (name, label, period + " ns", seconds, verdict, detail),
+                  flush=True)
 
-    # An entry that names no run hides nothing, but it is out of date
+    # An entry that names no run hides nothing, but it is out of date. One at a period left out of this call is
+    # not judged.
     for label in sorted(misses):
-        if label not in ran and not arguments.only:
+        named = label.rsplit(",", 1)[-1]
+        left_out = any(named == period_label(period) for period in PERIODS if period not in arguments.periods)
+        if label not in ran and not arguments.only and not left_out:
             print("listed miss %s matches no run: take it off %s" % (label, os.path.relpath(MISSES_FILE, ROOT)),
                   flush=True)
             stale += 1

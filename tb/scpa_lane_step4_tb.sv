@@ -1,8 +1,8 @@
 // Lane testbench at ROTATION_STEP 4
 
 module scpa_lane_step4_tb;
-  timeunit 1ps;
-  timeprecision 1ps;
+  timeunit 1fs;
+  timeprecision 1fs;
 
   localparam int CYCLES = 64;
 
@@ -26,7 +26,9 @@ module scpa_lane_step4_tb;
   int           errors = 0;
   bit           finished = 1'b0;
   int           seed = 1;
-  int           phase = 0;
+  real          period_ns = 0.892857;
+  longint       core_period;
+  longint       phase;
 
   scpa_lane #(.ROTATION_STEP(4)) dut (
     .core_clk      (core_clk),
@@ -50,21 +52,38 @@ module scpa_lane_step4_tb;
   );
 
   // Clocks
-  always #446 core_clk = ~core_clk;
-  always #5000 ring_clk = ~ring_clk;
-  always #5000 scan_clk = ~scan_clk;
+  always #(64'd5_000_000) ring_clk = ~ring_clk;
+  always #(64'd5_000_000) scan_clk = ~scan_clk;
 
+  // Run seg_clk at a phase drawn from the seed, 5% to 95% of the period after core_clk
   initial begin
     if ($value$plusargs("seed=%d", seed)) ;
-    phase = 50 + (seed * 337) % 800;
-    #(phase);
-    forever #446 seg_clk = ~seg_clk;
+    if ($value$plusargs("period_ns=%f", period_ns)) ;
+    core_period = $rtoi(period_ns * 1.0e6 + 0.5);
+    phase = core_period * (50 + (seed * 337) % 900) / 1000;
+    fork
+      forever begin
+        #(core_period / 2);
+        core_clk = 1'b1;
+        #(core_period - core_period / 2);
+        core_clk = 1'b0;
+      end
+      begin
+        #(phase);
+        forever begin
+          #(core_period / 2);
+          seg_clk = 1'b1;
+          #(core_period - core_period / 2);
+          seg_clk = 1'b0;
+        end
+      end
+    join
   end
 
   // Drive the same lane word every cycle once the mask copy has arrived, as the top does after 128 cycles
   initial begin
     $readmemh("tests/cases/lane_step4.hex", expected);
-    #60000;
+    #(64'd60_000_000);
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
     seg_rst_n = 1'b1;
@@ -106,7 +125,7 @@ module scpa_lane_step4_tb;
   end
 
   initial begin
-    #2000000;
+    #(64'd2_000_000_000);
     $display("watchdog: %0d of %0d cell words seen", seen, CYCLES);
     $display("BENCH FAIL");
     $finish;

@@ -7,6 +7,10 @@ module scpa_lane_tb;
   localparam longint RING_PERIOD = 64'd10_000_000;
   localparam longint SETTLE = 64'd50_000;
 
+  // seg_clk trails core_clk by this share of the period (300 ps at the base grade), which puts each entry at
+  // v = 2.34 after a restart
+  localparam real SEG_LAG_SHARE = 0.336;
+
   logic         core_clk = 1'b0;
   logic         seg_clk = 1'b0;
   logic         ring_clk = 1'b0;
@@ -24,7 +28,7 @@ module scpa_lane_tb;
   logic [767:0] cell_word;
 
   real    period_ns = 0.892857;
-  longint core_period = 64'd892857;
+  longint core_period;
   int     errors = 0;
   bit     finished = 1'b0;
   int     seg_skip = 0;
@@ -70,7 +74,8 @@ module scpa_lane_tb;
 
   // Skip seg_skip rises at a time, keeping the phase
   initial begin
-    #(64'd1_300_000);
+    #(64'd1_000_000);
+    #($rtoi(SEG_LAG_SHARE * core_period + 0.5));
     forever begin
       if (seg_skip > 0) begin
         seg_skip--;

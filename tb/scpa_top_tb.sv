@@ -13,8 +13,12 @@ module scpa_top_tb;
   localparam longint RESET_MIN = 64'd40_000_000;
   localparam int START = 17;
 
-  // Least phase movement at the pins between a slip and the next one in the other direction
-  localparam longint REVERSAL_MIN = 64'd407_000;
+  // Drift allowance per core cycle, a share of the period
+  localparam longint DRIFT_PPM = 64'd3920;
+
+  // Read window terms beyond the drift: seg_clk jitter over the lag, and the duty error, a share of the period
+  localparam longint WINDOW_JITTER = 64'd10_000;
+  localparam longint DUTY_ERROR_PERCENT = 64'd3;
 
   // Stimulus sources
   localparam int SOURCE_IDLE = 0;
@@ -112,13 +116,17 @@ module scpa_top_tb;
   string  test_name = "workload";
   int     seed = 1;
   real    period_ns = 0.892857;
-  longint core_period = 64'd892857;
+  longint core_period;
   int     errors = 0;
   int     printed_errors = 0;
   bit     finished = 1'b0;
   bit     test_ready = 1'b0;
   longint watchdog_ns = 64'd400_000;
   longint core_delay = 64'd230_000;
+  longint drift_limit;
+  longint reversal_min;
+  longint window_low;
+  longint window_high;
   int unsigned random_state = 32'h1234_5678;
 
   // Generated cases
@@ -2222,7 +2230,7 @@ module scpa_top_tb;
                                       || spacing > core_period + slack + change)) begin
         fail($sformatf("lane %0d: %s %0d fs of drift after the last one", lane, slip_names[kind], spacing));
       end
-      if (slip_kind[lane] != 0 && slip_kind[lane] != kind && spacing < REVERSAL_MIN - slack) begin
+      if (slip_kind[lane] != 0 && slip_kind[lane] != kind && spacing < reversal_min - slack) begin
         fail($sformatf("lane %0d: %s %0d fs of drift after a %s", lane, slip_names[kind], spacing,
                        slip_names[3 - kind]));
       end
@@ -2316,7 +2324,7 @@ module scpa_top_tb;
     logic [767:0] plane2;
     bit compared;
     slot = entry % HISTORY;
-    if (trace_latency && latency != last_latency[lane]) begin
+    if (trace_latency && (latency != last_latency[lane] || first_read_cycle[lane] < 0)) begin
       note($sformatf("lane %0d: latency %0d from sample %0d, %0d stalls and %0d drops so far", lane, latency,
                      entry, stall_total[lane], drop_total[lane]));
     end
@@ -2708,7 +2716,7 @@ module scpa_top_tb;
 
   task automatic new_phases();
     for (int lane = 0; lane < 8; lane++) begin
-      seg_stretch[lane] = longint'(random_next() % 32'd892857);
+      seg_stretch[lane] = longint'(random_next()) % core_period;
       seg_drift[lane] = 0;
     end
   endtask
@@ -2729,8 +2737,6 @@ module scpa_top_tb;
   endtask
 
   // Drift: sixteen phase sets, each drawn from a seed of its own, opposite drift on neighbouring lanes
-
-  localparam longint DRIFT_LIMIT = 64'd3500;
 
   int unsigned set_state = 1;
   longint      set_rate [8];
@@ -2769,7 +2775,7 @@ module scpa_top_tb;
   task automatic start_drift(input bit slow);
     for (int lane = 0; lane < 8; lane++) begin
       if (slow) seg_drift[lane] = edge_drift(set_rate[lane]);
-      else seg_drift[lane] = (set_rate[lane] > 0) ? edge_drift(DRIFT_LIMIT) : 0;
+      else seg_drift[lane] = (set_rate[lane] > 0) ? edge_drift(drift_limit) : 0;
     end
   endtask
 
@@ -2795,15 +2801,15 @@ module scpa_top_tb;
         else set_offset[lane] = (core_delay + distance) % core_period;
       end else begin
         if (set < 8) magnitude = set_range(20, 1500);
-        else if (set < 12) magnitude = (lane / 2 == set % 4) ? DRIFT_LIMIT : set_range(1500, DRIFT_LIMIT);
-        else magnitude = DRIFT_LIMIT;
+        else if (set < 12) magnitude = (lane / 2 == set % 4) ? drift_limit : set_range(1500, drift_limit);
+        else magnitude = drift_limit;
         set_offset[lane] = set_range(0, core_period - 1);
       end
       set_rate[lane] = sign * magnitude;
     end
     if (set < 4) begin
       kind = "slow across a window edge";
-      pre_cycles = int'(core_period / DRIFT_LIMIT);
+      pre_cycles = int'(core_period / drift_limit);
       cycles = 800;
     end else if (set < 8) begin
       kind = "slow to moderate";
@@ -4158,7 +4164,7 @@ module scpa_top_tb;
       last = driven + 2;
       while (e8_time(last) <= ring_time(clear_edge) + CLIP_MARGIN) last++;
       last += random_range(0, 2);
-      assert_time = e8_time(last) + CLIP_MARGIN + longint'(random_next() % 32'd600_000);
+      assert_time = e8_time(last) + CLIP_MARGIN + longint'(random_next()) % (core_period - 2 * CLIP_MARGIN);
       while (ring_edges <= clear_edge) @(posedge ring_clk);
       #(assert_time - now_fs());
       reset_begin(1'b1, 1'b0, 1'b0);
@@ -4659,6 +4665,16 @@ module scpa_top_tb;
     predistort(sign12(data[35:24]), sign12(data[47:36]), v_i1, v_q1, ok);
   endtask
 
+  // Derive the speed grade's times from the core period. The least phase movement at the pins between a slip
+  // and the next one in the other direction is half a core cycle less the jitter of the two samples and the
+  // drift during the lag of 5.5 cycles, rounded down to whole ps.
+  task automatic set_grade_timing();
+    drift_limit = (core_period * DRIFT_PPM + 64'd500_000) / 64'd1_000_000;
+    reversal_min = (core_period / 2 - 2 * WINDOW_JITTER - drift_limit * 11 / 2) / 64'd1000 * 64'd1000;
+    window_low = drift_limit * 11 / 2 + WINDOW_JITTER;
+    window_high = core_period / 2 - drift_limit * 11 / 2 - WINDOW_JITTER - core_period * DUTY_ERROR_PERCENT / 100;
+  endtask
+
   initial begin
     for (int index = 0; index < HISTORY; index++) begin
       tv_state[index] = 0;
@@ -4681,7 +4697,16 @@ module scpa_top_tb;
     if ($test$plusargs("trace_latency")) trace_latency = 1'b1;
     if ($value$plusargs("period_ns=%f", period_ns)) ;
     core_period = $rtoi(period_ns * 1.0e6 + 0.5);
+    set_grade_timing();
     if ($value$plusargs("core_delay_ps=%d", value)) core_delay = 64'd1000 * value;
+
+    // Check the delay against the read window of this period. The nominal skew is a delay of the layout and
+    // stays 230 ps at every speed grade.
+    if (core_delay < window_low || core_delay > window_high) begin
+      fail($sformatf("bench: core_clk %0d fs later at the design, outside the read window of %0d to %0d fs",
+                     core_delay, window_low, window_high));
+    end
+
     // Seed from the first test, so that a test keeps its draws when others follow it
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B) ^ test_hash(first_test(test_name));
     if (random_state == 0) random_state = 1;
@@ -4712,7 +4737,7 @@ module scpa_top_tb;
       seg_period[lane] = core_period;
       seg_drift[lane] = 0;
       seg_drift_total[lane] = 0;
-      seg_stretch[lane] = longint'(random_next() % 32'd892857) + 64'd500_000;
+      seg_stretch[lane] = longint'(random_next()) % core_period + 64'd500_000;
       seg_stop[lane] = 1'b0;
       seg_edges[lane] = 0;
       late_until[lane] = -1;

@@ -4,8 +4,6 @@ module reset_x_tb;
   timeunit 1ps;
   timeprecision 1fs;
 
-  localparam realtime CORE_PERIOD = 892.857;
-  localparam realtime SEG_PERIOD = 892.857;
   localparam realtime RING_PERIOD = 10000.0;
   localparam realtime RESET_LENGTH = 40000.0;
   localparam int CHECK_CYCLES = 600;
@@ -39,6 +37,9 @@ module reset_x_tb;
   logic [767:0] cell_word_6;
   logic [767:0] cell_word_7;
 
+  real          period_ns = 0.892857;
+  realtime      core_period;
+  realtime      seg_period;
   integer       seed;
   integer       random_state;
   realtime      ring_phase;
@@ -108,18 +109,21 @@ module reset_x_tb;
   int unknown_controls;
 `endif
 
-  // Draw the clock phases
+  // Take the core and seg_clk period of the speed grade and draw the clock phases
   initial begin
     phases_ready = 1'b0;
+    if ($value$plusargs("period_ns=%f", period_ns)) ;
+    core_period = period_ns * 1000.0;
+    seg_period = core_period;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
     random_state = seed;
     ring_phase = ($unsigned($random(random_state)) % 10000) * RING_PERIOD / 10000.0;
     for (int lane = 0; lane < 8; lane++) begin
-      seg_phase[lane] = ($unsigned($random(random_state)) % 10000) * SEG_PERIOD / 10000.0;
+      seg_phase[lane] = ($unsigned($random(random_state)) % 10000) * seg_period / 10000.0;
     end
-    $display("seed %0d, ring_clk phase %.1f ps", seed, ring_phase);
+    $display("seed %0d, core_clk and seg_clk period %.3f ps, ring_clk phase %.1f ps", seed, core_period, ring_phase);
     for (int lane = 0; lane < 8; lane++) begin
       $display("seg_clk[%0d] phase %.1f ps", lane, seg_phase[lane]);
     end
@@ -129,7 +133,8 @@ module reset_x_tb;
   // Run the clocks
   initial begin
     core_clk = 1'b0;
-    forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
+    wait (phases_ready);
+    forever #(core_period / 2) core_clk = ~core_clk;
   end
 
   initial begin
@@ -144,7 +149,7 @@ module reset_x_tb;
       seg_clk[lane] = 1'b0;
       wait (phases_ready);
       #(seg_phase[lane]);
-      forever #(SEG_PERIOD / 2) seg_clk[lane] = ~seg_clk[lane];
+      forever #(seg_period / 2) seg_clk[lane] = ~seg_clk[lane];
     end
   end
 
@@ -163,7 +168,7 @@ module reset_x_tb;
     wait (released);
     forever begin
       @(posedge core_clk);
-      #(CORE_PERIOD / 8);
+      #(core_period / 8);
       s_axis_tdata = {$random(random_state), $random(random_state)};
       s_axis_tvalid = $random(random_state);
     end
