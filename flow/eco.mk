@@ -65,7 +65,7 @@ ECO_START_COPY = mkdir -p $(ECO_RESULTS) && cp $(ECO_START)/6_final.odb $(ECO_RE
 ifneq ($(ECO_SPARE_RECIPES),)
 # Rewire the spares and route the changed nets up to ECO_TOP_ROUTING_LAYER on a copy of the start.
 # Every cell keeps its master, so the final stage takes no threshold-voltage swap.
-ECO_LAYOUT_INPUTS = flow/eco/spare_layout.tcl $(ECO_SPARE_RECIPES)
+ECO_LAYOUT_INPUTS = flow/eco/spare_layout.tcl flow/eco/eco_common.tcl $(ECO_SPARE_RECIPES)
 HASH := \#
 ECO_SWAP_STEP = echo "$(HASH) Metal-only ECO: no threshold-voltage swap" > $(ECO_RESULTS)/6_eco_swaps.tcl
 eco-layout: eco-synth
@@ -78,7 +78,7 @@ eco-layout: eco-synth
 	    ECO_TOP_ROUTING_LAYER=$(ECO_TOP_ROUTING_LAYER)'
 else
 # Place and route the patch on a copy of the routed start
-ECO_LAYOUT_INPUTS = flow/eco/eco_layout.tcl
+ECO_LAYOUT_INPUTS = flow/eco/eco_layout.tcl flow/eco/eco_common.tcl
 ECO_SWAP_STEP = $(ECO_ORFS) LANE_VIEWS=$(abspath $(ECO_LANE)) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_swap.tcl \
                 RUN_LOG_NAME_STEM=6_eco
 eco-layout: eco-netlist

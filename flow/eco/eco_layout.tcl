@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
 source [file dirname [info script]]/../scripts/eco_route.tcl
+source [file dirname [info script]]/eco_common.tcl
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -10,24 +11,8 @@ set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 
 # Record the start's cells and connections
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-    [$inst getPlacementStatus]]
-}
-proc net_pins {net} {
-  set names {}
-  foreach iterm [$net getITerms] {
-    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $names]
-}
-set start_connections [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set start_connections [$net getName] [net_pins $net]
-  }
-}
+set start_cells [record_cells $block]
+set start_connections [record_connections $block]
 proc inst_pins {inst} {
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -45,7 +30,7 @@ foreach inst [$block getInsts] {
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
-    utl::error FLW 980 "ECO: no instance $name"
+    utl::error FLW 990 "ECO: no instance $name"
   }
   return $inst
 }
@@ -268,7 +253,7 @@ proc legalize_new_cells {} {
   dict for {name record} $start_cells {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
-      $inst setPlacementStatus [lindex $record 2]
+      $inst setPlacementStatus [lindex $record 3]
     }
   }
   check_placement -verbose
@@ -347,16 +332,7 @@ report_checks -path_delay max -to $patched_pins -group_path_count 5 -format end
 report_checks -path_delay min -to $patched_pins -group_path_count 5 -format end
 
 # Find the nets whose pins changed
-set touched [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $start_connections $name] || [dict get $start_connections $name] ne [net_pins $net]} {
-    dict set touched $name 1
-  }
-}
+set touched [changed_nets $block $start_connections]
 
 # Route the changed nets again, and the unchanged nets that run over a new cell on M1 to M3
 set crossing [eco_crossing_nets $new_cells $touched]

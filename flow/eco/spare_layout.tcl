@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
 source [file dirname [info script]]/../scripts/eco_route.tcl
+source [file dirname [info script]]/eco_common.tcl
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 set results_dir $::env(RESULTS_DIR)
@@ -10,23 +11,8 @@ set reports_dir $::env(REPORTS_DIR)
 set top_layer $::env(ECO_TOP_ROUTING_LAYER)
 
 # Record the start's cells and connections
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-proc net_pins {net} {
-  set names {}
-  foreach iterm [$net getITerms] {
-    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $names]
-}
-set start_connections [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set start_connections [$net getName] [net_pins $net]
-  }
-}
+set start_cells [record_cells $block]
+set start_connections [record_connections $block]
 
 # Edit commands that the recipe calls
 proc find_inst {name} {
@@ -136,7 +122,7 @@ set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start_cells $name] ||
-      [dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      [lrange [dict get $start_cells $name] 0 2] ne [lrange [cell_record $inst] 0 2]} {
     incr changed
   }
 }
@@ -159,16 +145,7 @@ report_checks -path_delay max -to $patched_pins -group_path_count 5 -format end
 report_checks -path_delay min -to $patched_pins -group_path_count 5 -format end
 
 # Route the nets whose pins changed
-set touched [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $start_connections $name] || [dict get $start_connections $name] ne [net_pins $net]} {
-    dict set touched $name 1
-  }
-}
+set touched [changed_nets $block $start_connections]
 utl::info FLW 1012 "Spare ECO: [dict size $touched] nets changed, routed on $::env(MIN_ROUTING_LAYER) to $top_layer."
 
 # Wire shapes of a net, and the same with the layer rules that its segments carry
