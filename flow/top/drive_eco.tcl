@@ -44,10 +44,12 @@ foreach line [split [read $in] "\n"] {
 }
 close $in
 
+# Stop here when nothing is listed
+# The flow runs this file as its main script, where return is an error, so end the session instead.
 if {[llength $listed] == 0} {
   utl::info FLW 913 "Drive ECO: no net listed; the routed database is written unchanged."
   orfs_write_db $results_dir/6_1_fill.odb
-  return
+  exit
 }
 
 # Record where every cell stands
