@@ -15,3 +15,7 @@ sdc = ["constraints/scpa_lane_shift.sdc"]
 top = "scpa_lane_tb"
 files = ["tb/scpa_lane_tb.sv"]
 plusargs = ["+seed=1"]
+
+# Workload for power, at the base grade's period
+[power]
+workload = "test=workload"

@@ -9,3 +9,7 @@ sdc = ["constraints/grade_base.sdc", "constraints/scpa_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/scpa_top_shift.sdc"]
+
+# Workload for power, at the base grade's period
+[power]
+workload = "test=workload"

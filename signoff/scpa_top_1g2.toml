@@ -1,5 +1,6 @@
 # scpa_top at the 1.2 GHz grade
-include = ["signoff/scpa_top_1g2.limits.toml", "signoff/scpa_top_checks.toml", "signoff/scpa_top_bumps.toml"]
+include = ["signoff/scpa_top_1g2.limits.toml", "signoff/scpa_top_checks.toml", "signoff/scpa_top_bumps.toml",
+           "signoff/scpa_top_1g2_bench.toml"]
 design = "designs/scpa_top_1g2.json"
 
 [[mode]]

@@ -37,9 +37,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after floorplan and the chains are stitched after global placement"
 
-[power]
-workload = "test=workload"
-
 # Ring handshakes
 [[crossing]]
 scheme = "synchroniser"
