@@ -169,3 +169,11 @@ top-eco-6,scpa_top,eco gds,1c95ebc,15.3,0.0,1.9,,0,3456.7,26276,release 1.4: mak
 signoff-lane-eco-2,scpa_lane,signoff,1c95ebc,3.6,0.0,5.7,0,0,1966.0,14675,release lane signed off again in the patched copy for the levels check: SIGNOFF PASS
 signoff-top-eco-9,scpa_top,signoff,1c95ebc,15.3,0.0,1.9,0,0,3456.7,26276,release 1.4 ECO sign-off: SIGNOFF OPEN on the tool: port-buffer row and the record row (release 1.1's figures); frozen equiv rtl faults mutants coverage pass; 88.93 mW; IR 1.77%
 signoff-top-eco-10,scpa_top,signoff,76b178c,15.3,0.0,1.9,0,0,3456.7,26276,signoff --record of the ECO configuration on top-eco-6 in the patched copy: SIGNOFF OPEN on the tool: port-buffer row alone; runs/signoff.csv's scpa_top_eco rows (release 1.1's) written again; same figures as signoff-top-eco-9; 1497 s
+r14-at-1g2,scpa_top,flat timing,ce4513d,-42.3,-1715.3,1.9,,,3456.7,26276,release 1.4's routed top-final-33 and lane-final-15 timed flat in sta with their extracted parasitics and the 1.2 GHz constraints: 131 endpoints miss setup at SS in five classes (path_classes.py)
+lane-1g2-1,scpa_lane,abstract,b50ebaa,6.4,0.0,5.9,0,0,1965.3,14692,1.2 GHz trial of the folded source (SPEED_GRADE=1g2) to the lane's views; setup and hold from signoff-lane-1g2-t1; SLVT 20.38%; 17 pins over the slew limit at FF on one net
+top-1g2-grt-1,scpa_top,global route,b50ebaa,20.1,0.0,10.0,0,,3469.8,26391,1.2 GHz trial through the top's global route (make top-grt) in 1861 s with the lane; the flow's repair figures; make top-grt-report read -0.8 ps setup and -18.7 ps hold at FF with the core_clk trunks off their M6 guides
+top-1g2-final-1,scpa_top,final,dde1299,11.8,0.0,-0.7,,0,3469.8,26391,routed 1.2 GHz trial; setup ECO 195 SLVT swaps; hold miss at one input port at FF; FIFO window upper edge 15.4 ps at SS; scan_clk 367.3 ps on the ring_clk tree; SLVT 25.58%
+signoff-lane-1g2-t1,scpa_lane,signoff,0e1e35f,6.4,0.0,5.9,,,1965.3,14692,signoff run signoff/scpa_lane_1g2.toml --only timing on lane-1g2-1: SIGNOFF FAIL on electrical (slew at FF on 17 pins by up to 3.8 ps)
+signoff-lane-1g2-ir1,scpa_lane,signoff,27eacf6,,,,,,1965.3,14692,signoff run signoff/scpa_lane_1g2.toml --only power and ir on lane-1g2-1: 6.24 mW in the workload at 833.3 ps; IR drop 0.41%
+signoff-top-1g2-t1,scpa_top,signoff,dde1299,11.8,0.0,-0.7,,,3469.8,26391,signoff run signoff/scpa_top_1g2.toml --only timing on top-1g2-final-1: SIGNOFF FAIL on slack (hold at FF at s_axis_tdata[16] by 0.7 ps) and on the port-buffer item (5697 ports; the tool: row)
+signoff-top-t-trial,scpa_top,signoff,dde1299,69.3,0.0,-0.7,,,3469.8,26391,signoff run signoff/scpa_top.toml --only timing on top-1g2-final-1: the 1.2 GHz layout at 892.857 ps; the same hold miss at FF

@@ -59,12 +59,18 @@ def main():
     args = parser.parse_args()
 
     # Read the report
+    # The timer may print its warnings ahead of the report in the same file
     try:
         with open(args.report) as handle:
-            checks = json.load(handle)["checks"]
+            text = handle.read()
+        start = text.find('{"checks"')
+        if start < 0:
+            raise ValueError("no report in the file")
+        checks = json.loads(text[start:])["checks"]
     except (OSError, ValueError, KeyError) as error:
         sys.exit(f"FAIL: can't read {args.report}: {error}")
-    print(f"read {len(checks)} paths from {args.report}")
+    skipped = text[:start].count("\n")
+    print(f"read {len(checks)} paths from {args.report}" + (f", after {skipped} lines of tool messages" if skipped else ""))
 
     # Group the paths under the slack by class
     classes = collections.defaultdict(list)

@@ -87,6 +87,40 @@ the cell area against 8% (`check_layout.py`), and the bench run
 `test=drift` keeps the latency at 17 or 18 cycles with the lanes within one
 on every sample over 16 random `seg_clk` phase sets.
 
+## Next release
+
+Main's source is ahead of release 1.4 and is not released. It prepares
+release 1.5, a speed grade of 1.2 GHz (833.3 ps, 2.4 GS/s) on the same
+ports, outline and pin orders, whose layouts are to sign off at 1.2 GHz
+and at the base grade's 1.12 GHz targets (specification, "Speed grade
+1.2 GHz"). Run record "Speed grade 1.2 GHz: groundwork and trial" gives
+the details.
+
+- Release 1.4's change is folded into `rtl/` and `tb/`. The folded RTL is
+  release 1.4's patched RTL but for `REVISION`, which reads 0x00000105 (a
+  diff of the files). Its three planted faults stand in
+  `signoff/scpa_top_checks.toml`.
+- The core period is one variable: `SPEED_GRADE=base` or `1g2` selects
+  `constraints/grade_NAME.sdc`, and the constraints, synthesis, the FIFO
+  window check and the bench's period follow it (flow guide, "Speed
+  grade"). At 892.857 ps both levels' constraints write out exactly as
+  before.
+- `signoff/scpa_lane_1g2.toml` and `signoff/scpa_top_1g2.toml` include the
+  grade's locked limits and share each level's checks with the base
+  configurations.
+- Every bench run passes at both periods. The workload run measures 2,000
+  samples per 1,000 core cycles at both, with a latency of 17 cycles at
+  1.12 GHz and 18 at 1.2 GHz, and the drift run keeps 18 cycles and one
+  cycle between lanes over 16 random phase sets at both.
+- A trial at 1.2 GHz (`lane-1g2-1`, `top-1g2-grt-1`, then routed as
+  `top-1g2-final-1`) met setup by +6.4 ps in the lane and +11.8 ps at the
+  top at SS, with hold +5.9 ps in the lane and -0.7 ps at one top input
+  port at FF, the FIFO window's upper edge at 15.4 ps, lane slew over by
+  3.8 ps on one net at FF, `scan_clk` insertion at 367.3 ps and the lane's
+  IR drop at 0.41%. No class of path needs a pipeline stage. The plan for
+  release 1.5 fixes each with the schedule, repair margins and the
+  final-stage ECO.
+
 ## Release 1.4
 
 Release 1.4 adds two registers to the top's ring node, so that the control
@@ -225,18 +259,14 @@ passed runs, listed misses and other failures. It exits non-zero on any
 failure that is not listed. No run is listed as a miss now.
 
 Continuous integration (`bash .ci/run`) runs these tests, sign-off's lock,
-design, bench, mutant and coverage checks at both levels, the same checks
-on release 1.4's patched copy (in the background, on six threads of their
-own), the lane flow through placement, the top's synthesis, both levels'
-early checks and the floorplan check. A run on a clean clone of commit
-2527ecd with an empty home folder and nothing else running passed in
-986 s, 140 s of it in the test command. The patched copy's checks took
-about 10.5 minutes beside the other steps. Release 1.3's CI took 944 s on
-commit df24aef. The test command compiles the top testbench's one long
-test process, which holds the bench's inlined tasks, without optimisation
-in a file of its own, which took that build from 2,131 s to 154 s on
-commit 174fdd8 (CI 1,092 s); release 1.2's CI took 2,511 s on commit
-92b4432.
+design, bench, mutant and coverage checks at both levels, the lane flow
+through placement, the top's synthesis, both levels' early checks at both
+speed grades and the floorplan check. CI_TIME_PLACEHOLDER The test command
+runs every bench run at both grades' periods. Release 1.4's CI, which also
+checked its patched copy, passed in 986 s on commit 2527ecd. The test
+command compiles the top testbench's one long test process, which holds the
+bench's inlined tasks, without optimisation in a file of its own, which
+took that build from 2,131 s to 154 s on commit 174fdd8.
 
 ## Build
 
@@ -246,6 +276,7 @@ commit 174fdd8 (CI 1,092 s); release 1.2's CI took 2,511 s on commit
     make signoff          # both levels to GDS, signoff at both levels, then the checks below
     make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, a manifest, flat timing of them
     make check-floorplan  # floorplan and scan targets of the placed levels
+    make SPEED_GRADE=1g2 top-grt   # a trial of the 1.2 GHz grade through the top's global route, in a build folder of its own
     make eco              # after make signoff: the patches of eco/ laid into the routed top's spares, its sign-off and checks
     make eco-handoff      # the hand-off views of the ECO's top
     scripts/find_spare.py MASTER --at X Y   # the nearest unused spare of a master, for the next ECO
