@@ -958,3 +958,110 @@ recipe against the patched RTL and found them equal, and it ran no tool.
      - Both documents say that it tells release 1.4 and later from the
        earlier ones.
      - None needed.
+
+Speed grade 1.2 GHz (release 1.5 plan)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 runs ``core_clk`` and every ``seg_clk[k]`` at 833.3 ps on one
+layout of each level that also signs off at the base grade. The review read
+the requirements, the specification's sections on the grade, the FIFO
+crossing and the timing budgets, and the plan for release 1.5 with the
+trial's figures above it (run record "Speed grade 1.2 GHz: groundwork and
+trial"). Recomputed at 833.3 ps, the stage budget (about 630 ps), the window
+edges (27.97 ps and 363.69 ps), the latency bound (21 cycles, 17.5 ns) and
+the grade's table agree with the requirements and with the locked limits,
+whose 0.8334 ns is the longest period that sign-off accepts. The review ran
+no design tool. A short calculation script read the trial's routed timing
+reports at SS and FF and the tree stage's log of ``top-1g2-final-1`` for
+the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - G1
+     - The plan lowers the lane FIFO write group's target from 380 to
+       360 ps, which only the latency check reads. The tree stage places
+       the lanes' ``core_clk`` pins from
+       ``constraints/scpa_top_tree_skew.csv`` (-90 ps from the top
+       registers) and acts on a miss of 12 ps or more, one
+       ``BUFx2_ASAP7_75t_R`` of 29.0 ps at a time. In the trial it read the
+       pins at 190.3 ps against the top registers' 314.1 ps, both
+       estimated from placement, and put that cell in. A pin offset of
+       -110 ps still reads 13.8 ps early and gets the same cell, so the
+       upper edge stays at 15.4 ps at SS. Below
+       -111.8 ps the cell goes and the pins move by 29 ps, which puts the
+       group's mean near 334.5 ps, 25.5 ps under a 360 ps target.
+     - serious
+     - Release 1.5 takes the delay cell off the lanes' ``core_clk`` trunk
+       with a pin offset of -125 ps in the tree schedule, and sets the lane
+       FIFO write group to +40 ps (340 ps) in the skew schedule and its
+       guide, with the reason. The upper edge at SS is then expected near
+       44 ps, the lower edge at FF near 84 ps, and the lane bus into the
+       lanes near 162 ps of setup at SS (191.4 ps in the trial).
+     - Release 1.5 build: the tree stage's log (no delay cell on the lane
+       pins), ``check_clock_schedule.py scpa_top``, and
+       ``check_fifo_window.py`` at SS and FF.
+   * - G2
+     - The plan repairs the lane's slew with a 5% margin. The lane's flow
+       already repairs its design rules with ``SLEW_MARGIN`` 20 (256 ps
+       against 320 ps) at placement and after global route. The 110-load
+       net still read 323.8 ps at FF and 308.9 ps at SS in sign-off's
+       extraction
+       (``signoff-lane-1g2-t1``). The excess comes from the routed wire,
+       so a 5% margin before routing moves nothing and the lane's
+       electrical check keeps failing.
+     - serious
+     - Release 1.5 runs the top's drive ECO (``drive_find.tcl`` and
+       ``drive_eco.tcl``, 10% of the slew limit at every corner after
+       extraction) on the routed lane as well, and the lane's final stage
+       fails when a pin is left inside that margin.
+     - ``signoff run signoff/scpa_lane_1g2.toml`` and
+       ``signoff/scpa_lane.toml``, electrical (slew at FF).
+   * - G3
+     - The ``scan_clk`` fix leaves both misses. In shift mode ``scan_clk``
+       reaches the latest top register 11.4 ps later than ``core_clk``
+       does (339.6 ps in func, 351.0 ps in shift), so the 340 ps bound,
+       which the trial already met, allows about 351 ps. The ring source
+       registers read 254.8 ps in func and 367.3 ps in shift, because the
+       tree stage put two shift delay cells ahead of the ``ring_clk`` mux
+       (core registers 311.9 ps, ring registers 204.6 ps, 52.3 ps / 30
+       rounded to 2), where release 1.4 put one (297.1 ps and 206.3 ps).
+       Held within 10 ps of their 240 ps target, they still reach about
+       362.8 ps.
+     - serious
+     - Release 1.5 holds the latest top register at 330 ps or less in
+       func, which is 350 ps less the 11.4 ps of shift and a margin for the
+       route. It puts exactly one shift delay cell ahead of the
+       ``ring_clk`` mux, as the skew schedule guide states, which takes
+       the ring tree to about 337 ps on the trial.
+     - Release 1.5 build: ``check_clock_schedule.py scpa_top`` in shift
+       mode (``scan_clk`` insertion on the ``core_clk`` and ``ring_clk``
+       trees), and the tree stage's shift delay line in its log.
+   * - G4
+     - The plan signs off with both grades' configurations, but
+       ``make signoff`` runs only ``signoff/scpa_lane.toml`` and
+       ``signoff/scpa_top.toml``, whose func mode reads
+       ``grade_base.sdc``. A layout built at ``SPEED_GRADE=1g2`` is then
+       timed at 892.857 ps alone, where the trial's top read +69.3 ps
+       against +11.8 ps at 833.3 ps, so a top with -50 ps at 1.2 GHz
+       would read about +7.6 ps and pass. Sign-off's bench goals at
+       1.2 GHz, the power at 833.3 ps under the top's IR drop and the port
+       budgets at the shorter period run in neither ``make signoff`` nor
+       CI, which runs only the early check of the 1.2 GHz configurations.
+       ``check_fifo_window.py`` runs at one grade, which leaves either the
+       base grade's lower edge (29.3 ps) or the 1.2 GHz upper edge
+       (363.7 ps) unchecked.
+     - serious
+     - Release 1.5's ``make signoff`` runs ``scpa_lane_1g2.toml`` and
+       ``scpa_top_1g2.toml`` beside the base configurations,
+       ``check_fifo_window.py`` with ``--grade base`` and ``--grade 1g2``,
+       and ``flat_timing.py`` at both grades, and fails when any of them
+       fails.
+     - Release 1.5 ``make signoff``: the four sign-off verdicts and both
+       window runs in its log.

@@ -328,18 +328,24 @@ fixes, by class:
      - threshold voltage and sizing by repair and the setup ECO; no
        change of function
    * - Lane slew at FF, 17 pins of one 110-load net
-     - a repair buffer (``BUFx10``) whose net reaches 324 ps at FF while
-       SS reads 309 ps
-     - repair the lane's design rules with a slew margin, so that no net
-       ends within 5% of the limit
+     - a repair buffer (``BUFx10``) whose routed net reaches 324 ps at FF
+       while SS reads 309 ps, although the lane already repairs slew with a
+       20% margin before routing
+     - run the top's drive ECO (``drive_find.tcl`` and ``drive_eco.tcl``,
+       10% of the limit at every corner on the extracted database) on the
+       routed lane too, and stop the lane's final stage on a pin left
+       inside that margin (design review G2)
    * - FIFO window upper edge, 15.4 ps at SS
      - ``core_clk`` at the FIFO write registers against ``seg_clk`` at the
        falling stages, with the window 26.7 ps narrower than at the base
-       grade
-     - lower the lane FIFO write group's target from 380 to 360 ps in the
-       skew schedule, which moves 20 ps to the upper edge from the lower
-       edge (105.9 ps at FF) and from the lane bus into the lanes, which
-       has over 30 ps at SS
+       grade. The tree stage added one 29 ps delay cell ahead of the lanes'
+       ``core_clk`` pins, which it places from the tree schedule, not from
+       the latency targets.
+     - set the lanes' ``core_clk`` pins to -125 ps in the tree schedule, so
+       that the delay cell goes, and the lane FIFO write group to +40 ps
+       (340 ps) in the skew schedule and its guide. Expected near 44 ps at
+       the upper edge at SS, 84 ps at the lower edge at FF and 162 ps of
+       setup on the lane bus into the lanes (design review G1).
    * - Hold at FF, input ports and scan paths, -0.7 to +3.5 ps
      - slack lost between global route and extraction (15.2 ps on release
        1.4's worst path), and port registers far from the mean arrival
@@ -347,15 +353,30 @@ fixes, by class:
        the lane, and add a hold pass to the final stage's ECO on the
        extracted database (delay cells on the failing endpoints only)
    * - ``scan_clk`` insertion, 351.0 and 367.3 ps
-     - the ring source registers' later tree (254.5 ps against 240) and the
-       top's latest ``core_clk`` register (339.6 ps)
-     - hold the ring source group within 10 ps of its target and the top
-       registers under 340 ps in the tree stage, as release 1.3 did
-       (317.2 ps on the ``ring_clk`` tree)
+     - in shift mode the latest top register is 11.4 ps later than in
+       func (339.6 ps), and the tree stage put two shift delay cells ahead
+       of the ``ring_clk`` mux where release 1.4 had one
+     - hold the latest top register at 330 ps or less in func, and put
+       exactly one shift delay cell ahead of the ``ring_clk`` mux, which
+       reads about 337 ps on the trial (design review G3)
+   * - Sign-off at both grades
+     - ``make signoff`` runs the base configurations alone, where the
+       trial's top reads +69.3 ps against +11.8 ps at 1.2 GHz
+     - ``make signoff`` of release 1.5 builds at ``SPEED_GRADE=1g2`` and
+       runs ``scpa_lane_1g2.toml`` and ``scpa_top_1g2.toml`` beside the base
+       configurations, with the FIFO window and flat timing at both grades
+       (design review G4)
 
-With hold buffers at 2.00% and 3.68% of cell area, the larger hold margins
-stay far under 8%. SLVT stands at 25.6% and 20.4% of cells against 35%.
-The lane's IR drop at 1.2 GHz measured 0.41% against 0.5%.
+At the trial's figures 1,392 top endpoints and 522 lane endpoints lie under
+the new hold margins at FF, against room for about 2,850 and 1,160 more
+hold buffers before 8% of cell area, so the hold buffers are expected to
+stay under the limit, which the release build must show. SLVT stands at
+25.6% and 20.4% of cells against 35%. The lane's IR drop at 1.2 GHz
+measured 0.41% against 0.5%.
+
+The design review's rows G1 to G4 (design review, "Speed grade 1.2 GHz")
+came from one reading of the requirements, the grade's specification and
+this plan, and the plan above includes their fixes.
 
 Not run
 -------
