@@ -177,3 +177,4 @@ signoff-lane-1g2-t1,scpa_lane,signoff,0e1e35f,6.4,0.0,5.9,,,1965.3,14692,signoff
 signoff-lane-1g2-ir1,scpa_lane,signoff,27eacf6,,,,,,1965.3,14692,signoff run signoff/scpa_lane_1g2.toml --only power and ir on lane-1g2-1: 6.24 mW in the workload at 833.3 ps; IR drop 0.41%
 signoff-top-1g2-t1,scpa_top,signoff,dde1299,11.8,0.0,-0.7,,,3469.8,26391,signoff run signoff/scpa_top_1g2.toml --only timing on top-1g2-final-1: SIGNOFF FAIL on slack (hold at FF at s_axis_tdata[16] by 0.7 ps) and on the port-buffer item (5697 ports; the tool: row)
 signoff-top-t-trial,scpa_top,signoff,dde1299,69.3,0.0,-0.7,,,3469.8,26391,signoff run signoff/scpa_top.toml --only timing on top-1g2-final-1: the 1.2 GHz layout at 892.857 ps; the same hold miss at FF
+signoff-top-1g2-ir1,scpa_top,signoff,27eacf6,,,,,,3469.8,26391,signoff run signoff/scpa_top_1g2.toml --only power and ir on top-1g2-final-1: 44.03 mW with the lanes and SRAMs estimated from their views (5.16 mW in the top's own cells against release 1.4's 4.80); IR drop 1.83% at an SRAM

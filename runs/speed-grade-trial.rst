@@ -199,6 +199,9 @@ the 1.2 GHz uncertainty are in every run.
    * - Lane power in the workload, IR drop
      - 5.87 mW, 0.45%
      - 6.24 mW, 0.41% (``signoff-lane-1g2-ir1``)
+   * - Top's own cells' power in the workload, top IR drop
+     - 4.80 mW, 1.77%
+     - 5.16 mW, 1.83% (``signoff-top-1g2-ir1``)
    * - Top setup at SS, TT, FF (sign-off timing)
      - +15.3, +179.5, +228.6 ps
      - +11.8, +208.0, +298.1 ps (``signoff-top-1g2-t1``)
@@ -239,8 +242,10 @@ under the 1.2 GHz configurations unless named otherwise. The electrical
 item also lists the top's port-buffer ``tool:`` row, tried again here: the
 check still counts 5,697 ports at lane pins. Every other functional
 schedule group lies within its 25 ps (ring source registers 254.5 ps against
-240). Top power and IR drop at 1.2 GHz were started on the trial (``signoff
-run --only power,ir``) and are given below if they finished.
+240). The top's power counts the lanes and SRAMs from their Liberty views
+and ``power.macro_mw`` (38.9 mW of the trial's 44.0 mW, 84.1 of release
+1.4's 88.9 mW), which sign-off marks as estimates, so only the top's own
+cells are compared. Its drop peaks at an SRAM both times.
 
 The slack at global route read differently. The flow's repair after global
 route ended at +20.1 ps of setup and 10 ps of hold. ``make top-grt-report``,
@@ -381,9 +386,8 @@ this plan, and the plan above includes their fixes.
 Not run
 -------
 
-- Top power and IR drop at 1.2 GHz are taken from the trial's sign-off run
-  only where it finished (see above). DRC, LVS, antennas and the whole
-  sign-off of either level at 1.2 GHz were not run.
+- DRC, LVS, antennas and the whole sign-off of either level at 1.2 GHz
+  were not run, only the timing, power and IR items named above.
 - The trial's figures come from one build. Release 1.5 rebuilds with the
   fixes above, so its figures will differ.
 - ``check_clock_schedule.py`` and ``check_fifo_window.py`` read the routed

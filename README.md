@@ -116,10 +116,11 @@ the details.
   `top-1g2-final-1`) met setup by +6.4 ps in the lane and +11.8 ps at the
   top at SS, with hold +5.9 ps in the lane and -0.7 ps at one top input
   port at FF, the FIFO window's upper edge at 15.4 ps, lane slew over by
-  3.8 ps on one net at FF, `scan_clk` insertion at 367.3 ps and the lane's
-  IR drop at 0.41%. No class of path needs a pipeline stage. The plan for
-  release 1.5 fixes each with the schedule, repair margins and the
-  final-stage ECO.
+  3.8 ps on one net at FF, `scan_clk` insertion at 367.3 ps, and IR drops
+  of 0.41% in the lane and 1.83% at the top. No class of path needs a
+  pipeline stage. The plan for release 1.5, with the design review's rows
+  G1 to G4, fixes each with the schedules, repair margins and the drive
+  and final-stage ECOs, and runs `make signoff` at both grades.
 
 ## Release 1.4
 
