@@ -115,6 +115,23 @@ FIGURE lines of the two runs at each period:
      - worst latency 18, spread 1, 30,075 samples
      - worst latency 18, spread 1, 30,741 samples
 
+The workload run in full at 833.3 ps, then its figures at 892.857 ps::
+
+    [0 ns] test workload, seed 1, core_clk period 833300 fs, 230000 fs later at the design
+    [20959 ns] workload: 7 beats of the stream clip, the first at beat 145
+    FIGURE samples_per_kcycle 2000
+    FIGURE latency_cycles 18
+    [25005 ns] CLIPPED: 5 reads held to one value, 0 reads allowed either value saw it set and 0 clear
+    [25005 ns] TABLE_DONE: 7 reads held to one value, 0 reads allowed either value saw it set and 0 clear
+    [25005 ns] latency 17 to 18 over the run, 4810 samples compared across lanes, 0 of them more than one cycle apart, rotation steps 0x1
+    BENCH PASS
+
+    [0 ns] test workload, seed 1, core_clk period 892857 fs, 230000 fs later at the design
+    FIGURE samples_per_kcycle 2000
+    FIGURE latency_cycles 17
+    [25187 ns] latency 17 to 17 over the run, 4684 samples compared across lanes, 0 of them more than one cycle apart, rotation steps 0x1
+    BENCH PASS
+
 Sign-off's bench at 1.2 GHz (``scpa_top_1g2``, design, bench) passed 25
 items with ``bench_latency_cycles=18`` and ``bench_samples_per_kcycle=2000``.
 The workload's latency is one cycle longer at 1.2 GHz because the same
