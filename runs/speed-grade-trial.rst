@@ -264,6 +264,23 @@ and ``power.macro_mw`` (38.9 mW of the trial's 44.0 mW, 84.1 of release
 1.4's 88.9 mW), which sign-off marks as estimates, so only the top's own
 cells are compared. Its drop peaks at an SRAM both times.
 
+Lines from the reports of the routed trial::
+
+    signoff-top-1g2-t1
+    FAIL  slack        35 of 36 items passed
+            fail hold/func/FF: -0.000671 ns (at least 0), s_axis_tdata[16] to sample_in.sample_data[16]$_SDFF_PN0_/D; 1 of 5107 endpoints miss
+    setup/func/SS 0.011756 ns, sample_in.sample_data[21]$_SDFF_PN0_/QN to lookup.sram_slot[2].sram.macro/addr_in[2]
+    figures: period_ns=0.8333 setup_slack_ns=0.011756 hold_slack_ns=-0.000671 timed_endpoints=22110
+
+    check_fifo_window.py --grade 1g2
+      window 0.0 to 416.6 ps, less 17.97 ps of drift and 10.0 ps of jitter at each edge and 25.0 ps of duty error at the upper: 27.97 to 363.69 ps
+      PASS  slow lane 0 upper edge             margin 15.4 ps             falling D + setup 348.2 ps (bit 1), at most 363.7 ps
+      PASS  fast lane 4 lower edge             margin 105.9 ps            rising D - hold 133.9 ps (bit 3), at least 28.0 ps
+
+    check_clock_schedule.py scpa_top
+      MISS  scan_clk insertion, core_clk tree                    351.0 ps                 at most 350 ps
+      MISS  scan_clk insertion, ring_clk tree                    367.3 ps                 at most 350 ps
+
 The slack at global route read differently. The flow's repair after global
 route ended at +20.1 ps of setup and 10 ps of hold. ``make top-grt-report``,
 which routes the database again to estimate its wires, read -0.8 ps of
