@@ -27,10 +27,10 @@ with `REVISION` reading 0x00000105 for the next release, and the core
 period as one variable with the 1.2 GHz grade's configurations (section
 Next release). The figures below are release 1.4's.
 
-Release 1.4's build ran from a clean
-checkout with `build/` a link to an empty folder. `make signoff` built both
-levels to GDS at commit d01cce0 (`lane-final-15`, `top-final-33`) in 5,267 s
-on 8 threads, with exit status 0. The checkout then moved to commit
+Release 1.4's build ran from a clean checkout with `build/` a link to an
+empty folder. `make signoff` built both levels to GDS at commit d01cce0
+(`lane-final-15`, `top-final-33`) in 5,267 s on 8 threads, with exit
+status 0. The checkout then moved to commit
 1c95ebc, whose changes from d01cce0 leave every stage input of both levels
 as it was, and `make eco` (1,937 s, exit status 0) laid the change into
 `top-final-33` (`top-eco-6`). `make eco-handoff` and `signoff --record` of
