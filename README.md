@@ -262,10 +262,13 @@ failure that is not listed. No run is listed as a miss now.
 Continuous integration (`bash .ci/run`) runs these tests, sign-off's lock,
 design, bench, mutant and coverage checks at both levels, the lane flow
 through placement, the top's synthesis, both levels' early checks at both
-speed grades and the floorplan check. CI_TIME_PLACEHOLDER The test command
-runs every bench run at both grades' periods. Release 1.4's CI, which also
-checked its patched copy, passed in 986 s on commit 2527ecd. The test
-command compiles the top testbench's one long test process, which holds the
+speed grades and the floorplan check. The two levels' sign-off checks run
+side by side on 6 and 8 threads. A run on a clean clone of commit afed30d
+with an empty home folder and nothing else running passed in 1,072 s, 281 s
+of it in the test command, which runs every bench run at both grades'
+periods. The same steps run one level after the other took 1,516 s on
+commit 9ec7681. Release 1.4's CI, which also checked its patched copy,
+passed in 986 s on commit 2527ecd. The test command compiles the top testbench's one long test process, which holds the
 bench's inlined tasks, without optimisation in a file of its own, which
 took that build from 2,131 s to 154 s on commit 174fdd8.
 
