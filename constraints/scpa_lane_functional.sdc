@@ -30,21 +30,20 @@ source [file join $constraints_dir scpa_common.sdc]
 source /opt/signoff/sdc.tcl
 
 # core_clk: lane bus into the FIFO
-# The top launches the bus from its last stage at the reference latency and the FIFO write
-# registers are clocked 100 ps later by the skew schedule. Of the top's 550 ps for clock to
-# output and the last hop, 450 ps remain after the FIFO's own clock edge. The earliest change,
-# 50 ps of clock to output and wire less the 100 ps, gives -50 ps, and the lane pays that hold
-# with delay cells because the top band has no room for them.
+# The FIFO write registers are clocked 80 ps after the top's bus registers, so the top's 550 ps
+# for clock to output and the last hop ends 470 ps after the FIFO's own edge, and its earliest
+# change at 50 ps comes 30 ps before it. The lane pays that hold with delay cells, because the
+# top band has no room for them.
 set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max 450 [get_ports {lane_valid lane_data[*]}]
-set_input_delay {*}$core_outside -min -50 [get_ports {lane_valid lane_data[*]}]
+set_input_delay {*}$core_outside -max 470 [get_ports {lane_valid lane_data[*]}]
+set_input_delay {*}$core_outside -min -30 [get_ports {lane_valid lane_data[*]}]
 
 # core_clk: crossings
 # The Gray write pointer and the FIFO words it qualifies reach seg_clk through two-stage
 # synchronizers, so bound their skew instead of timing them against an unrelated edge.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks seg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks seg_clk]
-# The overflow toggle and the FIFO's reset view reach ring_clk through synchronizers.
+# The overflow report's request reaches ring_clk through a two-stage synchronizer.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
@@ -56,10 +55,11 @@ set_output_delay -clock seg_clk -max 450 [get_ports {cell_word[*]}]
 set_output_delay -clock seg_clk -min 0 [get_ports {cell_word[*]}]
 
 # seg_clk: crossings
-# The Gray read pointer reaches core_clk through a two-stage synchronizer.
+# The Gray read and drop pointers reach core_clk through two-stage synchronizers.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks seg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks seg_clk] -to [get_clocks core_clk]
-# The mask acknowledge, the slip toggle and the level status reach ring_clk through synchronizers.
+# The mask copy's acknowledge, the slip report's request and the RUNNING level reach ring_clk
+# through two-stage synchronizers.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks seg_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks seg_clk] -to [get_clocks ring_clk]
 
@@ -73,10 +73,11 @@ set_output_delay {*}$ring_outside -max 4500 [get_ports {ring_out_data[*] ring_ou
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # ring_clk: crossings
-# The mask request reaches seg_clk through a synchronizer and qualifies the held mask words.
+# The mask request and the slip report's acknowledge reach seg_clk through two-stage
+# synchronizers, and the mask request qualifies the held mask words.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks seg_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks seg_clk]
-# The ring's reset view reaches core_clk through a synchronizer.
+# The overflow report's acknowledge reaches core_clk through a two-stage synchronizer.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 

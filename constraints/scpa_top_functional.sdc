@@ -52,8 +52,9 @@ set_input_delay {*}$core_outside -max 360 [get_ports {s_axis_tdata[*] s_axis_tva
 set_input_delay {*}$core_outside -min 0 [get_ports {s_axis_tdata[*] s_axis_tvalid}]
 
 # core_clk: crossings
-# The transmit-enable acknowledge, the table write acknowledge, the clip report's request
-# and the core's reset view reach ring_clk through two-stage synchronizers.
+# The transmit-enable and table write acknowledges and the clip report's request reach ring_clk
+# through two-stage synchronizers. Timed flat, each lane's overflow report's request is bound
+# here too.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
@@ -75,7 +76,8 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_v
 # ring_clk: crossings
 # The configuration and table requests reach core_clk through two-stage synchronizers and
 # qualify the held enable, node and word. The clip report's acknowledge reaches core_clk
-# through a two-stage synchronizer.
+# through a two-stage synchronizer. Timed flat, each lane's overflow report's acknowledge is
+# bound here too.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 

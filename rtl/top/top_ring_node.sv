@@ -59,6 +59,8 @@ module top_ring_node (
   logic [2:0]  return_position;
   logic        enable_candidate;
   logic        enable_returned;
+  logic        ctrl_clear;
+  logic [7:0]  clear_record;
 
   logic        config_start;
   logic        config_resend;
@@ -201,13 +203,25 @@ module top_ring_node (
     ring_out_data <= return_data;
   end
 
-  // Clear TX_ENABLE on entry and set it on return; a clear in the same cycle wins
+  // Record the CTRL clears of the last eight edges.
+  // A set returns nine edges after it entered, so a clear in the record entered behind it.
+  assign ctrl_clear = ctrl_write && !frame_data[0];
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      clear_record <= '0;
+    end else begin
+      clear_record <= {clear_record[6:0], ctrl_clear};
+    end
+  end
+
+  // Clear TX_ENABLE on entry and set it on return; a later clear wins
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       tx_enable <= 1'b0;
-    end else if (ctrl_write && !frame_data[0]) begin
+    end else if (ctrl_clear) begin
       tx_enable <= 1'b0;
-    end else if (enable_returned) begin
+    end else if (enable_returned && clear_record == '0) begin
       tx_enable <= 1'b1;
     end
   end
