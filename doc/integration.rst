@@ -66,7 +66,7 @@ Clocks
      - any phase against ``core_clk`` and the other segments, drifting
    * - ``ring_clk``
      - north
-     - 10 ns
+     - 10 ns within 100 ppm
      - 300 ps, 8 ps
      - asynchronous to the others
    * - ``scan_clk``
@@ -257,20 +257,22 @@ Resets and restart
 ------------------
 
 The three resets (``core_rst_n``, ``seg_rst_n``, ``ring_rst_n``) are active
-low and asynchronous at the pins. Each must be held low for at least 40 ns
-(four ``ring_clk`` periods), so that every synchronizer of the slowest domain
-sees it on two edges. A shorter pulse may act in some domains and not in
-others. The resets have no order. At power-up, start every clock, assert all
-three resets together, hold them for 40 ns and release them in any order.
+low and asynchronous at the pins. Each must be held low for at least four
+``ring_clk`` periods (40 ns), so that every synchronizer of the slowest
+domain sees it on two edges. A shorter pulse may act in some domains and not
+in others. The resets have no order. At power-up, start every clock, assert
+all three resets together, hold them for four ``ring_clk`` periods (40 ns)
+and release them in any order.
 
 After any reset the top holds the lanes idle for 128 ``core_clk`` cycles
 (114 ns, or 107 ns at 1.2 GHz) after it sees all three resets released, and
 every lane then restarts at 17 or 18 cycles with its cells off until its
 first sample and its repair mask have arrived, which ``RUNNING`` in the
-lane's ``STATUS`` shows. Wait three ``ring_clk`` cycles after ``ring_rst_n``
-rises before the first ring frame. The first sample after a core reset is
-taken two ``core_clk`` edges after ``core_rst_n`` rises, but reaches the
-cells only after the restart.
+lane's ``STATUS`` shows. After a ring reset, send the first ring frame no
+earlier than the interface guide allows under "Restarts". The first sample
+after a core reset is taken two ``core_clk`` edges after ``core_rst_n``
+rises, but no sample taken before the one that the lanes' first write
+holds reaches the cells (interface guide, "Restarts").
 
 .. list-table::
    :header-rows: 1
@@ -337,8 +339,8 @@ To bring the block up after reset:
 4. Read the top ``STATUS``. ``TABLE_BUSY``, ``WRITE_DROPPED``,
    ``TABLE_OVERRUN`` and ``TABLE_LOST`` must be clear. Read every lane's
    ``STATUS``. ``MASK_CURRENT`` must be set and ``MASK_DROPPED`` clear.
-5. Write 1 to ``CTRL``. Once the frame has returned, ``TX_ACTIVE`` reads 1
-   and every lane shows ``ENABLE_SEEN`` and ``RUNNING``.
+5. Write 1 to ``CTRL`` and read ``STATUS`` until ``TX_ACTIVE`` reads 1.
+   Every lane then shows ``ENABLE_SEEN`` and ``RUNNING``.
 
 To change the table or a mask, clear ``TX_ENABLE`` first. Writes made while
 it is set are dropped and flagged. Cells are off while the block does not
@@ -380,7 +382,8 @@ stay set until you write 1 to them.
      - Load the whole table again.
    * - ``MASK_CURRENT``
      - lane
-     - the mask in use equals the mask registers
+     - no mask copy is pending or in progress (0 during a segment or ring
+       reset)
      - Wait for it after a mask write.
    * - ``RUNNING``, ``ENABLE_SEEN``
      - lane
@@ -394,7 +397,8 @@ stay set until you write 1 to them.
    * - ``OVERFLOW`` (sticky)
      - lane
      - a FIFO write found eight entries in use, which happens only while
-       ``seg_clk[k]`` is stopped
+       ``seg_clk[k]`` is stopped (the interface guide, "Lane registers",
+       gives how long a stop must be)
      - Check the segment clock.
    * - ``MASK_DROPPED`` (sticky)
      - lane
@@ -442,7 +446,7 @@ variation on cells and nets.
    * - ``core_rst_n``, ``seg_rst_n``, ``ring_rst_n``
      - both
      - none
-     - asynchronous, 40 ns pulse at least
+     - asynchronous, pulse of at least four ``ring_clk`` periods (40 ns)
    * - every sample, ring, scan and cell-word port
      - shift
      - ``scan_clk``

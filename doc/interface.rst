@@ -311,7 +311,8 @@ Top registers (node 0)
      - 0 ``TX_ACTIVE``
      - read
      - 0
-     - the core's copy of the enable, as last acknowledged
+     - the core's copy of the enable, as last acknowledged, and 0 while
+       ``CORE_IN_RESET`` is set
    * -
      -
      - 1 ``TABLE_BUSY``
@@ -375,10 +376,16 @@ Top registers (node 0)
 
 A write of 0 to ``TX_ENABLE`` takes effect as the frame enters the top. A
 write of 1 takes effect as the frame returns to the top's return stage,
-after it has passed every lane. The core's copy follows through the
-configuration handshake, which sends the master copy whenever it differs
+after it has passed every lane. ``CTRL`` writes take effect in the order
+sent, at any spacing, and a set that returns at the edge at which a later
+clear enters is overridden by that clear. The core's copy follows through
+the configuration handshake, which sends the master copy whenever it differs
 from the word last sent, and again after either end of the handshake leaves
-reset, but never while a table write is in flight.
+reset. The ring sends a change at the next ``ring_clk`` edge, or once the
+word before it has been acknowledged and, for a set, no table write is in
+flight. The core's copy switches at the third ``core_clk`` edge after the
+send and ``TX_ACTIVE`` at the third ``ring_clk`` edge after it, each one edge
+later for every synchronizer that resolves late.
 
 A table write is accepted when byte 5 passes the entry stage, unless
 ``TX_ENABLE`` is set (dropped, ``WRITE_DROPPED``), the core side is in reset
@@ -414,8 +421,8 @@ To end a table load on the status bits:
 Frames sent back to back leave each earlier write complete before the
 clearing frame's byte 5 passes the top, because a write completes within
 three ``ring_clk`` cycles while the core is idle. A ring reset during the
-load clears every flag, so the end condition fails and the table is loaded
-again.
+load clears every flag, and the end condition can't show it, so load the
+table again after one.
 
 Each release's layout carries its own number in ``REVISION``. The ECO top
 of release 1.4 reads 0x00000104. The source reads 0x00000105, the number of
@@ -458,7 +465,8 @@ Lane registers (node k + 1)
      - 0 ``MASK_CURRENT``
      - read
      - 0
-     - the mask in use equals the mask registers
+     - no mask copy is pending or in progress (0 during a segment or ring
+       reset)
    * -
      -
      - 1 ``RUNNING``
@@ -484,7 +492,8 @@ Lane registers (node k + 1)
      - read, write 1 to clear
      - 0
      - a FIFO write found eight entries in use, which happens only while
-       ``seg_clk`` is stopped
+       ``seg_clk`` is stopped. A stop during which the lane takes nine
+       writes or more always sets it, and a shorter stop may.
    * -
      -
      - 10 ``MASK_DROPPED``
@@ -497,7 +506,14 @@ as it passes. A mask write is accepted only while ``ENABLE_SEEN`` is clear.
 After an accepted write the whole 128-bit mask is copied into ``seg_clk``
 through the mask handshake, again after each later write, and again after
 either end of the handshake leaves reset. A copy completes within four
-``seg_clk`` cycles and two ``ring_clk`` cycles.
+``seg_clk`` cycles and two ``ring_clk`` cycles. A write that arrives during a
+copy, or while ``seg_clk`` is stopped, is in use after that copy and one
+more, counted from when ``seg_clk`` runs.
+
+``SLIP`` and ``OVERFLOW`` are set at the latest at the fifth ``ring_clk`` edge
+after the ``seg_clk`` edge of the slip (``core_clk`` edge of the write), or
+the ninth while the lane's previous report of the same kind is still being
+acknowledged.
 
 Where requests meet
 -------------------
@@ -517,13 +533,18 @@ Where requests meet
    * - ``TX_ENABLE`` set right after a mask write
      - The mask is applied and copied first, because the enable takes effect
        only when its frame returns to the top after passing every lane.
+   * - Table write at the edge at which a set of ``TX_ENABLE`` takes effect
+     - Accepted. The enable is sent to the core once the write completes.
    * - Table write right after ``TX_ENABLE`` is cleared
      - Accepted: the clear takes effect as its frame enters the top. The
        core applies the write once its own copy is clear and the input
        register is empty of valid samples.
    * - Back-to-back ring writes
-     - Each is applied in order. Table writes complete within three cycles.
-       Mask writes that follow each other end with a copy of the last mask.
+     - Each is applied in order, ``CTRL`` writes among them. A set of
+       ``TX_ENABLE`` takes effect only as its frame returns, so a table
+       write sent right behind it is still accepted. Table writes complete
+       within three cycles. Mask writes that follow each other end with a
+       copy of the last mask.
    * - Write 1 to clear a sticky status bit in the cycle in which it is set
      - The bit stays set. For ``TABLE_DONE`` this is a write completing at
        the edge at which the clearing frame's byte 5 passes the top.
@@ -578,14 +599,19 @@ Restarts
 --------
 
 After any reset the top holds ``lane_valid`` low for 128 ``core_clk`` cycles
-after its own view of all three resets has been released. Each lane starts
-reading at the first ``seg_clk`` edge at which its synchronized write pointer
-shows an entry. It starts at a latency of 17 or 18 cycles, depending on the
-phase of its ``seg_clk``, and holds its cells off until that first entry and
-its mask have arrived.
+after its own view of all three resets has been released. The lanes take
+their first FIFO write at the 133rd ``core_clk`` edge after the last of the
+resets rises (the first edge after the rise is the first, and each
+synchronizer that resolves late adds one). It holds the sample captured
+eleven edges earlier. Each lane starts reading at the first ``seg_clk`` edge
+at which its synchronized write pointer shows an entry. It starts at a
+latency of 17 or 18 cycles, depending on the phase of its ``seg_clk``, and
+holds its cells off until that first entry and its mask have arrived.
 
-The first ring access after a ring reset must wait three ``ring_clk`` cycles
-after ``ring_rst_n`` rises, until every node has left reset. The first
-sample after a core reset is taken at the first edge after the core's
-synchronizer releases it, two ``core_clk`` edges after ``core_rst_n`` rises,
-but it reaches the cells only after the restart interval.
+Every ring node leaves reset two ``ring_clk`` edges after ``ring_rst_n``
+rises, or three when its synchronizer resolves late. Byte 0 of the first
+frame may pass at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises,
+or later. The first sample after a core reset is taken at the first edge
+after the core's synchronizer releases it, two ``core_clk`` edges after
+``core_rst_n`` rises, but no sample taken before the one that the lanes'
+first write holds reaches the cells.

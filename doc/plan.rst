@@ -119,8 +119,8 @@ pointer keeps one-cell resolution. Only the start that a sample uses is
 rounded down to a multiple of ``ROTATION_STEP``. A sample with start s and
 count m in a pool switches on the cells at pool positions (s + k) mod size
 for k from 0 to m - 1. In the shared pool the first max(cI - 32, 0) of them
-carry I and the rest Q. The pointers are zero after reset, and a cycle with
-no data leaves them unchanged.
+carry I and the rest Q. The pointers are zero after any reset, and a cycle
+with no data leaves them unchanged.
 
 A cell's 3-bit state is 0 (off), 1 (+I), 2 (-I), 3 (+Q) or 4 (-Q). The sign
 comes from the sample's sign bit for that axis. A cell whose repair-mask bit
@@ -129,7 +129,10 @@ cells of the other samples do not move. The cell word holds the state of
 cell c for sample s at bits 6c + 3s + 2 to 6c + 3s.
 
 ``ROTATION_STEP`` is 1, 2 or 4. It changes only where a sample starts, never
-the number of cells switched on, and every cell of a pool is used over time.
+the number of cells switched on. At a step of 1 every cell of a pool is used
+over time. At 2 or 4 a sample starts only at a multiple of the step, so a
+cell at pool position c is switched on only by samples with more than
+c mod ``ROTATION_STEP`` cells in that pool.
 
 Pipeline and latency
 --------------------
@@ -516,8 +519,9 @@ only when ``seg_clk`` stops.
 
 The read side starts after a restart at the first edge at which the fill is
 1 or more. The fill rises by one entry per edge while the FIFO fills, so the
-first read has fill 1 and v above 2 and at most 3. Its x is 4 when
-v + D / T exceeds 3, which happens for a share D / T of the ``seg_clk``
+first read normally has fill 1, with v above 2 and at most 3. Where jitter
+gives it 2, the table above applies as at any read. With fill 1, its x is 4
+when v + D / T exceeds 3, which happens for a share D / T of the ``seg_clk``
 phases (at D = 230 ps, 230 of 893 at the base grade and 230 of 833 at
 1.2 GHz). A lane therefore starts at a latency of
 17 or 18 cycles, and lanes can start one cycle apart. Until the first
@@ -549,7 +553,7 @@ Clocks
      - lane k after its FIFO
    * - ``ring_clk``
      - control hub, north edge
-     - 10 ns
+     - 10 ns within 100 ppm
      - ring nodes of the top and of every lane
    * - ``scan_clk``
      - test controller, north edge
@@ -613,8 +617,9 @@ pulse shorter than that may act in some domains and not in others.
      - Effect
    * - ``core_rst_n``
      - Clears the sample pipeline, the quantizer residues, the core's copy
-       of the transmit enable and the lane FIFOs. The ring registers keep
-       their values. A table write in flight is lost and sets
+       of the transmit enable, the lane FIFOs, and every lane's ``seg_clk``
+       pipeline and pool pointers. The masks in use and the ring registers
+       keep their values. A table write in flight is lost and sets
        ``TABLE_LOST``. After release the enable is copied again from the
        ring, and the lanes restart.
    * - ``seg_rst_n``
@@ -623,8 +628,10 @@ pulse shorter than that may act in some domains and not in others.
        and are copied again after release. The lanes restart.
    * - ``ring_rst_n``
      - Returns every ring register to its default, which clears
-       ``TX_ENABLE`` and every repair mask, and clears the ring status. The
-       core's enable follows, and the lane FIFOs restart.
+       ``TX_ENABLE`` and every repair mask, and clears the ring status. It
+       also clears every lane's ``seg_clk`` pipeline and pool pointers, and
+       the masks in use, which are then copied again. The core's enable
+       follows, and the lane FIFOs restart.
 
 A lane FIFO is reset as a whole. Each of the three resets is synchronized
 into both of its sides, and each side stays in reset while any of them is
@@ -658,17 +665,21 @@ applied by the core at the first edge at which the input register holds no
 sample with transmit-valid and the core's copy of the enable is clear. So
 the write port owns the SRAM inputs only after the last valid sample has
 left the address stage, and gives them back before the next valid sample
-reaches it. The ring does not send a new enable while a table write is in
-flight.
+reaches it. The ring does not send a set of the enable while a table write
+is in flight.
 
 A write that sets ``TX_ENABLE`` takes effect when its frame returns to the
 top after passing every lane, and a write that clears it takes effect when
-the frame enters the top. Every lane node sees the frame as it passes and
-keeps its own copy of the enable, which it uses to accept or drop mask
-writes. So a mask write made before an enable is applied in its lane, and
-copied into ``seg_clk`` within four ``seg_clk`` cycles, long before the
-enable frame has returned to the top. A mask write made after it is dropped
-and flagged.
+the frame enters the top. ``CTRL`` writes take effect in the order sent, at
+any spacing, and a set that returns at the edge at which a later clear
+enters is overridden by that clear. To keep that order, the top applies a
+returning set only when no ``CTRL`` clear has entered in the eight
+``ring_clk`` edges after the set's frame entered. Every lane node sees the
+frame as it passes and keeps its own copy of the enable, which it uses to
+accept or drop mask writes. So a mask write made before an enable is
+applied in its lane, and copied into ``seg_clk`` within four ``seg_clk``
+cycles, long before the enable frame has returned to the top. A mask write
+made after it is dropped and flagged.
 
 A ring reset also resets the ring end of the table-write handshake, so a
 table write in flight is lost, and ``TABLE_LOST`` is cleared with the other
