@@ -20,12 +20,13 @@ ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(ECO_SOURCE)/flow/top/config.mk \
 .PHONY: eco eco-source eco-synth eco-netlist eco-layout eco-final eco-signoff
 
 # Copy the committed tree and apply the patches to the copy. Releases 1.1 and 1.4 are folded into
-# the source, so eco/ holds a patch only while a late change waits for its ECO.
+# the source, so eco/ holds a patch only while a late change waits for its ECO. Their own patches
+# stay in eco/release_1_1 and eco/release_1_4, which this file does not read.
 eco-source:
 ifeq ($(ECO_PATCHES),)
 	@echo "eco: no patch waits in eco/. Write the change as eco/NAME.patch, with eco/NAME_spares.tcl" \
 	  "for a metal-only change, and its sign-off configuration as signoff/scpa_top_eco.toml, as" \
-	  "release 1.4 did (commit e0754d4)." >&2
+	  "release 1.4 did (eco/release_1_4, at commit e0754d4)." >&2
 	@exit 1
 endif
 	$(STAGE) $(ECO_WORK) source --result $(ECO_SOURCE)/design.json \
