@@ -31,12 +31,12 @@ source /opt/signoff/sdc.tcl
 
 # core_clk: lane bus into the FIFO
 # The FIFO write registers are clocked 80 ps after the top's bus registers, so the top's 550 ps
-# for clock to output and the last hop ends 470 ps after the FIFO's own edge, and its earliest
-# change at 50 ps comes 30 ps before it. The lane pays that hold with delay cells, because the
-# top band has no room for them.
+# for clock to output and the last hop ends 470 ps after the FIFO's own edge. The top keeps its
+# earliest change 30 ps after its edge, 50 ps before the FIFO's, and the lane pays that hold with
+# delay cells, because the top band has no room for them.
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max 470 [get_ports {lane_valid lane_data[*]}]
-set_input_delay {*}$core_outside -min -30 [get_ports {lane_valid lane_data[*]}]
+set_input_delay {*}$core_outside -min -50 [get_ports {lane_valid lane_data[*]}]
 
 # core_clk: crossings
 # The Gray write pointer and the FIFO words it qualifies reach seg_clk through two-stage
