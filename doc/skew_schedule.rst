@@ -212,11 +212,14 @@ The lane bus leaves the top's last bus stage, whose registers sit at the
 reference latency, and is captured by the lanes' FIFO write registers
 80 ps later. The top's share is 550 ps from its registers' edge to the
 lane pin, for clock to output and the last hop, and its earliest change
-comes 50 ps after that edge. The lane's input delays on ``lane_valid`` and
-``lane_data`` count from its FIFO registers' own edge, so they are the
-top's figures less the 80 ps offset: 470 ps late and -30 ps early. The lane
-pays that early change with delay cells, because the band has no room for
-them. Flat timing checks the whole path through every lane.
+comes no sooner than 30 ps after that edge. The lane's input delays on
+``lane_valid`` and ``lane_data`` count from its FIFO registers' own edge,
+so they are the top's figures less the 80 ps offset: 470 ps late and
+-50 ps early. The lane pays the early change with delay cells, because the
+band has no room for them. The top's clock to output alone is about 50 ps,
+so the early share leaves the lane some 20 ps of hold to spare, which its
+sign-off limits ask for. Flat timing checks the whole path through every
+lane.
 
 Achieved
 --------
