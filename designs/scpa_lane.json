@@ -93,7 +93,7 @@
       "+test=reset_transfer +seed=4",
       "+test=ring_restart +seed=5",
       "+test=loads +seed=6",
-      "+test=toggle +seed=7",
+      "+test=toggle,ctrl_order +seed=7",
       "+test=ramp +seed=8",
       "+test=masks +seed=9",
       "+test=two_lanes +seed=10"

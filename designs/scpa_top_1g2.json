@@ -127,7 +127,7 @@
       "+test=reset_transfer +seed=4 +period_ns=0.8333",
       "+test=ring_restart +seed=5 +period_ns=0.8333",
       "+test=loads,table_done +seed=6 +period_ns=0.8333",
-      "+test=toggle +seed=7 +period_ns=0.8333",
+      "+test=toggle,ctrl_order +seed=7 +period_ns=0.8333",
       "+test=ramp +seed=8 +period_ns=0.8333",
       "+test=masks +seed=9 +period_ns=0.8333",
       "+test=two_lanes +seed=10 +period_ns=0.8333",

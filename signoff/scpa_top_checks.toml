@@ -78,3 +78,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/table_done_clear_wins.patch"
 fails = "bench"
+
+# A set of TX_ENABLE that returns after a later CTRL clear entered, which the bench's ctrl_order run must catch
+[[fault]]
+patch = "tests/faults/ctrl_clear_overtaken.patch"
+fails = "bench"

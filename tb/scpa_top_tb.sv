@@ -152,6 +152,7 @@ module scpa_top_tb;
   logic [127:0] mask_registers [8];
   bit           tx_master = 1'b0;
   bit           enable_queued = 1'b0;
+  int           clear_entry_edge = -1;
   bit           table_doubt = 1'b0;
   int           core_reset_view = 0;
   bit           expect_write_dropped = 1'b0;
@@ -209,6 +210,11 @@ module scpa_top_tb;
   int     overrun_words = 0;
   int     overrun_latency_min = 99;
   int     overrun_latency_max = 0;
+  bit     quiet_watch = 1'b0;
+  int     quiet_words = 0;
+  int     quiet_on_words = 0;
+  int     quiet_first_lane = -1;
+  longint quiet_first_time = 0;
 
   // Lane checker hypotheses
   int     lane_state [8];
@@ -1116,6 +1122,7 @@ module scpa_top_tb;
         check_lane(lane, cell_words[lane]);
         if (skip_armed[lane]) skip_at_entry_zero(lane);
         if (overrun_watch[lane]) check_overrun_word(lane, cell_words[lane]);
+        if (quiet_watch) check_quiet_word(lane, cell_words[lane]);
       end
     end
     seg_clk_before = seg_clk;
@@ -1257,6 +1264,7 @@ module scpa_top_tb;
       end
     end
     if (header[3:0] == 0 && header[5:4] == 2'b01 && frame_address[frame] == 0) begin
+      if (!frame_data[frame][0]) clear_entry_edge = ring_edges;
       if (!frame_data[frame][0] && tx_master) begin
         tx_master = 1'b0;
         low = core_index_at(now_fs());
@@ -1276,6 +1284,9 @@ module scpa_top_tb;
     edge_target = frame_entry_edge[frame] + 9;
     while (ring_edges <= edge_target) @(posedge ring_clk);
     if (ring_edges - 1 < ring_blind_until) return;
+
+    // Drop the set when a clear entered behind it, up to the edge of its return
+    if (clear_entry_edge > frame_entry_edge[frame]) return;
     tx_master = 1'b1;
     low = core_index_at(ring_edge_time[edge_target % RING_HISTORY]);
     set_tv_window(1, low, low + 36);
@@ -3479,6 +3490,159 @@ module scpa_top_tb;
                    h_switch_at[0][0] - held_at));
   endtask
 
+  // CTRL writes sent close together take effect in the order sent
+
+  // Count the words with cells on while the watch runs
+  task automatic check_quiet_word(input int lane, input logic [767:0] seen);
+    quiet_words++;
+    if (seen != '0) begin
+      if (quiet_on_words == 0) begin
+        quiet_first_lane = lane;
+        quiet_first_time = now_fs();
+      end
+      quiet_on_words++;
+    end
+  endtask
+
+  // Watch the cells from now on, with fresh counts
+  task automatic start_quiet_watch();
+    quiet_words = 0;
+    quiet_on_words = 0;
+    quiet_first_lane = -1;
+    quiet_watch = 1'b1;
+  endtask
+
+  // Restart the segments when any lane has left the checker
+  task automatic track_lanes();
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lane_state[lane] != LANE_TRACKING) begin
+        segment_restart(1'b0);
+        return;
+      end
+    end
+  endtask
+
+  // Write one mask register and note whether the lane is to take it
+  task automatic write_mask_register(input int lane, input int register, input logic [31:0] value);
+    ring_write(lane + 1, register, value);
+    if (!enable_queued) mask_registers[lane][32 * register +: 32] = value;
+    if (enable_queued) expect_mask_dropped[lane] = 1'b1;
+  endtask
+
+  // Send CTRL 1 and then CTRL 0 with 'gap' idle ring cycles between the frames, from an idle block
+  task automatic ctrl_pair(input int gap);
+    string where;
+    int clear_frame;
+    int watch_beat;
+    int valid_beats;
+    int seen_lanes;
+    bit transmitted;
+    logic [31:0] value;
+    where = $sformatf("ctrl_order gap %0d", gap);
+
+    // Start idle, with lane 0's MASK0 clear
+    write_mask_register(0, 0, 32'h0);
+    ring_drain();
+    if (gap <= 3) track_lanes();
+    repeat (random_range(1, 4)) @(posedge ring_clk);
+
+    // A set that returns before the clear enters is applied for gap - 3 edges, and the core transmits
+    // through the handshake's round trip, which the lane checker's one switch per window cannot follow.
+    // Those gaps leave the cells to the watch, which holds them off from the register reads on.
+    if (gap > 3) begin
+      for (int lane = 0; lane < 8; lane++) lane_state[lane] = LANE_IDLE;
+    end
+
+    // Send the pair and watch the cells from the clear's entry
+    note($sformatf("%s: CTRL 1 then CTRL 0", where));
+    set_enable(1'b1);
+    ring_gap(gap);
+    set_enable(1'b0);
+    clear_frame = (frames - 1) % FRAMES;
+    wait_entry(clear_frame);
+    watch_beat = core_edges;
+    start_quiet_watch();
+
+    // Read CTRL, the top STATUS and every lane's STATUS once both frames are back
+    wait_frame(clear_frame);
+    repeat (30) @(posedge ring_clk);
+    read_nodes[0] = 0;
+    read_addresses[0] = 0;
+    read_nodes[1] = 0;
+    read_addresses[1] = 1;
+    for (int lane = 0; lane < 8; lane++) begin
+      read_nodes[2 + lane] = lane + 1;
+      read_addresses[2 + lane] = 4;
+    end
+    read_many(10);
+    check_value({where, ": CTRL"}, read_values[0], 32'h0);
+    check_status_frame(where, read_frames[1], 32'h0);
+    seen_lanes = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      seen_lanes += read_values[2 + lane][2];
+      if ((read_values[2 + lane] & 32'h707) != 32'h003) begin
+        fail($sformatf("%s: lane %0d STATUS 0x%0h, expected 0x3 under 0x707", where, lane,
+                       read_values[2 + lane]));
+      end
+    end
+    transmitted = read_values[0][0] || read_values[1][0];
+
+    // Stream samples through the lanes and count the cell words with cells on
+    if (gap > 3) begin
+      note($sformatf("%s: the set acted before the clear, %0d of %0d cell words with cells on up to the reads",
+                     where, quiet_on_words, quiet_words));
+      watch_beat = core_edges;
+      start_quiet_watch();
+    end
+    wait_core(200);
+    quiet_watch = 1'b0;
+    valid_beats = 0;
+    for (int beat = watch_beat; beat < core_edges; beat++) valid_beats += beat_valid[beat % HISTORY];
+    if (quiet_on_words != 0) begin
+      fail($sformatf("%s: %0d of %0d cell words with cells on after the clear, first on lane %0d at %0d ns",
+                     where, quiet_on_words, quiet_words, quiet_first_lane, quiet_first_time / 1000000));
+    end
+    note($sformatf("%s: CTRL %0d, TX_ACTIVE %0d, ENABLE_SEEN on %0d lanes, %0d of %0d cell words off over %0d beats, %0d with s_axis_tvalid",
+                   where, read_values[0][0], read_values[1][0], seen_lanes, quiet_words - quiet_on_words,
+                   quiet_words, core_edges - watch_beat, valid_beats));
+
+    // Write lane 0's MASK0, which the lane takes and copies since the block idles
+    write_mask_register(0, 0, 32'hFFFF_FFFF);
+    ring_drain();
+    check_lane_status({where, ": mask write after the pair"}, 0, 32'h003, 32'h707);
+    ring_read(1, 0, value);
+    check_value({where, ": lane 0 MASK0"}, value, 32'hFFFF_FFFF);
+
+    // Put the block back to idle after a failed gap, and clear the CLIPPED that its transmission may have
+    // set, so that the next gap starts clean
+    if (transmitted) begin
+      ring_write(0, 0, 32'h0);
+      ring_drain();
+      wait_enable_active(1'b0);
+      wait_core(60);
+      ring_write(0, 1, 32'h0000_0800);
+      ring_drain();
+    end
+  endtask
+
+  task automatic test_ctrl_order();
+    use_steep_table();
+    source = SOURCE_TOGGLE;
+    wait_core(100);
+    for (int gap = 0; gap <= 5; gap++) ctrl_pair(gap);
+
+    // Transmit with lane 0's last mask, so that the lane checker holds its cells to it
+    track_lanes();
+    enable_and_wait();
+    wait_core(300);
+    check_masks_read("ctrl_order", 1'b1);
+    expect_running("ctrl_order");
+    if (lane_state[0] != LANE_TRACKING) fail("ctrl_order: lane 0 not tracked while transmitting with its new mask");
+    note($sformatf("ctrl_order: transmitted 300 beats with lane 0's MASK0 0x%08h, its cells checked against it",
+                   mask_registers[0][31:0]));
+    disable_and_wait();
+  endtask
+
   // Full-scale ramps and saturation corners
 
   task automatic sweep_check(input string axis, input int start, input bit on_q);
@@ -4816,6 +4980,7 @@ module scpa_top_tb;
         test_clip_resets();
       end
       "table_done": test_table_done();
+      "ctrl_order": test_ctrl_order();
       default: fail({"unknown test ", name});
     endcase
   endtask
