@@ -959,13 +959,13 @@ recipe against the patched RTL and found them equal, and it ran no tool.
        earlier ones.
      - None needed.
 
-Speed grade 1.2 GHz (release 1.5 plan)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Speed grade 1.2 GHz (plan of the 1.2 GHz release)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.5 runs ``core_clk`` and every ``seg_clk[k]`` at 833.3 ps on one
+The 1.2 GHz release runs ``core_clk`` and every ``seg_clk[k]`` at 833.3 ps on one
 layout of each level that also signs off at the base grade. The review read
 the requirements, the specification's sections on the grade, the FIFO
-crossing and the timing budgets, and the plan for release 1.5 with the
+crossing and the timing budgets, and the plan for that release with the
 trial's figures above it (run record "Speed grade 1.2 GHz: groundwork and
 trial"). Recomputed at 833.3 ps, the stage budget (about 630 ps), the window
 edges (27.97 ps and 363.69 ps), the latency bound (21 cycles, 17.5 ns) and
@@ -998,13 +998,13 @@ the figures below.
        -111.8 ps the cell goes and the pins move by 29 ps, which puts the
        group's mean near 334.5 ps, 25.5 ps under a 360 ps target.
      - serious
-     - Release 1.5 takes the delay cell off the lanes' ``core_clk`` trunk
+     - The 1.2 GHz release takes the delay cell off the lanes' ``core_clk`` trunk
        with a pin offset of -125 ps in the tree schedule, and sets the lane
        FIFO write group to +40 ps (340 ps) in the skew schedule and its
        guide, with the reason. The upper edge at SS is then expected near
        44 ps, the lower edge at FF near 84 ps, and the lane bus into the
        lanes near 162 ps of setup at SS (191.4 ps in the trial).
-     - Release 1.5 build: the tree stage's log (no delay cell on the lane
+     - The 1.2 GHz release's build: the tree stage's log (no delay cell on the lane
        pins), ``check_clock_schedule.py scpa_top``, and
        ``check_fifo_window.py`` at SS and FF.
    * - G2
@@ -1017,7 +1017,7 @@ the figures below.
        so a 5% margin before routing moves nothing and the lane's
        electrical check keeps failing.
      - serious
-     - Release 1.5 runs the top's drive ECO (``drive_find.tcl`` and
+     - The 1.2 GHz release runs the top's drive ECO (``drive_find.tcl`` and
        ``drive_eco.tcl``, 10% of the slew limit at every corner after
        extraction) on the routed lane as well, and the lane's final stage
        fails when a pin is left inside that margin.
@@ -1035,12 +1035,12 @@ the figures below.
        Held within 10 ps of their 240 ps target, they still reach about
        362.8 ps.
      - serious
-     - Release 1.5 holds the latest top register at 330 ps or less in
+     - The 1.2 GHz release holds the latest top register at 330 ps or less in
        func, which is 350 ps less the 11.4 ps of shift and a margin for the
        route. It puts exactly one shift delay cell ahead of the
        ``ring_clk`` mux, as the skew schedule guide states, which takes
        the ring tree to about 337 ps on the trial.
-     - Release 1.5 build: ``check_clock_schedule.py scpa_top`` in shift
+     - The 1.2 GHz release's build: ``check_clock_schedule.py scpa_top`` in shift
        mode (``scan_clk`` insertion on the ``core_clk`` and ``ring_clk``
        trees), and the tree stage's shift delay line in its log.
    * - G4
@@ -1058,10 +1058,10 @@ the figures below.
        base grade's lower edge (29.3 ps) or the 1.2 GHz upper edge
        (363.7 ps) unchecked.
      - serious
-     - Release 1.5's ``make signoff`` runs ``scpa_lane_1g2.toml`` and
+     - The 1.2 GHz release's ``make signoff`` runs ``scpa_lane_1g2.toml`` and
        ``scpa_top_1g2.toml`` beside the base configurations,
        ``check_fifo_window.py`` with ``--grade base`` and ``--grade 1g2``,
        and ``flat_timing.py`` at both grades, and fails when any of them
        fails.
-     - Release 1.5 ``make signoff``: the four sign-off verdicts and both
+     - The 1.2 GHz release's ``make signoff``: the four sign-off verdicts and both
        window runs in its log.

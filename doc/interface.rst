@@ -425,10 +425,9 @@ load clears every flag, and the end condition can't show it, so load the
 table again after one.
 
 Each release's layout carries its own number in ``REVISION``. The ECO top
-of release 1.4 reads 0x00000104. The source reads 0x00000105, the number of
-release 1.5, which is the next layout built from it. Releases before 1.4
-read zero there, so the register also tells release 1.4 and later from the
-earlier ones.
+of release 1.4 reads 0x00000104, and release 1.5 reads 0x00000105.
+Releases before 1.4 read zero there, so the register also tells release 1.4
+and later from the earlier ones.
 
 ``CLIPPED`` is set when the mapper removes cells from a sample, that is when
 \|nI\| + \|nQ\| exceeds 1,024 for a sample with transmit-valid. A total of

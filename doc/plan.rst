@@ -447,8 +447,8 @@ on the east leg, so they hold the least margin at the upper edge and lanes
 
 At 1.2 GHz the upper edge at SS keeps 17.8 ps, against 44.5 ps at the base
 grade, because it moves down by 26.7 ps while D stays as it is. That margin
-is all that release 1.5 may add to ``core_clk`` at the pointer registers
-against ``seg_clk`` at the falling stages. A release 1.5 layout whose
+is all that a 1.2 GHz layout may add to ``core_clk`` at the pointer
+registers against ``seg_clk`` at the falling stages. A 1.2 GHz layout whose
 ``core_clk`` tree to the lane FIFOs comes out later than release 1.4's must
 win the difference back, with a faster tree or a shorter ``core_clk`` path
 to the pointer registers, and its own window must be measured again at both
@@ -771,11 +771,10 @@ Release 1.4 adds two registers to the top's ring node, laid into the routed
 top of release 1.3 in the metal layers alone (run record "Release 1.4").
 ``REVISION`` at address 0x03 reads a constant, the major release in bits 15
 to 8 and the minor in bits 7 to 0. Each release's layout carries its own
-number. The ECO top of release 1.4 reads 0x00000104. The source reads
-0x00000105, the number of release 1.5, which is the next layout built from
-it. Releases before 1.4 read zero at that address, since an address with no
-register reads zero, so the control hub can tell release 1.4 and later from
-the earlier ones.
+number. The ECO top of release 1.4 reads 0x00000104, and release 1.5
+reads 0x00000105. Releases before 1.4 read zero at that address, since an
+address with no register reads zero, so the control hub can tell release
+1.4 and later from the earlier ones.
 
 ``TABLE_DONE`` is bit 12 of ``STATUS``, a sticky bit in ``ring_clk`` beside
 ``TABLE_LOST``. A table write that the top accepted keeps ``TABLE_BUSY``
@@ -991,7 +990,7 @@ narrow adds.
 Speed grade 1.2 GHz
 -------------------
 
-Release 1.5 adds a faster speed grade. ``core_clk`` and every
+A later release adds a faster speed grade. ``core_clk`` and every
 ``seg_clk[k]`` run at 1.2 GHz (833.3 ps), so the block takes 2.4 GS/s
 against 2.24 GS/s at the base grade of 1.12 GHz (892.857 ps). ``ring_clk``
 and ``scan_clk`` stay at 10 ns. The ports, the outline, the lane pitch and
