@@ -91,9 +91,9 @@ The block has two speed grades: the base grade of 1.12 GHz (2.24 GS/s) and
 1.2 GHz (833.3 ps, 2.4 GS/s), which differ only in the period of
 ``core_clk`` and every ``seg_clk[k]`` and in their setup uncertainty, 3% of
 the period rounded up to the picosecond (Saltator-SCPA specification,
-Speed grade 1.2 GHz). The 1.2 GHz grade is the next release, 1.5, and is not
-built yet. Release 1.4 is signed off at 1.12 GHz only, so clock it at
-892.857 ps. The 1.2 GHz figures of this guide are limits and figures derived
+Speed grade 1.2 GHz). The 1.2 GHz grade comes in a later release and is
+not built yet. Releases 1.4 and 1.5 are built for 1.12 GHz only, so clock
+them at 892.857 ps. The 1.2 GHz figures of this guide are limits and figures derived
 from the period, apart from the FIFO read window of release 1.4's layouts
 read with the 1.2 GHz limits (Segment clock phase). On a given layout every
 setup margin within ``core_clk`` or within one ``seg_clk[k]`` is 57.6 ps
