@@ -1,0 +1,138 @@
+Release 1.5: CTRL write order and the lane bus budget
+=====================================================
+
+Release 1.5 is the first layout of both levels built from main's source
+since release 1.3. It carries release 1.4's function folded into the RTL,
+``REVISION`` 0x00000105, and three corrections: the order of ``CTRL``
+writes, the lane's input budget on the lane bus, and the written reasons of
+the crossing exceptions. The base grade (1.12 GHz) is built and signed
+off. The 1.2 GHz grade is not part of this release.
+
+CTRL writes out of order
+------------------------
+
+A ``CTRL`` write of 1 followed at once by a write of 0 left ``TX_ENABLE``
+set. The top's ring node cleared the enable when the clear's byte 5 entered
+the node and set it when the set's byte 5 returned, nine ``ring_clk`` edges
+after that frame entered. With zero, one or two idle cycles between the two
+frames, the clear entered first, and the set still in the ring then
+overrode it. The lanes see the frames in order and ended with
+``ENABLE_SEEN`` clear, so the top transmitted while every lane accepted
+mask writes. With three idle cycles the set returns at the clear's entry
+edge, where the clear already won, and with more the order was right.
+
+The ring node now shifts each ``CTRL`` clear's entry into an 8-bit record
+(``clear_record``) and applies a returning set only while the record is
+empty. The ring has a fixed length, so the record covers every edge between
+the set's entry and its return, and a clear at the return edge keeps its
+priority. A set still takes effect only after its frame has passed every
+lane, and a clear as its frame enters. The bench model of the enable
+follows the same rule.
+
+The bench run ``ctrl_order`` (inside ``test=toggle``) sends ``CTRL`` 1 then
+``CTRL`` 0 with 0 to 5 idle ``ring_clk`` cycles between the frames, each
+time from an idle block with samples streaming. It reads ``CTRL``, the top
+``STATUS`` and every lane's ``STATUS``, watches every cell word for a cell
+that is on, and then writes lane 0's ``MASK0`` and checks that the lane
+takes it. On the RTL before the change it fails at gaps 0, 1 and 2 at both
+periods (36 mismatches, ``BENCH FAIL``):
+
+.. code-block:: text
+
+   MISMATCH ctrl_order gap 0: CTRL: read 0x1, expected 0x0
+   MISMATCH ctrl_order gap 0: top STATUS other than CLIPPED and TABLE_DONE: read 0x1, expected 0x0
+   MISMATCH ctrl_order gap 0: 10929 of 11450 cell words with cells on after the clear, first on lane 4 at 13617 ns
+   ctrl_order gap 0: CTRL 1, TX_ACTIVE 1, ENABLE_SEEN on 0 lanes, 521 of 11450 cell words off over 1432 beats, 1432 with s_axis_tvalid
+
+After the change every gap passes at 0.892857 and 0.8333 ns:
+
+.. code-block:: text
+
+   ctrl_order gap 0: CTRL 0, TX_ACTIVE 0, ENABLE_SEEN on 0 lanes, 11450 of 11450 cell words off over 1432 beats, 1432 with s_axis_tvalid
+   ctrl_order: transmitted 300 beats with lane 0's MASK0 0xffffffff, its cells checked against it
+
+The planted fault ``tests/faults/ctrl_clear_overtaken.patch`` takes the
+record out of the set's condition, and sign-off's ``faults`` check expects
+the bench to fail with it.
+
+Lane bus budget
+---------------
+
+The lane's input delays on ``lane_valid`` and ``lane_data`` were 450 ps late
+and -50 ps early, derived from a FIFO group 100 ps after the top's bus
+registers. The skew schedule has given that group +80 ps since the
+schedule's revision in commit 60b9fa6, so of the top's 550 ps the lane
+should have seen 470 ps, and the lane was closed 20 ps short of the split
+on setup. The first build of this release (``lane-final-16``, stopped after its sign-off) took 470 ps
+and -30 ps. Sign-off's ``sdc`` check failed it against the lane's locked
+limits, which ask for an early budget of -50 ps at most:
+
+.. code-block:: text
+
+   FAIL  sdc          22 of 23 items passed, 184 s
+           fail input_delay/func: lane_data[0], lane_data[10], lane_data[11] and 30 more: [-0.03, 0.47] ns against the mean clock arrival at SS (min at most -0.05, max at least 0.45)
+
+The lane keeps -50 ps, and the top's share states its earliest change as
+30 ps after its registers' edge, 50 ps before the FIFO's, so both shares
+add up with the +80 ps offset (skew schedule guide, "Lane bus budget").
+That early share costs the lane about 20 ps of hold padding at these inputs
+beyond what the top's own clock to output needs. At placement the lane's
+worst path from ``lane_valid`` kept 157.5 ps of setup slack at 470 ps.
+
+Crossing reasons
+----------------
+
+Four written reasons of the crossing exceptions named crossings that do not
+exist or left real ones out. The lane's crossings were listed from its
+synthesized netlist with ``find_timing_paths`` in ``sta``, one clock pair
+at a time, in functional mode at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Endpoints
+     - Start and end registers
+   * - ``core_clk``, ``seg_clk``
+     - 64
+     - Gray write pointer into both synchronizers; FIFO entries into the
+       pool decoder
+   * - ``core_clk``, ``ring_clk``
+     - 1
+     - overflow report's request toggle into its synchronizer
+   * - ``seg_clk``, ``core_clk``
+     - 8
+     - Gray read and drop pointers into their synchronizers
+   * - ``seg_clk``, ``ring_clk``
+     - 3
+     - slip report's request, ``RUNNING`` and the mask copy's acknowledge
+   * - ``ring_clk``, ``core_clk``
+     - 1
+     - overflow report's acknowledge into its synchronizer
+   * - ``ring_clk``, ``seg_clk``
+     - 130
+     - mask request, slip report's acknowledge and the 128 held mask bits
+
+The top's, listed the same way on its synthesized netlist with the placed
+lane's view (so without the crossings inside a lane):
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Endpoints
+     - Start and end registers
+   * - ``core_clk``, ``ring_clk``
+     - 3
+     - configuration and table acknowledges, clip report's request
+   * - ``ring_clk``, ``core_clk``
+     - 284
+     - configuration and table requests, clip report's acknowledge, the
+       held enable into ``core_tx_enable``, and the held table node and
+       word into the 280 SRAM input pins
+
+No core register feeds a reset of another domain, since every reset
+synchronizer loads a raw reset port. The reasons in both levels'
+functional constraints now name exactly these crossings, the top's add the
+lanes' overflow report, which falls under the top's own bounds when timed
+flat, and ``scripts/flat_crossings.tcl`` says so.
