@@ -87,19 +87,44 @@ the cell area against 8% (`check_layout.py`), and the bench run
 `test=drift` keeps the latency at 17 or 18 cycles with the lanes within one
 on every sample over 16 random `seg_clk` phase sets.
 
-## Next release
+## Release 1.5
 
-Main's source is ahead of release 1.4 and is not released. It prepares
-release 1.5, a speed grade of 1.2 GHz (833.3 ps, 2.4 GS/s) on the same
-ports, outline and pin orders, whose layouts are to sign off at 1.2 GHz
-and at the base grade's 1.12 GHz targets (specification, "Speed grade
-1.2 GHz"). Run record "Speed grade 1.2 GHz: groundwork and trial" gives
-the details.
+Release 1.5 rebuilds both levels from the source at the base grade. Its
+function is release 1.4's, with `REVISION` reading 0x00000105, and three
+corrections (run record "Release 1.5"):
 
-- Release 1.4's change is folded into `rtl/` and `tb/`. The folded RTL is
-  release 1.4's patched RTL but for `REVISION`, which reads 0x00000105 (a
-  diff of the files). Its three planted faults stand in
-  `signoff/scpa_top_checks.toml`.
+- `CTRL` writes take effect in the order sent, at any spacing. The top's
+  ring node used to clear `TX_ENABLE` as a clear entered and set it as a
+  set returned, so a clear sent within two idle `ring_clk` cycles of a set
+  was overtaken by it, and the top transmitted while every lane read
+  `ENABLE_SEEN` clear and took mask writes. The node now keeps a record of
+  the `CTRL` clears of the last eight `ring_clk` edges and applies a
+  returning set only while it is empty. The bench run `ctrl_order` (inside
+  `test=toggle`) sends a set and a clear 0 to 5 idle cycles apart; it
+  failed at 0, 1 and 2 before the change and passes after, at both
+  periods. The planted fault `tests/faults/ctrl_clear_overtaken.patch`
+  takes the record out again, and sign-off's `faults` check expects the
+  bench to catch it.
+- The lane's input budget on `lane_valid` and `lane_data` is 470 ps late
+  and -50 ps early against its FIFO registers' edge, so that the top's
+  share (550 ps late, earliest change 30 ps after its registers' edge) adds
+  up with the skew schedule's +80 ps for that group (skew schedule guide,
+  "Lane bus budget"). It was 450 ps, from an offset of 100 ps. The -30 ps
+  that the top's 50 ps clock to output would give fails the lane's locked
+  limits, which ask for -50 ps at most.
+- The written reasons of the crossing exceptions in both levels' functional
+  constraints name the crossings that each one covers, listed from the
+  synthesized netlists (run record "Release 1.5").
+
+## Speed grade 1.2 GHz
+
+A later release is to add a speed grade of 1.2 GHz (833.3 ps, 2.4 GS/s) on
+the same ports, outline and pin orders, whose layouts are to sign off at
+1.2 GHz and at the base grade's 1.12 GHz targets (specification, "Speed
+grade 1.2 GHz"). Release 1.5's source is ready for it, and its layouts are
+built and signed off at the base grade only. Run record "Speed grade
+1.2 GHz: groundwork and trial" gives the details.
+
 - The core period is one variable: `SPEED_GRADE=base` or `1g2` selects
   `constraints/grade_NAME.sdc`, and the constraints, synthesis, the FIFO
   window check and the bench's period follow it (flow guide, "Speed
@@ -112,17 +137,31 @@ the details.
   samples per 1,000 core cycles at both, with a latency of 17 cycles at
   1.12 GHz and 18 at 1.2 GHz, and the drift run keeps 18 cycles and one
   cycle between lanes over 16 random phase sets at both.
-- A trial at 1.2 GHz (`lane-1g2-1`, `top-1g2-grt-1`, then routed as
-  `top-1g2-final-1`) met setup by +6.4 ps in the lane and +11.8 ps at the
-  top at SS, with hold +5.9 ps in the lane and -0.7 ps at one top input
-  port at FF, the FIFO window's upper edge at 15.4 ps, lane slew over by
-  3.8 ps on one net at FF, `scan_clk` insertion at 367.3 ps, and IR drops
-  of 0.41% in the lane and 1.83% at the top. No class of path needs a
-  pipeline stage. The plan for release 1.5, with the design review's rows
-  G1 to G4, fixes each with the schedules, repair margins and the drive
-  and final-stage ECOs, and runs `make signoff` at both grades.
+- A trial at 1.2 GHz on release 1.4's source (`lane-1g2-1`,
+  `top-1g2-grt-1`, then routed as `top-1g2-final-1`) met setup by +6.4 ps
+  in the lane and +11.8 ps at the top at SS, with hold +5.9 ps in the lane
+  and -0.7 ps at one top input port at FF, the FIFO window's upper edge at
+  15.4 ps, lane slew over by 3.8 ps on one net at FF, `scan_clk` insertion
+  at 367.3 ps, and IR drops of 0.41% in the lane and 1.83% at the top. No
+  class of path needs a pipeline stage. The plan, with the design review's
+  rows G1 to G4, fixes each with the schedules, repair margins and the
+  drive and final-stage ECOs, and runs `make signoff` at both grades. The
+  release that builds the grade will carry a `REVISION` of its own.
 
-## Release 1.4
+## Earlier releases
+
+Each earlier release is built from a clean checkout of its own commit,
+with `build/` a link to an empty folder:
+
+| Release | Commit | Commands |
+|---|---|---|
+| 1.0 | b9e7fc2 | `make signoff`, then `make handoff` |
+| 1.1 | 0f9d736 | `make signoff`, then `make eco` and `make eco-handoff` |
+| 1.2 | 856e8c6 | `make signoff`, then `make handoff` |
+| 1.3 | 1bf64c5 | `make signoff`, then `make handoff` |
+| 1.4 | e0754d4 | `make signoff`, then `make eco` and `make eco-handoff` |
+
+### Release 1.4
 
 Release 1.4 adds two registers to the top's ring node, so that the control
 hub can tell the layouts apart and end a table load on one flag
@@ -138,12 +177,14 @@ completion"):
   over a clear in the same cycle.
 
 The change is an ECO on the routed top of release 1.3, in the metal layers
-alone (run record "Release 1.4"). At commit e0754d4 the RTL change is
-`eco/revision_rtl.patch` against the release 1.3 source, the testbench
-change `eco/revision_bench.patch`, and the layout change the recipe
-`eco/revision_spares.tcl`, which `flow/eco/spare_layout.tcl` applies. Main
-has since folded the patches into `rtl/` and `tb/` and no longer holds the
-recipe or the ECO's sign-off configuration:
+alone (run record "Release 1.4"). The RTL change is
+`eco/release_1_4/revision_rtl.patch` against the release 1.3 source, the
+testbench change `revision_bench.patch` beside it, and the layout change
+the recipe `revision_spares.tcl`, which `flow/eco/spare_layout.tcl`
+applies, with the ECO's sign-off configuration `scpa_top_eco.toml`. They
+run at commit e0754d4, where they stand in `eco/` and `signoff/`. Main
+holds the patches folded into `rtl/` and `tb/`, and keeps the four files in
+`eco/release_1_4/`, which neither the build nor CI reads:
 
 - The new logic is the difference from the release 1.3 cones, ORed into the
   old next state of the read-data registers `reply[2]`, `reply[8]` and
@@ -184,7 +225,7 @@ What is open:
   library and structure records. Its LEF, Liberty, DEF and netlist are byte
   for byte release 1.3's.
 
-## Release 1.3
+### Release 1.3
 
 Release 1.3, commit 1bf64c5 (`lane-final-14`, `top-final-32`), brought
 `scan_clk` within 350 ps at every register: the lane's `seg_clk` gates as
@@ -198,19 +239,6 @@ and the top's sign-off was OPEN on the `tool:` port-buffer row alone
 (`signoff-top-24`: setup +15.2 ps at SS, hold +1.9 ps at FF). Release 1.4's
 `make signoff` rebuilds the same layouts, byte for byte but for the GDS time
 stamps.
-
-## Earlier releases
-
-Each earlier release is built from a clean checkout of its own commit,
-with `build/` a link to an empty folder:
-
-| Release | Commit | Commands |
-|---|---|---|
-| 1.0 | b9e7fc2 | `make signoff`, then `make handoff` |
-| 1.1 | 0f9d736 | `make signoff`, then `make eco` and `make eco-handoff` |
-| 1.2 | 856e8c6 | `make signoff`, then `make handoff` |
-| 1.3 | 1bf64c5 | `make signoff`, then `make handoff` |
-| 1.4 | e0754d4 | `make signoff`, then `make eco` and `make eco-handoff` |
 
 ### Release 1.2
 
@@ -232,11 +260,13 @@ Release 1.1 added the clip report that the DPD adaptation needs to back its
 gain off: `STATUS` bit 11 `CLIPPED` of the top's register node, set when the
 mapper saturates a sample with transmit-valid and cleared by a write of 1
 (interface guide, "Top registers"; specification, "Clip report"). It was an
-ECO on the routed top of release 1.0, kept in `eco/` as patches that `make
-eco` laid into the top's `6_final.odb` (run record "Clip report ECO"), with
-its own sign-off configuration (SIGNOFF OPEN on the `tool:` rows,
+ECO on the routed top of release 1.0, patches that `make eco` laid into the
+top's `6_final.odb` (run record "Clip report ECO"), with its own sign-off
+configuration (SIGNOFF OPEN on the `tool:` rows,
 `signoff-top-eco-6`, setup +3.7 ps at SS). Release 1.2 folded the patches
-into the source.
+into the source. The patches and configuration run at commit 0f9d736, and
+main keeps them in `eco/release_1_1/`, which neither the build nor CI
+reads.
 
 ### Release 1.0
 
