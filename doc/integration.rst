@@ -870,18 +870,31 @@ procedure, which ends on ``TABLE_BUSY``, ``TABLE_DONE`` and the three
 other table flags, and can read ``REVISION`` first to find out whether the
 flag exists.
 
+Release 1.5
+-----------
+
+Release 1.5 rebuilds both levels from the source at the base grade
+(``lane-final-17``, ``top-final-34``). Its function is release 1.4's, with
+``REVISION`` reading 0x00000105 and ``CTRL`` writes taking effect in the
+order sent (interface guide, "Top registers (node 0)"). Its ports, pins,
+pin order and outline are release 1.4's, but every cell and wire is new,
+so take every view of both levels from its own hand-off. The lane takes
+the lane bus 470 ps late and -50 ps early against its FIFO registers' edge
+(skew schedule guide, "Lane bus budget"). The figures of the sections
+above that name release 1.4 are that release's.
+
 What is not signed off
 ----------------------
 
-The lane passes sign-off in both modes (``signoff-lane-22``), with 3.6 ps of
-setup and 5.7 ps of hold slack. The ECO top's sign-off
-(``signoff-top-eco-9``) passes every check but the electrical one and the
-record of its figures, with 15.3 ps of setup slack at SS and 1.9 ps of
-hold slack at FF. Its record was written by ``signoff --record``
-(``signoff-top-eco-10``), which leaves the one item below, listed in
-``signoff/pending``. Both levels come from release 1.4's build from a clean
-checkout, ``make signoff`` at commit d01cce0 and ``make eco`` at commit
-1c95ebc, in which every check of the project's own passed.
+The lane of release 1.5 passes sign-off in both modes
+(``signoff-lane-24``), with 7.6 ps of setup and 4.0 ps of hold slack. The
+top's sign-off (``signoff-top-27``) fails on one clock pin's slew at TT,
+60.194 ps against 60 ps, and is open on the port-buffer item below, with
+18.6 ps of setup slack at SS and 7.2 ps of hold slack at FF. The project's
+latency check misses one group: the lane FIFO write registers sit at
+340.6 ps against 380 +/- 25 ps at SS, while the FIFO read window and flat
+timing pass. All three stand in ``signoff/pending``. Release 1.4's top
+(``signoff-top-eco-9``) was open on the port-buffer item alone.
 
 .. list-table::
    :header-rows: 1
@@ -895,7 +908,7 @@ checkout, ``make signoff`` at commit d01cce0 and ``make eco`` at commit
        behind the stub. The project's own port-buffer check stands in and
        passes, with each of the 6,152 south ports under exactly one lane pin
        of its bit.
-     - ``signoff-top-eco-9``, ``check_port_buffers.py``
+     - ``signoff-top-27``, ``check_port_buffers.py``
 
 The latest lane ring register sits at 316.7 ps at SS, inside the
 350 ps insertion limit. The router lays parts of the clock trunks on M2 and

@@ -136,3 +136,58 @@ synchronizer loads a raw reset port. The reasons in both levels'
 functional constraints now name exactly these crossings, the top's add the
 lanes' overflow report, which falls under the top's own bounds when timed
 flat, and ``scripts/flat_crossings.tcl`` says so.
+
+Build
+-----
+
+``make signoff`` ran from commit 780ae2d with ``build/`` an empty folder,
+8 threads. The lane (``lane-final-17``) is signed off. The top
+(``top-final-34``) is not:
+
+.. code-block:: text
+
+   SIGNOFF PASS scpa_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   FAIL  clocks       11 of 13 items passed, 310 s
+           fail slew/func/TT: 60.194 ps (at most 60), interp.sample_slot[0].product_frac_y[7]$_DFF_P_/CLK; 1 of 2351 pins over
+   SIGNOFF FAIL scpa_top (not signed off): 29 passed; failed: clocks; open: electrical; not applicable: frozen, antenna, rebuilt
+     MISS  core_clk lane_fifo_write mean against target         340.6 ps                 380 +/- 25 ps
+
+The slew miss is at one of eight registers that the tree stage's split of
+far registers hung on ``clock_leaf_1`` (``BUFx16f`` SLVT), which it placed
+halfway between its driver and the cluster's centre: seven registers lie
+28 um from it and this one 57 um. The FIFO write group sits 39.4 ps under
+its target because the lane's own ``core_clk`` tree came out 14 ps shorter
+(153.2 ps from its pin, 167.0 ps in release 1.4) and the lane pins about
+4 ps earlier. Neither was mended in this run; both stand in
+``signoff/pending``. The top's route took 73 minutes, against about 21 in
+release 1.4's build, with CI running beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Lane setup at SS, hold at FF
+     - +3.6 ps, +5.7 ps
+     - +7.6 ps, +4.0 ps
+   * - Top setup at SS, hold at FF
+     - +15.3 ps, +1.9 ps
+     - +18.6 ps, +7.2 ps
+   * - Flat hold at FF, func
+     - +1.9 ps
+     - +5.8 ps
+   * - Lane FIFO write group, mean at SS
+     - 358.6 ps
+     - 340.6 ps
+   * - FIFO window, least margin at SS
+     - 44.5 ps
+     - 65.3 ps
+   * - Top placed cells, wire
+     - 26,276, 198,632 um
+     - 26,280, 197,453 um
+   * - Top IR drop, workload power
+     - 1.77%, 88.93 mW
+     - 1.78%, 88.56 mW
+
+The hand-off (``make handoff``) was not run on this build.

@@ -178,3 +178,8 @@ signoff-lane-1g2-ir1,scpa_lane,signoff,27eacf6,,,,,,1965.3,14692,signoff run sig
 signoff-top-1g2-t1,scpa_top,signoff,dde1299,11.8,0.0,-0.7,,,3469.8,26391,signoff run signoff/scpa_top_1g2.toml --only timing on top-1g2-final-1: SIGNOFF FAIL on slack (hold at FF at s_axis_tdata[16] by 0.7 ps) and on the port-buffer item (5697 ports; the tool: row)
 signoff-top-t-trial,scpa_top,signoff,dde1299,69.3,0.0,-0.7,,,3469.8,26391,signoff run signoff/scpa_top.toml --only timing on top-1g2-final-1: the 1.2 GHz layout at 892.857 ps; the same hold miss at FF
 signoff-top-1g2-ir1,scpa_top,signoff,27eacf6,,,,,,3469.8,26391,signoff run signoff/scpa_top_1g2.toml --only power and ir on top-1g2-final-1: 44.03 mW with the lanes and SRAMs estimated from their views (5.16 mW in the top's own cells against release 1.4's 4.80); IR drop 1.83% at an SRAM
+lane-final-16,scpa_lane,final,cf27100,,,,,,,,first release 1.5 lane with lane bus input delays 470/-30 ps; stopped after sign-off's sdc check failed the locked early budget (-0.03 against at most -0.05 ns)
+lane-final-17,scpa_lane,final,780ae2d,7.6,0.0,4.0,,0,1963.3,14643,release 1.5 lane with 470/-50 ps on the lane bus
+signoff-lane-24,scpa_lane,signoff,780ae2d,7.6,0.0,4.0,,0,1963.3,14643,make signoff: SIGNOFF PASS; IR 0.43%; 5.83 mW
+top-final-34,scpa_top,final,780ae2d,18.6,0.0,7.2,0,0,,26280,release 1.5 top with the CTRL order mend; detailed route 73 min; check_clock_schedule misses the lane FIFO write group (340.6 against 380 ps)
+signoff-top-27,scpa_top,signoff,780ae2d,18.6,0.0,7.2,0,0,,26280,make signoff: SIGNOFF FAIL on clock-pin slew at TT (60.194 ps at one pin) and OPEN on the port-buffer tool row; IR 1.78%; 88.56 mW

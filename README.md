@@ -9,23 +9,54 @@ shaping and drives the state of 1,024 unit cells, split over eight lanes of
 OpenROAD-flow-scripts as two levels: the lane `scpa_lane`, hardened once and
 placed eight times along the south edge, and the top `scpa_top`.
 
-![Routed top scpa_top of release 1.4: eight lanes along the south edge, the band with the SRAM pairs along the north edge](runs/scpa_top_release14.png)
+![Routed top scpa_top of release 1.5: eight lanes along the south edge, the band with the SRAM pairs along the north edge](runs/scpa_top_release15.png)
 
-The picture is the routed top of release 1.4 (`top-eco-6`), drawn by
-`scripts/layout_picture.sh` with `ROUTED=1`. Its base layers are those of
-release 1.3.
+The picture is the routed top of release 1.5 (`top-final-34`), drawn by
+`scripts/layout_picture.sh` with `ROUTED=1`.
 
 ## Targets and results
 
-The current release is 1.4: release 1.3's layouts with a revision
-register and a table-done flag laid into the routed top's spare cells in
-the metal layers alone (section Release 1.4). Release 1.4 is built from its
-own commit, e0754d4, with `make signoff`, `make eco` and `make eco-handoff`
-(section Earlier releases). Main's source is ahead of it and not yet
-released: it holds release 1.4's change folded into the RTL and testbench,
-with `REVISION` reading 0x00000105 for the next release, and the core
-period as one variable with the 1.2 GHz grade's configurations (section
-Next release). The figures below are release 1.4's.
+The current release is 1.5: both levels rebuilt from main's source at the
+base grade, with release 1.4's function, `CTRL` writes in the order sent
+and the lane bus budget taken from the skew schedule (section Release 1.5,
+run record "Release 1.5"). `make signoff` was started at commit 780ae2d
+in a checkout whose `build/` link pointed to an empty folder, on 8 threads
+(`lane-final-17`, `top-final-34`, over 4 h 15 min with CI running beside it for the first 90 minutes).
+The bench run `ctrl_order`, its registration and its planted fault (commit
+90474c6) reached the checkout before either sign-off began, so both
+sign-offs judged them, and no later commit changed a stage input. Its exit
+status is non-zero: the design is not signed off.
+
+- The lane is signed off: SIGNOFF PASS (`signoff-lane-24`).
+- The top's sign-off (`signoff-top-27`) ends SIGNOFF FAIL on one clock
+  pin's slew at TT, 60.194 ps against 60 ps (a register 57 um from its leaf
+  buffer), and OPEN on the port-buffer `tool:` row. Both stand in
+  `signoff/pending` with their figures. No ECO was made for the slew.
+- `check_clock_schedule.py scpa_top` misses one group: the lane FIFO write
+  registers' mean latency is 340.6 ps against 380 +/- 25 ps at SS (listed
+  in `signoff/pending`). The FIFO read window and flat timing pass.
+- Every other check of the project's own passed: the lane's schedule,
+  flat timing, layout, port buffers and the FIFO window (least margin
+  65.3 ps at the upper edge at SS).
+
+| Figure, release 1.5 | Limit | Measured | Run |
+|---|---|---|---|
+| Lane setup and hold, func | no negative slack | setup +7.6, +41.8, +63.4 ps at SS, TT, FF; hold +26.1 ps at SS, +4.0 ps at FF | `signoff-lane-24` |
+| Lane cells, utilization, IR drop, power | 40,000; 54%; 0.5% | 13,309 synthesized, 14,643 placed; 53.50%; 0.43%; 5.83 mW in the workload | `signoff-lane-24` |
+| Top setup and hold, func, extracted | no negative slack | setup +18.6 ps at SS; hold +21.8 ps at SS and +7.2 ps at FF | `signoff-top-27` |
+| Top flat timing with every lane | no negative slack | func setup +18.6 ps, hold +21.8 ps at SS and +5.8 ps at FF; shift setup +559.4 ps, hold +29.9 and +7.1 ps | `flat_timing.py` |
+| Top cells, wire, routing, DRC, LVS | 32,000 | 23,944 synthesized, 26,280 placed; 197,453 um; 0 router violations; DRC and LVS pass | `signoff-top-27` |
+| Top IR drop, power | 2.5% | 1.78%; 88.56 mW in the workload | `signoff-top-27` |
+| Top clock-pin slew at TT | at most 60 ps | 60.194 ps at one of 2,351 pins (miss) | `signoff-top-27` |
+| Lane FIFO write registers' latency | 380 +/- 25 ps | 340.6 ps (miss) | `check_clock_schedule.py` |
+| FIFO read window | inside the window | least margin 65.3 ps (SS, upper edge) | `check_fifo_window.py` |
+| Port buffers at the lane pins | every port | 6,152 of 6,152 | `check_port_buffers.py` |
+| Throughput, latency | 2,000 samples per 1,000 cycles; 21 cycles | 2000; 17 in the workload run | bench (`signoff-top-27`) |
+
+The figures and table below are release 1.4's (run record "Release 1.4").
+
+Release 1.4 is an ECO on release 1.3's layouts, built from its own commit,
+e0754d4, with `make signoff`, `make eco` and `make eco-handoff`.
 
 Release 1.4's build ran from a clean checkout with `build/` a link to an
 empty folder. `make signoff` built both levels to GDS at commit d01cce0
