@@ -328,7 +328,11 @@ side by side on 6 and 8 threads. A run on a clean clone of commit afed30d
 with an empty home folder and nothing else running passed in 1,072 s, 281 s
 of it in the test command, which runs every bench run at both grades'
 periods. The same steps run one level after the other took 1,516 s on
-commit 9ec7681. Release 1.4's CI, which also checked its patched copy,
+commit 9ec7681. CI installs pytest and NumPy into a virtual environment
+under `build/`, since Debian 13's Python refuses installs into its own
+site packages. With that, a clean clone of commit f24c75d with an empty
+home folder passed in 3,172 s at a lowered priority while `make signoff`
+ran beside it; it was not timed alone. Release 1.4's CI, which also checked its patched copy,
 passed in 986 s on commit 2527ecd. The test command compiles the top testbench's one long test process, which holds the
 bench's inlined tasks, without optimisation in a file of its own, which
 took that build from 2,131 s to 154 s on commit 174fdd8.
