@@ -35,9 +35,11 @@ status is non-zero: the design is not signed off.
 - `check_clock_schedule.py scpa_top` misses one group: the lane FIFO write
   registers' mean latency is 340.6 ps against 380 +/- 25 ps at SS (listed
   in `signoff/pending`). The FIFO read window and flat timing pass.
-- Every other check of the project's own passed: the lane's schedule,
-  flat timing, layout, port buffers and the FIFO window (least margin
-  65.3 ps at the upper edge at SS).
+- The other checks of the project's own passed: the lane's schedule,
+  flat timing, layout, port buffers, the FIFO window (least margin
+  65.3 ps at the upper edge at SS) and scan shift (36 chains, 2,351 and
+  2,329 scan flops a level, none off a chain). The reset four-state check
+  of this run had not ended when this was written.
 
 | Figure, release 1.5 | Limit | Measured | Run |
 |---|---|---|---|
