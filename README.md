@@ -21,11 +21,11 @@ base grade, with release 1.4's function, `CTRL` writes in the order sent
 and the lane bus budget taken from the skew schedule (section Release 1.5,
 run record "Release 1.5"). `make signoff` was started at commit 780ae2d
 in a checkout whose `build/` link pointed to an empty folder, on 8 threads
-(`lane-final-17`, `top-final-34`, over 4 h 15 min with CI running beside it for the first 90 minutes).
+(`lane-final-17`, `top-final-34`, 4 h 18 min with CI running beside it for the first 90 minutes).
 The bench run `ctrl_order`, its registration and its planted fault (commit
 90474c6) reached the checkout before either sign-off began, so both
-sign-offs judged them, and no later commit changed a stage input. Its exit
-status is non-zero: the design is not signed off.
+sign-offs judged them, and no later commit changed a stage input. It ended
+with exit status 2: the design is not signed off.
 
 - The lane is signed off: SIGNOFF PASS (`signoff-lane-24`).
 - The top's sign-off (`signoff-top-27`) ends SIGNOFF FAIL on one clock
@@ -38,8 +38,8 @@ status is non-zero: the design is not signed off.
 - The other checks of the project's own passed: the lane's schedule,
   flat timing, layout, port buffers, the FIFO window (least margin
   65.3 ps at the upper edge at SS) and scan shift (36 chains, 2,351 and
-  2,329 scan flops a level, none off a chain). The reset four-state check
-  of this run had not ended when this was written.
+  2,329 scan flops a level, none off a chain) and the reset four-state
+  check (1,425 control nets, 3 seeds).
 
 | Figure, release 1.5 | Limit | Measured | Run |
 |---|---|---|---|
