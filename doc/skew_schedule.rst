@@ -130,9 +130,13 @@ own clock pins through each lane.
      - +80 ps
      - 380 ps, at most 600 ps
      - The last lane-bus hop spans up to a quarter of the strip. Each lane's
-       ``core_clk`` pin sits 90 ps before the top's registers, and the lane
-       adds its own 170 ps. The lane pays the hold of its inputs with delay
-       cells, because the band has no room for them.
+       ``core_clk`` pin sits about 85 ps before the top's registers, and the
+       lane adds its own 165 ps at the top. The tree stage aims the pins
+       75 ps before the top registers, because their trunk routes about
+       10 ps faster than its estimate from placement (101 ps before them
+       estimated, 111 ps routed, in release 1.5's first build). The lane
+       pays the hold of its inputs with delay cells, because the band has
+       no room for them.
    * - ``seg_clk_0`` to ``seg_clk_7``
      - lane pipeline and cell-word registers
      - 0 and 0

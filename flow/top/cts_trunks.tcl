@@ -209,14 +209,14 @@ utl::info FLW 966 [format "Hung %d ring source registers on %s through ring_sour
   [llength $hung_iterms] [$above getName] [expr {double($nearest) / $dbu}]]
 
 # Give the registers far from their leaf buffer a buffer of their own, one on each side of it,
-# halfway to them and driven from the net above that leaf buffer, so that they still pass one
-# buffer there. The
-# builder left leaves that reach registers 90 um away, whose clock pins then saw up to 95 ps
+# at least halfway to them and driven from the net above that leaf buffer, so that they still
+# pass one buffer there. The builder left leaves that reach registers 90 um away, whose clock pins then saw up to 95 ps
 # of slew at TT against 60 ps (top-final-16). Lanes and SRAMs keep their trunks.
 set reach [expr {round($::env(CLOCK_LEAF_REACH) * $dbu)}]
 set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_CELL)]
 set split 0
 set among 0
+set nearer 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -276,8 +276,23 @@ foreach net [$block getNets] {
         $buffer setLocation $centre_x $centre_y
         incr among
       } else {
-        $buffer setLocation [expr {round(($driver_x + $centre_x) / 2.0)}] \
-          [expr {round(($driver_y + $centre_y) / 2.0)}]
+        # Halfway to the cluster's centre, or nearer to it until no register of the cluster lies
+        # more than the reach from the buffer. Halfway left one register 57 um from its buffer,
+        # 29 um beyond the other seven, at 60.2 ps of clock-pin slew at TT (top-final-34).
+        foreach step {10 11 12 13 14 15 16 17 18 19 20} {
+          set part [expr {$step / 20.0}]
+          set buffer_x [expr {round($driver_x + $part * ($centre_x - $driver_x))}]
+          set buffer_y [expr {round($driver_y + $part * ($centre_y - $driver_y))}]
+          set farthest [tcl::mathfunc::max {*}[lmap x $xs y $ys {
+            expr {abs($x - $buffer_x) + abs($y - $buffer_y)}}]]
+          if {$farthest <= $reach} {
+            break
+          }
+        }
+        if {$step > 10} {
+          incr nearer
+        }
+        $buffer setLocation $buffer_x $buffer_y
       }
       [$buffer findITerm A] connect $above
       set leaf_net [odb::dbNet_create $block ${name}_net]
@@ -290,7 +305,8 @@ foreach net [$block getNets] {
     }
   }
 }
-utl::info FLW 962 "Gave $split groups of far registers a leaf buffer of their own, $among of them among their registers."
+utl::info FLW 962 "Gave $split groups of far registers a leaf buffer of their own, $among of them among their registers\
+  and $nearer nearer than halfway."
 detailed_placement
 
 # Time the built tree with the port budgets at the registers' mean arrival
