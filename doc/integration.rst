@@ -564,7 +564,7 @@ Every register is a scan flop, and each chain stays inside one clock tree of
 one level. Hold ``test_mode`` high, which selects ``scan_clk`` at every clock
 root, and shift with ``scan_en`` high at up to 100 MHz (the 10 ns
 ``scan_clk``). There are 36 chains, from ``scan_in[n]`` to ``scan_out[n]``,
-with 20,975 flops in all. The longest has 855 flops, so a full load takes
+with 20,983 flops in all. The longest has 855 flops, so a full load takes
 855 shift cycles (8.55 us). After ``test_mode`` falls, apply all three
 resets together, as after power-up.
 
@@ -592,7 +592,7 @@ that entered ``scan_in[n]`` one chain length earlier.
    * - 3
      - top
      - ``ring_clk``
-     - 134
+     - 142
      - direct
    * - 4k + 4, 4k + 5
      - lane k
@@ -610,11 +610,11 @@ that entered ``scan_in[n]`` one chain length earlier.
      - 329
      - inverted
 
-These are the chains of the final netlists of ``top-eco-6`` and
-``lane-final-15`` (release 1.4), traced and shifted through by
-``scripts/scan_shift.py``. Release 1.4's ``TABLE_DONE`` flop, a spare joined
-by metal, made the top's ``ring_clk`` chain one flop longer, so it no
-longer inverts (133 flops and inverted in release 1.3).
+These are the chains of the final netlists of ``top-final-35`` and
+``lane-final-17`` (release 1.5), traced and shifted through by
+``scripts/scan_shift.py``. The top's ``ring_clk`` chain holds the ring
+node's eight-bit record of ``CTRL`` clears since release 1.5 (134 flops in
+release 1.4, 133 in release 1.3).
 Only shift is a timed mode. Capture with ``scan_en`` low on ``scan_clk`` is
 not constrained, and no test patterns come with the block.
 
@@ -874,7 +874,7 @@ Release 1.5
 -----------
 
 Release 1.5 rebuilds both levels from the source at the base grade
-(``lane-final-17``, ``top-final-34``). Its function is release 1.4's, with
+(``lane-final-17``, ``top-final-35``). Its function is release 1.4's, with
 ``REVISION`` reading 0x00000105 and ``CTRL`` writes taking effect in the
 order sent (interface guide, "Top registers (node 0)"). Its ports, pins,
 pin order and outline are release 1.4's, but every cell and wire is new,
@@ -883,18 +883,25 @@ the lane bus 470 ps late and -50 ps early against its FIFO registers' edge
 (skew schedule guide, "Lane bus budget"). The figures of the sections
 above that name release 1.4 are that release's.
 
+The top's tree reaches the lanes' ``core_clk`` pins about 85 ps before its
+own registers, so the lane FIFO write registers take ``core_clk`` at
+377.3 ps on average at SS (the schedule's 380 ps), and the FIFO read
+window's upper edge at SS keeps 25.2 ps of margin, on lanes 0 to 3. The
+latest lane ring register sits at 323.4 ps at SS. In shift mode
+``scan_clk`` reaches the top's ``core_clk`` and ``ring_clk`` registers at
+up to 323.7 and 316.9 ps at SS, and the lanes' ``core_clk``, ``seg_clk``
+and ``ring_clk`` registers at up to 323.3, 329.3 and 320.5 ps, inside the
+350 ps limit (``check_clock_schedule.py`` on ``top-final-35``).
+
 What is not signed off
 ----------------------
 
 The lane of release 1.5 passes sign-off in both modes
-(``signoff-lane-24``), with 7.6 ps of setup and 4.0 ps of hold slack. The
-top's sign-off (``signoff-top-27``) fails on one clock pin's slew at TT,
-60.194 ps against 60 ps, and is open on the port-buffer item below, with
-18.6 ps of setup slack at SS and 7.2 ps of hold slack at FF. The project's
-latency check misses one group: the lane FIFO write registers sit at
-340.6 ps against 380 +/- 25 ps at SS, while the FIFO read window and flat
-timing pass. All three stand in ``signoff/pending``. Release 1.4's top
-(``signoff-top-eco-9``) was open on the port-buffer item alone.
+(``signoff-lane-25``), with 7.6 ps of setup and 4.0 ps of hold slack. The
+top's sign-off (``signoff-top-29``) is open on the port-buffer item below
+alone, a ``tool:`` row of ``signoff/pending``, with 15.6 ps of setup slack
+at SS and 2.6 ps of hold slack at FF; every other item passes. Release
+1.4's top (``signoff-top-eco-9``) was open on the same item alone.
 
 .. list-table::
    :header-rows: 1
@@ -908,16 +915,15 @@ timing pass. All three stand in ``signoff/pending``. Release 1.4's top
        behind the stub. The project's own port-buffer check stands in and
        passes, with each of the 6,152 south ports under exactly one lane pin
        of its bit.
-     - ``signoff-top-27``, ``check_port_buffers.py``
+     - ``signoff-top-29``, ``check_port_buffers.py``
 
-The latest lane ring register sits at 316.7 ps at SS, inside the
+The latest lane ring register sits at 323.4 ps at SS, inside the
 350 ps insertion limit. The router lays parts of the clock trunks on M2 and
 M4 where the band's M6 is full, so a change to the band can move the ring
 trunk's legs by 10 ps or more, and you should check the insertion again
 after any change there. The same holds for ``scan_clk``, whose latest
-register sits at 336.4 ps (the specification's limit is 350 ps).
+register sits at 329.3 ps (the specification's limit is 350 ps).
 
-DRC ran on 82 of the die's 408 windows (``signoff-top-eco-9``), among them
-clips that hold the band's upper rows from x 148 to 251 um, over the
-change, and found no rule beyond those that stock blocks break. The lane's
-DRC ran on 36 of its 49 windows (``signoff-lane-22``).
+DRC ran on 82 of the top's windows (``signoff-top-29``) and 36 of the
+lane's 49 (``signoff-lane-25``), and found no rule beyond those that stock
+blocks break.

@@ -155,12 +155,17 @@ Build
 The slew miss is at one of eight registers that the tree stage's split of
 far registers hung on ``clock_leaf_1`` (``BUFx16f`` SLVT), which it placed
 halfway between its driver and the cluster's centre: seven registers lie
-28 um from it and this one 57 um. The FIFO write group sits 39.4 ps under
-its target because the lane's own ``core_clk`` tree came out 14 ps shorter
-(153.2 ps from its pin, 167.0 ps in release 1.4) and the lane pins about
-4 ps earlier. Neither was mended in this run; both stand in
-``signoff/pending``. The top's route took 73 minutes, against about 21 in
-release 1.4's build, with CI running beside it.
+28 um from it and this one 57 um, and all eight read 52.4 to 60.2 ps. The
+FIFO write group sits 39.4 ps under its target because the top's tree put
+the lanes' ``core_clk`` pins too early. Timed flat at SS, the pins (the
+lane's clock mux input) read 172.5 to 178.7 ps, 111 ps before the top
+registers' mean of 286.5 ps, where the schedule places them 90 ps before;
+the lane's own tree adds 165 ps behind them, as alone (167.8 ps from its
+port). The tree stage had read them 101 ps before the top registers in its
+estimate from placement, a need of +11.2 ps, inside its 12 ps tolerance,
+so it put no cell ahead of them, and the trunk then routed about 10 ps
+faster than its estimate. The top's route took 73 minutes, against about
+21 in release 1.4's build, with CI running beside it.
 
 .. list-table::
    :header-rows: 1
@@ -190,4 +195,93 @@ release 1.4's build, with CI running beside it.
      - 1.77%, 88.93 mW
      - 1.78%, 88.56 mW
 
-The hand-off (``make handoff``) was not run on this build.
+The hand-off was not written from this build; the second top build below
+replaced it.
+
+Second top build
+----------------
+
+Two changes to the top's tree stage (``flow/top/cts_trunks.tcl`` and
+``constraints/scpa_top_tree_skew.csv``, commit 830996f) mend both misses.
+The tree stage aims the lanes' ``core_clk`` pins 75 ps before the top
+registers, where it aimed them 90 ps before: the FIFO write group's +80 ps
+less the lane's own 165 ps is -85 ps, and the trunk routes about 10 ps
+faster than its estimate. A leaf buffer for far registers still starts
+halfway between its driver and its cluster's centre, but moves toward the
+centre in steps of a twentieth until no register of the cluster lies more
+than the reach (40 um) from it. One of the 14 groups moved
+(``clock_leaf_1``); the other 13 stand where the first build put them.
+
+The top was rebuilt from its tree stage with ``make top-final
+NUM_CORES=8`` at commit 830996f, on the unchanged lane and the top's
+unchanged placement (``top-final-35``). The stage read the lane pins 101 ps
+before the top registers again, a need of +26.1 ps, and put one
+``BUFx2_ASAP7_75t_R`` ahead of them. The pins then read 60.5 ps before the
+registers in the estimate, because the top registers' mean fell from 295.1
+to 283.6 ps in the same round. The route took 60.8 minutes, with the
+lane's sign-off running beside it for the first 40. The drive ECO found no
+net inside its margins, before and after.
+
+Beside it, ``make signoff-lane SIGNOFF_THREADS=6`` signed the lane off
+again (``signoff-lane-25``, SIGNOFF PASS, the figures of
+``signoff-lane-24``). ``make handoff LANE_RUN=lane-final-17
+TOP_RUN=top-final-35`` wrote the hand-off at 830996f.
+
+The top's first sign-off on ``top-final-35`` (``signoff-top-28``) failed
+its clocks item because both slew rows of ``signoff/pending`` had nothing
+left under them; it was stopped after the rtl item, the rows and the FIFO
+group's row were taken off (commit fa59dee), and ``make -o signoff-lane
+signoff SIGNOFF_THREADS=8`` ran the top's sign-off and every check of the
+project's own on the same databases:
+
+.. code-block:: text
+
+   SIGNOFF OPEN scpa_top (not signed off): 30 passed; open: electrical; not applicable: frozen, antenna, rebuilt
+   PASS  clocks       13 of 13 items passed, 289 s
+     PASS  core_clk lane_fifo_write mean against target         377.3 ps                 380 +/- 25 ps
+     PASS  slow lane 0 upper edge             margin 25.2 ps             falling D + setup 365.2 ps (bit 0), at most 390.4 ps
+
+The open item is the port-buffer ``tool:`` row alone (5,697 ports, as
+before). The latest clock-pin slew at TT is 39.98 ps, against 60.19 ps in
+the first build. The lane pins' offset costs the FIFO read window's upper
+edge what it gives the group: the least margin is 25.2 ps at SS on lanes
+0 to 3, against 65.3 ps in the first build and 44.5 ps in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First build (``top-final-34``)
+     - Second build (``top-final-35``)
+   * - Top setup at SS, hold at FF
+     - +18.6 ps, +7.2 ps
+     - +15.6 ps, +2.6 ps
+   * - Flat func hold at FF, shift hold at SS and FF
+     - +5.8 ps; +29.9 ps, +7.1 ps
+     - +2.6 ps; +29.9 ps, +7.1 ps
+   * - Clock-pin slew at TT, latest
+     - 60.194 ps
+     - 39.982 ps
+   * - Top registers, lane FIFO write group, mean at SS
+     - 286.5 ps, 340.6 ps
+     - 285.1 ps, 377.3 ps
+   * - ``core_clk`` skew beyond the schedule, across lanes
+     - 65.0 ps, 11.2 ps
+     - 55.8 ps, 17.8 ps
+   * - FIFO window, least margin at SS
+     - 65.3 ps
+     - 25.2 ps
+   * - Top placed cells, wire
+     - 26,280, 197,453 um
+     - 26,202, 197,203 um
+   * - Top hold buffers, share of cell area
+     - 1,032 cells, 2.18%
+     - 939 cells, 1.99%
+   * - Top IR drop, workload power
+     - 1.78%, 88.56 mW
+     - 1.78%, 88.55 mW
+
+The worst hold path at FF, +2.6 ps, runs from
+``interp.sample_slot[1].axis_slot[0].result[10]`` to the scan input of
+``axis_slot[1].sum_y[16]``, inside the interpolator, on two branches of the
+top registers' tree.

@@ -183,3 +183,7 @@ lane-final-17,scpa_lane,final,780ae2d,7.6,0.0,4.0,,0,1963.3,14643,release 1.5 la
 signoff-lane-24,scpa_lane,signoff,780ae2d,7.6,0.0,4.0,,0,1963.3,14643,make signoff: SIGNOFF PASS; IR 0.43%; 5.83 mW
 top-final-34,scpa_top,final,780ae2d,18.6,0.0,7.2,0,0,,26280,release 1.5 top with the CTRL order mend; detailed route 73 min; check_clock_schedule misses the lane FIFO write group (340.6 against 380 ps)
 signoff-top-27,scpa_top,signoff,780ae2d,18.6,0.0,7.2,0,0,,26280,make signoff: SIGNOFF FAIL on clock-pin slew at TT (60.194 ps at one pin) and OPEN on the port-buffer tool row; IR 1.78%; 88.56 mW
+top-final-35,scpa_top,final,830996f,15.6,0.0,2.6,0,0,,26202,release 1.5 top rebuilt from its tree stage: lane core_clk pins aimed 75 ps before the top registers and far-register leaf buffers within 40 um of their registers; detailed route 60.8 min
+signoff-lane-25,scpa_lane,signoff,830996f,7.6,0.0,4.0,,0,1963.3,14643,make signoff-lane beside top-final-35: SIGNOFF PASS; IR 0.43%; 5.83 mW
+signoff-top-28,scpa_top,signoff,830996f,,,,,,,26202,stopped after its clocks item failed on the two slew rows of signoff/pending with nothing left under them
+signoff-top-29,scpa_top,signoff,fa59dee,15.6,0.0,2.6,0,0,,26202,make -o signoff-lane signoff: SIGNOFF OPEN on the port-buffer tool row alone; clock-pin slew 39.98 ps at TT; IR 1.77%; 88.55 mW; every check of the project's own passed (lane FIFO write group 377.3 ps; FIFO window 25.2 ps)

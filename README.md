@@ -11,7 +11,7 @@ placed eight times along the south edge, and the top `scpa_top`.
 
 ![Routed top scpa_top of release 1.5: eight lanes along the south edge, the band with the SRAM pairs along the north edge](runs/scpa_top_release15.png)
 
-The picture is the routed top of release 1.5 (`top-final-34`), drawn by
+The picture is the routed top of release 1.5 (`top-final-35`), drawn by
 `scripts/layout_picture.sh` with `ROUTED=1`.
 
 ## Targets and results
@@ -19,41 +19,49 @@ The picture is the routed top of release 1.5 (`top-final-34`), drawn by
 The current release is 1.5: both levels rebuilt from main's source at the
 base grade, with release 1.4's function, `CTRL` writes in the order sent
 and the lane bus budget taken from the skew schedule (section Release 1.5,
-run record "Release 1.5"). `make signoff` was started at commit 780ae2d
-in a checkout whose `build/` link pointed to an empty folder, on 8 threads
-(`lane-final-17`, `top-final-34`, 4 h 18 min with CI running beside it for the first 90 minutes).
-The bench run `ctrl_order`, its registration and its planted fault (commit
-90474c6) reached the checkout before either sign-off began, so both
-sign-offs judged them, and no later commit changed a stage input. It ended
-with exit status 2: the design is not signed off.
+run record "Release 1.5"). The release is built in two steps, each in the
+same build folder:
 
-- The lane is signed off: SIGNOFF PASS (`signoff-lane-24`).
-- The top's sign-off (`signoff-top-27`) ends SIGNOFF FAIL on one clock
-  pin's slew at TT, 60.194 ps against 60 ps (a register 57 um from its leaf
-  buffer), and OPEN on the port-buffer `tool:` row. Both stand in
-  `signoff/pending` with their figures. No ECO was made for the slew.
-- `check_clock_schedule.py scpa_top` misses one group: the lane FIFO write
-  registers' mean latency is 340.6 ps against 380 +/- 25 ps at SS (listed
-  in `signoff/pending`). The FIFO read window and flat timing pass.
-- The other checks of the project's own passed: the lane's schedule,
-  flat timing, layout, port buffers, the FIFO window (least margin
-  65.3 ps at the upper edge at SS) and scan shift (36 chains, 2,351 and
-  2,329 scan flops a level, none off a chain) and the reset four-state
-  check (1,425 control nets, 3 seeds).
+1. `make signoff` at commit 780ae2d, with `build/` a link to an empty
+   folder, on 8 threads (4 h 18 min, exit status 2): the lane
+   `lane-final-17`, signed off (SIGNOFF PASS, `signoff-lane-24`), and a
+   first top, `top-final-34`, whose sign-off failed on one clock pin's slew
+   at TT (60.194 ps against 60 ps) and whose lane FIFO write group sat at
+   340.6 ps against 380 +/- 25 ps.
+2. The top's tree stage mended both (commit 830996f), and `make top-final
+   NUM_CORES=8` rebuilt the top from its tree stage on the same lane and
+   placement (`top-final-35`). `make signoff-lane SIGNOFF_THREADS=6` signed
+   the lane off again beside it (SIGNOFF PASS, `signoff-lane-25`). At
+   commit fa59dee, whose changes leave every stage input as it was,
+   `make -o signoff-lane signoff` ran the top's sign-off and every check of
+   the project's own, with exit status 0, and `make handoff` wrote the
+   hand-off.
+
+- The lane is signed off: SIGNOFF PASS (`signoff-lane-25`).
+- The top's sign-off (`signoff-top-29`) ends SIGNOFF OPEN on the
+  port-buffer item alone, a `tool:` row of `signoff/pending`: sign-off wants
+  a buffer of the top's at each cell-word port and does not credit the
+  lane's port buffer behind the stub. `check_port_buffers.py` stands in and
+  passes. So the design as a whole is not signed off.
+- Every check of the project's own passed: both levels' clock schedules
+  (every group within 25 ps of its target), flat timing, layout, port
+  buffers, the FIFO window (least margin 25.2 ps at the upper edge at SS),
+  scan shift and the reset four-state check.
 
 | Figure, release 1.5 | Limit | Measured | Run |
 |---|---|---|---|
-| Lane setup and hold, func | no negative slack | setup +7.6, +41.8, +63.4 ps at SS, TT, FF; hold +26.1 ps at SS, +4.0 ps at FF | `signoff-lane-24` |
-| Lane cells, utilization, IR drop, power | 40,000; 54%; 0.5% | 13,309 synthesized, 14,643 placed; 53.50%; 0.43%; 5.83 mW in the workload | `signoff-lane-24` |
-| Top setup and hold, func, extracted | no negative slack | setup +18.6 ps at SS; hold +21.8 ps at SS and +7.2 ps at FF | `signoff-top-27` |
-| Top flat timing with every lane | no negative slack | func setup +18.6 ps, hold +21.8 ps at SS and +5.8 ps at FF; shift setup +559.4 ps, hold +29.9 and +7.1 ps | `flat_timing.py` |
-| Top cells, wire, routing, DRC, LVS | 32,000 | 23,944 synthesized, 26,280 placed; 197,453 um; 0 router violations; DRC and LVS pass | `signoff-top-27` |
-| Top IR drop, power | 2.5% | 1.78%; 88.56 mW in the workload | `signoff-top-27` |
-| Top clock-pin slew at TT | at most 60 ps | 60.194 ps at one of 2,351 pins (miss) | `signoff-top-27` |
-| Lane FIFO write registers' latency | 380 +/- 25 ps | 340.6 ps (miss) | `check_clock_schedule.py` |
-| FIFO read window | inside the window | least margin 65.3 ps (SS, upper edge) | `check_fifo_window.py` |
+| Lane setup and hold, func | no negative slack | setup +7.6, +41.8, +63.4 ps at SS, TT, FF; hold +26.1 ps at SS, +4.0 ps at FF | `signoff-lane-25` |
+| Lane cells, utilization, IR drop, power | 40,000; 54%; 0.5% | 13,309 synthesized, 14,643 placed; 53.50%; 0.43%; 5.83 mW in the workload | `signoff-lane-25` |
+| Top setup and hold, func, extracted | no negative slack | setup +15.6, +179.8, +229.1 ps at SS, TT, FF; hold +25.3 ps at SS and +2.6 ps at FF | `signoff-top-29` |
+| Top flat timing with every lane | no negative slack | func setup +15.6 ps, hold +25.3 ps at SS and +2.6 ps at FF; shift setup +552.9 ps, hold +29.9 and +7.1 ps | `flat_timing.py` |
+| Top cells, wire, routing, DRC, LVS | 32,000 | 23,944 synthesized, 26,202 placed; 197,203 um; 0 router violations; DRC and LVS pass | `signoff-top-29` |
+| Top IR drop, power | 2.5% | 1.77%; 88.55 mW in the workload | `signoff-top-29` |
+| Top clock-pin slew at TT | at most 60 ps | 39.98 ps | `signoff-top-29` |
+| Clock latency against the schedule, SS | within 25 ps of each target | top registers 285.1 (300), SRAM clock pins 218.3 (220), lane FIFO write registers 377.3 (380), top ring registers 176.7 (195), lane ring registers 312.9 (320) ps | `check_clock_schedule.py` |
+| `scan_clk` insertion, SS | 350 ps | 323.7, 329.3 and 320.5 ps on the `core_clk`, `seg_clk` and `ring_clk` trees | `check_clock_schedule.py` |
+| FIFO read window | inside the window | least margin 25.2 ps (SS, upper edge, lanes 0 to 3) | `check_fifo_window.py` |
 | Port buffers at the lane pins | every port | 6,152 of 6,152 | `check_port_buffers.py` |
-| Throughput, latency | 2,000 samples per 1,000 cycles; 21 cycles | 2000; 17 in the workload run | bench (`signoff-top-27`) |
+| Throughput, latency | 2,000 samples per 1,000 cycles; 21 cycles | 2000; 17 in the workload run | bench (`signoff-top-29`) |
 
 The figures and table below are release 1.4's (run record "Release 1.4").
 
@@ -148,6 +156,13 @@ corrections (run record "Release 1.5"):
 - The written reasons of the crossing exceptions in both levels' functional
   constraints name the crossings that each one covers, listed from the
   synthesized netlists (run record "Release 1.5").
+
+The top's tree stage changed with the release: it aims the lanes'
+`core_clk` pins 75 ps before the top's registers (was 90 ps), so that the
+lane FIFO write registers meet their +80 ps in the routed top, and it moves
+a leaf buffer for far registers from halfway toward its cluster until every
+register of the cluster lies within 40 um of it, which keeps the clock-pin
+slew at TT under 60 ps (run record "Release 1.5", "Second top build").
 
 ## Speed grade 1.2 GHz
 
