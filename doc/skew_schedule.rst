@@ -228,6 +228,94 @@ lane.
 Achieved
 --------
 
+Release 1.5
+~~~~~~~~~~~
+
+The latencies below are the routed layouts' at SS with sign-off's
+extracted parasitics, from ``check_clock_schedule.py`` in the sign-off run
+of release 1.5's second top build (commit fa59dee, ``signoff-top-29``), on
+``lane-final-17`` (the lane alone) and ``top-final-35`` (the top, timed
+flat through every lane).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Target
+     - Mean
+     - Latest
+   * - lane
+     - ``core_clk`` FIFO write side
+     - 170 ps
+     - 167.8 ps
+     - 170.6 ps
+   * - lane
+     - ``seg_clk`` pipeline
+     - 165 ps
+     - 172.0 ps
+     - 181.4 ps
+   * - lane
+     - ``seg_clk`` cell-word registers
+     - 165 ps
+     - 178.3 ps
+     - 183.5 ps
+   * - lane
+     - ``ring_clk``
+     - 170 ps
+     - 170.3 ps
+     - 179.1 ps
+   * - top
+     - ``core_clk`` top registers
+     - 300 ps
+     - 285.1 ps
+     - 315.4 ps
+   * - top
+     - ``core_clk`` SRAM clock pins
+     - 220 ps
+     - 218.3 ps
+     - 225.1 ps
+   * - top
+     - ``core_clk`` lane FIFO write registers
+     - 380 ps
+     - 377.3 ps
+     - 386.7 ps
+   * - top
+     - ``seg_clk_k`` pipeline, every lane
+     - 165 ps
+     - 158.9 ps
+     - 168.4 ps
+   * - top
+     - ``seg_clk_k`` cell-word registers, every lane
+     - 165 ps
+     - 165.3 ps
+     - 170.4 ps
+   * - top
+     - ``ring_clk`` top ring registers
+     - 195 ps
+     - 176.7 ps
+     - 187.1 ps
+   * - top
+     - ``ring_clk`` ring source registers
+     - 240 ps
+     - 227.9 ps
+     - 228.3 ps
+   * - top
+     - ``ring_clk`` lane ring registers
+     - 320 ps
+     - 312.9 ps
+     - 323.4 ps
+
+Every group lies within 25 ps of its target and every domain within its
+insertion limit, ``scan_clk`` included. ``core_clk`` spreads 55.8 ps
+beyond the schedule against 80 ps, its FIFO write registers 17.8 ps across
+lanes against 100 ps, ``seg_clk_k`` 42.6 ps and ``ring_clk`` 31.9 ps. In
+shift mode ``scan_clk`` reaches the lane alone within 192.7, 198.7 and
+190.0 ps on its ``core_clk``, ``seg_clk`` and ``ring_clk`` trees, and at
+the top the lanes' registers at up to 323.3, 329.3 and 320.5 ps and the
+top's ``core_clk`` and ``ring_clk`` registers at up to 323.7 and
+316.9 ps.
+
 Release 1.3
 ~~~~~~~~~~~
 
