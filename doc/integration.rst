@@ -672,6 +672,14 @@ lane views equal those that the top was built on. Last,
 ``scripts/flat_timing.py --handoff`` times the handed-off netlists and SPEF
 flat, in both modes at SS and FF.
 
+Release 1.5's hand-off was written with ``make handoff
+LANE_RUN=lane-final-17 TOP_RUN=top-final-35`` on its build, at commit
+fca32f7 with no changed file, in about 13 minutes with CI running beside
+it, and passed all three checks (23 files). Timed flat, it gave func setup
++15.6 ps, hold +25.3 ps at SS and +2.6 ps at FF, and shift hold +29.9 ps
+at SS and +7.1 ps at FF. The manifest gives the lane's sign-off verdict as
+PASS and the top's as OPEN, on the same databases.
+
 Release 1.4's hand-off was written with ``make eco-handoff
 LANE_RUN=lane-final-15 TOP_RUN=top-eco-6`` on its build, at commit 76b178c
 with no changed file, in 397 s, and passed all three checks (23 files).

@@ -224,8 +224,12 @@ net inside its margins, before and after.
 
 Beside it, ``make signoff-lane SIGNOFF_THREADS=6`` signed the lane off
 again (``signoff-lane-25``, SIGNOFF PASS, the figures of
-``signoff-lane-24``). ``make handoff LANE_RUN=lane-final-17
-TOP_RUN=top-final-35`` wrote the hand-off at 830996f.
+``signoff-lane-24``). A hand-off written at 830996f, while the top's
+sign-off was still running, found no sign-off report of the top's
+database; ``make handoff LANE_RUN=lane-final-17 TOP_RUN=top-final-35`` was
+run again at commit fca32f7, after it, and passed its three checks
+(23 files, the top's verdict OPEN on the same database, flat timing as
+below).
 
 The top's first sign-off on ``top-final-35`` (``signoff-top-28``) failed
 its clocks item because both slew rows of ``signoff/pending`` had nothing

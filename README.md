@@ -34,8 +34,10 @@ same build folder:
    the lane off again beside it (SIGNOFF PASS, `signoff-lane-25`). At
    commit fa59dee, whose changes leave every stage input as it was,
    `make -o signoff-lane signoff` ran the top's sign-off and every check of
-   the project's own, with exit status 0, and `make handoff` wrote the
-   hand-off.
+   the project's own, with exit status 0. `make handoff
+   LANE_RUN=lane-final-17 TOP_RUN=top-final-35` at commit fca32f7, with no
+   changed file, passed its three checks (23 files; the manifest gives the
+   lane's verdict as PASS and the top's as OPEN, on the same databases).
 
 - The lane is signed off: SIGNOFF PASS (`signoff-lane-25`).
 - The top's sign-off (`signoff-top-29`) ends SIGNOFF OPEN on the
