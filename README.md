@@ -49,6 +49,9 @@ same build folder:
   (every group within 25 ps of its target), flat timing, layout, port
   buffers, the FIFO window (least margin 25.2 ps at the upper edge at SS),
   scan shift and the reset four-state check.
+- `runs/signoff.csv` still holds the figures recorded for release 1.4. No
+  `signoff --record` ran on release 1.5; its sign-offs' record items found
+  each main figure within 2% of those.
 
 | Figure, release 1.5 | Limit | Measured | Run |
 |---|---|---|---|
@@ -63,6 +66,7 @@ same build folder:
 | `scan_clk` insertion, SS | 350 ps | 323.7, 329.3 and 320.5 ps on the `core_clk`, `seg_clk` and `ring_clk` trees | `check_clock_schedule.py` |
 | FIFO read window | inside the window | least margin 25.2 ps (SS, upper edge, lanes 0 to 3) | `check_fifo_window.py` |
 | Port buffers at the lane pins | every port | 6,152 of 6,152 | `check_port_buffers.py` |
+| Scan shift, reset four-state check | every chain; no control net unknown | 36 of 36 chains, 20,983 scan flops, none off a chain; 1,425 of 1,425 control signals known, 3 seeds | `scan_shift.py`, `reset_x_check.py` |
 | Throughput, latency | 2,000 samples per 1,000 cycles; 21 cycles | 2000; 17 in the workload run | bench (`signoff-top-29`) |
 
 The figures and table below are release 1.4's (run record "Release 1.4").
