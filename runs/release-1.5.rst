@@ -285,6 +285,12 @@ edge what it gives the group: the least margin is 25.2 ps at SS on lanes
      - 1.78%, 88.56 mW
      - 1.78%, 88.55 mW
 
+Read with the 1.2 GHz grade's window (``SPEED_GRADE=1g2
+check_fifo_window.py`` on the same layouts), the upper edge at SS misses
+by 1.5 ps on lanes 0 to 3 (365.2 ps against 363.7 ps); the lower edge and
+every edge at FF pass. The plan gives that grade a FIFO write target of
+360 ps, and this release is not built for it.
+
 The worst hold path at FF, +2.6 ps, runs from
 ``interp.sample_slot[1].axis_slot[0].result[10]`` to the scan input of
 ``axis_slot[1].sum_y[16]``, inside the interpolator, on two branches of the

@@ -201,6 +201,11 @@ built and signed off at the base grade only. Run record "Speed grade
   rows G1 to G4, fixes each with the schedules, repair margins and the
   drive and final-stage ECOs, and runs `make signoff` at both grades. The
   release that builds the grade will carry a `REVISION` of its own.
+- Release 1.5's layouts, read with the grade's FIFO window limits
+  (`SPEED_GRADE=1g2 check_fifo_window.py` on `lane-final-17` and
+  `top-final-35`), miss the upper edge at SS by 1.5 ps on lanes 0 to 3:
+  their FIFO write registers take `core_clk` at the base grade's 380 ps
+  target, where the plan gives the 1.2 GHz grade 360 ps.
 
 ## Earlier releases
 
