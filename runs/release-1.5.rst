@@ -209,8 +209,10 @@ less the lane's own 165 ps is -85 ps, and the trunk routes about 10 ps
 faster than its estimate. A leaf buffer for far registers still starts
 halfway between its driver and its cluster's centre, but moves toward the
 centre in steps of a twentieth until no register of the cluster lies more
-than the reach (40 um) from it. One of the 14 groups moved
-(``clock_leaf_1``); the other 13 stand where the first build put them.
+than the reach (40 um) from it. One of the 14 groups moved:
+``clock_leaf_1`` stands at x 140.5 um instead of 121.3 um, and its farthest
+register 39.1 um from it instead of 57.5 um. The other 13 stand within
+0.6 um of where the first build put them.
 
 The top was rebuilt from its tree stage with ``make top-final
 NUM_CORES=8`` at commit 830996f, on the unchanged lane and the top's
@@ -219,7 +221,7 @@ before the top registers again, a need of +26.1 ps, and put one
 ``BUFx2_ASAP7_75t_R`` ahead of them. The pins then read 60.5 ps before the
 registers in the estimate, because the top registers' mean fell from 295.1
 to 283.6 ps in the same round. The route took 60.8 minutes, with the
-lane's sign-off running beside it for the first 40. The drive ECO found no
+lane's sign-off running beside it for its first 32. The drive ECO found no
 net inside its margins, before and after.
 
 Beside it, ``make signoff-lane SIGNOFF_THREADS=6`` signed the lane off
@@ -283,7 +285,7 @@ edge what it gives the group: the least margin is 25.2 ps at SS on lanes
      - 939 cells, 1.99%
    * - Top IR drop, workload power
      - 1.78%, 88.56 mW
-     - 1.78%, 88.55 mW
+     - 1.77%, 88.55 mW
 
 Read with the 1.2 GHz grade's window (``SPEED_GRADE=1g2
 check_fifo_window.py`` on the same layouts), the upper edge at SS misses
