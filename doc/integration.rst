@@ -270,9 +270,8 @@ every lane then restarts at 17 or 18 cycles with its cells off until its
 first sample and its repair mask have arrived, which ``RUNNING`` in the
 lane's ``STATUS`` shows. After a ring reset, send the first ring frame no
 earlier than the interface guide allows under "Restarts". The first sample
-after a core reset is taken two ``core_clk`` edges after ``core_rst_n``
-rises, but no sample taken before the one that the lanes' first write
-holds reaches the cells (interface guide, "Restarts").
+after a core reset, and the first that reaches the cells, are given in the
+interface guide, "Restarts".
 
 .. list-table::
    :header-rows: 1

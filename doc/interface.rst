@@ -311,8 +311,9 @@ Top registers (node 0)
      - 0 ``TX_ACTIVE``
      - read
      - 0
-     - the core's copy of the enable, as last acknowledged, and 0 while
-       ``CORE_IN_RESET`` is set
+     - the core's copy of the enable, as last acknowledged. It reads 0
+       while ``CORE_IN_RESET`` is set, from one ``ring_clk`` cycle after
+       that bit sets.
    * -
      -
      - 1 ``TABLE_BUSY``
@@ -610,7 +611,7 @@ holds its cells off until that first entry and its mask have arrived.
 Every ring node leaves reset two ``ring_clk`` edges after ``ring_rst_n``
 rises, or three when its synchronizer resolves late. Byte 0 of the first
 frame may pass at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises,
-or later. The first sample after a core reset is taken at the first edge
-after the core's synchronizer releases it, two ``core_clk`` edges after
-``core_rst_n`` rises, but no sample taken before the one that the lanes'
+or later. The first sample after a core reset is taken at the third
+``core_clk`` edge after ``core_rst_n`` rises (one later for a synchronizer
+that resolves late), but no sample taken before the one that the lanes'
 first write holds reaches the cells.

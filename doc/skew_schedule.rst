@@ -222,8 +222,8 @@ so they are the top's figures less the 80 ps offset: 470 ps late and
 -50 ps early. The lane pays the early change with delay cells, because the
 band has no room for them. The top's clock to output alone is about 50 ps,
 so the early share leaves the lane some 20 ps of hold to spare, which its
-sign-off limits ask for. Flat timing checks the whole path through every
-lane.
+sign-off port budget asks for. Flat timing checks the whole path through
+every lane.
 
 Achieved
 --------

@@ -16,7 +16,7 @@ load_ff = 4
 [[timing.port]]
 name = "lane_*"
 modes = ["func"]
-input_ns = [-0.05, 0.45]
+input_ns = [-0.05, 0.47]
 
 [[timing.port]]
 name = "ring_in_*"

@@ -157,8 +157,8 @@ corrections (run record "Release 1.5"):
   share (550 ps late, earliest change 30 ps after its registers' edge) adds
   up with the skew schedule's +80 ps for that group (skew schedule guide,
   "Lane bus budget"). It was 450 ps, from an offset of 100 ps. The -30 ps
-  that the top's 50 ps clock to output would give fails the lane's locked
-  limits, which ask for -50 ps at most.
+  that the top's 50 ps clock to output would give fails the lane's sign-off
+  port budget, which asks for -50 ps at most.
 - The written reasons of the crossing exceptions in both levels' functional
   constraints name the crossings that each one covers, listed from the
   synthesized netlists (run record "Release 1.5").
