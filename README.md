@@ -361,10 +361,16 @@ under `build/`, since Debian 13's Python refuses installs into its own
 site packages. With that, a clean clone of commit f24c75d with an empty
 home folder passed in 3,172 s at a lowered priority while `make signoff`
 ran beside it, and one of commit fa59dee in 3,083 s beside the top's
-sign-off and hand-off; neither was timed alone. Release 1.4's CI, which also checked its patched copy,
-passed in 986 s on commit 2527ecd. The test command compiles the top testbench's one long test process, which holds the
-bench's inlined tasks, without optimisation in a file of its own, which
-took that build from 2,131 s to 154 s on commit 174fdd8.
+sign-off and hand-off; neither was timed alone. A clean clone of commit
+44fef0b with an empty home folder passed in 3,247 s, 806 s of it in the
+test command's build of the top testbench. Verilating that bench takes
+about 440 s with the installed Verilator 5.046, 400 s of it in Verilator's
+gate optimisation (`--stats`), and the bench of commit afed30d takes as
+long, so the bench's own growth since then is not the cause. Release 1.4's
+CI, which also checked its patched copy, passed in 986 s on commit 2527ecd.
+The test command compiles the top testbench's one long test process, which
+holds the bench's inlined tasks, without optimisation in a file of its own,
+which took that build from 2,131 s to 154 s on commit 174fdd8.
 
 ## Build
 
