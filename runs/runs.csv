@@ -187,3 +187,4 @@ top-final-35,scpa_top,final,830996f,15.6,0.0,2.6,0,0,,26202,release 1.5 top rebu
 signoff-lane-25,scpa_lane,signoff,830996f,7.6,0.0,4.0,,0,1963.3,14643,make signoff-lane beside top-final-35: SIGNOFF PASS; IR 0.43%; 5.83 mW
 signoff-top-28,scpa_top,signoff,830996f,,,,,,,26202,stopped after its clocks item failed on the two slew rows of signoff/pending with nothing left under them
 signoff-top-29,scpa_top,signoff,fa59dee,15.6,0.0,2.6,0,0,,26202,make -o signoff-lane signoff: SIGNOFF OPEN on the port-buffer tool row alone; clock-pin slew 39.98 ps at TT; IR 1.77%; 88.55 mW; every check of the project's own passed (lane FIFO write group 377.3 ps; FIFO window 25.2 ps)
+signoff-lane-26,scpa_lane,signoff,6eb6d48,7.6,0.0,4.0,,0,1963.3,14643,signoff run on lane-final-17 with lane_* input budget 470 ps: SIGNOFF PASS; IR 0.43%; 5.83 mW

@@ -39,7 +39,9 @@ same build folder:
    changed file, passed its three checks (23 files; the manifest gives the
    lane's verdict as PASS and the top's as OPEN, on the same databases).
 
-- The lane is signed off: SIGNOFF PASS (`signoff-lane-25`).
+- The lane is signed off: SIGNOFF PASS (`signoff-lane-25`), and again at
+  commit 6eb6d48, whose lane port budget in `signoff/` holds the 470 ps
+  that the constraints give (`signoff-lane-26`, same figures).
 - The top's sign-off (`signoff-top-29`) ends SIGNOFF OPEN on the
   port-buffer item alone, a `tool:` row of `signoff/pending`: sign-off wants
   a buffer of the top's at each cell-word port and does not credit the
