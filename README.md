@@ -366,7 +366,7 @@ ran beside it, and one of commit fa59dee in 3,083 s beside the top's
 sign-off and hand-off; neither was timed alone. A clean clone of commit
 d62b592 with an empty home folder and nothing else running passed in
 2,890 s, 665 s of it in the test command's build of the top testbench and
-22 min in the sign-off checks of the first step. Verilating that bench takes
+22 min in sign-off's design, bench, coverage and mutant checks. Verilating that bench takes
 about 440 s with the installed Verilator 5.046, 400 s of it in Verilator's
 gate optimisation (`--stats`), and the bench of commit afed30d takes as
 long, so the bench's own growth since then is not the cause. Release 1.4's
